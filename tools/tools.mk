@@ -1,0 +1,39 @@
+# TOOLS
+# Synthesis, layout, equivalence and simulation commands for the top Makefile.
+# Nothing outside tools/ names these programs; the Makefile only uses the
+# variables and recipes below.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+TOOLS_DIR := $(ROOT)/tools
+
+# SYNTHESIS
+# $(call synth_run,TOP,FILES,SDC,PARAMS,OUT): gate netlist OUT/synth.v with
+# reports beside it and the stages that guide the equivalence check.
+define synth_run
+	mkdir -p $(5)/stages
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_PARAMS='$(4)' \
+	SYNTH_OUT='$(5)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+	$(GATESYN) --run-record $(5)/run.json $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1 \
+	  || { tail -40 $(5)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-041|FLOW-042' $(5)/synth.log || true
+endef
+
+# LAYOUT
+# The stock flow's make, run on the layout tool. Each stage is called by its
+# do- target; the top Makefile decides what is out of date.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# A Tcl script in a layout session, with the script's words after it.
+LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# $(call equiv_run,TOP,FILES,PARAMS,NETLIST,STAGES,CONSTANTS,REMOVED_PORTS,DIR)
+equiv_run = $(TOOLS_DIR)/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' \
+	'$(SYNTH_LIBS)' '$(THREADS)'
