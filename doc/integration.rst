@@ -1,0 +1,223 @@
+Hadleigh-LSC integration notes
+==============================
+
+Hadleigh-LSC sits between the host logic of one flash port group, the DRAM
+that holds its compressed-block log, an external copy engine and the CSR bus
+of the DPU. The host asks it where a block is and tells it what it writes,
+the block keeps the index and the live-byte accounting, and it cleans the log
+by reading summaries over its AXI4 master and handing copy descriptors to the
+copy engine. The DPU carries two such blocks, one for each port group, and
+they share nothing.
+
+Ports, registers and what a transfer does are given in the "Hadleigh-LSC
+interface specification". This note gives what the chip around the block
+must do and what it gets from us.
+
+Host contract
+-------------
+
+The host must keep these rules. The block cannot detect a breach of them,
+and each breach corrupts the cache in a way that no later request repairs.
+
+* The host takes every lookup and commit answer in the cycle it is valid.
+  There is no ready on either answer port.
+* After a WRITE answer the host writes the block's data to the returned
+  location, at ``data_base + segment * 65536 + offset * 64`` for
+  ``(length + 1) * 64`` bytes. It must not use a LOOKUP answer for that block
+  until its own data write has completed, because the lookup can return the
+  new location before the data is there.
+* The host seals every host segment that it has written. Once every data
+  write into a closed segment has completed, it sends SEAL with that segment.
+  A segment closes when a WRITE answer names a later segment, or when the
+  host seals its open segment. A segment into which no WRITE succeeded needs
+  no SEAL, so WRITEs answered FULL never leave a segment that the host cannot
+  seal.
+* A pending DESTAGE of a block must be dropped once the host has issued a
+  later WRITE or INVALIDATE of that block. The old location can be freed and
+  reused after its grace period, and a late DESTAGE could then match new data
+  at the same segment and offset.
+* The two beats of a DESTAGE are consecutive commit beats with the same tag.
+* NO_SPACE means that the free pool is down to RESERVE. The host retries the
+  WRITE later. Other commits are accepted meanwhile, and INVALIDATE and SEAL
+  are what let the cleaner free segments, so the host must keep sending them
+  while it holds WRITEs back.
+* FULL means that the bucket has no invalid and no destaged way. The host
+  destages a block of that bucket (flash write, then DESTAGE) and retries.
+  The space allocated to a FULL answer stays unused until the segment is
+  cleaned, so a host that retries without destaging wastes log space.
+* The host finishes reading a location returned by a lookup within GRACE
+  cycles of the answer. After that the block may have moved and the segment
+  may be reused. GRACE must be set above the host's longest read time.
+
+Copy engine contract
+--------------------
+
+* A copy descriptor moves ``(length + 1) * 64`` bytes from its source to its
+  destination. Copies may complete in any order.
+* A fence writes its sequence number, zero-extended to 32 bits, to its
+  destination (the completion word) only after every copy taken before the
+  fence has completed, with its write response received. The fence's own
+  write must reach memory that the block's AXI4 master reads without a cache
+  between them, so that a poll after the write sees it.
+* A fence must complete within FENCE_TIMEOUT cycles (65,536 after reset).
+  If it does not, the block abandons the batch without relocations and sets
+  ERROR.fence_timeout.
+* The copy engine is reset with ``rst_n``. Before ``rst_n`` is released it
+  must have drained every write it accepted, so that no copy or completion
+  write taken before a core reset lands after it.
+* The copy engine reads only sealed or cleaning segments and writes only the
+  cleaner's open segment, so its traffic never overlaps the host's data
+  writes.
+
+AXI4 interconnect
+-----------------
+
+The AXI4 master has no reset of its own. The interconnect, and every slave
+that the master reaches, is reset with ``rst_n`` and must have no
+transaction of the master outstanding when ``rst_n`` is released. The master
+uses one ID, INCR bursts of at most 16 beats of 16 bytes, and expects
+responses in order.
+
+Software must place the summary region at a multiple of 4 KiB, so that no
+summary burst crosses a 4 KiB boundary. The summary region is
+``SEGMENT_LIMIT * 8 KiB`` long (32 MiB for 4,096 segments) and the data
+region ``SEGMENT_LIMIT * 64 KiB`` (256 MiB). The completion word is 16-byte
+aligned by its register. Under the sustained load the master writes about
+4 bytes a cycle of summaries, 3.6 GB/s at 900 MHz, and reads little.
+
+Clocks
+------
+
+==========  ==========  ======================================================
+Clock       Frequency   Requirement at the pins
+==========  ==========  ======================================================
+clk         900 MHz     from the DPU's core clock tree, on the west edge
+lite_clk    450 MHz     clk divided by two, from the same source, its rising
+                        edges aligned with every second rising edge of clk at
+                        the pins
+scan clock  100 MHz     both pins, in phase, while test_mode is high
+==========  ==========  ======================================================
+
+The block times every path between clk and lite_clk as synchronous, with
+both clocks defined at the pins without skew between them. Any skew that the
+chip's tree leaves between the two pins must stay inside the hold
+uncertainty of 8 ps, or be given to us so that the crossings are timed with
+it. Inside the block the insertion delay of every flop and macro is at most
+600 ps (450 ps planned), to match the neighbouring engines, with at most
+100 ps of skew.
+
+Resets
+------
+
+===========  =========  =================  ===================================
+Reset        Clock      Minimum low time   Released
+===========  =========  =================  ===================================
+rst_n        clk        4 clk cycles       synchronously to clk
+lite_rst_n   lite_clk   4 lite_clk cycles  synchronously to lite_clk
+===========  =========  =================  ===================================
+
+Both are active low and synchronous. The copy engine and the AXI4
+interconnect go into reset with ``rst_n``. At power-up we expect both resets
+low, then:
+
+#. ``lite_rst_n`` released, and the configuration written over AXI4-Lite.
+#. ``rst_n`` released. The slices clear the index in 256 cycles and the
+   live table is written FREE in 2,048 cycles, with both host ports not
+   ready.
+#. CTRL.enable written 1. The core loads the configuration once it is idle,
+   and the first request can be accepted two core cycles after that.
+
+A write of CTRL.enable during step 2 is kept and applied at its end.
+
+A core reset alone drops every request in flight without an answer and
+empties the index, so the host must treat its cache as empty and every
+unanswered commit as lost. The CSRs keep their values, so software only
+writes CTRL.enable = 1 again. A lite reset alone leaves the core running
+with its loaded configuration and its own enable, while the CSRs return to
+their reset values and CTRL.enable reads 0. Software must then rewrite every
+load field before it writes CTRL.enable = 1 again, because that write loads
+the fields into the core at the next idle. STATUS shows whether the core is
+enabled.
+
+Test
+----
+
+============  ====================================================================
+Item          Use
+============  ====================================================================
+scan          60 chains, ``scan_in[59:0]`` and ``scan_out[59:0]`` on the south edge.
+              Chains 0 to 11 are the top's, 12 + 12k to 23 + 12k are slice k's.
+              At most 600 flops a chain, mux-D flops, no compression.
+test_mode     held high for the whole scan session. It keeps every SRAM
+              disabled, so the ATPG treats the macros as black boxes.
+scan_enable   shift when high. Shift and capture both run on the 100 MHz
+              scan clock.
+bist_enable   high to run March C- on all 36 macros at 900 MHz, with both
+              functional clocks running
+bist_done     high within 25,000 clk cycles of bist_enable rising, until
+              bist_enable falls
+bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
+              name the failing macros, over AXI4-Lite.
+============  ====================================================================
+
+While ``bist_enable`` is high the block behaves as in core reset. It drops
+any traffic in flight, so raising it in the field is a core reset for the
+host. When it falls the block initialises again and waits for an enable
+write. The lite domain must be out of reset to read the failing macros.
+
+Power
+-----
+
+The block has one supply pair, VDD (0.7 V nominal, 0.63 V at the slow
+corner) and VSS, with no power gating and no retention.
+
+=====================================  =======================================
+Item                                   Figure
+=====================================  =======================================
+bumps of each rail                     50 um grid centred on the die, VDD and
+                                       VSS offset by half a pitch in both
+                                       directions, 16 um pads
+bumps on the estimated die             40 VDD, 33 VSS (212.1 x 516.7 um)
+top supply layers                      M9 straps under the bump columns,
+                                       M8 under the rows
+partition supply                       M6 straps at 5.4 um, as pins
+static IR drop                         3% of the supply on each rail, from
+                                       the bumps to any cell: 2.5% top,
+                                       0.5% partition
+256x64 macro                           3.5 mW each, 34 macros, 119 mW
+2048x39 macro                          6 mW each, 2 macros, 12 mW
+logic and clock                        about 50 mW (estimate)
+total                                  about 181 mW (estimate), 259 mA
+=====================================  =======================================
+
+The drop of the package and of the chip's grid above the bumps is not in the
+block's 3%. The chip must deliver the supply at the bumps. The logic figure
+is replaced by the power report from the workload's activity.
+
+Hand-off views
+--------------
+
+``make views`` builds every view of both levels from a clean checkout, after
+the layout has been built, and puts them in ``build/<level>/views/``:
+
+=================  ==================================  ===========================
+View               File                                Levels
+=================  ==================================  ===========================
+GDS                ``<level>.gds``                     both, the top with the
+                                                       partitions merged
+LEF                ``<level>.lef``                     both, pins, obstructions
+                                                       and supply pins
+Liberty            ``<level>_slow.lib``,               both, timing models at
+                   ``<level>_fast.lib``                the slow and fast corners
+netlist            ``<level>.v``                       both, final, with scan
+SPEF               ``<level>.spef``                    both, routed parasitics
+SDC                ``<level>.func.sdc``,               both, one for each mode
+                   ``<level>.shift.sdc``,
+                   ``<level>.bist.sdc``
+partition budgets  ``lsc_index_slice.budget.sdc``      the partition, its port
+                                                       budgets inside the top
+=================  ==================================  ===========================
+
+The top's views stand for the whole block. The partition's are for flat
+timing with the top and for an ECO at the partition level. None of these
+files is kept in the repository.

@@ -1,0 +1,721 @@
+Hadleigh-LSC design plan
+========================
+
+Hadleigh-LSC is the cache index and segment cleaner of one flash port group
+of the storage DPU. The host compresses 16 KiB blocks and appends them to
+64 KiB segments in DRAM. We keep the map from block address to segment,
+offset and length, we account for the live bytes in every segment, and we
+choose and clean segments so that the log always has room. The organisation
+is the log-based cache of "MORC: A Manycore-Oriented Compressed Cache"
+(section "Introducing log-based caches"): blocks are appended to an active
+log, an address-indexed table redirects each lookup to its log, and a flush
+moves only live data. Our segments are MORC's logs, the index is its line-map
+table and the cleaner is its log flush.
+
+The engine runs at 900 MHz in ASAP7 and is built as about 112,000 cells and
+36 SRAMs: four instances of the partition ``lsc_index_slice`` and the top
+``hadleigh_lsc``. What is seen at the ports and in the registers is given in
+the "Hadleigh-LSC interface specification" and is not repeated here. This
+note fixes the structure, pipeline, floorplan, clocking, power and test of
+the implementation, and derives their sizes and margins.
+
+Figures marked *(est.)* rest on the estimates listed under `Estimates`_ or
+on the typical-only SRAM models. The first synthesis and floorplan replace
+them.
+
+Levels and names
+----------------
+
+==================  ===========================================================
+Item                Name
+==================  ===========================================================
+top level           ``hadleigh_lsc``
+partition           ``lsc_index_slice``, instances ``u_slice0`` (north-west),
+                    ``u_slice1`` (north-east), ``u_slice2`` (south-west),
+                    ``u_slice3`` (south-east)
+sizing parameter    ``QUEUE_DEPTH`` of ``lsc_index_slice``: 8 planned, 4 to 16
+                    accepted
+shared definitions  package ``lsc_pkg``
+segment logic       ``lsc_segment_manager`` (append engine, live-byte table,
+                    cleaner, AXI4 master and descriptor port)
+SRAM macros         ``fakeram_256x64`` (8 in each slice, 2 at the top),
+                    ``fakeram7_2048x39`` (2 at the top)
+==================  ===========================================================
+
+Clocks and modes
+----------------
+
+===========  ==========  ======================================================
+Clock        Period      Source
+===========  ==========  ======================================================
+clk          1.111 ns    west pin at the spine's mid-height, 900 MHz
+lite_clk     2.222 ns    south pin beside the AXI4-Lite pins, clk divided by
+                         two, synchronous and phase-aligned with clk at the pins
+scan clock   10 ns       both clock pins in the shift mode
+===========  ==========  ======================================================
+
+Both clocks come from one source, so every path between them is timed as a
+synchronous path. A path from clk to lite_clk or back has one core period,
+because every second clk edge meets a lite_clk edge.
+
+=====  =====================  ===========  ===========  ===========
+Mode   Clocks                 test_mode    scan_enable  bist_enable
+=====  =====================  ===========  ===========  ===========
+func   1.111 ns and 2.222 ns  0            0            0
+shift  10 ns, both clocks     1            free         0
+bist   1.111 ns and 2.222 ns  0            0            1
+=====  =====================  ===========  ===========  ===========
+
+In the shift mode scan_enable is left free, so shift and capture are both
+timed at the test clock. test_mode holds every SRAM disabled. In the bist
+mode the functional logic is held as in core reset while March C- runs at
+the core clock. Each mode has its own constraint set, and the layout is
+timed on the union of the three.
+
+Index and hashing
+-----------------
+
+A block address is 42 bits in 16 KiB units. The slice and bucket are one
+11-bit index::
+
+   fold11(u)              = u[10:0] ^ u[21:11] ^ {2'b00, u[30:22]}
+   {slice[1:0], bucket[8:0]} = addr[10:0] ^ fold11(addr[41:11])
+   stored tag             = addr[41:11]
+
+Because the stored tag is the whole upper part of the address,
+``addr[10:0] = index ^ fold11(tag)`` recovers the address, so the map is one
+to one and no two addresses share a tag in one bucket. For any fixed upper
+part the low eleven bits map onto all 2,048 buckets once, so an even address
+spread loads the four slices and both banks evenly. Each index bit is the XOR
+of at most four address bits, two gate levels inside the crossbar cycle.
+Some values for the testbench:
+
+=================  =====  ======  ============
+addr               slice  bucket  tag
+=================  =====  ======  ============
+0x00000000800      0      1       0x00000001
+0x200_0000_0000    0      256     0x40000000
+0x012_3456_78AB    1      188     0x02468ACF
+0x3FF_FFFF_FFFF    3      0       0x7FFFFFFF
+=================  =====  ======  ============
+
+Each slice holds 512 buckets of four ways in eight macros. Bucket bit 8
+selects the bank and bits [7:0] the row, and macro ``u_sram_b<bank>_w<way>``
+holds way ``way`` of that bank. A lookup reads the four ways of one bank at
+once. The entry layout is in ``lsc_pkg`` (parity, valid, destaged, tag,
+segment, offset, length less one).
+
+Replacement is pseudo-LRU over the destaged ways only. A way that is not
+destaged holds the only copy of its block, so it is never a victim, and a
+WRITE that finds no invalid and no destaged way is answered FULL. This is the
+split of "Improving Cache Performance by Combining Cost-Sensitivity and
+Locality Principles in Cache Replacement Algorithms" (section "LACS
+Implementation"), where a victim is chosen among the cheap blocks when there
+is one and by recency otherwise, with the difference that for us a dirty
+block is not expensive but forbidden. The cleaner applies the same idea to
+segments: it takes the emptiest sealed segment, so the cost is the live bytes
+to copy, and among equals the oldest.
+
+Slice pipeline
+--------------
+
+Every slice port is registered on both sides with only wire between, and
+flow control is by credits in both directions, so no combinational path
+crosses the partition boundary.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+S0     input register, request queue (``QUEUE_DEPTH`` entries, bypassed when
+       empty), bucket hazard check against S1 to S4
+S1     SRAM address and enables to one bank
+S2     SRAM read, four tag compares and way select into the hit-and-way
+       register. All eight raw words are registered as well.
+S3     entry select, parity check, condition check (DESTAGE, CHECK, RELOCATE),
+       pseudo-LRU update or victim choice, new entry and response built
+S4     SRAM write for updates, response queue (``QUEUE_DEPTH`` entries) and
+       output register
+=====  ========================================================================
+
+A request whose bucket matches an update in S1 to S4 waits in S0 until that
+update's write has been issued, so a later request to a bucket always reads
+the written entry. An S4 write takes its bank's port, and an S1 read of the
+same bank then waits one cycle. The bank port carries 0.25 accesses a cycle
+under the sustained load (see `Sustained load`_), so this stall costs little.
+
+Nothing but the way select sits between the SRAM read data and the
+hit-and-way register. The BIST collar is on the macro inputs only, and BIST
+compares read data from the registered S2 words, which is why all eight are
+registered and not only the four of the bank that was read.
+
+After ``rst_n``, or when ``bist_enable`` falls, the slice writes every way
+invalid, all eight macros at once, in 256 cycles, and holds ``req_credit``
+back until then. A victim table of four segments, written by SET_VICTIM, is
+selected by ID bits [4:3] of CHECK and RELOCATE, so four victims can be in
+cleaning at once.
+
+Budget of the S2 cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read, the tag compare and the way select share one cycle, which is
+the tightest path of the slice. At the slow corner *(est.)*:
+
+==============================================  =========
+Item                                            ps
+==============================================  =========
+period                                          1,111
+setup uncertainty                               −30
+SRAM clock to read data, 218 ps typical +10%    −240
+setup of the hit-and-way flop                   −25
+clock skew, SRAM clock pin to the register      −20
+left for wire, 31-bit compare, valid, way       796
+select
+==============================================  =========
+
+The compare and select are about nine gate levels, about 350 ps at the slow
+corner, so the cycle keeps about 450 ps of margin *(est.)*. The SRAM has a
+typical timing view only, which is why its delay carries the 10% derate.
+
+Credits and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A request credit travels from the slice's S0 through the slice's output
+register and the top's credit register before the top can send again, a loop
+of about five cycles *(est.)*. With ``QUEUE_DEPTH`` = 4 the top can send four
+requests every five cycles, 0.8 a cycle for one slice, against the sustained
+need of 0.375. Depth therefore sets only the burst that a slice absorbs
+while its bank or its response path is busy, and the sustained rate holds at
+every accepted depth.
+
+Top units
+---------
+
+The top holds the host ports, the crossbar, the segment manager, the CSR
+block, the top BIST controller and the reset distribution.
+
+Host ports
+  Input and output registers at the west pins. A commit tracking table of 32
+  entries gives every commit in flight a 5-bit ID, holds the host tag and
+  pairs the two beats of a DESTAGE.
+Request crossbar
+  Hash, a two-entry queue for each stream (lookup, commit, cleaner) and
+  slice, round-robin with lookups first, credits, and the response merge to
+  the lookup port, the commit path and the cleaner. It sits at the centre of
+  the spine between the four slice pin groups.
+Append engine
+  The host and cleaner open segments, offset allocation, closing, and
+  summary staging. The two staging macros act as one 256 x 128-bit buffer
+  (even entries in one, odd in the other). Rows 0 to 127 stage the host
+  segment and rows 128 to 255 the cleaner segment, and each row is one AXI4
+  beat. Each stream has a count register for its open and one for its
+  closing segment. A count grows only when a commit or relocation into it
+  succeeds. A flag for each host segment records whether any WRITE into it
+  succeeded.
+Live-byte table
+  Segment ``s`` is in macro ``s[0]``, row ``s[11:1]``. A read-modify-write
+  pipeline with forwarding serves an eight-entry decrement queue that merges
+  equal segments. Open and closing segments keep their counts in flops, so a
+  commit makes at most one table update. A scanner uses idle port cycles and
+  every decrement's result to keep a candidate queue of eight sealed
+  segments and a queue of four free segments. After ``rst_n`` the table is
+  written FREE in 2,048 cycles.
+Cleaner
+  Takes victims from the candidate queue, announces them with SET_VICTIM,
+  reads summaries, CHECKs each entry, sends copy descriptors and fences, and
+  commits RELOCATEs. Its rules are in the interface specification (section
+  "Segments and cleaning"). Its capacity is derived below.
+AXI4 master
+  Summary writes, summary reads and completion-word accesses on one ID, in
+  order.
+CSR block
+  On lite_clk. Load fields are copied into the core only when CTRL.enable is
+  written 1 and the engine is idle. The core keeps its own enable, which a
+  core reset clears and a lite reset leaves. Counters and error bits are
+  sticky in the core domain.
+
+The streams through the top are:
+
+=========  =====================================================================
+Stream     Path
+=========  =====================================================================
+lookup     west input register, hash and crossbar into the spine register
+           beside the slice, slice, landing register, merge, west output
+           register
+commit     west input register, DESTAGE pairing and tracking entry, allocation
+           for a WRITE (NO_SPACE answered here without a slice request), hash
+           and crossbar, slice, landing register, tracking lookup of the host
+           tag, west output register. The outcome goes to the append engine
+           and any replaced, evicted or removed location to the decrement
+           queue. SEAL goes to the append engine only.
+cleaner    candidate queue, SET_VICTIM to four slices, summary read, CHECK,
+           copy descriptor, batch end (completion word cleared, fence, poll),
+           RELOCATE, live count 0, grace period, FREE
+=========  =====================================================================
+
+Lookup latency
+--------------
+
+A lookup accepted at edge 0 is answered at edge 8, one cycle inside the
+bound of 9:
+
+====  =======================================  =====================
+Edge  Register loaded                          Unit
+====  =======================================  =====================
+1     west input register                      host ports
+2     spine register beside the slice          crossbar (hash, queue
+                                               bypass, arbitration)
+3     slice input register                     slice S0
+4     SRAM address and enables                 slice S1
+5     hit-and-way register                     slice S2
+6     slice output register                    slice S3
+7     landing register beside the slice        crossbar
+8     west output register                     response merge
+====  =======================================  =====================
+
+Edges 2 to 3 and 6 to 7 are the partition boundary, with a register on each
+side. The spare cycle is kept for the crossbar, whose wire runs up to about
+170 um from the west registers to the slice 1 and 3 registers *(est.)*. If
+the first layout misses timing there, a register stage goes in at edge 2 and
+the latency becomes 9.
+
+Sustained load
+--------------
+
+With addresses spread evenly the engine takes one lookup a cycle and one
+commit every two cycles. A DESTAGE takes two beats, SEAL reaches no slice,
+and every other request is one slice request.
+
+==================================  ============  ==============================
+Resource                            Use a cycle   Arithmetic
+==================================  ============  ==============================
+commit port beats                   at most 1     0.5 commits, at most 2 beats
+                                                  each
+slice request port                  0.375         (1 + 0.5) / 4 slices
+slice bank port (single port)       0.25          reads 0.375 / 2 banks, writes
+                                                  0.5 / 4 / 2 = 0.0625
+live-table macro port               at most 0.5   0.5 updates / 2 macros, each
+                                                  a read and a write
+staging macro port                  0.5           0.5 entries / 2 macros, each
+                                                  written once and read once
+AXI4 write data                     25%           0.5 entries x 8 B of 16 B
+==================================  ============  ==============================
+
+Relocations, CHECKs, SET_VICTIM and the scanner use what is left: 0.625 of
+each slice request port, 0.75 of each bank port and half of each live-table
+port.
+
+Cleaning capacity
+-----------------
+
+The cleaner frees segments in rounds. A round takes up to four victims, as
+many whole victims as fit in a batch of 16 copies, and goes through the steps
+of the interface specification (section "Segments and cleaning"):
+
+#. SET_VICTIM to each slice, and a summary read of each victim (one AXI4
+   round trip ``L``, then two entries a beat).
+#. One CHECK a cycle for every summary entry, and a copy descriptor for every
+   live block.
+#. Batch end: the completion word is cleared (``L``), the fence is sent and
+   completes in the copy engine (``2L`` assumed, a read and a write), and
+   the poll that sees it returns (``L``).
+#. One RELOCATE a cycle for every copy, and about 26 cycles of pipeline and
+   queue overhead in all.
+
+So a round takes ``T = 5L + v·n + c + 26`` cycles for ``v`` victims of ``n``
+entries each and ``c`` copies, and it frees ``v`` segments. Copying fills
+the cleaner segment by the live fraction ``f`` of each victim, so the net
+gain is ``v·(1 − f)``. The table is for blocks of 64 units (4 KiB, so
+``n`` = 16 and ``k = 16f`` live blocks a victim), with the live fraction at
+most 0.75 because LIVE_THRESHOLD is at most 768 units. Figures are segments
+per 1,000 cycles, gross and net.
+
+========  ==============  ==============  ==============  ==============
+L         f = 0.10        f = 0.25        f = 0.50        f = 0.75
+========  ==============  ==============  ==============  ==============
+100       6.7 / 6.0       6.6 / 5.0       3.5 / 1.7       1.8 / 0.45
+200       3.7 / 3.3       3.6 / 2.7       1.9 / 0.93      0.95 / 0.24
+400       1.9 / 1.7       1.9 / 1.4       0.96 / 0.48     0.49 / 0.12
+========  ==============  ==============  ==============  ==============
+
+The model assumes that the copy engine moves a batch within ``2L``. A slower
+copy engine bounds the gross rate at ``1000·B / (f · 65,536)`` segments per
+1,000 cycles for ``B`` bytes a cycle of copy bandwidth: at 32 B a cycle that
+is 4.9, 2.0, 0.98 and 0.65 for the four live fractions, and the lower of the
+two bounds applies. The model is a lower bound in one respect: the cleaner
+may overlap the summary reads of new victims with a batch's fence when the
+victim rule leaves room.
+
+Against this stands the segment use of WRITEs. At the full commit rate with
+every commit a WRITE, 0.5 WRITEs a cycle of mean length ``b`` units use
+``500·b / 1024`` segments per 1,000 cycles. The last column is the WRITE rate
+that cleaning alone keeps up with at ``L`` = 200 and ``f`` = 0.25.
+
+=============  ===================  ===============  ======================
+Mean block     Segments used per    Cleaner net      WRITEs a cycle kept
+               1,000 cycles         (L 200, f 0.25)  up by cleaning alone
+=============  ===================  ===============  ======================
+1 KiB (16)     7.8                  0.68             0.043
+4 KiB (64)     31                   2.7              0.043
+8 KiB (128)    62                   2.8              0.022
+16 KiB (256)   125                  2.9              0.011
+=============  ===================  ===============  ======================
+
+The cleaner therefore covers only a few percent of a WRITE-only stream. The
+sustained rate holds for WRITEs as long as segments empty completely through
+INVALIDATE, rewrites and evictions, because a sealed segment whose count
+reaches 0 is freed without a summary read, at the cost of one table update.
+Beyond that the free pool falls to RESERVE and WRITEs are answered NO_SPACE,
+while every other commit goes on. The testbench's pool-recycling run holds
+the pool within a small SEGMENT_LIMIT and reports the rates.
+
+A victim stays CLEANING for GRACE cycles after its count reaches 0, so at a
+gross rate ``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace
+period with the default GRACE of 4,096 (27 at ``g`` = 6.7). This is well
+inside the pool of 4,096.
+
+Floorplan
+---------
+
+The die is a rectangle of three bands. The north band holds ``u_slice0``
+and ``u_slice1``, the middle band is the spine with the top logic and the
+four top macros, and the south band holds ``u_slice2`` and ``u_slice3``. The
+two partitions of a band sit flush with the die's west and east edges with a
+10 um channel between them (the limit is 12 um), and every partition abuts
+the spine. One partition master is placed four times so that its pin group
+always faces the spine:
+
+=========  ===========  ===========  =======================================
+Instance   Position     Orientation  Spine-facing edge of the master
+=========  ===========  ===========  =======================================
+u_slice0   north-west   R0           south
+u_slice1   north-east   MY           south
+u_slice2   south-west   MX           north
+u_slice3   south-east   R180         north
+=========  ===========  ===========  =======================================
+
+Partition
+~~~~~~~~~
+
+================================  =====================================
+Figure                            Arithmetic
+================================  =====================================
+cells                             24,000 x 0.14 um² = 3,360 um² *(est.)*
+macros                            8 x 16.72 x 42 um = 5,618 um²
+core area at 54%                  (3,360 + 5,618) / 0.54 = 16,626 um²
+core height                       4 x 42 um = 168 um, rounded up to 623
+                                  rows of 0.27 um = 168.21 um
+core width                        16,626 / 168.21 = 98.87 um *(est.)*
+margin                            four rows, 1.08 um on every side
+partition outline                 101.0 x 170.4 um *(est.)*
+================================  =====================================
+
+The core height is exactly one column of four macros, so the height is fixed
+by the macros and only the width follows the synthesized cell area. The
+eight macros stand in two columns along the west and east core edges, pins
+facing the logic between them. The west column is mirrored (MY) and the east
+column is R0, because the macros have their pins on one long edge. Ways 0 and
+1 of a bank are in the west column and ways 2 and 3 in the east, so each
+bank's four ways face its own compare logic. Bank 0 takes the south half,
+next to the pins, and bank 1 the north half.
+
+The partition has 218 pins (listed under `Pins`_). They stand in one group at
+the middle of the spine-facing edge, on M5 at four tracks a pin
+(0.192 um), so the group is 41.7 um wide, and ``clk`` is exactly at the
+middle. The partition routes on M1 to M6 and presents its supply on M6.
+
+Spine
+~~~~~
+
+=============================  ============================================
+Figure                         Arithmetic
+=============================  ============================================
+spine height                   166.6 um live-table macro + 2 x 4.7 um =
+                               176 um
+spine width                    die width, 212.1 um *(est.)*
+top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
+                               8,178 um²
+top cells                      16,000 x 0.14 um² = 2,240 um² *(est.)*
+spine utilization              (2,240 + 8,178) / 37,320 = 28% *(est.)*
+=============================  ============================================
+
+The spine's height is set by the live-table macros, and the 4.7 um above and
+below each holds its 2 um halo and a band of top routing along the partition
+edges. Its low utilization is the price of the three-band outline, and it
+leaves room for the crossbar's queues and for buffering the wires that cross
+the spine.
+
+From west to east the spine holds:
+
+===========  ============================================================
+x (um)       Content *(est.)*
+===========  ============================================================
+0 to 32      host port registers and commit tracking table
+32 to 92     hash, spine registers of slices 0 and 2 below and above their
+             pin groups (centred at x = 50.5)
+92 to 120    crossbar, centred at x = 106 between the four pin groups
+120 to 171   live-table macros side by side, pins facing a 10 um logic
+             column between them
+171 to 192   append engine, with the two staging macros standing in one
+             column
+192 to 212   cleaner, AXI4 master and descriptor logic, at the east pins
+===========  ============================================================
+
+The pin groups of slices 1 and 3 are centred at x = 161.6 and so lie over
+the live-table block. Their nets run on M5 to M7 over the macros, which
+block M1 to M4 only, to the spine registers at the crossbar's east side,
+about 40 um away. The CSR block sits at the south side of the spine above the
+south channel, and the BIST controller beside it.
+
+Die
+~~~
+
+=============================  ============================================
+Figure                         Arithmetic
+=============================  ============================================
+die width                      2 x 101.0 + 10 = 212.1 um *(est.)*
+die height                     2 x 170.4 + 176 = 516.7 um *(est.)*
+die area                       109,600 um² *(est.)*
+placed area                    4 x 8,978 + 2,240 + 8,178 = 46,330 um²,
+                               42% of the die *(est.)*
+channels                       two, 10 x 170.4 um, between the partitions
+                               of each band
+=============================  ============================================
+
+The top routes signals on M1 to M7 and its supply on M8 and M9. Over the
+partitions it has M7 only.
+
+Pins
+~~~~
+
+Pin counts are taken from the port lists of ``hadleigh_lsc`` and
+``lsc_index_slice``.
+
+=================  =====  ==========================================  ========
+Edge               Pins   Ports                                       Span
+=================  =====  ==========================================  ========
+west               328    lookup 163, commit 163, clk and rst_n       63 um
+east               492    AXI4 master 394, copy descriptors 98        94.5 um
+south              241    AXI4-Lite 114, lite_clk and lite_rst_n,     see text
+                          test 125 (scan 120)
+total              1,061
+partition edge     218    requests 82, responses 98, clk and rst_n,   41.7 um
+                          test 36
+=================  =====  ==========================================  ========
+
+West and east pins stand on the spine's part of the edge (176 um), on M4 and
+M6 at 0.192 um a pin, centred on the spine's mid-height with ``clk`` and
+``rst_n`` at the middle of the west group. The partitions own M1 to M6 in
+their bands, so no west or east pin can stand beside a partition.
+
+The south edge is narrower for pins, because the top may use only M7 over
+the south partitions. The 10 um channel mouth holds about 100 pins on M5 at
+two tracks a pin. The others stand on M7 at two tracks a pin (0.128 um) on
+both sides of the mouth, in about 18 um, and run north on M7 over the south
+partitions to the spine. The AXI4-Lite pins and ``lite_clk`` take the mouth,
+next to the CSR block, and the scan and BIST pins take M7.
+
+Clocking
+--------
+
+``clk`` enters at the west pin on the spine's mid-height and runs to the
+spine centre, from where an H of equal arms reaches the four partition clock
+pins at the middle of each spine-facing edge. Each partition builds its own
+tree from that pin. Macro clock pins hang on the register tree. Top sinks,
+flops and macros alike, are balanced to the partitions' sinks.
+
+==========================================  =========  ==========================
+Segment                                     Budget     Arithmetic
+==========================================  =========  ==========================
+west pin to a partition clock pin           200 ps     106 um to the centre +
+                                                       144 um of arm = 250 um
+inside a partition, pin to sinks            250 ps     4,100 to 5,500 sinks
+                                                       and 8 macros on
+                                                       101 x 170 um
+insertion to any flop or macro              450 ps     200 + 250
+cap, every mode                             600 ps     150 ps of margin
+skew within a partition                     40 ps      tree target
+partition pins, spread of the four arms     20 ps
+top sinks against partition sinks           within     balanced to the same
+                                            the above  window
+skew over the whole engine                  60 ps      20 + 40, limit 100 ps
+==========================================  =========  ==========================
+
+All budgets are at the slow corner *(est.)*. The cap of 600 ps matches the
+neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
+tree and is not spent on skew repair. The insertion delay of every sink falls
+between 390 and 450 ps, which keeps the global skew within 60 ps against the
+100 ps limit.
+
+``lite_clk`` enters on the south edge beside the AXI4-Lite pins and feeds only
+the CSR block. Its tree is balanced to ``clk`` at the crossing registers, so
+that the two clocks stay phase-aligned inside the block as they are at the
+pins. Clock gates are ICG cells behind a wrapper with their test enable on
+``scan_enable``.
+
+Resets
+------
+
+Both resets are synchronous to their own clock and pipelined to their loads.
+``rst_n`` enters on the west beside ``clk`` and reaches each slice through
+the top's reset pipeline and the slice's own ``rst_n`` port register.
+``lite_rst_n`` enters on the south and resets the CSR block only. What each
+reset does at the ports, and their minimum widths, are in the interface
+specification (section "Resets, enable and BIST").
+
+Power
+-----
+
+The block has one supply pair, VDD at 0.7 V and VSS. The static IR-drop
+limit of 3% of the supply is shared between the levels:
+
+=========  =========  ==========  ===============================================
+Level      Share      At 0.7 V    Path
+=========  =========  ==========  ===============================================
+top        2.5%       17.5 mV     bumps, M9 and M8 straps, down to the partitions'
+                                  M6 supply pins and to the top's own cells
+partition  0.5%       3.5 mV      M6 supply pins through M5 to M1 to each cell
+sum        3%         21 mV       the limit, on each rail
+=========  =========  ==========  ===============================================
+
+The two drops add because they are in series. Current for a partition cell
+flows from the bumps through the top's grid to the partition's M6 pins and
+then through the partition's own grid, so its supply is the bump voltage less
+the top's drop at the pins less the partition's drop from the pins. Each
+level is checked alone: the partition with ideal supply at its pins, the top
+with each partition as its current drawn at its pins. The top gets the larger
+share because it carries all of the block's current on two layers over up to
+35 um from the nearest bump. A partition's supply pins are its M6 straps at
+5.4 um across its whole area, so its own current only runs down the via
+stack and a few um along the rails.
+
+Bumps of each rail stand on a 50 um grid centred on the die, the two rails
+offset by half a pitch in both directions, so that every VSS bump sits
+between four VDD bumps and the reverse. VDD bumps are at odd multiples of
+25 um from the die centre and VSS bumps at even multiples, in both
+coordinates, and a 16 um pad must lie wholly inside the die. On the estimated
+die of 212.1 x 516.7 um this gives 4 x 10 = 40 VDD bumps and 3 x 11 = 33 VSS
+bumps *(est.)*. The M9 straps run under the bump columns at 25 um, VDD and
+VSS alternating, and the M8 straps under the bump rows, so every bump lands
+on a strap of its own rail. Sign-off takes each bump as source points along
+the M9 strap under its pad.
+
+=====================================  ==============  ========================
+Consumer                               Power           Arithmetic
+=====================================  ==============  ========================
+slice macros                           112 mW          32 x 3.5 mW
+top staging macros                     7 mW            2 x 3.5 mW
+live-table macros                      12 mW           2 x 6 mW
+logic and clock tree                   about 50 mW     about 24,000 flops at
+                                       *(est.)*        about 2 fJ a cycle for
+                                                       clock and flop, plus data
+total                                  about 181 mW    259 mA at 0.7 V, about
+                                       *(est.)*        6.5 mA a VDD bump
+=====================================  ==============  ========================
+
+The workload run of the testbench gives the activity that replaces the logic
+estimate. A partition draws about 37 mW on 0.0172 mm², so its density of
+about 2.1 W/mm² is the highest in the block *(est.)*.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a mux-D scan flop on a chain. A chain holds flops of one clock
+only. We plan at most 500 flops a chain against the limit of 600. The RTL
+fixes 12 chains in each slice and 12 at the top, 60 scan ports, numbered as
+in the interface specification (section "Test and clock ports").
+
+The slice is sized for ``QUEUE_DEPTH`` = 16, the largest accepted depth, so
+every accepted depth fits:
+
+==============================================  =========  =========
+Slice registers                                 Depth 16   Depth 8
+==============================================  =========  =========
+pseudo-LRU, 512 buckets x 3                     1,536      1,536
+S2 raw words, 8 x 64                            512        512
+request queue, 80 bits an entry                 1,280      640
+response queue, 96 bits an entry                1,536      768
+input and output registers, 81 + 97             178        178
+S1 and S2 request and control                   178        178
+S3 to S4 write data, address and response       175        175
+victim table, 4 x 12                            48         48
+credits, pointers, init, BIST, reset            100        100
+total *(est.)*                                  5,543      4,135
+flops a chain over 12 chains                    462        345
+==============================================  =========  =========
+
+At depth 16 the longest chain is about 462 flops, within the planned 500 and
+138 short of the limit. At depth 4 it is about 290.
+
+The top's estimate is less comfortable:
+
+========================================  ==============
+Top registers                             Flops *(est.)*
+========================================  ==============
+host port registers                       270
+DESTAGE first beat                        60
+commit tracking table, 32 entries         640 to 1,600
+crossbar queues, 3 streams x 4 slices x   1,920
+2 x 80
+spine and landing registers, 4 x 81 and   712
+4 x 97
+credits and arbiters                      52
+append engine                             350
+live-byte table pipeline and queues       720
+cleaner (victims, summary buffer, batch,  860
+fence, descriptor)
+AXI4 master registers                     390
+CSR, core side (load copies, counters,    300
+sticky bits)
+BIST controller, fail bits, resets        120
+total on clk                              6,300 to 7,350
+CSR, lite side                            380
+========================================  ==============
+
+The lite-side flops make one chain of their own. The clk flops then have 11
+chains, or 575 to 670 flops each *(est.)*, above the planned 500 and at or
+over the limit of 600. The first synthesis counts the flops. If the clk
+flops exceed 5,500, the top needs 16 chains (15 on clk), which widens
+``scan_in`` and ``scan_out`` to 64 and changes the chain numbering in the
+interface specification.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs ten operations a word (w0; r0,w1; r1,w0; r0,w1; r1,w0; r0). One
+controller in each slice tests its eight macros in parallel and one at the
+top tests its four in parallel, so the 2,048-word live-table macros set the
+time:
+
+==========================================  ============  =====================
+Item                                        Cycles        Arithmetic
+==========================================  ============  =====================
+slice controller, 256 words                 2,566         256 x 10 + 6
+top controller, 2,048 words                 20,486        2,048 x 10 + 6 element
+                                                          transitions and drain
+enable and done pipelines                   about 4       *(est.)*
+bist_done after bist_enable rises           about 20,490  limit 25,000, so
+                                                          4,510 cycles (18%) of
+                                                          margin
+==========================================  ============  =====================
+
+Estimates
+---------
+
+==================================================  ===================================
+Estimate                                            Replaced by
+==================================================  ===================================
+0.14 um² a cell, 24,000 cells a slice, 16,000 at    first synthesis of each level
+the top
+partition outline 101.0 x 170.4 um, die 212.1 x     first floorplan
+516.7 um, spine x ranges, bump counts
+SRAM timing (typical view, 10% derate)              none available, kept as estimate
+S2 margin, crossbar wire, credit loop               first placed timing
+clock insertion and skew budgets                    first clock tree
+logic power 50 mW                                   workload activity and power report
+flop counts and flops a chain                       first synthesis and scan stitching
+cleaning capacity (copy engine within 2L)           workload run with the cleaner
+                                                    active
+==================================================  ===================================
