@@ -1,0 +1,60 @@
+// Circular queue in flops with a separate slot write and tail advance.
+module lsc_slice_queue #(
+  parameter int WIDTH = 80,
+  parameter int DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             load,        // write the free slot at the tail
+  input  logic [WIDTH-1:0] load_data,
+  input  logic             push,        // keep that slot as the new tail entry
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic             empty
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam logic [PTR_W-1:0] LAST = PTR_W'(DEPTH - 1);
+
+  logic [WIDTH-1:0]   slots [DEPTH];
+  logic [PTR_W-1:0]   head;
+  logic [PTR_W-1:0]   tail;
+  logic [COUNT_W-1:0] count;
+
+  // STORAGE
+  // The slot is written whether or not it is kept, so that the late push
+  // decision only moves the pointer and never gates the data flops.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      slots[tail] <= load_data;
+    end
+  end
+
+  assign head_data = slots[head];
+  assign empty = (count == '0);
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end
+    else begin
+      if (push) begin
+        tail <= (tail == LAST) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        head <= (head == LAST) ? '0 : head + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end
+      else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+endmodule
