@@ -1,0 +1,42 @@
+// One 2048x39 live-table macro with its BIST input collar.
+module lsc_sram_2048x39 (
+  input  logic        clk,
+  input  logic        test_mode,    // holds the macro disabled
+
+  // FUNCTIONAL PORT
+  input  logic        ce,
+  input  logic        we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata,
+
+  // BIST COLLAR
+  input  logic        bist_select,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [10:0] bist_addr,
+  input  logic [38:0] bist_wdata
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [10:0] ram_addr;
+  logic [38:0] ram_wdata;
+
+  // INPUT MUXES
+  assign ram_ce = !test_mode && (bist_select ? bist_ce : ce);
+  assign ram_we = bist_select ? bist_we : we;
+  assign ram_addr = bist_select ? bist_addr : addr;
+  assign ram_wdata = bist_select ? bist_wdata : wdata;
+
+  // MACRO
+  fakeram7_2048x39 u_ram (
+    .rd_out  (rdata),
+    .addr_in (ram_addr),
+    .we_in   (ram_we),
+    .wd_in   (ram_wdata),
+    .clk     (clk),
+    .ce_in   (ram_ce)
+  );
+
+endmodule
