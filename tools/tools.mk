@@ -34,6 +34,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
 
 # EQUIVALENCE
-# $(call equiv_run,TOP,FILES,PARAMS,NETLIST,STAGES,CONSTANTS,REMOVED_PORTS,DIR)
-equiv_run = $(TOOLS_DIR)/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' \
+# $(call equiv_run,TOP,FILES,PARAMS,ODB,STAGES,HELD_INPUTS,REMOVED_PORTS,DIR):
+# the layout's netlist against the RTL, with held inputs as name=value.
+equiv_run = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
+	$(TOOLS_DIR)/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' \
 	'$(SYNTH_LIBS)' '$(THREADS)'
