@@ -20,5 +20,12 @@ set half_width [expr {[llength $pins] * 4 * $pitch / 2.0}]
 set_io_pin_constraint -pin_names $pins -region \
   bottom:[format %.3f [expr {$middle - $half_width}]]-[format %.3f [expr {$middle + $half_width}]]
 
-place_pin -pin_name clk -layer M5 -location [list $middle [expr {double([$die yMin]) / $dbu}]] \
-  -pin_size {0.048 0.4}
+# The clock pin goes on the M5 track nearest the middle.
+set clock_x ""
+foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+  if {$clock_x eq "" || abs($x - $middle * $dbu) < abs($clock_x - $middle * $dbu)} {
+    set clock_x $x
+  }
+}
+place_pin -pin_name clk -layer M5 -pin_size {0.024 0.084} \
+  -location [list [expr {$clock_x / double($dbu)}] [expr {[$die yMin] / double($dbu) + 0.042}]]
