@@ -1,0 +1,86 @@
+# PINS BY EDGE
+# Host ports on the west and memory ports on the east sit on M4 about the
+# spine's middle, clk and rst_n at the middle of the west edge. The
+# AXI4-Lite and test ports sit on M7 about the mouth of the south channel,
+# lite_clk at its middle, and run north over the south slices on M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+set slice_height 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
+    set slice_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    break
+  }
+}
+set spine_middle [expr {$die_height / 2.0}]
+set slot 0.192
+
+# Port names in the order given, bus bits from 0 up.
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        set bit 0
+        regexp {\[([0-9]+)\]$} $name -> bit
+        lappend found [list $bit $name]
+      }
+    }
+    if {![llength $found]} {
+      utl::error FLW 950 "No port matches $pattern."
+    }
+    foreach entry [lsort -integer -index 0 $found] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+# A row of pins on one edge, from a start along the edge, one slot apart.
+proc pin_row {names layer edge start step} {
+  set block [ord::get_db_block]
+  set east [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
+  set at $start
+  foreach name $names {
+    switch $edge {
+      west { set location [list 0 $at] }
+      east { set location [list $east $at] }
+      south { set location [list $at 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set at [expr {$at + $step}]
+  }
+}
+
+# WEST: host ports
+set lookup [ports {lookup_req_valid lookup_req_ready lookup_req_tag* lookup_req_data*
+  lookup_rsp_valid lookup_rsp_tag* lookup_rsp_data*}]
+set commit [ports {commit_req_valid commit_req_ready commit_req_tag* commit_req_data*
+  commit_rsp_valid commit_rsp_tag* commit_rsp_data*}]
+pin_row clk M4 west $spine_middle $slot
+pin_row rst_n M4 west [expr {$spine_middle - $slot}] $slot
+pin_row $lookup M4 west [expr {$spine_middle + 2 * $slot}] $slot
+pin_row $commit M4 west [expr {$spine_middle - 2 * $slot}] -$slot
+
+# EAST: AXI4 master and copy descriptors
+set memory [ports {m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r* copy_*}]
+pin_row $memory M4 east [expr {$spine_middle - [llength $memory] * $slot / 2.0}] $slot
+
+# SOUTH: AXI4-Lite, lite clock and test ports
+set middle [expr {$die_width / 2.0}]
+set lite_west [ports {s_axil_aw* s_axil_w* s_axil_b*}]
+set lite_east [ports {s_axil_ar* s_axil_r*}]
+set test_west [ports {scan_in* test_mode scan_enable bist_enable}]
+set test_east [ports {bist_done bist_fail scan_out*}]
+pin_row lite_clk M7 south $middle $slot
+pin_row lite_rst_n M7 south [expr {$middle + $slot}] $slot
+pin_row [lreverse $lite_west] M7 south [expr {$middle - $slot}] -$slot
+pin_row $lite_east M7 south [expr {$middle + 2 * $slot}] $slot
+pin_row [lreverse $test_west] M7 south [expr {$middle - ([llength $lite_west] + 1) * $slot}] -$slot
+pin_row $test_east M7 south [expr {$middle + ([llength $lite_east] + 2) * $slot}] $slot

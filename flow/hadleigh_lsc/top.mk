@@ -1,0 +1,45 @@
+# HADLEIGH_LSC
+# The top level takes the slice as a hardened block, so the slice's own RTL
+# stays out of the top's synthesis, which reads the slice's timing view.
+TOP_SLICE_VIEWS  := $(BUILD)/hadleigh_lsc/slice
+TOP_SLICE_SOURCE ?= build/lsc_index_slice/3_place_dp.odb
+TOP_MACROS       := fakeram7_2048x39
+TOP_MACRO_LIBS   := $(foreach name,$(TOP_MACROS),$(KIT_LIB_DIR)/$(name).lib)
+TOP_MACRO_LEFS   := $(foreach name,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
+
+hadleigh_lsc_FILES := $(filter-out rtl/lsc_index_slice.sv,$(shell sed -e 's/#.*//' rtl/files_top.f 2>/dev/null))
+hadleigh_lsc_PARAMS ?=
+$(eval $(call level,hadleigh_lsc,top))
+
+# SLICE VIEWS
+# The slice's abstract and one timing view a corner, each corner in a session
+# of its own, from the slice's latest placed or routed database. The database
+# is named by its relative path, which no rule makes, so the views follow its
+# date and the top never starts the slice's own flow. The stamp changes only
+# with the views' content.
+TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/lsc_index_slice.lef \
+	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib $(TOP_SLICE_VIEWS)/lsc_index_slice_fast.lib
+
+.PHONY: slice-views
+slice-views: $(TOP_SLICE_VIEWS)/views.stamp
+
+$(TOP_SLICE_VIEWS)/lsc_index_slice_%.lib: $(TOP_SLICE_SOURCE) flow/hadleigh_lsc/slice_views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(@D) SLICE_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIBS='$(if $(filter slow,$*),$(call kit_libs,SS),$(call kit_libs,FF)) $(MACRO_LIBS)' \
+	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/slice_views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TOP_SLICE_VIEWS)/lsc_index_slice.lef: $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+
+$(TOP_SLICE_VIEWS)/views.stamp: $(TOP_VIEW_FILES) FORCE
+	$(call stamp,views,$(TOP_VIEW_FILES))
+
+# The top's synthesis and layout read the spine's second SRAM and the slice.
+$(hadleigh_lsc_DIR)/synth/synth.v: $(TOP_SLICE_VIEWS)/views.stamp
+$(hadleigh_lsc_DIR)/synth/synth.v timing-top: \
+	private SYNTH_LIBS += $(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+$(hadleigh_lsc_DIR)/synth/synth.v: \
+	private SYNTH_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef
+hadleigh_lsc_SCRIPTS += $(TOP_VIEW_FILES)
+hadleigh_lsc_LAYOUT += SLICE_VIEWS=$(TOP_SLICE_VIEWS)
