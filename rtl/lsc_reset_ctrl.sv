@@ -1,0 +1,70 @@
+// Reset pipelines of the core and lite domains and a registered copy for each unit.
+module lsc_reset_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       bist_enable,
+  input  logic       lite_clk,
+  input  logic       lite_rst_n,
+
+  // CORE DOMAIN
+  output logic       port_block,       // first stage of reset or BIST, gates the handshakes
+  output logic       lookup_rst,
+  output logic       commit_rst,
+  output logic       crossbar_rst,
+  output logic       merge_rst,
+  output logic       control_rst,
+  output logic       bist_status_rst,  // core reset alone, keeps the BIST result across BIST
+  output logic [3:0] slice_rst_n,
+  output logic       segment_rst,
+  output logic       bist_active,
+
+  // LITE DOMAIN
+  output logic       lite_block,       // first stage of lite reset, gates the AXI4-Lite ready signals
+  output logic       csr_rst
+);
+
+  logic core_stage1;
+  logic core_stage2;
+  logic bist_stage1;
+  logic bist_stage2;
+  logic hold;
+  logic lite_stage1;
+  logic lite_stage2;
+
+  // CORE PIPELINE
+  always_ff @(posedge clk) begin
+    core_stage1 <= !rst_n;
+    core_stage2 <= core_stage1;
+    bist_stage1 <= bist_enable;
+    bist_stage2 <= bist_stage1;
+    port_block <= !rst_n || bist_enable;
+  end
+
+  // BIST holds the functional logic as in reset. The slices take BIST
+  // through their own port, so their reset is the core reset alone.
+  assign hold = core_stage2 || bist_stage2;
+
+  // PER-UNIT COPIES
+  always_ff @(posedge clk) begin
+    lookup_rst <= hold;
+    commit_rst <= hold;
+    crossbar_rst <= hold;
+    merge_rst <= hold;
+    control_rst <= hold;
+    segment_rst <= hold;
+    bist_status_rst <= core_stage2;
+    bist_active <= bist_stage2;
+    for (int k = 0; k < 4; k++) begin
+      slice_rst_n[k] <= !core_stage2;
+    end
+  end
+
+  // LITE PIPELINE
+  always_ff @(posedge lite_clk) begin
+    lite_stage1 <= !lite_rst_n;
+    lite_stage2 <= lite_stage1;
+    csr_rst <= lite_stage2;
+    lite_block <= !lite_rst_n;
+  end
+
+endmodule
