@@ -412,7 +412,9 @@ module lsc_live_table
   assign result.entry = {p4_parity, p4_entry};
   assign result.ok = p4_ok;
 
-  assign busy = p1_valid || p2_valid || p3_valid || p4_valid;
+  // The sweep never stops, so its own operations do not count as work in flight.
+  assign busy = (p1_valid && (p1_op.kind != OP_SCAN)) || (p2_valid && (p2_op.kind != OP_SCAN))
+             || (p3_valid && (p3_op.kind != OP_SCAN)) || (p4_valid && (p4_kind != OP_SCAN));
 
   // BIST
   lsc_bist_march #(
