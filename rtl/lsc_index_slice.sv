@@ -89,7 +89,7 @@ module lsc_index_slice
   logic [1:0]  s2_stream;
   logic [15:0] s2_id;
   logic [8:0]  s2_bucket;
-  logic [31:0] s2_operand;
+  logic [21:0] s2_location;         // {segment, offset} operand
   logic [2:0]  s2_plru;
   logic        s2_follows;          // same bucket as the request one ahead
   logic [63:0] s2_write_entry;
@@ -168,7 +168,9 @@ module lsc_index_slice
   logic [7:0]       sram_ce;
   logic [7:0]       sram_we;
 
-  assign sram_wdata = init_write ? 64'd0 : store_entry;
+  // The write register holds zero whenever the decision stage is empty,
+  // which includes reset and the whole initialisation.
+  assign sram_wdata = store_entry;
 
   // Macro m = bank*4 + way. A bank's four ways share the address, and a
   // write takes it from a read, which the issue stage has already held off.
@@ -318,15 +320,18 @@ module lsc_index_slice
   logic [2:0] plru_read;
   logic       plru_touch;
   logic [2:0] plru_next;
+  logic       plru_forward_valid;
+  logic [8:0] plru_forward_bucket;
+  logic [2:0] plru_forward_bits;
 
   lsc_slice_plru u_plru (
     .clk          (clk),
     .rst          (core_rst),
     .read_bucket  (s1_bucket),
     .read_bits    (plru_read),
-    .write        (s2_valid && plru_touch),
-    .write_bucket (s2_bucket),
-    .write_bits   (plru_next)
+    .write        (plru_forward_valid),
+    .write_bucket (plru_forward_bucket),
+    .write_bits   (plru_forward_bits)
   );
 
   always_ff @(posedge clk) begin
@@ -355,8 +360,8 @@ module lsc_index_slice
     s2_stream <= s1_stream;
     s2_id <= s1_id;
     s2_bucket <= s1_bucket;
-    s2_operand <= s1_operand;
-    s2_plru <= plru_read;
+    s2_location <= s1_operand[31:10];
+    s2_plru <= (plru_forward_valid && (plru_forward_bucket == s1_bucket)) ? plru_forward_bits : plru_read;
     s2_follows <= s2_valid && (s2_bucket == s1_bucket);
     s2_write_entry <= {(^write_body) ^ s1_operand[0], write_body};
     s2_move_parity <= ^s1_operand[31:10];
@@ -366,8 +371,6 @@ module lsc_index_slice
   // S3: DECISION
   logic [SEG_W-1:0] victims [NUM_VICTIMS];
   logic [SEG_W-1:0] expected_segment;
-  logic             plru_forward_valid;
-  logic [2:0]       plru_forward_bits;
   logic [2:0]       plru_current;
 
   logic [3:0]       result_status;
@@ -380,15 +383,17 @@ module lsc_index_slice
   logic [95:0]      result_data;
   logic [3:0]       cleared_ways;
 
-  assign expected_segment = (s2_opcode == SOP_DESTAGE) ? s2_operand[31:20] : victims[s2_id[4:3]];
+  assign expected_segment = (s2_opcode == SOP_DESTAGE) ? s2_location[21:10] : victims[s2_id[4:3]];
 
-  // The request one ahead wrote its pseudo-LRU bits at the edge that
-  // loaded this one, after this one read them, so its bits are forwarded.
+  // An update of the pseudo-LRU bits waits a cycle in the forwarding
+  // register before it reaches the flops, so that the decision stage does
+  // not drive all 512 buckets. The request two behind takes it at its read
+  // and the request one behind takes it here.
   assign plru_current = (s2_follows && plru_forward_valid) ? plru_forward_bits : s2_plru;
 
   lsc_slice_resolve u_resolve (
     .opcode       (s2_opcode),
-    .move_location (s2_operand[31:10]),
+    .move_location (s2_location),
     .bank         (s2_bucket[8]),
     .plru         (plru_current),
     .write_entry  (s2_write_entry),
@@ -418,7 +423,7 @@ module lsc_index_slice
       end
     end
     else if (s2_valid && (s2_opcode == SOP_SET_VICTIM)) begin
-      victims[s2_id[4:3]] <= s2_operand[31:20];
+      victims[s2_id[4:3]] <= s2_location[21:10];
     end
   end
 
@@ -469,6 +474,7 @@ module lsc_index_slice
   end
 
   always_ff @(posedge clk) begin
+    plru_forward_bucket <= s2_bucket;
     plru_forward_bits <= plru_next;
   end
 
@@ -486,7 +492,7 @@ module lsc_index_slice
     store_bank <= s2_bucket[8];
     store_way <= result_way;
     store_row <= s2_bucket[7:0];
-    store_entry <= result_entry;
+    store_entry <= s2_valid ? result_entry : 64'd0;
   end
 
   // S4: RESPONSE QUEUE AND OUTPUT REGISTER

@@ -35,6 +35,7 @@ module lsc_slice_issue
   logic                in_valid;
   logic [79:0]         in_data;
   logic [79:0]         head_data;
+  logic [8:0]          head_bucket;
   logic                queue_empty;
   logic                present;
   logic [8:0]          bucket;
@@ -62,7 +63,8 @@ module lsc_slice_issue
   // never takes a slot.
   lsc_slice_queue #(
     .WIDTH (80),
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (QUEUE_DEPTH),
+    .KEY_W (9)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
@@ -71,12 +73,15 @@ module lsc_slice_issue
     .push      (in_valid && !(queue_empty && issue)),
     .pop       (issue && !queue_empty),
     .head_data (head_data),
+    .head_key  (head_bucket),
     .empty     (queue_empty)
   );
 
   assign present = !queue_empty || in_valid;
   assign request = queue_empty ? in_data : head_data;
-  assign bucket = request[8:0];
+  // The hazard check takes the head's bucket from a flop, not through the
+  // read mux of the queue.
+  assign bucket = queue_empty ? in_data[8:0] : head_bucket;
   assign opcode = request[79:77];
 
   assign update = (opcode == SOP_WRITE) || (opcode == SOP_INVALIDATE) || (opcode == SOP_DESTAGE) || (opcode == SOP_RELOCATE);

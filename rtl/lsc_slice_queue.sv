@@ -1,7 +1,8 @@
 // Circular queue in flops with a separate slot write and tail advance.
 module lsc_slice_queue #(
   parameter int WIDTH = 80,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int KEY_W = 1       // low bits of the head entry kept in a register
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -10,6 +11,7 @@ module lsc_slice_queue #(
   input  logic             push,        // keep that slot as the new tail entry
   input  logic             pop,
   output logic [WIDTH-1:0] head_data,
+  output logic [KEY_W-1:0] head_key,    // same as head_data[KEY_W-1:0], from a flop
   output logic             empty
 );
 
@@ -21,6 +23,7 @@ module lsc_slice_queue #(
   logic [PTR_W-1:0]   head;
   logic [PTR_W-1:0]   tail;
   logic [COUNT_W-1:0] count;
+  logic [PTR_W-1:0]   second;
 
   // STORAGE
   // The slot is written whether or not it is kept, so that the late push
@@ -54,6 +57,25 @@ module lsc_slice_queue #(
       else if (pop && !push) begin
         count <= count - 1'b1;
       end
+    end
+  end
+
+  // HEAD KEY
+  // The key of the next head is taken from the entry behind the head, or
+  // from the entry loaded at this edge when there is none.
+  assign second = (head == LAST) ? '0 : head + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (count > COUNT_W'(1)) begin
+        head_key <= slots[second][KEY_W-1:0];
+      end
+      else begin
+        head_key <= load_data[KEY_W-1:0];
+      end
+    end
+    else if (empty) begin
+      head_key <= load_data[KEY_W-1:0];
     end
   end
 

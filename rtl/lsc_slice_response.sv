@@ -57,6 +57,7 @@ module lsc_slice_response #(
     .push      (result_valid && !(queue_empty && have_credit)),
     .pop       (have_credit && !queue_empty),
     .head_data (head_data),
+    .head_key  (),
     .empty     (queue_empty)
   );
 
