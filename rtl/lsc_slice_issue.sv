@@ -79,6 +79,7 @@ module lsc_slice_issue
 
   assign present = !queue_empty || in_valid;
   assign request = queue_empty ? in_data : head_data;
+
   // The hazard check takes the head's bucket from a flop, not through the
   // read mux of the queue.
   assign bucket = queue_empty ? in_data[8:0] : head_bucket;
