@@ -50,18 +50,18 @@ endef
 # LEVELS
 # $(call level,NAME,SHORT) makes synth-SHORT, floorplan-SHORT, place-SHORT,
 # dplace-SHORT and the checks of one level, with results in build/NAME.
-# NAME_FILES (default: designs/NAME.json, else rtl/files.f) and NAME_PARAMS
-# (name value ...) may be set before the call.
+# NAME_FILES (default: designs/NAME.json, else rtl/files_SHORT.f) and
+# NAME_PARAMS (name value ...) may be set before the call.
 level_files = $(or $($(1)_FILES),$(shell python3 -c 'import json; \
 	print(" ".join(f for f in json.load(open("designs/$(1).json"))["files"] if not f.startswith("tb/")))' \
-	2>/dev/null),$(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null))
+	2>/dev/null),$(shell sed -e 's/#.*//' rtl/files_$(2).f 2>/dev/null))
 
 define level
 $(1)_DIR     := $(BUILD)/$(1)
 $(1)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
 $(1)_SDC     := $(ROOT)/constraints/$(1)/flow.sdc
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
-$(1)_SOURCES := $$(call level_files,$(1))
+$(1)_SOURCES := $$(call level_files,$(1),$(2))
 $(1)_SCRIPTS := $$(wildcard flow/$(1)/* flow/common/* constraints/$(1)/*) tools/tools.mk
 $(1)_LAYOUT   = $$(LAYOUT_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs \
 	FLOW_ROOT=$(ROOT) LEVEL_SDC=$$($(1)_SDC)
