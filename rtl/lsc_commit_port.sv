@@ -400,28 +400,36 @@ module lsc_commit_port
   );
 
   // SLICE ANSWERS
+  // The slice returns the replaced, evicted or removed location in its old
+  // location field, and the entry's location in its location field.
   logic is_write;
+  logic is_invalidate;
   logic written;
   logic moved;
   logic located;
+  logic removed;
   logic reply_done;
   logic reply_success;
   logic [SEG_W-1:0] reply_segment;
   logic [LEN_W-1:0] reply_length;
   logic [63:0] reply_data;
   logic [HOST_TAG_W-1:0] reply_tag;
+  logic [LOC_W-1:0] reply_location;
 
   assign is_write = (tracked.kind == KIND_WRITE[1:0]);
+  assign is_invalidate = (tracked.kind == KIND_INVALIDATE[1:0]);
   assign written = (answer_status == ST_WRITE_NEW) || (answer_status == ST_REPLACED) || (answer_status == ST_EVICTED);
   assign moved = (answer_status == ST_REPLACED) || (answer_status == ST_EVICTED);
   assign located = written || (answer_status == ST_OK) || (answer_status == ST_STALE);
+  assign removed = is_invalidate && (answer_status == ST_OK);
+  assign reply_location = removed ? answer_old_location : (located ? answer_location : LOC_W'(0));
 
   // An answer waits while the local answer register has lost a cycle to the
   // slice answer register, so both share the output fairly.
   assign answer_take = answer_valid && !(local_valid && reply_valid) && !dec_full;
 
-  assign dec_push = answer_take && (is_write ? moved : ((tracked.kind == KIND_INVALIDATE[1:0]) && (answer_status == ST_OK)));
-  assign dec_new = is_write ? answer_old_location : answer_location;
+  assign dec_push = answer_take && ((is_write && moved) || removed);
+  assign dec_new = answer_old_location;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -435,7 +443,7 @@ module lsc_commit_port
 
   always_ff @(posedge clk) begin
     if (answer_take) begin
-      reply_data <= {answer_status, moved ? answer_old_location : LOC_W'(0), located ? answer_location : LOC_W'(0)};
+      reply_data <= {answer_status, (is_write && moved) ? answer_old_location : LOC_W'(0), reply_location};
       reply_tag <= tracked.tag;
       reply_success <= written;
       reply_segment <= tracked.segment;
