@@ -19,7 +19,7 @@ QUEUE_DEPTH       cells   registers  area (um2)     cells per chain
 ================  ======  =========  =============  ==================
 
 Areas include the eight SRAMs (5,504 um2 by their Liberty). A queue entry
-costs about 900 cells. The accepted depth nearest the plan's 24,000 cells is
+costs about 600 cells. The accepted depth nearest the plan's 24,000 cells is
 16, whose 5,549 flops still fit the 12 chains under the planned 500.
 
 Floorplan
@@ -61,7 +61,8 @@ Layout
 The placer packs the logic at 62% density towards the pins at the south edge,
 which leaves the channel beside the northmost SRAMs empty (picture in
 ``doc/img/lsc_index_slice_placed.png``). The routing estimate has its top 1%
-of tiles at 0.92 of the target. 2.9% of the cells are SLVT.
+of tiles at 0.92 of the target. Of the 17,285 placed cells (taps aside),
+0.9% are SLVT, 3.1% LVT and the rest RVT.
 
 Not checked
 -----------
