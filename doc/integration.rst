@@ -145,9 +145,9 @@ Test
 ============  ====================================================================
 Item          Use
 ============  ====================================================================
-scan          60 chains, ``scan_in[59:0]`` and ``scan_out[59:0]`` on the south edge.
-              Chains 0 to 11 are the top's, 12 + 12k to 23 + 12k are slice k's.
-              At most 600 flops a chain, mux-D flops, no compression.
+scan          60 chains, ``scan_in[59:0]`` and ``scan_out[59:0]`` on M7 on the south
+              edge. Chains 0 to 11 are the top's, 12 + 12k to 23 + 12k are slice
+              k's. At most 600 flops a chain, mux-D flops, no compression.
 test_mode     held high for the whole scan session. It keeps every SRAM
               disabled, so the ATPG treats the macros as black boxes.
 scan_enable   shift when high. Shift and capture both run on the 100 MHz
@@ -159,6 +159,10 @@ bist_done     high within 25,000 clk cycles of bist_enable rising, until
 bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
               name the failing macros, over AXI4-Lite.
 ============  ====================================================================
+
+The number of top chains is still open. The top's flop count estimated in
+the design plan (section "Scan") needs more than 12 chains, which would
+widen both scan buses. The first synthesis of the top settles it.
 
 While ``bist_enable`` is high the block behaves as in core reset. It drops
 any traffic in flight, so raising it in the field is a core reset for the
@@ -177,9 +181,9 @@ Item                                   Figure
 bumps of each rail                     50 um grid centred on the die, VDD and
                                        VSS offset by half a pitch in both
                                        directions, 16 um pads
-bumps on the estimated die             40 VDD, 33 VSS (212.1 x 516.7 um)
-top supply layers                      M9 straps under the bump columns,
-                                       M8 under the rows
+bumps on the current die               44 VDD, 40 VSS (197.10 x 520.56 um)
+top supply layers                      M8 and M9 mesh under the bumps, M7
+                                       straps across the die
 partition supply                       M6 straps at 5.4 um, as pins
 static IR drop                         3% of the supply on each rail, from
                                        the bumps to any cell: 2.5% top,
@@ -208,7 +212,8 @@ GDS                ``<level>.gds``                     both, the top with the
 LEF                ``<level>.lef``                     both, pins, obstructions
                                                        and supply pins
 Liberty            ``<level>_slow.lib``,               both, timing models at
-                   ``<level>_fast.lib``                the slow and fast corners
+                   ``<level>_typical.lib``,            the slow, typical and
+                   ``<level>_fast.lib``                fast corners
 netlist            ``<level>.v``                       both, final, with scan
 SPEF               ``<level>.spef``                    both, routed parasitics
 SDC                ``<level>.func.sdc``,               both, one for each mode

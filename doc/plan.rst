@@ -173,15 +173,19 @@ select
 ==============================================  =========
 
 The compare and select are about nine gate levels, about 350 ps at the slow
-corner, so the cycle keeps about 450 ps of margin *(est.)*. The SRAM has a
-typical timing view only, which is why its delay carries the 10% derate.
+corner, so the cycle keeps about 450 ps of margin *(est.)*. The first placed
+slice, with ideal clocks, kept about 500 ps on these paths, and its worst path
+was in S3 instead (88 ps of slack from the bucket register through the
+victim choice to the response). The SRAM has a typical timing view only,
+which is why its delay carries the 10% derate.
 
 Credits and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A request credit travels from the slice's S0 through the slice's output
 register and the top's credit register before the top can send again, a loop
-of about five cycles *(est.)*. With ``QUEUE_DEPTH`` = 4 the top can send four
+of about five cycles, the same as the response credits' loop for which the
+top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top can send four
 requests every five cycles, 0.8 a cycle for one slice, against the sustained
 need of 0.375. Depth therefore sets only the burst that a slice absorbs
 while its bank or its response path is busy, and the sustained rate holds at
@@ -380,9 +384,9 @@ The die is a rectangle of three bands. The north band holds ``u_slice0``
 and ``u_slice1``, the middle band is the spine with the top logic and the
 four top macros, and the south band holds ``u_slice2`` and ``u_slice3``. The
 two partitions of a band sit flush with the die's west and east edges with a
-10 um channel between them (the limit is 12 um), and every partition abuts
-the spine. One partition master is placed four times so that its pin group
-always faces the spine:
+channel of 10.044 um between them (10 um rounded up to whole sites, the limit
+being 12 um), and every partition abuts the spine. One partition master is
+placed four times so that its pin group always faces the spine:
 
 =========  ===========  ===========  =======================================
 Instance   Position     Orientation  Spine-facing edge of the master
@@ -396,21 +400,36 @@ u_slice3   south-east   R180         north
 Partition
 ~~~~~~~~~
 
+The partition's outline follows from its cells and macros. The first
+synthesis of the slice replaced the cell estimate of 24,000 cells at
+0.14 um², and the average cell came out at 0.14 um² as assumed, but the
+count is lower:
+
+======================  ===========  ===========  ===========
+QUEUE_DEPTH             4            8            16
+======================  ===========  ===========  ===========
+cells                   13,301       16,142       20,406
+registers               3,421        4,133        5,549
+======================  ===========  ===========  ===========
+
+At the default depth of 8:
+
 ================================  =====================================
 Figure                            Arithmetic
 ================================  =====================================
-cells                             24,000 x 0.14 um² = 3,360 um² *(est.)*
+cells, scan flops included        2,679 um²
 macros                            8 x 16.72 x 42 um = 5,618 um²
-core area at 54%                  (3,360 + 5,618) / 0.54 = 16,626 um²
+core area at 54%                  (2,679 + 5,618) / 0.54 = 15,365 um²
 core height                       4 x 42 um = 168 um, rounded up to 623
                                   rows of 0.27 um = 168.21 um
-core width                        16,626 / 168.21 = 98.87 um *(est.)*
+core width                        15,365 / 168.21 = 91.37 um
 margin                            four rows, 1.08 um on every side
-partition outline                 101.0 x 170.4 um *(est.)*
+partition outline                 93.53 x 170.37 um
 ================================  =====================================
 
 The core height is exactly one column of four macros, so the height is fixed
-by the macros and only the width follows the synthesized cell area. The
+by the macros and only the width follows the cell area. At depth 16 the cells
+take about 3,510 um² and the core widens to about 100.5 um *(est.)*. The
 eight macros stand in two columns along the west and east core edges, pins
 facing the logic between them. The west column is mirrored (MY) and the east
 column is R0, because the macros have their pins on one long edge. Ways 0 and
@@ -423,48 +442,90 @@ the middle of the spine-facing edge, on M5 at four tracks a pin
 (0.192 um), so the group is 41.7 um wide, and ``clk`` is exactly at the
 middle. The partition routes on M1 to M6 and presents its supply on M6.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A port path runs from a register in the spine to a register in the slice, or
+back, with only wire between, so it owns the whole period less the setup
+uncertainty (1,081 ps). We cut it at the partition pin and give the side
+outside the slice 40% of the period, for inputs and outputs alike. Delays
+count from the mean clock arrival at the slice's registers, so the skew
+between the levels falls to the outside share.
+
+=================  ===============  ================  ============
+Mode               input max (ps)   output max (ps)   minimum (ps)
+=================  ===============  ================  ============
+func, bist         444              444               0
+shift (10 ns)      4,000            4,000             0
+=================  ===============  ================  ============
+
+=========================================  ==========  =====================
+Outside share of an input                  ps          Note
+=========================================  ==========  =====================
+spine register, clock to output            80          SS, 5% late derate
+wire up to 60 um on M4 and M5, one         100
+repeater
+skew between the levels                    100         the flat limit
+total                                      280         of 444
+=========================================  ==========  =====================
+
+Inside, the slice keeps 637 ps (1,081 less 444) for the port buffer, the wire
+to its register, the scan mux and the setup time, which took about 150 ps in
+the first placed slice. Outputs are the mirror image. Hold inside the slice is
+repaired against a launch at the mean arrival, and hold at the spine's
+registers is the top's own check. The same figures stand in the slice's
+constraints and in its sign-off configuration, and the top's constraints for
+the paths to and from the slice pins must fit inside the outside share.
+
 Spine
 ~~~~~
 
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
-spine height                   166.6 um live-table macro + 2 x 4.7 um =
-                               176 um
-spine width                    die width, 212.1 um *(est.)*
+spine height                   166.6 um live-table macro + 2 x 6.5 um,
+                               rounded up to 666 rows = 179.82 um
+spine width                    die width, 197.10 um
 top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
                                8,178 um²
 top cells                      16,000 x 0.14 um² = 2,240 um² *(est.)*
-spine utilization              (2,240 + 8,178) / 37,320 = 28% *(est.)*
+spine utilization              (2,240 + 8,178) / 35,443 = 29% *(est.)*
 =============================  ============================================
 
-The spine's height is set by the live-table macros, and the 4.7 um above and
-below each holds its 2 um halo and a band of top routing along the partition
-edges. Its low utilization is the price of the three-band outline, and it
-leaves room for the crossbar's queues and for buffering the wires that cross
-the spine.
+The spine's height is set by the live-table macros. The 6.5 um above and
+below them hold the registers beside the pin groups of the slices and the
+slice buses that run along the spine. Its low utilization is the price of
+the three-band outline, and it leaves room for the crossbar's queues and for
+buffering the wires that cross the spine.
 
 From west to east the spine holds:
 
-===========  ============================================================
-x (um)       Content *(est.)*
-===========  ============================================================
-0 to 32      host port registers and commit tracking table
-32 to 92     hash, spine registers of slices 0 and 2 below and above their
-             pin groups (centred at x = 50.5)
-92 to 120    crossbar, centred at x = 106 between the four pin groups
-120 to 171   live-table macros side by side, pins facing a 10 um logic
-             column between them
-171 to 192   append engine, with the two staging macros standing in one
-             column
-192 to 212   cleaner, AXI4 master and descriptor logic, at the east pins
-===========  ============================================================
+================  ===========================================================
+x (um)            Content
+================  ===========================================================
+0 to 94.1         host port registers and commit tracking table at the west
+                  pins, then hash and crossbar, with the registers of slices 0
+                  and 2 below and above their pin groups (x 25.9 to 67.6)
+94.1 to 154.8     live-table macros, west one MY and east one R0, pins facing
+                  a 20 um logic column centred at x = 124.4
+156.8 to 173.5    the two staging macros, stacked about the spine's middle,
+                  MY so that their pins face east
+173.5 to 197.1    cleaner, AXI4 master and descriptor logic, at the east pins
+================  ===========================================================
 
-The pin groups of slices 1 and 3 are centred at x = 161.6 and so lie over
-the live-table block. Their nets run on M5 to M7 over the macros, which
-block M1 to M4 only, to the spine registers at the crossbar's east side,
-about 40 um away. The CSR block sits at the south side of the spine above the
-south channel, and the BIST controller beside it.
+The live-table column stands halfway between the spine's centre and the pin
+groups of slices 1 and 3 (x = 0.75 · die width − 0.25 · partition width).
+With partitions narrower than about 111 um this puts the west live-table
+macro a few um west of the centre (4.4 um at 93.53 um), so the crossbar
+settles just west of the live-table block instead of at the exact centre.
+Its arms are then about 30 um to the pin groups of slices 0 and 2 and about
+70 um to those of slices 1 and 3 *(est.)*. The pin groups of slices 1 and 3
+(x 129.5 to 171.2) lie over the east live-table macro and the staging
+macros. Their registers sit in the 6.5 um strips next to the pins, and the
+buses run west along the strips and over the macros on M5 to M7, which the
+macros leave free (they block M1 to M4 only). The CSR block sits at the
+south side of the spine above the south channel, and the BIST controller
+beside it.
 
 Die
 ~~~
@@ -472,65 +533,67 @@ Die
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
-die width                      2 x 101.0 + 10 = 212.1 um *(est.)*
-die height                     2 x 170.4 + 176 = 516.7 um *(est.)*
-die area                       109,600 um² *(est.)*
-placed area                    4 x 8,978 + 2,240 + 8,178 = 46,330 um²,
-                               42% of the die *(est.)*
-channels                       two, 10 x 170.4 um, between the partitions
-                               of each band
+die width                      2 x 93.53 + 10.044 = 197.10 um
+die height                     2 x 170.37 + 179.82 = 520.56 um
+die area                       102,600 um²
+placed area                    4 x 8,297 + 2,240 + 8,178 = 43,606 um²,
+                               43% of the die *(est.)*
+channels                       two, 10.044 x 170.37 um, between the
+                               partitions of each band
 =============================  ============================================
 
-The top routes signals on M1 to M7 and its supply on M8 and M9. Over the
-partitions it has M7 only.
+The die follows the partition's width, so it changes with ``QUEUE_DEPTH``
+and with every resynthesis of the slice. At depth 16 it is about 211 um wide
+*(est.)*. The top routes signals on M1 to M7 and its supply on M7 to M9.
+Over the partitions it has M7 only.
 
 Pins
 ~~~~
 
 Pin counts are taken from the port lists of ``hadleigh_lsc`` and
-``lsc_index_slice``.
+``lsc_index_slice``. Every top pin has a slot of 0.192 um.
 
 =================  =====  ==========================================  ========
 Edge               Pins   Ports                                       Span
 =================  =====  ==========================================  ========
 west               328    lookup 163, commit 163, clk and rst_n       63 um
 east               492    AXI4 master 394, copy descriptors 98        94.5 um
-south              241    AXI4-Lite 114, lite_clk and lite_rst_n,     see text
+south              241    AXI4-Lite 114, lite_clk and lite_rst_n,     46.3 um
                           test 125 (scan 120)
 total              1,061
 partition edge     218    requests 82, responses 98, clk and rst_n,   41.7 um
                           test 36
 =================  =====  ==========================================  ========
 
-West and east pins stand on the spine's part of the edge (176 um), on M4 and
-M6 at 0.192 um a pin, centred on the spine's mid-height with ``clk`` and
-``rst_n`` at the middle of the west group. The partitions own M1 to M6 in
-their bands, so no west or east pin can stand beside a partition.
+West and east pins stand on M4 within the spine's part of the edge
+(179.8 um), centred on the spine's mid-height. On the west ``clk`` is at the
+middle with ``rst_n`` below it, the lookup port above and the commit port
+below. The partitions own M1 to M6 in their bands, so no west or east pin can
+stand beside a partition.
 
-The south edge is narrower for pins, because the top may use only M7 over
-the south partitions. The 10 um channel mouth holds about 100 pins on M5 at
-two tracks a pin. The others stand on M7 at two tracks a pin (0.128 um) on
-both sides of the mouth, in about 18 um, and run north on M7 over the south
-partitions to the spine. The AXI4-Lite pins and ``lite_clk`` take the mouth,
-next to the CSR block, and the scan and BIST pins take M7.
+The south pins stand on M7 about the mouth of the south channel, with
+``lite_clk`` at the middle, the AXI4-Lite port next to it on both sides and
+the test ports outside that. The row is wider than the 10 um mouth, and the
+top may use only M7 over the south partitions, so the south nets run north
+on M7 over ``u_slice2`` and ``u_slice3`` to the spine (about 170 um).
 
 Clocking
 --------
 
 ``clk`` enters at the west pin on the spine's mid-height and runs to the
-spine centre, from where an H of equal arms reaches the four partition clock
-pins at the middle of each spine-facing edge. Each partition builds its own
-tree from that pin. Macro clock pins hang on the register tree. Top sinks,
-flops and macros alike, are balanced to the partitions' sinks.
+spine's centre, from where an H of equal arms reaches the four partition
+clock pins at the middle of each spine-facing edge. Each partition builds its
+own tree from that pin. Macro clock pins hang on the register tree. Top
+sinks, flops and macros alike, are balanced to the partitions' sinks.
 
 ==========================================  =========  ==========================
 Segment                                     Budget     Arithmetic
 ==========================================  =========  ==========================
-west pin to a partition clock pin           200 ps     106 um to the centre +
-                                                       144 um of arm = 250 um
-inside a partition, pin to sinks            250 ps     4,100 to 5,500 sinks
+west pin to a partition clock pin           200 ps     99 um to the centre +
+                                                       142 um of arm = 240 um
+inside a partition, pin to sinks            250 ps     3,400 to 5,500 sinks
                                                        and 8 macros on
-                                                       101 x 170 um
+                                                       94 x 170 um
 insertion to any flop or macro              450 ps     200 + 250
 cap, every mode                             600 ps     150 ps of margin
 skew within a partition                     40 ps      tree target
@@ -544,12 +607,13 @@ All budgets are at the slow corner *(est.)*. The cap of 600 ps matches the
 neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
 tree and is not spent on skew repair. The insertion delay of every sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
-100 ps limit.
+100 ps limit. The slice's port budget sets aside the whole 100 ps for skew
+between the levels, so the port paths close even at the limit.
 
-``lite_clk`` enters on the south edge beside the AXI4-Lite pins and feeds only
-the CSR block. Its tree is balanced to ``clk`` at the crossing registers, so
-that the two clocks stay phase-aligned inside the block as they are at the
-pins. Clock gates are ICG cells behind a wrapper with their test enable on
+``lite_clk`` enters at the middle of the south pin row and feeds only the
+CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
+the two clocks stay phase-aligned inside the block as they are at the pins.
+Clock gates are ICG cells behind a wrapper with their test enable on
 ``scan_enable``.
 
 Resets
@@ -571,8 +635,9 @@ limit of 3% of the supply is shared between the levels:
 =========  =========  ==========  ===============================================
 Level      Share      At 0.7 V    Path
 =========  =========  ==========  ===============================================
-top        2.5%       17.5 mV     bumps, M9 and M8 straps, down to the partitions'
-                                  M6 supply pins and to the top's own cells
+top        2.5%       17.5 mV     bumps, M9, M8 and M7 mesh, down to the
+                                  partitions' M6 supply pins and to the top's
+                                  own cells
 partition  0.5%       3.5 mV      M6 supply pins through M5 to M1 to each cell
 sum        3%         21 mV       the limit, on each rail
 =========  =========  ==========  ===============================================
@@ -583,21 +648,20 @@ then through the partition's own grid, so its supply is the bump voltage less
 the top's drop at the pins less the partition's drop from the pins. Each
 level is checked alone: the partition with ideal supply at its pins, the top
 with each partition as its current drawn at its pins. The top gets the larger
-share because it carries all of the block's current on two layers over up to
-35 um from the nearest bump. A partition's supply pins are its M6 straps at
-5.4 um across its whole area, so its own current only runs down the via
-stack and a few um along the rails.
+share because it carries all of the block's current over up to 35 um from
+the nearest bump. A partition's supply pins are its M6 straps at 5.4 um
+across its whole area, so its own current only runs down the via stack and a
+few um along the rails.
 
-Bumps of each rail stand on a 50 um grid centred on the die, the two rails
+The top's grid has M7 straps at 10.688 um across the whole die, which take
+the partitions' M6 pins through vias, and a mesh of M8 at 10 um and M9 at
+8 um under the bumps. Bumps of each rail stand on a 50 um grid, the two rails
 offset by half a pitch in both directions, so that every VSS bump sits
-between four VDD bumps and the reverse. VDD bumps are at odd multiples of
-25 um from the die centre and VSS bumps at even multiples, in both
-coordinates, and a 16 um pad must lie wholly inside the die. On the estimated
-die of 212.1 x 516.7 um this gives 4 x 10 = 40 VDD bumps and 3 x 11 = 33 VSS
-bumps *(est.)*. The M9 straps run under the bump columns at 25 um, VDD and
-VSS alternating, and the M8 straps under the bump rows, so every bump lands
-on a strap of its own rail. Sign-off takes each bump as source points along
-the M9 strap under its pad.
+between four VDD bumps and the reverse. The combined 25 um pattern is
+centred on the die and every 16 um pad lies wholly inside it. On the die of
+197.10 x 520.56 um this gives 4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS
+bumps. Sign-off takes each bump as source points every 2 um along the M9
+straps of its own net under its pad.
 
 =====================================  ==============  ========================
 Consumer                               Power           Arithmetic
@@ -605,16 +669,16 @@ Consumer                               Power           Arithmetic
 slice macros                           112 mW          32 x 3.5 mW
 top staging macros                     7 mW            2 x 3.5 mW
 live-table macros                      12 mW           2 x 6 mW
-logic and clock tree                   about 50 mW     about 24,000 flops at
+logic and clock tree                   about 50 mW     about 25,000 flops at
                                        *(est.)*        about 2 fJ a cycle for
                                                        clock and flop, plus data
 total                                  about 181 mW    259 mA at 0.7 V, about
-                                       *(est.)*        6.5 mA a VDD bump
+                                       *(est.)*        6 mA a VDD bump
 =====================================  ==============  ========================
 
 The workload run of the testbench gives the activity that replaces the logic
-estimate. A partition draws about 37 mW on 0.0172 mm², so its density of
-about 2.1 W/mm² is the highest in the block *(est.)*.
+estimate. A partition draws about 37 mW on 0.0159 mm², so its density of
+about 2.3 W/mm² is the highest in the block *(est.)*.
 
 Test
 ----
@@ -628,7 +692,8 @@ fixes 12 chains in each slice and 12 at the top, 60 scan ports, numbered as
 in the interface specification (section "Test and clock ports").
 
 The slice is sized for ``QUEUE_DEPTH`` = 16, the largest accepted depth, so
-every accepted depth fits:
+every accepted depth fits. The count from the plan's registers agrees with
+the first synthesis within a few flops:
 
 ==============================================  =========  =========
 Slice registers                                 Depth 16   Depth 8
@@ -642,12 +707,13 @@ S1 and S2 request and control                   178        178
 S3 to S4 write data, address and response       175        175
 victim table, 4 x 12                            48         48
 credits, pointers, init, BIST, reset            100        100
-total *(est.)*                                  5,543      4,135
-flops a chain over 12 chains                    462        345
+total from the plan                             5,543      4,135
+total from synthesis                            5,549      4,133
+flops a chain over 12 chains                    463        345
 ==============================================  =========  =========
 
-At depth 16 the longest chain is about 462 flops, within the planned 500 and
-138 short of the limit. At depth 4 it is about 290.
+At depth 16 the longest chain is about 463 flops, within the planned 500 and
+137 short of the limit. At depth 4 it is 286.
 
 The top's estimate is less comfortable:
 
@@ -656,11 +722,11 @@ Top registers                             Flops *(est.)*
 ========================================  ==============
 host port registers                       270
 DESTAGE first beat                        60
-commit tracking table, 32 entries         640 to 1,600
+commit tracking table, 32 x 38            1,216
 crossbar queues, 3 streams x 4 slices x   1,920
 2 x 80
-spine and landing registers, 4 x 81 and   712
-4 x 97
+spine registers, 4 x 81                   324
+landing buffers, 4 x 7 x 84               2,352
 credits and arbiters                      52
 append engine                             350
 live-byte table pipeline and queues       720
@@ -670,16 +736,18 @@ AXI4 master registers                     390
 CSR, core side (load copies, counters,    300
 sticky bits)
 BIST controller, fail bits, resets        120
-total on clk                              6,300 to 7,350
+total on clk                              about 8,900
 CSR, lite side                            380
 ========================================  ==============
 
 The lite-side flops make one chain of their own. The clk flops then have 11
-chains, or 575 to 670 flops each *(est.)*, above the planned 500 and at or
-over the limit of 600. The first synthesis counts the flops. If the clk
-flops exceed 5,500, the top needs 16 chains (15 on clk), which widens
-``scan_in`` and ``scan_out`` to 64 and changes the chain numbering in the
-interface specification.
+chains, or about 810 each *(est.)*, well over the planned 500 and over the
+limit of 600. Even without the landing buffers the load is about 600 a
+chain. At 500 a chain the clk flops need 18 chains, and with the lite chain
+the top needs 19, which widens ``scan_in`` and ``scan_out`` from 60 to 67 and
+changes the chain numbering in the interface specification. At the limit of
+600 the least is 16 (64 scan ports). The first synthesis of the top gives the
+count that decides.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -707,15 +775,14 @@ Estimates
 ==================================================  ===================================
 Estimate                                            Replaced by
 ==================================================  ===================================
-0.14 um² a cell, 24,000 cells a slice, 16,000 at    first synthesis of each level
-the top
-partition outline 101.0 x 170.4 um, die 212.1 x     first floorplan
-516.7 um, spine x ranges, bump counts
+0.14 um² a cell and 16,000 cells at the top         first synthesis of the top
+spine contents by x, crossbar arms                  first placement of the top
 SRAM timing (typical view, 10% derate)              none available, kept as estimate
-S2 margin, crossbar wire, credit loop               first placed timing
+S2 margin, crossbar wire, credit loop               first placed and routed timing
 clock insertion and skew budgets                    first clock tree
 logic power 50 mW                                   workload activity and power report
-flop counts and flops a chain                       first synthesis and scan stitching
+top flop count and flops a chain                    first synthesis and scan stitching
+of the top
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
 ==================================================  ===================================
