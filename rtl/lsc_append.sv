@@ -107,6 +107,24 @@ module lsc_append
 
   assign alloc_req_ready = host_ready && enable;
 
+  // HOST OUTCOMES, registered once
+  logic               done_valid;
+  logic               done_success;
+  logic [SEG_W-1:0]   done_seg;
+  logic [LEN_W-1:0]   done_len;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+    end
+    else begin
+      done_valid <= host_done_valid;
+    end
+    done_success <= host_done_success;
+    done_seg <= host_done_seg;
+    done_len <= host_done_len;
+  end
+
   // FREE QUEUE, cleaner first
   assign clean_free_grant = clean_free_want && free_valid;
   assign host_free_grant = host_free_want && free_valid && !clean_free_want;
@@ -130,10 +148,10 @@ module lsc_append
     .free_want     (host_free_want),
     .free_grant    (host_free_grant),
     .free_seg      (free_seg),
-    .done_valid    (host_done_valid),
-    .done_seg      (host_done_seg),
-    .done_success  (host_done_success),
-    .done_len      (host_done_len),
+    .done_valid    (done_valid),
+    .done_seg      (done_seg),
+    .done_success  (done_success),
+    .done_len      (done_len),
     .dec_open      (dec_open[0]),
     .dec_closing   (dec_closing[0]),
     .dec_amount    (dec_amount),

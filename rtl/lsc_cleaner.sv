@@ -189,9 +189,22 @@ module lsc_cleaner
   logic              rsp_reloc;
   logic              rsp_reloc_ok;
 
-  assign rsp_status = clean_rsp_data[77:74];
-  assign rsp_slot = clean_rsp_data[82:81];
-  assign rsp_tag = clean_rsp_data[80:78];
+  logic              rsp_valid;
+  logic [95:0]       rsp_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end
+    else begin
+      rsp_valid <= clean_rsp_valid;
+    end
+    rsp_data <= clean_rsp_data;
+  end
+
+  assign rsp_status = rsp_data[77:74];
+  assign rsp_slot = rsp_data[82:81];
+  assign rsp_tag = rsp_data[80:78];
 
   // A status outside the four expected ones counts as a failed RELOCATE while any is
   // outstanding, else as a DEAD CHECK, so that no tag or count is left waiting.
@@ -201,7 +214,7 @@ module lsc_cleaner
     rsp_setv = 1'b0;
     rsp_reloc = 1'b0;
     rsp_reloc_ok = 1'b0;
-    if (clean_rsp_valid) begin
+    if (rsp_valid) begin
       if (rsp_status == ST_LIVE || rsp_status == ST_DEAD) begin
         rsp_check = 1'b1;
         rsp_live = (rsp_status == ST_LIVE);
@@ -257,7 +270,8 @@ module lsc_cleaner
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       drained[k] = s_failed[k] && ((s_state[k] == SLOT_RUN) || (s_state[k] == SLOT_SETV))
-                && (s_beats_out[k] == 5'd0) && (s_batch[k] == 5'd0) && (s_setv_ack[k] == s_setv_sent[k]);
+                && (s_beats_out[k] == 5'd0) && (s_batch[k] == 5'd0) && (s_setv_ack[k] == s_setv_sent[k])
+                && !(read_gap || (read_valid && (read_kind == READ_SUMMARY) && (read_slot == 2'(k))));
       for (int i = 0; i < SBD; i++) begin
         if ((3'(2'(i) - sb_head) < sb_count) && (sb_slot[i] == 2'(k))) begin
           drained[k] = 1'b0;
@@ -426,6 +440,10 @@ module lsc_cleaner
   logic [4:0]        burst;
   logic              poll_now;
   logic              summary_now;
+  logic              read_want_q;
+  logic [1:0]        read_pick_q;
+  logic [4:0]        burst_q;
+  logic              read_gap;
   logic [3:0]        busy_tags;
 
   always_comb begin
@@ -450,7 +468,7 @@ module lsc_cleaner
   end
 
   assign rows_left = rows_total[read_pick] - s_rows_req[read_pick];
-  assign credit_beats = (credits_used >= 6'(CREDITS)) ? 5'd0 : 5'((6'(CREDITS) - credits_used) >> 1);
+  assign credit_beats = (credits_used >= 6'(CREDITS - 1)) ? 5'd0 : 5'((6'(CREDITS - 1) - credits_used) >> 1);
 
   always_comb begin
     burst = (rows_left > 8'd8) ? 5'd8 : 5'(rows_left);
@@ -460,8 +478,23 @@ module lsc_cleaner
   end
 
   assign poll_now = (!read_valid || read_ready) && (phase == PH_POLL) && !poll_out;
-  assign summary_now = (!read_valid || read_ready) && !poll_now && read_want && (burst != 5'd0)
-                    && (credits_used <= 6'(CREDITS - 2));
+  // The choice of the next summary read is registered to keep it off the issue path. A
+  // cycle is left out after each read so that the choice sees the counts it changed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_want_q <= 1'b0;
+      read_gap <= 1'b0;
+    end
+    else begin
+      read_want_q <= read_want && (burst != 5'd0);
+      read_gap <= summary_now;
+    end
+    read_pick_q <= read_pick;
+    burst_q <= burst;
+  end
+
+  assign summary_now = (!read_valid || read_ready) && !poll_now && read_want_q && !read_gap
+                    && (s_state[read_pick_q] == SLOT_RUN) && !s_failed[read_pick_q];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -482,10 +515,10 @@ module lsc_cleaner
     end
     else if (summary_now) begin
       read_kind <= READ_SUMMARY;
-      read_slot <= read_pick;
-      read_seg <= s_seg[read_pick];
-      read_row <= s_rows_req[read_pick][6:0];
-      read_beats <= burst;
+      read_slot <= read_pick_q;
+      read_seg <= s_seg[read_pick_q];
+      read_row <= s_rows_req[read_pick_q][6:0];
+      read_beats <= burst_q;
     end
   end
 
@@ -493,15 +526,32 @@ module lsc_cleaner
   logic              sb_push;
   logic              beat_back;
   logic              beat_fail;
+  logic [1:0]        beat_slot;
   logic              poll_back;
+  logic              poll_error;
+  logic [5:0]        poll_word;
   logic              poll_match;
   logic [2:0]        sb_count_next;
 
-  assign beat_back = r_valid && (r_kind == READ_SUMMARY);
-  assign beat_fail = beat_back && r_error;
-  assign sb_push = beat_back && !r_error && !s_failed[r_slot];
-  assign poll_back = r_valid && (r_kind == READ_POLL);
-  assign poll_match = poll_back && !r_error && (r_data[5:0] == seq) && (phase == PH_POLL);
+  // Only the buffer write sees the read channel directly, the counters follow a cycle later.
+  assign sb_push = r_valid && (r_kind == READ_SUMMARY) && !r_error && !s_failed[r_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_back <= 1'b0;
+      poll_back <= 1'b0;
+    end
+    else begin
+      beat_back <= r_valid && (r_kind == READ_SUMMARY);
+      poll_back <= r_valid && (r_kind == READ_POLL);
+    end
+    beat_fail <= r_valid && (r_kind == READ_SUMMARY) && r_error;
+    beat_slot <= r_slot;
+    poll_error <= r_error;
+    poll_word <= r_data[5:0];
+  end
+
+  assign poll_match = poll_back && !poll_error && (poll_word == seq) && (phase == PH_POLL);
   assign sb_count_next = sb_count + 3'(sb_push) - 3'(sb_pop);
   assign r_space_next = (sb_count_next < 3'(SBD));
 
@@ -525,7 +575,7 @@ module lsc_cleaner
         sb_second <= 1'b1;
       end
       sb_count <= sb_count_next;
-      beats_out <= beats_out + (summary_now ? 6'(burst) : 6'd0) - 6'(beat_back);
+      beats_out <= beats_out + (summary_now ? 6'(burst_q) : 6'd0) - 6'(beat_back);
     end
   end
 
@@ -805,7 +855,7 @@ module lsc_cleaner
     else begin
       reloc_seg <= b_seg[reloc_sel];
       reloc_success <= rsp_reloc_ok;
-      reloc_len <= clean_rsp_data[7:0];
+      reloc_len <= rsp_data[7:0];
     end
   end
 
@@ -831,8 +881,8 @@ module lsc_cleaner
 
   assign finish_now = finish_want && !(reloc_answer && rsp_reloc_ok) && ((dq_count + relocs_out) < 3'(DECQ));
   assign dq_push = (reloc_answer && rsp_reloc_ok && (phase == PH_RELOCATE)) || finish_now;
-  assign dq_push_seg = finish_now ? s_seg[finish_slot] : clean_rsp_data[29:18];
-  assign dq_push_amount = finish_now ? 11'd0 : 11'(clean_rsp_data[7:0]) + 11'd1;
+  assign dq_push_seg = finish_now ? s_seg[finish_slot] : rsp_data[29:18];
+  assign dq_push_amount = finish_now ? 11'd0 : 11'(rsp_data[7:0]) + 11'd1;
   assign dec_valid = (dq_count != 3'd0);
   assign dec_seg = dq_seg[dq_head];
   assign dec_amount = dq_amount[dq_head];
@@ -877,10 +927,10 @@ module lsc_cleaner
     else begin
       for (int k = 0; k < SLOTS; k++) begin
         // per-slot counters
-        s_beats_out[k] <= s_beats_out[k] + ((summary_now && (read_pick == 2'(k))) ? burst : 5'd0)
-                        - 5'(beat_back && (r_slot == 2'(k)));
-        if (summary_now && (read_pick == 2'(k))) begin
-          s_rows_req[k] <= s_rows_req[k] + 8'(burst);
+        s_beats_out[k] <= s_beats_out[k] + ((summary_now && (read_pick_q == 2'(k))) ? burst_q : 5'd0)
+                        - 5'(beat_back && (beat_slot == 2'(k)));
+        if (summary_now && (read_pick_q == 2'(k))) begin
+          s_rows_req[k] <= s_rows_req[k] + 8'(burst_q);
         end
         if (send_check && (head_slot == 2'(k))) begin
           s_fetched[k] <= s_fetched[k] + 9'd1;
@@ -930,7 +980,7 @@ module lsc_cleaner
         end
 
         // failures
-        if ((beat_fail && (r_slot == 2'(k))) || (abandon && ((s_state[k] == SLOT_RUN) || (s_state[k] == SLOT_SETV)))) begin
+        if ((beat_fail && (beat_slot == 2'(k))) || (abandon && ((s_state[k] == SLOT_RUN) || (s_state[k] == SLOT_SETV)))) begin
           s_failed[k] <= 1'b1;
         end
       end
