@@ -113,7 +113,7 @@ $$($(1)_DIR)/%.def: $$($(1)_DIR)/%.odb
 	@DB_IN=$$< DEF_OUT=$$@ $$(LAYOUT_TCL) $(ROOT)/flow/common/write_def.tcl > $$@.log 2>&1
 
 # CHECKS
-.PHONY: equiv-$(2) early-$(2) check-floorplan-$(2) check-floorplan-bad-$(2) timing-$(2) picture-$(2)
+.PHONY: equiv-$(2) early-$(2) timing-$(2) picture-$(2)
 
 # Equivalence of the placed, stitched netlist with the RTL, scan held off.
 equiv-$(2): $$($(1)_DIR)/3_place_gp.odb
@@ -122,16 +122,6 @@ equiv-$(2): $$($(1)_DIR)/3_place_gp.odb
 
 early-$(2): $$($(1)_DIR)/3_place_gp.def
 	signoff run signoff/$(1).toml --early $$<
-
-check-floorplan-$(2): $$($(1)_DIR)/3_place_gp.def
-	LEFS='$$(KIT_LEFS)' DEF=$$< CONFIG=$$($(1)_CONFIG) PACKAGE=rtl/lsc_pkg.sv \
-		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(note|FAULT|FLOORPLAN|Error)'
-
-# The check must refuse a west SRAM that is not mirrored.
-check-floorplan-bad-$(2): $$($(1)_DIR)/3_place_gp.def
-	! LEFS='$$(KIT_LEFS)' DEF=$$< CONFIG=$$($(1)_CONFIG) PACKAGE=rtl/lsc_pkg.sv \
-		CASE=tests/cases/floorplan_unmirrored_macro.tcl \
-		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(FAULT|FLOORPLAN|Error)'
 
 # Slow-corner timing of the detailed placement in each mode and in the flow's SDC.
 timing-$(2): $$($(1)_DIR)/3_place_dp.odb
@@ -150,6 +140,18 @@ endef
 # LSC_INDEX_SLICE
 lsc_index_slice_PARAMS ?=
 $(eval $(call level,lsc_index_slice,slice))
+
+# Floorplan and scan targets of the slice, held on its placed DEF.
+SLICE_CHECK = LEFS='$(KIT_LEFS)' DEF=$< CONFIG=$(lsc_index_slice_CONFIG) PACKAGE=rtl/lsc_pkg.sv \
+	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1
+
+.PHONY: check-floorplan-slice check-floorplan-bad-slice
+check-floorplan-slice: $(lsc_index_slice_DIR)/3_place_gp.def
+	$(SLICE_CHECK) | grep -E '^(note|FAULT|FLOORPLAN|Error)'
+
+# The check must refuse a west SRAM that is not mirrored.
+check-floorplan-bad-slice: $(lsc_index_slice_DIR)/3_place_gp.def
+	! CASE=tests/cases/floorplan_unmirrored_macro.tcl $(SLICE_CHECK) | grep -E '^(FAULT|FLOORPLAN|Error)'
 
 # HADLEIGH_LSC
 include flow/hadleigh_lsc/top.mk

@@ -15,7 +15,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} continue
+  if {[$master getName] ne "fakeram_256x64"} continue
   if {![regexp {u_sram_b([0-9]+)_w([0-9]+)} [$inst getName] -> bank way]} {
     utl::error FLW 901 "Macro [$inst getName] has no bank and way in its name."
   }
