@@ -64,6 +64,10 @@ which leaves the channel beside the northmost SRAMs empty (picture in
 of tiles at 0.92 of the target. Of the 17,285 placed cells (taps aside),
 0.9% are SLVT, 3.1% LVT and the rest RVT.
 
+At depth 16 the core grows to 100.6 x 168.2 um, the longest chain holds 463
+flops, and placed setup holds +80.8 ps, the worst path now from
+``s2_expected_offset`` to ``store_entry``. The depth costs area, not speed.
+
 Not checked
 -----------
 
