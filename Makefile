@@ -50,11 +50,12 @@ endef
 # LEVELS
 # $(call level,NAME,SHORT) makes synth-SHORT, floorplan-SHORT, place-SHORT,
 # dplace-SHORT and the checks of one level, with results in build/NAME.
-# NAME_FILES (default: designs/NAME.json, else rtl/files_SHORT.f) and
+# NAME_FILES (default: rtl/files_SHORT.f, else designs/NAME.json) and
 # NAME_PARAMS (name value ...) may be set before the call.
-level_files = $(or $($(1)_FILES),$(shell python3 -c 'import json; \
+level_files = $(or $($(1)_FILES),$(shell sed -e 's/#.*//' rtl/files_$(2).f 2>/dev/null),\
+	$(shell python3 -c 'import json; \
 	print(" ".join(f for f in json.load(open("designs/$(1).json"))["files"] if not f.startswith("tb/")))' \
-	2>/dev/null),$(shell sed -e 's/#.*//' rtl/files_$(2).f 2>/dev/null))
+	2>/dev/null))
 
 define level
 $(1)_DIR     := $(BUILD)/$(1)
