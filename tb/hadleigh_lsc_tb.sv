@@ -1,0 +1,1638 @@
+`timescale 1ns/1ps
+module hadleigh_lsc_tb;
+  import lsc_pkg::*;
+  import lsc_ref_model::*;
+  import lsc_tb_pkg::*;
+
+  // CLOCKS
+  // Both clocks come from one process, so every lite edge is also a clk edge
+  // and flops of either domain sample before any of them update.
+  real  period_ns;
+  logic clk      = 1'b0;
+  logic lite_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever begin
+      #(period_ns / 2.0);
+      clk      = 1'b1;
+      lite_clk = 1'b1;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+      #(period_ns / 2.0);
+      clk      = 1'b1;
+      lite_clk = 1'b0;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // DUT
+  logic          rst_n;
+  logic          lite_rst_n;
+  logic          lookup_req_valid, lookup_req_ready;
+  logic [63:0]   lookup_req_data;
+  logic [15:0]   lookup_req_tag;
+  logic          lookup_rsp_valid;
+  logic [63:0]   lookup_rsp_data;
+  logic [15:0]   lookup_rsp_tag;
+  logic          commit_req_valid, commit_req_ready;
+  logic [63:0]   commit_req_data;
+  logic [15:0]   commit_req_tag;
+  logic          commit_rsp_valid;
+  logic [63:0]   commit_rsp_data;
+  logic [15:0]   commit_rsp_tag;
+  logic          m_axi_awvalid, m_axi_awready;
+  logic [39:0]   m_axi_awaddr;
+  logic [7:0]    m_axi_awlen;
+  logic [2:0]    m_axi_awsize;
+  logic [1:0]    m_axi_awburst;
+  logic          m_axi_wvalid, m_axi_wready;
+  logic [127:0]  m_axi_wdata;
+  logic [15:0]   m_axi_wstrb;
+  logic          m_axi_wlast;
+  logic          m_axi_bvalid, m_axi_bready;
+  logic [1:0]    m_axi_bresp;
+  logic          m_axi_arvalid, m_axi_arready;
+  logic [39:0]   m_axi_araddr;
+  logic [7:0]    m_axi_arlen;
+  logic [2:0]    m_axi_arsize;
+  logic [1:0]    m_axi_arburst;
+  logic          m_axi_rvalid, m_axi_rready;
+  logic [127:0]  m_axi_rdata;
+  logic [1:0]    m_axi_rresp;
+  logic          m_axi_rlast;
+  logic          copy_valid, copy_ready;
+  logic [95:0]   copy_desc;
+  logic          s_axil_awvalid, s_axil_awready;
+  logic [15:0]   s_axil_awaddr;
+  logic          s_axil_wvalid, s_axil_wready;
+  logic [31:0]   s_axil_wdata;
+  logic [3:0]    s_axil_wstrb;
+  logic          s_axil_bvalid, s_axil_bready;
+  logic [1:0]    s_axil_bresp;
+  logic          s_axil_arvalid, s_axil_arready;
+  logic [15:0]   s_axil_araddr;
+  logic          s_axil_rvalid, s_axil_rready;
+  logic [31:0]   s_axil_rdata;
+  logic [1:0]    s_axil_rresp;
+  logic          bist_enable;
+  logic          bist_done, bist_fail;
+  logic [SCAN_W-1:0] scan_out;
+
+  hadleigh_lsc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lite_clk         (lite_clk),
+    .lite_rst_n       (lite_rst_n),
+    .lookup_req_valid (lookup_req_valid),
+    .lookup_req_ready (lookup_req_ready),
+    .lookup_req_data  (lookup_req_data),
+    .lookup_req_tag   (lookup_req_tag),
+    .lookup_rsp_valid (lookup_rsp_valid),
+    .lookup_rsp_data  (lookup_rsp_data),
+    .lookup_rsp_tag   (lookup_rsp_tag),
+    .commit_req_valid (commit_req_valid),
+    .commit_req_ready (commit_req_ready),
+    .commit_req_data  (commit_req_data),
+    .commit_req_tag   (commit_req_tag),
+    .commit_rsp_valid (commit_rsp_valid),
+    .commit_rsp_data  (commit_rsp_data),
+    .commit_rsp_tag   (commit_rsp_tag),
+    .m_axi_awvalid    (m_axi_awvalid),
+    .m_axi_awready    (m_axi_awready),
+    .m_axi_awaddr     (m_axi_awaddr),
+    .m_axi_awlen      (m_axi_awlen),
+    .m_axi_awsize     (m_axi_awsize),
+    .m_axi_awburst    (m_axi_awburst),
+    .m_axi_wvalid     (m_axi_wvalid),
+    .m_axi_wready     (m_axi_wready),
+    .m_axi_wdata      (m_axi_wdata),
+    .m_axi_wstrb      (m_axi_wstrb),
+    .m_axi_wlast      (m_axi_wlast),
+    .m_axi_bvalid     (m_axi_bvalid),
+    .m_axi_bready     (m_axi_bready),
+    .m_axi_bresp      (m_axi_bresp),
+    .m_axi_arvalid    (m_axi_arvalid),
+    .m_axi_arready    (m_axi_arready),
+    .m_axi_araddr     (m_axi_araddr),
+    .m_axi_arlen      (m_axi_arlen),
+    .m_axi_arsize     (m_axi_arsize),
+    .m_axi_arburst    (m_axi_arburst),
+    .m_axi_rvalid     (m_axi_rvalid),
+    .m_axi_rready     (m_axi_rready),
+    .m_axi_rdata      (m_axi_rdata),
+    .m_axi_rresp      (m_axi_rresp),
+    .m_axi_rlast      (m_axi_rlast),
+    .copy_valid       (copy_valid),
+    .copy_ready       (copy_ready),
+    .copy_desc        (copy_desc),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .test_mode        (1'b0),
+    .scan_enable      (1'b0),
+    .scan_in          ({SCAN_W{1'b0}}),
+    .scan_out         (scan_out),
+    .bist_enable      (bist_enable),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  // ENVIRONMENT
+  // The interconnect and the copy engine are reset with rst_n, and held the
+  // same way while BIST holds the core.
+  wire system_reset = !rst_n || bist_enable;
+
+  lsc_host_agent host (
+    .clk              (clk),
+    .lookup_req_valid (lookup_req_valid),
+    .lookup_req_ready (lookup_req_ready),
+    .lookup_req_data  (lookup_req_data),
+    .lookup_req_tag   (lookup_req_tag),
+    .lookup_rsp_valid (lookup_rsp_valid),
+    .lookup_rsp_data  (lookup_rsp_data),
+    .lookup_rsp_tag   (lookup_rsp_tag),
+    .commit_req_valid (commit_req_valid),
+    .commit_req_ready (commit_req_ready),
+    .commit_req_data  (commit_req_data),
+    .commit_req_tag   (commit_req_tag),
+    .commit_rsp_valid (commit_rsp_valid),
+    .commit_rsp_data  (commit_rsp_data),
+    .commit_rsp_tag   (commit_rsp_tag)
+  );
+
+  lsc_axi_slave axi (
+    .clk     (clk),
+    .reset   (system_reset),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bresp   (m_axi_bresp),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  lsc_copy_engine copier (
+    .clk        (clk),
+    .reset      (system_reset),
+    .copy_valid (copy_valid),
+    .copy_ready (copy_ready),
+    .copy_desc  (copy_desc)
+  );
+
+  lsc_lite_master lite (
+    .lite_clk (lite_clk),
+    .awvalid  (s_axil_awvalid),
+    .awready  (s_axil_awready),
+    .awaddr   (s_axil_awaddr),
+    .wvalid   (s_axil_wvalid),
+    .wready   (s_axil_wready),
+    .wdata    (s_axil_wdata),
+    .wstrb    (s_axil_wstrb),
+    .bvalid   (s_axil_bvalid),
+    .bready   (s_axil_bready),
+    .bresp    (s_axil_bresp),
+    .arvalid  (s_axil_arvalid),
+    .arready  (s_axil_arready),
+    .araddr   (s_axil_araddr),
+    .rvalid   (s_axil_rvalid),
+    .rready   (s_axil_rready),
+    .rdata    (s_axil_rdata),
+    .rresp    (s_axil_rresp)
+  );
+
+  // RUN STATE
+  string  test;
+  longint watchdog_edges = 200000;
+  bit     lite_quiet;
+  bit     outputs_known;                 // after the first reset has acted
+  longint quiet_violations;
+  logic [31:0] shadow [logic [15:0]];   // lite register values as written
+
+  // PORT RULES
+  // While quiet_checks is set the core is in reset, BIST, initialisation or
+  // disabled: no request port is ready, no answer, descriptor or AXI4
+  // request is valid.
+  always @(posedge clk) begin
+    if (outputs_known)
+      if ($isunknown({lookup_req_ready, commit_req_ready, lookup_rsp_valid, commit_rsp_valid, copy_valid,
+                      m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready, bist_done}))
+        fail("control output unknown after reset");
+    if (quiet_checks) begin
+      if (lookup_req_ready || commit_req_ready) begin
+        quiet_violations++;
+        if (quiet_violations < 4)
+          fail($sformatf("request port ready (lookup %0d, commit %0d) during reset, BIST, initialisation or disable",
+                         lookup_req_ready, commit_req_ready));
+      end
+      if (lookup_rsp_valid || commit_rsp_valid || copy_valid || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid) begin
+        quiet_violations++;
+        if (quiet_violations < 4)
+          fail("answer, descriptor or AXI4 request valid during reset, BIST or initialisation");
+      end
+    end
+  end
+
+  always @(posedge lite_clk)
+    if (lite_quiet && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail("AXI4-Lite ready or response during lite reset");
+
+  always @(posedge clk)
+    if (edge_count == watchdog_edges) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_edges));
+      finish_run();
+    end
+
+  // UTILITIES
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic logic [31:0] clamp(logic [15:0] addr, logic [31:0] value);
+    case (addr)
+      REG_CTRL:            return value & 32'h1;
+      REG_DATA_BASE_HI,
+      REG_SUMMARY_BASE_HI,
+      REG_COMPLETION_HI:   return value & 32'hFF;
+      REG_COMPLETION_LO:   return value & 32'hFFFF_FFF0;
+      REG_SEGMENT_LIMIT: begin
+        int v = int'(value[12:0]);
+        return 32'((v < 8) ? 8 : (v > 4096 ? 4096 : v));
+      end
+      REG_LIVE_THRESHOLD: begin
+        int v = int'(value[10:0]);
+        return 32'((v > 768) ? 768 : v);
+      end
+      REG_CLEAN_THRESHOLD: return value & 32'h1FFF;
+      REG_RESERVE: begin
+        int v = int'(value[12:0]);
+        return 32'((v < 2) ? 2 : v);
+      end
+      REG_GRACE:           return value & 32'hF_FFFF;
+      REG_FENCE_TIMEOUT:   return value & 32'hFF_FFFF;
+      REG_DIAG_SEGMENT:    return value & 32'hFFF;
+      default:             return value;
+    endcase
+  endfunction
+
+  function automatic void shadow_defaults();
+    shadow.delete();
+    shadow[REG_CTRL]            = 0;
+    shadow[REG_DATA_BASE_LO]    = 0;
+    shadow[REG_DATA_BASE_HI]    = 0;
+    shadow[REG_SUMMARY_BASE_LO] = 0;
+    shadow[REG_SUMMARY_BASE_HI] = 0;
+    shadow[REG_COMPLETION_LO]   = 0;
+    shadow[REG_COMPLETION_HI]   = 0;
+    shadow[REG_SEGMENT_LIMIT]   = 4096;
+    shadow[REG_LIVE_THRESHOLD]  = 512;
+    shadow[REG_CLEAN_THRESHOLD] = 64;
+    shadow[REG_RESERVE]         = 4;
+    shadow[REG_GRACE]           = 4096;
+    shadow[REG_FENCE_TIMEOUT]   = 65536;
+    shadow[REG_ERR_INJECT]      = 0;
+    shadow[REG_DIAG_SEGMENT]    = 0;
+  endfunction
+
+  task automatic csr_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int order = 0);
+    logic [31:0] merged = shadow.exists(addr) ? shadow[addr] : 0;
+    for (int i = 0; i < 4; i++)
+      if (strobe[i])
+        merged[8*i +: 8] = data[8*i +: 8];
+    lite.write(addr, data, strobe, order);
+    if (shadow.exists(addr))
+      shadow[addr] = clamp(addr, merged);
+    if (addr == REG_FENCE_TIMEOUT)
+      fence_timeout = int'(shadow[addr]);
+    if (addr == REG_ERR_INJECT && data[0] && strobe[0])
+      model.inject_index = 1'b1;
+  endtask
+
+  task automatic csr_read(input logic [15:0] addr, output logic [31:0] data);
+    lite.read(addr, data);
+  endtask
+
+  task automatic csr_expect(input logic [15:0] addr, input logic [31:0] want, input string what,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] got;
+    csr_read(addr, got);
+    if ((got & mask) !== (want & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, got, want, mask));
+  endtask
+
+  task automatic status(output logic [31:0] value);
+    csr_read(REG_STATUS, value);
+  endtask
+
+  // The load fields go to the core with the enable write.
+  task automatic apply_config();
+    data_base       = {shadow[REG_DATA_BASE_HI][7:0], shadow[REG_DATA_BASE_LO]};
+    summary_base    = {shadow[REG_SUMMARY_BASE_HI][7:0], shadow[REG_SUMMARY_BASE_LO]};
+    completion_addr = {shadow[REG_COMPLETION_HI][7:0], shadow[REG_COMPLETION_LO][31:4], 4'h0};
+    segment_limit   = int'(shadow[REG_SEGMENT_LIMIT]);
+    model.segment_limit = segment_limit;
+  endtask
+
+  task automatic configure(input int limit, input int reserve, input int clean, input int live, input int grace,
+                           input int timeout = 65536);
+    csr_write(REG_DATA_BASE_LO, 32'h0040_0000);
+    csr_write(REG_DATA_BASE_HI, 32'h21);
+    csr_write(REG_SUMMARY_BASE_LO, 32'h0001_0000, 4'hF, 1);
+    csr_write(REG_SUMMARY_BASE_HI, 32'h35, 4'hF, 2);
+    csr_write(REG_COMPLETION_LO, 32'h0000_0140);
+    csr_write(REG_COMPLETION_HI, 32'h47);
+    csr_write(REG_SEGMENT_LIMIT, limit);
+    csr_write(REG_RESERVE, reserve);
+    csr_write(REG_CLEAN_THRESHOLD, clean);
+    csr_write(REG_LIVE_THRESHOLD, live);
+    csr_write(REG_GRACE, grace);
+    csr_write(REG_FENCE_TIMEOUT, timeout);
+  endtask
+
+  // Quiet checks end when the enable write starts, because from then on a
+  // request may be taken.
+  task automatic enable_core(input int bound = 64);
+    longint start;
+    quiet_checks = 1'b0;
+    csr_write(REG_CTRL, 1);
+    apply_config();
+    start = edge_count;
+    while (!lookup_req_ready) begin
+      if (edge_count - start > bound) begin
+        fail($sformatf("lookup port not ready %0d cycles after the enable write", bound));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic disable_core();
+    logic [31:0] value;
+    csr_write(REG_CTRL, 0);
+    for (int k = 0; k < 2000; k++) begin
+      status(value);
+      if (value[STATUS_IDLE] && !value[STATUS_ENABLED])
+        return;
+    end
+    fail("core not idle and disabled 2000 reads after CTRL.enable = 0");
+  endtask
+
+  task automatic wait_idle(input int tries = 4000);
+    logic [31:0] value;
+    host.drain();
+    for (int k = 0; k < tries; k++) begin
+      status(value);
+      if (value[STATUS_IDLE])
+        return;
+    end
+    fail("STATUS.idle never seen");
+  endtask
+
+  task automatic diag_read(input int segment, output logic [38:0] entry);
+    logic [31:0] low, high;
+    csr_write(REG_DIAG_SEGMENT, segment);
+    for (int k = 0; k < 200; k++) begin
+      csr_read(REG_DIAG_DATA_HI, high);
+      if (high[31])
+        break;
+    end
+    if (!high[31])
+      fail($sformatf("diagnostic read of segment %0d never completed", segment));
+    csr_read(REG_DIAG_DATA_LO, low);
+    entry = {high[6:0], low};
+  endtask
+
+  function automatic int entry_live(logic [38:0] e);
+    return int'(e[10:0]);
+  endfunction
+
+  function automatic int entry_state(logic [38:0] e);
+    return int'(e[12:11]);
+  endfunction
+
+  // Live count of a closed segment against the model, at a quiet point.
+  task automatic check_live(input int segment, input string when);
+    logic [38:0] e;
+    int low, high;
+    model.settle(edge_count);
+    model.expected_live(segment, low, high);
+    diag_read(segment, e);
+    if (entry_live(e) < low || entry_live(e) > high)
+      fail($sformatf("%s: segment %0d live count %0d (state %0d), model %0d to %0d", when, segment, entry_live(e),
+                     entry_state(e), low, high));
+    if (^e[38:0] !== 1'b0)
+      fail($sformatf("%s: segment %0d live entry %h has odd parity", when, segment, e));
+  endtask
+
+  // RESETS
+
+  task automatic power_up();
+    rst_n       = 1'b0;
+    lite_rst_n  = 1'b0;
+    bist_enable = 1'b0;
+    quiet_checks = 1'b0;
+    lite_quiet   = 1'b0;
+    shadow_defaults();
+    cycles(8);
+    outputs_known = 1'b1;
+    quiet_checks  = 1'b1;
+    lite_quiet    = 1'b1;
+    cycles(8);
+    @(posedge lite_clk);
+    rst_n      <= 1'b1;
+    lite_rst_n <= 1'b1;
+    lite_quiet  = 1'b0;
+    host.reset_begin();
+  endtask
+
+  // Core reset alone. Answers in the first cycles of the reset are let
+  // through, because the reset is pipelined to its loads.
+  task automatic core_reset(input int low_cycles = 6);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    host.paused = 1'b1;
+    host.reset_begin();
+    cycles(host.reset_answer_window);
+    quiet_checks = 1'b1;
+    cycles(low_cycles);
+    while (!copier.idle() || !axi.idle())
+      @(posedge clk);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    host.paused = 1'b0;
+  endtask
+
+  task automatic lite_reset(input int low_cycles = 6);
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (2) @(posedge lite_clk);
+    lite_quiet = 1'b1;
+    repeat (low_cycles) @(posedge lite_clk);
+    lite_rst_n <= 1'b1;
+    lite_quiet = 1'b0;
+    shadow_defaults();
+  endtask
+
+  // Time from the first edge that samples bist_enable high to bist_done.
+  task automatic run_bist_once(output int took);
+    longint start;
+    @(posedge clk);
+    bist_enable <= 1'b1;
+    host.paused = 1'b1;
+    host.reset_begin();
+    @(posedge clk);
+    start = edge_count;
+    cycles(host.reset_answer_window - 1);
+    quiet_checks = 1'b1;
+    while (!bist_done) begin
+      if (edge_count - start > 30000)
+        break;
+      @(posedge clk);
+    end
+    took = int'(edge_count - start);
+    if (!bist_done)
+      fail("bist_done not seen within 30,000 cycles");
+  endtask
+
+  task automatic end_bist();
+    @(posedge clk);
+    bist_enable <= 1'b0;
+    host.paused = 1'b0;
+    cycles(8);
+    if (bist_done)
+      fail("bist_done still high 8 cycles after bist_enable fell");
+  endtask
+
+  // VERDICT
+
+  function automatic void finish_run();
+    $display("run %s: %0d cycles, %0d lookups, %0d commit beats, %0d copies, %0d fences, %0d segments reused",
+             test, edge_count, host.lookups_accepted, host.commit_beats, copier.copies, copier.fences,
+             model.reused_segments);
+    $display("commit answers: new %0d replaced %0d evicted %0d full %0d no_space %0d stale %0d not_found %0d parity %0d bad %0d",
+             model.count_status[ST_WRITE_NEW], model.count_status[ST_REPLACED], model.count_status[ST_EVICTED],
+             model.count_status[ST_FULL], model.count_status[ST_NO_SPACE], model.count_status[ST_STALE],
+             model.count_status[ST_NOT_FOUND], model.count_status[ST_PARITY], model.count_status[ST_BAD_REQUEST]);
+    $display("lookup answers: hit %0d miss %0d parity %0d", model.count_lookup[ST_HIT], model.count_lookup[ST_MISS],
+             model.count_lookup[ST_PARITY]);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", total_errors(), verdict_reason());
+    $finish;
+  endfunction
+
+  // Lookups and commits still unanswered when a run ends are faults.
+  task automatic final_drain(input int bound = 5000);
+    longint start = edge_count;
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    while (host.busy() && edge_count - start < bound)
+      @(posedge clk);
+    if (host.busy())
+      fail($sformatf("%0d commits and %0d lookups unanswered at the end", model.outstanding_commits(),
+                     model.outstanding_lookups()));
+  endtask
+
+  // TESTS
+
+  function automatic addr_t fresh_addr();
+    addr_t a;
+    do
+      a = {$urandom, $urandom};
+    while (model.blocks.exists(a));
+    return a;
+  endfunction
+
+  function automatic void expect_status(logic [63:0] rsp, logic [3:0] st, string what);
+    if (rsp[63:60] != st)
+      fail($sformatf("%s: answered %h, expected status %0d", what, rsp, st));
+  endfunction
+
+  function automatic void random_working_set(int n);
+    host.working.delete();
+    for (int k = 0; k < n; k++)
+      host.working.push_back(fresh_addr());
+  endfunction
+
+  task automatic wait_data();
+    while (host.data_writes.size() > 0)
+      @(posedge clk);
+  endtask
+
+  // SEAL every closed host segment whose data writes are done.
+  task automatic seal_closed(input int keep = -1);
+    int list[$];
+    logic [63:0] rsp;
+    wait_data();
+    model.seal_candidates(list);
+    foreach (list[k])
+      if (list[k] != keep) begin
+        host.seal(list[k], rsp);
+        expect_status(rsp, ST_OK, $sformatf("SEAL of closed segment %0d", list[k]));
+      end
+  endtask
+
+  // WRITEs issued back to back, answers in port order.
+  task automatic write_burst(input addr_t addrs[$], input int length, output logic [63:0] rsps[$]);
+    int tags[$];
+    logic [63:0] rsp;
+    foreach (addrs[k])
+      tags.push_back(host.new_write(addrs[k], length, 1'b0, 1'b1));
+    rsps.delete();
+    foreach (tags[k]) begin
+      host.wait_commit(tags[k], rsp);
+      rsps.push_back(rsp);
+    end
+  endtask
+
+  task automatic wait_state(input int segment, input int state, input int bound, input string what);
+    logic [38:0] e;
+    longint start = edge_count;
+    do begin
+      diag_read(segment, e);
+      if (entry_state(e) == state)
+        return;
+      cycles(100);
+    end while (edge_count - start < bound);
+    fail($sformatf("%s: segment %0d in state %0d after %0d cycles, expected %0d", what, segment, entry_state(e),
+                   bound, state));
+  endtask
+
+  task automatic hit_check(input addr_t a, input string what);
+    logic [63:0] rsp;
+    host.lookup(a, rsp);
+    expect_status(rsp, ST_HIT, what);
+  endtask
+
+  // Closed segments of both streams against the model.
+  task automatic check_closed_segments(input string when);
+    int list[$];
+    foreach (model.segments[s])
+      if (model.segments[s].closed && s != model.host_segment && s != model.cleaner_segment)
+        list.push_back(s);
+    foreach (list[k])
+      check_live(list[k], when);
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    longint      start;
+    longint      lookups0, beats0, copies0, no_space0;
+    int          reused0;
+    int          window = 10000;
+    real         lookup_rate, commit_rate;
+    logic [63:0] rsp;
+    logic [31:0] value;
+    watchdog_edges = 60000;
+    power_up();
+    configure(16, 4, 16, 768, 256);
+    enable_core();
+    random_working_set(256);
+    host.reread_max     = 128;
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(3000);
+
+    // measured window
+    start     = edge_count;
+    lookups0  = host.lookups_accepted;
+    beats0    = host.commit_beats;
+    copies0   = copier.copies;
+    no_space0 = host.no_space_answers;
+    reused0   = model.reused_segments;
+    cycles(window);
+    lookup_rate = real'(host.lookups_accepted - lookups0) / real'(window);
+    commit_rate = real'(host.commit_beats - beats0) / real'(window);
+    $display("window of %0d cycles: %0d lookups, %0d commit beats, %0d copies, %0d NO_SPACE, %0d segments reused",
+             window, host.lookups_accepted - lookups0, host.commit_beats - beats0, copier.copies - copies0,
+             host.no_space_answers - no_space0, model.reused_segments - reused0);
+    if (model.reused_segments - reused0 < segment_limit)
+      fail($sformatf("free pool not recycled in the window: %0d segments reused", model.reused_segments - reused0));
+    if (copier.copies == copies0)
+      fail("cleaner issued no copy in the window");
+    final_drain();
+
+    // quiet latency
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle();
+    cycles(50);
+    host.window_max_latency = 0;
+    for (int k = 0; k < 64; k++) begin
+      host.lookup(k % 2 == 0 ? host.working[k] : fresh_addr(), rsp);
+      cycles(3);
+    end
+    if (host.window_max_latency != 8)
+      fail($sformatf("lookup latency without contention is %0d cycles, the specification gives 8",
+                     host.window_max_latency));
+
+    csr_expect(REG_LOOKUP_COUNT, 32'(host.lookups_accepted), "LOOKUP_COUNT");
+    csr_read(REG_FREED_COUNT, value);
+    $display("FREED_COUNT %0d, largest batch %0d copies over %0d victims and %0d cleaner segments", value,
+             copier.max_batch_copies, model.max_batch_sources, model.max_batch_targets);
+    $display("FIGURE lookup_rate %0.4f", lookup_rate);
+    $display("FIGURE commit_rate %0.4f", commit_rate);
+    $display("FIGURE lookup_latency %0d", host.window_max_latency);
+  endtask
+
+  // BIST
+
+  task automatic test_bist();
+    int          took;
+    logic [31:0] value;
+    logic [63:0] rsp;
+    watchdog_edges = 40000;
+    power_up();
+    cycles(100);
+    run_bist_once(took);
+    $display("FIGURE bist_cycles %0d", took);
+    if (took > 25000)
+      fail($sformatf("BIST took %0d cycles, limit 25,000", took));
+    if (bist_fail)
+      fail("bist_fail with fault-free macros");
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %h after BIST, expected bist_done and no bist_fail", value));
+    csr_expect(REG_BIST_FAIL_LO, 0, "BIST_FAIL_LO after a clean BIST");
+    csr_expect(REG_BIST_FAIL_HI, 0, "BIST_FAIL_HI after a clean BIST");
+    cycles(20);
+    if (!bist_done)
+      fail("bist_done fell while bist_enable was high");
+    end_bist();
+
+    // initialisation again, then an enable write
+    cycles(2100);
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_INITIALISED] || value[STATUS_ENABLED])
+      fail($sformatf("STATUS %h after BIST and initialisation, expected initialised and not enabled", value));
+    configure(64, 4, 0, 512, 256);
+    enable_core();
+    random_working_set(64);
+    for (int k = 0; k < 8; k++) begin
+      host.lookup(host.working[k], rsp);
+      expect_status(rsp, ST_MISS, "lookup after BIST");
+    end
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(1500);
+    final_drain();
+  endtask
+
+  task automatic test_bist_midtraffic();
+    int          took;
+    logic [63:0] rsp;
+    addr_t       written[$];
+    watchdog_edges = 50000;
+    power_up();
+    configure(16, 4, 16, 768, 256);
+    enable_core();
+    random_working_set(128);
+    written = host.working;
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(3000);
+    if (copier.copies == 0)
+      $display("note: no copy before BIST entry");
+
+    run_bist_once(took);
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    if (took > 25000)
+      fail($sformatf("BIST entered in traffic took %0d cycles", took));
+    if (bist_fail)
+      fail("bist_fail after BIST entered in traffic");
+    end_bist();
+
+    // engine waits for an enable write, then starts from an empty index
+    cycles(2300);
+    quiet_checks = 1'b0;
+    enable_core();
+    foreach (written[k])
+      if (k < 16) begin
+        host.lookup(written[k], rsp);
+        expect_status(rsp, ST_MISS, "lookup of a block written before BIST");
+      end
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(3000);
+    final_drain();
+  endtask
+
+  // RESETS
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [63:0] rsp;
+    addr_t       first_lookup, first_write;
+    int          lookup_tag, write_tag;
+    longint      release_edge, accepted0, wait_start;
+    watchdog_edges = 60000;
+    power_up();
+    configure(16, 4, 16, 768, 256);
+    enable_core();
+    random_working_set(128);
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(2500);
+
+    // core reset alone, copies in flight on a slow copy engine
+    copier.copy_delay_min  = 300;
+    copier.copy_delay_max  = 900;
+    copier.fence_delay_min = 100;
+    copier.fence_delay_max = 300;
+    wait_start = edge_count;
+    while (copier.pending_copies.size() == 0 && edge_count - wait_start < 4000)
+      @(posedge clk);
+    if (copier.pending_copies.size() == 0)
+      $display("note: no copy in flight at the core reset");
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    first_lookup = host.working[0];
+    first_write  = fresh_addr();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    host.paused = 1'b1;
+    host.reset_begin();
+    cycles(host.reset_answer_window);
+    quiet_checks = 1'b1;
+    lookup_tag = host.new_lookup(first_lookup, 1'b1);
+    write_tag  = host.new_write(first_write, 3, 1'b0, 1'b1);
+    host.paused = 1'b0;
+    cycles(6);
+    while (!copier.idle())
+      @(posedge clk);
+    copier.copy_delay_min  = 2;
+    copier.copy_delay_max  = 30;
+    copier.fence_delay_min = 1;
+    copier.fence_delay_max = 8;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    release_edge = edge_count;
+
+    // lite registers kept, enable written during initialisation
+    csr_expect(REG_CTRL, 1, "CTRL after a core reset");
+    csr_expect(REG_SEGMENT_LIMIT, 16, "SEGMENT_LIMIT after a core reset");
+    csr_expect(REG_GRACE, 256, "GRACE after a core reset");
+    lite.write(REG_CTRL, 1);
+    while (edge_count < release_edge + 2040)
+      @(posedge clk);
+    quiet_checks = 1'b0;
+    accepted0 = host.lookups_accepted;
+    while (host.lookups_accepted == accepted0 && edge_count < release_edge + 2300)
+      @(posedge clk);
+    if (host.lookups_accepted == accepted0)
+      fail("enable written during initialisation not applied at its end");
+    else
+      $display("first lookup after the core reset accepted %0d cycles after rst_n rose", edge_count - release_edge);
+    host.wait_commit(write_tag, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "first WRITE after a core reset");
+    while (host.lookup_answers.size() == 0 && !host.lookup_answers.exists(lookup_tag))
+      @(posedge clk);
+    expect_status(host.lookup_answers[lookup_tag], ST_MISS, "first lookup after a core reset");
+    apply_config();
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(2500);
+
+    // core reset alone, no enable write: the ports stay not ready
+    core_reset();
+    release_edge = edge_count;
+    cycles(3000);
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_INITIALISED] || value[STATUS_ENABLED])
+      fail($sformatf("STATUS %h after a core reset, expected initialised and not enabled", value));
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    enable_core();
+    cycles(2000);
+
+    // lite reset alone: the core goes on with its own configuration
+    csr_read(REG_LOOKUP_COUNT, value);
+    accepted0 = host.lookups_accepted;
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (2) @(posedge lite_clk);
+    lite_quiet = 1'b1;
+    repeat (6) @(posedge lite_clk);
+    lite_rst_n <= 1'b1;
+    lite_quiet = 1'b0;
+    shadow_defaults();
+    lite.read(REG_ID, value, 1'b1);
+    if (value != 32'h484C5343)
+      fail($sformatf("ID read in the first lite cycle after a lite reset gave %h", value));
+    if (host.lookups_accepted == accepted0)
+      fail("core stopped taking lookups during a lite reset");
+    csr_expect(REG_CTRL, 0, "CTRL after a lite reset");
+    csr_expect(REG_SEGMENT_LIMIT, 4096, "SEGMENT_LIMIT after a lite reset");
+    csr_expect(REG_DATA_BASE_HI, 0, "DATA_BASE_HI after a lite reset");
+    csr_expect(REG_GRACE, 4096, "GRACE after a lite reset");
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_ENABLED])
+      fail("core lost its enable in a lite reset");
+    accepted0 = host.lookups_accepted;
+    cycles(1000);
+    if (host.lookups_accepted == accepted0)
+      fail("core stopped taking lookups after a lite reset");
+
+    // write in the first lite cycle after a second lite reset
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (2) @(posedge lite_clk);
+    lite_quiet = 1'b1;
+    repeat (4) @(posedge lite_clk);
+    lite_rst_n <= 1'b1;
+    lite_quiet = 1'b0;
+    shadow_defaults();
+    lite.write(REG_GRACE, 32'h300, 4'hF, 0, 1'b1);
+    shadow[REG_GRACE] = 32'h300;
+    csr_expect(REG_GRACE, 32'h300, "GRACE written in the first lite cycle after a lite reset");
+    configure(16, 4, 16, 768, 256);
+    cycles(1500);
+    final_drain();
+  endtask
+
+  // REGISTERS
+
+  task automatic test_csr();
+    logic [31:0] value;
+    logic [63:0] rsp;
+    longint      start;
+    int          tag;
+    logic [15:0] unmapped[$] = '{16'h6C, 16'h70, 16'h100, 16'h8000, 16'hFFFC};
+    watchdog_edges = 40000;
+    power_up();
+
+    // requests held from the start are not taken before enable
+    tag = host.new_lookup(fresh_addr(), 1'b1);
+    void'(host.new_write(fresh_addr(), 0, 1'b0, 1'b1));
+
+    // reset values
+    csr_expect(REG_ID, 32'h484C5343, "ID");
+    csr_expect(REG_CTRL, 0, "CTRL reset value");
+    csr_expect(REG_ERROR, 0, "ERROR reset value");
+    csr_expect(REG_DATA_BASE_LO, 0, "DATA_BASE_LO reset value");
+    csr_expect(REG_DATA_BASE_HI, 0, "DATA_BASE_HI reset value");
+    csr_expect(REG_SUMMARY_BASE_LO, 0, "SUMMARY_BASE_LO reset value");
+    csr_expect(REG_SUMMARY_BASE_HI, 0, "SUMMARY_BASE_HI reset value");
+    csr_expect(REG_COMPLETION_LO, 0, "COMPLETION_LO reset value");
+    csr_expect(REG_COMPLETION_HI, 0, "COMPLETION_HI reset value");
+    csr_expect(REG_SEGMENT_LIMIT, 4096, "SEGMENT_LIMIT reset value");
+    csr_expect(REG_LIVE_THRESHOLD, 512, "LIVE_THRESHOLD reset value");
+    csr_expect(REG_CLEAN_THRESHOLD, 64, "CLEAN_THRESHOLD reset value");
+    csr_expect(REG_RESERVE, 4, "RESERVE reset value");
+    csr_expect(REG_GRACE, 4096, "GRACE reset value");
+    csr_expect(REG_FENCE_TIMEOUT, 65536, "FENCE_TIMEOUT reset value");
+    csr_expect(REG_ERR_INJECT, 0, "ERR_INJECT reset value");
+    csr_expect(REG_DIAG_SEGMENT, 0, "DIAG_SEGMENT reset value");
+    csr_expect(REG_DIAG_DATA_LO, 0, "DIAG_DATA_LO reset value");
+    csr_expect(REG_DIAG_DATA_HI, 0, "DIAG_DATA_HI reset value");
+    csr_expect(REG_LOOKUP_COUNT, 0, "LOOKUP_COUNT reset value");
+    csr_expect(REG_COMMIT_COUNT, 0, "COMMIT_COUNT reset value");
+    csr_expect(REG_FREED_COUNT, 0, "FREED_COUNT reset value");
+    csr_expect(REG_COPY_COUNT, 0, "COPY_COUNT reset value");
+    csr_expect(REG_BIST_FAIL_LO, 0, "BIST_FAIL_LO reset value");
+    csr_expect(REG_BIST_FAIL_HI, 0, "BIST_FAIL_HI reset value");
+    foreach (unmapped[k]) begin
+      csr_write(unmapped[k], 32'hFFFF_FFFF);
+      csr_expect(unmapped[k], 0, "unmapped address");
+    end
+
+    // widths, clamping and strobes, in all three write orders
+    csr_write(REG_DATA_BASE_LO, 32'hFFFF_FFFF, 4'hF, 1);
+    csr_expect(REG_DATA_BASE_LO, 32'hFFFF_FFFF, "DATA_BASE_LO all ones");
+    csr_write(REG_DATA_BASE_HI, 32'hFFFF_FFFF, 4'hF, 2);
+    csr_expect(REG_DATA_BASE_HI, 32'hFF, "DATA_BASE_HI all ones");
+    csr_write(REG_SUMMARY_BASE_LO, 32'hA5A5_5A5A);
+    csr_expect(REG_SUMMARY_BASE_LO, 32'hA5A5_5A5A, "SUMMARY_BASE_LO");
+    csr_write(REG_SUMMARY_BASE_HI, 32'h1234_5678, 4'hF, 1);
+    csr_expect(REG_SUMMARY_BASE_HI, 32'h78, "SUMMARY_BASE_HI");
+    csr_write(REG_COMPLETION_LO, 32'hFFFF_FFFF, 4'hF, 2);
+    csr_expect(REG_COMPLETION_LO, 32'hFFFF_FFF0, "COMPLETION_LO low bits read zero");
+    csr_write(REG_COMPLETION_HI, 32'h0000_01C3);
+    csr_expect(REG_COMPLETION_HI, 32'hC3, "COMPLETION_HI");
+    csr_write(REG_SEGMENT_LIMIT, 3);
+    csr_expect(REG_SEGMENT_LIMIT, 8, "SEGMENT_LIMIT below 8");
+    csr_write(REG_SEGMENT_LIMIT, 5000, 4'hF, 1);
+    csr_expect(REG_SEGMENT_LIMIT, 4096, "SEGMENT_LIMIT above 4096");
+    csr_write(REG_SEGMENT_LIMIT, 32'hFFFF_FFFF, 4'hF, 2);
+    csr_expect(REG_SEGMENT_LIMIT, 4096, "SEGMENT_LIMIT all ones");
+    csr_write(REG_SEGMENT_LIMIT, 100);
+    csr_expect(REG_SEGMENT_LIMIT, 100, "SEGMENT_LIMIT in range");
+    csr_write(REG_LIVE_THRESHOLD, 2047);
+    csr_expect(REG_LIVE_THRESHOLD, 768, "LIVE_THRESHOLD above 768");
+    csr_write(REG_LIVE_THRESHOLD, 700);
+    csr_expect(REG_LIVE_THRESHOLD, 700, "LIVE_THRESHOLD in range");
+    csr_write(REG_CLEAN_THRESHOLD, 32'hFFFF_FFFF);
+    csr_expect(REG_CLEAN_THRESHOLD, 32'h1FFF, "CLEAN_THRESHOLD all ones");
+    csr_write(REG_RESERVE, 0);
+    csr_expect(REG_RESERVE, 2, "RESERVE of 0");
+    csr_write(REG_RESERVE, 1, 4'hF, 1);
+    csr_expect(REG_RESERVE, 2, "RESERVE of 1");
+    csr_write(REG_RESERVE, 9, 4'hF, 2);
+    csr_expect(REG_RESERVE, 9, "RESERVE in range");
+    csr_write(REG_GRACE, 32'hFFFF_FFFF);
+    csr_expect(REG_GRACE, 32'hF_FFFF, "GRACE all ones");
+    csr_write(REG_GRACE, 32'h0001_2345);
+    csr_write(REG_GRACE, 32'hFFFF_FFFF, 4'b0010);
+    csr_expect(REG_GRACE, 32'h0001_FF45, "GRACE byte 1 strobe");
+    csr_write(REG_GRACE, 32'h00AA_0000, 4'b0100, 1);
+    csr_expect(REG_GRACE, 32'h000A_FF45, "GRACE byte 2 strobe");
+    csr_write(REG_FENCE_TIMEOUT, 32'hFFFF_FFFF);
+    csr_expect(REG_FENCE_TIMEOUT, 32'hFF_FFFF, "FENCE_TIMEOUT all ones");
+    csr_write(REG_DIAG_SEGMENT, 32'hFFFF_F00D);
+    csr_expect(REG_DIAG_SEGMENT, 32'h00D, "DIAG_SEGMENT width");
+    csr_write(REG_ID, 0);
+    csr_expect(REG_ID, 32'h484C5343, "ID after a write");
+    csr_write(REG_FREE_COUNT, 0);
+    csr_write(REG_ERROR, 32'hFFFF_FFFF);
+    csr_expect(REG_ERROR, 0, "ERROR after writing ones");
+
+    // enable: the held requests are taken right after it
+    cycles(2100);
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_INITIALISED] || value[STATUS_ENABLED] || !value[STATUS_IDLE])
+      fail($sformatf("STATUS %h before enable, expected initialised, idle and not enabled", value));
+    if (host.lookups_accepted != 0 || host.commit_beats != 0)
+      fail("request taken before enable");
+    configure(32, 4, 0, 768, 256);
+    csr_expect(REG_FREE_COUNT, 4096, "FREE_COUNT before the first enable", 32'h1FFF);
+    start = edge_count;
+    quiet_checks = 1'b0;
+    lite.write(REG_CTRL, 1);
+    apply_config();
+    while (host.lookups_accepted == 0 && edge_count - start < 200)
+      @(posedge clk);
+    if (host.lookups_accepted == 0)
+      fail("held lookup not taken after enable");
+    else
+      $display("held lookup taken %0d cycles after the enable write started", edge_count - start);
+    host.lookup(fresh_addr(), rsp);
+    csr_expect(REG_FREE_COUNT, 32, "FREE_COUNT after enable", 32'h1FFF);
+    csr_read(REG_STATUS, value);
+    if (!value[STATUS_ENABLED])
+      fail($sformatf("STATUS %h after enable", value));
+
+    // traffic, counters and the diagnostic read
+    random_working_set(128);
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(2500);
+
+    // base change while enabled waits for the next idle enable
+    csr_write(REG_SUMMARY_BASE_LO, 32'h0080_0000);
+    csr_write(REG_DATA_BASE_LO, 32'h0000_0000);
+    cycles(1500);
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    host.drain();
+    disable_core();
+    quiet_checks = 1'b1;
+    cycles(20);
+    quiet_checks = 1'b0;
+    csr_expect(REG_LOOKUP_COUNT, 32'(host.lookups_accepted), "LOOKUP_COUNT");
+    csr_read(REG_COMMIT_COUNT, value);
+    if (value != host.commit_beats && value != host.commits_answered)
+      fail($sformatf("COMMIT_COUNT %0d, %0d beats and %0d commits accepted", value, host.commit_beats,
+                     host.commits_answered));
+    csr_read(REG_COPY_COUNT, value);
+    if (value != copier.copies && value != copier.copies + copier.fences)
+      fail($sformatf("COPY_COUNT %0d, %0d copies and %0d fences taken", value, copier.copies, copier.fences));
+    check_closed_segments("diagnostic read");
+
+    // re-enable with the new summary base; the data base stays where the data is
+    csr_write(REG_DATA_BASE_LO, 32'h0040_0000);
+    enable_core();
+    if (summary_base[31:0] != 32'h0080_0000)
+      fail("summary base not applied by the enable");
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(2000);
+
+    // AXI4 error response sets ERROR.axi, write one to clear
+    axi.error_next_b = 1'b1;
+    start = edge_count;
+    while (axi.error_next_b && edge_count - start < 6000)
+      @(posedge clk);
+    cycles(50);
+    csr_read(REG_ERROR, value);
+    if (!value[ERROR_AXI])
+      fail($sformatf("ERROR %h after an AXI4 error response", value));
+    csr_write(REG_ERROR, 32'h1 << ERROR_AXI);
+    csr_expect(REG_ERROR, 0, "ERROR.axi after write one to clear", 32'h1 << ERROR_AXI);
+    final_drain();
+  endtask
+
+  // INDEX
+
+  task automatic test_index();
+    addr_t       a[16];
+    addr_t       b2[8];
+    addr_t       c;
+    int          bucket = 300 + int'($urandom_range(1000));
+    int          bucket2 = (bucket + 777) % NUM_BUCKETS;
+    logic [63:0] rsp;
+    loc_t        first, second;
+    int          t1, t2;
+    watchdog_edges = 60000;
+    power_up();
+    configure(64, 4, 0, 768, 128);
+    enable_core();
+    model.exact_plru = 1'b1;
+    host.reread_max  = 0;
+    for (int k = 0; k < 16; k++)
+      a[k] = addr_in_bucket(bucket, 31'(k * 104729 + 17));
+    for (int k = 0; k < 8; k++)
+      b2[k] = addr_in_bucket(bucket2, 31'(k * 7919 + 5));
+
+    // empty index
+    host.lookup(a[0], rsp);
+    expect_status(rsp, ST_MISS, "lookup of an empty index");
+    host.invalidate(a[0], rsp);
+    expect_status(rsp, ST_NOT_FOUND, "INVALIDATE of an empty index");
+    host.destage(a[0], make_loc(0, 0, 1), rsp);
+    expect_status(rsp, ST_NOT_FOUND, "DESTAGE of an empty index");
+
+    // four ways, then FULL
+    for (int k = 0; k < 4; k++) begin
+      host.write(a[k], 3, 1'b0, rsp);
+      expect_status(rsp, ST_WRITE_NEW, "WRITE into a free way");
+    end
+    host.write(a[4], 3, 1'b0, rsp);
+    expect_status(rsp, ST_FULL, "WRITE into a full bucket without destaged ways");
+    wait_data();
+    for (int k = 0; k < 4; k++)
+      hit_check(a[k], "lookup of a written block");
+
+    // rewrite in the open segment, then a DESTAGE of the first location
+    host.write(a[1], 3, 1'b0, rsp);
+    expect_status(rsp, ST_REPLACED, "rewrite");
+    first  = rsp[59:30];
+    second = rsp[29:0];
+    if (loc_segment(first) != loc_segment(second))
+      $display("note: rewrite left the open segment");
+    host.destage(a[1], first, rsp);
+    expect_status(rsp, ST_STALE, "DESTAGE of a rewritten block's first location");
+    if (rsp[29:0] != second)
+      fail($sformatf("STALE names %s, the entry holds %s", loc_text(rsp[29:0]), loc_text(second)));
+    wait_data();
+    host.lookup(a[1], rsp);
+    if (rsp[30])
+      fail("stale DESTAGE set the destaged flag");
+
+    // only destaged ways are evicted, never the unflushed rewrite
+    host.destage(a[0], model.place_of(a[0]), rsp);
+    expect_status(rsp, ST_OK, "DESTAGE of the current location");
+    host.destage(a[2], model.place_of(a[2]), rsp);
+    expect_status(rsp, ST_OK, "DESTAGE of the current location");
+    hit_check(a[0], "lookup of a destaged block");
+    for (int k = 5; k < 9; k++) begin
+      host.write(a[k], 3, 1'b0, rsp);
+      if (rsp[63:60] == ST_EVICTED && (rsp[59:30] == model.place_of(a[1]) || rsp[59:30] == model.place_of(a[3])))
+        fail("a block that was never destaged was evicted");
+    end
+
+    // sequences on two buckets, pseudo-LRU predicted exactly
+    for (int n = 0; n < 400; n++) begin
+      int    pick_bucket = $urandom_range(1);
+      addr_t x = pick_bucket ? b2[$urandom_range(7)] : a[$urandom_range(9)];
+      int    op = $urandom_range(99);
+      if (op < 35)
+        host.write(x, $urandom_range(15), $urandom_range(99) < 25, rsp);
+      else if (op < 55 && model.mapped(x)) begin
+        wait_data();
+        host.destage(x, model.place_of(x), rsp);
+      end else if (op < 65)
+        host.invalidate(x, rsp);
+      else
+        host.lookup(x, rsp);
+    end
+    wait_data();
+
+    // bad requests
+    for (int op = 0; op < 16; op++)
+      if (op == 0 || op >= 6) begin
+        host.raw({4'(op), 60'h0123_4567_89AB_CDE}, rsp);
+        expect_status(rsp, ST_BAD_REQUEST, $sformatf("opcode %0d", op));
+      end
+    host.raw({COP_DESTAGE_LOC, 60'h0000_0000_0012_345}, rsp);
+    expect_status(rsp, ST_BAD_REQUEST, "DESTAGE second beat alone");
+    t1 = host.new_raw({COP_DESTAGE, 18'h0, a[0]}, 1'b1);
+    t2 = host.new_write(b2[0], 2, 1'b0, 1'b1);
+    host.wait_commit(t1, rsp);
+    expect_status(rsp, ST_BAD_REQUEST, "DESTAGE followed by a WRITE");
+    host.wait_commit(t2, rsp);
+
+    // lookup and commit of one address offered in the same cycle
+    for (int k = 0; k < 8; k++) begin
+      addr_t x = (k % 2) ? b2[k] : fresh_addr();
+      wait_data();
+      @(posedge clk);
+      t1 = host.new_lookup(x, 1'b1);
+      t2 = host.new_write(x, 1, 1'b0, 1'b1);
+      host.wait_commit(t2, rsp);
+      while (!host.lookup_answers.exists(t1))
+        @(posedge clk);
+      host.lookup_answers.delete(t1);
+    end
+    wait_data();
+
+    // index parity, one error seen in ERROR
+    c = fresh_addr();
+    csr_write(REG_ERR_INJECT, 1);
+    csr_expect(REG_ERR_INJECT, 1, "ERR_INJECT before use", 32'h1);
+    host.write(c, 0, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "WRITE with an injected parity error");
+    csr_expect(REG_ERR_INJECT, 0, "ERR_INJECT after use", 32'h1);
+    wait_data();
+    host.lookup(c, rsp);
+    expect_status(rsp, ST_PARITY, "lookup of a bad entry");
+    csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity after one parity error", 32'h1);
+    host.lookup(c, rsp);
+    expect_status(rsp, ST_MISS, "lookup after a parity error");
+    csr_write(REG_ERROR, 32'h1);
+    csr_expect(REG_ERROR, 0, "ERROR.index_parity after write one to clear", 32'h1);
+    c = fresh_addr();
+    csr_write(REG_ERR_INJECT, 1);
+    host.write(c, 0, 1'b0, rsp);
+    wait_data();
+    host.write(c, 0, 1'b0, rsp);
+    expect_status(rsp, ST_PARITY, "WRITE hitting a bad entry");
+    csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity after a WRITE parity error", 32'h1);
+    csr_write(REG_ERROR, 32'h1);
+    host.write(c, 0, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "WRITE after a parity error");
+    final_drain();
+  endtask
+
+  // FREE POOL
+
+  task automatic test_space();
+    logic [63:0] rsp;
+    logic [63:0] rsps[$];
+    logic [31:0] value;
+    addr_t       blocks[$];
+    addr_t       burst[$];
+    addr_t       bucket_blocks[$];
+    int          opened[$];
+    int          tags[$];
+    int          segment, open_segment, bucket;
+    addr_t       first_block;
+    loc_t        first_loc;
+    longint      start;
+    bit          recovered;
+    watchdog_edges = 90000;
+    power_up();
+    configure(8, 2, 0, 768, 64);
+    enable_core();
+    csr_expect(REG_FREE_COUNT, 8, "FREE_COUNT with SEGMENT_LIMIT 8", 32'h1FFF);
+
+    // fill the pool, two WRITEs meeting at the end of segment 1
+    for (int k = 0; k < 16; k++)
+      burst.push_back(fresh_addr());
+    write_burst(burst, 63, rsps);
+    blocks = burst;
+    first_block = burst[0];
+    first_loc   = rsps[0][29:0];
+    burst.delete();
+    for (int k = 0; k < 15; k++)
+      burst.push_back(fresh_addr());
+    write_burst(burst, 63, rsps);
+    foreach (burst[k])
+      blocks.push_back(burst[k]);
+    burst.delete();
+    burst.push_back(fresh_addr());
+    burst.push_back(fresh_addr());
+    write_burst(burst, 39, rsps);
+    if (loc_segment(rsps[0][29:0]) == loc_segment(rsps[1][29:0]))
+      fail("two WRITEs of 40 units both fitted the last 64 units of a segment");
+    foreach (burst[k])
+      blocks.push_back(burst[k]);
+    for (int n = 0; n < 120; n++) begin
+      addr_t x = fresh_addr();
+      host.write(x, 63, 1'b0, rsp);
+      if (rsp[63:60] == ST_NO_SPACE)
+        break;
+      blocks.push_back(x);
+    end
+    expect_status(rsp, ST_NO_SPACE, "WRITE with an empty free pool");
+    foreach (model.segments[s])
+      opened.push_back(s);
+    if (opened.size() != 6)
+      fail($sformatf("%0d host segments opened before NO_SPACE, expected SEGMENT_LIMIT - RESERVE = 6",
+                     opened.size()));
+    foreach (opened[k])
+      if (opened[k] != k)
+        fail($sformatf("segment %0d opened as the %0d-th, expected lowest first", opened[k], k + 1));
+    csr_expect(REG_FREE_COUNT, 2, "FREE_COUNT at NO_SPACE", 32'h1FFF);
+    seal_closed();
+
+    // other commits are not held up by NO_SPACE
+    open_segment = model.host_segment;
+    start = edge_count;
+    tags.push_back(host.new_write(fresh_addr(), 63, 1'b0, 1'b1));
+    tags.push_back(host.new_invalidate(blocks[1], 1'b1));
+    tags.push_back(host.new_write(fresh_addr(), 0, 1'b0, 1'b1));
+    tags.push_back(host.new_destage(blocks[2], model.place_of(blocks[2]), 1'b1));
+    tags.push_back(host.new_seal(open_segment, 1'b1));
+    tags.push_back(host.new_seal(open_segment, 1'b1));
+    foreach (tags[k]) begin
+      host.wait_commit(tags[k], rsp);
+      if (k == 0 || k == 2)
+        expect_status(rsp, ST_NO_SPACE, "WRITE with an empty free pool");
+    end
+    if (edge_count - start > 60)
+      fail($sformatf("commits behind NO_SPACE took %0d cycles", edge_count - start));
+    host.write(fresh_addr(), 0, 1'b0, rsp);
+    expect_status(rsp, ST_NO_SPACE, "WRITE after SEAL of the open segment with no free segment");
+
+    // live counts at seal
+    wait_idle();
+    cycles(100);
+    foreach (opened[k])
+      check_live(opened[k], "sealed segment");
+
+    // recovery: two segments emptied and freed, then WRITEs succeed
+    host.intents.delete();
+    host.note_destage(first_block, first_loc);
+    foreach (blocks[k])
+      if (model.mapped(blocks[k]) && loc_segment(model.place_of(blocks[k])) <= 1) begin
+        host.invalidate(blocks[k], rsp);
+        expect_status(rsp, ST_OK, "INVALIDATE of a block in a full segment");
+      end
+    if (host.intents.size() != 0)
+      fail("pending DESTAGE kept after an INVALIDATE of its block");
+    csr_write(REG_CLEAN_THRESHOLD, 8);
+    wait_state(0, SEG_FREE, 6000, "emptied sealed segment");
+    wait_state(1, SEG_FREE, 6000, "emptied sealed segment");
+    recovered = 1'b0;
+    for (int n = 0; n < 40 && !recovered; n++) begin
+      host.write(fresh_addr(), 63, 1'b0, rsp);
+      recovered = rsp[63:60] != ST_NO_SPACE;
+      if (!recovered)
+        cycles(100);
+    end
+    if (!recovered)
+      fail("WRITEs still answered NO_SPACE after two segments were freed");
+
+    // late DESTAGE after reuse: the host dropped it, a deliberate one is judged by the location
+    wait_data();
+    host.seal(model.host_segment, rsp);
+    host.write(first_block, 63, 1'b0, rsp);
+    wait_data();
+    begin
+      logic [63:0] first_beat = {COP_DESTAGE, 18'h0, first_block};
+      logic [63:0] second_beat = {COP_DESTAGE_LOC, 38'h0, first_loc[29:18], first_loc[17:8]};
+      host.wait_commit(host.new_pair(first_beat, second_beat, 1'b1), rsp);
+      if (rsp[29:0] == first_loc)
+        expect_status(rsp, ST_OK, "late DESTAGE matching a reused location");
+      else
+        expect_status(rsp, ST_STALE, "late DESTAGE after reuse");
+    end
+
+    // FULL WRITEs take space that stays unused, and their segments free without SEAL
+    foreach (blocks[k])
+      if (model.mapped(blocks[k])) begin
+        host.invalidate(blocks[k], rsp);
+      end
+    host.invalidate(first_block, rsp);
+    wait_data();
+    host.seal(model.host_segment, rsp);
+    start = edge_count;
+    do begin
+      csr_read(REG_FREE_COUNT, value);
+      cycles(100);
+    end while (value < 6 && edge_count - start < 8000);
+    bucket = int'($urandom_range(NUM_BUCKETS - 1));
+    for (int k = 0; k < 4; k++) begin
+      addr_t x = addr_in_bucket(bucket, 31'(k * 3331 + 9));
+      host.write(x, 199, 1'b0, rsp);
+      expect_status(rsp, ST_WRITE_NEW, "WRITE filling a bucket");
+      bucket_blocks.push_back(x);
+    end
+    for (int k = 0; k < 12; k++) begin
+      host.write(addr_in_bucket(bucket, 31'(k * 3331 + 100009)), 255, 1'b0, rsp);
+      expect_status(rsp, ST_FULL, "WRITE into a bucket with no destaged way");
+    end
+    host.write(fresh_addr(), 3, 1'b0, rsp);
+    if (rsp[63:60] != ST_WRITE_NEW)
+      fail($sformatf("WRITE after twelve FULL answers: %h", rsp));
+    wait_data();
+    seal_closed();
+    cycles(2000);
+    wait_idle();
+    check_closed_segments("after FULL WRITEs");
+    csr_read(REG_FREE_COUNT, value);
+    begin
+      int busy_segments = 0;
+      for (int s = 0; s < 8; s++) begin
+        logic [38:0] e;
+        diag_read(s, e);
+        if (entry_state(e) != SEG_FREE)
+          busy_segments++;
+      end
+      if (int'(value[12:0]) != 8 - busy_segments)
+        fail($sformatf("FREE_COUNT %0d with %0d segments not FREE in the diagnostic reads", value[12:0],
+                       busy_segments));
+      if (busy_segments > 3)
+        fail($sformatf("%0d segments in use after FULL WRITEs, at most the bucket's, the open one and one more",
+                       busy_segments));
+    end
+    final_drain();
+  endtask
+
+  // CLEANER
+
+  // Victims: every segment holds four blocks of 240 units, three stay live.
+  task automatic build_victims(input int count, input int live, ref addr_t kept[$], ref int victims[$]);
+    addr_t       fill[$];
+    logic [63:0] rsps[$];
+    logic [63:0] rsp;
+    victims.delete();
+    for (int v = 0; v < count; v++) begin
+      fill.delete();
+      for (int k = 0; k < 4; k++)
+        fill.push_back(fresh_addr());
+      write_burst(fill, 239, rsps);
+      if (loc_segment(rsps[0][29:0]) != loc_segment(rsps[3][29:0]) || loc_offset(rsps[0][29:0]) != 0) begin
+        fail("victim blocks not placed in one fresh segment");
+      end
+      victims.push_back(loc_segment(rsps[0][29:0]));
+      for (int k = 0; k < 4; k++)
+        if (k < live)
+          kept.push_back(fill[k]);
+        else begin
+          host.write(fill[k], 239, 1'b0, rsp);
+          kept.push_back(fill[k]);
+        end
+    end
+  endtask
+
+  task automatic test_cleaner();
+    addr_t       kept[$];
+    addr_t       unsealed_blocks[$];
+    int          victims[$];
+    int          unsealed;
+    logic [63:0] rsp;
+    logic [38:0] e;
+    logic [63:0] seal_rsp;
+    watchdog_edges = 90000;
+    power_up();
+    configure(16, 4, 0, 768, 128, 6000);
+    enable_core();
+    copier.copy_delay_min = 40;
+    copier.copy_delay_max = 160;
+
+    // one fresh segment so that victims start at offset 0
+    host.write(fresh_addr(), 255, 1'b0, rsp);
+    host.seal(model.host_segment, seal_rsp);
+    build_victims(3, 3, kept, victims);
+
+    // the emptiest closed segment is left without SEAL
+    build_victims(1, 1, unsealed_blocks, victims);
+    unsealed = victims.pop_back();
+    wait_data();
+    host.write(fresh_addr(), 255, 1'b0, rsp);
+    seal_closed(unsealed);
+
+    // clean, with lookups on the moving blocks
+    host.working = kept;
+    foreach (unsealed_blocks[k])
+      host.working.push_back(unsealed_blocks[k]);
+    host.lookup_percent = 60;
+    host.lookup_traffic = 1'b1;
+    csr_write(REG_CLEAN_THRESHOLD, 16);
+
+    // a rewrite between a copy and its relocation makes the relocation fail
+    begin
+      longint start = edge_count;
+      while (copier.copies == 0 && edge_count - start < 20000)
+        @(posedge clk);
+      if (copier.copies == 0)
+        fail("cleaner issued no copy");
+      else begin
+        addr_t moving = host.working[0];
+        foreach (kept[k])
+          if (model.current(kept[k]) != null && model.current(kept[k]).place.size() > 1)
+            moving = kept[k];
+        host.write(moving, 239, 1'b0, rsp);
+        expect_status(rsp, ST_REPLACED, "rewrite of a block being copied");
+      end
+    end
+    foreach (victims[k])
+      wait_state(victims[k], SEG_FREE, 30000, "victim");
+    host.lookup_traffic = 1'b0;
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle();
+    cycles(200);
+    wait_idle();
+    model.settle(edge_count);
+    foreach (kept[k])
+      if (model.mapped(kept[k]))
+        hit_check(kept[k], "lookup of a cleaned block");
+    check_closed_segments("after cleaning");
+    diag_read(unsealed, e);
+    if (entry_state(e) != SEG_OPEN)
+      fail($sformatf("closed segment %0d without SEAL in state %0d, expected OPEN", unsealed, entry_state(e)));
+    if (model.max_batch_targets > 2)
+      fail($sformatf("a batch copied into %0d cleaner segments", model.max_batch_targets));
+    $display("largest batch: %0d copies, %0d victims, %0d cleaner segments", copier.max_batch_copies,
+             model.max_batch_sources, model.max_batch_targets);
+
+    // once sealed, the same segment is cleaned
+    host.seal(unsealed, rsp);
+    expect_status(rsp, ST_OK, "late SEAL of a closed segment");
+    csr_write(REG_CLEAN_THRESHOLD, 16);
+    wait_state(unsealed, SEG_FREE, 20000, "segment sealed late");
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    final_drain();
+    wait_idle();
+    check_closed_segments("at the end");
+  endtask
+
+  // FENCES
+
+  task automatic fence_case(input string name, input int victims_wanted);
+    addr_t       kept[$];
+    int          victims[$];
+    logic [63:0] rsp;
+    host.write(fresh_addr(), 255, 1'b0, rsp);
+    wait_data();
+    host.seal(model.host_segment, rsp);
+    build_victims(victims_wanted, 2, kept, victims);
+    host.write(fresh_addr(), 255, 1'b0, rsp);
+    seal_closed();
+    host.working = kept;
+    host.lookup_percent = 70;
+    host.lookup_traffic = 1'b1;
+    csr_write(REG_CLEAN_THRESHOLD, 16);
+    foreach (victims[k])
+      wait_state(victims[k], SEG_FREE, 40000, name);
+    host.lookup_traffic = 1'b0;
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle();
+    cycles(200);
+    wait_idle();
+    model.settle(edge_count);
+    foreach (kept[k])
+      if (model.mapped(kept[k]))
+        hit_check(kept[k], $sformatf("%s: lookup after cleaning", name));
+    check_closed_segments(name);
+  endtask
+
+  task automatic test_fences();
+    logic [31:0] value;
+    watchdog_edges = 150000;
+    power_up();
+    configure(16, 4, 0, 768, 128, 2500);
+    enable_core();
+
+    // matching word left in DRAM, copies slow to land
+    copier.copy_delay_min = 300;
+    copier.copy_delay_max = 800;
+    copier.preload(copier.next_seq());
+    fence_case("stale completion word", 1);
+
+    // delayed completion
+    copier.copy_delay_min  = 200;
+    copier.copy_delay_max  = 1200;
+    copier.fence_delay_min = 200;
+    copier.fence_delay_max = 600;
+    fence_case("slow copy engine", 2);
+    csr_expect(REG_ERROR, 0, "ERROR after slow fences", 32'h1 << ERROR_FENCE);
+
+    // dropped fence: batch abandoned without relocations, victims cleaned later
+    copier.copy_delay_min  = 2;
+    copier.copy_delay_max  = 30;
+    copier.fence_delay_min = 1;
+    copier.fence_delay_max = 8;
+    copier.drop_fences = 1;
+    fence_case("dropped fence", 1);
+    if (copier.fences_dropped != 1)
+      fail("no fence was dropped");
+    csr_read(REG_ERROR, value);
+    if (!value[ERROR_FENCE])
+      fail($sformatf("ERROR %h after a dropped fence, expected fence_timeout", value));
+    csr_write(REG_ERROR, 32'h1 << ERROR_FENCE);
+    csr_expect(REG_ERROR, 0, "ERROR.fence_timeout after write one to clear", 32'h1 << ERROR_FENCE);
+
+    // late completion of an abandoned fence
+    copier.late_fences = 1;
+    fence_case("late fence", 1);
+    csr_read(REG_ERROR, value);
+    if (!value[ERROR_FENCE])
+      fail($sformatf("ERROR %h after a late fence, expected fence_timeout", value));
+    while (!copier.idle())
+      @(posedge clk);
+    csr_write(REG_ERROR, 32'h1 << ERROR_FENCE);
+    fence_case("after the late fence", 1);
+    final_drain();
+  endtask
+
+  task automatic test_protocol();
+    fail("no protocol model counterexamples yet");
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("run %s, clk period %0.3f ns", test, period_ns);
+    case (test)
+      "workload":        test_workload();
+      "bist":            test_bist();
+      "bist_midtraffic": test_bist_midtraffic();
+      "resets":          test_resets();
+      "csr":             test_csr();
+      "index":           test_index();
+      "space":           test_space();
+      "cleaner":         test_cleaner();
+      "fences":          test_fences();
+      "protocol":        test_protocol();
+      default:           fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,244 @@
+`timescale 1ns/1ps
+module lsc_axi_slave
+  import lsc_pkg::*;
+  import lsc_ref_model::*;
+  import lsc_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,        // system reset of the interconnect, active high
+
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [127:0] wdata,
+  input  logic [15:0]  wstrb,
+  input  logic         wlast,
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [1:0]   bresp,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [127:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  // KNOBS
+  int     ready_percent = 80;
+  int     latency_min   = 4;
+  int     latency_max   = 24;
+  bit     error_next_b;
+  bit     error_next_r;
+
+  // OBSERVATIONS
+  longint completion_writes;
+  longint completion_polls;
+  longint summary_writes;
+  longint summary_reads;
+  int     summary_segments[int];         // segment -> summary beats written
+
+  typedef struct {
+    logic [39:0] addr;
+    int          beats;
+    int          done;
+    int          kind;                   // 0 summary, 1 completion
+    longint      due;
+    bit          error;
+  } burst_t;
+
+  burst_t write_bursts[$];
+  burst_t write_done[$];
+  burst_t read_bursts[$];
+
+  logic        aw_hold_valid;
+  logic [39:0] aw_hold_addr;
+  logic [7:0]  aw_hold_len;
+  logic        ar_hold_valid;
+  logic [39:0] ar_hold_addr;
+  logic [7:0]  ar_hold_len;
+  logic        w_hold_valid;
+  logic [127:0] w_hold_data;
+
+  function automatic int classify(logic [39:0] addr, int beats, bit is_write);
+    logic [39:0] end_addr = addr + 40'(beats * 16) - 1;
+    if (addr[3:0] != 0)
+      fail($sformatf("AXI %s address %h not 16-byte aligned", is_write ? "write" : "read", addr));
+    if (addr == completion_addr && beats == 1)
+      return 1;
+    if (addr >= summary_base && end_addr < summary_base + 40'(segment_limit) * 8192)
+      return 0;
+    fail($sformatf("AXI %s of %0d beats at %h, outside the summary area and the completion word",
+                   is_write ? "write" : "read", beats, addr));
+    return 2;
+  endfunction
+
+  function automatic void check_burst(logic [39:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst,
+                                      string name);
+    if (burst != 2'd1 || size != 3'd4 || len > 8'd15)
+      fail($sformatf("AXI %s burst %0d size %0d len %0d at %h", name, burst, size, len, addr));
+    if (addr[39:12] != (addr + 40'(len) * 16) >> 12)
+      fail($sformatf("AXI %s burst at %h of %0d beats crosses 4 KiB", name, addr, len + 1));
+  endfunction
+
+  function automatic int segment_of_summary(logic [39:0] addr);
+    return int'((addr - summary_base) >> 13);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_bursts.delete();
+      write_done.delete();
+      read_bursts.delete();
+      awready <= 1'b0;
+      wready  <= 1'b0;
+      arready <= 1'b0;
+      bvalid  <= 1'b0;
+      rvalid  <= 1'b0;
+      rlast   <= 1'b0;
+      bresp   <= 2'd0;
+      rresp   <= 2'd0;
+      rdata   <= '0;
+      aw_hold_valid <= 1'b0;
+      ar_hold_valid <= 1'b0;
+      w_hold_valid  <= 1'b0;
+    end else begin
+
+      // AXI HOLD RULES
+      if (aw_hold_valid && (!awvalid || awaddr != aw_hold_addr || awlen != aw_hold_len))
+        fail("AXI awvalid or its address dropped before awready");
+      if (ar_hold_valid && (!arvalid || araddr != ar_hold_addr || arlen != ar_hold_len))
+        fail("AXI arvalid or its address dropped before arready");
+      if (w_hold_valid && (!wvalid || wdata != w_hold_data))
+        fail("AXI wvalid or its data dropped before wready");
+      aw_hold_valid <= awvalid && !awready;
+      aw_hold_addr  <= awaddr;
+      aw_hold_len   <= awlen;
+      ar_hold_valid <= arvalid && !arready;
+      ar_hold_addr  <= araddr;
+      ar_hold_len   <= arlen;
+      w_hold_valid  <= wvalid && !wready;
+      w_hold_data   <= wdata;
+
+      // WRITE ADDRESS
+      if (awvalid && awready) begin
+        burst_t b;
+        check_burst(awaddr, awlen, awsize, awburst, "write");
+        b.addr  = awaddr;
+        b.beats = int'(awlen) + 1;
+        b.done  = 0;
+        b.kind  = classify(awaddr, b.beats, 1'b1);
+        b.due   = 0;
+        b.error = 1'b0;
+        write_bursts.push_back(b);
+      end
+
+      // WRITE DATA
+      if (wvalid && wready) begin
+        if (write_bursts.size() == 0)
+          fail("AXI write data before its address");
+        else begin
+          automatic logic [39:0] beat_addr = write_bursts[0].addr + 40'(write_bursts[0].done * 16);
+          automatic bit          is_last   = write_bursts[0].done == write_bursts[0].beats - 1;
+          if (wlast != is_last)
+            fail($sformatf("AXI wlast %0d on beat %0d of %0d", wlast, write_bursts[0].done + 1,
+                           write_bursts[0].beats));
+          if (write_bursts[0].kind == 1) begin
+            if (wstrb != 16'h000F || wdata[31:0] != 0)
+              fail($sformatf("completion word write with strobes %h data %h", wstrb, wdata[31:0]));
+            completion_writes++;
+          end
+          if (write_bursts[0].kind == 0) begin
+            if (wstrb[7:0] == 8'hFF && wdata[63:60] != 0 || wstrb[15:8] == 8'hFF && wdata[127:124] != 0)
+              fail($sformatf("summary entry with bits [63:60] set at %h: %h", beat_addr, wdata));
+            if (wstrb[7:0] != 8'hFF || wstrb[15:8] != 8'hFF && wstrb[15:8] != 8'h00)
+              fail($sformatf("summary beat at %h with strobes %h", beat_addr, wstrb));
+            summary_writes++;
+            summary_segments[segment_of_summary(beat_addr)]++;
+          end
+          dram_write(beat_addr, wdata, wstrb);
+          write_bursts[0].done++;
+          if (write_bursts[0].done == write_bursts[0].beats) begin
+            automatic burst_t b = write_bursts.pop_front();
+            b.due   = edge_count + pick(latency_min, latency_max);
+            b.error = error_next_b;
+            error_next_b = 1'b0;
+            write_done.push_back(b);
+          end
+        end
+      end
+
+      // WRITE RESPONSE
+      if (bvalid && bready) begin
+        automatic burst_t b = write_done.pop_front();
+        if (b.kind == 1)
+          completion_zero_edge = edge_count;
+      end
+      if ((!bvalid || bready) && write_done.size() > 0 && write_done[0].due <= edge_count) begin
+        bvalid <= 1'b1;
+        bresp  <= write_done[0].error ? 2'b10 : 2'b00;
+      end else if (bready)
+        bvalid <= 1'b0;
+
+      // READ ADDRESS
+      if (arvalid && arready) begin
+        burst_t b;
+        check_burst(araddr, arlen, arsize, arburst, "read");
+        b.addr  = araddr;
+        b.beats = int'(arlen) + 1;
+        b.done  = 0;
+        b.kind  = classify(araddr, b.beats, 1'b0);
+        b.due   = edge_count + pick(latency_min, latency_max);
+        b.error = error_next_r;
+        error_next_r = 1'b0;
+        if (b.kind == 0) begin
+          summary_reads++;
+          if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192)
+            model.summary_read(segment_of_summary(b.addr), edge_count);
+        end else if (b.kind == 1)
+          completion_polls++;
+        read_bursts.push_back(b);
+      end
+
+      // READ DATA
+      if (rvalid && rready) begin
+        read_bursts[0].done++;
+        if (read_bursts[0].done == read_bursts[0].beats)
+          void'(read_bursts.pop_front());
+      end
+      if ((!rvalid || rready) && read_bursts.size() > 0 && read_bursts[0].due <= edge_count &&
+          $urandom_range(99) < ready_percent) begin
+        rvalid <= 1'b1;
+        rdata  <= dram_read(read_bursts[0].addr + 40'(read_bursts[0].done * 16));
+        rresp  <= read_bursts[0].error ? 2'b10 : 2'b00;
+        rlast  <= read_bursts[0].done == read_bursts[0].beats - 1;
+      end else if (rready) begin
+        rvalid <= 1'b0;
+        rlast  <= 1'b0;
+      end
+
+      awready <= $urandom_range(99) < ready_percent;
+      wready  <= $urandom_range(99) < ready_percent;
+      arready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  function automatic bit idle();
+    return write_bursts.size() == 0 && write_done.size() == 0 && read_bursts.size() == 0 && !bvalid && !rvalid;
+  endfunction
+
+endmodule

@@ -1,0 +1,209 @@
+`timescale 1ns/1ps
+module lsc_copy_engine
+  import lsc_pkg::*;
+  import lsc_ref_model::*;
+  import lsc_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,          // system reset, active high
+  input  logic        copy_valid,
+  output logic        copy_ready,
+  input  logic [95:0] copy_desc
+);
+
+  // KNOBS
+  int     ready_percent = 90;
+  int     copy_delay_min = 2;
+  int     copy_delay_max = 30;
+  int     fence_delay_min = 1;
+  int     fence_delay_max = 8;
+  int     drop_fences;                 // fences never completed
+  int     late_fences;                 // fences completed after twice the timeout
+
+  // OBSERVATIONS
+  longint copies;
+  longint fences;
+  longint fences_completed;
+  longint fences_dropped;
+  longint fences_late;
+  int     batch_copies;
+  int     max_batch_copies;
+
+  typedef struct {
+    logic [39:0] src;
+    logic [39:0] dst;
+    int          bytes;
+    longint      due;
+    longint      number;
+  } copy_t;
+
+  typedef struct {
+    int            seq;
+    longint        covers;
+    longint        taken;
+    longint        delay;
+    bit            dropped;
+    bit            late;
+    bit            stale;          // taken before a reset
+    lsc_copy_batch batch;
+  } fence_t;
+
+  copy_t  pending_copies[$];
+  fence_t pending_fences[$];
+  longint copies_done_upto;         // every copy up to this number completed
+  longint copy_number;
+  longint done_numbers[longint];
+  longint last_fence_edge = -1;
+  int     last_seq = -1;
+
+  logic        hold_valid;
+  logic [95:0] hold_desc;
+
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic void do_copy(copy_t c);
+    for (int k = 0; k < c.bytes / 16; k++) begin
+      longint from = beat_key(c.src + 40'(16 * k));
+      longint to   = beat_key(c.dst + 40'(16 * k));
+      if (dram.exists(from))
+        dram[to] = dram[from];
+      else if (dram.exists(to))
+        dram.delete(to);
+    end
+  endfunction
+
+  function automatic void retire_copies();
+    for (int k = pending_copies.size() - 1; k >= 0; k--)
+      if (pending_copies[k].due <= edge_count) begin
+        do_copy(pending_copies[k]);
+        done_numbers[pending_copies[k].number] = 1;
+        pending_copies.delete(k);
+      end
+    while (done_numbers.exists(copies_done_upto + 1)) begin
+      done_numbers.delete(copies_done_upto + 1);
+      copies_done_upto++;
+    end
+  endfunction
+
+  function automatic void retire_fences();
+    for (int k = 0; k < pending_fences.size(); k++) begin
+      fence_t f = pending_fences[k];
+      if (copies_done_upto < f.covers || !f.dropped && edge_count < f.taken + f.delay)
+        continue;
+      pending_fences.delete(k);
+      k--;
+      if (f.dropped)
+        continue;
+      dram_write(completion_addr, 128'(f.seq), 16'h000F);
+      fences_completed++;
+      if (!f.stale)
+        model.fence_completed(f.batch, edge_count, !f.late);
+    end
+  endfunction
+
+  function automatic void take(logic [95:0] desc);
+    int          kind   = int'(desc[95:94]);
+    int          seq    = int'(desc[93:88]);
+    int          length = int'(desc[87:80]);
+    logic [39:0] dst    = desc[79:40];
+    logic [39:0] src    = desc[39:0];
+    if (kind == 0) begin
+      copy_t c;
+      int    src_segment, src_offset, dst_segment, dst_offset;
+      bit    src_aligned, dst_aligned;
+      split_data_addr(src, src_segment, src_offset, src_aligned);
+      split_data_addr(dst, dst_segment, dst_offset, dst_aligned);
+      if (seq != 0 || src_segment < 0 || dst_segment < 0 || !src_aligned || !dst_aligned ||
+          src_offset + length + 1 > SEG_UNITS || dst_offset + length + 1 > SEG_UNITS)
+        fail($sformatf("bad copy descriptor %h", desc));
+      else
+        model.copy_taken(src_segment, src_offset, dst_segment, dst_offset, length + 1, edge_count);
+      copy_number++;
+      copies++;
+      batch_copies++;
+      c.src    = src;
+      c.dst    = dst;
+      c.bytes  = (length + 1) * 64;
+      c.due    = edge_count + pick(copy_delay_min, copy_delay_max);
+      c.number = copy_number;
+      pending_copies.push_back(c);
+    end else if (kind == 1) begin
+      fence_t f;
+      if (seq < 1 || seq > 63 || length != 0 || src != 0 || dst != completion_addr)
+        fail($sformatf("bad fence descriptor %h (completion word %h)", desc, completion_addr));
+      if (last_seq >= 0 && seq != (last_seq == 63 ? 1 : last_seq + 1))
+        fail($sformatf("fence sequence %0d after %0d", seq, last_seq));
+      if (!(completion_zero_edge > last_fence_edge && completion_zero_edge < edge_count))
+        fail($sformatf("fence %0d sent without a zero write of the completion word answered since the last fence",
+                       seq));
+      if (batch_copies > 16)
+        fail($sformatf("fence after a batch of %0d copies", batch_copies));
+      if (batch_copies > max_batch_copies)
+        max_batch_copies = batch_copies;
+      batch_copies    = 0;
+      last_seq        = seq;
+      last_fence_edge = edge_count;
+      fences++;
+      f.seq     = seq;
+      f.covers  = copy_number;
+      f.taken   = edge_count;
+      f.delay   = pick(fence_delay_min, fence_delay_max);
+      f.dropped = 1'b0;
+      f.late    = 1'b0;
+      f.stale   = 1'b0;
+      f.batch   = model.fence_taken(edge_count);
+      if (drop_fences > 0) begin
+        drop_fences--;
+        f.dropped = 1'b1;
+        fences_dropped++;
+      end else if (late_fences > 0) begin
+        late_fences--;
+        f.late  = 1'b1;
+        f.delay = 2 * longint'(fence_timeout);
+        fences_late++;
+      end
+      pending_fences.push_back(f);
+    end else
+      fail($sformatf("descriptor of kind %0d: %h", kind, desc));
+  endfunction
+
+  // Outstanding work is drained during a reset, as the system must before it
+  // releases rst_n, but nothing new is taken.
+  always @(posedge clk) begin
+    retire_copies();
+    retire_fences();
+    if (reset) begin
+      copy_ready <= 1'b0;
+      hold_valid <= 1'b0;
+      foreach (pending_fences[k])
+        pending_fences[k].stale = 1'b1;
+      last_seq        = -1;
+      last_fence_edge = edge_count;
+      batch_copies    = 0;
+    end else begin
+      if (hold_valid && (!copy_valid || copy_desc != hold_desc))
+        fail("copy_valid or its descriptor dropped before copy_ready");
+      hold_valid <= copy_valid && !copy_ready;
+      hold_desc  <= copy_desc;
+      if (copy_valid && copy_ready)
+        take(copy_desc);
+      copy_ready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  function automatic bit idle();
+    return pending_copies.size() == 0 && pending_fences.size() == 0;
+  endfunction
+
+  // Seeds the completion word with the sequence the next fence will carry.
+  function automatic void preload(int seq);
+    dram_write(completion_addr, 128'(seq), 16'h000F);
+  endfunction
+
+  function automatic int next_seq();
+    return last_seq < 0 ? 1 : (last_seq == 63 ? 1 : last_seq + 1);
+  endfunction
+
+endmodule
