@@ -46,5 +46,6 @@ export PLACE_DENSITY          = 0.55
 export SCAN_ENABLE_PORT       = scan_enable
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hadleigh_lsc/scan_chains.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/flow_checks.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/hadleigh_lsc/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/grid_check.tcl

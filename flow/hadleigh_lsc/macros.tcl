@@ -72,12 +72,19 @@ place_macro -macro_name [[lindex $live 0] getName] -location [list $live_west $l
 place_macro -macro_name [[lindex $live 1] getName] -location [list $live_east $live_bottom] -orientation R0
 
 set staging_master [[lindex $staging 0] getMaster]
+set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
 set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
 set staging_west [expr {$live_east + $live_width + 2.0}]
 place_macro -macro_name [[lindex $staging 0] getName] \
   -location [list $staging_west [expr {$spine_middle + 0.5}]] -orientation MY
 place_macro -macro_name [[lindex $staging 1] getName] \
   -location [list $staging_west [expr {$spine_middle - 0.5 - $staging_height}]] -orientation MY
+
+# The cleaner and the AXI4 port need rows east of the staging pair.
+set east_strip [expr {$die_width - $staging_west - $staging_width}]
+if {$east_strip < 16.0} {
+  utl::error FLW 944 [format "Only %.1f um east of the staging SRAMs; the spine is too narrow." $east_strip]
+}
 
 foreach inst [concat $slices $srams] {
   $inst setPlacementStatus FIRM

@@ -36,7 +36,7 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 # below the live-table SRAMs for the registers beside each slice's pins and
 # for the slice buses that run along it.
 set channel [expr {ceil(10.0 / $site_width) * $site_width}]
-set spine_margin 6.5
+set spine_margin 10.0
 set spine_rows [expr {int(ceil(($spine_macro_height + 2 * $spine_margin) / $row_height))}]
 set spine_height [expr {$spine_rows * $row_height}]
 

@@ -14,4 +14,7 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer [expr {$layer in $::env(PICTURE_LAYERS)}]]
 }
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
 save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

@@ -17,8 +17,12 @@ $(eval $(call level,hadleigh_lsc,top))
 # is named by its relative path, which no rule makes, so the views follow its
 # date and the top never starts the slice's own flow. The stamp changes only
 # with the views' content.
+TOP_VIEW_CORNERS := slow typical fast
 TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/lsc_index_slice.lef \
-	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib $(TOP_SLICE_VIEWS)/lsc_index_slice_fast.lib
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_SLICE_VIEWS)/lsc_index_slice_$(corner).lib)
+TOP_VIEW_KIT_slow    := SS
+TOP_VIEW_KIT_typical := TT
+TOP_VIEW_KIT_fast    := FF
 
 .PHONY: slice-views
 slice-views: $(TOP_SLICE_VIEWS)/views.stamp
@@ -26,7 +30,7 @@ slice-views: $(TOP_SLICE_VIEWS)/views.stamp
 $(TOP_SLICE_VIEWS)/lsc_index_slice_%.lib: $(TOP_SLICE_SOURCE) flow/hadleigh_lsc/slice_views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DIR=$(@D) SLICE_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIBS='$(if $(filter slow,$*),$(call kit_libs,SS),$(call kit_libs,FF)) $(MACRO_LIBS)' \
+	VIEW_LIBS='$(call kit_libs,$(TOP_VIEW_KIT_$*)) $(MACRO_LIBS)' \
 	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/slice_views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
@@ -43,3 +47,21 @@ $(hadleigh_lsc_DIR)/synth/synth.v: \
 	private SYNTH_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef
 hadleigh_lsc_SCRIPTS += $(TOP_VIEW_FILES)
 hadleigh_lsc_LAYOUT += SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+picture-top: private KIT_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef
+
+# BUMPS
+# Sign-off feeds the grid at the M9 straps under each bump, so the list of
+# feed points follows the floorplan and is written from it.
+.PHONY: bumps-top
+bumps-top: $(hadleigh_lsc_DIR)/2_floorplan.odb
+	DB_IN=$< BUMPS_OUT=$(ROOT)/signoff/hadleigh_lsc.bumps.toml \
+	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/bumps.tcl
+
+# A picture of the placed spine, cells drawn, for the documents.
+.PHONY: picture-spine-top
+picture-spine-top: $(hadleigh_lsc_DIR)/3_place_dp.def
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_LAYERS= PICTURE_WIDTH=1200 \
+	PICTURE_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef' \
+	PICTURE_AREA="$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print 0, 0.3 * $$8 / unit, $$7 / unit, 0.7 * $$8 / unit}' $<)" \
+	PICTURE_PNG=$(hadleigh_lsc_DIR)/spine.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit $(ROOT)/flow/hadleigh_lsc/picture.tcl > $(hadleigh_lsc_DIR)/spine.log 2>&1
