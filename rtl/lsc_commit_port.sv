@@ -306,6 +306,8 @@ module lsc_commit_port
   logic                   local_load;
   logic [3:0]             local_status;
   logic                   local_valid;
+  logic [3:0]             local_answer;
+  logic [SEG_W-1:0]       local_segment;
   logic [63:0]            local_data;
   logic [HOST_TAG_W-1:0]  local_tag;
   logic                   reply_valid;
@@ -485,10 +487,13 @@ module lsc_commit_port
 
   always_ff @(posedge clk) begin
     if (local_load) begin
-      local_data <= {local_status, 48'd0, (pending_head.kind == KIND_SEAL && seal_ok) ? pending_head.segment : SEG_W'(0)};
+      local_answer <= local_status;
+      local_segment <= (pending_head.kind == KIND_SEAL && seal_ok) ? pending_head.segment : SEG_W'(0);
       local_tag <= pending_head.tag;
     end
   end
+
+  assign local_data = {local_answer, 48'd0, local_segment};
 
   // ANSWER REGISTER
   logic answer_out_valid;

@@ -25,6 +25,7 @@ module lsc_commit_table
   logic [WIDTH-1:0]   entry [ENTRIES];
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] busy_next;
+  logic [ENTRIES-1:0] taken;             // busy entries as the search sees them
   logic [COMMIT_ID_W-1:0] first_free;
 
   assign read_data = entry[read_id];
@@ -40,11 +41,20 @@ module lsc_commit_table
     end
   end
 
-  // The lowest free entry is found one cycle ahead, from the next busy set.
+  // The lowest free entry is found one cycle ahead. An entry released in
+  // this cycle is seen by the search a cycle later, which keeps the answer
+  // path out of it.
+  always_comb begin
+    taken = busy;
+    if (allocate) begin
+      taken[free_id] = 1'b1;
+    end
+  end
+
   always_comb begin
     first_free = '0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (!busy_next[index]) begin
+      if (!taken[index]) begin
         first_free = COMMIT_ID_W'(index);
       end
     end
@@ -58,7 +68,7 @@ module lsc_commit_table
       empty <= 1'b1;
     end else begin
       busy <= busy_next;
-      free_valid <= !(&busy_next);
+      free_valid <= !(&taken);
       free_id <= first_free;
       empty <= !(|busy_next);
     end

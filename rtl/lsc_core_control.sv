@@ -76,6 +76,7 @@ module lsc_core_control
   logic inject_event;
   logic diag_event;
   logic apply_pending;
+  logic [39:4] completion_copy;
   logic apply;
 
   // EVENTS
@@ -96,7 +97,9 @@ module lsc_core_control
 
   // ENABLE
   // A write of 1 while disabled waits for the end of initialisation and for
-  // idle, then loads the configuration. A write of 0 stops the ports.
+  // idle, then loads the configuration. A write of 0 stops the ports. A reset
+  // returns the copies to the registers' reset values, so the segment limit
+  // stays in its range.
   assign apply = apply_pending && initialised && idle;
 
   always_ff @(posedge clk) begin
@@ -107,8 +110,8 @@ module lsc_core_control
       core_enable <= 1'b0;
       cfg_data_base <= '0;
       cfg_summary_base <= '0;
-      cfg_completion_addr <= '0;
-      cfg_segment_limit <= '0;
+      completion_copy <= '0;
+      cfg_segment_limit <= 13'd4096;
     end else begin
       initialised <= (&slice_ready) && segment_init_done;
       idle <= front_idle && segment_idle;
@@ -124,11 +127,13 @@ module lsc_core_control
       if (apply && !ctrl_event) begin
         cfg_data_base <= load_data_base;
         cfg_summary_base <= load_summary_base;
-        cfg_completion_addr <= load_completion_addr;
+        completion_copy <= load_completion_addr[39:4];
         cfg_segment_limit <= load_segment_limit;
       end
     end
   end
+
+  assign cfg_completion_addr = {completion_copy, 4'd0};
 
   // STICKY ERRORS
   logic [4:0] error_set;

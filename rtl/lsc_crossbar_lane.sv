@@ -108,7 +108,8 @@ module lsc_crossbar_lane
   );
 
   lsc_stream_queue #(
-    .WIDTH (80)
+    .WIDTH   (80),
+    .ORDERED (1'b0)
   ) u_clean_queue (
     .clk         (clk),
     .rst         (rst),

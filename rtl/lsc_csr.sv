@@ -110,6 +110,10 @@ module lsc_csr
     mapped = (address[15:7] == 9'd0) && (address[6:2] <= R_BIST_FAIL_HI);
   endfunction
 
+  logic [39:4] completion_stored;
+
+  assign completion_addr = {completion_stored, 4'd0};
+
   // WRITE CHANNELS
   // Address and data are held until both have arrived, then written in one
   // cycle. The ready signals drop at once on a lite reset.
@@ -221,7 +225,7 @@ module lsc_csr
       ctrl_enable <= 1'b0;
       data_base <= '0;
       summary_base <= '0;
-      completion_addr <= '0;
+      completion_stored <= '0;
       segment_limit <= 13'd4096;
       live_threshold <= 11'd512;
       clean_threshold <= 13'd64;
@@ -253,8 +257,8 @@ module lsc_csr
         R_DATA_BASE_HI:    data_base[39:32] <= merged[7:0];
         R_SUMMARY_BASE_LO: summary_base[31:0] <= merged;
         R_SUMMARY_BASE_HI: summary_base[39:32] <= merged[7:0];
-        R_COMPLETION_LO:   completion_addr[31:4] <= merged[31:4];
-        R_COMPLETION_HI:   completion_addr[39:32] <= merged[7:0];
+        R_COMPLETION_LO:   completion_stored[31:4] <= merged[31:4];
+        R_COMPLETION_HI:   completion_stored[39:32] <= merged[7:0];
         R_SEGMENT_LIMIT:   segment_limit <= limit_value;
         R_LIVE_THRESHOLD:  live_threshold <= live_value;
         R_CLEAN_THRESHOLD: clean_threshold <= merged[12:0];

@@ -42,6 +42,9 @@ module lsc_lookup_port
   logic                             answer_hit;
   logic [7:0]                       outstanding;   // accepted and not yet answered
   logic                             answer_out_valid;
+  logic [3:0]                       answer_out_status;
+  logic                             answer_out_destaged;
+  logic [LOC_W-1:0]                 answer_out_location;
 
   // INPUT REGISTER
   lsc_input_skid #(
@@ -73,16 +76,22 @@ module lsc_lookup_port
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_out_valid <= 1'b0;
-      lookup_rsp_data <= '0;
+      answer_out_status <= '0;
+      answer_out_destaged <= 1'b0;
+      answer_out_location <= '0;
       lookup_rsp_tag <= '0;
     end else begin
       answer_out_valid <= answer_valid;
       if (answer_valid) begin
-        lookup_rsp_data <= {answer_status, 29'd0, answer_destaged && answer_hit, answer_hit ? answer_location : LOC_W'(0)};
+        answer_out_status <= answer_status;
+        answer_out_destaged <= answer_destaged && answer_hit;
+        answer_out_location <= answer_hit ? answer_location : LOC_W'(0);
         lookup_rsp_tag <= answer_tag;
       end
     end
   end
+
+  assign lookup_rsp_data = {answer_out_status, 29'd0, answer_out_destaged, answer_out_location};
 
   assign lookup_rsp_valid = answer_out_valid && !block;
 

@@ -54,6 +54,7 @@ module lsc_response_merge
   logic [ENTRY_W-1:0]      lookup_entry;
   logic [ENTRY_W-1:0]      commit_entry;
   logic [ENTRY_W-1:0]      clean_entry;
+  logic [ENTRY_W-1:0]      clean_out;
 
   // LANDING BUFFERS
   for (genvar k = 0; k < 4; k++) begin : g_landing
@@ -136,15 +137,17 @@ module lsc_response_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       clean_rsp_valid <= 1'b0;
-      clean_rsp_data <= '0;
+      clean_out <= '0;
       parity_event <= 1'b0;
     end else begin
       clean_rsp_valid <= clean_any;
       if (clean_any) begin
-        clean_rsp_data <= {clean_entry[ENTRY_W-1:60], 13'd0, clean_entry[59:0]};
+        clean_out <= clean_entry;
       end
       parity_event <= |parity_seen;
     end
   end
+
+  assign clean_rsp_data = {clean_out[ENTRY_W-1:60], 13'd0, clean_out[59:0]};
 
 endmodule

@@ -1,7 +1,8 @@
 // Two-entry request queue of one stream and slice, with the waiting time of each entry.
 module lsc_stream_queue #(
   parameter int WIDTH = 80,
-  parameter int WAIT_LIMIT = 8
+  parameter int WAIT_LIMIT = 8,
+  parameter bit ORDERED = 1'b1        // keeps count of the older lookups
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -27,7 +28,7 @@ module lsc_stream_queue #(
 
   assign head = entry[read_pointer];
   assign head_valid = valid[read_pointer];
-  assign head_escape = head_valid && (age[read_pointer] == AGE_W'(WAIT_LIMIT)) && (ahead[read_pointer] == 3'd0);
+  assign head_escape = head_valid && (age[read_pointer] == AGE_W'(WAIT_LIMIT)) && (!ORDERED || (ahead[read_pointer] == 3'd0));
   assign room = !valid[write_pointer];
 
   // POINTERS AND VALID
@@ -48,22 +49,32 @@ module lsc_stream_queue #(
     end
   end
 
-  // ENTRIES, WAITING TIME AND OLDER LOOKUPS
+  // ENTRIES AND WAITING TIME
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (push && (write_pointer == 1'(slot))) begin
         entry[slot] <= push_data;
         age[slot] <= '0;
-        ahead[slot] <= push_ahead;
-      end else begin
-        if (age[slot] != AGE_W'(WAIT_LIMIT)) begin
-          age[slot] <= age[slot] + AGE_W'(1);
-        end
-        if (lookup_sent && (ahead[slot] != 3'd0)) begin
+      end else if (age[slot] != AGE_W'(WAIT_LIMIT)) begin
+        age[slot] <= age[slot] + AGE_W'(1);
+      end
+    end
+  end
+
+  // OLDER LOOKUPS
+  if (ORDERED) begin : g_ahead
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (push && (write_pointer == 1'(slot))) begin
+          ahead[slot] <= push_ahead;
+        end else if (lookup_sent && (ahead[slot] != 3'd0)) begin
           ahead[slot] <= ahead[slot] - 3'd1;
         end
       end
     end
+  end else begin : g_unordered
+    assign ahead[0] = 3'd0;
+    assign ahead[1] = 3'd0;
   end
 
 endmodule
