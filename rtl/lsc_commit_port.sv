@@ -518,11 +518,13 @@ module lsc_commit_port
   assign commit_rsp_valid = answer_out_valid && !block;
 
   // IDLE
+  // A DESTAGE first beat waiting for its second is not counted, because a
+  // disabled port cannot take the second beat and an enable waits for idle.
   always_ff @(posedge clk) begin
     if (rst) begin
       idle <= 1'b1;
     end else begin
-      idle <= !beat_valid && !skid_valid && !accept && !held_valid && pending_empty && table_empty
+      idle <= !beat_valid && !skid_valid && !accept && pending_empty && table_empty
            && !reply_valid && !local_valid && dec_empty && (allocs_outstanding == 3'd0)
            && (seals_outstanding == 3'd0) && allocation_empty && seal_empty;
     end
