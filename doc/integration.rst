@@ -85,6 +85,49 @@ region ``SEGMENT_LIMIT * 64 KiB`` (256 MiB). The completion word is 16-byte
 aligned by its register. Under the sustained load the master writes about
 4 bytes a cycle of summaries, 3.6 GB/s at 900 MHz, and reads little.
 
+Software
+--------
+
+* Write every load field (bases, completion address, SEGMENT_LIMIT) before
+  CTRL.enable = 1. After a lite reset alone write them again before the next
+  enable, because the CSRs are back at their reset values.
+* Place the summary region at a multiple of 4 KiB.
+* Set GRACE above the host's longest read of a looked-up location, and well
+  below 2^20 cycles (at most 2^19 is safe). The age field wraps every 2^20
+  cycles, and a drained segment is freed only while its elapsed time lies
+  between GRACE and the wrap.
+* Keep CLEAN_THRESHOLD above RESERVE. The host stops opening segments when
+  the free count is down to RESERVE, and the cleaner starts only below
+  CLEAN_THRESHOLD, so a lower threshold leaves WRITEs answered NO_SPACE
+  until segments empty by themselves.
+* Change SEGMENT_LIMIT only between a core reset and the first enable after
+  it. A lower limit applied later leaves the free count too high.
+* Poll ERROR after a fence timeout or a victim left with live data. Both
+  leave the engine running, with the victim returned or held.
+
+Port timing
+-----------
+
+Port delays count from the mean arrival of the block's clock at its own
+registers, with a BUFx4 driver on every input and 6 fF on every output.
+Minimum delays are 0.
+
+==================================  =========  ===========  ============
+Ports                               Clock      Input (ps)   Output (ps)
+==================================  =========  ===========  ============
+lookup and commit ports             clk        500          450
+AXI4 master and copy descriptors    clk        560          560
+AXI4-Lite                           lite_clk   1,000        1,000
+rst_n                               clk        500
+lite_rst_n                          lite_clk   1,000
+test_mode, scan_enable, scan and    clk        222          222
+BIST ports
+==================================  =========  ===========  ============
+
+The test ports reach the slices across the die, so the top leaves only a
+fifth of the period outside its pins for them. The same delays apply in the
+shift mode at the 10 ns test clock.
+
 Clocks
 ------
 
@@ -181,7 +224,7 @@ Item                                   Figure
 bumps of each rail                     50 um grid centred on the die, VDD and
                                        VSS offset by half a pitch in both
                                        directions, 16 um pads
-bumps on the current die               44 VDD, 40 VSS (197.10 x 520.56 um)
+bumps on the current die               44 VDD, 40 VSS (197.10 x 527.58 um)
 top supply layers                      M8 and M9 mesh under the bumps, M7
                                        straps across the die
 partition supply                       M6 straps at 5.4 um, as pins

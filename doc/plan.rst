@@ -62,12 +62,14 @@ because every second clk edge meets a lite_clk edge.
 Mode   Clocks                 test_mode    scan_enable  bist_enable
 =====  =====================  ===========  ===========  ===========
 func   1.111 ns and 2.222 ns  0            0            0
-shift  10 ns, both clocks     1            free         0
+shift  10 ns, both clocks     1            see below    0
 bist   1.111 ns and 2.222 ns  0            0            1
 =====  =====================  ===========  ===========  ===========
 
-In the shift mode scan_enable is left free, so shift and capture are both
-timed at the test clock. test_mode holds every SRAM disabled. In the bist
+In the slice's shift mode scan_enable is left free, so shift and capture
+are both timed at the test clock. The top's shift mode holds scan_enable at
+1 and times the shift paths only, since its capture paths are the
+functional ones, timed at the core clock in func. test_mode holds every SRAM disabled. In the bist
 mode the functional logic is held as in core reset while March C- runs at
 the core clock. Each mode has its own constraint set, and the layout is
 timed on the union of the three.
@@ -195,42 +197,22 @@ Top units
 ---------
 
 The top holds the host ports, the crossbar, the segment manager, the CSR
-block, the top BIST controller and the reset distribution.
+block, the top BIST status and the reset distribution.
 
 Host ports
   Input and output registers at the west pins. A commit tracking table of 32
-  entries gives every commit in flight a 5-bit ID, holds the host tag and
-  pairs the two beats of a DESTAGE.
+  entries of 38 bits (host tag, kind, segment and length) gives every commit
+  in flight a 5-bit ID and pairs the two beats of a DESTAGE.
 Request crossbar
   Hash, a two-entry queue for each stream (lookup, commit, cleaner) and
-  slice, round-robin with lookups first, credits, and the response merge to
-  the lookup port, the commit path and the cleaner. It sits at the centre of
-  the spine between the four slice pin groups.
-Append engine
-  The host and cleaner open segments, offset allocation, closing, and
-  summary staging. The two staging macros act as one 256 x 128-bit buffer
-  (even entries in one, odd in the other). Rows 0 to 127 stage the host
-  segment and rows 128 to 255 the cleaner segment, and each row is one AXI4
-  beat. Each stream has a count register for its open and one for its
-  closing segment. A count grows only when a commit or relocation into it
-  succeeds. A flag for each host segment records whether any WRITE into it
-  succeeded.
-Live-byte table
-  Segment ``s`` is in macro ``s[0]``, row ``s[11:1]``. A read-modify-write
-  pipeline with forwarding serves an eight-entry decrement queue that merges
-  equal segments. Open and closing segments keep their counts in flops, so a
-  commit makes at most one table update. A scanner uses idle port cycles and
-  every decrement's result to keep a candidate queue of eight sealed
-  segments and a queue of four free segments. After ``rst_n`` the table is
-  written FREE in 2,048 cycles.
-Cleaner
-  Takes victims from the candidate queue, announces them with SET_VICTIM,
-  reads summaries, CHECKs each entry, sends copy descriptors and fences, and
-  commits RELOCATEs. Its rules are in the interface specification (section
-  "Segments and cleaning"). Its capacity is derived below.
-AXI4 master
-  Summary writes, summary reads and completion-word accesses on one ID, in
-  order.
+  slice, round-robin with lookups first, and credits. The response side has
+  a landing register and a buffer of six responses for each slice, which
+  covers the response credit loop of five cycles with one to spare, and
+  merges them to the lookup port, the commit path and the cleaner. It sits
+  between the west units and the live-table block.
+Segment manager
+  Append engine, live-byte table, scanner, cleaner, AXI4 master and copy
+  port, and March C- of the four spine macros (below).
 CSR block
   On lite_clk. Load fields are copied into the core only when CTRL.enable is
   written 1 and the engine is idle. The core keeps its own enable, which a
@@ -255,6 +237,114 @@ cleaner    candidate queue, SET_VICTIM to four slices, summary read, CHECK,
            copy descriptor, batch end (completion word cleared, fence, poll),
            RELOCATE, live count 0, grace period, FREE
 =========  =====================================================================
+
+Segment manager
+~~~~~~~~~~~~~~~
+
+=======================  ==================================================
+Module                   Work
+=======================  ==================================================
+``lsc_append``           host and cleaner streams, decrement routing, SEAL,
+                         one FIFO of table operations
+``lsc_append_stream``    open and closing segment of one stream, segments
+                         waiting for their summary write
+``lsc_summary_stage``    the two staging macros as two rings of 128 beats,
+                         write descriptors and a beat FIFO
+``lsc_live_table``       the two live-table macros, initialisation, arbiter
+                         and read-modify-write pipeline
+``lsc_decrement_queue``  eight entries, merging equal segments
+``lsc_scanner``          free queue, free count, candidate queue, sweep
+``lsc_cleaner``          victim slots, CHECK tags, batch, fence and
+                         RELOCATEs
+``lsc_axi_master``       AW, W, B, AR and R, in order, one ID
+``lsc_copy_port``        descriptor output register and one spare entry
+=======================  ==================================================
+
+Every output toward AXI4 and the copy engine comes from a register, and so
+do ``m_axi_bready`` and ``m_axi_rready``.
+
+Allocation
+  Each stream holds an open and a closing register with its count, the
+  commits still outstanding and the flag that records a successful WRITE.
+  Outcomes (``host_done`` and RELOCATE answers) and decrements for these
+  segments change the flops, so a commit makes at most one table update. A
+  closing segment is added to the table once nothing is outstanding. If its
+  summary is not yet written it waits in a list of four for the write
+  response, and turns SEALED when that arrives and the SEAL condition holds.
+  An allocation is answered two cycles after it is accepted, and one
+  allocation a cycle is sustained. The staging macros act as one buffer of
+  256 beats of 128 bits (even entries in one macro, odd in the other), rows
+  0 to 127 for the host stream and 128 to 255 for the cleaner. A segment
+  starts on a new row, a burst of 16 beats is written when 16 rows are full,
+  and the tail is written at close.
+Live-byte table
+  Segment ``s`` is in macro ``s[0]``, row ``s[11:1]``. One pipeline that
+  never stalls does all table work: P0 arbitration, P1 read, P2 read data
+  registered and forwarding compared, P3 forward, parity check and modify,
+  P4 write with new parity, P5 a copy of P4 for forwarding. A request is not
+  granted in a cycle in which the operation in P3 would write the same
+  macro, so each macro sees at most one access a cycle. Priority runs from
+  the append engine through the cleaner, the free-queue claim, the
+  decrement queue and the diagnostic read to the sweep. After ``rst_n`` the
+  table is written FREE in 2,048 cycles.
+Scanner
+  A sweep over idle cycles and every decrement's result keep a candidate
+  queue of eight sealed segments below LIVE_THRESHOLD and a queue of four
+  free segments. A segment taken into the free queue is written OPEN with
+  its cleaner flag set, so the sweep can never hand it out twice.
+Cleaner
+  The cleaner takes victims only between batches and waits for all four
+  SET_VICTIM answers before a victim's first CHECK. A summary read is at
+  most 8 beats, and at most 16 entries are between their read request and
+  the end of their CHECK, with eight CHECK tags. Each live block is
+  allocated in the cleaner segment, its descriptor queued and its RELOCATE
+  kept in a batch of at most 16. Batches follow each other strictly, so the
+  next batch copies nothing until every RELOCATE of the last has answered.
+
+========== ==================================
+Request    Slice request ID
+========== ==================================
+SET_VICTIM ``{slot, 3'b000}``
+CHECK      ``{slot, tag}``
+RELOCATE   ``{slot, 2'b00, segment}``, segment 0 or 1 of the batch
+========== ==================================
+
+The interface specification leaves these points to the implementation:
+
+* Any table operation that would leave a segment SEALED with a count of 0
+  leaves it CLEANING with its age stamped instead, so that it is freed
+  without a summary read after the grace period.
+* The final count of a closed segment is added to its entry, not written
+  over it, so a decrement that reaches the table first is kept.
+* The age is stamped when a SEALED or CLEANING count reaches 0, and again
+  when a finished victim is at 0. The grace period runs from the stamp. The
+  sweep never frees a segment that a victim slot still holds.
+* GRACE is compared in whole age units of 64 cycles, rounded up. The age
+  field wraps every 2^20 cycles, so a drained segment is freed only while
+  its elapsed time lies between GRACE and the wrap. GRACE must therefore
+  stay well below 2^20 cycles. At the largest value the register takes the
+  window is empty and no drained segment is ever freed.
+* A fence timeout returns every victim in cleaning to SEALED, drops its
+  outstanding CHECKs and counts every copy of the batch as a failed
+  relocation. An error response to the completion-word write does the same,
+  without ERROR.fence_timeout. The timeout counts from the cycle in which
+  the fence is queued for the copy port.
+* An error response to a summary write sets ERROR.axi only, and the segment
+  counts as written.
+* A slice answer with an unexpected status is taken as a failed RELOCATE
+  while one is outstanding, else as a DEAD CHECK.
+* COPY_COUNT counts copies, not fences.
+* A diagnostic read that arrives while one still waits replaces it.
+* RESERVE is taken as at least 2, LIVE_THRESHOLD as at most 768 and
+  SEGMENT_LIMIT as 8 to 4,096.
+* A change of SEGMENT_LIMIT moves the free count by the difference of the
+  limits. This is exact only while every segment between the two limits is
+  FREE, which holds before the first segment is opened after an
+  initialisation. A lower limit applied later leaves the free count too high
+  and can leave segments above the new limit in use, so software changes
+  the limit only between a core reset and its first enable.
+* STATUS.idle leaves the sweep out, because the sweep never stops.
+
 
 Lookup latency
 --------------
@@ -311,43 +401,44 @@ port.
 Cleaning capacity
 -----------------
 
-The cleaner frees segments in rounds. A round takes up to four victims, as
-many whole victims as fit in a batch of 16 copies, and goes through the steps
-of the interface specification (section "Segments and cleaning"):
+The cleaner frees segments in rounds, one batch a round, because it takes
+victims only between batches and starts no batch before the last one's
+RELOCATEs have answered. A round takes up to four victims, as many whole
+victims as fit in a batch of 16 copies, and goes through the steps of the
+interface specification (section "Segments and cleaning"):
 
-#. SET_VICTIM to each slice, and a summary read of each victim (one AXI4
-   round trip ``L``, then two entries a beat).
-#. One CHECK a cycle for every summary entry, and a copy descriptor for every
-   live block.
+#. SET_VICTIM to each slice, about 10 cycles until all four have answered.
+#. For every 16 summary entries, a summary read of 8 beats (one AXI4 round
+   trip ``L``, then the beats) and 16 CHECKs, about ``L + 34`` cycles. Only
+   16 entries may be in flight, so these steps follow each other.
+#. A copy descriptor for every live block, overlapped with the CHECKs.
 #. Batch end: the completion word is cleared (``L``), the fence is sent and
    completes in the copy engine (``2L`` assumed, a read and a write), and
    the poll that sees it returns (``L``).
-#. One RELOCATE a cycle for every copy, and about 26 cycles of pipeline and
-   queue overhead in all.
+#. One RELOCATE a cycle for every copy and about 20 cycles of answers and
+   queues.
 
-So a round takes ``T = 5L + v·n + c + 26`` cycles for ``v`` victims of ``n``
-entries each and ``c`` copies, and it frees ``v`` segments. Copying fills
-the cleaner segment by the live fraction ``f`` of each victim, so the net
-gain is ``v·(1 − f)``. The table is for blocks of 64 units (4 KiB, so
-``n`` = 16 and ``k = 16f`` live blocks a victim), with the live fraction at
-most 0.75 because LIVE_THRESHOLD is at most 768 units. Figures are segments
-per 1,000 cycles, gross and net.
+So a round takes ``T = r·(L + 34) + 4L + c + 30`` cycles for ``r`` summary
+reads and ``c`` copies, and it frees ``v`` victims. Copying fills the
+cleaner segment by the live fraction ``f`` of each victim, so the net gain
+is ``v·(1 − f)``. The first table is for blocks of 64 units (4 KiB), so a
+victim has 16 entries, one summary read and ``16f`` live blocks. The live
+fraction is at most 0.75 because LIVE_THRESHOLD is at most 768 units.
+Figures are segments per 1,000 cycles, gross and net.
 
 ========  ==============  ==============  ==============  ==============
 L         f = 0.10        f = 0.25        f = 0.50        f = 0.75
 ========  ==============  ==============  ==============  ==============
-100       6.7 / 6.0       6.6 / 5.0       3.5 / 1.7       1.8 / 0.45
-200       3.7 / 3.3       3.6 / 2.7       1.9 / 0.93      0.95 / 0.24
-400       1.9 / 1.7       1.9 / 1.4       0.96 / 0.48     0.49 / 0.12
+100       4.1 / 3.7       4.1 / 3.1       2.8 / 1.4       1.7 / 0.43
+200       2.3 / 2.0       2.2 / 1.7       1.5 / 0.76      0.93 / 0.23
+400       1.2 / 1.1       1.2 / 0.89      0.80 / 0.40     0.48 / 0.12
 ========  ==============  ==============  ==============  ==============
 
 The model assumes that the copy engine moves a batch within ``2L``. A slower
 copy engine bounds the gross rate at ``1000·B / (f · 65,536)`` segments per
 1,000 cycles for ``B`` bytes a cycle of copy bandwidth: at 32 B a cycle that
 is 4.9, 2.0, 0.98 and 0.65 for the four live fractions, and the lower of the
-two bounds applies. The model is a lower bound in one respect: the cleaner
-may overlap the summary reads of new victims with a batch's fence when the
-victim rule leaves room.
+two bounds applies.
 
 Against this stands the segment use of WRITEs. At the full commit rate with
 every commit a WRITE, 0.5 WRITEs a cycle of mean length ``b`` units use
@@ -358,10 +449,10 @@ that cleaning alone keeps up with at ``L`` = 200 and ``f`` = 0.25.
 Mean block     Segments used per    Cleaner net      WRITEs a cycle kept
                1,000 cycles         (L 200, f 0.25)  up by cleaning alone
 =============  ===================  ===============  ======================
-1 KiB (16)     7.8                  0.68             0.043
-4 KiB (64)     31                   2.7              0.043
-8 KiB (128)    62                   2.8              0.022
-16 KiB (256)   125                  2.9              0.011
+1 KiB (16)     7.8                  0.42             0.027
+4 KiB (64)     31                   1.7              0.027
+8 KiB (128)    62                   1.7              0.014
+16 KiB (256)   125                  1.7              0.007
 =============  ===================  ===============  ======================
 
 The cleaner therefore covers only a few percent of a WRITE-only stream. The
@@ -372,9 +463,14 @@ Beyond that the free pool falls to RESERVE and WRITEs are answered NO_SPACE,
 while every other commit goes on. The testbench's pool-recycling run holds
 the pool within a small SEGMENT_LIMIT and reports the rates.
 
+The round is serial, so a slow fence delays every new victim, and the
+capacity falls with ``L`` almost in proportion. If the capacity proves
+short, overlapping the summary reads of the next round with a batch's fence
+would remove about half of ``T`` at small live fractions.
+
 A victim stays CLEANING for GRACE cycles after its count reaches 0, so at a
 gross rate ``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace
-period with the default GRACE of 4,096 (27 at ``g`` = 6.7). This is well
+period with the default GRACE of 4,096 (17 at ``g`` = 4.1). This is well
 inside the pool of 4,096.
 
 Floorplan
@@ -483,18 +579,20 @@ Spine
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
-spine height                   166.6 um live-table macro + 2 x 6.5 um,
-                               rounded up to 666 rows = 179.82 um
+spine height                   166.6 um live-table macro + 2 x 10 um,
+                               rounded up to 692 rows = 186.84 um
 spine width                    die width, 197.10 um
 top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
                                8,178 um²
 top cells                      16,000 x 0.14 um² = 2,240 um² *(est.)*
-spine utilization              (2,240 + 8,178) / 35,443 = 29% *(est.)*
+spine utilization              (2,240 + 8,178) / 36,827 = 28% *(est.)*
 =============================  ============================================
 
-The spine's height is set by the live-table macros. The 6.5 um above and
+The spine's height is set by the live-table macros. The 10 um above and
 below them hold the registers beside the pin groups of the slices and the
-slice buses that run along the spine. Its low utilization is the price of
+slice buses that run along the spine. Margins of 6.5 um overflowed on M6
+below the live-table macros, where the south pins' nets meet the slice
+buses, and 10 um cut the global-route overflow from 243 to 145. Its low utilization is the price of
 the three-band outline, and it leaves room for the crossbar's queues and for
 buffering the wires that cross the spine.
 
@@ -521,7 +619,7 @@ settles just west of the live-table block instead of at the exact centre.
 Its arms are then about 30 um to the pin groups of slices 0 and 2 and about
 70 um to those of slices 1 and 3 *(est.)*. The pin groups of slices 1 and 3
 (x 129.5 to 171.2) lie over the east live-table macro and the staging
-macros. Their registers sit in the 6.5 um strips next to the pins, and the
+macros. Their registers sit in the 10 um strips next to the pins, and the
 buses run west along the strips and over the macros on M5 to M7, which the
 macros leave free (they block M1 to M4 only). The CSR block sits at the
 south side of the spine above the south channel, and the BIST controller
@@ -534,10 +632,10 @@ Die
 Figure                         Arithmetic
 =============================  ============================================
 die width                      2 x 93.53 + 10.044 = 197.10 um
-die height                     2 x 170.37 + 179.82 = 520.56 um
-die area                       102,600 um²
+die height                     2 x 170.37 + 186.84 = 527.58 um
+die area                       104,000 um²
 placed area                    4 x 8,297 + 2,240 + 8,178 = 43,606 um²,
-                               43% of the die *(est.)*
+                               42% of the die *(est.)*
 channels                       two, 10.044 x 170.37 um, between the
                                partitions of each band
 =============================  ============================================
@@ -566,7 +664,7 @@ partition edge     218    requests 82, responses 98, clk and rst_n,   41.7 um
 =================  =====  ==========================================  ========
 
 West and east pins stand on M4 within the spine's part of the edge
-(179.8 um), centred on the spine's mid-height. On the west ``clk`` is at the
+(186.8 um), centred on the spine's mid-height. On the west ``clk`` is at the
 middle with ``rst_n`` below it, the lookup port above and the commit port
 below. The partitions own M1 to M6 in their bands, so no west or east pin can
 stand beside a partition.
@@ -590,7 +688,7 @@ sinks, flops and macros alike, are balanced to the partitions' sinks.
 Segment                                     Budget     Arithmetic
 ==========================================  =========  ==========================
 west pin to a partition clock pin           200 ps     99 um to the centre +
-                                                       142 um of arm = 240 um
+                                                       145 um of arm = 244 um
 inside a partition, pin to sinks            250 ps     3,400 to 5,500 sinks
                                                        and 8 macros on
                                                        94 x 170 um
@@ -659,7 +757,7 @@ the partitions' M6 pins through vias, and a mesh of M8 at 10 um and M9 at
 offset by half a pitch in both directions, so that every VSS bump sits
 between four VDD bumps and the reverse. The combined 25 um pattern is
 centred on the die and every 16 um pad lies wholly inside it. On the die of
-197.10 x 520.56 um this gives 4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS
+197.10 x 527.58 um this gives 4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS
 bumps. Sign-off takes each bump as source points every 2 um along the M9
 straps of its own net under its pad.
 
