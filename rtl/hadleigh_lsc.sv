@@ -87,7 +87,9 @@ module hadleigh_lsc
   output logic                  bist_fail
 );
 
-  localparam int SLICE_QUEUE_DEPTH = 8;
+  // The partition is hardened with its default depth, so the slices take no
+  // override; this copy sizes the crossbar's credit counters to match.
+  localparam int SLICE_QUEUE_DEPTH = 16;
   localparam int LANDING_DEPTH = 6;      // response credit round trip of five cycles, and one spare
 
   // RESETS
@@ -338,9 +340,7 @@ module hadleigh_lsc
   logic [3:0]             slice_bist_done;
   logic [3:0][7:0]        slice_bist_fail;
 
-  lsc_index_slice #(
-    .QUEUE_DEPTH (SLICE_QUEUE_DEPTH)
-  ) u_slice0 (
+  lsc_index_slice u_slice0 (
     .clk         (clk),
     .rst_n       (slice_rst_n[0]),
     .req_valid   (slice_req_valid[0]),
@@ -358,9 +358,7 @@ module hadleigh_lsc
     .bist_fail   (slice_bist_fail[0])
   );
 
-  lsc_index_slice #(
-    .QUEUE_DEPTH (SLICE_QUEUE_DEPTH)
-  ) u_slice1 (
+  lsc_index_slice u_slice1 (
     .clk         (clk),
     .rst_n       (slice_rst_n[1]),
     .req_valid   (slice_req_valid[1]),
@@ -378,9 +376,7 @@ module hadleigh_lsc
     .bist_fail   (slice_bist_fail[1])
   );
 
-  lsc_index_slice #(
-    .QUEUE_DEPTH (SLICE_QUEUE_DEPTH)
-  ) u_slice2 (
+  lsc_index_slice u_slice2 (
     .clk         (clk),
     .rst_n       (slice_rst_n[2]),
     .req_valid   (slice_req_valid[2]),
@@ -398,9 +394,7 @@ module hadleigh_lsc
     .bist_fail   (slice_bist_fail[2])
   );
 
-  lsc_index_slice #(
-    .QUEUE_DEPTH (SLICE_QUEUE_DEPTH)
-  ) u_slice3 (
+  lsc_index_slice u_slice3 (
     .clk         (clk),
     .rst_n       (slice_rst_n[3]),
     .req_valid   (slice_req_valid[3]),

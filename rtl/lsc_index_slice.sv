@@ -2,7 +2,7 @@
 module lsc_index_slice
   import lsc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
