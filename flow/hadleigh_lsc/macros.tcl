@@ -38,6 +38,23 @@ foreach inst $slices {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
+# Every signal pin of a slice must sit on one of the top's M5 tracks.
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set off_track 0
+foreach inst $slices {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {(([$box xMin] + [$box xMax]) / 2 - $track_origin) % $track_step} {
+      incr off_track
+    }
+  }
+}
+if {$off_track} {
+  utl::error FLW 946 "$off_track slice pins lie off the top's M5 tracks."
+}
+
 # SPINE SRAMS
 # The live-table pair stands east of the spine's centre, its shared logic
 # column halfway between the centre and the east slices' pin groups, so the

@@ -32,10 +32,26 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# The channel is a whole number of sites. The spine keeps a margin above and
-# below the live-table SRAMs for the registers beside each slice's pins and
-# for the slice buses that run along it.
-set channel [expr {ceil(10.0 / $site_width) * $site_width}]
+# The channel is a whole number of sites, at least 10 um. The east slices
+# are mirrored, so their M5 pins land on the top's M5 tracks only when the
+# die width less twice the tracks' offset is a whole number of pitches; the
+# channel grows by a site at a time until it is. The platform's track script
+# starts M5 at 12 nm.
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set m5_offset [expr {round(0.012 * $dbu)}]
+set site_dbu [$site getWidth]
+set slice_width_dbu [$slice_master getWidth]
+set channel_dbu [expr {int(ceil(10.0 * $dbu / $site_dbu)) * $site_dbu}]
+while {(2 * $slice_width_dbu + $channel_dbu - 2 * $m5_offset) % $m5_pitch != 0} {
+  incr channel_dbu $site_dbu
+}
+set channel [expr {double($channel_dbu) / $dbu}]
+if {$channel > 12.0} {
+  utl::error FLW 945 [format "A channel of %.3f um is over the 12 um allowed." $channel]
+}
+
+# The spine keeps a margin above and below the live-table SRAMs for the
+# registers beside each slice's pins and for the slice buses that run along it.
 set spine_margin 10.0
 set spine_rows [expr {int(ceil(($spine_macro_height + 2 * $spine_margin) / $row_height))}]
 set spine_height [expr {$spine_rows * $row_height}]
