@@ -4,3 +4,7 @@ slice-synth-qd8,2026-12-21,lsc_index_slice,synth,0.001,0.000,,,,7881.5,559f434,Q
 slice-synth-qd16,2026-12-21,lsc_index_slice,synth,0.000,0.000,,,,8611.0,559f434,QUEUE_DEPTH 16: 20406 cells and 5549 registers; timing is the synthesis estimate
 slice-place-qd8,2026-12-21,lsc_index_slice,detailed placement,0.088,0.000,0.019,0.100,,8453.0,559f434,SS with scan flops; ideal clocks; 5% OCV; 30 ps uncertainty; worst path s2_bucket to u_response.rsp_data (23 levels); SRAM view typical only (estimate)
 slice-place-qd16,2026-12-21,lsc_index_slice,detailed placement,0.081,0.000,0.018,0.100,,,f9b1747,QUEUE_DEPTH 16 trial: core 100.6 x 168.2 um; worst path s2_expected_offset to store_entry; SRAM view typical only (estimate)
+top-dev-1,2026-12-21,hadleigh_lsc,detailed placement,-0.125,-4.625,0.033,0.099,,,e9559f5,SS ideal clocks; top RTL of 23382d3 with the slices' parameter override removed in a scratch copy; slice abstract 90.2 um from its stub placement; 6.5 um spine margins; no setup repair; worst u_cleaner.s_total to s_rows_req (28 levels)
+top-dev-2,2026-12-21,hadleigh_lsc,detailed placement,-0.116,-0.757,0.034,0.099,,,e9559f5,as top-dev-1 with setup repair before detailed placement (flow of 3d75817); global route overflow 243 (M6 208) under the west live-table macro; worst u_scanner.k_key to best_q (about 30 levels)
+top-dev-3,2026-12-21,hadleigh_lsc,detailed placement,-0.018,-0.044,0.033,0.099,,,3d75817,10 um spine margins; slice abstract 93.5 um (slice-place-qd8); global route overflow 145; flow SDC -0.108 at scan_enable into the slices with 444 ps test budgets
+top-place-1,2026-12-21,hadleigh_lsc,detailed placement,0.033,0.000,0.033,0.100,,9697,0f94879,make dplace-top; SS ideal clocks in func and bist; die 197.208 x 527.580 um; std cells only in area; global route overflow 34 (M6 33); worst u_append.u_cleaner.rsp_off to u_cleaner.desc (20 levels); early sign-off PARTIAL with 5 of 5 checks passed; slice views from slice-place-qd8 (estimate)

@@ -1,0 +1,69 @@
+First placement of the top
+==========================
+
+Run ``top-place-1`` took ``hadleigh_lsc`` at 0f94879 through ``make
+dplace-top``: synthesis with the slices as hardened blocks, the floorplan of
+``flow/hadleigh_lsc``, the grid, scan flops and chains, global placement,
+design and setup repair, and detailed placement. The slices' abstract and
+timing views were written by ``make slice-views`` from the placed slice of
+run ``slice-place-qd8``, with an ideal clock, so every figure that crosses a
+slice pin is an estimate.
+
+Floorplan
+---------
+
+The die came out at 197.208 x 527.580 um, with a 10.152 um channel in each
+band and a spine of 186.84 um. The doc note on the top's budgets derives
+these. The top has 58,738 cells and 14,770 registers from synthesis, and
+9,697 um² of standard cells after placement, far above the plan's 16,000
+cells. Detailed placement reports 50.7% of the spine's rows in use.
+
+.. image:: ../doc/img/top_spine_placed.png
+
+Timing
+------
+
+==========  ===========  ========  =========
+Mode        setup (ps)   TNS (ps)  hold (ps)
+==========  ===========  ========  =========
+func        +33.0        0         +33.1
+bist        +33.0        0         +33.1
+shift       +8,235.5     0         +33.1
+flow SDC    +33.0        0         +33.1
+==========  ===========  ========  =========
+
+Hold is at SS only. The worst path is 20 cells deep, from the append
+engine's cleaner stream to the cleaner's descriptor register::
+
+  u_segment.u_append.u_cleaner.rsp_off[1]$_DFFE_PP_/QN    86.4
+  u_segment.u_cleaner.desc[56]$_DFFE_PP_/D              1005.8
+  library setup time                                     -42.0   slack +33.0
+
+The next ones run inside the scanner (``k_key`` to ``best_q``, +47 ps) and
+the cleaner (``copy_tag`` to ``desc``). None crosses a slice pin or a port.
+
+Congestion
+----------
+
+A global route of the placed database (M2 to M7, the platform's 0.25
+adjustment) overflowed by 34 tracks, 33 on M6, still in the strip under the
+west live-table macro, with 0.1% of the die over 100%, and 784,153 um of
+wire.
+
+Early sign-off
+--------------
+
+``signoff run signoff/hadleigh_lsc.toml --early build/hadleigh_lsc/3_place_dp.def
+--out build/signoff-early-top`` gave SIGNOFF PARTIAL with lock, placement
+(taps), exceptions, constrained and sdc passed. No design description was
+in the project yet, so the run read a placeholder ``design.json`` that
+listed ``rtl/files_top.f``, which was removed afterwards.
+
+Failed or not checked
+---------------------
+
+* The top's 12 scan chains hold 1,231 flops each, over the limit of 600.
+  The top needs at least 25 chains, 30 at the planned 500 a chain, and the
+  RTL fixes 12.
+* No clock tree, so no insertion, skew or FF hold.
+* The spine's IR drop and the slices' timing with a routed slice.
