@@ -203,9 +203,10 @@ bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
               name the failing macros, over AXI4-Lite.
 ============  ====================================================================
 
-The number of top chains is still open. The top's flop count estimated in
-the design plan (section "Scan") needs more than 12 chains, which would
-widen both scan buses. The first synthesis of the top settles it.
+The number of top chains is still open. The top's first synthesis has
+14,770 flops, about 30 chains at 500 a chain, so both scan buses will grow
+from 60 to about 78 bits (design plan, section "Scan"). The numbering of the
+slices' chains moves up with them.
 
 While ``bist_enable`` is high the block behaves as in core reset. It drops
 any traffic in flight, so raising it in the field is a core reset for the
@@ -224,7 +225,7 @@ Item                                   Figure
 bumps of each rail                     50 um grid centred on the die, VDD and
                                        VSS offset by half a pitch in both
                                        directions, 16 um pads
-bumps on the current die               44 VDD, 40 VSS (197.10 x 527.58 um)
+bumps on the planned die               44 VDD, 40 VSS (215.78 x 527.58 um)
 top supply layers                      M8 and M9 mesh under the bumps, M7
                                        straps across the die
 partition supply                       M6 straps at 5.4 um, as pins
@@ -233,8 +234,8 @@ static IR drop                         3% of the supply on each rail, from
                                        0.5% partition
 256x64 macro                           3.5 mW each, 34 macros, 119 mW
 2048x39 macro                          6 mW each, 2 macros, 12 mW
-logic and clock                        about 50 mW (estimate)
-total                                  about 181 mW (estimate), 259 mA
+logic and clock                        about 75 mW (estimate)
+total                                  about 206 mW (estimate), 294 mA
 =====================================  =======================================
 
 The drop of the package and of the chip's grid above the bumps is not in the

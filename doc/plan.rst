@@ -33,8 +33,8 @@ top level           ``hadleigh_lsc``
 partition           ``lsc_index_slice``, instances ``u_slice0`` (north-west),
                     ``u_slice1`` (north-east), ``u_slice2`` (south-west),
                     ``u_slice3`` (south-east)
-sizing parameter    ``QUEUE_DEPTH`` of ``lsc_index_slice``: 8 planned, 4 to 16
-                    accepted
+sizing parameter    ``QUEUE_DEPTH`` of ``lsc_index_slice``: 16, the RTL default
+                    with which the partition is hardened (4 to 16 accepted)
 shared definitions  package ``lsc_pkg``
 segment logic       ``lsc_segment_manager`` (append engine, live-byte table,
                     cleaner, AXI4 master and descriptor port)
@@ -187,8 +187,8 @@ Credits and queue depth
 A request credit travels from the slice's S0 through the slice's output
 register and the top's credit register before the top can send again, a loop
 of about five cycles, the same as the response credits' loop for which the
-top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top can send four
-requests every five cycles, 0.8 a cycle for one slice, against the sustained
+top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top can
+send four requests every five cycles, 0.8 a cycle for one slice, against the sustained
 need of 0.375. Depth therefore sets only the burst that a slice absorbs
 while its bank or its response path is busy, and the sustained rate holds at
 every accepted depth.
@@ -497,41 +497,44 @@ Partition
 ~~~~~~~~~
 
 The partition's outline follows from its cells and macros. The first
-synthesis of the slice replaced the cell estimate of 24,000 cells at
-0.14 um², and the average cell came out at 0.14 um² as assumed, but the
-count is lower:
+synthesis of the slice replaced the estimate of 24,000 cells at 0.14 um².
+The average cell came out at 0.14 um² as assumed, and the count depends on
+the queue depth:
 
-======================  ===========  ===========  ===========
-QUEUE_DEPTH             4            8            16
-======================  ===========  ===========  ===========
-cells                   13,301       16,142       20,406
-registers               3,421        4,133        5,549
-======================  ===========  ===========  ===========
+======================  =============  ===========  ===========
+QUEUE_DEPTH             4              8            16
+======================  =============  ===========  ===========
+cells                   13,301         16,142       20,406
+registers               3,421          4,133        5,549
+cells with scan (um²)   2,245 (est.)   2,679        3,512
+core width (um)         86.6 (est.)    91.37        100.55
+======================  =============  ===========  ===========
 
-At the default depth of 8:
+The partition is hardened at depth 16, the accepted depth nearest the cell
+estimate:
 
 ================================  =====================================
 Figure                            Arithmetic
 ================================  =====================================
-cells, scan flops included        2,679 um²
+cells, scan flops included        3,512 um²
 macros                            8 x 16.72 x 42 um = 5,618 um²
-core area at 54%                  (2,679 + 5,618) / 0.54 = 15,365 um²
+core area at 54%                  (3,512 + 5,618) / 0.54 = 16,907 um²
 core height                       4 x 42 um = 168 um, rounded up to 623
                                   rows of 0.27 um = 168.21 um
-core width                        15,365 / 168.21 = 91.37 um
+core width                        16,907 / 168.21 = 100.51 um, on whole
+                                  sites 100.55 um
 margin                            four rows, 1.08 um on every side
-partition outline                 93.53 x 170.37 um
+partition outline                 102.71 x 170.37 um
 ================================  =====================================
 
 The core height is exactly one column of four macros, so the height is fixed
-by the macros and only the width follows the cell area. At depth 16 the cells
-take about 3,510 um² and the core widens to about 100.5 um *(est.)*. The
-eight macros stand in two columns along the west and east core edges, pins
-facing the logic between them. The west column is mirrored (MY) and the east
-column is R0, because the macros have their pins on one long edge. Ways 0 and
-1 of a bank are in the west column and ways 2 and 3 in the east, so each
-bank's four ways face its own compare logic. Bank 0 takes the south half,
-next to the pins, and bank 1 the north half.
+by the macros and only the width follows the cell area. The eight macros
+stand in two columns along the west and east core edges, pins facing the
+logic between them. The west column is mirrored (MY) and the east column is
+R0, because the macros have their pins on one long edge. Ways 0 and 1 of a
+bank are in the west column and ways 2 and 3 in the east, so each bank's
+four ways face its own compare logic. Bank 0 takes the south half, next to
+the pins, and bank 1 the north half.
 
 The partition has 218 pins (listed under `Pins`_). They stand in one group at
 the middle of the spine-facing edge, on M5 at four tracks a pin
@@ -576,54 +579,58 @@ the paths to and from the slice pins must fit inside the outside share.
 Spine
 ~~~~~
 
+The first synthesis of the top gave 58,738 cells and 14,770 registers on
+8,467 um², against the estimate of 16,000 cells. The spine still has room:
+
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
 spine height                   166.6 um live-table macro + 2 x 10 um,
                                rounded up to 692 rows = 186.84 um
-spine width                    die width, 197.10 um
+spine width                    die width, 215.78 um
 top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
                                8,178 um²
-top cells                      16,000 x 0.14 um² = 2,240 um² *(est.)*
-spine utilization              (2,240 + 8,178) / 36,827 = 28% *(est.)*
+top cells, scan flops          8,467 + 14,770 x 0.073 = 9,544 um² *(est.)*
+included
+spine utilization              (9,544 + 8,178) / 40,317 = 44% *(est.)*
 =============================  ============================================
 
 The spine's height is set by the live-table macros. The 10 um above and
 below them hold the registers beside the pin groups of the slices and the
 slice buses that run along the spine. Margins of 6.5 um overflowed on M6
 below the live-table macros, where the south pins' nets meet the slice
-buses, and 10 um cut the global-route overflow from 243 to 145. Its low utilization is the price of
-the three-band outline, and it leaves room for the crossbar's queues and for
-buffering the wires that cross the spine.
+buses, and 10 um cut the global-route overflow from 243 to 145.
 
 From west to east the spine holds:
 
 ================  ===========================================================
 x (um)            Content
 ================  ===========================================================
-0 to 94.1         host port registers and commit tracking table at the west
+0 to 105.8        host port registers and commit tracking table at the west
                   pins, then hash and crossbar, with the registers of slices 0
-                  and 2 below and above their pin groups (x 25.9 to 67.6)
-94.1 to 154.8     live-table macros, west one MY and east one R0, pins facing
-                  a 20 um logic column centred at x = 124.4
-156.8 to 173.5    the two staging macros, stacked about the spine's middle,
+                  and 2 below and above their pin groups (x 30.5 to 72.2)
+105.8 to 166.5    live-table macros, west one MY and east one R0, pins facing
+                  a 20 um logic column centred at x = 136.2
+168.5 to 185.2    the two staging macros, stacked about the spine's middle,
                   MY so that their pins face east
-173.5 to 197.1    cleaner, AXI4 master and descriptor logic, at the east pins
+185.2 to 215.8    cleaner, AXI4 master and descriptor logic, at the east pins
 ================  ===========================================================
 
 The live-table column stands halfway between the spine's centre and the pin
 groups of slices 1 and 3 (x = 0.75 · die width − 0.25 · partition width).
 With partitions narrower than about 111 um this puts the west live-table
-macro a few um west of the centre (4.4 um at 93.53 um), so the crossbar
+macro a little west of the centre (2.1 um at 102.71 um), so the crossbar
 settles just west of the live-table block instead of at the exact centre.
-Its arms are then about 30 um to the pin groups of slices 0 and 2 and about
-70 um to those of slices 1 and 3 *(est.)*. The pin groups of slices 1 and 3
-(x 129.5 to 171.2) lie over the east live-table macro and the staging
+Its arms are then about 35 um to the pin groups of slices 0 and 2 and about
+60 um to those of slices 1 and 3 *(est.)*. The pin groups of slices 1 and 3
+(x 143.6 to 185.3) lie over the east live-table macro and the staging
 macros. Their registers sit in the 10 um strips next to the pins, and the
 buses run west along the strips and over the macros on M5 to M7, which the
-macros leave free (they block M1 to M4 only). The CSR block sits at the
-south side of the spine above the south channel, and the BIST controller
-beside it.
+macros leave free (they block M1 to M4 only). The segment manager holds
+about 7,000 of the top's flops, so the 30 um strip east of the staging
+macros is the densest part of the spine and its logic spreads west along
+the strips *(est.)*. The CSR block sits at the south side of the spine above
+the south channel, and the BIST status beside it.
 
 Die
 ~~~
@@ -631,19 +638,22 @@ Die
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
-die width                      2 x 93.53 + 10.044 = 197.10 um
+channel                        10 um rounded up to whole sites of 0.054 um,
+                               then to where the mirrored slices' M5 pins
+                               fall on the top's tracks: 10.368 um
+die width                      2 x 102.71 + 10.368 = 215.78 um
 die height                     2 x 170.37 + 186.84 = 527.58 um
-die area                       104,000 um²
-placed area                    4 x 8,297 + 2,240 + 8,178 = 43,606 um²,
-                               42% of the die *(est.)*
-channels                       two, 10.044 x 170.37 um, between the
-                               partitions of each band
+die area                       113,800 um²
+placed area                    4 x 9,130 + 9,544 + 8,178 = 54,240 um²,
+                               48% of the die *(est.)*
 =============================  ============================================
 
-The die follows the partition's width, so it changes with ``QUEUE_DEPTH``
-and with every resynthesis of the slice. At depth 16 it is about 211 um wide
-*(est.)*. The top routes signals on M1 to M7 and its supply on M7 to M9.
-Over the partitions it has M7 only.
+The die follows the partition's width, so it changes with every
+resynthesis of the slice. The first top floorplans used the depth-8 slice
+(93.53 um) and came out at 197.21 x 527.58 um with a 10.152 um channel. The
+figures above are for the hardened depth-16 slice until the top is rebuilt
+with it *(est.)*. The top routes signals on M1 to M7 and its supply on M7 to
+M9. Over the partitions it has M7 only.
 
 Pins
 ~~~~
@@ -687,11 +697,10 @@ sinks, flops and macros alike, are balanced to the partitions' sinks.
 ==========================================  =========  ==========================
 Segment                                     Budget     Arithmetic
 ==========================================  =========  ==========================
-west pin to a partition clock pin           200 ps     99 um to the centre +
-                                                       145 um of arm = 244 um
-inside a partition, pin to sinks            250 ps     3,400 to 5,500 sinks
-                                                       and 8 macros on
-                                                       94 x 170 um
+west pin to a partition clock pin           200 ps     108 um to the centre +
+                                                       150 um of arm = 258 um
+inside a partition, pin to sinks            250 ps     5,549 flops and 8 macros
+                                                       on 103 x 170 um
 insertion to any flop or macro              450 ps     200 + 250
 cap, every mode                             600 ps     150 ps of margin
 skew within a partition                     40 ps      tree target
@@ -706,7 +715,9 @@ neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
 tree and is not spent on skew repair. The insertion delay of every sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
 100 ps limit. The slice's port budget sets aside the whole 100 ps for skew
-between the levels, so the port paths close even at the limit.
+between the levels, so the port paths close even at the limit. The top has
+14,770 sinks of its own, more than any partition, so its tree must be built
+to the partitions' latency and not to its own shortest.
 
 ``lite_clk`` enters at the middle of the south pin row and feeds only the
 CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
@@ -757,9 +768,9 @@ the partitions' M6 pins through vias, and a mesh of M8 at 10 um and M9 at
 offset by half a pitch in both directions, so that every VSS bump sits
 between four VDD bumps and the reverse. The combined 25 um pattern is
 centred on the die and every 16 um pad lies wholly inside it. On the die of
-197.10 x 527.58 um this gives 4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS
-bumps. Sign-off takes each bump as source points every 2 um along the M9
-straps of its own net under its pad.
+215.78 x 527.58 um, as on the earlier 197.21 um one, this gives
+4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS bumps. Sign-off takes each bump as
+source points every 2 um along the M9 straps of its own net under its pad.
 
 =====================================  ==============  ========================
 Consumer                               Power           Arithmetic
@@ -767,16 +778,17 @@ Consumer                               Power           Arithmetic
 slice macros                           112 mW          32 x 3.5 mW
 top staging macros                     7 mW            2 x 3.5 mW
 live-table macros                      12 mW           2 x 6 mW
-logic and clock tree                   about 50 mW     about 25,000 flops at
+logic and clock tree                   about 75 mW     about 37,000 flops at
                                        *(est.)*        about 2 fJ a cycle for
                                                        clock and flop, plus data
-total                                  about 181 mW    259 mA at 0.7 V, about
-                                       *(est.)*        6 mA a VDD bump
+total                                  about 206 mW    294 mA at 0.7 V, about
+                                       *(est.)*        6.7 mA a VDD bump
 =====================================  ==============  ========================
 
 The workload run of the testbench gives the activity that replaces the logic
-estimate. A partition draws about 37 mW on 0.0159 mm², so its density of
-about 2.3 W/mm² is the highest in the block *(est.)*.
+estimate. A partition draws about 40 mW on 0.0175 mm², so its density of
+about 2.3 W/mm² is the highest in the block, against about 1.2 W/mm² in the
+spine *(est.)*.
 
 Test
 ----
@@ -811,49 +823,49 @@ flops a chain over 12 chains                    463        345
 ==============================================  =========  =========
 
 At depth 16 the longest chain is about 463 flops, within the planned 500 and
-137 short of the limit. At depth 4 it is 286.
+137 short of the limit.
 
-The top's estimate is less comfortable:
+The top does not fit its 12 chains. Its first synthesis has 14,770
+registers:
 
-========================================  ==============
-Top registers                             Flops *(est.)*
-========================================  ==============
-host port registers                       270
-DESTAGE first beat                        60
-commit tracking table, 32 x 38            1,216
-crossbar queues, 3 streams x 4 slices x   1,920
-2 x 80
-spine registers, 4 x 81                   324
-landing buffers, 4 x 7 x 84               2,352
-credits and arbiters                      52
-append engine                             350
-live-byte table pipeline and queues       720
-cleaner (victims, summary buffer, batch,  860
-fence, descriptor)
-AXI4 master registers                     390
-CSR, core side (load copies, counters,    300
-sticky bits)
-BIST controller, fail bits, resets        120
-total on clk                              about 8,900
-CSR, lite side                            380
-========================================  ==============
+====================================================  =========
+Top unit                                              Flops
+====================================================  =========
+cleaner                                               2,872
+landing buffers, 4 x 7 x 84                           2,380
+crossbar lanes                                        2,224
+summary stage                                         1,377
+commit tracking table, 32 x 38                        1,255
+commit port (pending, allocations, input, seals,      958
+decrements)
+append engine                                         841
+scanner                                               715
+live table and decrement queue                        606
+AXI4 master and copy port                             562
+core control, BIST status, reset                      385
+CSR block (lite_clk)                                  323
+lookup port                                           181
+other                                                 91
+total                                                 14,770
+====================================================  =========
 
-The lite-side flops make one chain of their own. The clk flops then have 11
-chains, or about 810 each *(est.)*, well over the planned 500 and over the
-limit of 600. Even without the landing buffers the load is about 600 a
-chain. At 500 a chain the clk flops need 18 chains, and with the lite chain
-the top needs 19, which widens ``scan_in`` and ``scan_out`` from 60 to 67 and
-changes the chain numbering in the interface specification. At the limit of
-600 the least is 16 (64 scan ports). The first synthesis of the top gives the
-count that decides.
+Our count from the plan's registers came to about 9,300. Most of the
+difference is in the cleaner and the summary stage, whose buffers the plan
+did not size.
+
+Over 12 chains that is about 1,230 flops a chain, twice the limit. At 500 a
+chain the top needs 30 chains (29 on clk and one for the lite-side CSR
+flops), and at least 26 at the limit of 600. That widens ``scan_in`` and
+``scan_out`` from 60 to 78 (or 74) and changes the chain numbering in the
+interface specification, which is a change at the block's test ports.
 
 Memory BIST
 ~~~~~~~~~~~
 
 March C- runs ten operations a word (w0; r0,w1; r1,w0; r0,w1; r1,w0; r0). One
-controller in each slice tests its eight macros in parallel and one at the
-top tests its four in parallel, so the 2,048-word live-table macros set the
-time:
+controller in each slice tests its eight macros in parallel, and at the top
+one tests the two staging macros and one the two live-table macros, so the
+2,048-word live-table macros set the time:
 
 ==========================================  ============  =====================
 Item                                        Cycles        Arithmetic
@@ -867,20 +879,37 @@ bist_done after bist_enable rises           about 20,490  limit 25,000, so
                                                           margin
 ==========================================  ============  =====================
 
+Size
+----
+
+The engine's cell count now rests on synthesis at both levels:
+
+=================  ==============  =============  ==============
+QUEUE_DEPTH        slice cells     top cells      engine cells
+=================  ==============  =============  ==============
+4                  13,301          58,738         111,942
+8                  16,142          58,738         123,306
+16                 20,406          58,738         140,362
+=================  ==============  =============  ==============
+
+The estimate of about 112,000 cells assumed 24,000 a slice and 16,000 at the
+top. The top came out at almost four times its estimate, so at the hardened
+depth of 16 the engine is 25% larger than estimated, and the estimated total
+is reached only at depth 4.
+
 Estimates
 ---------
 
 ==================================================  ===================================
 Estimate                                            Replaced by
 ==================================================  ===================================
-0.14 um² a cell and 16,000 cells at the top         first synthesis of the top
-spine contents by x, crossbar arms                  first placement of the top
+top outline at depth 16, spine contents by x,       first top floorplan with the
+crossbar arms                                       depth-16 slice
 SRAM timing (typical view, 10% derate)              none available, kept as estimate
 S2 margin, crossbar wire, credit loop               first placed and routed timing
 clock insertion and skew budgets                    first clock tree
-logic power 50 mW                                   workload activity and power report
-top flop count and flops a chain                    first synthesis and scan stitching
-of the top
+logic power 75 mW                                   workload activity and power report
+scan flop area (0.073 um² a flop more)              scan swap in the top's floorplan
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
 ==================================================  ===================================
