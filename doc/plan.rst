@@ -7,14 +7,16 @@ of the storage DPU. The host compresses 16 KiB blocks and appends them to
 offset and length, we account for the live bytes in every segment, and we
 choose and clean segments so that the log always has room. The organisation
 is the log-based cache of "MORC: A Manycore-Oriented Compressed Cache"
-(section "Introducing log-based caches"): blocks are appended to an active
-log, an address-indexed table redirects each lookup to its log, and a flush
-moves only live data. Our segments are MORC's logs, the index is its line-map
-table and the cleaner is its log flush.
+(section "Introducing log-based caches"): lines are appended to an active
+log in fill order, an address-indexed line-map table redirects each request
+to its log, and when space runs out a log is flushed off the critical path,
+writing back only its dirty lines. Our segments are MORC's logs and the index
+is its line-map table. Cleaning takes the place of the flush, except that it
+copies the live blocks into a new segment instead of writing them back.
 
-The engine runs at 900 MHz in ASAP7 and is built as about 112,000 cells and
-36 SRAMs: four instances of the partition ``lsc_index_slice`` and the top
-``hadleigh_lsc``. What is seen at the ports and in the registers is given in
+The engine runs at 900 MHz in ASAP7 and was planned as about 112,000 cells
+and 36 SRAMs: four instances of the partition ``lsc_index_slice`` and the top
+``hadleigh_lsc``. The synthesized count is under `Size`_. What is seen at the ports and in the registers is given in
 the "Hadleigh-LSC interface specification" and is not repeated here. This
 note fixes the structure, pipeline, floorplan, clocking, power and test of
 the implementation, and derives their sizes and margins.
@@ -69,9 +71,9 @@ bist   1.111 ns and 2.222 ns  0            0            1
 In the slice's shift mode scan_enable is left free, so shift and capture
 are both timed at the test clock. The top's shift mode holds scan_enable at
 1 and times the shift paths only, since its capture paths are the
-functional ones, timed at the core clock in func. test_mode holds every SRAM disabled. In the bist
-mode the functional logic is held as in core reset while March C- runs at
-the core clock. Each mode has its own constraint set, and the layout is
+functional ones, timed at the core clock in func. test_mode holds every
+SRAM disabled. In the bist mode the functional logic is held as in core
+reset while March C- runs at the core clock. Each mode has its own constraint set, and the layout is
 timed on the union of the three.
 
 Index and hashing
@@ -95,10 +97,10 @@ Some values for the testbench:
 =================  =====  ======  ============
 addr               slice  bucket  tag
 =================  =====  ======  ============
-0x00000000800      0      1       0x00000001
-0x200_0000_0000    0      256     0x40000000
-0x012_3456_78AB    1      188     0x02468ACF
-0x3FF_FFFF_FFFF    3      0       0x7FFFFFFF
+0x000_0000_0800    0      1       0x0000_0001
+0x200_0000_0000    0      256     0x4000_0000
+0x012_3456_78AB    1      188     0x0246_8ACF
+0x3FF_FFFF_FFFF    3      0       0x7FFF_FFFF
 =================  =====  ======  ============
 
 Each slice holds 512 buckets of four ways in eight macros. Bucket bit 8
@@ -112,8 +114,8 @@ destaged holds the only copy of its block, so it is never a victim, and a
 WRITE that finds no invalid and no destaged way is answered FULL. This is the
 split of "Improving Cache Performance by Combining Cost-Sensitivity and
 Locality Principles in Cache Replacement Algorithms" (section "LACS
-Implementation"), where a victim is chosen among the cheap blocks when there
-is one and by recency otherwise, with the difference that for us a dirty
+Implementation"), where the victim is taken from the low-cost blocks of the
+set when it has one and by recency otherwise, with the difference that for us a dirty
 block is not expensive but forbidden. The cleaner applies the same idea to
 segments: it takes the emptiest sealed segment, so the cost is the live bytes
 to copy, and among equals the oldest.
@@ -159,8 +161,9 @@ cleaning at once.
 Budget of the S2 cycle
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM read, the tag compare and the way select share one cycle, which is
-the tightest path of the slice. At the slow corner *(est.)*:
+The SRAM read, the tag compare and the way select share one cycle, and the
+BIST collars sit at those macros, so this cycle is budgeted on its own. At
+the slow corner *(est.)*:
 
 ==============================================  =========
 Item                                            ps
@@ -187,11 +190,11 @@ Credits and queue depth
 A request credit travels from the slice's S0 through the slice's output
 register and the top's credit register before the top can send again, a loop
 of about five cycles, the same as the response credits' loop for which the
-top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top can
-send four requests every five cycles, 0.8 a cycle for one slice, against the sustained
-need of 0.375. Depth therefore sets only the burst that a slice absorbs
-while its bank or its response path is busy, and the sustained rate holds at
-every accepted depth.
+top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top
+can send four requests every five cycles, 0.8 a cycle for one slice, against
+the sustained need of 0.375. Depth therefore sets only the burst that a
+slice absorbs while its bank or its response path is busy, and the
+sustained rate holds at every accepted depth.
 
 Top units
 ---------
@@ -344,7 +347,6 @@ The interface specification leaves these points to the implementation:
   and can leave segments above the new limit in use, so software changes
   the limit only between a core reset and its first enable.
 * STATUS.idle leaves the sweep out, because the sweep never stops.
-
 
 Lookup latency
 --------------
