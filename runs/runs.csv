@@ -8,3 +8,4 @@ top-dev-1,2026-12-21,hadleigh_lsc,detailed placement,-0.125,-4.625,0.033,0.099,,
 top-dev-2,2026-12-21,hadleigh_lsc,detailed placement,-0.116,-0.757,0.034,0.099,,,e9559f5,as top-dev-1 with setup repair before detailed placement (flow of 3d75817); global route overflow 243 (M6 208) under the west live-table macro; worst u_scanner.k_key to best_q (about 30 levels)
 top-dev-3,2026-12-21,hadleigh_lsc,detailed placement,-0.018,-0.044,0.033,0.099,,,3d75817,10 um spine margins; slice abstract 93.5 um (slice-place-qd8); global route overflow 145; flow SDC -0.108 at scan_enable into the slices with 444 ps test budgets
 top-place-1,2026-12-21,hadleigh_lsc,detailed placement,0.033,0.000,0.033,0.100,,9697,0f94879,make dplace-top; SS ideal clocks in func and bist; die 197.208 x 527.580 um; std cells only in area; global route overflow 34 (M6 33); worst u_append.u_cleaner.rsp_off to u_cleaner.desc (20 levels); early sign-off PARTIAL with 5 of 5 checks passed; slice views from slice-place-qd8 (estimate)
+top-place-2,2026-12-21,hadleigh_lsc,detailed placement,0.074,0.000,0.034,0.100,,,2fd1233,trial: soft placement blockage under the west live-table macro's south margin; global route overflow 108 (M6 90) against 34 without it; hot spot moved under the east macro; not kept

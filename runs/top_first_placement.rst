@@ -50,6 +50,20 @@ adjustment) overflowed by 34 tracks, 33 on M6, still in the strip under the
 west live-table macro, with 0.1% of the die over 100%, and 784,153 um of
 wire.
 
+A soft placement blockage over the same strip (run ``top-place-2``, from
+the south slices' edge to the live-table macro, 2 um wider than the macro on
+each side) kept the placer's cells out of it. The hot spot moved to the foot
+of the logic column, under the east macro, and the overflow grew, so we
+left the floorplan without it. Both runs are repeatable: the unchanged flow
+gave the same figures a second time.
+
+=============  ==========  ====================  ==========================
+Run            WNS (ps)    Route overflow        Tightest area (um)
+=============  ==========  ====================  ==========================
+top-place-1    +33.0       34 (M6 33)            (108.3, 173.3), 108%
+top-place-2    +74.4       108 (M6 90)           (134.5, 177.8), 104%
+=============  ==========  ====================  ==========================
+
 Early sign-off
 --------------
 
