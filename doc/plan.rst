@@ -582,80 +582,94 @@ Spine
 ~~~~~
 
 The first synthesis of the top gave 58,738 cells and 14,770 registers on
-8,467 um², against the estimate of 16,000 cells. The spine still has room:
+8,467 um², against the estimate of 16,000 cells, and after placement with
+scan flops and repair (run ``top-place-1``) the top's cells take 9,697 um².
 
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
 spine height                   166.6 um live-table macro + 2 x 10 um,
                                rounded up to 692 rows = 186.84 um
-spine width                    die width, 215.78 um
+spine width                    die width
 top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
                                8,178 um²
-top cells, scan flops          8,467 + 14,770 x 0.073 = 9,544 um² *(est.)*
-included
-spine utilization              (9,544 + 8,178) / 40,317 = 44% *(est.)*
+top cells, placed              9,697 um²
+spine utilization              (9,697 + 8,178) / (197.21 x 186.84) = 49%
+                               in top-place-1, 44% at depth 16 *(est.)*
 =============================  ============================================
 
 The spine's height is set by the live-table macros. The 10 um above and
 below them hold the registers beside the pin groups of the slices and the
-slice buses that run along the spine. Margins of 6.5 um overflowed on M6
-below the live-table macros, where the south pins' nets meet the slice
-buses, and 10 um cut the global-route overflow from 243 to 145.
+slice buses that run along the spine. Margins of 6.5 um overflowed the
+global route on M6 under the west live-table macro, where the south nets
+reach the spine beside the buses of the south slices, and 10 um brought the
+overflow down to 34 in top-place-1.
 
-From west to east the spine holds:
+The SRAMs stand where the floorplan puts them and the placer sets the logic
+around them. From west to east, with each unit at the mean position of its
+registers in top-place-1:
 
 ================  ===========================================================
 x (um)            Content
 ================  ===========================================================
-0 to 105.8        host port registers and commit tracking table at the west
-                  pins, then hash and crossbar, with the registers of slices 0
-                  and 2 below and above their pin groups (x 30.5 to 72.2)
-105.8 to 166.5    live-table macros, west one MY and east one R0, pins facing
-                  a 20 um logic column centred at x = 136.2
-168.5 to 185.2    the two staging macros, stacked about the spine's middle,
-                  MY so that their pins face east
-185.2 to 215.8    cleaner, AXI4 master and descriptor logic, at the east pins
+0 to 94.2         commit port (x 21), lookup port (38), response merge (52),
+                  crossbar (57), decrement queue (65), append engine (70)
+94.2 to 114.5     west live-table macro, MY, pins facing east
+114.5 to 134.5    live-table logic column, with the live-table pipeline
+                  (114), the cleaner (114) and the CSR block (120)
+134.5 to 154.8    east live-table macro, R0, pins facing west
+156.9 to 173.6    the two staging macros, stacked about the spine's middle,
+                  MY so that their pins face east, with the summary stage
+                  (154) and the scanner (153)
+173.6 to 197.2    AXI4 master (180) and descriptor port (182)
 ================  ===========================================================
 
-The live-table column stands halfway between the spine's centre and the pin
-groups of slices 1 and 3 (x = 0.75 · die width − 0.25 · partition width).
-With partitions narrower than about 111 um this puts the west live-table
-macro a little west of the centre (2.1 um at 102.71 um), so the crossbar
-settles just west of the live-table block instead of at the exact centre.
-Its arms are then about 35 um to the pin groups of slices 0 and 2 and about
-60 um to those of slices 1 and 3 *(est.)*. The pin groups of slices 1 and 3
-(x 143.6 to 185.3) lie over the east live-table macro and the staging
-macros. Their registers sit in the 10 um strips next to the pins, and the
-buses run west along the strips and over the macros on M5 to M7, which the
-macros leave free (they block M1 to M4 only). The segment manager holds
-about 7,000 of the top's flops, so the 30 um strip east of the staging
-macros is the densest part of the spine and its logic spreads west along
-the strips *(est.)*. The CSR block sits at the south side of the spine above
-the south channel, and the BIST status beside it.
+The live-table column's middle stands halfway between the spine's centre
+and the pin groups of slices 1 and 3 (0.75 times the die width less 0.25
+times the partition width), and the staging macros stand against the blank
+side of the east live-table macro. The floorplan stops if fewer than 16 um
+of rows remain east of them. With partitions narrower than about 111 um the
+west live-table macro starts a little west of the centre (4.4 um with the
+93.53 um slice, 2.1 um with the 102.71 um one), so the crossbar settles
+west of the live-table block, at x = 57 instead of the centre at 98.6. Its
+arms are about 10 um to the pin groups of slices 0 and 2 and about 95 um to
+those of slices 1 and 3. The pin groups of slices 1 and 3 lie over the east
+live-table macro and the staging macros. Their registers sit in the 10 um
+strips next to the pins, and the buses run west along the strips and over
+the macros on M5 to M7, which the macros leave free (they block M1 to M4
+only).
+
+With the depth-16 slice everything east of the crossbar moves about 9 um
+east, and the rows east of the staging macros grow to about 30 um.
 
 Die
 ~~~
 
-=============================  ============================================
-Figure                         Arithmetic
-=============================  ============================================
-channel                        10 um rounded up to whole sites of 0.054 um,
-                               then to where the mirrored slices' M5 pins
-                               fall on the top's tracks: 10.368 um
-die width                      2 x 102.71 + 10.368 = 215.78 um
-die height                     2 x 170.37 + 186.84 = 527.58 um
-die area                       113,800 um²
-placed area                    4 x 9,130 + 9,544 + 8,178 = 54,240 um²,
-                               48% of the die *(est.)*
-=============================  ============================================
+======================  ======================================  ===========  ==============
+Figure                  Arithmetic                              top-place-1  depth 16
+                                                                (um)         *(est.)* (um)
+======================  ======================================  ===========  ==============
+partition               from its abstract                       93.528 x     102.708 x
+                                                                170.370      170.370
+channel                 10 um on whole sites of 0.054 um,       10.152       10.368
+                        grown until the mirrored slices' M5
+                        pins fall on the top's tracks
+die width               2 x partition + channel                 197.208      215.784
+die height              2 x 170.370 + 186.840                   527.580      527.580
+die area                                                        104,043 um²  113,843 um²
+======================  ======================================  ===========  ==============
 
-The die follows the partition's width, so it changes with every
-resynthesis of the slice. The first top floorplans used the depth-8 slice
-(93.53 um) and came out at 197.21 x 527.58 um with a 10.152 um channel. The
-figures above are for the hardened depth-16 slice until the top is rebuilt
-with it *(est.)*. The top routes signals on M1 to M7 and its supply on M7 to
-M9. Over the partitions it has M7 only.
+A mirrored slice's pin lands on the top's M5 track only if the die width
+less twice the track offset (12 nm) is a whole number of M5 pitches
+(48 nm). The channel therefore grows from 10.044 um one site at a time,
+two sites for the 93.53 um slice and six for the 102.71 um one. The
+floorplan stops if it would pass 12 um. Rows are cut 2 um beside and 1 um
+above and below every macro, and pieces narrower than 14 um are dropped,
+since they would get no tap, so both channels carry only wires.
+
+The placed area at depth 16 is 4 x 9,130 + 9,697 + 8,178 = 54,395 um²,
+48% of the die *(est.)*. The top routes signals on M1 to M7 and its supply
+on M7 to M9. Over the partitions it has M7 only.
 
 Pins
 ~~~~
@@ -699,8 +713,10 @@ sinks, flops and macros alike, are balanced to the partitions' sinks.
 ==========================================  =========  ==========================
 Segment                                     Budget     Arithmetic
 ==========================================  =========  ==========================
-west pin to a partition clock pin           200 ps     108 um to the centre +
-                                                       150 um of arm = 258 um
+west pin to a partition clock pin           200 ps     longest arm 244 um in
+                                                       top-place-1, 258 um at
+                                                       depth 16, so about
+                                                       0.8 ps an um
 inside a partition, pin to sinks            250 ps     5,549 flops and 8 macros
                                                        on 103 x 170 um
 insertion to any flop or macro              450 ps     200 + 250
