@@ -28,7 +28,7 @@ and each breach corrupts the cache in a way that no later request repairs.
   new location before the data is there.
 * The host seals every host segment that it has written. Once every data
   write into a closed segment has completed, it sends SEAL with that segment.
-  A segment closes when a WRITE answer names a later segment, or when the
+  A segment closes when a WRITE answer names another segment, or when the
   host seals its open segment. A segment into which no WRITE succeeded needs
   no SEAL, so WRITEs answered FULL never leave a segment that the host cannot
   seal.
@@ -65,7 +65,7 @@ Copy engine contract
 * The copy engine is reset with ``rst_n``. Before ``rst_n`` is released it
   must have drained every write it accepted, so that no copy or completion
   write taken before a core reset lands after it.
-* The copy engine reads only sealed or cleaning segments and writes only the
+* The copy engine reads only victims (CLEANING segments) and writes only the
   cleaner's open segment, so its traffic never overlaps the host's data
   writes.
 
@@ -78,8 +78,7 @@ transaction of the master outstanding when ``rst_n`` is released. The master
 uses one ID, INCR bursts of at most 16 beats of 16 bytes, and expects
 responses in order.
 
-Software must place the summary region at a multiple of 4 KiB, so that no
-summary burst crosses a 4 KiB boundary. The summary region is
+The summary region is
 ``SEGMENT_LIMIT * 8 KiB`` long (32 MiB for 4,096 segments) and the data
 region ``SEGMENT_LIMIT * 64 KiB`` (256 MiB). The completion word is 16-byte
 aligned by its register. Under the sustained load the master writes about
@@ -91,19 +90,22 @@ Software
 * Write every load field (bases, completion address, SEGMENT_LIMIT) before
   CTRL.enable = 1. After a lite reset alone write them again before the next
   enable, because the CSRs are back at their reset values.
-* Place the summary region at a multiple of 4 KiB.
+* Place the summary region at a multiple of 4 KiB, so that no summary burst
+  crosses a 4 KiB boundary.
 * Set GRACE above the host's longest read of a looked-up location, and well
-  below 2^20 cycles (at most 2^19 is safe). The age field wraps every 2^20
-  cycles, and a drained segment is freed only while its elapsed time lies
-  between GRACE and the wrap.
+  below 2^20 cycles. The age field wraps every 2^20 cycles, and a drained
+  segment is freed only while its elapsed time lies between GRACE and the
+  wrap, so at most 2^19 leaves the sweep half the wrap to find it.
 * Keep CLEAN_THRESHOLD above RESERVE. The host stops opening segments when
   the free count is down to RESERVE, and the cleaner starts only below
   CLEAN_THRESHOLD, so a lower threshold leaves WRITEs answered NO_SPACE
   until segments empty by themselves.
 * Change SEGMENT_LIMIT only between a core reset and the first enable after
   it. A lower limit applied later leaves the free count too high.
-* Poll ERROR after a fence timeout or a victim left with live data. Both
-  leave the engine running, with the victim returned or held.
+* ERROR.fence_timeout and ERROR.victim_not_empty leave the engine running.
+  The victims of a timed-out batch are back in SEALED, and a victim left
+  with live data stays CLEANING, which software finds with the diagnostic
+  read.
 
 Port timing
 -----------
