@@ -56,12 +56,12 @@ if {$off_track} {
 }
 
 # SPINE SRAMS
-# The live-table pair stands east of the spine's centre, its shared logic
-# column halfway between the centre and the east slices' pin groups, so the
-# crossbar keeps the middle of the spine. The west macro is mirrored so that
-# both pin edges face the column. The staging pair stands against the east
-# live-table macro's blank side, stacked about the spine's middle, its pins
-# facing east to the cleaner and the AXI4 port.
+# The live-table pair's shared logic column stands halfway between the
+# spine's centre and the east slices' pin groups, which leaves the spine's
+# west half to the host ports and the crossbar. The west macro is mirrored
+# so that both pin edges face the column. The staging pair stands against
+# the east live-table macro's blank side, stacked about the spine's middle,
+# its pins facing east to the cleaner and the AXI4 port.
 set live {}
 set staging {}
 foreach inst $srams {

@@ -9,13 +9,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-set slice_height 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
-    set slice_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    break
-  }
-}
+# The bands are symmetric, so the spine's middle is the die's.
 set spine_middle [expr {$die_height / 2.0}]
 set slot 0.192
 
