@@ -1,7 +1,9 @@
 # SLICE VIEWS
 # One session for each corner, so that a view gets that corner's own delays.
-# The clock is ideal, as at the top before its tree, and the ports carry no
-# driving cell, which would otherwise add its delay to every arc.
+# The ports carry no driving cell, which would otherwise add its delay to
+# every arc. Before the slice's clock tree the clock is ideal, as at the top;
+# behind a tree it is propagated, so the view carries the slice's own
+# insertion delay, to which the top balances its sinks.
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 foreach lib $::env(VIEW_LIBS) {
@@ -12,6 +14,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 create_clock -name clk -period 1111 [get_ports clk]
 set_load 6 [all_outputs]
+set tree 0
+foreach iterm [[[ord::get_db_block] findNet clk] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    set tree 1
+  }
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -library_name lsc_index_slice_$corner -cell_name lsc_index_slice \
