@@ -1,4 +1,16 @@
 // Behavioural model of the 2048x39 kit macro with a registered read and a plain write.
+// Stuck-at-one read bits that a testbench plants, a mask for each instance.
+package fakeram7_2048x39_faults;
+  string          names[$];
+  logic [38:0]    stuck[$];
+
+  function automatic int enrol(string name);
+    names.push_back(name);
+    stuck.push_back('0);
+    return names.size() - 1;
+  endfunction
+endpackage
+
 module fakeram7_2048x39 (
   rd_out,
   addr_in,
@@ -23,6 +35,9 @@ module fakeram7_2048x39 (
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
 
   integer j;
+  integer fault_index;
+
+  initial fault_index = fakeram7_2048x39_faults::enrol($sformatf("%m"));
 
   // READ OLD WORD, WRITE NEW ONE
   // An unknown write enable or address spoils the whole array, as in the kit's model.
@@ -38,7 +53,7 @@ module fakeram7_2048x39 (
         if (we_in) begin
           mem[addr_in] <= wd_in;
         end
-        rd_out <= mem[addr_in];
+        rd_out <= mem[addr_in] | fakeram7_2048x39_faults::stuck[fault_index];
       end
     end
     else begin
