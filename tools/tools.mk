@@ -39,3 +39,9 @@ LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
 equiv_run = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
 	$(TOOLS_DIR)/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' \
 	'$(SYNTH_LIBS)' '$(THREADS)'
+
+# SIMULATION
+# $(call sim_run,LISTS,TOP,PLUSARGS,LOG): one run of the four-state simulator
+# on the file lists LISTS, its output in LOG.
+SIM_THREADS ?= 4
+sim_run = $(POPPY) sim --threads $(SIM_THREADS) $(foreach list,$(1),-f $(list)) --top $(2) $(3) > $(4) 2>&1
