@@ -57,11 +57,18 @@ module lsc_axi_slave
     bit          error;
   } burst_t;
 
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  strobe;
+    logic         last;
+  } beat_t;
+
   burst_t write_bursts[$];
+  beat_t  write_beats[$];
   burst_t write_done[$];
   burst_t read_bursts[$];
 
-  logic        aw_hold_valid;
+  bit          aw_hold_valid;
   logic [39:0] aw_hold_addr;
   logic [7:0]  aw_hold_len;
   logic        ar_hold_valid;
@@ -99,23 +106,32 @@ module lsc_axi_slave
     return low + int'($urandom_range(high - low));
   endfunction
 
-  always @(posedge clk) begin
+  // At a falling edge the channels show what the next rising edge takes.
+  // Ready is chosen first, so a transfer seen now is the one that edge takes.
+  // A response seen taken stays on the channel through that edge.
+  bit b_taken;
+  bit r_taken;
+
+  always @(negedge clk) begin
     if (reset) begin
       write_bursts.delete();
+      write_beats.delete();
       write_done.delete();
       read_bursts.delete();
-      awready <= 1'b0;
-      wready  <= 1'b0;
-      arready <= 1'b0;
-      bvalid  <= 1'b0;
-      rvalid  <= 1'b0;
-      rlast   <= 1'b0;
-      bresp   <= 2'd0;
-      rresp   <= 2'd0;
-      rdata   <= '0;
-      aw_hold_valid <= 1'b0;
-      ar_hold_valid <= 1'b0;
-      w_hold_valid  <= 1'b0;
+      awready = 1'b0;
+      wready  = 1'b0;
+      arready = 1'b0;
+      bvalid  = 1'b0;
+      rvalid  = 1'b0;
+      rlast   = 1'b0;
+      bresp   = 2'd0;
+      rresp   = 2'd0;
+      rdata   = '0;
+      b_taken = 1'b0;
+      r_taken = 1'b0;
+      aw_hold_valid = 1'b0;
+      ar_hold_valid = 1'b0;
+      w_hold_valid  = 1'b0;
     end else begin
 
       // AXI HOLD RULES
@@ -125,14 +141,18 @@ module lsc_axi_slave
         fail("AXI arvalid or its address dropped before arready");
       if (w_hold_valid && (!wvalid || wdata != w_hold_data))
         fail("AXI wvalid or its data dropped before wready");
-      aw_hold_valid <= awvalid && !awready;
-      aw_hold_addr  <= awaddr;
-      aw_hold_len   <= awlen;
-      ar_hold_valid <= arvalid && !arready;
-      ar_hold_addr  <= araddr;
-      ar_hold_len   <= arlen;
-      w_hold_valid  <= wvalid && !wready;
-      w_hold_data   <= wdata;
+
+      awready = $urandom_range(99) < ready_percent;
+      wready  = $urandom_range(99) < ready_percent;
+      arready = $urandom_range(99) < ready_percent;
+      aw_hold_valid = awvalid && !awready;
+      aw_hold_addr  = awaddr;
+      aw_hold_len   = awlen;
+      ar_hold_valid = arvalid && !arready;
+      ar_hold_addr  = araddr;
+      ar_hold_len   = arlen;
+      w_hold_valid  = wvalid && !wready;
+      w_hold_data   = wdata;
 
       // WRITE ADDRESS
       if (awvalid && awready) begin
@@ -144,55 +164,64 @@ module lsc_axi_slave
         b.kind  = classify(awaddr, b.beats, 1'b1);
         b.due   = 0;
         b.error = 1'b0;
+        if (model.verbose)
+          $display("%0d AXI write %h len %0d", edge_count, awaddr, awlen);
         write_bursts.push_back(b);
       end
 
       // WRITE DATA
+      // Data may come ahead of its address, so beats wait in order for one.
       if (wvalid && wready) begin
-        if (write_bursts.size() == 0)
-          fail("AXI write data before its address");
-        else begin
-          automatic logic [39:0] beat_addr = write_bursts[0].addr + 40'(write_bursts[0].done * 16);
-          automatic bit          is_last   = write_bursts[0].done == write_bursts[0].beats - 1;
-          if (wlast != is_last)
-            fail($sformatf("AXI wlast %0d on beat %0d of %0d", wlast, write_bursts[0].done + 1,
-                           write_bursts[0].beats));
-          if (write_bursts[0].kind == 1) begin
-            if (wstrb != 16'h000F || wdata[31:0] != 0)
-              fail($sformatf("completion word write with strobes %h data %h", wstrb, wdata[31:0]));
-            completion_writes++;
-          end
-          if (write_bursts[0].kind == 0) begin
-            if (wstrb[7:0] == 8'hFF && wdata[63:60] != 0 || wstrb[15:8] == 8'hFF && wdata[127:124] != 0)
-              fail($sformatf("summary entry with bits [63:60] set at %h: %h", beat_addr, wdata));
-            if (wstrb[7:0] != 8'hFF || wstrb[15:8] != 8'hFF && wstrb[15:8] != 8'h00)
-              fail($sformatf("summary beat at %h with strobes %h", beat_addr, wstrb));
-            summary_writes++;
-            summary_segments[segment_of_summary(beat_addr)]++;
-          end
-          dram_write(beat_addr, wdata, wstrb);
-          write_bursts[0].done++;
-          if (write_bursts[0].done == write_bursts[0].beats) begin
-            automatic burst_t b = write_bursts.pop_front();
-            b.due   = edge_count + pick(latency_min, latency_max);
-            b.error = error_next_b;
-            error_next_b = 1'b0;
-            write_done.push_back(b);
-          end
+        beat_t beat;
+        beat.data   = wdata;
+        beat.strobe = wstrb;
+        beat.last   = wlast;
+        write_beats.push_back(beat);
+      end
+      while (write_bursts.size() > 0 && write_beats.size() > 0) begin
+        automatic beat_t       beat      = write_beats.pop_front();
+        automatic logic [39:0] beat_addr = write_bursts[0].addr + 40'(write_bursts[0].done * 16);
+        automatic bit          is_last   = write_bursts[0].done == write_bursts[0].beats - 1;
+        if (beat.last != is_last)
+          fail($sformatf("AXI wlast %0d on beat %0d of %0d", beat.last, write_bursts[0].done + 1,
+                         write_bursts[0].beats));
+        if (write_bursts[0].kind == 1) begin
+          if (beat.strobe != 16'h000F || beat.data[31:0] != 0)
+            fail($sformatf("completion word write with strobes %h data %h", beat.strobe, beat.data[31:0]));
+          completion_writes++;
+        end
+        if (write_bursts[0].kind == 0) begin
+          if (beat.strobe[7:0] == 8'hFF && beat.data[63:60] != 0 ||
+              beat.strobe[15:8] == 8'hFF && beat.data[127:124] != 0)
+            fail($sformatf("summary entry with bits [63:60] set at %h: %h", beat_addr, beat.data));
+          if (beat.strobe[7:0] != 8'hFF || beat.strobe[15:8] != 8'hFF && beat.strobe[15:8] != 8'h00)
+            fail($sformatf("summary beat at %h with strobes %h", beat_addr, beat.strobe));
+          summary_writes++;
+          summary_segments[segment_of_summary(beat_addr)]++;
+        end
+        dram_write(beat_addr, beat.data, beat.strobe);
+        write_bursts[0].done++;
+        if (write_bursts[0].done == write_bursts[0].beats) begin
+          automatic burst_t b = write_bursts.pop_front();
+          b.due   = edge_count + pick(latency_min, latency_max);
+          b.error = error_next_b;
+          error_next_b = 1'b0;
+          write_done.push_back(b);
         end
       end
 
       // WRITE RESPONSE
-      if (bvalid && bready) begin
-        automatic burst_t b = write_done.pop_front();
-        if (b.kind == 1)
-          completion_zero_edge = edge_count;
+      if (b_taken) begin
+        void'(write_done.pop_front());
+        bvalid = 1'b0;
       end
-      if ((!bvalid || bready) && write_done.size() > 0 && write_done[0].due <= edge_count) begin
-        bvalid <= 1'b1;
-        bresp  <= write_done[0].error ? 2'b10 : 2'b00;
-      end else if (bready)
-        bvalid <= 1'b0;
+      if (!bvalid && write_done.size() > 0 && write_done[0].due <= edge_count) begin
+        bvalid = 1'b1;
+        bresp  = write_done[0].error ? 2'b10 : 2'b00;
+      end
+      b_taken = bvalid && bready;
+      if (b_taken && write_done[0].kind == 1)
+        completion_zero_edge = edge_count + 1;
 
       // READ ADDRESS
       if (arvalid && arready) begin
@@ -205,6 +234,8 @@ module lsc_axi_slave
         b.due   = edge_count + pick(latency_min, latency_max);
         b.error = error_next_r;
         error_next_r = 1'b0;
+        if (model.verbose)
+          $display("%0d AXI read %h len %0d", edge_count, araddr, arlen);
         if (b.kind == 0) begin
           summary_reads++;
           if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192)
@@ -215,30 +246,26 @@ module lsc_axi_slave
       end
 
       // READ DATA
-      if (rvalid && rready) begin
+      if (r_taken) begin
         read_bursts[0].done++;
         if (read_bursts[0].done == read_bursts[0].beats)
           void'(read_bursts.pop_front());
+        rvalid = 1'b0;
+        rlast  = 1'b0;
       end
-      if ((!rvalid || rready) && read_bursts.size() > 0 && read_bursts[0].due <= edge_count &&
+      if (!rvalid && read_bursts.size() > 0 && read_bursts[0].due <= edge_count &&
           $urandom_range(99) < ready_percent) begin
-        rvalid <= 1'b1;
-        rdata  <= dram_read(read_bursts[0].addr + 40'(read_bursts[0].done * 16));
-        rresp  <= read_bursts[0].error ? 2'b10 : 2'b00;
-        rlast  <= read_bursts[0].done == read_bursts[0].beats - 1;
-      end else if (rready) begin
-        rvalid <= 1'b0;
-        rlast  <= 1'b0;
+        rvalid = 1'b1;
+        rdata  = dram_read(read_bursts[0].addr + 40'(read_bursts[0].done * 16));
+        rresp  = read_bursts[0].error ? 2'b10 : 2'b00;
+        rlast  = read_bursts[0].done == read_bursts[0].beats - 1;
       end
-
-      awready <= $urandom_range(99) < ready_percent;
-      wready  <= $urandom_range(99) < ready_percent;
-      arready <= $urandom_range(99) < ready_percent;
+      r_taken = rvalid && rready;
     end
   end
 
   function automatic bit idle();
-    return write_bursts.size() == 0 && write_done.size() == 0 && read_bursts.size() == 0 && !bvalid && !rvalid;
+    return write_bursts.size() == 0 && write_beats.size() == 0 && write_done.size() == 0 && read_bursts.size() == 0 && !bvalid && !rvalid;
   endfunction
 
 endmodule

@@ -45,6 +45,7 @@ module lsc_copy_engine
     bit            dropped;
     bit            late;
     bit            stale;          // taken before a reset
+    bit            abandoned;
     lsc_copy_batch batch;
   } fence_t;
 
@@ -56,7 +57,7 @@ module lsc_copy_engine
   longint last_fence_edge = -1;
   int     last_seq = -1;
 
-  logic        hold_valid;
+  bit          hold_valid;
   logic [95:0] hold_desc;
 
   function automatic int pick(int low, int high);
@@ -88,6 +89,12 @@ module lsc_copy_engine
   endfunction
 
   function automatic void retire_fences();
+    foreach (pending_fences[k])
+      if ((pending_fences[k].dropped || pending_fences[k].late) && !pending_fences[k].abandoned &&
+          !pending_fences[k].stale && edge_count >= pending_fences[k].taken + fence_timeout - 16) begin
+        pending_fences[k].abandoned = 1'b1;
+        model.fence_abandoned(pending_fences[k].batch);
+      end
     for (int k = 0; k < pending_fences.size(); k++) begin
       fence_t f = pending_fences[k];
       if (copies_done_upto < f.covers || !f.dropped && edge_count < f.taken + f.delay)
@@ -109,6 +116,8 @@ module lsc_copy_engine
     int          length = int'(desc[87:80]);
     logic [39:0] dst    = desc[79:40];
     logic [39:0] src    = desc[39:0];
+    if (model.verbose)
+      $display("%0d descriptor %h", edge_count, desc);
     if (kind == 0) begin
       copy_t c;
       int    src_segment, src_offset, dst_segment, dst_offset;
@@ -135,7 +144,7 @@ module lsc_copy_engine
         fail($sformatf("bad fence descriptor %h (completion word %h)", desc, completion_addr));
       if (last_seq >= 0 && seq != (last_seq == 63 ? 1 : last_seq + 1))
         fail($sformatf("fence sequence %0d after %0d", seq, last_seq));
-      if (!(completion_zero_edge > last_fence_edge && completion_zero_edge < edge_count))
+      if (!(completion_zero_edge > last_fence_edge && completion_zero_edge < edge_count + 1))
         fail($sformatf("fence %0d sent without a zero write of the completion word answered since the last fence",
                        seq));
       if (batch_copies > 16)
@@ -144,7 +153,7 @@ module lsc_copy_engine
         max_batch_copies = batch_copies;
       batch_copies    = 0;
       last_seq        = seq;
-      last_fence_edge = edge_count;
+      last_fence_edge = edge_count + 1;
       fences++;
       f.seq     = seq;
       f.covers  = copy_number;
@@ -153,6 +162,7 @@ module lsc_copy_engine
       f.dropped = 1'b0;
       f.late    = 1'b0;
       f.stale   = 1'b0;
+      f.abandoned = 1'b0;
       f.batch   = model.fence_taken(edge_count);
       if (drop_fences > 0) begin
         drop_fences--;
@@ -170,26 +180,27 @@ module lsc_copy_engine
   endfunction
 
   // Outstanding work is drained during a reset, as the system must before it
-  // releases rst_n, but nothing new is taken.
-  always @(posedge clk) begin
+  // releases rst_n, but nothing new is taken. Ready is chosen first, so a
+  // descriptor seen now is the one the next rising edge takes.
+  always @(negedge clk) begin
     retire_copies();
     retire_fences();
     if (reset) begin
-      copy_ready <= 1'b0;
-      hold_valid <= 1'b0;
+      copy_ready = 1'b0;
+      hold_valid = 1'b0;
       foreach (pending_fences[k])
         pending_fences[k].stale = 1'b1;
       last_seq        = -1;
-      last_fence_edge = edge_count;
+      last_fence_edge = edge_count + 1;
       batch_copies    = 0;
     end else begin
       if (hold_valid && (!copy_valid || copy_desc != hold_desc))
         fail("copy_valid or its descriptor dropped before copy_ready");
-      hold_valid <= copy_valid && !copy_ready;
-      hold_desc  <= copy_desc;
+      copy_ready = $urandom_range(99) < ready_percent;
+      hold_valid = copy_valid && !copy_ready;
+      hold_desc  = copy_desc;
       if (copy_valid && copy_ready)
         take(copy_desc);
-      copy_ready <= $urandom_range(99) < ready_percent;
     end
   end
 

@@ -121,6 +121,9 @@ module lsc_host_agent
   addr_t       current_lookup_addr;
   int          current_commit_version;
   bit          paused;                  // present nothing, as around a reset
+  bit          lookup_taken;
+  bit          commit_taken;
+  longint      now;
 
   initial begin
     lookup_req_valid = 1'b0;
@@ -280,12 +283,12 @@ module lsc_host_agent
       tokens -= 1.0;
       return;
     end
-    if (intents.size() > 0 && intents[0].due <= edge_count) begin
+    if (intents.size() > 0 && intents[0].due <= now) begin
       issue_intent(intents.pop_front());
       tokens -= 2.0;
       return;
     end
-    if (retries.size() > 0 && retries[0].due <= edge_count) begin
+    if (retries.size() > 0 && retries[0].due <= now) begin
       retry_t r = retries.pop_front();
       void'(new_write(r.addr, r.length, 1'b0, 1'b0));
       tokens -= 1.0;
@@ -311,9 +314,9 @@ module lsc_host_agent
 
   function automatic void commit_answer(int tag, logic [63:0] rsp);
     lsc_commit c;
-    if (edge_count < reset_edge + reset_answer_window)
+    if (now < reset_edge + reset_answer_window)
       return;
-    c = model.commit_answered(tag, rsp, edge_count);
+    c = model.commit_answered(tag, rsp, now);
     commits_answered++;
     if (wanted_commit.exists(tag)) begin
       commit_answers[tag] = rsp;
@@ -323,7 +326,7 @@ module lsc_host_agent
       return;
     if (rsp[63:60] == ST_WRITE_NEW || rsp[63:60] == ST_REPLACED || rsp[63:60] == ST_EVICTED) begin
       data_write_t w;
-      w.due     = edge_count + pick(data_delay_min, data_delay_max);
+      w.due     = now + pick(data_delay_min, data_delay_max);
       w.loc     = rsp[29:0];
       w.addr    = c.data[41:0];
       w.version = c.version;
@@ -332,7 +335,7 @@ module lsc_host_agent
       no_space_answers++;
       if (commit_traffic && retry_no_space) begin
         retry_t r;
-        r.due    = edge_count + 64;
+        r.due    = now + 64;
         r.addr   = c.data[41:0];
         r.length = int'(c.data[59:52]);
         retries.push_back(r);
@@ -342,12 +345,12 @@ module lsc_host_agent
 
   function automatic void lookup_answer(int tag, logic [63:0] rsp);
     lsc_lookup l;
-    if (edge_count < reset_edge + reset_answer_window)
+    if (now < reset_edge + reset_answer_window)
       return;
-    l = model.lookup_answered(tag, rsp, edge_count);
+    l = model.lookup_answered(tag, rsp, now);
     lookups_answered++;
     if (lookup_accept_edge.exists(tag)) begin
-      int latency = int'(edge_count - lookup_accept_edge[tag]);
+      int latency = int'(now - lookup_accept_edge[tag]);
       if (latency > max_latency)
         max_latency = latency;
       if (latency > window_max_latency)
@@ -363,7 +366,7 @@ module lsc_host_agent
     if (rsp[63:60] == ST_HIT) begin
       reread_t r;
       l.seen = read_block(rsp[29:0]);
-      r.due    = edge_count + pick(0, reread_max);
+      r.due    = now + pick(0, reread_max);
       r.lookup = l;
       r.loc    = rsp[29:0];
       rereads.push_back(r);
@@ -373,14 +376,15 @@ module lsc_host_agent
 
   function automatic void retire_background();
     for (int k = data_writes.size() - 1; k >= 0; k--)
-      if (data_writes[k].due <= edge_count) begin
+      if (data_writes[k].due <= now) begin
         data_write_t w = data_writes[k];
         data_writes.delete(k);
         write_block(w.loc, w.addr, w.version);
-        model.data_written(w.version, edge_count);
-        if (commit_traffic && $urandom_range(99) < destage_percent && last_write_version[w.addr] == w.version) begin
+        model.data_written(w.version, now);
+        if (commit_traffic && $urandom_range(99) < destage_percent && last_write_version[w.addr] == w.version &&
+            !invalidated[w.addr]) begin
           intent_t i;
-          i.due     = edge_count + pick(destage_delay_min, destage_delay_max);
+          i.due     = now + pick(destage_delay_min, destage_delay_max);
           i.addr    = w.addr;
           i.version = w.version;
           i.loc     = w.loc;
@@ -388,7 +392,7 @@ module lsc_host_agent
         end
       end
     for (int k = rereads.size() - 1; k >= 0; k--)
-      if (rereads[k].due <= edge_count) begin
+      if (rereads[k].due <= now) begin
         reread_t r = rereads[k];
         rereads.delete(k);
         r.lookup.seen_late = read_block(r.loc);
@@ -397,8 +401,12 @@ module lsc_host_agent
   endfunction
 
   // DRIVERS
+  // At a falling edge the port shows what the next rising edge takes; that
+  // edge is "now" for every stamp. A taken request stays on the port through
+  // that edge and is replaced at the next falling edge.
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    now = edge_count + 1;
     if (lookup_rsp_valid) begin
       if (quiet_checks)
         answers_while_quiet++;
@@ -410,29 +418,14 @@ module lsc_host_agent
       commit_answer(int'(commit_rsp_tag), commit_rsp_data);
     end
 
-    if (lookup_req_valid && lookup_req_ready) begin
-      if (quiet_checks)
-        accepted_while_quiet++;
-      model.lookup_accepted(current_lookup_tag, current_lookup_addr, edge_count);
-      lookup_accept_edge[current_lookup_tag] = edge_count;
-      lookups_accepted++;
-    end
-    if (commit_req_valid && commit_req_ready) begin
-      if (quiet_checks)
-        accepted_while_quiet++;
-      model.commit_accepted(int'(commit_req_tag), commit_req_data, edge_count, current_commit_version);
-      commit_beats++;
-    end
-
     retire_background();
-    if (seal_policy && commit_traffic && edge_count % 16 == 0)
+    if (seal_policy && commit_traffic && now % 16 == 0)
       find_seals();
 
-    // next lookup
-    if (paused) begin
-      lookup_req_valid <= 1'b0;
-      commit_req_valid <= 1'b0;
-    end else if (!lookup_req_valid || lookup_req_ready) begin
+    // lookup port
+    if (paused)
+      lookup_req_valid = 1'b0;
+    else if (!lookup_req_valid || lookup_taken) begin
       if (lookup_queue.size() == 0 && lookup_traffic && $urandom_range(99) < lookup_percent)
         void'(new_lookup(($urandom_range(99) < lookup_working_percent && working.size() > 0) ?
                          working_addr() : random_addr(), 1'b0));
@@ -440,32 +433,49 @@ module lsc_host_agent
         automatic probe_t p = lookup_queue.pop_front();
         automatic logic [63:0] d = random_bits();
         d[41:0] = p.addr;
-        lookup_req_valid <= 1'b1;
-        lookup_req_data  <= d;
-        lookup_req_tag   <= 16'(p.tag);
+        lookup_req_valid    = 1'b1;
+        lookup_req_data     = d;
+        lookup_req_tag      = 16'(p.tag);
         current_lookup_tag  = p.tag;
         current_lookup_addr = p.addr;
       end else
-        lookup_req_valid <= 1'b0;
+        lookup_req_valid = 1'b0;
+    end
+    lookup_taken = lookup_req_valid && lookup_req_ready;
+    if (lookup_taken) begin
+      if (quiet_checks)
+        accepted_while_quiet++;
+      model.lookup_accepted(current_lookup_tag, current_lookup_addr, now);
+      lookup_accept_edge[current_lookup_tag] = now;
+      lookups_accepted++;
     end
 
-    // next commit beat
+    // commit port
     if (commit_traffic) begin
       tokens += commit_per_cycle;
       if (tokens > 8.0)
         tokens = 8.0;
     end
-    if (!paused && (!commit_req_valid || commit_req_ready)) begin
+    if (paused)
+      commit_req_valid = 1'b0;
+    else if (!commit_req_valid || commit_taken) begin
       if (commit_queue.size() == 0 && commit_traffic && tokens >= 1.0)
         generate_commit();
       if (commit_queue.size() > 0) begin
         automatic beat_t b = commit_queue.pop_front();
-        commit_req_valid <= 1'b1;
-        commit_req_data  <= b.data;
-        commit_req_tag   <= 16'(b.tag);
+        commit_req_valid       = 1'b1;
+        commit_req_data        = b.data;
+        commit_req_tag         = 16'(b.tag);
         current_commit_version = b.version;
       end else
-        commit_req_valid <= 1'b0;
+        commit_req_valid = 1'b0;
+    end
+    commit_taken = commit_req_valid && commit_req_ready;
+    if (commit_taken) begin
+      if (quiet_checks)
+        accepted_while_quiet++;
+      model.commit_accepted(int'(commit_req_tag), commit_req_data, now, current_commit_version);
+      commit_beats++;
     end
   end
 
@@ -474,14 +484,14 @@ module lsc_host_agent
   task automatic lookup(input addr_t a, output logic [63:0] rsp);
     int t = new_lookup(a, 1'b1);
     while (!lookup_answers.exists(t))
-      @(posedge clk);
+      @(negedge clk);
     rsp = lookup_answers[t];
     lookup_answers.delete(t);
   endtask
 
   task automatic wait_commit(input int t, output logic [63:0] rsp);
     while (!commit_answers.exists(t))
-      @(posedge clk);
+      @(negedge clk);
     rsp = commit_answers[t];
     commit_answers.delete(t);
   endtask
@@ -514,8 +524,14 @@ module lsc_host_agent
 
   task automatic drain();
     while (busy())
-      @(posedge clk);
+      @(negedge clk);
   endtask
+
+  // Requests taken in the first cycles of a reset are dropped without answers.
+  function automatic void forget_in_flight();
+    lookup_accept_edge.delete();
+    model.reset();
+  endfunction
 
   // Core reset or BIST entry: work in flight is dropped without answers.
   function automatic void reset_begin();
@@ -533,10 +549,12 @@ module lsc_host_agent
     lookup_accept_edge.delete();
     last_write_version.delete();
     invalidated.delete();
-    lookup_req_valid <= 1'b0;
-    commit_req_valid <= 1'b0;
+    lookup_req_valid = 1'b0;
+    commit_req_valid = 1'b0;
+    lookup_taken     = 1'b0;
+    commit_taken     = 1'b0;
     tokens     = 0.0;
-    reset_edge = edge_count;
+    reset_edge = edge_count + 1;
     model.reset();
   endfunction
 

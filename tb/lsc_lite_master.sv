@@ -2,6 +2,7 @@
 module lsc_lite_master
   import lsc_tb_pkg::*;
 (
+  input  logic        clk,
   input  logic        lite_clk,
   output logic        awvalid,
   input  logic        awready,
@@ -26,8 +27,7 @@ module lsc_lite_master
   localparam int ORDER_ADDRESS  = 1;   // address first, data a cycle after its handshake
   localparam int ORDER_DATA     = 2;   // data first
 
-  longint last_write_done;             // lite edges, for latency checks
-  int     lite_edges;
+  longint last_write_done;
 
   initial begin
     awvalid = 1'b0;
@@ -41,68 +41,79 @@ module lsc_lite_master
     araddr  = '0;
   end
 
-  always @(posedge lite_clk)
-    lite_edges <= lite_edges + 1;
+  // The clk falling edge half a clk period ahead of a lite rising edge,
+  // where lite outputs are stable and new inputs meet that edge.
+  task automatic step();
+    do
+      @(negedge clk);
+    while (lite_clk);
+  endtask
 
-  // Set aligned to start in the current lite cycle, as at the release of a reset.
+  // Set aligned to drive in the current step, as at the release of a reset.
+  // At a step, valid and ready show the handshake of the next lite edge, so
+  // a request is withdrawn one step after it was seen taken.
   task automatic write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                        input int order = ORDER_TOGETHER, input bit aligned = 1'b0);
     bit address_done = 1'b0;
     bit data_done    = 1'b0;
+    bit address_taken;
+    bit data_taken;
     if (!aligned)
-      @(posedge lite_clk);
+      step();
     if (order != ORDER_DATA) begin
-      awvalid <= 1'b1;
-      awaddr  <= addr;
+      awvalid = 1'b1;
+      awaddr  = addr;
     end
     if (order != ORDER_ADDRESS) begin
-      wvalid <= 1'b1;
-      wdata  <= data;
-      wstrb  <= strobe;
+      wvalid = 1'b1;
+      wdata  = data;
+      wstrb  = strobe;
     end
     while (!(address_done && data_done)) begin
-      @(posedge lite_clk);
-      if (awvalid && awready) begin
+      address_taken = awvalid && awready;
+      data_taken    = wvalid && wready;
+      step();
+      if (address_taken) begin
         address_done = 1'b1;
-        awvalid <= 1'b0;
+        awvalid = 1'b0;
         if (order == ORDER_ADDRESS) begin
-          wvalid <= 1'b1;
-          wdata  <= data;
-          wstrb  <= strobe;
+          wvalid = 1'b1;
+          wdata  = data;
+          wstrb  = strobe;
         end
       end
-      if (wvalid && wready) begin
+      if (data_taken) begin
         data_done = 1'b1;
-        wvalid <= 1'b0;
+        wvalid = 1'b0;
         if (order == ORDER_DATA) begin
-          awvalid <= 1'b1;
-          awaddr  <= addr;
+          awvalid = 1'b1;
+          awaddr  = addr;
         end
       end
     end
     while (!bvalid)
-      @(posedge lite_clk);
+      step();
     if (bresp != 2'b00)
       fail($sformatf("lite write %h answered %0d", addr, bresp));
-    @(posedge lite_clk);
+    step();
     last_write_done = edge_count;
   endtask
 
   task automatic read(input logic [15:0] addr, output logic [31:0] data, input bit aligned = 1'b0);
     if (!aligned)
-      @(posedge lite_clk);
-    arvalid <= 1'b1;
-    araddr  <= addr;
-    do
-      @(posedge lite_clk);
-    while (!arready);
-    arvalid <= 1'b0;
+      step();
+    arvalid = 1'b1;
+    araddr  = addr;
+    while (!arready)
+      step();
+    step();
+    arvalid = 1'b0;
     while (!rvalid)
-      @(posedge lite_clk);
+      step();
     data = rdata;
     if (rresp != 2'b00)
       fail($sformatf("lite read %h answered %0d", addr, rresp));
-    @(posedge lite_clk);
+    step();
   endtask
 
 endmodule

@@ -524,8 +524,12 @@ package lsc_ref_model;
       release_lookups();
     endfunction
 
+    bit verbose;
+
     function void process(lsc_commit c);
       logic [3:0] st = c.rsp[63:60];
+      if (verbose)
+        $display("commit %s", commit_text(c));
       case (c.opcode())
         COP_WRITE:      process_write(c);
         COP_INVALIDATE: process_invalidate(c);
@@ -872,9 +876,17 @@ package lsc_ref_model;
       return segments[s].closed && segments[s].last_copy <= completed_cover;
     endfunction
 
+    function string life_text(int s);
+      if (!segments.exists(s))
+        return "never opened";
+      return $sformatf("%s segment opened at %0d, closed %0d, %0d placed, last copy %0d of %0d completed",
+                       segments[s].kind == HOST ? "host" : "cleaner", segments[s].opened, segments[s].closed,
+                       segments[s].writes, segments[s].last_copy, completed_cover);
+    endfunction
+
     function void summary_read(int s, cycle_t at);
       if (!segment_sealed_for_cleaning(s, at))
-        error($sformatf("summary of segment %0d read at %0d before the segment was sealed", s, at));
+        error($sformatf("summary of segment %0d read at %0d before the segment was sealed (%s)", s, at, life_text(s)));
     endfunction
 
     // CLEANER STREAM
@@ -888,7 +900,8 @@ package lsc_ref_model;
       loc_t       dst = make_loc(dst_segment, dst_offset, units);
       int         key = unit_key(src_segment, src_offset);
       if (!segment_sealed_for_cleaning(src_segment, at))
-        error($sformatf("copy at %0d from segment %0d, which is not sealed", at, src_segment));
+        error($sformatf("copy at %0d from segment %0d, which is not sealed (%s)", at, src_segment,
+                        life_text(src_segment)));
       if (!place_map.exists(key)) begin
         error($sformatf("copy at %0d from %0d:%0d, where no block was placed", at, src_segment, src_offset));
         return;
@@ -956,6 +969,13 @@ package lsc_ref_model;
 
     // The copy engine wrote the fence's sequence. A fence completed after
     // its timeout has been abandoned, so its copies never become places.
+    // A fence past its timeout has ended its batch, so the cleaner segments
+    // that the batch wrote may be sealed.
+    function void fence_abandoned(lsc_copy_batch done);
+      if (done.covers > completed_cover)
+        completed_cover = done.covers;
+    endfunction
+
     function void fence_completed(lsc_copy_batch done, cycle_t at, bit in_time);
       if (done.covers > completed_cover)
         completed_cover = done.covers;

@@ -1,0 +1,39 @@
+# TESTBENCH
+# Every run of the top-level testbench in the four-state simulator (bench) and
+# in Verilator as sign-off builds it (bench-verilator). Each run's log is kept
+# in build/bench, and a run passes when its last line is BENCH PASS.
+
+BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences
+BENCH_LISTS   := rtl/files_top.f tb/bench.f
+BENCH_TOP     := hadleigh_lsc_tb
+BENCH_PERIOD  := 1.111
+BENCH_DIR     := build/bench
+BENCH_SOURCES := $(shell cat $(BENCH_LISTS) 2>/dev/null)
+BENCH_BINARY  := $(BENCH_DIR)/verilator/sim
+
+# $(call bench_verdicts,COMMAND): COMMAND runs +test=$$run into $$log; the
+# target fails when any run's last line is not BENCH PASS.
+define bench_verdicts
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run$(2).log; start=$$(date +%s%N); \
+	  $(1) || true; \
+	  last=$$(tail -n 1 $$log); \
+	  printf '%-16s %6d ms  %s\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+endef
+
+.PHONY: bench bench-verilator
+
+bench:
+	$(call bench_verdicts,$(call sim_run,$(BENCH_LISTS),$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$$log))
+
+bench-verilator: $(BENCH_BINARY)
+	$(call bench_verdicts,$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1,-verilator)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal --top $(BENCH_TOP) $(foreach list,$(BENCH_LISTS),-f $(list)) \
+	  -Mdir $(dir $@) -o sim -j 4 > $(BENCH_DIR)/verilator-build.log 2>&1 \
+	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator-build.log | head -40; exit 1; }
