@@ -80,7 +80,7 @@ Failed or not checked
   1,231 flops in each of the 12 chains and mixed the CSR's ``lite_clk``
   flops into them. The stitch now keeps each chain within one clock (run
   ``top-place-3``): 11 chains of 1,313 flops on ``clk`` and one of 327 on
-  ``lite_clk``. The top's 14,770 flops need at least 26 chains, 31 at the
+  ``lite_clk``. The top's 14,770 flops need at least 26 chains, 30 at the
   planned 500 a chain, and the RTL fixes 12. The largest holders are the
   cleaner (2,872), the response merge (2,417), the crossbar (2,224) and the
   commit port (2,213).
