@@ -1,7 +1,8 @@
 # TESTBENCH
 # Every run of the top-level testbench in the four-state simulator (bench) and
 # in Verilator as sign-off builds it (bench-verilator). Each run's log is kept
-# in build/bench, and a run passes when its last line is BENCH PASS.
+# in build/bench, and a run passes when its last line is BENCH PASS (the
+# lines that Verilator prints at the finish, starting "- ", aside).
 
 BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
@@ -18,7 +19,7 @@ define bench_verdicts
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run$(2).log; start=$$(date +%s%N); \
 	  $(1) || true; \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf '%-16s %6d ms  %s\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed

@@ -143,7 +143,9 @@ module lsc_host_agent
   endfunction
 
   function automatic addr_t random_addr();
-    return {$urandom, $urandom};
+    addr_t a;
+    a = {$urandom, $urandom};
+    return a;
   endfunction
 
   function automatic addr_t working_addr();

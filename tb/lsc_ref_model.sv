@@ -506,12 +506,16 @@ package lsc_ref_model;
     function void place_write(lsc_commit c);
       logic [3:0] st = c.rsp[63:60];
       loc_t       loc = c.rsp[29:0];
+      addr_t      a;
       lsc_version v;
       if (c.opcode() != COP_WRITE)
         return;
       if (st != ST_WRITE_NEW && st != ST_REPLACED && st != ST_EVICTED)
         return;
-      v = new(c.version, c.data[41:0], loc);
+      // Pass the address through a variable: a part-select passed straight
+      // to a constructor keeps its upper bits in Verilator.
+      a = c.data[41:0];
+      v = new(c.version, a, loc);
       versions[c.version] = v;
       place_map[unit_key(loc_segment(loc), loc_offset(loc))] = {32'(c.version), 32'd0};
     endfunction

@@ -1,0 +1,159 @@
+Hadleigh-LSC test plan
+======================
+
+The top-level testbench drives ``hadleigh_lsc`` only through its ports and
+judges it against the "Hadleigh-LSC interface specification". It was written
+from that specification and not from the RTL. Every run is a plusarg
+``+test=NAME`` of one bench top, ``hadleigh_lsc_tb``, and the runs are built
+the same way in Verilator and in the four-state simulator (``make bench``
+and ``make bench-verilator``, logs in ``build/bench``).
+
+Bench
+-----
+
+The bench is a set of agents around the design and a reference model that
+checks every answer.
+
+- The host agent drives the lookup and commit ports and takes every answer.
+  It keeps the host's side of the contract: the data of each WRITE is
+  written to DRAM only after its answer, a lookup answer is not used before
+  that data write, a closed segment is sealed once its data writes are done,
+  and a pending DESTAGE is dropped when a later WRITE or INVALIDATE of the
+  block is issued (an assertion checks the last rule).
+- The AXI4 slave holds a sparse DRAM and answers with random ready and
+  latency, write data before its address included. It checks burst form,
+  the summary and completion word layout, and that every address falls in
+  the summary area or is the completion word.
+- The copy engine model completes copies in any order after a random delay
+  and writes a fence's sequence only after every earlier copy. It can be
+  made slow, drop a fence, complete a fence after its timeout or leave a
+  matching word in DRAM. It checks that the completion word was written
+  zero, with its response, before each fence.
+- The AXI4-Lite master runs on ``lite_clk``, with address and data in
+  either order.
+- Every agent samples and drives on the falling edge of ``clk``. Both
+  clocks come from one process, ``lite_clk`` at twice the period and in
+  phase, and ``clk`` takes its period from ``+period_ns``.
+
+Each WRITE's data is a signature of its address and a version number. Every
+HIT is judged against the states that the block went through while the
+lookup was in flight, and once the block's data write has completed, the
+DRAM at the answered location must hold that version's signature, both
+when the answer arrives and again up to 128 cycles later, within the grace
+period. A cleaner copy is a valid location of the block only after the fence
+that covers it has completed, so an early relocation, a relocation of an
+abandoned batch or a reuse inside the grace period shows up as a bad
+answer or bad data.
+
+The reference model (``lsc_ref_model``) holds the index with its four ways
+and pseudo-LRU bits, the host and cleaner append streams, the life of every
+segment and every block's versions and copies. Commits are judged in port
+order. Where the specification leaves the order free, the model accepts
+every allowed outcome and narrows to the one it saw. The eviction choice is
+checked exactly where no lookup races the commits of the bucket.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - What it checks
+     - Covers
+   * - workload
+     - One lookup a cycle and one commit beat every two cycles, spread over
+       the index, with the cleaner running and a SEGMENT_LIMIT of 16, so the
+       free pool goes round within the 10,000-cycle window. Prints
+       ``FIGURE lookup_rate`` and ``FIGURE commit_rate`` (taken per cycle in
+       the window) and ``FIGURE lookup_latency`` (largest, from 64 lookups
+       alone after the traffic). The latency must be 8.
+     - DR6, throughput and latency goals
+   * - bist
+     - March C- from ``bist_enable`` to ``bist_done`` (``FIGURE
+       bist_cycles``, at most 25,000), no failure with clean macros, BIST
+       registers, ``bist_done`` held and dropped, initialisation again and
+       an enable write before traffic.
+     - BIST rules, BIST goal
+   * - bist_faults
+     - Stuck bits planted in the macro models in four BIST passes. Every one
+       of the 36 macros is caught, each on its own bit of its slice's or
+       the top's field of BIST_FAIL_LO and BIST_FAIL_HI.
+     - DR9
+   * - bist_midtraffic
+     - ``bist_enable`` raised under traffic, ports quiet while it is high,
+       then traffic from an empty index after a new enable write.
+     - DR8
+   * - resets
+     - ``rst_n`` alone under traffic with copies in flight on a slow copy
+       engine, so a fence from before the reset completes during it. Ports
+       quiet in reset and initialisation, lite registers kept, CTRL.enable
+       written during initialisation applied at its end, requests held from
+       the first cycle after the reset. ``lite_rst_n`` alone twice under
+       traffic: the core goes on, registers return to reset values, a read
+       and a write in the first lite cycle after the reset.
+     - R2-5, R2-6, reset rules
+   * - csr
+     - Every register's reset value, widths, clamping, byte strobes,
+       unmapped addresses, the three write orders, counters, diagnostic
+       reads against the model, no handshake before enable and held
+       requests taken after it, a summary base written while enabled taking
+       effect only at the next idle enable, ERR_INJECT[1] with
+       ERROR.live_parity, an AXI4 error response with ERROR.axi, and write
+       one to clear.
+     - DR7, DR12, register rules
+   * - index
+     - Empty-index answers, four ways then FULL, a rewrite in the open
+       segment and a DESTAGE of the first location (STALE, destaged stays
+       clear), evictions that only take destaged ways, 400 mixed commits and
+       lookups on two buckets with the pseudo-LRU walk predicted exactly,
+       bad opcodes, a broken DESTAGE pair, lookup and WRITE offered in one
+       cycle, and index parity through ERR_INJECT[0] (PARITY answers, the
+       entry written invalid, ERROR.index_parity set once).
+     - DR1, DR12, index rules
+   * - space
+     - SEGMENT_LIMIT 8 with RESERVE 2: segments used lowest first, two
+       WRITEs meeting at the end of a segment, NO_SPACE exactly when six
+       segments are open, INVALIDATE, DESTAGE and SEAL answered behind it,
+       live counts at seal against the model, SEAL of a sealed or unused
+       segment, recovery after two segments are emptied, a late DESTAGE
+       after reuse, and twelve FULL WRITEs whose segments are freed without
+       SEAL.
+     - DR4, DR5, R2-1, R2-2, R2-4
+   * - cleaner
+     - Four victims of three 240-unit blocks each, so a batch meets the end
+       of a second cleaner segment, and a closed segment without SEAL that
+       is the emptiest but is never read. A rewrite between a copy and its
+       relocation makes the relocation fail. Live counts of every closed
+       segment against the model after cleaning, and the late SEAL then
+       lets the segment be cleaned.
+     - DR3, DR5, R2-3
+   * - fences
+     - Cleaning with a matching completion word left in DRAM and slow
+       copies, with a slow copy engine, with a dropped fence and with a
+       fence completed after its timeout. ERROR.fence_timeout and write one
+       to clear.
+     - DR2
+
+Not covered
+-----------
+
+- DR10 (IR drop) and DR11 (scan chain length) are not bench cases. The
+  sign-off IR check and the scan chain script cover them, and the bench
+  holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0.
+- The specification gives no cleaning capacity, so the second DR6 run at
+  the capacity limit has no figure to meet. The workload prints its NO_SPACE
+  answers instead.
+- A lite read and write in flight together are not offered, because the
+  AXI4-Lite master makes one access at a time.
+- Tags are unique among outstanding requests. Answers to repeated tags are
+  not exercised.
+- Where lookups race the commits of a bucket, an EVICTED answer is only
+  checked to name a destaged block of that bucket, because the order is
+  free and the pseudo-LRU bits depend on it.
+
+Two points that the specification leaves open are taken as follows. A
+relocation keeps the entry's destaged flag. The interconnect and the copy
+engine are reset while ``bist_enable`` is high, as with ``rst_n``, because
+BIST drops the work in flight as a core reset does.
