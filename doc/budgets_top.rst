@@ -4,11 +4,11 @@ Top-level floorplan and budgets
 The top level ``hadleigh_lsc`` holds the four hardened slices in two bands
 and the spine between them, which carries the top logic and the four top
 SRAMs. This note derives the outline, the channels, the pin rows, the supply
-bumps and the clock budgets from the figures of our runs. Every figure names
-the run it comes from (see the run table). Run ``top-place-1`` read the
-slice's abstract from the slice's placed database of run ``slice-place-qd8``,
-so its outline and its timing views are those of a placed slice with ideal
-clocks, and all timing here is an estimate until the slice is routed.
+bumps and the clock budgets from the figures of our runs, which are listed
+in the run table. The figures are those of run ``top-place-3``, which read
+the slice's abstract and timing views from the slice's placed database at
+``QUEUE_DEPTH`` = 16. That slice has an ideal clock, so all timing here is
+an estimate until the slice is routed.
 
 Outline
 -------
@@ -17,67 +17,67 @@ The flow reads the slice's size from its abstract and the spine's SRAM
 height from the live-table macro, and derives the rest:
 
 ==================  =================================  ===================
-Figure              Arithmetic                         top-place-1 (um)
+Figure              Arithmetic                         top-place-3 (um)
 ==================  =================================  ===================
-slice               from its abstract                  93.528 x 170.370
-channel             10 um, grown by whole sites until  10.152
+slice               from its abstract                  102.708 x 170.370
+channel             10 um, grown by whole sites until  10.368
                     the mirrored slices' M5 pins are
                     on track
 spine height        166.6 + 2 x 10, rounded up to      186.840
                     whole rows (692 x 0.27)
-die width           2 x 93.528 + 10.152                197.208
+die width           2 x 102.708 + 10.368               215.784
 die height          2 x 170.370 + 186.840              527.580
 ==================  =================================  ===================
 
-The die is 104,043 um², against the plan's estimate of 190 x 546 um. The
+The die is 113,843 um², against the plan's estimate of 190 x 546 um. The
 core is the whole die. Rows are cut 2 um beside and 1 um above and below
 every macro, and a row piece narrower than 14 um is dropped, because it
 would get no tap. This clears both channels of rows, so they carry only
 wires, and it keeps the 20 um column between the live-table macros.
 
-The channel is 10 um rounded up to whole sites (10.044 um) and then grown by
-one site at a time. The east slices are mirrored, so a pin that sits on the
-slice's own M5 track lands on the top's track only if the die width less
-twice the track offset (12 nm) is a whole number of M5 pitches (48 nm). For
-a 93.528 um slice this takes two more sites. The flow stops if the channel
-would pass 12 um, or if any slice pin lies off track.
+The channel starts at 10 um rounded up to whole sites (186 sites, 10.044 um)
+and grows one site at a time. The east slices are mirrored, so a pin that
+sits on the slice's own M5 track lands on the top's track only if the die
+width less twice the track offset (12 nm) is a whole number of M5 pitches
+(48 nm). For a 102.708 um slice this takes six more sites. The flow stops if
+the channel would pass 12 um, or if any slice pin lies off track.
 
 Margins of 6.5 um above and below the live-table macros overflowed the
 global route on M6 under the west macro, where the south nets reach the
 spine beside the buses of the south slices (runs ``top-dev-2`` and
-``top-dev-3``). With 10 um the spine is 7 um taller than the plan's 176 um.
+``top-dev-3``). With 10 um the spine is 11 um taller than the plan's 176 um.
 
 Spine
 -----
 
 The SRAMs stand where the flow puts them, and the placer sets the logic
 around them. The units below are placed at the mean position of their
-registers in run top-place-1:
+registers in run top-place-3:
 
 ===============  ==========================================================
-x (um)           Content in run top-place-1
+x (um)           Content in run top-place-3
 ===============  ==========================================================
-0 to 94.2        commit port (x 21), lookup port (38), response merge
-                 (52), crossbar (57), append engine (70), decrement
-                 queue (65)
-94.2 to 114.5    west live-table macro, MY, pins facing east
-114.5 to 134.5   live-table logic column, 20 um, with the live-table
-                 pipeline (114), the cleaner (114) and the CSR block (120)
-134.5 to 154.8   east live-table macro, R0, pins facing west
-156.9 to 173.6   two staging macros stacked about the spine's middle, MY,
-                 pins facing east, with the summary staging logic (154)
-                 and the scanner (153)
-173.6 to 197.2   AXI4 master (180) and descriptor port (182), 23.6 um of
+0 to 105.8       commit port (x 26), lookup port (45), response merge
+                 (61), crossbar (68), decrement queue (75), append engine
+                 (84)
+105.8 to 126.2   west live-table macro, MY, pins facing east
+126.2 to 146.2   live-table logic column, 20 um, with the cleaner (124),
+                 the live-table pipeline (128) and the CSR block (135)
+146.2 to 166.5   east live-table macro, R0, pins facing west
+168.5 to 185.2   two staging macros stacked about the spine's middle, MY,
+                 pins facing east, with the summary staging logic (166)
+                 and the scanner (175)
+185.2 to 215.8   AXI4 master (196) and descriptor port (206), 30.6 um of
                  rows
 ===============  ==========================================================
 
 The column's middle is placed halfway between the spine's centre and the
 pin groups of the east slices (0.75 times the die width less 0.25 times the
-slice width). The staging macros stand against the blank side of the east
-live-table macro, so no row piece is left between them. The flow stops if
-fewer than 16 um of rows remain east of the staging macros. The fakeram
-macros block M1 to M4 only, so the buses of the east slices cross them on
-M5 to M7.
+slice width, 136.16 um). The staging macros stand against the blank side of
+the east live-table macro, so no row piece is left between them. The flow
+stops if fewer than 16 um of rows remain east of the staging macros. The
+fakeram macros block M1 to M4 only, so the buses of the east slices cross
+them on M5 to M7.
 
 Pins
 ----
@@ -93,12 +93,12 @@ south   241    AXI4-Lite 114, lite_clk, lite_rst_n,       M7     46.3 um
                test 125
 ======  =====  =========================================  =====  ========
 
-West and east pins are centred on the spine's mid-height (y = 263.79 um in
-run top-place-1), with ``clk`` exactly there and ``rst_n`` below it. The
-slices own M1 to M6 in their bands, so these rows must fit the spine's
-186.84 um, which they do with room to spare. The south row is centred on
-the channel's mouth with ``lite_clk`` at its middle. It is wider than the
-10 um mouth, so its nets run north on M7 over the south slices, about
+West and east pins are centred on the spine's mid-height (y = 263.79 um),
+with ``clk`` exactly there and ``rst_n`` below it. The slices own M1 to M6
+in their bands, so these rows must fit the spine's 186.84 um, which they do
+with room to spare. The south row is centred on the channel's mouth
+(x = 107.89 um) with ``lite_clk`` at its middle. It is wider than the
+10.4 um mouth, so its nets run north on M7 over the south slices, about
 170 um.
 
 Port budgets
@@ -122,7 +122,8 @@ Most test ports run straight to the slices' pins, where the slices allow
 so that the other half covers the spread of ``scan_enable``, ``test_mode``
 and the scan ports over the die. With 444 ps at the top's ports,
 ``scan_enable`` missed the slice's own setup time by 108 ps in run
-``top-dev-3``. With 222 ps it met in run top-place-1.
+``top-dev-3``. With 222 ps it met in runs ``top-place-1`` to
+``top-place-3``.
 
 Clock budgets
 -------------
@@ -133,10 +134,10 @@ the middle of their spine-facing edges:
 ===================  ===================  ==============================
 Slice clock pin      Position (um)        Manhattan distance from clk
 ===================  ===================  ==============================
-u_slice0, u_slice2   (46.76, 357.21),     140 um
-                     (46.76, 170.37)
-u_slice1, u_slice3   (150.44, 357.21),    244 um
-                     (150.44, 170.37)
+u_slice0, u_slice2   (51.35, 357.21),     145 um
+                     (51.35, 170.37)
+u_slice1, u_slice3   (164.43, 357.21),    258 um
+                     (164.43, 170.37)
 ===================  ===================  ==============================
 
 =========================================  ========
@@ -149,10 +150,10 @@ insertion to any sink, cap                 600 ps
 skew over both levels, flat                100 ps
 =========================================  ========
 
-The longest arm is 244 um, so 200 ps allows about 0.8 ps an um of buffered
+The longest arm is 258 um, so 200 ps allows about 0.78 ps an um of buffered
 clock wire. The SRAMs' clock pins hang on the register tree. ``lite_clk``
 enters at the middle of the south row and feeds only the CSR block, which
-the placer spread along the spine's south margin, centred 21 um east of the
+the placer spread along the spine's south margin, centred 27 um east of the
 mouth. Neither tree is built yet, so none of these figures is measured.
 
 Bumps and IR drop
@@ -165,7 +166,7 @@ along the M9 straps of its own net under its pad. The M9 straps are 1.6 um
 wide, one of each net every 8 um, so every pad covers two straps of its net.
 
 ================================  ==========================
-Figure                            top-place-1 floorplan
+Figure                            top-place-3 floorplan
 ================================  ==========================
 VDD bumps, source points          44, 768
 VSS bumps, source points          40, 720

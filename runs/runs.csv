@@ -9,4 +9,4 @@ top-dev-2,2026-12-21,hadleigh_lsc,detailed placement,-0.116,-0.757,0.034,0.099,,
 top-dev-3,2026-12-21,hadleigh_lsc,detailed placement,-0.018,-0.044,0.033,0.099,,,3d75817,10 um spine margins; slice abstract 93.5 um (slice-place-qd8); global route overflow 145; flow SDC -0.108 at scan_enable into the slices with 444 ps test budgets
 top-place-1,2026-12-21,hadleigh_lsc,detailed placement,0.033,0.000,0.033,0.100,,9697,0f94879,make dplace-top; SS ideal clocks in func and bist; die 197.208 x 527.580 um; std cells only in area; global route overflow 34 (M6 33); worst u_append.u_cleaner.rsp_off to u_cleaner.desc (20 levels); early sign-off PARTIAL with 5 of 5 checks passed; slice views from slice-place-qd8 (estimate)
 top-place-2,2026-12-21,hadleigh_lsc,detailed placement,0.074,0.000,0.034,0.100,,,2fd1233,trial: soft placement blockage under the west live-table macro's south margin; global route overflow 108 (M6 90) against 34 without it; hot spot moved under the east macro; not kept
-top-place-3,2026-12-21,hadleigh_lsc,detailed placement,0.031,0.000,0.033,0.100,,,81237c4,top scan chains kept within one clock: 11 of 1313 flops on clk and one of 327 on lite_clk (limit 600); early sign-off with the project's design description PARTIAL with 5 of 5 checks passed
+top-place-3,2026-12-21,hadleigh_lsc,detailed placement,0.031,0.000,0.033,0.099,,9708,81237c4,slice views from its placement at QUEUE_DEPTH 16 (102.708 um; estimate); die 215.784 x 527.580 um with a 10.368 um channel; global route overflow 44 (M6 43); worst m_axi_arready to u_cleaner.beats_out (16 levels after the 560 ps input delay); top scan chains kept within one clock: 11 of 1313 flops on clk and one of 327 on lite_clk (limit 600)

@@ -64,14 +64,46 @@ top-place-1    +33.0       34 (M6 33)            (108.3, 173.3), 108%
 top-place-2    +74.4       108 (M6 90)           (134.5, 177.8), 104%
 =============  ==========  ====================  ==========================
 
+Slice at depth 16
+-----------------
+
+The slice was then placed at ``QUEUE_DEPTH`` = 16, 102.708 um wide, and run
+``top-place-3`` took the top through the same flow on its views. The die
+grew to 215.784 x 527.580 um, with a 10.368 um channel, and the east strip
+beside the staging macros to 30.6 um.
+
+=============  ==========  ===============  ==============  ============
+Run            WNS (ps)    Route overflow   Die width (um)  Spine rows
+                                                            in use
+=============  ==========  ===============  ==============  ============
+top-place-1    +33.0       34 (M6 33)       197.208         50.7%
+top-place-3    +31.2       44 (M6 43)       215.784         46.4%
+=============  ==========  ===============  ==============  ============
+
+The worst path is now an AXI4 input. ``m_axi_arready`` comes in 560 ps
+after the clock and runs 16 cells, through an adder, to the cleaner's beat
+count, whose registers the placer put 90 um west of the east pins::
+
+  m_axi_arready (in)                                     565.1
+  u_segment.u_cleaner.beats_out[5]$_DFF_P_/D            1008.4
+  library setup time                                     -41.4   slack +31.2
+
 Early sign-off
 --------------
 
 ``signoff run signoff/hadleigh_lsc.toml --early build/hadleigh_lsc/3_place_dp.def
---out build/signoff-early-top`` gave SIGNOFF PARTIAL with lock, placement
-(taps), exceptions, constrained and sdc passed. No design description was
-in the project yet, so the run read a placeholder ``design.json`` that
-listed ``rtl/files_top.f``, which was removed afterwards.
+--out build/signoff-early-top`` gave SIGNOFF PARTIAL on the DEFs of both
+``top-place-1`` and ``top-place-3``, with lock, placement (taps), exceptions,
+constrained and sdc passed::
+
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  26 of 26 items passed
+  PASS  sdc          30 of 30 items passed
+  figures: timed_endpoints=1.0702e+05 exceptions=6 excepted_endpoints=0
+
+The first of these runs, before the project had its design description,
+read a placeholder ``design.json`` that listed ``rtl/files_top.f`` and was
+removed afterwards; the later runs read the project's own.
 
 Failed or not checked
 ---------------------
