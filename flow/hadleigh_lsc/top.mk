@@ -2,7 +2,7 @@
 # The top level takes the slice as a hardened block, so the slice's own RTL
 # stays out of the top's synthesis, which reads the slice's timing view.
 TOP_SLICE_VIEWS  := $(BUILD)/hadleigh_lsc/slice
-TOP_SLICE_SOURCE ?= build/lsc_index_slice/3_place_dp.odb
+TOP_SLICE_SOURCE ?= $(lsc_index_slice_DIR)/3_place_dp.odb
 TOP_MACROS       := fakeram7_2048x39
 TOP_MACRO_LIBS   := $(foreach name,$(TOP_MACROS),$(KIT_LIB_DIR)/$(name).lib)
 TOP_MACRO_LEFS   := $(foreach name,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
@@ -13,10 +13,9 @@ $(eval $(call level,hadleigh_lsc,top))
 
 # SLICE VIEWS
 # The slice's abstract and one timing view a corner, each corner in a session
-# of its own, from the slice's latest placed or routed database. The database
-# is named by its relative path, which no rule makes, so the views follow its
-# date and the top never starts the slice's own flow. The stamp changes only
-# with the views' content.
+# of its own, from the slice's latest placed or routed database, which the
+# slice's own targets build. The stamp changes only with the views' content,
+# so a rebuilt slice that looks the same from outside leaves the top alone.
 TOP_VIEW_CORNERS := slow typical fast
 TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/lsc_index_slice.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_SLICE_VIEWS)/lsc_index_slice_$(corner).lib)
