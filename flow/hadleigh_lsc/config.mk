@@ -25,13 +25,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_FAST_LI
 # FLOORPLAN
 FLOW_DIR = $(FLOW_ROOT)/flow
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/hadleigh_lsc/outline.tcl
+# The pins are placed by script in the stock flow's footprint hook, which
+# also keeps its own pin placer from moving them.
 export FOOTPRINT_TCL       = $(FLOW_DIR)/hadleigh_lsc/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hadleigh_lsc/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/hadleigh_lsc/rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/hadleigh_lsc/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/common/grid_check.tcl
-export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
 
