@@ -62,9 +62,10 @@ Copy engine contract
 * A fence must complete within FENCE_TIMEOUT cycles (65,536 after reset).
   If it does not, the block abandons the batch without relocations and sets
   ERROR.fence_timeout.
-* The copy engine is reset with ``rst_n``. Before ``rst_n`` is released it
-  must have drained every write it accepted, so that no copy or completion
-  write taken before a core reset lands after it.
+* The copy engine is reset with ``rst_n``, and also while ``bist_enable``
+  is high, since BIST drops the work in flight as a core reset does. Before
+  the reset ends it must have drained every write it accepted, so that no
+  copy or completion write taken before the reset lands after it.
 * The copy engine reads only victims (CLEANING segments) and writes only the
   cleaner's open segment, so its traffic never overlaps the host's data
   writes.
@@ -73,8 +74,9 @@ AXI4 interconnect
 -----------------
 
 The AXI4 master has no reset of its own. The interconnect, and every slave
-that the master reaches, is reset with ``rst_n`` and must have no
-transaction of the master outstanding when ``rst_n`` is released. The master
+that the master reaches, is reset with ``rst_n`` and while ``bist_enable`` is
+high, and must have no transaction of the master outstanding when that
+reset ends. The master
 uses one ID, INCR bursts of at most 16 beats of 16 bytes, and expects
 responses in order.
 
@@ -190,8 +192,8 @@ Test
 ============  ====================================================================
 Item          Use
 ============  ====================================================================
-scan          60 chains, ``scan_in[59:0]`` and ``scan_out[59:0]`` on M7 on the south
-              edge. Chains 0 to 11 are the top's, 12 + 12k to 23 + 12k are slice
+scan          80 chains, ``scan_in[79:0]`` and ``scan_out[79:0]`` on M7 on the south
+              edge. Chains 0 to 31 are the top's, 32 + 12k to 43 + 12k are slice
               k's. At most 600 flops a chain, mux-D flops, no compression.
 test_mode     held high for the whole scan session. It keeps every SRAM
               disabled, so the ATPG treats the macros as black boxes.

@@ -111,14 +111,14 @@ lite_clk     in     1      AXI4-Lite clock, 450 MHz, phase-aligned with clk
 lite_rst_n   in     1      lite reset, active low, synchronous to lite_clk
 test_mode    in     1      high during scan test; holds every SRAM disabled
 scan_enable  in     1      scan shift enable
-scan_in      in     60     scan chain inputs
-scan_out     out    60     scan chain outputs
+scan_in      in     80     scan chain inputs
+scan_out     out    80     scan chain outputs
 bist_enable  in     1      runs memory BIST while high
 bist_done    out    1      every BIST controller has finished
 bist_fail    out    1      some macro failed (valid while bist_done)
 ===========  =====  =====  ===================================================
 
-Scan chains 0 to 11 are the top's. Chains 12 + 12k to 23 + 12k belong to slice
+Scan chains 0 to 31 are the top's. Chains 32 + 12k to 43 + 12k belong to slice
 k.
 
 Lookup requests and answers

@@ -582,94 +582,113 @@ Spine
 ~~~~~
 
 The first synthesis of the top gave 58,738 cells and 14,770 registers on
-8,467 um², against the estimate of 16,000 cells, and after placement with
-scan flops and repair (run ``top-place-1``) the top's cells take 9,697 um².
+8,467 um², against the estimate of 16,000 cells. Placed with scan flops and
+repair (run ``top-place-3``, with the depth-16 slice) the top's cells take
+9,708 um².
 
 =============================  ============================================
 Figure                         Arithmetic
 =============================  ============================================
 spine height                   166.6 um live-table macro + 2 x 10 um,
                                rounded up to 692 rows = 186.84 um
-spine width                    die width
+spine width                    die width, 215.784 um
 top macros                     2 x 20.33 x 166.6 + 2 x 16.72 x 42 =
                                8,178 um²
-top cells, placed              9,697 um²
-spine utilization              (9,697 + 8,178) / (197.21 x 186.84) = 49%
-                               in top-place-1, 44% at depth 16 *(est.)*
+top cells, placed              9,708 um²
+spine utilization              (9,708 + 8,178) / (215.784 x 186.84) = 44%
 =============================  ============================================
 
 The spine's height is set by the live-table macros. The 10 um above and
 below them hold the registers beside the pin groups of the slices and the
 slice buses that run along the spine. Margins of 6.5 um overflowed the
 global route on M6 under the west live-table macro, where the south nets
-reach the spine beside the buses of the south slices, and 10 um brought the
-overflow down to 34 in top-place-1.
+reach the spine beside the buses of the south slices. With 10 um the
+overflow came down to 44 tracks in top-place-3.
 
 The SRAMs stand where the floorplan puts them and the placer sets the logic
 around them. From west to east, with each unit at the mean position of its
-registers in top-place-1:
+registers in top-place-3:
 
 ================  ===========================================================
 x (um)            Content
 ================  ===========================================================
-0 to 94.2         commit port (x 21), lookup port (38), response merge (52),
-                  crossbar (57), decrement queue (65), append engine (70)
-94.2 to 114.5     west live-table macro, MY, pins facing east
-114.5 to 134.5    live-table logic column, with the live-table pipeline
-                  (114), the cleaner (114) and the CSR block (120)
-134.5 to 154.8    east live-table macro, R0, pins facing west
-156.9 to 173.6    the two staging macros, stacked about the spine's middle,
+0 to 105.8        commit port (x 26), lookup port (45), response merge (61),
+                  crossbar (68), decrement queue (75), append engine (84)
+105.8 to 126.2    west live-table macro, MY, pins facing east
+126.2 to 146.2    live-table logic column, with the cleaner (124), the
+                  live-table pipeline (128) and the CSR block (135)
+146.2 to 166.5    east live-table macro, R0, pins facing west
+168.5 to 185.2    the two staging macros, stacked about the spine's middle,
                   MY so that their pins face east, with the summary stage
-                  (154) and the scanner (153)
-173.6 to 197.2    AXI4 master (180) and descriptor port (182)
+                  (166) and the scanner (175)
+185.2 to 215.8    AXI4 master (196) and descriptor port (206), 30.6 um of
+                  rows
 ================  ===========================================================
 
 The live-table column's middle stands halfway between the spine's centre
 and the pin groups of slices 1 and 3 (0.75 times the die width less 0.25
-times the partition width), and the staging macros stand against the blank
-side of the east live-table macro. The floorplan stops if fewer than 16 um
-of rows remain east of them. With partitions narrower than about 111 um the
-west live-table macro starts a little west of the centre (4.4 um with the
-93.53 um slice, 2.1 um with the 102.71 um one), so the crossbar settles
-west of the live-table block, at x = 57 instead of the centre at 98.6. Its
-arms are about 10 um to the pin groups of slices 0 and 2 and about 95 um to
-those of slices 1 and 3. The pin groups of slices 1 and 3 lie over the east
+times the partition width, 136.16 um), and the staging macros stand
+against the blank side of the east live-table macro. The floorplan stops if
+fewer than 16 um of rows remain east of them. With partitions narrower than
+about 111 um the west live-table macro starts a little west of the centre
+(2.1 um here), so the crossbar settles west of the live-table block, at
+x = 68 instead of the centre at 107.9. Its arms are about 17 um to the pin
+groups of slices 0 and 2 and about 96 um to those of slices 1 and 3. The
+pin groups of slices 1 and 3 (x 143.6 to 185.3) lie over the east
 live-table macro and the staging macros. Their registers sit in the 10 um
 strips next to the pins, and the buses run west along the strips and over
 the macros on M5 to M7, which the macros leave free (they block M1 to M4
 only).
 
-With the depth-16 slice everything east of the crossbar moves about 9 um
-east, and the rows east of the staging macros grow to about 30 um.
-
 Die
 ~~~
 
-======================  ======================================  ===========  ==============
-Figure                  Arithmetic                              top-place-1  depth 16
-                                                                (um)         *(est.)* (um)
-======================  ======================================  ===========  ==============
-partition               from its abstract                       93.528 x     102.708 x
-                                                                170.370      170.370
-channel                 10 um on whole sites of 0.054 um,       10.152       10.368
+======================  ======================================  ==============
+Figure                  Arithmetic                              top-place-3
+                                                                (um)
+======================  ======================================  ==============
+partition               from its abstract                       102.708 x
+                                                                170.370
+channel                 10 um on whole sites of 0.054 um,       10.368
                         grown until the mirrored slices' M5
                         pins fall on the top's tracks
-die width               2 x partition + channel                 197.208      215.784
-die height              2 x 170.370 + 186.840                   527.580      527.580
-die area                                                        104,043 um²  113,843 um²
-======================  ======================================  ===========  ==============
+die width               2 x 102.708 + 10.368                    215.784
+die height              2 x 170.370 + 186.840                   527.580
+die area                                                        113,843 um²
+======================  ======================================  ==============
 
 A mirrored slice's pin lands on the top's M5 track only if the die width
 less twice the track offset (12 nm) is a whole number of M5 pitches
-(48 nm). The channel therefore grows from 10.044 um one site at a time,
-two sites for the 93.53 um slice and six for the 102.71 um one. The
-floorplan stops if it would pass 12 um. Rows are cut 2 um beside and 1 um
-above and below every macro, and pieces narrower than 14 um are dropped,
-since they would get no tap, so both channels carry only wires.
+(48 nm). The channel therefore grows from 10.044 um one site at a time, six
+sites for the 102.708 um slice (two for the depth-8 slice of 93.528 um).
+The floorplan stops if it would pass 12 um. Rows are cut 2 um beside and
+1 um above and below every macro, and pieces narrower than 14 um are
+dropped, since they would get no tap, so both channels carry only wires.
 
-The placed area at depth 16 is 4 x 9,130 + 9,697 + 8,178 = 54,395 um²,
-48% of the die *(est.)*. The top routes signals on M1 to M7 and its supply
-on M7 to M9. Over the partitions it has M7 only.
+The placed area is 4 x 9,130 + 9,708 + 8,178 = 54,406 um², 48% of the die.
+The top routes signals on M1 to M7 and its supply on M7 to M9. Over the
+partitions it has M7 only.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The budgets of the host, AXI4, descriptor and AXI4-Lite ports stand as the
+requirements give them, counted from the mean clock arrival at the top's
+registers. The ports that they leave open take these:
+
+=====================  ========  =========  ====================================
+Ports                  In (ps)   Out (ps)   Reason
+=====================  ========  =========  ====================================
+rst_n                  500       none       the host ports' budget
+lite_rst_n             1,000     none       the AXI4-Lite budget
+test ports             222       222        half of the slices' 444 ps
+=====================  ========  =========  ====================================
+
+Most test ports run straight to the slices' pins, where the slices allow
+444 ps outside. Half of that is left outside the top, and the other half
+covers the spread of ``scan_enable``, ``test_mode`` and the scan ports over
+the die. With 444 ps at the top's ports ``scan_enable`` missed the slice's
+setup by 108 ps (run ``top-dev-3``), and with 222 ps it met.
 
 Pins
 ~~~~
@@ -713,10 +732,8 @@ sinks, flops and macros alike, are balanced to the partitions' sinks.
 ==========================================  =========  ==========================
 Segment                                     Budget     Arithmetic
 ==========================================  =========  ==========================
-west pin to a partition clock pin           200 ps     longest arm 244 um in
-                                                       top-place-1, 258 um at
-                                                       depth 16, so about
-                                                       0.8 ps an um
+west pin to a partition clock pin           200 ps     longest arm 258 um,
+                                                       so about 0.78 ps an um
 inside a partition, pin to sinks            250 ps     5,549 flops and 8 macros
                                                        on 103 x 170 um
 insertion to any flop or macro              450 ps     200 + 250
@@ -816,7 +833,7 @@ Scan
 
 Every flop is a mux-D scan flop on a chain. A chain holds flops of one clock
 only. We plan at most 500 flops a chain against the limit of 600. The RTL
-fixes 12 chains in each slice and 12 at the top, 60 scan ports, numbered as
+fixes 12 chains in each slice and 32 at the top, 80 scan ports, numbered as
 in the interface specification (section "Test and clock ports").
 
 The slice is sized for ``QUEUE_DEPTH`` = 16, the largest accepted depth, so
@@ -871,7 +888,9 @@ Our count from the plan's registers came to about 9,300. Most of the
 difference is in the cleaner and the summary stage, whose buffers the plan
 did not size.
 
-Over 12 chains that is about 1,230 flops a chain, twice the limit. At 500 a
+Over 12 chains that is about 1,230 flops a chain, twice the limit. The
+stitch in top-place-3 keeps each chain within one clock and so made 11
+chains of 1,313 flops on ``clk`` and one of 327 on ``lite_clk``. At 500 a
 chain the top needs 30 chains (29 on clk and one for the lite-side CSR
 flops), and at least 26 at the limit of 600. That widens ``scan_in`` and
 ``scan_out`` from 60 to 78 (or 74) and changes the chain numbering in the
@@ -897,6 +916,93 @@ bist_done after bist_enable rises           about 20,490  limit 25,000, so
                                                           margin
 ==========================================  ============  =====================
 
+Verification
+------------
+
+The top-level testbench drives ``hadleigh_lsc`` only through its ports and
+judges it against the interface specification, from which it was written.
+Every run is a plusarg ``+test=NAME`` of one bench top,
+``hadleigh_lsc_tb``, built the same way in Verilator and in the four-state
+simulator (``make bench`` and ``make bench-verilator``).
+
+* The host agent keeps the host contract of the integration notes, and an
+  assertion checks that a pending DESTAGE is dropped after a later WRITE or
+  INVALIDATE of its block.
+* The AXI4 slave holds a sparse DRAM and answers with random ready and
+  latency, write data ahead of its address included. It checks burst form,
+  the summary and completion-word layout, and that every address falls in
+  the summary area or is the completion word.
+* The copy engine model completes copies in any order after a random delay
+  and writes a fence's sequence only after every earlier copy. It can be
+  slow, drop a fence, complete a fence after its timeout or leave a matching
+  word in DRAM, and it checks that the word was cleared, with its response,
+  before each fence.
+* The AXI4-Lite master runs on ``lite_clk`` with address and data in either
+  order. Both clocks come from one process, in phase.
+
+Each WRITE's data is a signature of its address and a version. Every HIT is
+judged against the states the block went through while the lookup was in
+flight, and the DRAM at the answered location must hold that version's
+signature when the answer arrives and again up to 128 cycles later. A
+cleaner copy counts as a location of the block only after the fence that
+covers it has completed, so an early relocation, a relocation of an
+abandoned batch or a reuse inside the grace period shows as a bad answer or
+bad data. The reference model (``lsc_ref_model``) holds the index with its
+pseudo-LRU bits, both append streams and the life of every segment and
+block. Where the order is free it accepts every allowed outcome and narrows
+to the one it saw.
+
+===============  ==============================================================  ================
+Run              Checks                                                          Covers
+===============  ==============================================================  ================
+workload         1 lookup a cycle and 1 commit beat every 2 cycles with the      DR6, rate and
+                 cleaner running and SEGMENT_LIMIT 16, so the pool goes round    latency goals
+                 in the 10,000-cycle window. Prints ``FIGURE lookup_rate``,
+                 ``FIGURE commit_rate`` and ``FIGURE lookup_latency`` (must
+                 be 8).
+bist             March C- to ``bist_done`` (``FIGURE bist_cycles``), clean       BIST goal
+                 macros pass, done held and dropped, initialisation and enable
+                 again.
+bist_faults      stuck bits in four passes, every one of the 36 macros caught    DR9
+                 on its own bit of BIST_FAIL_LO or BIST_FAIL_HI
+bist_midtraffic  ``bist_enable`` under traffic, then traffic from an empty       DR8
+                 index
+resets           ``rst_n`` alone under traffic with a fence completing during    R2-5, R2-6
+                 the reset, ports quiet, lite registers kept, enable written
+                 during initialisation, requests in the first cycle after.
+                 ``lite_rst_n`` alone twice under traffic, first-cycle access.
+csr              reset values, clamping, strobes, write orders, counters,        DR7, DR12
+                 diagnostic reads, no handshake before enable, a base written
+                 while enabled applied only at the next idle enable, live
+                 parity and AXI4 errors
+index            empty index, four ways then FULL, rewrite then DESTAGE of the   DR1, DR12
+                 first location, eviction of destaged ways only, pseudo-LRU
+                 walk predicted exactly, bad requests, same-cycle lookup and
+                 WRITE, index parity
+space            SEGMENT_LIMIT 8 and RESERVE 2: NO_SPACE with INVALIDATE,        DR4, DR5, R2-1,
+                 DESTAGE and SEAL answered behind it, live counts at seal,       R2-2, R2-4
+                 recovery, a late DESTAGE after reuse, FULL WRITEs whose
+                 segments free without SEAL
+cleaner          four victims of three 240-unit blocks, so a batch meets the     DR3, DR5, R2-3
+                 end of a second cleaner segment, an unsealed emptiest segment
+                 never read, a relocation that fails after a rewrite
+fences           matching word left in DRAM, slow copies, dropped fence, fence   DR2
+                 after its timeout
+===============  ==============================================================  ================
+
+The bench holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0. DR10
+and DR11 are covered by the sign-off IR check and the scan chain script. No
+run yet drives the cleaner at the capacity limit derived under `Cleaning
+capacity`_. The AXI4-Lite master makes one access at a time, tags are
+unique among outstanding requests, and where lookups race the commits of a
+bucket an EVICTED answer is only checked to name a destaged block of that
+bucket.
+
+Two points that the interface specification leaves open are taken as
+follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
+and the copy engine are reset while ``bist_enable`` is high, as with
+``rst_n``, because BIST drops the work in flight as a core reset does.
+
 Size
 ----
 
@@ -921,13 +1027,10 @@ Estimates
 ==================================================  ===================================
 Estimate                                            Replaced by
 ==================================================  ===================================
-top outline at depth 16, spine contents by x,       first top floorplan with the
-crossbar arms                                       depth-16 slice
 SRAM timing (typical view, 10% derate)              none available, kept as estimate
 S2 margin, crossbar wire, credit loop               first placed and routed timing
 clock insertion and skew budgets                    first clock tree
 logic power 75 mW                                   workload activity and power report
-scan flop area (0.073 um² a flop more)              scan swap in the top's floorplan
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
 ==================================================  ===================================

@@ -20,7 +20,7 @@ package lsc_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_CHAINS  = 12;
-  localparam int TOP_CHAINS    = 12;
+  localparam int TOP_CHAINS    = 32;
   localparam int SCAN_W        = TOP_CHAINS + NUM_SLICES * SLICE_CHAINS;
 
   // HOST COMMIT OPCODES, data[63:60]
