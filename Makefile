@@ -62,21 +62,31 @@ $(1)_DIR     := $(BUILD)/$(1)
 $(1)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
 $(1)_SDC     := $(ROOT)/constraints/$(1)/flow.sdc
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_REPORTS := $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 $(1)_SOURCES := $$(call level_files,$(1),$(2))
-$(1)_SCRIPTS := $$(wildcard flow/$(1)/* flow/common/* constraints/$(1)/*) tools/tools.mk
+$(1)_LATE    := $$(wildcard flow/$(1)/cts* flow/$(1)/route* flow/$(1)/final* flow/$(1)/views* \
+	flow/$(1)/stage_report.tcl constraints/$(1)/views.sdc)
+$(1)_SCRIPTS := $$(filter-out $$($(1)_LATE),$$(wildcard flow/$(1)/* flow/common/* constraints/$(1)/*)) tools/tools.mk
+$(1)_CTS_FILES   := $$(wildcard flow/$(1)/cts* flow/$(1)/stage_report.tcl) tools/tools.mk
+$(1)_ROUTE_FILES := $$(wildcard flow/$(1)/route* flow/$(1)/stage_report.tcl) tools/tools.mk
+$(1)_FINAL_FILES := $$(wildcard flow/$(1)/final*) tools/tools.mk
 $(1)_LAYOUT   = $$(LAYOUT_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs \
 	FLOW_ROOT=$(ROOT) LEVEL_SDC=$$($(1)_SDC)
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) dplace-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) dplace-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2)
 synth-$(2): $$($(1)_DIR)/1_synth.odb
 floorplan-$(2): $$($(1)_DIR)/2_floorplan.odb
 place-$(2): $$($(1)_DIR)/3_place_gp.def
 dplace-$(2): $$($(1)_DIR)/3_place_dp.def
+cts-$(2): $$($(1)_DIR)/4_cts.def
+grt-$(2): $$($(1)_DIR)/5_1_grt.odb
+route-$(2): $$($(1)_DIR)/5_route.def
+final-$(2): $$($(1)_DIR)/6_final.def
 
 # SYNTHESIS
 $$($(1)_DIR)/synth.stamp: FORCE
 	$$(call stamp,$(1) $$($(1)_PARAMS) $$(SYNTH_LIBS) $$(DONT_USE),\
-		$$($(1)_SOURCES) $$(wildcard constraints/$(1)/*) tools/synth.tcl tools/tools.mk)
+		$$($(1)_SOURCES) $$(filter-out $$($(1)_LATE),$$(wildcard constraints/$(1)/*)) tools/synth.tcl tools/tools.mk)
 
 $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth.stamp
 	@echo "synthesis: $(1) $$($(1)_PARAMS)"
@@ -108,6 +118,61 @@ $$($(1)_DIR)/3_place_gp.odb: $$($(1)_DIR)/2_floorplan.odb
 $$($(1)_DIR)/3_place_dp.odb: $$($(1)_DIR)/3_place_gp.odb
 	$$(call layout,$(1),do-3_5_place_dp do-3_place do-3_place.sdc,3_place_dp)
 	@cp $$($(1)_RESULTS)/3_place.odb $$@
+
+# LATER STAGES
+# Each stage's stamp holds the sums of its input database and its own
+# settings, and the stage starts from that database, so that the layout can
+# be taken up again at any stage whose inputs changed.
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place_dp.odb FORCE
+	$$(call stamp,$(1) cts $$(THREADS),$$< $$($(1)_CTS_FILES))
+
+$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call stamp,$(1) grt $$(THREADS),$$< $$($(1)_ROUTE_FILES))
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp,$(1) route $$(THREADS),$$< $$($(1)_ROUTE_FILES))
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call stamp,$(1) final $$(THREADS),$$< $$($(1)_FINAL_FILES))
+
+# CLOCK TREE: tree, SRAM clock pins, setup and hold repair at both corners
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	@cp $$($(1)_DIR)/3_place_dp.odb $$($(1)_RESULTS)/3_place.odb
+	$$(call layout,$(1),do-4_1_cts do-4_cts,4_cts)
+	@grep '^STAGE' $$($(1)_DIR)/logs/4_cts.log || true
+	@cp $$($(1)_RESULTS)/4_cts.sdc $$($(1)_DIR)/4_cts.sdc
+	@cp $$($(1)_RESULTS)/4_cts.odb $$@
+
+# GLOBAL ROUTE, with repair; any overflow stops the layout here
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
+	@cp $$($(1)_DIR)/4_cts.odb $$($(1)_RESULTS)/4_cts.odb
+	@cp $$($(1)_DIR)/4_cts.sdc $$($(1)_RESULTS)/4_cts.sdc
+	$$(call layout,$(1),do-5_1_grt,5_1_grt)
+	@grep '^STAGE' $$($(1)_DIR)/logs/5_1_grt.log || true
+	@overflow=$$$$(awk '/^Total/ {total = $$$$NF} END {print total}' $$($(1)_DIR)/logs/5_1_grt.log); \
+	  echo "global route overflow: $$$${overflow:-unread}"; test "$$$$overflow" = 0
+	@cp $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DIR)/5_1_grt.sdc
+	@cp $$($(1)_RESULTS)/5_1_grt.odb $$@
+
+# DETAILED ROUTE, antenna repair and filler cells
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	@cp $$($(1)_DIR)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.odb
+	@cp $$($(1)_DIR)/5_1_grt.sdc $$($(1)_RESULTS)/5_1_grt.sdc
+	$$(call layout,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+	@echo "router violations: $$$$(grep -c '^violation type' $$($(1)_REPORTS)/5_route_drc.rpt)"
+	@cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_DIR)/5_route.sdc
+	@cp $$($(1)_RESULTS)/5_route.odb $$@
+
+# FINAL: database, DEF, netlist, parasitics and GDS
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	@cp $$($(1)_DIR)/5_route.odb $$($(1)_RESULTS)/5_route.odb
+	@cp $$($(1)_DIR)/5_route.sdc $$($(1)_RESULTS)/5_route.sdc
+	$$(call layout,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final)
+	@cp $$($(1)_RESULTS)/6_final.odb $$@
+	@for kind in def v sdc spef gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_DIR)/6_final.$$$$kind; done
+
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.spef: \
+	$$($(1)_DIR)/6_final.odb ;
 
 # DEF copies, for the open tools and sign-off
 $$($(1)_DIR)/%.def: $$($(1)_DIR)/%.odb
@@ -154,8 +219,47 @@ check-floorplan-slice: $(lsc_index_slice_DIR)/3_place_gp.def
 check-floorplan-bad-slice: $(lsc_index_slice_DIR)/3_place_gp.def
 	! CASE=tests/cases/floorplan_unmirrored_macro.tcl $(SLICE_CHECK) | grep -E '^(FAULT|FLOORPLAN|Error)'
 
+# SLICE VIEWS
+# The routed slice's abstract, its GDS, and one timing view a corner, each
+# corner in a session of its own with only that corner's libraries.
+SLICE_VIEWS        := $(lsc_index_slice_DIR)/views
+SLICE_VIEW_CORNERS := slow typical fast
+SLICE_VIEW_KIT_slow    := SS
+SLICE_VIEW_KIT_typical := TT
+SLICE_VIEW_KIT_fast    := FF
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/lsc_index_slice.lef $(SLICE_VIEWS)/lsc_index_slice.gds \
+	$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/lsc_index_slice_$(corner).lib)
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEWS)/views.stamp: $(lsc_index_slice_DIR)/6_final.odb FORCE
+	$(call stamp,views $(THREADS),$< $(lsc_index_slice_DIR)/6_final.spef \
+		flow/lsc_index_slice/views.tcl constraints/lsc_index_slice/views.sdc tools/tools.mk)
+
+$(SLICE_VIEWS)/lsc_index_slice_%.lib: $(SLICE_VIEWS)/views.stamp
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_DB=$(lsc_index_slice_DIR)/6_final.odb \
+	VIEW_SPEF=$(lsc_index_slice_DIR)/6_final.spef VIEW_SDC=constraints/lsc_index_slice/views.sdc \
+	VIEW_LIBS='$(call kit_libs,$(SLICE_VIEW_KIT_$*)) $(MACRO_LIBS)' \
+	$(LAYOUT_TCL) $(ROOT)/flow/lsc_index_slice/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(SLICE_VIEWS)/lsc_index_slice.lef: $(SLICE_VIEWS)/lsc_index_slice_slow.lib
+
+$(SLICE_VIEWS)/lsc_index_slice.gds: $(SLICE_VIEWS)/views.stamp
+	cp $(lsc_index_slice_DIR)/6_final.gds $@
+
+.PHONY: picture-routed-slice
+picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
+	LEFS='$(KIT_LEFS)' DEF=$< IMAGE=$(lsc_index_slice_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_image.tcl > $(lsc_index_slice_DIR)/picture_routed.log 2>&1
+
 # HADLEIGH_LSC
 include flow/hadleigh_lsc/top.mk
+
+# TESTBENCH AND PROTOCOL MODELS
+include tb/bench.mk
+include model/model.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis and global placement of the slice, which stop on unconstrained
@@ -168,6 +272,23 @@ ci-flow: place-slice
 	$(MAKE) --no-print-directory early-slice
 	$(MAKE) --no-print-directory check-floorplan-slice
 	$(MAKE) --no-print-directory check-floorplan-bad-slice
+
+# The README's test command: sign-off's function checks on the RTL and the
+# bench, the slice's flow through placement with its checks, and the early
+# sign-off of the top on its synthesized netlist.
+SIGNOFF_CI := $(BUILD)/signoff-ci
+CI_CHECKS  ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early-top
+ci: ci-function ci-flow
+	$(MAKE) --no-print-directory dplace-slice
+	$(MAKE) --no-print-directory ci-early-top
+
+ci-function:
+	signoff run signoff/hadleigh_lsc.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc
+
+ci-early-top: $(hadleigh_lsc_DIR)/synth/synth.v
+	signoff run signoff/hadleigh_lsc.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc.early
 
 # HELP
 .PHONY: help
@@ -182,3 +303,6 @@ help:
 	@echo "early-slice       early sign-off of the placed slice"
 	@echo "check-floorplan-slice, check-floorplan-bad-slice"
 	@echo "ci-flow           the flow's part of CI"
+	@echo "ci                the README's test command"
+	@echo "bench, bench-verilator   every testbench run"
+	@echo "model             the protocol models (outside CI)"
