@@ -244,11 +244,11 @@ module hadleigh_lsc_tb;
   // RUN STATE
   string  test;
   longint watchdog_edges = 200000;
-  bit     lite_quiet;
-  bit     outputs_known;                 // after the first reset has acted
-  longint quiet_violations;
-  longint trace_from;                    // port trace window with +verbose
-  longint trace_to;
+  bit     lite_quiet = 0;
+  bit     outputs_known = 0;                 // after the first reset has acted
+  longint quiet_violations = 0;
+  longint trace_from = 0;                    // port trace window with +verbose
+  longint trace_to = 0;
   logic [31:0] shadow [logic [15:0]];   // lite register values as written
 
   // PORT RULES
@@ -485,6 +485,25 @@ module hadleigh_lsc_tb;
     end
   endtask
 
+  // A segment seen CLEANING with a live count of 0 must be FREE or in use
+  // again within GRACE cycles and a margin for the scan itself.
+  longint emptied_at[int];
+
+  task automatic check_grace(input int grace, input int margin);
+    logic [38:0] e;
+    for (int s = 0; s < segment_limit; s++) begin
+      diag_read(s, e);
+      if (entry_state(e) == SEG_CLEANING && entry_live(e) == 0) begin
+        if (!emptied_at.exists(s))
+          emptied_at[s] = edge_count;
+        else if (edge_count - emptied_at[s] > grace + margin)
+          fail($sformatf("segment %0d CLEANING with a live count of 0 since %0d, GRACE is %0d cycles", s,
+                         emptied_at[s], grace));
+      end else if (emptied_at.exists(s))
+        emptied_at.delete(s);
+    end
+  endtask
+
   // Live count of a closed segment against the model, at a quiet point.
   task automatic check_live(input int segment, input string when);
     logic [38:0] e;
@@ -546,7 +565,7 @@ module hadleigh_lsc_tb;
   task automatic lite_reset(input int low_cycles = 6);
     lite.step();
     lite_rst_n <= 1'b0;
-    repeat (2) lite.step();
+    lite.step();
     lite_quiet = 1'b1;
     repeat (low_cycles) lite.step();
     lite_rst_n <= 1'b1;
@@ -724,7 +743,7 @@ module hadleigh_lsc_tb;
 
   task automatic test_workload();
     longint      start;
-    longint      lookups0, beats0, copies0, no_space0;
+    longint      lookups0, beats0, copies0, no_space0, writes0;
     int          reused0;
     int          window = 10000;
     real         lookup_rate, commit_rate;
@@ -751,10 +770,12 @@ module hadleigh_lsc_tb;
     beats0    = host.commit_beats;
     copies0   = copier.copies;
     no_space0 = host.no_space_answers;
+    writes0   = host.write_successes;
     reused0   = model.reused_segments;
-    for (int k = 0; k < 4; k++) begin
-      cycles(window / 4);
+    for (int k = 0; k < 5; k++) begin
+      cycles(window / 5);
       dump_segments("workload");
+      check_grace(256, 1500);
     end
     window      = int'(edge_count - start);
     lookup_rate = real'(host.lookups_accepted - lookups0) / real'(window);
@@ -762,6 +783,8 @@ module hadleigh_lsc_tb;
     $display("window of %0d cycles: %0d lookups, %0d commit beats, %0d copies, %0d NO_SPACE, %0d segments reused",
              window, host.lookups_accepted - lookups0, host.commit_beats - beats0, copier.copies - copies0,
              host.no_space_answers - no_space0, model.reused_segments - reused0);
+    $display("successful WRITEs %0d, NO_SPACE answers %0d in the window",
+             host.write_successes - writes0, host.no_space_answers - no_space0);
     if (model.reused_segments - reused0 < segment_limit / 2)
       fail($sformatf("free pool not recycled in the window: %0d segments reused", model.reused_segments - reused0));
     if (copier.copies == copies0)
@@ -908,7 +931,19 @@ module hadleigh_lsc_tb;
     rst_n <= 1'b0;
     host.paused = 1'b1;
     host.reset_begin();
-    cycles(host.reset_answer_window);
+    begin
+      int last_ready = -1;
+      int last_answer = -1;
+      for (int k = 0; k < host.reset_answer_window; k++) begin
+        @(negedge clk);
+        if (lookup_req_ready || commit_req_ready)
+          last_ready = k;
+        if (lookup_rsp_valid || commit_rsp_valid || copy_valid || m_axi_awvalid || m_axi_arvalid || m_axi_wvalid)
+          last_answer = k;
+      end
+      $display("after rst_n was first sampled low: ports ready for %0d cycles, outputs valid for %0d", last_ready + 1,
+               last_answer + 1);
+    end
     host.forget_in_flight();
     quiet_checks = 1'b1;
     lookup_tag = host.new_lookup(first_lookup, 1'b1);
@@ -968,7 +1003,7 @@ module hadleigh_lsc_tb;
     accepted0 = host.lookups_accepted;
     lite.step();
     lite_rst_n <= 1'b0;
-    repeat (2) lite.step();
+    lite.step();
     lite_quiet = 1'b1;
     repeat (6) lite.step();
     lite_rst_n <= 1'b1;
@@ -994,7 +1029,7 @@ module hadleigh_lsc_tb;
     // write in the first lite cycle after a second lite reset
     lite.step();
     lite_rst_n <= 1'b0;
-    repeat (2) lite.step();
+    lite.step();
     lite_quiet = 1'b1;
     repeat (4) lite.step();
     lite_rst_n <= 1'b1;
@@ -1439,10 +1474,14 @@ module hadleigh_lsc_tb;
     tags.push_back(host.new_destage(blocks[2], model.place_of(blocks[2]), 1'b1));
     tags.push_back(host.new_seal(open_segment, 1'b1));
     tags.push_back(host.new_seal(open_segment, 1'b1));
+    tags.push_back(host.new_write(blocks[3], 63, 1'b0, 1'b1));
+    tags.push_back(host.new_invalidate(blocks[3], 1'b1));
     foreach (tags[k]) begin
       host.wait_commit(tags[k], rsp);
-      if (k == 0 || k == 2)
+      if (k == 0 || k == 2 || k == 6)
         expect_status(rsp, ST_NO_SPACE, "WRITE with an empty free pool");
+      if (k == 7)
+        expect_status(rsp, ST_OK, "INVALIDATE behind a NO_SPACE WRITE of the same block");
     end
     if (edge_count - start > 60)
       fail($sformatf("commits behind NO_SPACE took %0d cycles", edge_count - start));

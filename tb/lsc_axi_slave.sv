@@ -38,14 +38,14 @@ module lsc_axi_slave
   int     ready_percent = 80;
   int     latency_min   = 4;
   int     latency_max   = 24;
-  bit     error_next_b;
-  bit     error_next_r;
+  bit     error_next_b = 0;
+  bit     error_next_r = 0;
 
   // OBSERVATIONS
-  longint completion_writes;
-  longint completion_polls;
-  longint summary_writes;
-  longint summary_reads;
+  longint completion_writes = 0;
+  longint completion_polls = 0;
+  longint summary_writes = 0;
+  longint summary_reads = 0;
   int     summary_segments[int];         // segment -> summary beats written
 
   typedef struct {
@@ -68,13 +68,13 @@ module lsc_axi_slave
   burst_t write_done[$];
   burst_t read_bursts[$];
 
-  bit          aw_hold_valid;
+  bit          aw_hold_valid = 0;
   logic [39:0] aw_hold_addr;
   logic [7:0]  aw_hold_len;
-  logic        ar_hold_valid;
+  bit          ar_hold_valid = 0;
   logic [39:0] ar_hold_addr;
   logic [7:0]  ar_hold_len;
-  logic        w_hold_valid;
+  bit          w_hold_valid = 0;
   logic [127:0] w_hold_data;
 
   function automatic int classify(logic [39:0] addr, int beats, bit is_write);
@@ -109,8 +109,8 @@ module lsc_axi_slave
   // At a falling edge the channels show what the next rising edge takes.
   // Ready is chosen first, so a transfer seen now is the one that edge takes.
   // A response seen taken stays on the channel through that edge.
-  bit b_taken;
-  bit r_taken;
+  bit b_taken = 0;
+  bit r_taken = 0;
 
   always @(negedge clk) begin
     if (reset) begin

@@ -17,17 +17,17 @@ module lsc_copy_engine
   int     copy_delay_max = 30;
   int     fence_delay_min = 1;
   int     fence_delay_max = 8;
-  int     drop_fences;                 // fences never completed
-  int     late_fences;                 // fences completed after twice the timeout
+  int     drop_fences = 0;                 // fences never completed
+  int     late_fences = 0;                 // fences completed after twice the timeout
 
   // OBSERVATIONS
-  longint copies;
-  longint fences;
-  longint fences_completed;
-  longint fences_dropped;
-  longint fences_late;
-  int     batch_copies;
-  int     max_batch_copies;
+  longint copies = 0;
+  longint fences = 0;
+  longint fences_completed = 0;
+  longint fences_dropped = 0;
+  longint fences_late = 0;
+  int     batch_copies = 0;
+  int     max_batch_copies = 0;
 
   typedef struct {
     logic [39:0] src;
@@ -51,13 +51,13 @@ module lsc_copy_engine
 
   copy_t  pending_copies[$];
   fence_t pending_fences[$];
-  longint copies_done_upto;         // every copy up to this number completed
-  longint copy_number;
+  longint copies_done_upto = 0;         // every copy up to this number completed
+  longint copy_number = 0;
   longint done_numbers[longint];
   longint last_fence_edge = -1;
   int     last_seq = -1;
 
-  bit          hold_valid;
+  bit          hold_valid = 0;
   logic [95:0] hold_desc;
 
   function automatic int pick(int low, int high);

@@ -24,8 +24,8 @@ module lsc_host_agent
 );
 
   // TRAFFIC KNOBS
-  bit     lookup_traffic;
-  bit     commit_traffic;
+  bit     lookup_traffic = 0;
+  bit     commit_traffic = 0;
   int     lookup_percent        = 100;  // chance of a new lookup in a free cycle
   int     lookup_working_percent = 50;  // share of lookups to the working set
   real    commit_per_cycle      = 0.5;  // offered commit beats a cycle
@@ -46,18 +46,19 @@ module lsc_host_agent
   addr_t  working[$];
 
   // OBSERVATIONS
-  longint lookups_accepted;
-  longint commit_beats;
-  longint commits_answered;
-  longint lookups_answered;
-  int     max_latency;
-  int     window_max_latency;
-  longint accepted_while_quiet;
-  longint answers_while_quiet;
-  longint destages_dropped;
-  longint no_space_answers;
+  longint lookups_accepted = 0;
+  longint commit_beats = 0;
+  longint commits_answered = 0;
+  longint lookups_answered = 0;
+  int     max_latency = 0;
+  int     window_max_latency = 0;
+  longint accepted_while_quiet = 0;
+  longint answers_while_quiet = 0;
+  longint destages_dropped = 0;
+  longint no_space_answers = 0;
+  longint write_successes = 0;
   longint reset_edge = -1000;           // answers right after a reset are ignored
-  int     reset_answer_window = 4;
+  int     reset_answer_window = 1;   // cycles after a reset edge before the ports must be quiet
 
   typedef struct {
     logic [63:0] data;
@@ -113,17 +114,17 @@ module lsc_host_agent
   int          commit_version[int];
   addr_t       commit_addr[int];
 
-  int          next_lookup_tag;
-  int          next_commit_tag;
+  int          next_lookup_tag = 0;
+  int          next_commit_tag = 0;
   int          next_version = 1;
-  real         tokens;
-  int          current_lookup_tag;
+  real         tokens = 0.0;
+  int          current_lookup_tag = 0;
   addr_t       current_lookup_addr;
-  int          current_commit_version;
-  bit          paused;                  // present nothing, as around a reset
-  bit          lookup_taken;
-  bit          commit_taken;
-  longint      now;
+  int          current_commit_version = 0;
+  bit          paused = 0;                  // present nothing, as around a reset
+  bit          lookup_taken = 0;
+  bit          commit_taken = 0;
+  longint      now = 0;
 
   initial begin
     lookup_req_valid = 1'b0;
@@ -328,6 +329,7 @@ module lsc_host_agent
       return;
     if (rsp[63:60] == ST_WRITE_NEW || rsp[63:60] == ST_REPLACED || rsp[63:60] == ST_EVICTED) begin
       data_write_t w;
+      write_successes++;
       w.due     = now + pick(data_delay_min, data_delay_max);
       w.loc     = rsp[29:0];
       w.addr    = c.data[41:0];

@@ -27,7 +27,7 @@ module lsc_lite_master
   localparam int ORDER_ADDRESS  = 1;   // address first, data a cycle after its handshake
   localparam int ORDER_DATA     = 2;   // data first
 
-  longint last_write_done;
+  longint last_write_done = 0;
 
   initial begin
     awvalid = 1'b0;

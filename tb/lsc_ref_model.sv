@@ -295,6 +295,19 @@ package lsc_ref_model;
     logic [63:0]  rsp;
     cycle_t       answered_edge;
 
+    function new();
+      tag           = 0;
+      data          = '0;
+      second        = '0;
+      paired        = 1'b0;
+      broken        = 1'b0;
+      version       = 0;
+      accepted      = 0;
+      answered      = 1'b0;
+      rsp           = '0;
+      answered_edge = 0;
+    endfunction
+
     function logic [3:0] opcode();
       return data[63:60];
     endfunction
@@ -325,6 +338,11 @@ package lsc_ref_model;
       this.segment = segment;
       this.kind    = kind;
       this.opened  = opened;
+      closed       = 1'b0;
+      sealed       = 1'b0;
+      seal_issued  = 1'b0;
+      writes       = 0;
+      last_copy    = 0;
     endfunction
   endclass
 
@@ -335,6 +353,11 @@ package lsc_ref_model;
     int     targets[int];
     int     covers;           // copies taken before the fence
     cycle_t fence_edge;
+
+    function new();
+      covers     = 0;
+      fence_edge = 0;
+    endfunction
   endclass
 
   // MODEL
@@ -383,8 +406,19 @@ package lsc_ref_model;
     int              count_lookup[16];
 
     function new();
-      index = new();
-      segment_limit = NUM_SEGMENTS;
+      index             = new();
+      segment_limit     = NUM_SEGMENTS;
+      exact_plru        = 1'b0;
+      verbose           = 1'b0;
+      errors            = 0;
+      parity_answers    = 0;
+      reused_segments   = 0;
+      max_batch_targets = 0;
+      max_batch_sources = 0;
+      foreach (count_status[k])
+        count_status[k] = 0;
+      foreach (count_lookup[k])
+        count_lookup[k] = 0;
       reset();
     endfunction
 

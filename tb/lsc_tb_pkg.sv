@@ -3,17 +3,17 @@ package lsc_tb_pkg;
   import lsc_ref_model::*;
 
   // SHARED STATE
-  longint       edge_count;              // clk rising edges so far
+  longint       edge_count = 0;          // clk rising edges so far
   lsc_model     model;
-  int           errors;
+  int           errors = 0;
   string        first_error;
-  bit           quiet_checks;            // ports must stay idle (reset, BIST, disabled)
+  bit           quiet_checks = 0;        // ports must stay idle (reset, BIST, disabled)
   longint       completion_zero_edge = -1; // B of the last zero write to the completion word
 
   // Configuration the core runs with, as last applied by an enable.
-  logic [39:0]  data_base;
-  logic [39:0]  summary_base;
-  logic [39:0]  completion_addr;
+  logic [39:0]  data_base = '0;
+  logic [39:0]  summary_base = '0;
+  logic [39:0]  completion_addr = '0;
   int           segment_limit = NUM_SEGMENTS;
   int           fence_timeout = 65536;
 
