@@ -24,15 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# The height holds a column of four macros exactly, and the width gives the
-# target utilization of cells and macros together.
+# The height holds a column of four macros two M4 tracks apart (macros.tcl),
+# and the width gives the target utilization of cells and macros together.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {int(ceil(4 * $macro_height / $row_height))}]
+set gap [expr {2.0 * [[[$db getTech] findLayer M4] getPitch] / $dbu}]
+set rows [expr {int(ceil((4 * $macro_height + 3 * $gap) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]

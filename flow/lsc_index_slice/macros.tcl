@@ -12,6 +12,12 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 
+# Stacked SRAMs stand two M4 tracks apart. Their lowest pin (rd_out[0]) lies
+# 48 nm above the edge, and M4 wants 72 nm between a wide shape and any
+# other, so abutting SRAMs leave that pin no legal access, and one track
+# between them puts their obstructions too close.
+set gap [expr {2.0 * [[[ord::get_db_tech] findLayer M4] getPitch] / $dbu}]
+
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -22,7 +28,7 @@ foreach inst [$block getInsts] {
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   set row [expr {2 * $bank + $way % 2}]
-  set y [expr {$core_bottom + $row * $height}]
+  set y [expr {$core_bottom + $row * ($height + $gap)}]
   if {$way < 2} {
     set x $core_left
     set orient MY
