@@ -22,6 +22,11 @@ sdc = ["constraints/lsc_index_slice/bist.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The supplies are fed over the block's own M6 pins, where the top joins
+# them, so the grid needs no other sources.
+[power]
+macro_mw.fakeram_256x64 = 3.5
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -40,3 +40,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_RESIZE_TCL                = $(FLOW_DIR)/common/flow_checks.tcl
 export SKIP_REPORT_METRICS            = 1
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/common/grid_check.tcl
+
+# LATER STAGES
+# Their settings stand apart, so that a change there reruns the layout from
+# that stage on and leaves synthesis and placement as they are.
+include $(FLOW_DIR)/lsc_index_slice/cts.mk
+include $(FLOW_DIR)/lsc_index_slice/route.mk
