@@ -904,6 +904,7 @@ module hadleigh_lsc_tb;
     addr_t       first_lookup, first_write;
     int          lookup_tag, write_tag;
     longint      release_edge, accepted0, wait_start;
+    logic [31:0] count_before;
     watchdog_edges = 60000;
     power_up();
     configure(16, 4, 16, 768, 256);
@@ -999,7 +1000,7 @@ module hadleigh_lsc_tb;
     cycles(2000);
 
     // lite reset alone: the core goes on with its own configuration
-    csr_read(REG_LOOKUP_COUNT, value);
+    csr_read(REG_LOOKUP_COUNT, count_before);
     accepted0 = host.lookups_accepted;
     lite.step();
     lite_rst_n <= 1'b0;
@@ -1014,6 +1015,12 @@ module hadleigh_lsc_tb;
       fail($sformatf("ID read in the first lite cycle after a lite reset gave %h", value));
     if (host.lookups_accepted == accepted0)
       fail("core stopped taking lookups during a lite reset");
+    begin
+      logic [31:0] count;
+      csr_read(REG_LOOKUP_COUNT, count);
+      if (count < count_before)
+        fail($sformatf("LOOKUP_COUNT fell from %0d to %0d across a lite reset", count_before, count));
+    end
     csr_expect(REG_CTRL, 0, "CTRL after a lite reset");
     csr_expect(REG_SEGMENT_LIMIT, 4096, "SEGMENT_LIMIT after a lite reset");
     csr_expect(REG_DATA_BASE_HI, 0, "DATA_BASE_HI after a lite reset");
@@ -1146,7 +1153,7 @@ module hadleigh_lsc_tb;
       fail($sformatf("STATUS %h before enable, expected initialised, idle and not enabled", value));
     if (host.lookups_accepted != 0 || host.commit_beats != 0)
       fail("request taken before enable");
-    configure(32, 4, 0, 768, 256);
+    configure(32, 4, 32, 768, 256);
     csr_expect(REG_FREE_COUNT, 4096, "FREE_COUNT before the first enable", 32'h1FFF);
     start = edge_count;
     quiet_checks = 1'b0;
@@ -1193,14 +1200,27 @@ module hadleigh_lsc_tb;
       fail($sformatf("COPY_COUNT %0d, %0d copies and %0d fences taken", value, copier.copies, copier.fences));
     check_closed_segments("diagnostic read");
 
-    // re-enable with the new summary base; the data base stays where the data is
+    // the same configuration enabled again, then the new summary base taken
+    // at the enable after a core reset, when no summary is left at the old one
+    csr_write(REG_SUMMARY_BASE_LO, 32'h0001_0000);
     csr_write(REG_DATA_BASE_LO, 32'h0040_0000);
+    enable_core();
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    cycles(1500);
+    csr_write(REG_SUMMARY_BASE_LO, 32'h0080_0000);
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    host.drain();
+    core_reset();
     enable_core();
     if (summary_base[31:0] != 32'h0080_0000)
       fail("summary base not applied by the enable");
     host.lookup_traffic = 1'b1;
     host.commit_traffic = 1'b1;
     cycles(2000);
+    if (axi.summary_writes == 0)
+      fail("no summary written");
 
     // live-table parity: the next entry written after ERR_INJECT[1] is bad
     host.lookup_traffic = 1'b0;
