@@ -198,6 +198,12 @@ module lsc_axi_slave
             fail($sformatf("summary beat at %h with strobes %h", beat_addr, beat.strobe));
           summary_writes++;
           summary_segments[segment_of_summary(beat_addr)]++;
+          for (int half = 0; half < 2; half++)
+            if (beat.strobe[8 * half] && beat.strobe[8 * half + 7]) begin
+              automatic logic [63:0] e = beat.data[64 * half +: 64];
+              automatic addr_t       a = e[41:0];
+              model.summary_entry(segment_of_summary(beat_addr), a, int'(e[51:42]), int'(e[59:52]) + 1, edge_count);
+            end
         end
         dram_write(beat_addr, beat.data, beat.strobe);
         write_bursts[0].done++;

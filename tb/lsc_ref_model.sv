@@ -922,6 +922,27 @@ package lsc_ref_model;
                        segments[s].writes, segments[s].last_copy, completed_cover);
     endfunction
 
+    // A summary entry must name the block placed at its offset, where the
+    // answer or the copy that placed it has been seen.
+    function void summary_entry(int s, addr_t a, int offset, int units, cycle_t at);
+      longint     entry;
+      lsc_version v;
+      int         key = unit_key(s, offset);
+      if (!place_map.exists(key) || !segments.exists(s))
+        return;
+      entry = place_map[key];
+      if (!segments[s].members.exists(int'(entry[63:32])) || !versions.exists(int'(entry[63:32])))
+        return;
+      v = versions[int'(entry[63:32])];
+      // A segment refilled by FULL answers alone is reused unseen, so only a
+      // block that is still mapped there is compared.
+      if (!is_current(v) || loc_segment(v.place[v.latest_confirmed()]) != s)
+        return;
+      if (v.addr != a || v.units != units)
+        error($sformatf("summary of segment %0d at %0d names %h of %0d units, block %h of %0d units was placed there",
+                        s, at, a, units, v.addr, v.units));
+    endfunction
+
     function void summary_read(int s, cycle_t at);
       if (!segment_sealed_for_cleaning(s, at))
         error($sformatf("summary of segment %0d read at %0d before the segment was sealed (%s)", s, at, life_text(s)));
