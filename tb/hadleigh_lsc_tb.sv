@@ -573,24 +573,21 @@ module hadleigh_lsc_tb;
     shadow_defaults();
   endtask
 
-  // Time from the first edge that samples bist_enable high to bist_done.
+  // Cycles from the edge that first samples bist_enable high to the edge that
+  // first samples bist_done high, as for the lookup latency.
   task automatic run_bist_once(output int took);
     longint start;
     @(negedge clk);
     bist_enable <= 1'b1;
+    start = edge_count + 1;
     host.paused = 1'b1;
     host.reset_begin();
-    @(negedge clk);
-    start = edge_count;
-    cycles(host.reset_answer_window - 1);
+    cycles(host.reset_answer_window);
     host.forget_in_flight();
     quiet_checks = 1'b1;
-    while (!bist_done) begin
-      if (edge_count - start > 30000)
-        break;
+    while (!bist_done && edge_count - start < 30000)
       @(negedge clk);
-    end
-    took = int'(edge_count - start);
+    took = int'(edge_count + 1 - start);
     if (!bist_done)
       fail("bist_done not seen within 30,000 cycles");
   endtask
