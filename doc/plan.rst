@@ -509,7 +509,7 @@ QUEUE_DEPTH             4              8            16
 cells                   13,301         16,142       20,406
 registers               3,421          4,133        5,549
 cells with scan (um²)   2,245 (est.)   2,679        3,512
-core width (um)         86.6 (est.)    91.37        100.55
+core width (um)         86.6 (est.)    91.37        100.39
 ======================  =============  ===========  ===========
 
 The partition is hardened at depth 16, the accepted depth nearest the cell
@@ -521,16 +521,20 @@ Figure                            Arithmetic
 cells, scan flops included        3,512 um²
 macros                            8 x 16.72 x 42 um = 5,618 um²
 core area at 54%                  (3,512 + 5,618) / 0.54 = 16,907 um²
-core height                       4 x 42 um = 168 um, rounded up to 623
-                                  rows of 0.27 um = 168.21 um
-core width                        16,907 / 168.21 = 100.51 um, on whole
-                                  sites 100.55 um
+core height                       4 x 42 um + 3 gaps of 0.096 um =
+                                  168.29 um, rounded up to 624 rows of
+                                  0.27 um = 168.48 um
+core width                        16,907 / 168.48 = 100.35 um, on whole
+                                  sites 100.39 um
 margin                            four rows, 1.08 um on every side
-partition outline                 102.71 x 170.37 um
+partition outline                 102.55 x 170.64 um
 ================================  =====================================
 
-The core height is exactly one column of four macros, so the height is fixed
-by the macros and only the width follows the cell area. The eight macros
+The core height is one column of four macros, so the height is fixed by the
+macros and only the width follows the cell area. The macros of a column
+stand two M4 tracks apart. Their lowest read pin lies 48 nm above the macro
+edge and M4 wants 72 nm beside a wide shape, so abutting macros left that
+pin no legal access, and one track put the obstructions too close. The eight macros
 stand in two columns along the west and east core edges, pins facing the
 logic between them. The west column is mirrored (MY) and the east column is
 R0, because the macros have their pins on one long edge. Ways 0 and 1 of a
@@ -666,6 +670,9 @@ The floorplan stops if it would pass 12 um. Rows are cut 2 um beside and
 dropped, since they would get no tap, so both channels carry only wires.
 
 The placed area is 4 x 9,130 + 9,708 + 8,178 = 54,406 um², 48% of the die.
+Since top-place-3 the slice has grown one row for the gaps between its
+macros and lost 0.16 um of width, so the next top floorplan is about
+215.35 x 528.12 um with a 10.26 um channel *(est.)*.
 The top routes signals on M1 to M7 and its supply on M7 to M9. Over the
 partitions it has M7 only.
 
