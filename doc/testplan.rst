@@ -22,8 +22,9 @@ checks every answer.
   block is issued (an assertion checks the last rule).
 - The AXI4 slave holds a sparse DRAM and answers with random ready and
   latency, write data before its address included. It checks burst form,
-  the summary and completion word layout, and that every address falls in
-  the summary area or is the completion word.
+  the completion word write, that every address falls in the summary area
+  or is the completion word, and that every summary entry names the block
+  placed at its offset.
 - The copy engine model completes copies in any order after a random delay
   and writes a fence's sequence only after every earlier copy. It can be
   made slow, drop a fence, complete a fence after its timeout or leave a
@@ -68,11 +69,14 @@ Runs
        free pool goes round within the 10,000-cycle window. Prints
        ``FIGURE lookup_rate`` and ``FIGURE commit_rate`` (taken per cycle in
        the window) and ``FIGURE lookup_latency`` (largest, from 64 lookups
-       alone after the traffic). The latency must be 8.
+       alone after the traffic, from the accepting edge to the edge that
+       samples the answer). The latency must be 8. Segments seen CLEANING
+       with a live count of 0 must leave that state within GRACE.
      - DR6, throughput and latency goals
    * - bist
-     - March C- from ``bist_enable`` to ``bist_done`` (``FIGURE
-       bist_cycles``, at most 25,000), no failure with clean macros, BIST
+     - March C- from the edge that samples ``bist_enable`` to the edge that
+       samples ``bist_done`` (``FIGURE bist_cycles``, at most 25,000), no
+       failure with clean macros, BIST
        registers, ``bist_done`` held and dropped, initialisation again and
        an enable write before traffic.
      - BIST rules, BIST goal
@@ -149,6 +153,10 @@ Not covered
   AXI4-Lite master makes one access at a time.
 - Tags are unique among outstanding requests. Answers to repeated tags are
   not exercised.
+- Only write responses carry an AXI4 error. An error on read data is not
+  injected, because what the cleaner does after it is not specified.
+- That ready never depends on valid within a cycle is not observed, since
+  the host never makes valid depend on ready.
 - Where lookups race the commits of a bucket, an EVICTED answer is only
   checked to name a destaged block of that bucket, because the order is
   free and the pseudo-LRU bits depend on it.
