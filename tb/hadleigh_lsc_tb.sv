@@ -407,6 +407,7 @@ module hadleigh_lsc_tb;
     csr_write(REG_LIVE_THRESHOLD, live);
     csr_write(REG_GRACE, grace);
     csr_write(REG_FENCE_TIMEOUT, timeout);
+    host.reread_max = (grace >= 144) ? 128 : grace - 16;
   endtask
 
   // Quiet checks end when the enable write starts, because from then on a
@@ -751,7 +752,6 @@ module hadleigh_lsc_tb;
     configure(16, 4, 16, 768, 256);
     enable_core();
     random_working_set(256);
-    host.reread_max     = 128;
     host.length_max     = 15;
     host.lookup_traffic = 1'b1;
     host.commit_traffic = 1'b1;
@@ -1642,7 +1642,8 @@ module hadleigh_lsc_tb;
     logic [63:0] rsp;
     logic [38:0] e;
     logic [63:0] seal_rsp;
-    watchdog_edges = 90000;
+    logic [31:0] value;
+    watchdog_edges = 150000;
     power_up();
     configure(32, 4, 0, 768, 128, 6000);
     enable_core();
@@ -1703,6 +1704,25 @@ module hadleigh_lsc_tb;
       if (model.mapped(kept[k]))
         hit_check(kept[k], "lookup of a cleaned block");
     check_closed_segments("after cleaning");
+
+    // DESTAGE of the host's location after a relocation: STALE with the moved
+    // location, then OK with it
+    foreach (kept[k]) begin
+      lsc_version v = model.current(kept[k]);
+      if (v != null && v.latest_confirmed() > 0) begin
+        loc_t moved = v.place[v.latest_confirmed()];
+        host.destage(kept[k], v.place[0], rsp);
+        expect_status(rsp, ST_STALE, "DESTAGE of a relocated block's host location");
+        if (rsp[29:0] != moved)
+          fail($sformatf("STALE names %s, the block was moved to %s", loc_text(rsp[29:0]), loc_text(moved)));
+        host.destage(kept[k], moved, rsp);
+        expect_status(rsp, ST_OK, "DESTAGE of the moved location");
+        break;
+      end
+    end
+    csr_read(REG_FREED_COUNT, value);
+    if (value < victims.size())
+      fail($sformatf("FREED_COUNT %0d after %0d victims were freed", value, victims.size()));
     diag_read(unsealed, e);
     if (entry_state(e) != SEG_OPEN)
       fail($sformatf("closed segment %0d without SEAL in state %0d, expected OPEN", unsealed, entry_state(e)));
@@ -1719,6 +1739,20 @@ module hadleigh_lsc_tb;
     expect_status(rsp, ST_OK, "late SEAL of a closed segment");
     csr_write(REG_CLEAN_THRESHOLD, 32);
     wait_freed(unsealed, 20000, "segment sealed late");
+
+    // random traffic with the cleaner running until the fence sequence wraps
+    random_working_set(400);
+    host.lookup_percent = 100;
+    host.length_max     = 31;
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    begin
+      longint start = edge_count;
+      while (copier.fences < 66 && edge_count - start < 60000)
+        cycles(100);
+      if (copier.fences < 66)
+        fail($sformatf("only %0d fences in the cleaning traffic, the sequence did not wrap", copier.fences));
+    end
     csr_write(REG_CLEAN_THRESHOLD, 0);
     final_drain();
     wait_idle();
