@@ -857,6 +857,8 @@ module hadleigh_lsc_tb;
     int          took;
     logic [63:0] rsp;
     addr_t       written[$];
+    int          held;
+    longint      accepted;
     watchdog_edges = 50000;
     power_up();
     configure(16, 4, 16, 768, 256);
@@ -872,16 +874,24 @@ module hadleigh_lsc_tb;
     run_bist_once(took);
     host.lookup_traffic = 1'b0;
     host.commit_traffic = 1'b0;
+    accepted = host.lookups_accepted;
     if (took > 25000)
       fail($sformatf("BIST entered in traffic took %0d cycles", took));
     if (bist_fail)
       fail("bist_fail after BIST entered in traffic");
+    held = host.new_lookup(written[0], 1'b1);
     end_bist();
 
-    // engine waits for an enable write, then starts from an empty index
+    // engine waits for an enable write, then starts from an empty index; the
+    // lookup offered from the first cycle after BIST is taken after it
     cycles(2300);
+    if (host.lookups_accepted != accepted)
+      fail("lookup taken after BIST before the enable write");
     quiet_checks = 1'b0;
     enable_core();
+    while (!host.lookup_answers.exists(held))
+      @(negedge clk);
+    expect_status(host.lookup_answers[held], ST_MISS, "lookup offered from the first cycle after BIST");
     foreach (written[k])
       if (k < 16) begin
         host.lookup(written[k], rsp);
