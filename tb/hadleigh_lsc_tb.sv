@@ -489,6 +489,7 @@ module hadleigh_lsc_tb;
   // A segment seen CLEANING with a live count of 0 must be FREE or in use
   // again within GRACE cycles and a margin for the scan itself.
   longint emptied_at[int];
+  longint longest_emptied = 0;           // longest CLEANING with a count of 0 seen to end
 
   task automatic check_grace(input int grace, input int margin);
     logic [38:0] e;
@@ -500,8 +501,11 @@ module hadleigh_lsc_tb;
         else if (edge_count - emptied_at[s] > grace + margin)
           fail($sformatf("segment %0d CLEANING with a live count of 0 since %0d, GRACE is %0d cycles", s,
                          emptied_at[s], grace));
-      end else if (emptied_at.exists(s))
+      end else if (emptied_at.exists(s)) begin
+        if (edge_count - emptied_at[s] > longest_emptied)
+          longest_emptied = edge_count - emptied_at[s];
         emptied_at.delete(s);
+      end
     end
   endtask
 
@@ -782,6 +786,8 @@ module hadleigh_lsc_tb;
              host.no_space_answers - no_space0, model.reused_segments - reused0);
     $display("successful WRITEs %0d, NO_SPACE answers %0d in the window",
              host.write_successes - writes0, host.no_space_answers - no_space0);
+    $display("longest time a segment was seen CLEANING with a count of 0 and then left it: at least %0d cycles",
+             longest_emptied);
     if (model.reused_segments - reused0 < segment_limit / 2)
       fail($sformatf("free pool not recycled in the window: %0d segments reused", model.reused_segments - reused0));
     if (copier.copies == copies0)
