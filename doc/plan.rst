@@ -473,7 +473,11 @@ would remove about half of ``T`` at small live fractions.
 A victim stays CLEANING for GRACE cycles after its count reaches 0, so at a
 gross rate ``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace
 period with the default GRACE of 4,096 (17 at ``g`` = 4.1). This is well
-inside the pool of 4,096.
+inside the pool of 4,096. A drained segment turns FREE only when the sweep
+next reaches it after GRACE, so the sweep's period adds to the grace period.
+The workload run still fails on this: with SEGMENT_LIMIT 16 emptied
+segments stay CLEANING for thousands of cycles past GRACE and most WRITEs
+are answered NO_SPACE.
 
 Floorplan
 ---------
@@ -742,17 +746,22 @@ Segment                                     Budget     Arithmetic
 west pin to a partition clock pin           200 ps     longest arm 258 um,
                                                        so about 0.78 ps an um
 inside a partition, pin to sinks            250 ps     5,549 flops and 8 macros
-                                                       on 103 x 170 um
+                                                       on 103 x 171 um,
+                                                       184 to 189 ps built
 insertion to any flop or macro              450 ps     200 + 250
 cap, every mode                             600 ps     150 ps of margin
-skew within a partition                     40 ps      tree target
+skew within a partition                     40 ps      4 ps among the flops
+                                                       built, SRAM pins 20 to
+                                                       40 ps later
 partition pins, spread of the four arms     20 ps
 top sinks against partition sinks           within     balanced to the same
                                             the above  window
 skew over the whole engine                  60 ps      20 + 40, limit 100 ps
 ==========================================  =========  ==========================
 
-All budgets are at the slow corner *(est.)*. The cap of 600 ps matches the
+All budgets are at the slow corner. Only the slice's tree is built so far:
+one tree of 215 buffers in three levels for the flops, with each SRAM clock
+pin on a copy of its nearest leaf buffer. The top's figures are estimates. The cap of 600 ps matches the
 neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
 tree and is not spent on skew repair. The insertion delay of every sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
