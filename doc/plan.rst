@@ -946,8 +946,9 @@ simulator (``make bench`` and ``make bench-verilator``).
   INVALIDATE of its block.
 * The AXI4 slave holds a sparse DRAM and answers with random ready and
   latency, write data ahead of its address included. It checks burst form,
-  the summary and completion-word layout, and that every address falls in
-  the summary area or is the completion word.
+  the completion-word write, that every address falls in the summary area
+  or is the completion word, and that every summary entry names the block
+  placed at its offset.
 * The copy engine model completes copies in any order after a random delay
   and writes a fence's sequence only after every earlier copy. It can be
   slow, drop a fence, complete a fence after its timeout or leave a matching
@@ -975,7 +976,8 @@ workload         1 lookup a cycle and 1 commit beat every 2 cycles with the     
                  cleaner running and SEGMENT_LIMIT 16, so the pool goes round    latency goals
                  in the 10,000-cycle window. Prints ``FIGURE lookup_rate``,
                  ``FIGURE commit_rate`` and ``FIGURE lookup_latency`` (must
-                 be 8).
+                 be 8, accepting edge to sampling edge). Drained segments
+                 must leave CLEANING within GRACE.
 bist             March C- to ``bist_done`` (``FIGURE bist_cycles``), clean       BIST goal
                  macros pass, done held and dropped, initialisation and enable
                  again.
@@ -1006,13 +1008,23 @@ fences           matching word left in DRAM, slow copies, dropped fence, fence  
                  after its timeout
 ===============  ==============================================================  ================
 
-The bench holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0. DR10
+BIST cycles count from the edge that samples ``bist_enable`` to the edge
+that samples ``bist_done``. The bench holds ``test_mode``, ``scan_enable``
+and ``scan_in`` at 0. Only write responses carry an AXI4 error, because the
+interface specification does not say what the cleaner does after an error
+on read data. DR10
 and DR11 are covered by the sign-off IR check and the scan chain script. No
 run yet drives the cleaner at the capacity limit derived under `Cleaning
 capacity`_. The AXI4-Lite master makes one access at a time, tags are
 unique among outstanding requests, and where lookups race the commits of a
 bucket an EVICTED answer is only checked to name a destaged block of that
 bucket.
+
+Two runs fail on design faults at present. In ``workload`` drained
+segments outlive GRACE (see `Cleaning capacity`_). In ``space`` a second
+SEAL right behind a SEAL of the open host segment is answered OK, and SEAL
+of closed segment 0 is answered BAD_REQUEST when the registers start at
+zero.
 
 Two points that the interface specification leaves open are taken as
 follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
