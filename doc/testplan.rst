@@ -76,9 +76,8 @@ Runs
    * - bist
      - March C- from the edge that samples ``bist_enable`` to the edge that
        samples ``bist_done`` (``FIGURE bist_cycles``, at most 25,000), no
-       failure with clean macros, BIST
-       registers, ``bist_done`` held and dropped, initialisation again and
-       an enable write before traffic.
+       failure with clean macros, the BIST registers, ``bist_done`` held and
+       dropped, initialisation again and an enable write before traffic.
      - BIST rules, BIST goal
    * - bist_faults
      - Stuck bits planted in the macro models in four BIST passes. Every one
@@ -86,8 +85,9 @@ Runs
        the top's field of BIST_FAIL_LO and BIST_FAIL_HI.
      - DR9
    * - bist_midtraffic
-     - ``bist_enable`` raised under traffic, ports quiet while it is high,
-       then traffic from an empty index after a new enable write.
+     - ``bist_enable`` raised under traffic, ports quiet while it is high, a
+       lookup offered from the first cycle after it and taken only after a
+       new enable write, then traffic from an empty index.
      - DR8
    * - resets
      - ``rst_n`` alone under traffic with copies in flight on a slow copy
@@ -103,7 +103,8 @@ Runs
        unmapped addresses, the three write orders, counters, diagnostic
        reads against the model, no handshake before enable and held
        requests taken after it, a summary base written while enabled taking
-       effect only at the next idle enable, ERR_INJECT[1] with
+       effect only at a later enable (after a core reset, so that no summary
+       is left at the old base), ERR_INJECT[1] with
        ERROR.live_parity, an AXI4 error response with ERROR.axi, and write
        one to clear.
      - DR7, DR12, register rules
@@ -130,8 +131,10 @@ Runs
        of a second cleaner segment, and a closed segment without SEAL that
        is the emptiest but is never read. A rewrite between a copy and its
        relocation makes the relocation fail. Live counts of every closed
-       segment against the model after cleaning, and the late SEAL then
-       lets the segment be cleaned.
+       segment against the model after cleaning, DESTAGE of a moved block
+       (STALE with the new location, then OK with it), FREED_COUNT, the
+       late SEAL that lets the unsealed segment be cleaned, and random
+       traffic until the fence sequence has wrapped from 63 to 1.
      - DR3, DR5, R2-3
    * - fences
      - Cleaning with a matching completion word left in DRAM and slow
