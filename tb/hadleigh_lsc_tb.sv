@@ -333,6 +333,9 @@ module hadleigh_lsc_tb;
   endfunction
 
   function automatic void shadow_defaults();
+    live_threshold       = 512;
+    clean_threshold      = 64;
+    clean_threshold_edge = edge_count;
     shadow.delete();
     shadow[REG_CTRL]            = 0;
     shadow[REG_DATA_BASE_LO]    = 0;
@@ -362,6 +365,12 @@ module hadleigh_lsc_tb;
       shadow[addr] = clamp(addr, merged);
     if (addr == REG_FENCE_TIMEOUT)
       fence_timeout = int'(shadow[addr]);
+    if (addr == REG_LIVE_THRESHOLD)
+      live_threshold = int'(shadow[addr]);
+    if (addr == REG_CLEAN_THRESHOLD) begin
+      clean_threshold      = int'(shadow[addr]);
+      clean_threshold_edge = edge_count;
+    end
     if (addr == REG_ERR_INJECT && data[0] && strobe[0])
       model.inject_index = 1'b1;
   endtask
@@ -1201,7 +1210,12 @@ module hadleigh_lsc_tb;
     host.drain();
     disable_core();
     quiet_checks = 1'b1;
-    cycles(20);
+    begin
+      longint reads = axi.summary_reads;
+      cycles(1000);
+      if (axi.summary_reads != reads)
+        fail("summary read while CTRL.enable is 0 and the engine idle");
+    end
     quiet_checks = 1'b0;
     csr_expect(REG_LOOKUP_COUNT, 32'(host.lookups_accepted), "LOOKUP_COUNT");
     csr_read(REG_COMMIT_COUNT, value);

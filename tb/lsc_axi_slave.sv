@@ -244,8 +244,11 @@ module lsc_axi_slave
           $display("%0d AXI read %h len %0d", edge_count, araddr, arlen);
         if (b.kind == 0) begin
           summary_reads++;
-          if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192)
-            model.summary_read(segment_of_summary(b.addr), edge_count);
+          if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192) begin
+            model.summary_read(segment_of_summary(b.addr), edge_count, live_threshold);
+            if (clean_threshold == 0 && edge_count - clean_threshold_edge > 2000)
+              fail($sformatf("summary of segment %0d read with CLEAN_THRESHOLD 0", segment_of_summary(b.addr)));
+          end
         end else if (b.kind == 1)
           completion_polls++;
         read_bursts.push_back(b);

@@ -943,9 +943,16 @@ package lsc_ref_model;
                         s, at, a, units, v.addr, v.units));
     endfunction
 
-    function void summary_read(int s, cycle_t at);
+    // The first summary read of a victim: it must be sealed and below the
+    // live threshold, which counts only fall towards.
+    function void summary_read(int s, cycle_t at, int threshold);
+      int low, high;
       if (!segment_sealed_for_cleaning(s, at))
         error($sformatf("summary of segment %0d read at %0d before the segment was sealed (%s)", s, at, life_text(s)));
+      expected_live(s, low, high);
+      if (low >= threshold)
+        error($sformatf("segment %0d taken as a victim at %0d with %0d live units, LIVE_THRESHOLD %0d", s, at, low,
+                        threshold));
     endfunction
 
     // CLEANER STREAM

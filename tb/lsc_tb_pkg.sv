@@ -16,6 +16,9 @@ package lsc_tb_pkg;
   logic [39:0]  completion_addr = '0;
   int           segment_limit = NUM_SEGMENTS;
   int           fence_timeout = 65536;
+  int           live_threshold = 512;
+  int           clean_threshold = 64;
+  longint       clean_threshold_edge = 0; // when CLEAN_THRESHOLD was last written
 
   // REGISTERS
   localparam logic [15:0] REG_ID              = 16'h00;
