@@ -625,8 +625,12 @@ module hadleigh_lsc_tb;
              model.count_status[ST_WRITE_NEW], model.count_status[ST_REPLACED], model.count_status[ST_EVICTED],
              model.count_status[ST_FULL], model.count_status[ST_NO_SPACE], model.count_status[ST_STALE],
              model.count_status[ST_NOT_FOUND], model.count_status[ST_PARITY], model.count_status[ST_BAD_REQUEST]);
-    $display("lookup answers: hit %0d miss %0d parity %0d", model.count_lookup[ST_HIT], model.count_lookup[ST_MISS],
-             model.count_lookup[ST_PARITY]);
+    $display("lookup answers: hit %0d miss %0d parity %0d, longest latency %0d", model.count_lookup[ST_HIT],
+             model.count_lookup[ST_MISS], model.count_lookup[ST_PARITY], host.max_latency);
+    $display("AXI4: %0d summary beats written, %0d summary reads, %0d completion writes, %0d polls",
+             axi.summary_writes, axi.summary_reads, axi.completion_writes, axi.completion_polls);
+    $display("fences: %0d completed, %0d dropped, %0d late; %0d pending DESTAGEs dropped by the host",
+             copier.fences_completed, copier.fences_dropped, copier.fences_late, host.destages_dropped);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else

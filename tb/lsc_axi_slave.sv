@@ -46,7 +46,6 @@ module lsc_axi_slave
   longint completion_polls = 0;
   longint summary_writes = 0;
   longint summary_reads = 0;
-  int     summary_segments[int];         // segment -> summary beats written
 
   typedef struct {
     logic [39:0] addr;
@@ -197,7 +196,6 @@ module lsc_axi_slave
           if (beat.strobe[7:0] != 8'hFF || beat.strobe[15:8] != 8'hFF && beat.strobe[15:8] != 8'h00)
             fail($sformatf("summary beat at %h with strobes %h", beat_addr, beat.strobe));
           summary_writes++;
-          summary_segments[segment_of_summary(beat_addr)]++;
           for (int half = 0; half < 2; half++)
             if (beat.strobe[8 * half] && beat.strobe[8 * half + 7]) begin
               automatic logic [63:0] e = beat.data[64 * half +: 64];

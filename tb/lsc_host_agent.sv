@@ -52,8 +52,6 @@ module lsc_host_agent
   longint lookups_answered = 0;
   int     max_latency = 0;
   int     window_max_latency = 0;
-  longint accepted_while_quiet = 0;
-  longint answers_while_quiet = 0;
   longint destages_dropped = 0;
   longint no_space_answers = 0;
   longint write_successes = 0;
@@ -111,8 +109,6 @@ module lsc_host_agent
   longint      lookup_accept_edge[int];
   int          last_write_version[addr_t];
   bit          invalidated[addr_t];
-  int          commit_version[int];
-  addr_t       commit_addr[int];
 
   int          next_lookup_tag = 0;
   int          next_commit_tag = 0;
@@ -194,8 +190,6 @@ module lsc_host_agent
     drop_intents(a);
     last_write_version[a] = b.version;
     invalidated[a]        = 1'b0;
-    commit_version[b.tag] = b.version;
-    commit_addr[b.tag]    = a;
     commit_queue.push_back(b);
     if (wanted)
       wanted_commit[b.tag] = 1'b1;
@@ -412,13 +406,9 @@ module lsc_host_agent
   always @(negedge clk) begin
     now = edge_count + 1;
     if (lookup_rsp_valid) begin
-      if (quiet_checks)
-        answers_while_quiet++;
       lookup_answer(int'(lookup_rsp_tag), lookup_rsp_data);
     end
     if (commit_rsp_valid) begin
-      if (quiet_checks)
-        answers_while_quiet++;
       commit_answer(int'(commit_rsp_tag), commit_rsp_data);
     end
 
@@ -447,8 +437,6 @@ module lsc_host_agent
     end
     lookup_taken = lookup_req_valid && lookup_req_ready;
     if (lookup_taken) begin
-      if (quiet_checks)
-        accepted_while_quiet++;
       model.lookup_accepted(current_lookup_tag, current_lookup_addr, now);
       lookup_accept_edge[current_lookup_tag] = now;
       lookups_accepted++;
@@ -476,8 +464,6 @@ module lsc_host_agent
     end
     commit_taken = commit_req_valid && commit_req_ready;
     if (commit_taken) begin
-      if (quiet_checks)
-        accepted_while_quiet++;
       model.commit_accepted(int'(commit_req_tag), commit_req_data, now, current_commit_version);
       commit_beats++;
     end

@@ -27,7 +27,6 @@ module lsc_lite_master
   localparam int ORDER_ADDRESS  = 1;   // address first, data a cycle after its handshake
   localparam int ORDER_DATA     = 2;   // data first
 
-  longint last_write_done = 0;
 
   initial begin
     awvalid = 1'b0;
@@ -96,7 +95,6 @@ module lsc_lite_master
     if (bresp != 2'b00)
       fail($sformatf("lite write %h answered %0d", addr, bresp));
     step();
-    last_write_done = edge_count;
   endtask
 
   task automatic read(input logic [15:0] addr, output logic [31:0] data, input bit aligned = 1'b0);
