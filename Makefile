@@ -251,7 +251,7 @@ $(SLICE_VIEWS)/lsc_index_slice.gds: $(SLICE_VIEWS)/views.stamp
 
 .PHONY: picture-routed-slice
 picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
-	LEFS='$(KIT_LEFS)' DEF=$< IMAGE=$(lsc_index_slice_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	LEFS='$(KIT_LEFS)' DEF=$< IMAGE=$(lsc_index_slice_DIR)/routed.png RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl > $(lsc_index_slice_DIR)/picture_routed.log 2>&1
 
 # HADLEIGH_LSC
