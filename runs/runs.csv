@@ -10,3 +10,7 @@ top-dev-3,2026-12-21,hadleigh_lsc,detailed placement,-0.018,-0.044,0.033,0.099,,
 top-place-1,2026-12-21,hadleigh_lsc,detailed placement,0.033,0.000,0.033,0.100,,9697,0f94879,make dplace-top; SS ideal clocks in func and bist; die 197.208 x 527.580 um; std cells only in area; global route overflow 34 (M6 33); worst u_append.u_cleaner.rsp_off to u_cleaner.desc (20 levels); early sign-off PARTIAL with 5 of 5 checks passed; slice views from slice-place-qd8 (estimate)
 top-place-2,2026-12-21,hadleigh_lsc,detailed placement,0.074,0.000,0.034,0.100,,,2fd1233,trial: soft placement blockage under the west live-table macro's south margin; global route overflow 108 (M6 90) against 34 without it; hot spot moved under the east macro; not kept
 top-place-3,2026-12-21,hadleigh_lsc,detailed placement,0.031,0.000,0.033,0.099,,9708,81237c4,slice views from its placement at QUEUE_DEPTH 16 (102.708 um; estimate); die 215.784 x 527.580 um with a 10.368 um channel; global route overflow 44 (M6 43); worst m_axi_arready to u_cleaner.beats_out (16 levels after the 560 ps input delay); top scan chains kept within one clock: 11 of 1313 flops on clk and one of 327 on lite_clk (limit 600)
+slice-route-abut,2026-12-21,lsc_index_slice,detailed route,0.093,0.000,0.015,0,6,,f6283f3,SRAMs of a column abutting (macros.tcl before fb35508); figures at global route from the flow; 6 M4 spacing violations at rd_out[0] of each upper SRAM; 204 hold buffers at the tree
+slice-route-gap1,2026-12-21,lsc_index_slice,detailed route,0.085,0.000,0.015,0,6,,f6283f3,SRAMs one M4 track (48 nm) apart; figures at global route from the flow; 6 M4 spacing violations between the SRAM obstructions
+slice-final-1,2026-12-21,lsc_index_slice,final,0.156,0.000,0.012,0,0,9348.1,f6283f3,SRAMs two M4 tracks apart; core 100.39 x 168.48 um; sign-off SS setup and FF hold with extracted parasitics; clock 165 ps mean at SS and 22 ps skew; IR not run (bench fails); flow estimate 0.47% at TT with 20% activity
+slice-final-2,2026-12-21,lsc_index_slice,final,0.141,0.000,0.009,0,0,9346.4,ea57bd4,M5 straps at 2.7 um; sign-off FAIL on bench coverage mutants gatesim power ir only; clock 175 ps mean at SS and 14 ps skew; 277 hold buffers; SLVT 0.3% of cells; IR not run; flow estimate 0.18% VDD and 0.17% VSS

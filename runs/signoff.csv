@@ -1,0 +1,12 @@
+name,figure,value
+lsc_index_slice,cell_area_um2,3728.46
+lsc_index_slice,core_area_um2,10926.6
+lsc_index_slice,die_area_um2,17498.4
+lsc_index_slice,excepted_endpoints,0
+lsc_index_slice,exceptions,8
+lsc_index_slice,hold_slack_ns,0.009405
+lsc_index_slice,period_ns,1.111
+lsc_index_slice,setup_slack_ns,0.141363
+lsc_index_slice,synth_cells,20398
+lsc_index_slice,timed_endpoints,40962
+lsc_index_slice,wire_length_um,179554
