@@ -45,7 +45,6 @@ module lsc_copy_engine
     bit            dropped;
     bit            late;
     bit            stale;          // taken before a reset
-    bit            abandoned;
     lsc_copy_batch batch;
   } fence_t;
 
@@ -89,12 +88,6 @@ module lsc_copy_engine
   endfunction
 
   function automatic void retire_fences();
-    foreach (pending_fences[k])
-      if ((pending_fences[k].dropped || pending_fences[k].late) && !pending_fences[k].abandoned &&
-          !pending_fences[k].stale && edge_count >= pending_fences[k].taken + fence_timeout - 16) begin
-        pending_fences[k].abandoned = 1'b1;
-        model.fence_abandoned(pending_fences[k].batch);
-      end
     for (int k = 0; k < pending_fences.size(); k++) begin
       fence_t f = pending_fences[k];
       if (copies_done_upto < f.covers || !f.dropped && edge_count < f.taken + f.delay)
@@ -105,6 +98,8 @@ module lsc_copy_engine
         continue;
       dram_write(completion_addr, 128'(f.seq), 16'h000F);
       fences_completed++;
+      if (model.verbose)
+        $display("%0d fence %0d completed, covers %0d copies%s", edge_count, f.seq, f.covers, f.late ? ", late" : "");
       if (!f.stale)
         model.fence_completed(f.batch, edge_count, !f.late);
     end
@@ -162,7 +157,6 @@ module lsc_copy_engine
       f.dropped = 1'b0;
       f.late    = 1'b0;
       f.stale   = 1'b0;
-      f.abandoned = 1'b0;
       f.batch   = model.fence_taken(edge_count);
       if (drop_fences > 0) begin
         drop_fences--;

@@ -1035,18 +1035,13 @@ package lsc_ref_model;
 
     // The copy engine wrote the fence's sequence. A fence completed after
     // its timeout has been abandoned, so its copies never become places.
-    // A fence past its timeout has ended its batch, so the cleaner segments
-    // that the batch wrote may be sealed.
-    function void fence_abandoned(lsc_copy_batch done);
-      if (done.covers > completed_cover)
-        completed_cover = done.covers;
-    endfunction
-
+    // A fence that completes after its timeout covers nothing, so a cleaner
+    // segment with abandoned copies waits for a later fence.
     function void fence_completed(lsc_copy_batch done, cycle_t at, bit in_time);
-      if (done.covers > completed_cover)
-        completed_cover = done.covers;
       if (!in_time)
         return;
+      if (done.covers > completed_cover)
+        completed_cover = done.covers;
       for (int k = 0; k < done.version.size(); k++)
         if (versions.exists(done.version[k]))
           versions[done.version[k]].usable[done.place[k]] = at;
