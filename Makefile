@@ -123,8 +123,11 @@ $$($(1)_DIR)/3_place_dp.odb: $$($(1)_DIR)/3_place_gp.odb
 # Each stage's stamp holds the sums of its input database and its own
 # settings, and the stage starts from that database, so that the layout can
 # be taken up again at any stage whose inputs changed.
-$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place_dp.odb FORCE
-	$$(call stamp,$(1) cts $$(THREADS),$$< $$($(1)_CTS_FILES))
+$$($(1)_DIR)/3_place_dp.sdc: $$($(1)_DIR)/3_place_dp.odb
+	@cp $$($(1)_RESULTS)/3_place.sdc $$@
+
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place_dp.odb $$($(1)_DIR)/3_place_dp.sdc FORCE
+	$$(call stamp,$(1) cts $$(THREADS),$$< $$($(1)_DIR)/3_place_dp.sdc $$($(1)_CTS_FILES))
 
 $$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call stamp,$(1) grt $$(THREADS),$$< $$($(1)_ROUTE_FILES))
@@ -138,6 +141,7 @@ $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
 # CLOCK TREE: tree, SRAM clock pins, setup and hold repair at both corners
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	@cp $$($(1)_DIR)/3_place_dp.odb $$($(1)_RESULTS)/3_place.odb
+	@cp $$($(1)_DIR)/3_place_dp.sdc $$($(1)_RESULTS)/3_place.sdc
 	$$(call layout,$(1),do-4_1_cts do-4_cts,4_cts)
 	@grep '^STAGE' $$($(1)_DIR)/logs/4_cts.log || true
 	@cp $$($(1)_RESULTS)/4_cts.sdc $$($(1)_DIR)/4_cts.sdc
