@@ -6,11 +6,12 @@ requirements and the plan, and who reported faults only with a failing case.
 A second review, of the plan as changed, found the cases R2-1 to R2-6.
 Every case below was accepted and the plan was changed. The fixes are part
 of the "Hadleigh-LSC interface specification" and of the design plan. The
-runs named in the last column are those of the testbench.
+runs named in the last column are those of the testbench, and the model
+runs those of the protocol models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 36 8 33 16
+   :widths: 7 34 8 31 20
 
    * - ID
      - Failing case
@@ -30,13 +31,13 @@ runs named in the last column are those of the testbench.
      - high
      - The word is cleared, with its write response awaited, before every
        fence. Sequences run 1 to 63. FENCE_TIMEOUT abandons the batch.
-     - ``fences``
+     - ``fences``, model run ``stale_completion``
    * - DR3
      - The cleaner copies a block whose data the host has not yet written.
      - high
      - SEAL opcode. A host segment is cleaned only after SEAL and its
        summary write. Host contract in the integration notes.
-     - ``cleaner``, protocol model
+     - ``cleaner``, model runs ``protocol_cleaner`` and ``seal_in_flight``
    * - DR4
      - The host takes the last free segment, the cleaner cannot finish, and
        nothing is ever freed.
@@ -103,14 +104,14 @@ runs named in the last column are those of the testbench.
      - A flag for each host segment records a successful WRITE. A segment
        closed with it clear needs no SEAL and is sealed once its summary is
        written.
-     - ``space``
+     - ``space``, model run ``full_needs_seal``
    * - R2-2
      - WRITEs waiting for space block the INVALIDATE or SEAL that would free
        it, and an INVALIDATE can overtake a waiting WRITE to the same block.
      - high
      - NO_SPACE answered at once with no change. Commits to one block keep
        port order.
-     - ``space``
+     - ``space``, model run ``write_waits``
    * - R2-3
      - A batch spanning three cleaner segments deadlocks on the closing
        count register: RELOCATEs wait for the fence and the fence for the
@@ -119,21 +120,21 @@ runs named in the last column are those of the testbench.
      - Batch ends with a fence before a copy that needs a new cleaner
        segment while the closing register is busy. New victims only while at
        most min(free, RESERVE) are being copied. LIVE_THRESHOLD at most 768.
-     - ``cleaner``
+     - ``cleaner``. The model has the rule but is too small to reach it.
    * - R2-4
      - A late DESTAGE matches a freed and reused location and marks new data
        destaged, which a later eviction loses.
      - high
      - Host rule in the interface specification, checked by the testbench's
        host model.
-     - ``space``, host model assertion
+     - ``space``, host model assertion, model run ``late_destage``
    * - R2-5
      - Copies accepted before a core reset land after it over new data, and
        an old fence completes a new batch.
      - high
      - Copy engine reset with ``rst_n`` and drained before release
        (integration notes). The word is cleared before every fence.
-     - ``resets``, ``fences``
+     - ``resets``, ``fences``, model run ``copy_after_reset``
    * - R2-6
      - After a reset of one domain the core runs with cleared bases, or a
        lite reset contradicts the plan.

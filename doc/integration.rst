@@ -29,13 +29,17 @@ and each breach corrupts the cache in a way that no later request repairs.
 * The host seals every host segment that it has written. Once every data
   write into a closed segment has completed, it sends SEAL with that segment.
   A segment closes when a WRITE answer names another segment, or when the
-  host seals its open segment. A segment into which no WRITE succeeded needs
-  no SEAL, so WRITEs answered FULL never leave a segment that the host cannot
-  seal.
+  host seals its open segment. The host may seal its open segment only while
+  none of its WRITEs is unanswered, because a WRITE still in the port can be
+  placed in that segment after the host decided to seal it. A segment into
+  which no WRITE succeeded needs no SEAL, so WRITEs answered FULL never
+  leave a segment that the host cannot seal.
 * A pending DESTAGE of a block must be dropped once the host has issued a
   later WRITE or INVALIDATE of that block. The old location can be freed and
   reused after its grace period, and a late DESTAGE could then match new data
-  at the same segment and offset.
+  at the same segment and offset. For the same reason the host takes the
+  location of a DESTAGE only from a lookup or WRITE answer accepted after
+  every earlier WRITE and INVALIDATE of that block has been answered.
 * The two beats of a DESTAGE are consecutive commit beats with the same tag.
 * NO_SPACE means that the free pool is down to RESERVE. The host retries the
   WRITE later. Other commits are accepted meanwhile, and INVALIDATE and SEAL
@@ -102,8 +106,11 @@ Software
   the free count is down to RESERVE, and the cleaner starts only below
   CLEAN_THRESHOLD, so a lower threshold leaves WRITEs answered NO_SPACE
   until segments empty by themselves.
-* Change SEGMENT_LIMIT only between a core reset and the first enable after
-  it. A lower limit applied later leaves the free count too high.
+* Change SEGMENT_LIMIT, DATA_BASE and SUMMARY_BASE only between a core
+  reset and the first enable after it. A lower limit applied later leaves
+  the free count too high, and a new base applied at a later idle enable
+  moves the data and summaries of every segment already written, which the
+  block cannot follow.
 * ERROR.fence_timeout and ERROR.victim_not_empty leave the engine running.
   The victims of a timed-out batch are back in SEALED, and a victim left
   with live data stays CLEANING, which software finds with the diagnostic
@@ -178,7 +185,9 @@ A write of CTRL.enable during step 2 is kept and applied at its end.
 
 A core reset alone drops every request in flight without an answer and
 empties the index, so the host must treat its cache as empty and every
-unanswered commit as lost. The CSRs keep their values, so software only
+unanswered commit as lost. Before ``rst_n`` is released the host completes
+or abandons its data writes, stops using every lookup answer, and forgets
+every location, pending DESTAGE and SEAL from before the reset. The CSRs keep their values, so software only
 writes CTRL.enable = 1 again. A lite reset alone leaves the core running
 with its loaded configuration and its own enable, while the CSRs return to
 their reset values and CTRL.enable reads 0. Software must then rewrite every
@@ -238,13 +247,15 @@ static IR drop                         3% of the supply on each rail, from
                                        0.5% partition
 256x64 macro                           3.5 mW each, 34 macros, 119 mW
 2048x39 macro                          6 mW each, 2 macros, 12 mW
-logic and clock                        about 75 mW (estimate)
-total                                  about 206 mW (estimate), 294 mA
+one slice, macros included            41.8 mW (layout tool's estimate at
+                                       20% activity)
+top logic and clock                    about 37 mW (estimate)
+total                                  about 223 mW (estimate), 319 mA
 =====================================  =======================================
 
 The drop of the package and of the chip's grid above the bumps is not in the
-block's 3%. The chip must deliver the supply at the bumps. The logic figure
-is replaced by the power report from the workload's activity.
+block's 3%. The chip must deliver the supply at the bumps. The power report
+from the workload's activity replaces the estimates.
 
 Hand-off views
 --------------

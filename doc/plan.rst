@@ -143,7 +143,8 @@ S4     SRAM write for updates, response queue (``QUEUE_DEPTH`` entries) and
 
 A request whose bucket matches an update in S1 to S4 waits in S0 until that
 update's write has been issued, so a later request to a bucket always reads
-the written entry. An S4 write takes its bank's port, and an S1 read of the
+the written entry. The pipeline model shows that the compare against S1 and
+S2 is enough (see `Protocol models`_). An S4 write takes its bank's port, and an S1 read of the
 same bank then waits one cycle. The bank port carries 0.25 accesses a cycle
 under the sustained load (see `Sustained load`_), so this stall costs little.
 
@@ -747,12 +748,10 @@ west pin to a partition clock pin           200 ps     longest arm 258 um,
                                                        so about 0.78 ps an um
 inside a partition, pin to sinks            250 ps     5,549 flops and 8 macros
                                                        on 103 x 171 um,
-                                                       184 to 189 ps built
+                                                       175 ps mean as routed
 insertion to any flop or macro              450 ps     200 + 250
 cap, every mode                             600 ps     150 ps of margin
-skew within a partition                     40 ps      4 ps among the flops
-                                                       built, SRAM pins 20 to
-                                                       40 ps later
+skew within a partition                     40 ps      14 ps as routed
 partition pins, spread of the four arms     20 ps
 top sinks against partition sinks           within     balanced to the same
                                             the above  window
@@ -761,7 +760,11 @@ skew over the whole engine                  60 ps      20 + 40, limit 100 ps
 
 All budgets are at the slow corner. Only the slice's tree is built so far:
 one tree of 215 buffers in three levels for the flops, with each SRAM clock
-pin on a copy of its nearest leaf buffer. The top's figures are estimates. The cap of 600 ps matches the
+pin on a copy of its nearest leaf buffer, which clocks the SRAMs 20 to 40 ps
+after the flops. The routed slice (run ``slice-final-2``) has a mean
+insertion of 175 ps and 14 ps of skew at SS with extracted parasitics, and
+meets setup at SS by 141 ps and hold at FF by 9 ps. The top's figures are
+estimates. The cap of 600 ps matches the
 neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
 tree and is not spent on skew repair. The insertion delay of every sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
@@ -826,20 +829,26 @@ source points every 2 um along the M9 straps of its own net under its pad.
 =====================================  ==============  ========================
 Consumer                               Power           Arithmetic
 =====================================  ==============  ========================
-slice macros                           112 mW          32 x 3.5 mW
+slice, macros included                 41.8 mW         layout tool, TT, 20%
+                                                       activity, 3.5 mW a
+                                                       macro
+four slices                            167 mW          4 x 41.8 mW
 top staging macros                     7 mW            2 x 3.5 mW
 live-table macros                      12 mW           2 x 6 mW
-logic and clock tree                   about 75 mW     about 37,000 flops at
-                                       *(est.)*        about 2 fJ a cycle for
-                                                       clock and flop, plus data
-total                                  about 206 mW    294 mA at 0.7 V, about
-                                       *(est.)*        6.7 mA a VDD bump
+top logic and clock tree               about 37 mW     14,770 flops at the
+                                       *(est.)*        slice's 2.5 uW a flop
+                                                       (13.8 mW / 5,549)
+total                                  about 223 mW    319 mA at 0.7 V, about
+                                       *(est.)*        7.3 mA a VDD bump
 =====================================  ==============  ========================
 
-The workload run of the testbench gives the activity that replaces the logic
-estimate. A partition draws about 40 mW on 0.0175 mm², so its density of
-about 2.3 W/mm² is the highest in the block, against about 1.2 W/mm² in the
-spine *(est.)*.
+The slice figure is the layout tool's estimate at an assumed activity, since
+the workload run, whose activity sign-off reads, does not pass yet. A slice
+draws about 41.8 mW on 0.0175 mm², so its density of about 2.4 W/mm² is the
+highest in the block, against about 1.4 W/mm² in the spine *(est.)*. The
+layout tool's IR estimate for the slice, fed at its M6 pins with the same
+activity, is 0.18% on VDD and 0.17% on VSS against the share of 0.5%.
+Sign-off's own IR check waits for the workload's activity.
 
 Test
 ----
@@ -1031,6 +1040,108 @@ follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
 and the copy engine are reset while ``bist_enable`` is high, as with
 ``rst_n``, because BIST drops the work in flight as a core reset does.
 
+Protocol models
+---------------
+
+Two Murphi models were checked with rumur before the RTL of the cleaner and
+the slice: a message model (``model/lsc_protocol.m``) of the host, append
+engine, slice, cleaner, copy engine and completion word, and a pipeline
+model (``model/lsc_slice_pipeline.m``) that steps the slice from S0 to S4 one
+clock edge at a time. ``make model`` builds and runs every configuration
+with a limit of 300 s each, outside CI. Every rule the specification adopted
+has a switch, and a run with the switch turned back must end in its named
+counterexample, or ``make model`` fails.
+
+The message model checks ownership (no two mappings share a location, none
+points into a FREE segment, every mapping is in its segment's summary, live
+counts equal mappings), data (every mapping whose data write is done holds
+the latest version, a lookup answer in use still reads its block, a
+RELOCATE commits only onto a landed copy, a destaged mapping has its latest
+version in flash), order, and deadlock as a liveness property. The whole
+model did not finish at two blocks and three or four segments, so it runs in
+three cut-down configurations:
+
+=================  ======  ====  ========  =====  ===================================
+Run                Blocks  Ways  Segments  Port   Left out
+=================  ======  ====  ========  =====  ===================================
+protocol_host      2       2     3         2      cleaner
+protocol_cleaner   2       2     3         1      DESTAGE
+protocol_deadlock  1       1     3         2      core reset
+=================  ======  ====  ========  =====  ===================================
+
+All three leave out more than one victim and batches of more than one copy
+(so the fence before a third cleaner segment is modelled but not exercised),
+block lengths, SEGMENT_LIMIT, timing, the clean flag, parity and AXI4 errors,
+the CSR enable and lite reset, more than one slice, and copies completing
+out of order. The pipeline model has one bank with two ways, one pseudo-LRU
+bit, one victim slot and three requests in flight, and checks in S3 that
+every request sees the table with all earlier writes applied. It leaves out
+the queues and credits, four ways, the second bank, BIST and
+initialisation.
+
+protocol_host and protocol_cleaner pass at 5.6 and 8.4 million states. The
+counterexamples with a rule turned back:
+
+==================  ========================================================
+Run                 Counterexample
+==================  ========================================================
+late_destage        a held DESTAGE matches the block's new copy at a reused
+                    location (R2-4)
+destage_in_flight   a DESTAGE built from a lookup that raced the block's own
+                    INVALIDATE and WRITE matches the reused location
+seal_in_flight      SEAL of the open segment with a WRITE still in the port
+                    seals a segment whose data write is outstanding
+copy_after_reset    a copy taken before a core reset lands on new data (R2-5)
+stale_completion    a power-up completion word equal to the first sequence
+                    lets a RELOCATE precede its copy (DR2)
+write_waits         a WRITE waiting for space blocks the INVALIDATE and SEAL
+                    that would free it (R2-2)
+full_needs_seal     segments of FULL WRITEs wait for SEALs that never come
+                    (R2-1)
+early_free          a victim freed before its batch ends is reused, and the
+                    CHECK copies an unwritten slot
+hazard_s1_only      S0 comparing against S1 only reads a bucket before the
+                    update two stages ahead writes it
+parity_strict       a LOOKUP that invalidates a bad entry does not hold the
+                    request behind it, which reads the bad entry again
+victim_table_s4     a SET_VICTIM written in S4 is missed by a RELOCATE one
+                    cycle behind
+==================  ========================================================
+
+With S0 comparing against S1 and S2 the pipeline model passes, because an
+update in S3 writes in the next cycle while the request behind it waits for
+the bank port. The compare against S3 and S4 is therefore redundant, and
+the RTL may leave it out.
+
+The models decided these rules. The host rules are in the integration notes
+(section "Host contract"):
+
+* A WRITE that finds no free space leaves the open host segment open. The
+  segment closes on the next WRITE that finds space, or when the host seals
+  it.
+* A WRITE that must close a full open segment while the closing register
+  still holds a segment with unanswered commits waits for them. It is not
+  answered NO_SPACE, because those commits are ahead of it and always
+  answer.
+* A victim whose count reaches 0 during its batch stays CLEANING until the
+  batch's relocations have answered, and its grace period runs from then.
+* After a fence timeout the cleaner segments holding the abandoned copies
+  count as unfenced. They turn SEALED only after a later fence completes,
+  and the cleaner sends a fence with no batch when a closing cleaner segment
+  waits for one and no batch follows.
+* SET_VICTIM writes the victim table in S3, where CHECK and RELOCATE read
+  it.
+* A request in S0 may leave in the cycle in which the matching update is in
+  S4, since its write is issued in that cycle. A request waits in S0 at most
+  4 cycles when nothing else holds the pipeline.
+* A LOOKUP or CHECK that finds a bad entry writes the way invalid without
+  holding later requests. A request to the bucket accepted up to 3 cycles
+  behind it can still see the bad entry, and is then answered PARITY as
+  well or treats the way as occupied.
+* A WRITE, INVALIDATE, DESTAGE or RELOCATE that uses a way with bad parity
+  is answered PARITY, changes nothing but writing that way invalid, and
+  leaves the pseudo-LRU bits alone.
+
 Size
 ----
 
@@ -1058,7 +1169,7 @@ Estimate                                            Replaced by
 SRAM timing (typical view, 10% derate)              none available, kept as estimate
 S2 margin, crossbar wire, credit loop               first placed and routed timing
 clock insertion and skew budgets                    first clock tree
-logic power 75 mW                                   workload activity and power report
+slice power at 20% activity, top logic power        workload activity and power report
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
 ==================================================  ===================================
