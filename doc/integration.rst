@@ -247,7 +247,7 @@ static IR drop                         3% of the supply on each rail, from
                                        0.5% partition
 256x64 macro                           3.5 mW each, 34 macros, 119 mW
 2048x39 macro                          6 mW each, 2 macros, 12 mW
-one slice, macros included            41.8 mW (layout tool's estimate at
+one slice, macros included             41.8 mW (layout tool's estimate at
                                        20% activity)
 top logic and clock                    about 37 mW (estimate)
 total                                  about 223 mW (estimate), 319 mA
