@@ -22,9 +22,10 @@ the same branch as that leaf. At SS with the derates the SRAM pins are
 clocked 20 to 40 ps after the flops, because the copy drives the SRAM's
 25 fF pin. The constraints were sourced again with the tree marked built,
 so that port delays count from the mean arrival, and repair ran at both
-corners with a hold margin of 15 ps. It added 188 hold buffers, most of
-them on scan paths and at the SRAM inputs, and global-route repair added
-89 more.
+corners with a hold margin of 15 ps. It added 188 hold buffers and
+global-route repair 89 more. Of the 277, about half end at scan inputs of
+the chains, a quarter at functional flop inputs, and only five at SRAM
+pins (write and chip enables).
 
 Global route
 ------------
