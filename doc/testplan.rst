@@ -142,6 +142,24 @@ Runs
        fence completed after its timeout. ERROR.fence_timeout and write one
        to clear.
      - DR2
+   * - protocol
+     - The protocol models' counterexamples that no other run sets up: a
+       held DESTAGE dropped and the block written again until it lands on
+       its old location, a lookup racing INVALIDATE and WRITE of its block
+       (the old location then answers STALE), a SEAL of the open segment
+       held until its WRITE has answered and its data is written, requests
+       right behind a lookup that finds a bad entry, a victim whose last
+       block is invalidated between its copy and its relocation (not
+       reused before its fence, no ERROR.victim_not_empty), and updates to
+       one bucket on consecutive cycles with lookups of a neighbour bucket
+       of the same bank.
+     - protocol models
+
+The protocol models' other bench cases are run where they fit:
+copy_across_core_reset in resets, stale_completion_word in fences,
+no_space_then_invalidate and full_only_segment in space. The host agent
+obeys the host rules of the models, and asserts the DESTAGE and SEAL rules
+when it issues a request.
 
 Not covered
 -----------
@@ -160,6 +178,11 @@ Not covered
   injected, because what the cleaner does after it is not specified.
 - That ready never depends on valid within a cycle is not observed, since
   the host never makes valid depend on ready.
+- set_victim_then_relocate of the protocol models cannot be set up from
+  the ports, because a RELOCATE always follows its SET_VICTIM by a summary
+  read and a fence round trip.
+- The bound of 4 cycles in S0 for back-to-back updates is not measured, as
+  S0 is inside the slice. The back-to-back case checks the answers only.
 - Where lookups race the commits of a bucket, an EVICTED answer is only
   checked to name a destaged block of that bucket, because the order is
   free and the pseudo-LRU bits depend on it.

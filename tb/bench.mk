@@ -4,7 +4,7 @@
 # in build/bench, and a run passes when its last line is BENCH PASS (the
 # lines that Verilator prints at the finish, starting "- ", aside).
 
-BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences
+BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
 BENCH_TOP     := hadleigh_lsc_tb
 BENCH_PERIOD  := 1.111

@@ -690,6 +690,11 @@ module hadleigh_lsc_tb;
       end
   endtask
 
+  task automatic seal_open_segment(output logic [63:0] rsp);
+    longint issued;
+    host.seal_open(rsp, issued);
+  endtask
+
   // WRITEs issued back to back, answers in port order.
   task automatic write_burst(input addr_t addrs[$], input int length, output logic [63:0] rsps[$]);
     int tags[$];
@@ -1516,26 +1521,32 @@ module hadleigh_lsc_tb;
     csr_expect(REG_FREE_COUNT, 2, "FREE_COUNT at NO_SPACE", 32'h1FFF);
     seal_closed();
 
-    // other commits are not held up by NO_SPACE
+    // other commits are not held up by NO_SPACE, nor an INVALIDATE of the
+    // same block behind a NO_SPACE WRITE
     open_segment = model.host_segment;
     start = edge_count;
     tags.push_back(host.new_write(fresh_addr(), 63, 1'b0, 1'b1));
     tags.push_back(host.new_invalidate(blocks[1], 1'b1));
     tags.push_back(host.new_write(fresh_addr(), 0, 1'b0, 1'b1));
     tags.push_back(host.new_destage(blocks[2], model.place_of(blocks[2]), 1'b1));
-    tags.push_back(host.new_seal(open_segment, 1'b1));
-    tags.push_back(host.new_seal(open_segment, 1'b1));
     tags.push_back(host.new_write(blocks[3], 63, 1'b0, 1'b1));
     tags.push_back(host.new_invalidate(blocks[3], 1'b1));
     foreach (tags[k]) begin
       host.wait_commit(tags[k], rsp);
-      if (k == 0 || k == 2 || k == 6)
+      if (k == 0 || k == 2 || k == 4)
         expect_status(rsp, ST_NO_SPACE, "WRITE with an empty free pool");
-      if (k == 7)
+      if (k == 5)
         expect_status(rsp, ST_OK, "INVALIDATE behind a NO_SPACE WRITE of the same block");
     end
     if (edge_count - start > 60)
       fail($sformatf("commits behind NO_SPACE took %0d cycles", edge_count - start));
+
+    // SEAL of the open segment twice back to back: the second is BAD_REQUEST
+    tags.delete();
+    tags.push_back(host.new_seal(open_segment, 1'b1));
+    tags.push_back(host.new_seal(open_segment, 1'b1));
+    foreach (tags[k])
+      host.wait_commit(tags[k], rsp);
     host.write(fresh_addr(), 0, 1'b0, rsp);
     expect_status(rsp, ST_NO_SPACE, "WRITE after SEAL of the open segment with no free segment");
 
@@ -1573,7 +1584,7 @@ module hadleigh_lsc_tb;
 
     // late DESTAGE after reuse: the host dropped it, a deliberate one is judged by the location
     wait_data();
-    host.seal(model.host_segment, rsp);
+    seal_open_segment(rsp);
     host.write(first_block, 63, 1'b0, rsp);
     wait_data();
     begin
@@ -1593,7 +1604,7 @@ module hadleigh_lsc_tb;
       end
     host.invalidate(first_block, rsp);
     wait_data();
-    host.seal(model.host_segment, rsp);
+    seal_open_segment(rsp);
     start = edge_count;
     do begin
       csr_read(REG_FREE_COUNT, value);
@@ -1646,7 +1657,7 @@ module hadleigh_lsc_tb;
     for (int v = 0; v < count; v++) begin
       wait_data();
       if (model.host_segment >= 0 && !model.host_closed) begin
-        host.seal(model.host_segment, rsp);
+        seal_open_segment(rsp);
         expect_status(rsp, ST_OK, "SEAL of the open segment before a victim");
       end
       fill.delete();
@@ -1686,7 +1697,7 @@ module hadleigh_lsc_tb;
 
     // one fresh segment so that victims start at offset 0
     host.write(fresh_addr(), 255, 1'b0, rsp);
-    host.seal(model.host_segment, seal_rsp);
+    seal_open_segment(seal_rsp);
     build_victims(4, 3, kept, victims);
 
     // the emptiest closed segment is left without SEAL
@@ -1801,7 +1812,7 @@ module hadleigh_lsc_tb;
     logic [63:0] rsp;
     host.write(fresh_addr(), 255, 1'b0, rsp);
     wait_data();
-    host.seal(model.host_segment, rsp);
+    seal_open_segment(rsp);
     build_victims(victims_wanted, 2, kept, victims);
     host.write(fresh_addr(), 255, 1'b0, rsp);
     seal_closed();
@@ -1874,6 +1885,191 @@ module hadleigh_lsc_tb;
 
   // Stuck bits planted in the macro models in four BIST passes: three passes
   // code each macro's place in its group, the fourth plants every macro.
+  // PROTOCOL MODEL CASES
+  // The counterexamples of the protocol models that no other run sets up.
+
+  task automatic test_protocol();
+    logic [63:0] rsp;
+    logic [63:0] rsps[$];
+    logic [31:0] value;
+    addr_t       a, b, x;
+    loc_t        first, second;
+    int          t1, t2, t3;
+    int          bucket;
+    longint      start, issued;
+    watchdog_edges = 80000;
+    power_up();
+    configure(16, 2, 16, 768, 128, 3000);
+    enable_core();
+    host.reread_max = 0;
+
+    // destage_after_reuse: a held DESTAGE is dropped at the INVALIDATE; the
+    // block is written until it lands on its old location again
+    wait_data();
+    a = fresh_addr();
+    host.write(a, 63, 1'b0, rsp);
+    first = rsp[29:0];
+    seal_open_segment(rsp);
+    host.note_destage(a, first);
+    host.invalidate(a, rsp);
+    expect_status(rsp, ST_OK, "INVALIDATE of a block with a pending DESTAGE");
+    if (host.intents.size() != 0)
+      fail("pending DESTAGE kept after an INVALIDATE of its block");
+    second = '0;
+    for (int n = 0; n < 40 && second != first; n++) begin
+      host.write(a, 63, 1'b0, rsp);
+      if (rsp[63:60] == ST_NO_SPACE)
+        cycles(200);
+      else begin
+        second = rsp[29:0];
+        wait_data();
+        if (second != first) begin
+          seal_open_segment(rsp);
+          cycles(150);
+        end
+      end
+    end
+    if (second != first)
+      fail($sformatf("block never placed again at its old location %s", loc_text(first)));
+    else begin
+      host.destage(a, second, rsp);
+      expect_status(rsp, ST_OK, "DESTAGE of the new copy at the reused location");
+    end
+
+    // destage_with_commit_in_flight: a lookup accepted while INVALIDATE and
+    // WRITE of the block are in flight; the old location then answers STALE
+    b = fresh_addr();
+    host.write(b, 7, 1'b0, rsp);
+    first = rsp[29:0];
+    wait_data();
+    t1 = host.new_invalidate(b, 1'b1);
+    t2 = host.new_write(b, 7, 1'b0, 1'b1);
+    t3 = host.new_lookup(b, 1'b1);
+    host.wait_commit(t1, rsp);
+    host.wait_commit(t2, rsp);
+    second = rsp[29:0];
+    while (!host.lookup_answers.exists(t3))
+      @(negedge clk);
+    host.lookup_answers.delete(t3);
+    host.destage(b, first, rsp);
+    expect_status(rsp, ST_STALE, "DESTAGE of the location a racing lookup may have seen");
+    if (rsp[29:0] != second)
+      fail($sformatf("STALE names %s, the block is at %s", loc_text(rsp[29:0]), loc_text(second)));
+
+    // seal_open_with_write_in_flight: the SEAL waits for the WRITE's answer
+    // and data write
+    t1 = host.new_write(fresh_addr(), 3, 1'b0, 1'b1);
+    host.seal_open(rsp, issued);
+    expect_status(rsp, ST_OK, "SEAL of the open segment after its last WRITE");
+    host.wait_commit(t1, rsp);
+
+    // parity_then_same_bucket: requests right behind a lookup that finds a bad
+    // entry may see it too
+    bucket = (bucket_of(a) + 1000) % NUM_BUCKETS;
+    x = addr_in_bucket(bucket, 31'h1234);
+    csr_write(REG_ERR_INJECT, 1);
+    host.write(x, 0, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "WRITE with an injected parity error");
+    wait_data();
+    t1 = host.new_lookup(x, 1'b1);
+    @(negedge clk);
+    t2 = host.new_lookup(x, 1'b1);
+    t3 = host.new_write(addr_in_bucket(bucket, 31'h5678), 0, 1'b0, 1'b1);
+    host.wait_commit(t3, rsp);
+    while (!host.lookup_answers.exists(t1) || !host.lookup_answers.exists(t2))
+      @(negedge clk);
+    expect_status(host.lookup_answers[t1], ST_PARITY, "lookup of a bad entry");
+    host.lookup_answers.delete(t1);
+    host.lookup_answers.delete(t2);
+    wait_data();
+    host.lookup(x, rsp);
+    expect_status(rsp, ST_MISS, "lookup after a parity error");
+    csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity", 32'h1);
+    csr_write(REG_ERROR, 32'h1);
+
+    // victim_emptied_in_batch: the victim's last live block is invalidated
+    // between its copy and its relocation; the victim is not reused before
+    // the batch's fence has completed
+    begin
+      addr_t  kept[$];
+      int     victims[$];
+      longint fences_before;
+      int     victim;
+      bit     placed_early = 1'b0;
+      csr_write(REG_CLEAN_THRESHOLD, 0);
+      wait_idle();
+      copier.copy_delay_min = 400;
+      copier.copy_delay_max = 600;
+      build_victims(1, 1, kept, victims);
+      victim = victims[0];
+      wait_data();
+      host.write(fresh_addr(), 255, 1'b0, rsp);
+      seal_closed();
+      fences_before = copier.fences_completed;
+      csr_write(REG_CLEAN_THRESHOLD, 16);
+      start = edge_count;
+      while (copier.copies == 0 || model.current(kept[0]) == null ||
+             model.current(kept[0]).place.size() < 2) begin
+        if (edge_count - start > 20000)
+          break;
+        @(negedge clk);
+      end
+      if (model.current(kept[0]) == null || model.current(kept[0]).place.size() < 2)
+        fail("the victim's live block was never copied");
+      host.invalidate(kept[0], rsp);
+      expect_status(rsp, ST_OK, "INVALIDATE of a victim's last block during its batch");
+      for (int n = 0; n < 12; n++) begin
+        host.write(fresh_addr(), 255, 1'b0, rsp);
+        if (rsp[63:60] != ST_NO_SPACE && loc_segment(rsp[29:0]) == victim && copier.fences_completed == fences_before)
+          placed_early = 1'b1;
+        if (rsp[63:60] == ST_NO_SPACE)
+          cycles(100);
+      end
+      if (placed_early)
+        fail($sformatf("WRITE placed in victim %0d before its batch's fence completed", victim));
+      wait_freed(victim, 20000, "victim emptied during its batch");
+      csr_read(REG_ERROR, value);
+      if (value[ERROR_VICTIM])
+        fail($sformatf("ERROR.victim_not_empty set for victim %0d, emptied by an INVALIDATE during its batch", victim));
+      csr_write(REG_ERROR, 32'h1 << ERROR_VICTIM);
+      copier.copy_delay_min = 2;
+      copier.copy_delay_max = 30;
+    end
+
+    // back_to_back_updates: one bucket updated on consecutive cycles, with
+    // lookups of another bucket of the same bank between
+    model.exact_plru = 1'b1;
+    bucket = (bucket + 333) % NUM_BUCKETS;
+    begin
+      addr_t one[$];
+      addr_t other[$];
+      int    tags[$];
+      for (int k = 0; k < 6; k++) begin
+        one.push_back(addr_in_bucket(bucket, 31'(k * 7717 + 3)));
+        other.push_back(addr_in_bucket(bucket ^ 1, 31'(k * 5003 + 11)));
+      end
+      foreach (other[k]) begin
+        host.write(other[k], 1, 1'b0, rsp);
+      end
+      wait_data();
+      for (int round = 0; round < 3; round++) begin
+        tags.delete();
+        foreach (one[k]) begin
+          tags.push_back(host.new_write(one[k], k % 4, k % 3 == 0, 1'b1));
+          void'(host.new_lookup(other[k], 1'b0));
+        end
+        foreach (one[k])
+          if (k % 2 == 0)
+            tags.push_back(host.new_invalidate(one[k], 1'b1));
+        foreach (tags[k])
+          host.wait_commit(tags[k], rsp);
+        wait_data();
+      end
+    end
+    model.exact_plru = 1'b0;
+    final_drain();
+  endtask
+
   task automatic test_bist_faults();
     int          group[$];             // slice 0 to 3, 4 staging, 5 live table
     int          place[$];
@@ -1969,6 +2165,7 @@ module hadleigh_lsc_tb;
       "workload":        test_workload();
       "bist":            test_bist();
       "bist_faults":     test_bist_faults();
+      "protocol":        test_protocol();
       "bist_midtraffic": test_bist_midtraffic();
       "resets":          test_resets();
       "csr":             test_csr();

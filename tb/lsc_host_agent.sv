@@ -248,11 +248,23 @@ module lsc_host_agent
     return b.tag;
   endfunction
 
+  // The host seals its open segment only while none of its WRITEs is
+  // unanswered and every data write is done.
   function automatic int new_seal(int segment, bit wanted);
     logic [63:0] d = random_bits();
+    assert (!model.open_host_segment(segment) || !model.write_unanswered() && data_writes.size() == 0 &&
+            !queued_write())
+      else fail($sformatf("host SEAL of its open segment %0d with a WRITE or data write outstanding", segment));
     d[63:60] = COP_SEAL;
     d[11:0]  = segment[11:0];
     return new_raw(d, wanted);
+  endfunction
+
+  function automatic bit queued_write();
+    foreach (commit_queue[k])
+      if (commit_queue[k].data[63:60] == COP_WRITE)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // The host DESTAGEs only the location of the block's latest WRITE.
@@ -500,6 +512,21 @@ module lsc_host_agent
 
   task automatic seal(input int segment, output logic [63:0] rsp);
     wait_commit(new_seal(segment, 1'b1), rsp);
+  endtask
+
+  // SEAL of the open host segment, held until no WRITE is unanswered and
+  // every data write is done.
+  task automatic seal_open(output logic [63:0] rsp, output longint issued);
+    longint start = edge_count;
+    while (model.write_unanswered() || data_writes.size() > 0 || queued_write()) begin
+      if (edge_count - start == 2000)
+        fail($sformatf("SEAL of the open segment still held after 2000 cycles: %0d commits unanswered (%s)",
+                       model.outstanding_commits(), model.outstanding_commits() > 0 ?
+                       model.commit_text(model.order[0]) : "none"));
+      @(negedge clk);
+    end
+    issued = edge_count;
+    wait_commit(new_seal(model.host_segment, 1'b1), rsp);
   endtask
 
   task automatic raw(input logic [63:0] data, output logic [63:0] rsp);

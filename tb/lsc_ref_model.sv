@@ -400,6 +400,7 @@ package lsc_ref_model;
     int              completed_cover;
     lsc_copy_batch   batch;
     cycle_t          seal_accepted[int];
+    cycle_t          parity_seen[addr_t];  // lookup that found a bad entry, by address
 
     // outcome counts
     int              count_status[16];
@@ -442,6 +443,7 @@ package lsc_ref_model;
       lookups.delete();
       ready_lookups.delete();
       seal_accepted.delete();
+      parity_seen.delete();
       open_destage    = null;
       inject_index    = 1'b0;
       host_segment    = -1;
@@ -475,6 +477,17 @@ package lsc_ref_model;
 
     function int outstanding_commits();
       return order.size();
+    endfunction
+
+    function bit write_unanswered();
+      foreach (order[k])
+        if (order[k].opcode() == COP_WRITE)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit open_host_segment(int s);
+      return s == host_segment && !host_closed;
     endfunction
 
     function int outstanding_lookups();
@@ -1216,13 +1229,13 @@ package lsc_ref_model;
           int w = index.find(l.addr);
           if (l.rsp[59:0] != 0)
             error($sformatf("PARITY with a location: %s", lookup_text(l)));
-          if (w < 0 || !index.bad[b][w])
-            error($sformatf("PARITY answer without a bad entry: %s", lookup_text(l)));
-          else begin
+          if (w >= 0 && index.bad[b][w]) begin
             lsc_state s = new(null, 1'b0, l.accepted, l.answered);
             index.drop(b, w);
             block(l.addr).add(s);
-          end
+            parity_seen[l.addr] = l.accepted;
+          end else if (!(parity_seen.exists(l.addr) && l.accepted <= parity_seen[l.addr] + 3))
+            error($sformatf("PARITY answer without a bad entry: %s", lookup_text(l)));
           parity_answers++;
         end
         default: error($sformatf("lookup answered status %0d: %s", st, lookup_text(l)));
