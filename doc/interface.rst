@@ -196,7 +196,10 @@ WRITE
 NO_SPACE
   A WRITE that needs a new host segment while no more free segments remain
   than the cleaner's reserve is answered NO_SPACE at once and changes
-  nothing. The host retries it later. Other commits are not held up by it.
+  nothing, and the open segment stays open. The host retries it later.
+  Other commits are not held up by it. A WRITE that needs a new segment
+  while the previous one is still closing (its commits not all answered)
+  waits for that, which takes at most the slices' latency.
 INVALIDATE
   Clears the entry's valid bit and returns the removed location. The live
   count of the removed location's segment falls by its length.
@@ -206,14 +209,19 @@ DESTAGE
   location, which holds the same data if the cleaner has moved it. The host
   must drop a pending DESTAGE once it has issued a later WRITE or
   INVALIDATE for that block, because the old location can be reused after
-  the segment is freed.
+  the segment is freed. For the same reason the location that a DESTAGE
+  names must come from a LOOKUP or WRITE answer that was accepted after
+  every earlier WRITE and INVALIDATE of that block had been answered.
 SEAL
   Names a host segment whose data writes have all completed. A segment that
   is the host's open segment is closed by it. A sealed host segment becomes
   SEALED, and may be cleaned, once its summary is in DRAM. SEAL of any
   segment that is not an unsealed host segment (open, closing or closed)
-  answers BAD_REQUEST and changes nothing. A host segment that closes
-  without any successful WRITE needs no SEAL.
+  answers BAD_REQUEST and changes nothing, and so does a second SEAL of a
+  segment already sealed. A host segment that closes without any
+  successful WRITE needs no SEAL. The host may SEAL its open segment only
+  while none of its WRITEs is unanswered, because a WRITE still in flight
+  may be allocated in that segment after the SEAL.
 
 Pseudo-LRU
   Each bucket has three bits. Bit 0 chooses a pair (0: ways 0 and 1, 1: ways
@@ -227,7 +235,10 @@ Parity
   Bit 63 of an index entry makes the entry's 64 bits even. It is checked on
   the way that a request would use (the hit way, or the way chosen for
   eviction). A bad entry is answered PARITY, is written invalid, and sets
-  ERROR.index_parity.
+  ERROR.index_parity. The pseudo-LRU bits are left as they were. A LOOKUP is
+  not an update, so a request to the same bucket up to three cycles behind
+  the one that found the bad entry may still see it: it may answer PARITY
+  again, choose another way, or answer FULL.
 
 Order and conflicts
 -------------------
@@ -296,8 +307,13 @@ victims to SEALED and sets ERROR.fence_timeout. It takes a new victim only
 while the victims still being copied, the new one included, number at most
 the lesser of the free segment count and RESERVE.
 
-A victim that reaches a live count of 0 stays CLEANING for GRACE cycles and
-then becomes FREE. A victim left with a count above 0 stays CLEANING and sets
+A victim is done once its whole summary has been checked and every
+relocation of its batches has been answered. A victim done with a live count
+of 0 stays CLEANING for GRACE cycles and then becomes FREE, and a victim
+whose count reaches 0 earlier is not freed before it is done. After a fence
+timeout the cleaner segments that hold the abandoned copies do not become
+SEALED until a later fence has completed, and the cleaner sends a fence with
+no copies when one is needed for that. A victim left with a count above 0 stays CLEANING and sets
 ERROR.victim_not_empty. A SEALED segment whose count reaches 0 is freed the
 same way with no summary read.
 
@@ -379,7 +395,10 @@ Core reset (``rst_n`` low for at least 4 cycles)
   CTRL.enable is written 1. A write of 1 during initialisation is kept and
   applied at its end. The copy engine and the AXI4 interconnect must be reset
   with rst_n and must drain their outstanding writes before rst_n is
-  released. The registers in the lite domain keep their values.
+  released. Before it releases rst_n the host must complete its data writes,
+  stop using earlier LOOKUP answers, and forget every location and every
+  pending DESTAGE and SEAL. The registers in the lite domain keep their
+  values.
 Lite reset (``lite_rst_n`` low for at least 4 lite cycles)
   The registers return to their reset values and the AXI4-Lite ready signals
   stay low while it lasts. The core keeps its copied configuration and its
