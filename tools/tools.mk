@@ -45,3 +45,7 @@ equiv_run = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
 # on the file lists LISTS, its output in LOG.
 SIM_THREADS ?= 4
 sim_run = $(POPPY) sim --threads $(SIM_THREADS) $(foreach list,$(1),-f $(list)) --top $(2) $(3) > $(4) 2>&1
+
+# $(call sim_cells_run,LISTS,TOP,PLUSARGS,LOG): the same on a gate netlist,
+# with the cell models' timing paths and checks left out.
+sim_cells_run = $(POPPY) sim --threads $(SIM_THREADS) -nospecify $(foreach list,$(1),-f $(list)) --top $(2) $(3) > $(4) 2>&1
