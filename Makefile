@@ -264,6 +264,7 @@ include flow/hadleigh_lsc/top.mk
 # TESTBENCH AND PROTOCOL MODELS
 include tb/bench.mk
 include model/model.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis and global placement of the slice, which stop on unconstrained
