@@ -129,7 +129,7 @@ xcheck:
 # The case is a patch on a copy of the RTL.
 xcheck-bad:
 	@rm -rf $(CHECKS)/xcheck/bad && mkdir -p $(CHECKS)/xcheck/bad
-	@cp -r rtl $(CHECKS)/xcheck/bad/rtl
+	@cp -r $(XCHECK_RTL)/rtl $(CHECKS)/xcheck/bad/rtl
 	@patch -s -d $(CHECKS)/xcheck/bad -p1 < $(XCHECK_CASE)
 	$(call xcheck_list,$(CHECKS)/xcheck/bad,$(CHECKS)/xcheck/bad)
 	@! ( $(call xcheck_sim,$(CHECKS)/xcheck/bad) )
