@@ -186,8 +186,8 @@ A write of CTRL.enable during step 2 is kept and applied at its end.
 A core reset alone drops every request in flight without an answer and
 empties the index, so the host must treat its cache as empty and every
 unanswered commit as lost. Before ``rst_n`` is released the host completes
-or abandons its data writes, stops using every lookup answer, and forgets
-every location, pending DESTAGE and SEAL from before the reset. The CSRs keep their values, so software only
+its data writes, stops using every earlier lookup answer, and forgets every
+location, pending DESTAGE and SEAL from before the reset. The CSRs keep their values, so software only
 writes CTRL.enable = 1 again. A lite reset alone leaves the core running
 with its loaded configuration and its own enable, while the CSRs return to
 their reset values and CTRL.enable reads 0. Software must then rewrite every

@@ -1015,25 +1015,42 @@ cleaner          four victims of three 240-unit blocks, so a batch meets the    
                  never read, a relocation that fails after a rewrite
 fences           matching word left in DRAM, slow copies, dropped fence, fence   DR2
                  after its timeout
+protocol         the protocol models' counterexamples that no other run sets     model cases
+                 up: a held DESTAGE and a reused location, a lookup racing
+                 INVALIDATE and WRITE, a SEAL of the open segment held for its
+                 WRITE, requests behind a bad entry, a victim emptied between
+                 copy and relocation, back-to-back updates of one bucket
 ===============  ==============================================================  ================
+
+The other model cases run where they fit: the copy across a core reset in
+``resets``, the stale completion word in ``fences``, and NO_SPACE before an
+INVALIDATE and a FULL-only segment in ``space``. A SET_VICTIM right before a
+RELOCATE cannot be set up from the ports, since a summary read and a fence
+lie between them.
 
 BIST cycles count from the edge that samples ``bist_enable`` to the edge
 that samples ``bist_done``. The bench holds ``test_mode``, ``scan_enable``
-and ``scan_in`` at 0. Only write responses carry an AXI4 error, because the
-interface specification does not say what the cleaner does after an error
-on read data. DR10
-and DR11 are covered by the sign-off IR check and the scan chain script. No
-run yet drives the cleaner at the capacity limit derived under `Cleaning
-capacity`_. The AXI4-Lite master makes one access at a time, tags are
-unique among outstanding requests, and where lookups race the commits of a
-bucket an EVICTED answer is only checked to name a destaged block of that
-bucket.
+and ``scan_in`` at 0, and DR10 and DR11 are covered by the sign-off IR check
+and the scan chain script. Only write responses carry an AXI4 error,
+because the interface specification does not say what the cleaner does
+after an error on read data. No run yet drives the cleaner at the capacity
+limit derived under `Cleaning capacity`_. The AXI4-Lite master makes one
+access at a time, tags are unique among outstanding requests, and where
+lookups race the commits of a bucket an EVICTED answer is only checked to
+name a destaged block of that bucket.
 
-Two runs fail on design faults at present. In ``workload`` drained
-segments outlive GRACE (see `Cleaning capacity`_). In ``space`` a second
-SEAL right behind a SEAL of the open host segment is answered OK, and SEAL
-of closed segment 0 is answered BAD_REQUEST when the registers start at
-zero.
+These runs fail on design faults at present:
+
+* ``workload``: drained segments outlive GRACE (see `Cleaning capacity`_).
+* ``space``: a second SEAL right behind a SEAL of the open host segment is
+  answered OK.
+* ``space``, ``bist_midtraffic``, ``resets`` and ``csr``: SEAL of closed
+  host segment 0 is answered BAD_REQUEST when the registers start at zero.
+* ``fences``: a cleaner segment holding copies of a timed-out batch is taken
+  as a victim before a later fence completes, and from a random start the
+  engine stops after a dropped fence.
+* ``protocol``: ERROR.victim_not_empty is set for a victim whose last block
+  was invalidated during its batch, though its live count is 0.
 
 Two points that the interface specification leaves open are taken as
 follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
@@ -1113,8 +1130,9 @@ update in S3 writes in the next cycle while the request behind it waits for
 the bank port. The compare against S3 and S4 is therefore redundant, and
 the RTL may leave it out.
 
-The models decided these rules. The host rules are in the integration notes
-(section "Host contract"):
+The models decided these rules, which now also stand in the interface
+specification. The host rules are in the integration notes (section "Host
+contract"):
 
 * A WRITE that finds no free space leaves the open host segment open. The
   segment closes on the next WRITE that finds space, or when the host seals
