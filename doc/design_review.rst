@@ -37,7 +37,7 @@ runs those of the protocol models.
      - high
      - SEAL opcode. A host segment is cleaned only after SEAL and its
        summary write. Host contract in the integration notes.
-     - ``cleaner``, model runs ``protocol_cleaner`` and ``seal_in_flight``
+     - ``cleaner``, ``protocol``, model runs ``protocol_cleaner`` and ``seal_in_flight``
    * - DR4
      - The host takes the last free segment, the cleaner cannot finish, and
        nothing is ever freed.
@@ -127,7 +127,7 @@ runs those of the protocol models.
      - high
      - Host rule in the interface specification, checked by the testbench's
        host model.
-     - ``space``, host model assertion, model run ``late_destage``
+     - ``space``, ``protocol``, model run ``late_destage``
    * - R2-5
      - Copies accepted before a core reset land after it over new data, and
        an old fence completes a new batch.
