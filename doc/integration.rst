@@ -19,16 +19,16 @@ Host contract
 The host must keep these rules. The block cannot detect a breach of them,
 and each breach corrupts the cache in a way that no later request repairs.
 
-* The host takes every lookup and commit answer in the cycle it is valid.
+* The host takes each lookup and commit answer in the cycle it is valid.
   There is no ready on either answer port.
 * After a WRITE answer the host writes the block's data to the returned
   location, at ``data_base + segment * 65536 + offset * 64`` for
   ``(length + 1) * 64`` bytes. It must not use a LOOKUP answer for that block
   until its own data write has completed, because the lookup can return the
   new location before the data is there.
-* The host seals every host segment that it has written. Once every data
-  write into a closed segment has completed, it sends SEAL with that segment.
-  A segment closes when a WRITE answer names another segment, or when the
+* The host seals each host segment that it has written. Once all data
+  writes into a closed segment have completed, it sends SEAL with that
+  segment. A segment closes when a WRITE answer names another segment, or when the
   host seals its open segment. The host may seal its open segment only while
   none of its WRITEs is unanswered, because a WRITE still in the port can be
   placed in that segment after the host decided to seal it. A segment into
@@ -68,7 +68,7 @@ Copy engine contract
   ERROR.fence_timeout.
 * The copy engine is reset with ``rst_n``, and also while ``bist_enable``
   is high, since BIST drops the work in flight as a core reset does. Before
-  the reset ends it must have drained every write it accepted, so that no
+  the reset ends it must have drained all writes it accepted, so that no
   copy or completion write taken before the reset lands after it.
 * The copy engine reads only victims (CLEANING segments) and writes only the
   cleaner's open segment, so its traffic never overlaps the host's data
@@ -77,7 +77,7 @@ Copy engine contract
 AXI4 interconnect
 -----------------
 
-The AXI4 master has no reset of its own. The interconnect, and every slave
+The AXI4 master has no reset of its own. The interconnect, and each slave
 that the master reaches, is reset with ``rst_n`` and while ``bist_enable`` is
 high, and must have no transaction of the master outstanding when that
 reset ends. The master
@@ -93,7 +93,7 @@ aligned by its register. Under the sustained load the master writes about
 Software
 --------
 
-* Write every load field (bases, completion address, SEGMENT_LIMIT) before
+* Write all load fields (bases, completion address, SEGMENT_LIMIT) before
   CTRL.enable = 1. After a lite reset alone write them again before the next
   enable, because the CSRs are back at their reset values.
 * Place the summary region at a multiple of 4 KiB, so that no summary burst
@@ -109,7 +109,7 @@ Software
 * Change SEGMENT_LIMIT, DATA_BASE and SUMMARY_BASE only between a core
   reset and the first enable after it. A lower limit applied later leaves
   the free count too high, and a new base applied at a later idle enable
-  moves the data and summaries of every segment already written, which the
+  moves the data and summaries of the segments already written, which the
   block cannot follow.
 * ERROR.fence_timeout and ERROR.victim_not_empty leave the engine running.
   The victims of a timed-out batch are back in SEALED, and a victim left
@@ -120,7 +120,7 @@ Port timing
 -----------
 
 Port delays count from the mean arrival of the block's clock at its own
-registers, with a BUFx4 driver on every input and 6 fF on every output.
+registers, with a BUFx4 driver on each input and 6 fF on each output.
 Minimum delays are 0.
 
 ==================================  =========  ===========  ============
@@ -152,11 +152,11 @@ lite_clk    450 MHz     clk divided by two, from the same source, its rising
 scan clock  100 MHz     both pins, in phase, while test_mode is high
 ==========  ==========  ======================================================
 
-The block times every path between clk and lite_clk as synchronous, with
+The block times all paths between clk and lite_clk as synchronous, with
 both clocks defined at the pins without skew between them. Any skew that the
 chip's tree leaves between the two pins must stay inside the hold
 uncertainty of 8 ps, or be given to us so that the crossings are timed with
-it. Inside the block the insertion delay of every flop and macro is at most
+it. Inside the block the insertion delay of each flop and macro is at most
 600 ps (450 ps planned), to match the neighbouring engines, with at most
 100 ps of skew.
 
@@ -183,14 +183,14 @@ low, then:
 
 A write of CTRL.enable during step 2 is kept and applied at its end.
 
-A core reset alone drops every request in flight without an answer and
+A core reset alone drops all requests in flight without an answer and
 empties the index, so the host must treat its cache as empty and every
 unanswered commit as lost. Before ``rst_n`` is released the host completes
-its data writes, stops using every earlier lookup answer, and forgets every
+its data writes, stops using earlier lookup answers, and forgets each
 location, pending DESTAGE and SEAL from before the reset. The CSRs keep their values, so software only
 writes CTRL.enable = 1 again. A lite reset alone leaves the core running
 with its loaded configuration and its own enable, while the CSRs return to
-their reset values and CTRL.enable reads 0. Software must then rewrite every
+their reset values and CTRL.enable reads 0. Software must then rewrite each
 load field before it writes CTRL.enable = 1 again, because that write loads
 the fields into the core at the next idle. STATUS shows whether the core is
 enabled.
@@ -204,7 +204,7 @@ Item          Use
 scan          80 chains, ``scan_in[79:0]`` and ``scan_out[79:0]`` on M7 on the south
               edge. Chains 0 to 31 are the top's, 32 + 12k to 43 + 12k are slice
               k's. At most 600 flops a chain, mux-D flops, no compression.
-test_mode     held high for the whole scan session. It keeps every SRAM
+test_mode     held high for the whole scan session. It keeps all SRAMs
               disabled, so the ATPG treats the macros as black boxes.
 scan_enable   shift when high. Shift and capture both run on the 100 MHz
               scan clock.
@@ -260,7 +260,7 @@ from the workload's activity replaces the estimates.
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels from a clean checkout, after
+``make views`` builds the views of both levels from a clean checkout, after
 the layout has been built, and puts them in ``build/<level>/views/``:
 
 =================  ==================================  ===========================

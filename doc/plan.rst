@@ -4,7 +4,7 @@ Hadleigh-LSC design plan
 Hadleigh-LSC is the cache index and segment cleaner of one flash port group
 of the storage DPU. The host compresses 16 KiB blocks and appends them to
 64 KiB segments in DRAM. We keep the map from block address to segment,
-offset and length, we account for the live bytes in every segment, and we
+offset and length, we account for the live bytes in each segment, and we
 choose and clean segments so that the log always has room. The organisation
 is the log-based cache of "MORC: A Manycore-Oriented Compressed Cache"
 (section "Introducing log-based caches"): lines are appended to an active
@@ -56,9 +56,9 @@ lite_clk     2.222 ns    south pin beside the AXI4-Lite pins, clk divided by
 scan clock   10 ns       both clock pins in the shift mode
 ===========  ==========  ======================================================
 
-Both clocks come from one source, so every path between them is timed as a
-synchronous path. A path from clk to lite_clk or back has one core period,
-because every second clk edge meets a lite_clk edge.
+Both clocks come from one source, so the paths between them are timed as
+synchronous paths. A path from clk to lite_clk or back has one core period,
+because each second clk edge meets a lite_clk edge.
 
 =====  =====================  ===========  ===========  ===========
 Mode   Clocks                 test_mode    scan_enable  bist_enable
@@ -71,8 +71,8 @@ bist   1.111 ns and 2.222 ns  0            0            1
 In the slice's shift mode scan_enable is left free, so shift and capture
 are both timed at the test clock. The top's shift mode holds scan_enable at
 1 and times the shift paths only, since its capture paths are the
-functional ones, timed at the core clock in func. test_mode holds every
-SRAM disabled. In the bist mode the functional logic is held as in core
+functional ones, timed at the core clock in func. test_mode holds all
+SRAMs disabled. In the bist mode the functional logic is held as in core
 reset while March C- runs at the core clock. Each mode has its own constraint set, and the layout is
 timed on the union of the three.
 
@@ -153,7 +153,7 @@ hit-and-way register. The BIST collar is on the macro inputs only, and BIST
 compares read data from the registered S2 words, which is why all eight are
 registered and not only the four of the bank that was read.
 
-After ``rst_n``, or when ``bist_enable`` falls, the slice writes every way
+After ``rst_n``, or when ``bist_enable`` falls, the slice writes all ways
 invalid, all eight macros at once, in 256 cycles, and holds ``req_credit``
 back until then. A victim table of four segments, written by SET_VICTIM, is
 selected by ID bits [4:3] of CHECK and RELOCATE, so four victims can be in
@@ -195,7 +195,7 @@ top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top
 can send four requests every five cycles, 0.8 a cycle for one slice, against
 the sustained need of 0.375. Depth therefore sets only the burst that a
 slice absorbs while its bank or its response path is busy, and the
-sustained rate holds at every accepted depth.
+sustained rate holds at any accepted depth.
 
 Top units
 ---------
@@ -205,7 +205,7 @@ block, the top BIST status and the reset distribution.
 
 Host ports
   Input and output registers at the west pins. A commit tracking table of 32
-  entries of 38 bits (host tag, kind, segment and length) gives every commit
+  entries of 38 bits (host tag, kind, segment and length) gives each commit
   in flight a 5-bit ID and pairs the two beats of a DESTAGE.
 Request crossbar
   Hash, a two-entry queue for each stream (lookup, commit, cleaner) and
@@ -292,7 +292,7 @@ Live-byte table
   decrement queue and the diagnostic read to the sweep. After ``rst_n`` the
   table is written FREE in 2,048 cycles.
 Scanner
-  A sweep over idle cycles and every decrement's result keep a candidate
+  A sweep over idle cycles and the result of each decrement keep a candidate
   queue of eight sealed segments below LIVE_THRESHOLD and a queue of four
   free segments. A segment taken into the free queue is written OPEN with
   its cleaner flag set, so the sweep can never hand it out twice.
@@ -328,8 +328,8 @@ The interface specification leaves these points to the implementation:
   its elapsed time lies between GRACE and the wrap. GRACE must therefore
   stay well below 2^20 cycles. At the largest value the register takes the
   window is empty and no drained segment is ever freed.
-* A fence timeout returns every victim in cleaning to SEALED, drops its
-  outstanding CHECKs and counts every copy of the batch as a failed
+* A fence timeout returns all victims in cleaning to SEALED, drops its
+  outstanding CHECKs and counts each copy of the batch as a failed
   relocation. An error response to the completion-word write does the same,
   without ERROR.fence_timeout. The timeout counts from the cycle in which
   the fence is queued for the copy port.
@@ -380,7 +380,7 @@ Sustained load
 
 With addresses spread evenly the engine takes one lookup a cycle and one
 commit every two cycles. A DESTAGE takes two beats, SEAL reaches no slice,
-and every other request is one slice request.
+and any other request is one slice request.
 
 ==================================  ============  ==============================
 Resource                            Use a cycle   Arithmetic
@@ -411,14 +411,14 @@ victims as fit in a batch of 16 copies, and goes through the steps of the
 interface specification (section "Segments and cleaning"):
 
 #. SET_VICTIM to each slice, about 10 cycles until all four have answered.
-#. For every 16 summary entries, a summary read of 8 beats (one AXI4 round
+#. For each 16 summary entries, a summary read of 8 beats (one AXI4 round
    trip ``L``, then the beats) and 16 CHECKs, about ``L + 34`` cycles. Only
    16 entries may be in flight, so these steps follow each other.
-#. A copy descriptor for every live block, overlapped with the CHECKs.
+#. A copy descriptor for each live block, overlapped with the CHECKs.
 #. Batch end: the completion word is cleared (``L``), the fence is sent and
    completes in the copy engine (``2L`` assumed, a read and a write), and
    the poll that sees it returns (``L``).
-#. One RELOCATE a cycle for every copy and about 20 cycles of answers and
+#. One RELOCATE a cycle for each copy and about 20 cycles of answers and
    queues.
 
 So a round takes ``T = r·(L + 34) + 4L + c + 30`` cycles for ``r`` summary
@@ -463,10 +463,10 @@ sustained rate holds for WRITEs as long as segments empty completely through
 INVALIDATE, rewrites and evictions, because a sealed segment whose count
 reaches 0 is freed without a summary read, at the cost of one table update.
 Beyond that the free pool falls to RESERVE and WRITEs are answered NO_SPACE,
-while every other commit goes on. The testbench's pool-recycling run holds
+while all other commits go on. The testbench's pool-recycling run holds
 the pool within a small SEGMENT_LIMIT and reports the rates.
 
-The round is serial, so a slow fence delays every new victim, and the
+The round is serial, so a slow fence delays all new victims, and the
 capacity falls with ``L`` almost in proportion. If the capacity proves
 short, overlapping the summary reads of the next round with a batch's fence
 would remove about half of ``T`` at small live fractions.
@@ -488,7 +488,7 @@ and ``u_slice1``, the middle band is the spine with the top logic and the
 four top macros, and the south band holds ``u_slice2`` and ``u_slice3``. The
 two partitions of a band sit flush with the die's west and east edges with a
 channel of 10.044 um between them (10 um rounded up to whole sites, the limit
-being 12 um), and every partition abuts the spine. One partition master is
+being 12 um), and each partition abuts the spine. One partition master is
 placed four times so that its pin group always faces the spine:
 
 =========  ===========  ===========  =======================================
@@ -531,7 +531,7 @@ core height                       4 x 42 um + 3 gaps of 0.096 um =
                                   0.27 um = 168.48 um
 core width                        16,907 / 168.48 = 100.35 um, on whole
                                   sites 100.39 um
-margin                            four rows, 1.08 um on every side
+margin                            four rows, 1.08 um on each side
 partition outline                 102.55 x 170.64 um
 ================================  =====================================
 
@@ -671,7 +671,7 @@ less twice the track offset (12 nm) is a whole number of M5 pitches
 (48 nm). The channel therefore grows from 10.044 um one site at a time, six
 sites for the 102.708 um slice (two for the depth-8 slice of 93.528 um).
 The floorplan stops if it would pass 12 um. Rows are cut 2 um beside and
-1 um above and below every macro, and pieces narrower than 14 um are
+1 um above and below each macro, and pieces narrower than 14 um are
 dropped, since they would get no tap, so both channels carry only wires.
 
 The placed area is 4 x 9,130 + 9,708 + 8,178 = 54,406 um², 48% of the die.
@@ -766,7 +766,7 @@ insertion of 175 ps and 14 ps of skew at SS with extracted parasitics, and
 meets setup at SS by 141 ps and hold at FF by 9 ps. The top's figures are
 estimates. The cap of 600 ps matches the
 neighbouring engines of the DPU, so the margin of 150 ps is kept for the flat
-tree and is not spent on skew repair. The insertion delay of every sink falls
+tree and is not spent on skew repair. The insertion delay of each sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
 100 ps limit. The slice's port budget sets aside the whole 100 ps for skew
 between the levels, so the port paths close even at the limit. The top has
@@ -819,9 +819,9 @@ few um along the rails.
 The top's grid has M7 straps at 10.688 um across the whole die, which take
 the partitions' M6 pins through vias, and a mesh of M8 at 10 um and M9 at
 8 um under the bumps. Bumps of each rail stand on a 50 um grid, the two rails
-offset by half a pitch in both directions, so that every VSS bump sits
+offset by half a pitch in both directions, so that each VSS bump sits
 between four VDD bumps and the reverse. The combined 25 um pattern is
-centred on the die and every 16 um pad lies wholly inside it. On the die of
+centred on the die and each 16 um pad lies wholly inside it. On the die of
 215.78 x 527.58 um, as on the earlier 197.21 um one, this gives
 4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS bumps. Sign-off takes each bump as
 source points every 2 um along the M9 straps of its own net under its pad.
@@ -862,7 +862,7 @@ fixes 12 chains in each slice and 32 at the top, 80 scan ports, numbered as
 in the interface specification (section "Test and clock ports").
 
 The slice is sized for ``QUEUE_DEPTH`` = 16, the largest accepted depth, so
-every accepted depth fits. The count from the plan's registers agrees with
+any accepted depth fits. The count from the plan's registers agrees with
 the first synthesis within a few flops:
 
 ==============================================  =========  =========
@@ -955,11 +955,11 @@ simulator (``make bench`` and ``make bench-verilator``).
   INVALIDATE of its block.
 * The AXI4 slave holds a sparse DRAM and answers with random ready and
   latency, write data ahead of its address included. It checks burst form,
-  the completion-word write, that every address falls in the summary area
-  or is the completion word, and that every summary entry names the block
+  the completion-word write, that each address falls in the summary area
+  or is the completion word, and that each summary entry names the block
   placed at its offset.
 * The copy engine model completes copies in any order after a random delay
-  and writes a fence's sequence only after every earlier copy. It can be
+  and writes a fence's sequence only after all earlier copies. It can be
   slow, drop a fence, complete a fence after its timeout or leave a matching
   word in DRAM, and it checks that the word was cleared, with its response,
   before each fence.
@@ -974,8 +974,8 @@ cleaner copy counts as a location of the block only after the fence that
 covers it has completed, so an early relocation, a relocation of an
 abandoned batch or a reuse inside the grace period shows as a bad answer or
 bad data. The reference model (``lsc_ref_model``) holds the index with its
-pseudo-LRU bits, both append streams and the life of every segment and
-block. Where the order is free it accepts every allowed outcome and narrows
+pseudo-LRU bits, both append streams and the life of each segment and
+block. Where the order is free it accepts any allowed outcome and narrows
 to the one it saw.
 
 ===============  ==============================================================  ================
@@ -990,8 +990,8 @@ workload         1 lookup a cycle and 1 commit beat every 2 cycles with the     
 bist             March C- to ``bist_done`` (``FIGURE bist_cycles``), clean       BIST goal
                  macros pass, done held and dropped, initialisation and enable
                  again.
-bist_faults      stuck bits in four passes, every one of the 36 macros caught    DR9
-                 on its own bit of BIST_FAIL_LO or BIST_FAIL_HI
+bist_faults      stuck bits in four passes, each of the 36 macros caught on      DR9
+                 its own bit of BIST_FAIL_LO or BIST_FAIL_HI
 bist_midtraffic  ``bist_enable`` under traffic, then traffic from an empty       DR8
                  index
 resets           ``rst_n`` alone under traffic with a fence completing during    R2-5, R2-6
@@ -1064,14 +1064,14 @@ Two Murphi models were checked with rumur before the RTL of the cleaner and
 the slice: a message model (``model/lsc_protocol.m``) of the host, append
 engine, slice, cleaner, copy engine and completion word, and a pipeline
 model (``model/lsc_slice_pipeline.m``) that steps the slice from S0 to S4 one
-clock edge at a time. ``make model`` builds and runs every configuration
+clock edge at a time. ``make model`` builds and runs each configuration
 with a limit of 300 s each, outside CI. Every rule the specification adopted
 has a switch, and a run with the switch turned back must end in its named
 counterexample, or ``make model`` fails.
 
 The message model checks ownership (no two mappings share a location, none
-points into a FREE segment, every mapping is in its segment's summary, live
-counts equal mappings), data (every mapping whose data write is done holds
+points into a FREE segment, each mapping is in its segment's summary, live
+counts equal mappings), data (a mapping whose data write is done holds
 the latest version, a lookup answer in use still reads its block, a
 RELOCATE commits only onto a landed copy, a destaged mapping has its latest
 version in flash), order, and deadlock as a liveness property. The whole
@@ -1092,7 +1092,7 @@ block lengths, SEGMENT_LIMIT, timing, the clean flag, parity and AXI4 errors,
 the CSR enable and lite reset, more than one slice, and copies completing
 out of order. The pipeline model has one bank with two ways, one pseudo-LRU
 bit, one victim slot and three requests in flight, and checks in S3 that
-every request sees the table with all earlier writes applied. It leaves out
+each request sees the table with all earlier writes applied. It leaves out
 the queues and credits, four ways, the second bank, BIST and
 initialisation.
 
