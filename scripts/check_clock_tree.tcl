@@ -41,52 +41,82 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 }
 set_propagated_clock [all_clocks]
 
+# HARDENED BLOCKS
+# A block's clock pin stands for its own registers: its timing view carries
+# no tree, so the earliest and latest arrivals that the block's own check
+# found behind each clock port, in the folder that BLOCK_LATENCY gives, are
+# added to the arrival at the pin.
+set block_latency {}
+set result_file clock_$::env(MODE)_$::env(CORNER).txt
+foreach {master folder} [expr {[info exists ::env(BLOCK_LATENCY)] ? $::env(BLOCK_LATENCY) : {}}] {
+  set file $folder/$result_file
+  if {![file exists $file]} {
+    lappend faults "no clock latency of $master for this mode and corner"
+    continue
+  }
+  set stream [open $file]
+  foreach {port early late} [read $stream] {
+    dict set block_latency $master $port [list $early $late]
+  }
+  close $stream
+}
+set block_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $block_latency $master]} continue
+  dict for {port latency} [dict get $block_latency $master] {
+    dict set block_pins [$inst getName]/$port $latency
+  }
+}
+
 # LATENCY AND SKEW
-# The early and late derates stay on, so the latest arrival carries the
-# late derate and the skew holds the spread between the two.
-sta::redirect_string_begin
-report_clock_latency -include_internal_latency -digits 1
-set report [sta::redirect_string_end]
-set clock ""
-set edges ""
+# Every clock rises at time 0 in every mode, so the rising arrival at a
+# register's clock pin is its insertion delay. The early and late derates
+# stay on: the latest arrival carries the late derate and the skew holds
+# the spread between the two.
 set results {}
-foreach line [split $report \n] {
-  if {[regexp {^Clock (\S+)} $line -> clock]} continue
-  if {[regexp {^(rise|fall) -> (rise|fall)} $line edges]} continue
-  if {[regexp {^( *)(-?[0-9.]+) +network latency (\S+)$} $line -> indent value pin]} {
-    set [expr {[string length $indent] < 4 ? "early_pin" : "late_pin"}] $pin
-  } elseif {[regexp {^ *(-?[0-9.]+) +(-?[0-9.]+) latency$} $line -> early late]} {
-    dict set results $clock $edges [list $early $late $early_pin $late_pin]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {[dict exists $block_pins $name]} {
+    lassign [dict get $block_pins $name] inside_early inside_late
+    set early [expr {$early + $inside_early}]
+    set late [expr {$late + $inside_late}]
+    set name "$name (inside)"
+  }
+  foreach clock [get_property $pin clocks] {
+    set clock [get_full_name $clock]
+    if {![dict exists $results $clock] || $late > [dict get $results $clock late]} {
+      dict set results $clock late $late
+      dict set results $clock late_pin $name
+    }
+    if {![dict exists $results $clock early] || $early < [dict get $results $clock early]} {
+      dict set results $clock early $early
+      dict set results $clock early_pin $name
+    }
   }
 }
 if {![dict size $results]} {
-  lappend faults "no clock latency was reported"
+  lappend faults "no register clock pin has a clock"
 }
 
-# Skew is taken within one edge of the clock, the insertion over both.
-dict for {clock sections} $results {
-  set worst_late -1
-  set worst_skew -1
-  dict for {edges section} $sections {
-    lassign $section early late early_pin late_pin
-    if {$late > $worst_late} {
-      set worst_late $late
-      set late_text "$late_pin $edges"
-    }
-    if {$late - $early > $worst_skew} {
-      set worst_skew [expr {$late - $early}]
-      set skew_text "$early_pin to $late_pin $edges"
-    }
-  }
+set stream [open $::env(OUT)/$result_file w]
+dict for {clock result} $results {
+  set late [dict get $result late]
+  set early [dict get $result early]
+  set skew [expr {$late - $early}]
+  puts $stream [list [get_full_name [get_property [get_clocks $clock] sources]] $early $late]
   puts [format "CLOCK %s %s insertion %.1f ps (limit 600) at %s, skew %.1f ps (limit 100) from %s, %s" \
-    $label $clock $worst_late $late_text $worst_skew $skew_text $parasitics]
-  if {$worst_late > 600.0} {
-    lappend faults [format "%s insertion %.1f ps is over 600" $clock $worst_late]
+    $label $clock $late [dict get $result late_pin] $skew [dict get $result early_pin] $parasitics]
+  if {$late > 600.0} {
+    lappend faults [format "%s insertion %.1f ps is over 600" $clock $late]
   }
-  if {$worst_skew > 100.0} {
-    lappend faults [format "%s skew %.1f ps is over 100" $clock $worst_skew]
+  if {$skew > 100.0} {
+    lappend faults [format "%s skew %.1f ps is over 100" $clock $skew]
   }
 }
+close $stream
 
 # VERDICT
 verdict "CLOCK CHECK" {} [lmap fault $faults {string cat "$label " $fault}]

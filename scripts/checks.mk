@@ -154,8 +154,9 @@ define target_items
 	  > $(3)/$(firstword $(2)).log 2>&1,$(3)/$(firstword $(2)).log,note|TARGETS)
 endef
 
-# $(call clock_items,LEVEL,DB,OUT,EXTRA_LIBS_SS,EXTRA_LIBS_FF): one session a
-# mode and corner; every session runs, and any one fails the item.
+# $(call clock_items,LEVEL,DB,OUT,EXTRA_LIBS_SS,EXTRA_LIBS_FF,BLOCKS): one
+# session a mode and corner; every session runs, and any one fails the
+# item. BLOCKS pairs each hardened block with the folder of its own check.
 define clock_items
 	@mkdir -p $(3)
 	@echo "clock tree: $(2)"
@@ -163,7 +164,7 @@ define clock_items
 	  for corner in $(CLOCK_CORNERS); do \
 	    if [ $$corner = SS ]; then libs='$(clock_libs_SS) $(4)'; else libs='$(clock_libs_FF) $(5)'; fi; \
 	    log=$(3)/clock_$${mode}_$$corner.log; \
-	    DB=$(2) SPEF=$(basename $(2)).spef MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	    DB=$(2) SPEF=$(basename $(2)).spef MODE=$$mode CORNER=$$corner LIBS="$$libs" OUT=$(3) BLOCK_LATENCY='$(6)' \
 	      SDC=$(ROOT)/constraints/$(1)/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(LAYOUT_TCL) $(ROOT)/scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^(CLOCK [a-z]+ [A-Z]+ |FAULT|Error)' $$log || true; \
@@ -207,12 +208,12 @@ targets-slice-layers:
 targets-slice-clock:
 	$(call clock_items,lsc_index_slice,$(SLICE_CLOCK_DB),$(TARGETS_SLICE))
 
-# The top's SLVT share also counts the slices' cells, from the slice's own
-# latest database.
+# The top's SLVT share and clock latency also count the slices' cells and
+# registers, from the slice's own latest database.
 .PHONY: targets-top-cells targets-top-outline targets-top-layers targets-top-clock
 targets-top:
 	@$(call need_db,$(TOP_DB),placed top)
-	@$(call targets_check,targets-slice-cells targets-top-cells targets-top-outline targets-top-layers targets-top-clock)
+	@$(call targets_check,targets-slice-cells targets-slice-clock $(addprefix targets-top-,cells outline layers clock))
 
 targets-top-cells:
 	$(call target_items,$(TOP_DB),slvt,$(TARGETS_TOP),BLOCK_CELLS=$(TARGETS_SLICE)/cells.txt)
@@ -226,15 +227,18 @@ targets-top-layers:
 targets-top-clock:
 	$(call clock_items,hadleigh_lsc,$(TOP_CLOCK_DB),$(TARGETS_TOP),\
 		$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib,\
-		$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_fast.lib)
+		$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_fast.lib,lsc_index_slice $(TARGETS_SLICE))
 
-# The SLVT case must fail the slice's cell count, and the outline case the
-# top's pins and channels.
+# The SLVT case must fail the slice's cell count, the detailed placement
+# the clock tree item, and the outline case the top's pins and channels.
 targets-bad-slice:
 	@$(call need_db,$(SLICE_DB),placed slice)
 	! $(MAKE) --no-print-directory targets-slice-cells THREADS=$(CHECK_THREADS) TARGETS_CASE=$(ROOT)/tests/cases/targets_slvt_slice.tcl \
 	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
 	@grep -q '^FAULT: SLVT share' $(CHECKS)/targets/bad_slice/slvt.log
+	! $(MAKE) --no-print-directory targets-slice-clock THREADS=$(CHECK_THREADS) SLICE_CLOCK_DB=$(SLICE_PLACED_DB) \
+	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
+	@grep -q 'N/A: no clock tree' $(CHECKS)/targets/bad_slice/clock_func_SS.log
 
 targets-bad-top:
 	@$(call need_db,$(TOP_DB),placed top)
