@@ -163,7 +163,7 @@ define clock_items
 	@failed=0; for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    if [ $$corner = SS ]; then libs='$(clock_libs_SS) $(4)'; else libs='$(clock_libs_FF) $(5)'; fi; \
-	    log=$(3)/clock_$${mode}_$$corner.log; \
+	    log=$(3)/clock_$${mode}_$$corner.log; rm -f $(3)/clock_$${mode}_$$corner.txt; \
 	    DB=$(2) SPEF=$(basename $(2)).spef MODE=$$mode CORNER=$$corner LIBS="$$libs" OUT=$(3) BLOCK_LATENCY='$(6)' \
 	      SDC=$(ROOT)/constraints/$(1)/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(LAYOUT_TCL) $(ROOT)/scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
