@@ -31,9 +31,19 @@ if {$direct > 16 || $sinks > 64} {
 
 # TIMING
 read_sdc $::env(SDC)
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics [file tail $::env(SPEF)]
+} elseif {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set parasitics "extracted from the wires"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -8,8 +8,10 @@ CHECK_TARGETS := scan-slice scan-top scan-bad-slice xcheck xcheck-bad \
 	targets-slice targets-top targets-bad-slice targets-bad-top
 .PHONY: $(CHECK_TARGETS)
 
-# The furthest of a level's stages that has a database.
-latest_db = $(lastword $(wildcard $(addprefix $($(1)_DIR)/,$(2))))
+# The newest of a level's databases among the stages given. While a stage
+# is being rerun, the later stages' databases are older than its own and
+# describe an earlier layout.
+latest_db = $(if $(wildcard $(addprefix $($(1)_DIR)/,$(2))),$(firstword $(shell ls -t $(wildcard $(addprefix $($(1)_DIR)/,$(2))))))
 PLACED_STAGES := 3_place_dp.odb 4_cts.odb 5_route.odb 6_final.odb
 TREE_STAGES   := 4_cts.odb 5_route.odb 6_final.odb
 ROUTED_STAGES := 5_route.odb 6_final.odb
