@@ -100,7 +100,8 @@ Runs
      - R2-5, R2-6, reset rules
    * - csr
      - Every register's reset value, widths, clamping, byte strobes,
-       unmapped addresses, the three write orders, counters, diagnostic
+       unmapped addresses, the three write orders, a write and a read in
+       flight together, counters, diagnostic
        reads against the model, no handshake before enable and held
        requests taken after it, a summary base written while enabled taking
        effect only at a later enable (after a core reset, so that no summary
@@ -170,8 +171,6 @@ Not covered
 - The specification gives no cleaning capacity, so the second DR6 run at
   the capacity limit has no figure to meet. The workload prints its NO_SPACE
   answers instead.
-- A lite read and write in flight together are not offered, because the
-  AXI4-Lite master makes one access at a time.
 - Tags are unique among outstanding requests. Answers to repeated tags are
   not exercised.
 - Only write responses carry an AXI4 error. An error on read data is not

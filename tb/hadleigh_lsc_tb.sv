@@ -1173,6 +1173,19 @@ module hadleigh_lsc_tb;
     csr_expect(REG_DIAG_SEGMENT, 32'h00D, "DIAG_SEGMENT width");
     csr_write(REG_ID, 0);
     csr_expect(REG_ID, 32'h484C5343, "ID after a write");
+
+    // a write and a read in flight together
+    begin
+      logic [31:0] id;
+      fork
+        lite.write(REG_FENCE_TIMEOUT, 32'h0000_4321);
+        lite.read(REG_ID, id);
+      join
+      shadow[REG_FENCE_TIMEOUT] = 32'h0000_4321;
+      if (id != 32'h484C5343)
+        fail($sformatf("ID read beside a write gave %h", id));
+      csr_expect(REG_FENCE_TIMEOUT, 32'h0000_4321, "FENCE_TIMEOUT written beside a read");
+    end
     csr_write(REG_FREE_COUNT, 0);
     csr_write(REG_ERROR, 32'hFFFF_FFFF);
     csr_expect(REG_ERROR, 0, "ERROR after writing ones");
