@@ -14,3 +14,12 @@ slice-route-abut,2026-12-21,lsc_index_slice,detailed route,0.093,0.000,0.015,0,6
 slice-route-gap1,2026-12-21,lsc_index_slice,detailed route,0.085,0.000,0.015,0,6,,f6283f3,SRAMs one M4 track (48 nm) apart; figures at global route from the flow; 6 M4 spacing violations between the SRAM obstructions
 slice-final-1,2026-12-21,lsc_index_slice,final,0.156,0.000,0.012,0,0,9348.1,f6283f3,SRAMs two M4 tracks apart; core 100.39 x 168.48 um; sign-off SS setup and FF hold with extracted parasitics; clock 165 ps mean at SS and 22 ps skew; IR not run (bench fails); flow estimate 0.47% at TT with 20% activity
 slice-final-2,2026-12-21,lsc_index_slice,final,0.141,0.000,0.009,0,0,9346.4,ea57bd4,M5 straps at 2.7 um; sign-off FAIL on bench coverage mutants gatesim power ir only; clock 175 ps mean at SS and 14 ps skew; 277 hold buffers; SLVT 0.3% of cells; IR not run; flow estimate 0.18% VDD and 0.17% VSS
+own-scan-slice-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make scan-slice on 4_cts.odb: PASS; 12 chains (SLICE_CHAINS 12); 5549 of 5549 scan flops on chains; longest 463 flops (limit 600; planned 500); 6 chains inverted; 96 random bits matched at every scan_out at its traced length and polarity
+own-scan-top-1,2026-12-21,hadleigh_lsc,detailed placement,,,,,,,ebe3d56,make scan-top on 3_place_dp.odb with the slices' 4_cts netlists: FAIL; 60 scan ports and 12 own chains against TOP_CHAINS 32; longest 1313 flops over 600; shift passed on all 60 chains; database synthesized before 52e20a3
+own-scan-bad-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make scan-bad-slice: all three cases refused; cut SI (trace stops after 275 flops; scan_out[1] unknown); swapped SI (scan_in[0] reaches scan_out[11] with 744 flops); open SE (trace passes; scan_out[0] unknown)
+own-xcheck-1,2026-12-21,hadleigh_lsc,RTL,,,,,,,ebe3d56,make xcheck on the committed RTL: PASS; 17 control outputs known in each of 2200 cycles after 8 cycles of both resets from X
+own-xcheck-bad-1,2026-12-21,hadleigh_lsc,RTL,,,,,,,ebe3d56,make xcheck-bad: refused; m_axi_awvalid without its reset unknown in 2199 of 2200 cycles
+own-targets-slice-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make targets-slice: PASS; utilization 55.2% on 3_place_dp (54 +- 3); SLVT 71 of 22256 cells (0.3%); signal M1 to M6 and supply to M6 on 5_route; insertion 228.6 ps SS and 134.3 ps FF with skew 61.1 and 42.1 ps in func shift and bist (4_cts; placement estimate)
+own-targets-top-1,2026-12-21,hadleigh_lsc,clock tree,,,,,,,ebe3d56,make targets-top on 4_cts.odb: FAIL on routing layers (not routed); SLVT 2.7% (1.3% with the slices); channels 10.260 um; 1.080 um to the spine rows; every port on its edge; clk insertion 420.6 ps and skew 95.0 ps at SS with the slices' own latency; lite_clk 377.9 and 47.5 ps (placement estimate)
+own-targets-bad-slice-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make targets-bad-slice: refused; SLVT case 40.2%; clock tree of 3_place_dp N/A in all three modes at SS and FF
+own-targets-bad-top-1,2026-12-21,hadleigh_lsc,clock tree,,,,,,,ebe3d56,make targets-bad-top: refused; north channel 12.260 um; clk 20.000 um from the spine's middle
