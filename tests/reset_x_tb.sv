@@ -51,52 +51,31 @@ module reset_x_tb;
   logic [39:0]       m_axi_awaddr, m_axi_araddr;
   logic [7:0]        m_axi_awlen, m_axi_arlen;
   logic [2:0]        m_axi_awsize, m_axi_arsize;
-  logic [1:0]        m_axi_awburst, m_axi_arburst;
+  logic [1:0]        m_axi_awburst, m_axi_arburst, s_axil_bresp, s_axil_rresp;
   logic [127:0]      m_axi_wdata;
   logic [15:0]       m_axi_wstrb;
   logic              m_axi_wlast;
   logic [95:0]       copy_desc;
-  logic [1:0]        s_axil_bresp, s_axil_rresp;
   logic [31:0]       s_axil_rdata;
   logic [SCAN_W-1:0] scan_out;
 
+  // INPUTS
   // Every request input is idle and every ready input low.
-  hadleigh_lsc dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .lite_clk         (lite_clk),
-    .lite_rst_n       (lite_rst_n),
-    .lookup_req_valid (1'b0),
-    .lookup_req_data  ('0),
-    .lookup_req_tag   ('0),
-    .commit_req_valid (1'b0),
-    .commit_req_data  ('0),
-    .commit_req_tag   ('0),
-    .m_axi_awready    (1'b0),
-    .m_axi_wready     (1'b0),
-    .m_axi_bvalid     (1'b0),
-    .m_axi_bresp      ('0),
-    .m_axi_arready    (1'b0),
-    .m_axi_rvalid     (1'b0),
-    .m_axi_rdata      ('0),
-    .m_axi_rresp      ('0),
-    .m_axi_rlast      (1'b0),
-    .copy_ready       (1'b0),
-    .s_axil_awvalid   (1'b0),
-    .s_axil_awaddr    ('0),
-    .s_axil_wvalid    (1'b0),
-    .s_axil_wdata     ('0),
-    .s_axil_wstrb     ('0),
-    .s_axil_bready    (1'b0),
-    .s_axil_arvalid   (1'b0),
-    .s_axil_araddr    ('0),
-    .s_axil_rready    (1'b0),
-    .test_mode        (1'b0),
-    .scan_enable      (1'b0),
-    .scan_in          ('0),
-    .bist_enable      (1'b0),
-    .*
-  );
+  logic              lookup_req_valid = 1'b0, commit_req_valid = 1'b0, copy_ready = 1'b0;
+  logic [63:0]       lookup_req_data = '0, commit_req_data = '0;
+  logic [15:0]       lookup_req_tag = '0, commit_req_tag = '0, s_axil_awaddr = '0, s_axil_araddr = '0;
+  logic              m_axi_awready = 1'b0, m_axi_wready = 1'b0, m_axi_arready = 1'b0;
+  logic              m_axi_bvalid = 1'b0, m_axi_rvalid = 1'b0, m_axi_rlast = 1'b0;
+  logic [1:0]        m_axi_bresp = '0, m_axi_rresp = '0;
+  logic [127:0]      m_axi_rdata = '0;
+  logic              s_axil_awvalid = 1'b0, s_axil_wvalid = 1'b0, s_axil_arvalid = 1'b0;
+  logic              s_axil_bready = 1'b0, s_axil_rready = 1'b0;
+  logic [31:0]       s_axil_wdata = '0;
+  logic [3:0]        s_axil_wstrb = '0;
+  logic              test_mode = 1'b0, scan_enable = 1'b0, bist_enable = 1'b0;
+  logic [SCAN_W-1:0] scan_in = '0;
+
+  hadleigh_lsc dut (.*);
 
   // RESET AND CHECK
   // Outputs are sampled at each falling edge of clk, which falls between
