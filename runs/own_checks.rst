@@ -74,7 +74,8 @@ table's 2,048 cycles of initialisation: both request readies, both answer
 valids, the AXI4 valids and readies, ``copy_valid``, the AXI4-Lite readies
 and valids, ``bist_done`` and ``bist_fail``. Any unknown value fails.
 
-The committed RTL of ebe3d56 passed::
+The committed RTL of ebe3d56 passed, and passed again with the bench of
+3a47466, which connects the top by name::
 
   XCHECK PASSED: 17 control outputs known in each of 2200 cycles after reset
 
