@@ -216,10 +216,8 @@ bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
               name the failing macros, over AXI4-Lite.
 ============  ====================================================================
 
-The number of top chains is still open. The top's first synthesis has
-14,770 flops, about 30 chains at 500 a chain, so both scan buses will grow
-from 60 to about 78 bits (design plan, section "Scan"). The numbering of the
-slices' chains moves up with them.
+The top has 32 chains because its 14,770 flops need at least 30 at the
+planned 500 a chain (design plan, section "Scan").
 
 While ``bist_enable`` is high the block behaves as in core reset. It drops
 any traffic in flight, so raising it in the field is a core reset for the

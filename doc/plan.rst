@@ -713,9 +713,9 @@ Edge               Pins   Ports                                       Span
 =================  =====  ==========================================  ========
 west               328    lookup 163, commit 163, clk and rst_n       63 um
 east               492    AXI4 master 394, copy descriptors 98        94.5 um
-south              241    AXI4-Lite 114, lite_clk and lite_rst_n,     46.3 um
-                          test 125 (scan 120)
-total              1,061
+south              281    AXI4-Lite 114, lite_clk and lite_rst_n,     54 um
+                          test 165 (scan 160)
+total              1,101
 partition edge     218    requests 82, responses 98, clk and rst_n,   41.7 um
                           test 36
 =================  =====  ==========================================  ========
@@ -913,13 +913,14 @@ Our count from the plan's registers came to about 9,300. Most of the
 difference is in the cleaner and the summary stage, whose buffers the plan
 did not size.
 
-Over 12 chains that is about 1,230 flops a chain, twice the limit. The
-stitch in top-place-3 keeps each chain within one clock and so made 11
-chains of 1,313 flops on ``clk`` and one of 327 on ``lite_clk``. At 500 a
-chain the top needs 30 chains (29 on clk and one for the lite-side CSR
-flops), and at least 26 at the limit of 600. That widens ``scan_in`` and
-``scan_out`` from 60 to 78 (or 74) and changes the chain numbering in the
-interface specification, which is a change at the block's test ports.
+The first top databases had the RTL's original 12 chains, about 1,230
+flops a chain, twice the limit. The stitch in top-place-3 keeps each chain
+within one clock and so made 11 chains of 1,313 flops on ``clk`` and one of
+327 on ``lite_clk``. At 500 a chain the top needs 30 chains (29 on clk and
+one for the lite-side CSR flops), and at least 26 at the limit of 600. The
+RTL now gives the top 32 chains, which leaves 31 chains of about 466 flops
+on ``clk`` and one of 327 on ``lite_clk`` *(est.)* until the top is
+synthesized and stitched again. The scan buses are 80 bits wide.
 
 Memory BIST
 ~~~~~~~~~~~
