@@ -1186,8 +1186,10 @@ Estimates
 Estimate                                            Replaced by
 ==================================================  ===================================
 SRAM timing (typical view, 10% derate)              none available, kept as estimate
-S2 margin, crossbar wire, credit loop               first placed and routed timing
-clock insertion and skew budgets                    first clock tree
+crossbar wire and arms, top clock insertion and     first routed top
+flat skew
+top chain lengths at 32 chains                      top synthesis and stitch from the
+                                                    current RTL
 slice power at 20% activity, top logic power        workload activity and power report
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
