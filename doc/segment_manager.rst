@@ -120,6 +120,11 @@ These are the decisions that the interface specification leaves open.
   BAD_REQUEST, and the sweep cannot hand a segment out twice.
 * The final count of a closed segment is added to the entry, not written
   over it, so a decrement that reaches the table first is kept.
+* A SEAL is answered in the host stream when it names the open segment, the
+  closing one or one on the list that waits for its summary write. A second
+  SEAL of a segment found there is answered BAD_REQUEST, because the stream
+  keeps a sealed flag for each of them. Only a SEAL that is being served
+  can mark a listed segment sealed.
 * The age is stamped when a SEALED or CLEANING count reaches 0, and again
   when a finished victim is at 0. The grace period runs from the stamp. The
   sweep never frees a segment that a victim slot still holds.

@@ -97,12 +97,14 @@ module lsc_append
   logic               seal_valid;
   logic [SEG_W-1:0]   seal_seg;
   logic               seal_done;
+  logic               seal_found;
   logic               seal_hit;
   logic [1:0]         stream_op_valid;
   logic [1:0]         stream_op_ready;
   table_op_t          stream_op [2];
   logic [1:0]         stream_idle;
   logic               unused_seal_done;
+  logic               unused_seal_found;
   logic               unused_seal_hit;
 
   assign alloc_req_ready = host_ready && enable;
@@ -162,6 +164,7 @@ module lsc_append
     .seal_valid    (seal_valid),
     .seal_seg      (seal_seg),
     .seal_done     (seal_done),
+    .seal_found    (seal_found),
     .seal_hit      (seal_hit),
     .sum_valid     (sum_valid[0]),
     .sum_ready     (sum_ready[0]),
@@ -205,6 +208,7 @@ module lsc_append
     .seal_valid    (1'b0),
     .seal_seg      ('0),
     .seal_done     (unused_seal_done),
+    .seal_found    (unused_seal_found),
     .seal_hit      (unused_seal_hit),
     .sum_valid     (sum_valid[1]),
     .sum_ready     (sum_ready[1]),
@@ -298,7 +302,7 @@ module lsc_append
           end
         end
         SEAL_LOCAL: begin
-          if (seal_done && seal_hit) begin
+          if (seal_done && seal_found) begin
             seal_rsp_valid <= 1'b1;
             seal_state <= SEAL_IDLE;
           end
@@ -326,7 +330,7 @@ module lsc_append
       seal_seg <= seal_req_seg;
     end
     if (seal_state == SEAL_LOCAL) begin
-      seal_rsp_ok <= 1'b1;
+      seal_rsp_ok <= seal_hit;
     end
     else if (seal_state == SEAL_TABLE) begin
       seal_rsp_ok <= result.ok;

@@ -44,7 +44,8 @@ module lsc_append_stream
   input  logic               seal_valid,
   input  logic [SEG_W-1:0]   seal_seg,
   output logic               seal_done,
-  output logic               seal_hit,        // answered here; low: ask the table
+  output logic               seal_found,      // answered here; low: ask the table
+  output logic               seal_hit,        // found here and not yet sealed
 
   // SUMMARY STAGING
   output logic               sum_valid,
@@ -153,27 +154,33 @@ module lsc_append_stream
   assign c_succ_d = c_succ || (done_closing && done_success);
 
   // SEAL
+  // A segment that is already sealed is found here but answered BAD_REQUEST.
   logic               seal_open;
+  logic               seal_closing_match;
   logic               seal_closing;
+  logic               seal_pending_match;
   logic               seal_pending;
   logic [1:0]         seal_slot;
   logic               seal_close;
 
   always_comb begin
-    seal_pending = 1'b0;
+    seal_pending_match = 1'b0;
     seal_slot = '0;
     for (int i = 0; i < PEND; i++) begin
       if ((3'(2'(i) - p_head) < p_count) && (p_seg[i] == seal_seg)) begin
-        seal_pending = 1'b1;
+        seal_pending_match = 1'b1;
         seal_slot = 2'(i);
       end
     end
   end
 
   assign seal_open = !CLEANER && seal_valid && o_valid && (seal_seg == o_seg);
-  assign seal_closing = !CLEANER && seal_valid && c_valid && (seal_seg == c_seg);
+  assign seal_closing_match = !CLEANER && seal_valid && c_valid && (seal_seg == c_seg);
+  assign seal_closing = seal_closing_match && !c_sealed;
+  assign seal_pending = !CLEANER && seal_valid && seal_pending_match && !p_sealed[seal_slot];
   assign seal_close = seal_open && !c_valid && sum_ready;
   assign seal_done = !CLEANER && seal_valid && (!seal_open || seal_close);
+  assign seal_found = seal_open || seal_closing_match || (!CLEANER && seal_valid && seal_pending_match);
   assign seal_hit = seal_open || seal_closing || seal_pending;
 
   // ALLOCATION
@@ -330,7 +337,7 @@ module lsc_append_stream
         c_written <= 1'b1;
       end
 
-      if (seal_valid && seal_pending) begin
+      if (seal_pending) begin
         p_sealed[seal_slot] <= 1'b1;
       end
 
