@@ -921,6 +921,8 @@ module lsc_cleaner
     if (rst) begin
       for (int k = 0; k < SLOTS; k++) begin
         s_state[k] <= SLOT_FREE;
+        s_beats_out[k] <= '0;
+        s_batch[k] <= '0;
       end
       s_failed <= '0;
     end
