@@ -140,6 +140,12 @@ These are the decisions that the interface specification leaves open.
   outstanding CHECKs and counts every copy of the batch as a failed
   relocation. An error response to the completion-word write does the same
   without ``ev_fence_timeout``.
+* A cleaner segment with copies that no completed fence covers yet is
+  written to the table OPEN and waits on the list of its stream. Every
+  completed fence covers all copies allocated before it, and the waiting
+  segments then get their SEALED operation. While such a segment waits and
+  no batch holds a copy, the cleaner ends a batch without copies, so that a
+  fence is sent for it.
 * The fence timeout counts from the cycle in which the fence is queued for
   the copy port.
 * An error response to a summary write only pulses ``ev_axi_error``. The

@@ -50,6 +50,8 @@ module lsc_append
   output logic [SEG_W-1:0]   clean_rsp_seg,
   output logic [OFF_W-1:0]   clean_rsp_off,
 
+  input  logic               fence_done,      // every copy so far is covered by a completed fence
+  output logic               cover_wanted,
   input  logic               reloc_valid,
   input  logic [SEG_W-1:0]   reloc_seg,
   input  logic               reloc_success,
@@ -103,6 +105,7 @@ module lsc_append
   logic [1:0]         stream_op_ready;
   table_op_t          stream_op [2];
   logic [1:0]         stream_idle;
+  logic               unused_cover_wanted;
   logic               unused_seal_done;
   logic               unused_seal_found;
   logic               unused_seal_hit;
@@ -150,6 +153,7 @@ module lsc_append
     .free_want     (host_free_want),
     .free_grant    (host_free_grant),
     .free_seg      (free_seg),
+    .fence_cover   (1'b0),
     .done_valid    (done_valid),
     .done_seg      (done_seg),
     .done_success  (done_success),
@@ -173,6 +177,7 @@ module lsc_append
     .op_valid      (stream_op_valid[0]),
     .op_ready      (stream_op_ready[0]),
     .op            (stream_op[0]),
+    .cover_wanted  (unused_cover_wanted),
     .idle          (stream_idle[0])
   );
 
@@ -194,6 +199,7 @@ module lsc_append
     .free_want     (clean_free_want),
     .free_grant    (clean_free_grant),
     .free_seg      (free_seg),
+    .fence_cover   (fence_done),
     .done_valid    (reloc_valid),
     .done_seg      (reloc_seg),
     .done_success  (reloc_success),
@@ -217,6 +223,7 @@ module lsc_append
     .op_valid      (stream_op_valid[1]),
     .op_ready      (stream_op_ready[1]),
     .op            (stream_op[1]),
+    .cover_wanted  (cover_wanted),
     .idle          (stream_idle[1])
   );
 

@@ -25,6 +25,9 @@ module lsc_append_stream
   input  logic               free_grant,
   input  logic [SEG_W-1:0]   free_seg,
 
+  // FENCE COVER, cleaner only: every block allocated so far has been copied
+  input  logic               fence_cover,
+
   // OUTCOMES OF ALLOCATED BLOCKS
   input  logic               done_valid,
   input  logic [SEG_W-1:0]   done_seg,
@@ -58,6 +61,7 @@ module lsc_append_stream
   input  logic               op_ready,
   output table_op_t          op,
 
+  output logic               cover_wanted,    // cleaner: a closed segment waits for a fence
   output logic               idle
 );
 
@@ -109,13 +113,14 @@ module lsc_append_stream
   logic [10:0]        o_count;
   logic               o_succ;
   logic [8:0]         o_out;
+  logic               o_uncovered;     // cleaner: copies not yet covered by a fence
   logic               c_valid;
   logic [SEG_W-1:0]   c_seg;
   logic [8:0]         c_ent;
   logic [10:0]        c_count;
   logic               c_succ;
   logic [8:0]         c_out;
-  logic               c_sealed;
+  logic               c_sealed;        // cleaner: covered by a fence
   logic               c_written;
 
   assign open_valid = o_valid;
@@ -237,17 +242,22 @@ module lsc_append_stream
   logic         event_closing;
   logic         pend_push;
 
-  assign c_sealed_now = c_sealed || seal_closing;
-  assign seal_cond = CLEANER || c_sealed_now || !c_succ_d;
-  assign retire_cond = c_valid && (c_out == 9'd0) && (c_written || (p_count != 3'(PEND)));
-  assign retire = retire_cond && op_ready;
-  assign pend_push = retire && !c_written;
+  // A cleaner segment whose last copies were abandoned waits in the list until a later
+  // fence covers them, so that no late copy can land in it once it is freed.
+  logic         need_list;
 
-  assign head_sealed = p_sealed[p_head] || (seal_pending && (seal_slot == p_head));
-  assign head_cond = CLEANER || head_sealed || !p_succ[p_head];
+  assign c_sealed_now = c_sealed || seal_closing || (CLEANER && fence_cover);
+  assign seal_cond = CLEANER ? c_sealed_now : (c_sealed_now || !c_succ_d);
+  assign need_list = !c_written || (CLEANER && !seal_cond);
+  assign retire_cond = c_valid && (c_out == 9'd0) && (!need_list || (p_count != 3'(PEND)));
+  assign retire = retire_cond && op_ready;
+  assign pend_push = retire && need_list;
+
+  assign head_sealed = p_sealed[p_head] || (seal_pending && (seal_slot == p_head)) || (CLEANER && fence_cover);
+  assign head_cond = CLEANER ? head_sealed : (head_sealed || !p_succ[p_head]);
   assign event_ready = (written_count != 3'd0) && (p_count != 3'd0);
   assign event_op = event_ready && head_cond && !retire_cond;
-  assign event_pop = (event_op && op_ready) || (event_ready && !head_cond);
+  assign event_pop = (event_op && op_ready) || (!CLEANER && event_ready && !head_cond);
   assign event_closing = (written_count != 3'd0) && (p_count == 3'd0) && c_valid && !c_written && !retire;
 
   always_comb begin
@@ -297,11 +307,15 @@ module lsc_append_stream
       c_count <= c_count_d;
       c_out <= c_out_d;
       c_succ <= c_succ_d;
-      if (seal_closing) begin
+      if (seal_closing || (CLEANER && fence_cover)) begin
         c_sealed <= 1'b1;
+      end
+      if (CLEANER && fence_cover) begin
+        o_uncovered <= 1'b0;
       end
 
       if (grant) begin
+        o_uncovered <= CLEANER;
         o_off <= end_off;
         o_ent <= o_ent + 9'd1;
         o_out <= o_out_d + 9'd1;
@@ -314,7 +328,7 @@ module lsc_append_stream
         c_count <= o_count_d;
         c_succ <= o_succ_d;
         c_out <= o_out_d;
-        c_sealed <= seal_close;
+        c_sealed <= CLEANER ? (!o_uncovered || fence_cover) : seal_close;
         c_written <= 1'b0;
         o_valid <= 1'b0;
       end
@@ -327,6 +341,7 @@ module lsc_append_stream
         o_count <= '0;
         o_succ <= 1'b0;
         o_out <= '0;
+        o_uncovered <= 1'b0;
       end
 
       if (retire) begin
@@ -340,6 +355,9 @@ module lsc_append_stream
       if (seal_pending) begin
         p_sealed[seal_slot] <= 1'b1;
       end
+      if (CLEANER && fence_cover) begin
+        p_sealed <= '1;
+      end
 
       if (pend_push) begin
         p_seg[p_tail] <= c_seg;
@@ -351,7 +369,8 @@ module lsc_append_stream
         p_head <= p_head + 2'd1;
       end
       p_count <= p_count + 3'(pend_push) - 3'(event_pop);
-      written_count <= written_count + 3'(sum_written) - 3'(event_pop || event_closing);
+      // A written cleaner segment that still waits for its fence brings its write with it.
+      written_count <= written_count + 3'(sum_written) + 3'(pend_push && c_written) - 3'(event_pop || event_closing);
     end
   end
 
@@ -364,6 +383,21 @@ module lsc_append_stream
     end
   end
 
-  assign idle = (q_count == 2'd0) && !(o_valid && (o_out != 9'd0)) && !c_valid && (p_count == 3'd0) && (written_count == 3'd0);
+  // FENCE WANTED
+  logic [PEND-1:0] p_live;
+
+  always_comb begin
+    for (int i = 0; i < PEND; i++) begin
+      p_live[i] = (3'(2'(i) - p_head) < p_count);
+    end
+  end
+
+  assign cover_wanted = CLEANER && (((p_live & ~p_sealed) != '0) || (c_valid && !c_sealed && (c_out == 9'd0)));
+
+  // Cleaner segments that wait only for a fence do not hold idle low.
+  logic list_idle;
+
+  assign list_idle = CLEANER ? (p_count == written_count) : ((p_count == 3'd0) && (written_count == 3'd0));
+  assign idle = (q_count == 2'd0) && !(o_valid && (o_out != 9'd0)) && !c_valid && list_idle;
 
 endmodule

@@ -63,6 +63,8 @@ module lsc_cleaner
   input  logic                          alloc_rsp_ok,
   input  logic [SEG_W-1:0]              alloc_rsp_seg,
   input  logic [OFF_W-1:0]              alloc_rsp_off,
+  output logic                          fence_done,       // every copy so far has completed
+  input  logic                          cover_wanted,     // a cleaner segment waits for a fence
   output logic                          reloc_valid,
   output logic [SEG_W-1:0]              reloc_seg,
   output logic                          reloc_success,
@@ -552,6 +554,7 @@ module lsc_cleaner
   end
 
   assign poll_match = poll_back && !poll_error && (poll_word == seq) && (phase == PH_POLL);
+  assign fence_done = poll_match;
   assign sb_count_next = sb_count + 3'(sb_push) - 3'(sb_pop);
   assign r_space_next = (sb_count_next < 3'(SBD));
 
@@ -703,8 +706,10 @@ module lsc_cleaner
   end
 
   assign batch_add = (copy_state == COPY_WAIT) && alloc_rsp_valid && alloc_rsp_ok;
-  assign end_batch = (phase == PH_COLLECT) && (copy_state == COPY_IDLE) && (b_count != 5'd0)
-                  && ((b_count == 5'(BATCH)) || end_wanted || exhausted);
+  // A batch without copies is ended only to cover the abandoned copies of an earlier one.
+  assign end_batch = (phase == PH_COLLECT) && (copy_state == COPY_IDLE)
+                  && (((b_count != 5'd0) && ((b_count == 5'(BATCH)) || end_wanted || exhausted))
+                      || ((b_count == 5'd0) && cover_wanted && !desc_valid));
   assign reloc_answer = rsp_reloc;
   assign reloc_slot = rsp_slot;
   assign reloc_sel = rsp_tag[0];
@@ -780,7 +785,7 @@ module lsc_cleaner
         end
         PH_POLL: begin
           if (poll_match) begin
-            phase <= PH_RELOCATE;
+            phase <= (b_count == 5'd0) ? PH_COLLECT : PH_RELOCATE;
             b_sent <= '0;
             b_answered <= '0;
           end
@@ -805,7 +810,7 @@ module lsc_cleaner
         end
         default: begin
           b_answered <= b_answered + 5'd1;
-          if (b_answered + 5'd1 == b_count) begin
+          if ((b_count == 5'd0) || (b_answered + 5'd1 == b_count)) begin
             phase <= PH_COLLECT;
             b_count <= '0;
             b_segs <= '0;

@@ -229,6 +229,8 @@ module lsc_segment_manager
   logic                  clean_grant_ok;
   logic [SEG_W-1:0]      clean_grant_seg;
   logic [OFF_W-1:0]      clean_grant_off;
+  logic                  fence_done;
+  logic                  cover_wanted;
   logic                  reloc_valid;
   logic [SEG_W-1:0]      reloc_seg;
   logic                  reloc_success;
@@ -277,6 +279,8 @@ module lsc_segment_manager
     .clean_rsp_ok      (clean_grant_ok),
     .clean_rsp_seg     (clean_grant_seg),
     .clean_rsp_off     (clean_grant_off),
+    .fence_done        (fence_done),
+    .cover_wanted      (cover_wanted),
     .reloc_valid       (reloc_valid),
     .reloc_seg         (reloc_seg),
     .reloc_success     (reloc_success),
@@ -459,6 +463,8 @@ module lsc_segment_manager
     .alloc_rsp_ok        (clean_grant_ok),
     .alloc_rsp_seg       (clean_grant_seg),
     .alloc_rsp_off       (clean_grant_off),
+    .fence_done          (fence_done),
+    .cover_wanted        (cover_wanted),
     .reloc_valid         (reloc_valid),
     .reloc_seg           (reloc_seg),
     .reloc_success       (reloc_success),
