@@ -150,6 +150,11 @@ These are the decisions that the interface specification leaves open.
   the copy port.
 * An error response to a summary write only pulses ``ev_axi_error``. The
   segment counts as written.
+* The last decrement of a victim, which judges its count, leaves the
+  cleaner only while no host decrement waits in the commit port or the
+  append engine. A slice answers in order through one landing buffer, so
+  the decrement of a block that the host removed before the victim's last
+  answer is then already in the decrement queue, and is applied first.
 * A slice answer with a status other than LIVE, DEAD, OK or STALE is taken
   as a failed RELOCATE while one is outstanding, else as a DEAD CHECK.
 * ``ev_copy_taken`` pulses for copies, not for fences.

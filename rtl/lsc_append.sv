@@ -52,6 +52,7 @@ module lsc_append
 
   input  logic               fence_done,      // every copy so far is covered by a completed fence
   output logic               cover_wanted,
+  output logic               dec_quiet,       // no host decrement waits here
   input  logic               reloc_valid,
   input  logic [SEG_W-1:0]   reloc_seg,
   input  logic               reloc_success,
@@ -257,6 +258,7 @@ module lsc_append
   assign queue_seg = d_seg;
   assign queue_amount = dec_amount;
   assign d_pop = d_any && (d_local || queue_ready);
+  assign dec_quiet = !d_any && !dec_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

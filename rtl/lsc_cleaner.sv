@@ -71,6 +71,7 @@ module lsc_cleaner
   output logic [LEN_W-1:0]              reloc_len,
 
   // VICTIM DECREMENTS
+  input  logic                          host_dec_quiet,   // no host decrement on its way to the queue
   output logic                          dec_valid,
   input  logic                          dec_ready,
   output logic [SEG_W-1:0]              dec_seg,
@@ -888,7 +889,9 @@ module lsc_cleaner
   assign dq_push = (reloc_answer && rsp_reloc_ok && (phase == PH_RELOCATE)) || finish_now;
   assign dq_push_seg = finish_now ? s_seg[finish_slot] : rsp_data[29:18];
   assign dq_push_amount = finish_now ? 11'd0 : 11'(rsp_data[7:0]) + 11'd1;
-  assign dec_valid = (dq_count != 3'd0);
+  // The last decrement of a victim waits until every host decrement answered before it
+  // has reached the decrement queue, so that the count it judges is final.
+  assign dec_valid = (dq_count != 3'd0) && (!dq_finish[dq_head] || host_dec_quiet);
   assign dec_seg = dq_seg[dq_head];
   assign dec_amount = dq_amount[dq_head];
   assign dec_finish = dq_finish[dq_head];

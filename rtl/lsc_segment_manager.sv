@@ -231,6 +231,7 @@ module lsc_segment_manager
   logic [OFF_W-1:0]      clean_grant_off;
   logic                  fence_done;
   logic                  cover_wanted;
+  logic                  host_dec_quiet;
   logic                  reloc_valid;
   logic [SEG_W-1:0]      reloc_seg;
   logic                  reloc_success;
@@ -281,6 +282,7 @@ module lsc_segment_manager
     .clean_rsp_off     (clean_grant_off),
     .fence_done        (fence_done),
     .cover_wanted      (cover_wanted),
+    .dec_quiet         (host_dec_quiet),
     .reloc_valid       (reloc_valid),
     .reloc_seg         (reloc_seg),
     .reloc_success     (reloc_success),
@@ -465,6 +467,7 @@ module lsc_segment_manager
     .alloc_rsp_off       (clean_grant_off),
     .fence_done          (fence_done),
     .cover_wanted        (cover_wanted),
+    .host_dec_quiet      (host_dec_quiet),
     .reloc_valid         (reloc_valid),
     .reloc_seg           (reloc_seg),
     .reloc_success       (reloc_success),
