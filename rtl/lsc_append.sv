@@ -258,7 +258,17 @@ module lsc_append
   assign queue_seg = d_seg;
   assign queue_amount = dec_amount;
   assign d_pop = d_any && (d_local || queue_ready);
-  assign dec_quiet = !d_any && !dec_valid;
+
+  // Registered to keep the port off the decrement queue's merge path. A decrement seen a
+  // cycle late is still ahead of the victim answer that follows it from the same slice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_quiet <= 1'b1;
+    end
+    else begin
+      dec_quiet <= !d_any && !dec_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
