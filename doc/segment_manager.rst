@@ -55,7 +55,9 @@ P5     copy of P4 for forwarding
 A request is not granted in the cycle in which the operation now in P3
 would write the same macro, so a macro sees at most one access a cycle.
 Requests in priority order are: append engine, cleaner, free-queue claim,
-decrement queue, diagnostic read, sweep.
+decrement queue, diagnostic read, sweep. After three cycles without a grant
+the sweep goes first. A request is blocked by the macro rule for at most
+three cycles, so the sweep is granted at least once in seven cycles.
 
 ========  ==========================================================
 Op        Effect
@@ -92,6 +94,29 @@ burst of 16 beats is written when 16 rows are full, and the tail is written
 at close. The AXI4 master reports the response of each segment's last write
 to its stream, in close order.
 
+Freeing
+-------
+
+A drained segment becomes eligible at most ``64 * ceil(GRACE / 64) + 64``
+cycles after its count reached 0. The next visit of the sweep frees it, and
+a round of the sweep takes at most ``7 * SEGMENT_LIMIT`` cycles. With the
+table's four-cycle pipeline the worst case from count 0 to FREE is
+
+    ``64 * ceil(GRACE / 64) + 64 + 7 * SEGMENT_LIMIT + 4`` cycles.
+
+=============================  =============  ============
+Case                           SEGMENT_LIMIT  Worst case
+=============================  =============  ============
+workload run (GRACE 256)       16             436
+reset values (GRACE 4,096)     4,096          32,836
+=============================  =============  ============
+
+Under the workload's load the sweep gets about three cycles in four, so a
+round at the full limit takes about 5,500 cycles. A victim is freed this way
+only once it is done, and the bound counts from then. The bound holds while
+it is shorter than the wrap of the age field (2^20 cycles). A segment that
+the sweep misses in its window is freed in a later round.
+
 Cleaning
 --------
 
@@ -100,7 +125,15 @@ SET_VICTIM answers before the victim's first CHECK. Entries are CHECKed with
 eight tags. Each LIVE block is allocated in the cleaner segment, its copy
 descriptor is queued and its RELOCATE is kept in a batch of at most 16.
 Batches follow each other strictly: the next batch copies nothing until
-every RELOCATE of the last one has answered.
+every RELOCATE of the last one has answered. A batch ends at 16 copies,
+before a copy that needs a new cleaner segment while the last one is still
+closing, when nothing is left to check, and as soon as one of its victims
+has every entry checked and every live block in the batch. That victim is
+then done after the relocations and its slot is free for the next one.
+
+Summary reads serve one victim at a time. The victim read last keeps the
+channel until its whole summary is requested, and the next slot in turn
+follows, so a victim taken later never holds back an earlier one.
 
 ============  =========================================================
 Request       ID
@@ -128,10 +161,12 @@ These are the decisions that the interface specification leaves open.
 * The age is stamped when a SEALED or CLEANING count reaches 0, and again
   when a finished victim is at 0. The grace period runs from the stamp. The
   sweep never frees a segment that a victim slot still holds.
-* GRACE is compared in whole age units, rounded up. Because the age field
-  wraps every 2^20 cycles, a drained segment is freed only while its
-  elapsed time lies between the grace period and the wrap. With the default
-  grace this window is almost the whole wrap.
+* The sweep visits the segments below SEGMENT_LIMIT in turn, one a grant.
+* The stamp is the age counter, which can lag the true time by 63 cycles.
+  A drained segment is therefore freed only once the counter has moved
+  ``ceil(GRACE / 64) + 1`` units past the stamp, which is at least GRACE + 1
+  cycles after its count reached 0. The unit count is held at 16,383, so a
+  GRACE above 1,048,448 cycles is cut to that.
 * A summary read is at most 8 beats, and at most 16 entries are between
   their read request and the end of their CHECK. The completion poll shares
   the read channel, so summary beats must always drain into the beat buffer
@@ -184,3 +219,5 @@ Known limits
   count too high and may leave queued segments above the new limit in use.
 * A victim taken while a batch is open waits until the batch has ended, so
   a single slow fence delays every new victim.
+* Segments above a lowered segment limit are no longer swept, so one that
+  was drained there stays CLEANING.

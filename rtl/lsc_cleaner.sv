@@ -458,15 +458,32 @@ module lsc_cleaner
 
   assign credits_used = {beats_out[4:0] + 5'(sb_count), 1'b0} + 6'(busy_tags);
 
+  // The slot last read keeps the channel until its summary is read, then the next slot in
+  // turn takes it, so that a victim taken late cannot hold back an earlier one.
+  logic [SLOTS-1:0]  read_wants;
+  logic [1:0]        read_turn;
+
   always_comb begin
     read_want = 1'b0;
     read_pick = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
+    for (int k = 0; k < SLOTS; k++) begin
       rows_total[k] = 8'((10'(s_total[k]) + 10'd1) >> 1);
-      if ((s_state[k] == SLOT_RUN) && !s_failed[k] && (s_rows_req[k] != rows_total[k])) begin
+      read_wants[k] = (s_state[k] == SLOT_RUN) && !s_failed[k] && (s_rows_req[k] != rows_total[k]);
+    end
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (read_wants[2'(read_turn + 2'(i))]) begin
         read_want = 1'b1;
-        read_pick = 2'(k);
+        read_pick = 2'(read_turn + 2'(i));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_turn <= '0;
+    end
+    else if (summary_now) begin
+      read_turn <= read_pick_q;
     end
   end
 
@@ -702,14 +719,26 @@ module lsc_cleaner
   logic              abandon_step;
   logic [5:0]        next_seq;
 
+  // A victim whose every entry is checked and whose live blocks are all in the batch ends
+  // the batch, so that it is done and its slot taken again without waiting for the others.
+  logic [SLOTS-1:0]  checked;
+
   always_comb begin
     exhausted = (t_busy == '0) && (sb_count == 3'd0) && (beats_out == 6'd0) && !read_want && !read_valid;
+    for (int k = 0; k < SLOTS; k++) begin
+      checked[k] = (s_state[k] == SLOT_RUN) && !s_failed[k] && (s_batch[k] != 5'd0) && (s_fetched[k] == s_total[k]);
+      for (int t = 0; t < TAGS; t++) begin
+        if (t_busy[t] && (t_slot[t] == 2'(k))) begin
+          checked[k] = 1'b0;
+        end
+      end
+    end
   end
 
   assign batch_add = (copy_state == COPY_WAIT) && alloc_rsp_valid && alloc_rsp_ok;
   // A batch without copies is ended only to cover the abandoned copies of an earlier one.
   assign end_batch = (phase == PH_COLLECT) && (copy_state == COPY_IDLE)
-                  && (((b_count != 5'd0) && ((b_count == 5'(BATCH)) || end_wanted || exhausted))
+                  && (((b_count != 5'd0) && ((b_count == 5'(BATCH)) || end_wanted || exhausted || (checked != '0)))
                       || ((b_count == 5'd0) && cover_wanted && !desc_valid));
   assign reloc_answer = rsp_reloc;
   assign reloc_slot = rsp_slot;

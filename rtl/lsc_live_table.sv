@@ -12,7 +12,7 @@ module lsc_live_table
   output logic                          init_done,
   output logic [13:0]                   age_now,
 
-  // REQUESTS, index 0 has the highest priority
+  // REQUESTS, index 0 has the highest priority and index 5 is the sweep
   input  logic [5:0]                    req_valid,
   output logic [5:0]                    req_ready,
   input  table_op_t [5:0]               req_op,
@@ -50,14 +50,14 @@ module lsc_live_table
     end
   end
 
-  // Grace is rounded up to whole age units.
+  // The stamp can lag the true time by up to 63 cycles, so the grace is rounded up to
+  // whole age units and one more unit must pass.
+  logic [14:0] grace_ceiling;
+
+  assign grace_ceiling = 15'(cfg_grace[19:6]) + 15'(cfg_grace[5:0] != 6'd0) + 15'd1;
+
   always_ff @(posedge clk) begin
-    if (cfg_grace[5:0] == 6'd0 || cfg_grace[19:6] == 14'h3fff) begin
-      grace_units <= cfg_grace[19:6];
-    end
-    else begin
-      grace_units <= cfg_grace[19:6] + 14'd1;
-    end
+    grace_units <= (grace_ceiling > 15'h3fff) ? 14'h3fff : grace_ceiling[13:0];
   end
 
   // INITIALISATION
@@ -107,22 +107,39 @@ module lsc_live_table
 
   // ARBITER
   // An op may not read a macro in the cycle in which the op now in P3 writes it.
+  // After three cycles without a grant the sweep goes first, so that a round of the
+  // sweep takes at most seven cycles a segment under any load.
   logic [5:0]  grant;
+  logic [5:0]  eligible;
   logic        p3_may_write;
   logic        issue;
   table_op_t   issue_op;
+  logic [1:0]  sweep_waits;
 
   assign p3_may_write = p3_valid && (p3_op.kind != OP_READ);
 
   always_comb begin
     grant = '0;
     for (int i = 5; i >= 0; i--) begin
-      if (req_valid[i] && !(p3_may_write && (req_op[i].seg[0] == p3_op.seg[0]))) begin
+      eligible[i] = req_valid[i] && !(p3_may_write && (req_op[i].seg[0] == p3_op.seg[0]));
+      if (eligible[i]) begin
         grant = 6'(1) << i;
       end
     end
+    if (eligible[5] && (sweep_waits == 2'd3)) begin
+      grant = 6'b100000;
+    end
     if (!init_done || rst) begin
       grant = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || grant[5] || !req_valid[5]) begin
+      sweep_waits <= '0;
+    end
+    else if (sweep_waits != 2'd3) begin
+      sweep_waits <= sweep_waits + 2'd1;
     end
   end
 

@@ -149,6 +149,7 @@ module lsc_scanner
   end
 
   // SWEEP
+  // Only segments below the limit are visited, so a round is SEGMENT_LIMIT table cycles.
   logic [SEG_W-1:0] scan_ptr;
 
   assign scan_valid = init_seen;
@@ -159,7 +160,10 @@ module lsc_scanner
       scan_ptr <= '0;
     end
     else if (scan_valid && scan_ready) begin
-      scan_ptr <= scan_ptr + 12'd1;
+      scan_ptr <= ({1'b0, scan_ptr} + 13'd1 >= limit) ? '0 : scan_ptr + 12'd1;
+    end
+    else if ({1'b0, scan_ptr} >= limit) begin
+      scan_ptr <= '0;
     end
   end
 
