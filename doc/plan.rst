@@ -289,12 +289,15 @@ Live-byte table
   granted in a cycle in which the operation in P3 would write the same
   macro, so each macro sees at most one access a cycle. Priority runs from
   the append engine through the cleaner, the free-queue claim, the
-  decrement queue and the diagnostic read to the sweep. After ``rst_n`` the
-  table is written FREE in 2,048 cycles.
+  decrement queue and the diagnostic read to the sweep, except that the
+  sweep goes first after three cycles without a grant. A request is blocked
+  by the macro rule for at most three cycles, so the sweep is granted at
+  least once in seven cycles. After ``rst_n`` the table is written FREE in
+  2,048 cycles.
 Scanner
-  A sweep over idle cycles and the result of each decrement keep a candidate
-  queue of eight sealed segments below LIVE_THRESHOLD and a queue of four
-  free segments. A segment taken into the free queue is written OPEN with
+  A sweep over the segments below SEGMENT_LIMIT, one a grant, and the
+  result of each decrement keep a candidate queue of eight sealed segments
+  below LIVE_THRESHOLD and a queue of four free segments. A segment taken into the free queue is written OPEN with
   its cleaner flag set, so the sweep can never hand it out twice.
 Cleaner
   The cleaner takes victims only between batches and waits for all four
@@ -304,6 +307,12 @@ Cleaner
   allocated in the cleaner segment, its descriptor queued and its RELOCATE
   kept in a batch of at most 16. Batches follow each other strictly, so the
   next batch copies nothing until every RELOCATE of the last has answered.
+  A batch ends at 16 copies, before a copy that needs a new cleaner segment
+  while the last one is still closing, when nothing is left to check, and
+  as soon as one of its victims has every entry checked and every live
+  block in the batch. That victim is done after the relocations and its
+  slot is free for the next. Summary reads serve one victim at a time, in
+  turn, so a victim taken later never holds back an earlier one.
 
 ========== ==================================
 Request    Slice request ID
@@ -323,11 +332,25 @@ The interface specification leaves these points to the implementation:
 * The age is stamped when a SEALED or CLEANING count reaches 0, and again
   when a finished victim is at 0. The grace period runs from the stamp. The
   sweep never frees a segment that a victim slot still holds.
-* GRACE is compared in whole age units of 64 cycles, rounded up. The age
-  field wraps every 2^20 cycles, so a drained segment is freed only while
-  its elapsed time lies between GRACE and the wrap. GRACE must therefore
-  stay well below 2^20 cycles. At the largest value the register takes the
-  window is empty and no drained segment is ever freed.
+* The stamp is the age counter, which can lag the true time by 63 cycles,
+  so a drained segment is freed only once the counter has moved
+  ``ceil(GRACE / 64) + 1`` units past the stamp, at least GRACE + 1 cycles
+  after its count reached 0. The unit count is held at 16,383, so a GRACE
+  above 1,048,448 cycles is cut to that. The age field wraps every 2^20
+  cycles, and a segment that the sweep misses in the window up to the wrap
+  is freed in a later round, so GRACE should stay well below 2^20 cycles.
+* A SEAL is served in the host stream when it names the open segment, the
+  closing one or one waiting for its summary write. A second SEAL of such a
+  segment is answered BAD_REQUEST, because the stream keeps a sealed flag
+  for each of them.
+* A cleaner segment with copies that no completed fence covers yet is
+  written to the table OPEN and waits. Each completed fence covers all
+  copies allocated before it. While such a segment waits and no batch holds
+  a copy, the cleaner ends a batch without copies so that a fence is sent.
+* The last decrement of a victim, which judges its count, leaves the
+  cleaner only while no host decrement waits in the commit port or the
+  append engine, so that a block the host removed before the victim's last
+  answer is counted first.
 * A fence timeout returns all victims in cleaning to SEALED, drops its
   outstanding CHECKs and counts each copy of the batch as a failed
   relocation. An error response to the completion-word write does the same,
@@ -345,8 +368,8 @@ The interface specification leaves these points to the implementation:
   limits. This is exact only while every segment between the two limits is
   FREE, which holds before the first segment is opened after an
   initialisation. A lower limit applied later leaves the free count too high
-  and can leave segments above the new limit in use, so software changes
-  the limit only between a core reset and its first enable.
+  and leaves segments drained above the new limit CLEANING, so software
+  changes the limit only between a core reset and its first enable.
 * STATUS.idle leaves the sweep out, because the sweep never stops.
 
 Lookup latency
@@ -404,44 +427,49 @@ port.
 Cleaning capacity
 -----------------
 
-The cleaner frees segments in rounds, one batch a round, because it takes
-victims only between batches and starts no batch before the last one's
-RELOCATEs have answered. A round takes up to four victims, as many whole
-victims as fit in a batch of 16 copies, and goes through the steps of the
-interface specification (section "Segments and cleaning"):
+The cleaner frees victims in rounds of one batch each. It takes victims only
+between batches, starts no batch before the last one's RELOCATEs have
+answered, and ends a batch as soon as one of its victims has every entry
+checked and every live block in the batch, so in the steady state a round
+finishes one victim. The steps of the interface specification (section
+"Segments and cleaning") give a round these parts:
 
-#. SET_VICTIM to each slice, about 10 cycles until all four have answered.
-#. For each 16 summary entries, a summary read of 8 beats (one AXI4 round
-   trip ``L``, then the beats) and 16 CHECKs, about ``L + 34`` cycles. Only
-   16 entries may be in flight, so these steps follow each other.
+#. For each 16 summary entries of the victim, a summary read of 8 beats
+   (one AXI4 round trip ``L``, then the beats) and 16 CHECKs, about
+   ``L + 34`` cycles. At most 16 entries may be in flight, so the reads of
+   one victim follow each other, but the first 16 entries of the next
+   victim can be read and checked while the last batch waits for its fence.
 #. A copy descriptor for each live block, overlapped with the CHECKs.
 #. Batch end: the completion word is cleared (``L``), the fence is sent and
    completes in the copy engine (``2L`` assumed, a read and a write), and
    the poll that sees it returns (``L``).
-#. One RELOCATE a cycle for each copy and about 20 cycles of answers and
-   queues.
+#. One RELOCATE a cycle for each copy, and about 30 cycles of SET_VICTIM
+   answers, relocation answers and queues.
 
-So a round takes ``T = r·(L + 34) + 4L + c + 30`` cycles for ``r`` summary
-reads and ``c`` copies, and it frees ``v`` victims. Copying fills the
-cleaner segment by the live fraction ``f`` of each victim, so the net gain
-is ``v·(1 − f)``. The first table is for blocks of 64 units (4 KiB), so a
-victim has 16 entries, one summary read and ``16f`` live blocks. The live
-fraction is at most 0.75 because LIVE_THRESHOLD is at most 768 units.
-Figures are segments per 1,000 cycles, gross and net.
+So a round takes about ``T = 4L + (r − 1)·(L + 34) + c + 30`` cycles for a
+victim of ``r`` summary reads and ``c`` live blocks, and frees one victim.
+Copying fills the cleaner segment by the victim's live fraction ``f``, so
+the net gain is ``1 − f`` segments a round. The first table is for blocks
+of 64 units (4 KiB), so a victim has 16 entries, one summary read and
+``16f`` live blocks. The live fraction is at most 0.75 because
+LIVE_THRESHOLD is at most 768 units. Figures are segments per 1,000 cycles,
+gross and net *(est.)*.
 
 ========  ==============  ==============  ==============  ==============
 L         f = 0.10        f = 0.25        f = 0.50        f = 0.75
 ========  ==============  ==============  ==============  ==============
-100       4.1 / 3.7       4.1 / 3.1       2.8 / 1.4       1.7 / 0.43
-200       2.3 / 2.0       2.2 / 1.7       1.5 / 0.76      0.93 / 0.23
-400       1.2 / 1.1       1.2 / 0.89      0.80 / 0.40     0.48 / 0.12
+100       2.3 / 2.1       2.3 / 1.7       2.3 / 1.1       2.3 / 0.57
+200       1.2 / 1.1       1.2 / 0.90      1.2 / 0.60      1.2 / 0.30
+400       0.61 / 0.55     0.61 / 0.46     0.61 / 0.31     0.61 / 0.15
 ========  ==============  ==============  ==============  ==============
 
-The model assumes that the copy engine moves a batch within ``2L``. A slower
-copy engine bounds the gross rate at ``1000·B / (f · 65,536)`` segments per
-1,000 cycles for ``B`` bytes a cycle of copy bandwidth: at 32 B a cycle that
-is 4.9, 2.0, 0.98 and 0.65 for the four live fractions, and the lower of the
-two bounds applies.
+The round is bound by the four AXI4 round trips of the fence, so the gross
+rate hardly depends on the live fraction and falls with ``L`` almost in
+proportion. The model assumes that the copy engine moves a batch within
+``2L``. A slower copy engine bounds the gross rate at
+``1000·B / (f · 65,536)`` segments per 1,000 cycles for ``B`` bytes a cycle
+of copy bandwidth: at 32 B a cycle that is 4.9, 2.0, 0.98 and 0.65 for the
+four live fractions, and the lower of the two bounds applies.
 
 Against this stands the segment use of WRITEs. At the full commit rate with
 every commit a WRITE, 0.5 WRITEs a cycle of mean length ``b`` units use
@@ -452,10 +480,10 @@ that cleaning alone keeps up with at ``L`` = 200 and ``f`` = 0.25.
 Mean block     Segments used per    Cleaner net      WRITEs a cycle kept
                1,000 cycles         (L 200, f 0.25)  up by cleaning alone
 =============  ===================  ===============  ======================
-1 KiB (16)     7.8                  0.42             0.027
-4 KiB (64)     31                   1.7              0.027
-8 KiB (128)    62                   1.7              0.014
-16 KiB (256)   125                  1.7              0.007
+1 KiB (16)     7.8                  0.48             0.031
+4 KiB (64)     31                   0.90             0.014
+8 KiB (128)    62                   0.90             0.007
+16 KiB (256)   125                  0.90             0.004
 =============  ===================  ===============  ======================
 
 The cleaner therefore covers only a few percent of a WRITE-only stream. The
@@ -463,22 +491,17 @@ sustained rate holds for WRITEs as long as segments empty completely through
 INVALIDATE, rewrites and evictions, because a sealed segment whose count
 reaches 0 is freed without a summary read, at the cost of one table update.
 Beyond that the free pool falls to RESERVE and WRITEs are answered NO_SPACE,
-while all other commits go on. The testbench's pool-recycling run holds
-the pool within a small SEGMENT_LIMIT and reports the rates.
+while all other commits go on. The testbench's workload run recycles a pool
+of 16 segments and counts its NO_SPACE answers.
 
-The round is serial, so a slow fence delays all new victims, and the
-capacity falls with ``L`` almost in proportion. If the capacity proves
-short, overlapping the summary reads of the next round with a batch's fence
-would remove about half of ``T`` at small live fractions.
-
-A victim stays CLEANING for GRACE cycles after its count reaches 0, so at a
-gross rate ``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace
-period with the default GRACE of 4,096 (17 at ``g`` = 4.1). This is well
-inside the pool of 4,096. A drained segment turns FREE only when the sweep
-next reaches it after GRACE, so the sweep's period adds to the grace period.
-The workload run still fails on this: with SEGMENT_LIMIT 16 emptied
-segments stay CLEANING for thousands of cycles past GRACE and most WRITEs
-are answered NO_SPACE.
+A drained segment turns FREE when the sweep next reaches it after GRACE.
+The sweep visits only the segments below SEGMENT_LIMIT and gets at least one
+grant in seven cycles, so the worst case from a count of 0 to FREE is
+``64·ceil(GRACE / 64) + 64 + 7·SEGMENT_LIMIT + 4`` cycles: 436 in the
+workload run (GRACE 256, SEGMENT_LIMIT 16) and 32,836 at the reset values.
+For a victim the bound counts from the end of its batch. At a gross rate
+``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace period
+with the default GRACE of 4,096 (5 at ``g`` = 1.2), well inside the pool.
 
 Floorplan
 ---------
@@ -1040,18 +1063,23 @@ access at a time, tags are unique among outstanding requests, and where
 lookups race the commits of a bucket an EVICTED answer is only checked to
 name a destaged block of that bucket.
 
-These runs fail on design faults at present:
+The bench's pending list names these runs as failing on design faults:
 
-* ``workload``: drained segments outlive GRACE (see `Cleaning capacity`_).
-* ``space``: a second SEAL right behind a SEAL of the open host segment is
-  answered OK.
-* ``space``, ``bist_midtraffic``, ``resets`` and ``csr``: SEAL of closed
-  host segment 0 is answered BAD_REQUEST when the registers start at zero.
-* ``fences``: a cleaner segment holding copies of a timed-out batch is taken
-  as a victim before a later fence completes, and from a random start the
-  engine stops after a dropped fence.
-* ``protocol``: ERROR.victim_not_empty is set for a victim whose last block
+* ``workload``: drained segments outlived GRACE and most WRITEs were
+  answered NO_SPACE, because the sweep walked all 4,096 segments at the
+  lowest priority.
+* ``space``: a second SEAL right behind a SEAL of the open host segment was
+  answered OK, and SEAL of closed host segment 0 was answered BAD_REQUEST
+  when the registers start at zero.
+* ``fences``: a cleaner segment holding copies of a timed-out batch was
+  taken as a victim before a later fence completed, and from a random start
+  the engine stopped after a dropped fence.
+* ``protocol``: ERROR.victim_not_empty was set for a victim whose last block
   was invalidated during its batch, though its live count is 0.
+
+The segment manager has since been changed for each of them (the sweep
+bound, the sealed flags, cleaner segments that wait for a fence, and the
+order of a victim's last decrement), and the runs are to be repeated.
 
 Two points that the interface specification leaves open are taken as
 follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
