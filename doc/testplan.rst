@@ -121,9 +121,10 @@ Runs
    * - space
      - SEGMENT_LIMIT 8 with RESERVE 2: segments used lowest first, two
        WRITEs meeting at the end of a segment, NO_SPACE exactly when six
-       segments are open, INVALIDATE, DESTAGE and SEAL answered behind it,
-       live counts at seal against the model, SEAL of a sealed or unused
-       segment, recovery after two segments are emptied, a late DESTAGE
+       segments are open, INVALIDATE and DESTAGE answered behind it (an
+       INVALIDATE of the same block included), two SEALs of the open
+       segment back to back, live counts at seal against the model, SEAL of
+       a sealed or unused segment, recovery after two segments are emptied, a late DESTAGE
        after reuse, and twelve FULL WRITEs whose segments are freed without
        SEAL.
      - DR4, DR5, R2-1, R2-2, R2-4
