@@ -235,7 +235,11 @@ Parity
   Bit 63 of an index entry makes the entry's 64 bits even. It is checked on
   the way that a request would use (the hit way, or the way chosen for
   eviction). A bad entry is answered PARITY, is written invalid, and sets
-  ERROR.index_parity. The pseudo-LRU bits are left as they were. A LOOKUP is
+  ERROR.index_parity. The pseudo-LRU bits are left as they were. The live
+  count of the entry's segment is not lowered, because the location of a bad
+  entry cannot be trusted. That segment can then never be emptied: when it
+  is cleaned it stays CLEANING and sets ERROR.victim_not_empty, and it is
+  lost to the pool until the next core reset. A LOOKUP is
   not an update, so a request to the same bucket up to three cycles behind
   the one that found the bad entry may still see it: it may answer PARITY
   again, choose another way, or answer FULL.
