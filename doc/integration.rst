@@ -111,6 +111,10 @@ Software
   the free count too high, and a new base applied at a later idle enable
   moves the data and summaries of the segments already written, which the
   block cannot follow.
+* After ERROR.index_parity the segment of the bad entry keeps the entry's
+  units in its live count, so it can never be emptied and is lost to the
+  pool until the next core reset. Software that sees the error often should
+  plan a core reset.
 * ERROR.fence_timeout and ERROR.victim_not_empty leave the engine running.
   The victims of a timed-out batch are back in SEALED, and a victim left
   with live data stays CLEANING, which software finds with the diagnostic

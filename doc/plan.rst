@@ -205,7 +205,7 @@ block, the top BIST status and the reset distribution.
 
 Host ports
   Input and output registers at the west pins. A commit tracking table of 32
-  entries of 38 bits (host tag, kind, segment and length) gives each commit
+  entries of 30 bits (host tag, kind and segment) gives each commit
   in flight a 5-bit ID and pairs the two beats of a DESTAGE.
 Request crossbar
   Hash, a two-entry queue for each stream (lookup, commit, cleaner) and
@@ -1063,23 +1063,18 @@ access at a time, tags are unique among outstanding requests, and where
 lookups race the commits of a bucket an EVICTED answer is only checked to
 name a destaged block of that bucket.
 
-The bench's pending list names these runs as failing on design faults:
+The bench's pending list names two runs as failing on design faults:
 
 * ``workload``: drained segments outlived GRACE and most WRITEs were
   answered NO_SPACE, because the sweep walked all 4,096 segments at the
   lowest priority.
-* ``space``: a second SEAL right behind a SEAL of the open host segment was
-  answered OK, and SEAL of closed host segment 0 was answered BAD_REQUEST
-  when the registers start at zero.
-* ``fences``: a cleaner segment holding copies of a timed-out batch was
-  taken as a victim before a later fence completed, and from a random start
-  the engine stopped after a dropped fence.
 * ``protocol``: ERROR.victim_not_empty was set for a victim whose last block
   was invalidated during its batch, though its live count is 0.
 
-The segment manager has since been changed for each of them (the sweep
-bound, the sealed flags, cleaner segments that wait for a fence, and the
-order of a victim's last decrement), and the runs are to be repeated.
+The segment manager has since been changed for both (the sweep bound and
+the order of a victim's last decrement), and the runs are to be repeated.
+``space`` and ``fences`` failed on a second SEAL, on SEAL of segment 0 and
+on cleaner segments with abandoned copies, and pass on the corrected RTL.
 
 Two points that the interface specification leaves open are taken as
 follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
