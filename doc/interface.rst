@@ -374,7 +374,16 @@ Addr    Name              Kind  Reset            Fields
                                                  odd, [2] live 0, [3] live 1
 ======  ================  ====  ===============  =================================
 
-Values outside a field's range are clamped to it. A write of CTRL.enable = 0
+Values outside a field's range are clamped to it. SUMMARY_BASE must be a
+multiple of 8 KiB, so that no summary burst crosses a 4 KiB boundary.
+CLEAN_THRESHOLD must be set above RESERVE, because the host gets NO_SPACE
+once the free segments fall to RESERVE and the cleaner runs only below
+CLEAN_THRESHOLD. The *load* fields apply to segments opened after they are
+loaded, so software changes the base addresses and SEGMENT_LIMIT only after
+a core reset, while no segment holds data. A summary read answered with an
+error returns its victim to SEALED and sets ERROR.axi.
+
+A write of CTRL.enable = 0
 stops both host ports from accepting, lets the work in flight finish, and
 stops the cleaner from taking new victims. STATUS.idle is high when no
 request, copy, fence or summary write is in flight. ERR_INJECT[0] inverts the
