@@ -142,3 +142,45 @@ runs those of the protocol models.
      - The core has its own enable, set only by CTRL.enable = 1 when idle.
        Core reset clears it, lite reset leaves it.
      - ``resets``
+
+Changes after the reviews
+-------------------------
+
+Changes to the plan made during the implementation are entered here with
+the failing case that asked for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's first placement holds 14,770 flops. With the 12 top chains
+       of the plan each chain of the core clock holds 1,313 flops, over the
+       limit of 600.
+     - high
+     - 32 top chains, 80 scan ports in all (chains 0 to 31 the top's, 32 +
+       12k to 43 + 12k slice k's).
+     - ``make scan-top`` (longest chain and count)
+   * - C2
+     - A bad index entry is written invalid, but its location cannot be
+       trusted, so the plan leaves open what happens to its segment's live
+       count.
+     - low
+     - The count is left alone. The segment can't be emptied, stays CLEANING
+       with ERROR.victim_not_empty when cleaned, and is lost until the next
+       core reset.
+     - ``protocol``
+   * - C3
+     - The plan frees a CLEANING segment by a sweep of all 4,096 table rows
+       at the lowest priority. Under the sustained load a round took about
+       5,500 cycles, most WRITEs were answered NO_SPACE, and the workload
+       missed its rates.
+     - high
+     - The sweep wraps at SEGMENT_LIMIT and takes a table cycle at least
+       every 7 cycles. Worst case from count 0 to FREE is stated in the plan.
+     - ``workload``
