@@ -495,8 +495,10 @@ module hadleigh_lsc_tb;
     end
   endtask
 
-  // A segment seen CLEANING with a live count of 0 must be FREE or in use
-  // again within GRACE cycles and a margin for the scan itself.
+  // A victim seen CLEANING with a live count of 0 must be FREE or in use
+  // again within GRACE cycles once it is done. Its last summary read stands
+  // for the end of its check, and the margin covers its last batch and the
+  // scan itself.
   longint emptied_at[int];
   longint longest_emptied = 0;           // longest CLEANING with a count of 0 seen to end
 
@@ -505,11 +507,15 @@ module hadleigh_lsc_tb;
     for (int s = 0; s < segment_limit; s++) begin
       diag_read(s, e);
       if (entry_state(e) == SEG_CLEANING && entry_live(e) == 0) begin
+        longint since;
         if (!emptied_at.exists(s))
           emptied_at[s] = edge_count;
-        else if (edge_count - emptied_at[s] > grace + margin)
-          fail($sformatf("segment %0d CLEANING with a live count of 0 since %0d, GRACE is %0d cycles", s,
-                         emptied_at[s], grace));
+        since = emptied_at[s];
+        if (axi.last_summary_read.exists(s) && axi.last_summary_read[s] > since)
+          since = axi.last_summary_read[s];
+        if (edge_count - since > grace + margin)
+          fail($sformatf("segment %0d CLEANING with a live count of 0 since %0d, its summary last read at %0d, GRACE is %0d cycles",
+                         s, emptied_at[s], axi.last_summary_read.exists(s) ? axi.last_summary_read[s] : -1, grace));
       end else if (emptied_at.exists(s)) begin
         if (edge_count - emptied_at[s] > longest_emptied)
           longest_emptied = edge_count - emptied_at[s];
@@ -791,11 +797,7 @@ module hadleigh_lsc_tb;
     no_space0 = host.no_space_answers;
     writes0   = host.write_successes;
     reused0   = model.reused_segments;
-    for (int k = 0; k < 5; k++) begin
-      cycles(window / 5);
-      dump_segments("workload");
-      check_grace(256, 1500);
-    end
+    cycles(window);
     window      = int'(edge_count - start);
     lookup_rate = real'(host.lookups_accepted - lookups0) / real'(window);
     commit_rate = real'(host.commit_beats - beats0) / real'(window);
@@ -804,12 +806,21 @@ module hadleigh_lsc_tb;
              host.no_space_answers - no_space0, model.reused_segments - reused0);
     $display("successful WRITEs %0d, NO_SPACE answers %0d in the window",
              host.write_successes - writes0, host.no_space_answers - no_space0);
-    $display("longest time a segment was seen CLEANING with a count of 0 and then left it: at least %0d cycles",
-             longest_emptied);
     if (model.reused_segments - reused0 < segment_limit / 2)
       fail($sformatf("free pool not recycled in the window: %0d segments reused", model.reused_segments - reused0));
     if (copier.copies == copies0)
       fail("cleaner issued no copy in the window");
+
+    // the same traffic with the victims' grace period watched; the
+    // diagnostic reads stay out of the measured window, because they slow
+    // the lookups
+    for (int k = 0; k < 5; k++) begin
+      cycles(1500);
+      dump_segments("workload");
+      check_grace(256, 1500);
+    end
+    $display("longest time a segment was seen CLEANING with a count of 0 and then left it: at least %0d cycles",
+             longest_emptied);
     final_drain();
 
     // quiet latency
@@ -1976,30 +1987,6 @@ module hadleigh_lsc_tb;
     expect_status(rsp, ST_OK, "SEAL of the open segment after its last WRITE");
     host.wait_commit(t1, rsp);
 
-    // parity_then_same_bucket: requests right behind a lookup that finds a bad
-    // entry may see it too
-    bucket = (bucket_of(a) + 1000) % NUM_BUCKETS;
-    x = addr_in_bucket(bucket, 31'h1234);
-    csr_write(REG_ERR_INJECT, 1);
-    host.write(x, 0, 1'b0, rsp);
-    expect_status(rsp, ST_WRITE_NEW, "WRITE with an injected parity error");
-    wait_data();
-    t1 = host.new_lookup(x, 1'b1);
-    @(negedge clk);
-    t2 = host.new_lookup(x, 1'b1);
-    t3 = host.new_write(addr_in_bucket(bucket, 31'h5678), 0, 1'b0, 1'b1);
-    host.wait_commit(t3, rsp);
-    while (!host.lookup_answers.exists(t1) || !host.lookup_answers.exists(t2))
-      @(negedge clk);
-    expect_status(host.lookup_answers[t1], ST_PARITY, "lookup of a bad entry");
-    host.lookup_answers.delete(t1);
-    host.lookup_answers.delete(t2);
-    wait_data();
-    host.lookup(x, rsp);
-    expect_status(rsp, ST_MISS, "lookup after a parity error");
-    csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity", 32'h1);
-    csr_write(REG_ERROR, 32'h1);
-
     // victim_emptied_in_batch: the victim's last live block is invalidated
     // between its copy and its relocation; the victim is not reused before
     // the batch's fence has completed
@@ -2080,6 +2067,34 @@ module hadleigh_lsc_tb;
       end
     end
     model.exact_plru = 1'b0;
+
+    // parity_then_same_bucket: requests right behind a lookup that finds a bad
+    // entry may see it too. It runs last with the cleaner off, because the bad
+    // entry's segment keeps its count and would be a victim never emptied.
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle();
+    bucket = (bucket_of(a) + 1000) % NUM_BUCKETS;
+    x = addr_in_bucket(bucket, 31'h1234);
+    csr_write(REG_ERR_INJECT, 1);
+    host.write(x, 0, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "WRITE with an injected parity error");
+    wait_data();
+    t1 = host.new_lookup(x, 1'b1);
+    @(negedge clk);
+    t2 = host.new_lookup(x, 1'b1);
+    t3 = host.new_write(addr_in_bucket(bucket, 31'h5678), 0, 1'b0, 1'b1);
+    host.wait_commit(t3, rsp);
+    while (!host.lookup_answers.exists(t1) || !host.lookup_answers.exists(t2))
+      @(negedge clk);
+    expect_status(host.lookup_answers[t1], ST_PARITY, "lookup of a bad entry");
+    host.lookup_answers.delete(t1);
+    host.lookup_answers.delete(t2);
+    wait_data();
+    host.lookup(x, rsp);
+    expect_status(rsp, ST_MISS, "lookup after a parity error");
+    csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity", 32'h1);
+    csr_write(REG_ERROR, 32'h1);
+
     final_drain();
   endtask
 

@@ -46,6 +46,7 @@ module lsc_axi_slave
   longint completion_polls = 0;
   longint summary_writes = 0;
   longint summary_reads = 0;
+  longint last_summary_read[int];        // last summary read of each segment
 
   typedef struct {
     logic [39:0] addr;
@@ -242,6 +243,7 @@ module lsc_axi_slave
           $display("%0d AXI read %h len %0d", edge_count, araddr, arlen);
         if (b.kind == 0) begin
           summary_reads++;
+          last_summary_read[segment_of_summary(b.addr)] = edge_count;
           if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192) begin
             model.summary_read(segment_of_summary(b.addr), edge_count, live_threshold);
             if (clean_threshold == 0 && edge_count - clean_threshold_edge > 2000)

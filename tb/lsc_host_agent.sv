@@ -108,6 +108,7 @@ module lsc_host_agent
   bit          wanted_commit[int];
   longint      lookup_accept_edge[int];
   int          last_write_version[addr_t];
+  bit          destage_source[int];     // WRITE accepted with no earlier update of its block unanswered
   bit          invalidated[addr_t];
 
   int          next_lookup_tag = 0;
@@ -271,6 +272,8 @@ module lsc_host_agent
   function automatic void issue_intent(intent_t i);
     assert (last_write_version.exists(i.addr) && last_write_version[i.addr] == i.version && !invalidated[i.addr])
       else fail($sformatf("host DESTAGE of %h version %0d after a later WRITE or INVALIDATE", i.addr, i.version));
+    assert (destage_source.exists(i.version) && destage_source[i.version])
+      else fail($sformatf("host DESTAGE of %h from a WRITE accepted behind an unanswered update of the block", i.addr));
     void'(new_destage(i.addr, i.loc, 1'b0));
   endfunction
 
@@ -392,7 +395,7 @@ module lsc_host_agent
         write_block(w.loc, w.addr, w.version);
         model.data_written(w.version, now);
         if (commit_traffic && $urandom_range(99) < destage_percent && last_write_version[w.addr] == w.version &&
-            !invalidated[w.addr]) begin
+            !invalidated[w.addr] && destage_source.exists(w.version) && destage_source[w.version]) begin
           intent_t i;
           i.due     = now + pick(destage_delay_min, destage_delay_max);
           i.addr    = w.addr;
@@ -475,6 +478,10 @@ module lsc_host_agent
         commit_req_valid = 1'b0;
     end
     commit_taken = commit_req_valid && commit_req_ready;
+    if (commit_taken && commit_req_data[63:60] == COP_WRITE) begin
+      automatic addr_t a = commit_req_data[41:0];
+      destage_source[current_commit_version] = !model.update_unanswered(a);
+    end
     if (commit_taken) begin
       model.commit_accepted(int'(commit_req_tag), commit_req_data, now, current_commit_version);
       commit_beats++;
@@ -550,8 +557,13 @@ module lsc_host_agent
     model.reset();
   endfunction
 
-  // Core reset or BIST entry: work in flight is dropped without answers.
+  // Core reset or BIST entry: the host completes its data writes and forgets
+  // every location, pending DESTAGE and SEAL; work in flight is dropped
+  // without answers.
   function automatic void reset_begin();
+    foreach (data_writes[k])
+      write_block(data_writes[k].loc, data_writes[k].addr, data_writes[k].version);
+    destage_source.delete();
     lookup_queue.delete();
     commit_queue.delete();
     data_writes.delete();

@@ -401,6 +401,7 @@ package lsc_ref_model;
     lsc_copy_batch   batch;
     cycle_t          seal_accepted[int];
     cycle_t          parity_seen[addr_t];  // lookup that found a bad entry, by address
+    int              parity_lost[int];     // units a parity invalidation left counted, by segment
 
     // outcome counts
     int              count_status[16];
@@ -444,6 +445,7 @@ package lsc_ref_model;
       ready_lookups.delete();
       seal_accepted.delete();
       parity_seen.delete();
+      parity_lost.delete();
       open_destage    = null;
       inject_index    = 1'b0;
       host_segment    = -1;
@@ -477,6 +479,15 @@ package lsc_ref_model;
 
     function int outstanding_commits();
       return order.size();
+    endfunction
+
+    // An earlier WRITE or INVALIDATE of the block still waits for its answer.
+    function bit update_unanswered(addr_t a);
+      foreach (pending[tag])
+        if ((pending[tag].opcode() == COP_WRITE || pending[tag].opcode() == COP_INVALIDATE) &&
+            pending[tag].data[41:0] == a)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function bit write_unanswered();
@@ -612,6 +623,19 @@ package lsc_ref_model;
       return i;
     endfunction
 
+    // A bad entry is written invalid but its segment keeps the block's units,
+    // because the entry's location cannot be trusted.
+    function void parity_loss(addr_t a);
+      lsc_version v = current(a);
+      int         s;
+      if (v == null)
+        return;
+      s = loc_segment(v.place[v.latest_confirmed()]);
+      if (!parity_lost.exists(s))
+        parity_lost[s] = 0;
+      parity_lost[s] += v.units;
+    endfunction
+
     function void map_state(addr_t a, lsc_version v, bit is_destaged, lsc_commit c);
       lsc_state s = new(v, is_destaged, c.accepted, c.answered_edge);
       block(a).add(s);
@@ -645,6 +669,7 @@ package lsc_ref_model;
         unrevealed.push_back(units);
         parity_answers++;
         if (w >= 0 && index.bad[b][w]) begin
+          parity_loss(a);
           index.drop(b, w);
           map_state(a, null, 1'b0, c);
           return;
@@ -652,6 +677,7 @@ package lsc_ref_model;
         if (w < 0 && index.lowest_invalid(b) < 0) begin
           for (int k = 0; k < 4; k++)
             if (index.bad[b][k] && index.destaged[b][k]) begin
+              parity_loss(index.addr[b][k]);
               map_state(index.addr[b][k], null, 1'b0, c);
               index.drop(b, k);
               return;
@@ -754,6 +780,7 @@ package lsc_ref_model;
       end
       if (index.bad[b][w] && st == ST_PARITY) begin
         parity_answers++;
+        parity_loss(a);
         index.drop(b, w);
         map_state(a, null, 1'b0, c);
         return;
@@ -793,6 +820,7 @@ package lsc_ref_model;
       end
       if (index.bad[b][w] && st == ST_PARITY) begin
         parity_answers++;
+        parity_loss(a);
         index.drop(b, w);
         map_state(a, null, 1'b0, c);
         return;
@@ -890,6 +918,9 @@ package lsc_ref_model;
         error($sformatf("segment %0d used, limit %0d", s, segment_limit));
       if (kind == HOST && s == cleaner_segment || kind == CLEANER && s == host_segment && !host_closed)
         error($sformatf("segment %0d opened while it is the other stream's open segment", s));
+      if (parity_lost.exists(s) && parity_lost[s] > 0)
+        error($sformatf("segment %0d reused at %0d, though a parity error left %0d units counted in it", s, at,
+                        parity_lost[s]));
       if (segments.exists(s)) begin
         life = segments[s];
         reused_segments++;
@@ -1085,8 +1116,8 @@ package lsc_ref_model;
 
     // Live units in a segment, as far as answers and completed fences tell.
     function void expected_live(int s, output int low, output int high);
-      low  = 0;
-      high = 0;
+      low  = parity_lost.exists(s) ? parity_lost[s] : 0;
+      high = low;
       if (!segments.exists(s))
         return;
       foreach (segments[s].members[id]) begin
@@ -1231,6 +1262,7 @@ package lsc_ref_model;
             error($sformatf("PARITY with a location: %s", lookup_text(l)));
           if (w >= 0 && index.bad[b][w]) begin
             lsc_state s = new(null, 1'b0, l.accepted, l.answered);
+            parity_loss(l.addr);
             index.drop(b, w);
             block(l.addr).add(s);
             parity_seen[l.addr] = l.accepted;
