@@ -18,8 +18,12 @@ checks every answer.
   It keeps the host's side of the contract: the data of each WRITE is
   written to DRAM only after its answer, a lookup answer is not used before
   that data write, a closed segment is sealed once its data writes are done,
-  and a pending DESTAGE is dropped when a later WRITE or INVALIDATE of the
-  block is issued (an assertion checks the last rule).
+  the open segment only while no WRITE is unanswered, a DESTAGE names only
+  the location of a WRITE accepted with no earlier update of its block
+  unanswered, and a pending DESTAGE is dropped when a later WRITE or
+  INVALIDATE of the block is issued. Assertions check the DESTAGE and SEAL
+  rules as each request is issued. At a core reset the host completes its
+  data writes and forgets every location.
 - The AXI4 slave holds a sparse DRAM and answers with random ready and
   latency, write data before its address included. It checks burst form,
   the completion word write, that every address falls in the summary area
@@ -46,6 +50,10 @@ that covers it has completed, so an early relocation, a relocation of an
 abandoned batch or a reuse inside the grace period shows up as a bad
 answer or bad data.
 
+A bad index entry is written invalid but keeps its units counted in its
+segment, so the model adds them to that segment's expected live count and
+flags any reuse of it.
+
 The reference model (``lsc_ref_model``) holds the index with its four ways
 and pseudo-LRU bits, the host and cleaner append streams, the life of every
 segment and every block's versions and copies. Commits are judged in port
@@ -70,8 +78,11 @@ Runs
        ``FIGURE lookup_rate`` and ``FIGURE commit_rate`` (taken per cycle in
        the window) and ``FIGURE lookup_latency`` (largest, from 64 lookups
        alone after the traffic, from the accepting edge to the edge that
-       samples the answer). The latency must be 8. Segments seen CLEANING
-       with a live count of 0 must leave that state within GRACE.
+       samples the answer). The latency must be 8. After the window the
+       same traffic runs on while segments seen CLEANING with a live count
+       of 0 must be freed within GRACE of their last summary read (a margin
+       covers their last batch). These diagnostic reads stay out of the
+       window because they slow the lookups.
      - DR6, throughput and latency goals
    * - bist
      - March C- from the edge that samples ``bist_enable`` to the edge that
@@ -150,7 +161,8 @@ Runs
        its old location, a lookup racing INVALIDATE and WRITE of its block
        (the old location then answers STALE), a SEAL of the open segment
        held until its WRITE has answered and its data is written, requests
-       right behind a lookup that finds a bad entry, a victim whose last
+       right behind a lookup that finds a bad entry (last, with the cleaner
+       off), a victim whose last
        block is invalidated between its copy and its relocation (not
        reused before its fence, no ERROR.victim_not_empty), and updates to
        one bucket on consecutive cycles with lookups of a neighbour bucket
