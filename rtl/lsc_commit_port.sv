@@ -73,22 +73,23 @@ module lsc_commit_port
   localparam logic [2:0] KIND_SEAL       = 3'd4;
   localparam logic [2:0] KIND_BAD        = 3'd5;
 
+  // A WRITE keeps its length and clean flag where a DESTAGE or SEAL keeps
+  // its segment.
   typedef struct packed {
     logic [2:0]              kind;
     logic [HOST_TAG_W-1:0]   tag;
     logic [1:0]              slice;
     logic [SLICE_ADDR_W-1:0] address;     // {stored tag, bucket}
-    logic [LEN_W-1:0]        length;
-    logic                    clean;
-    logic [SEG_W-1:0]        segment;     // DESTAGE and SEAL
+    logic [SEG_W-1:0]        segment;     // DESTAGE and SEAL, or {length, clean} of a WRITE
     logic [OFF_W-1:0]        offset;      // DESTAGE
   } pending_t;
 
+  // A written entry's length comes back in its answer, so only the segment
+  // is kept for the WRITE outcome.
   typedef struct packed {
     logic [HOST_TAG_W-1:0]   tag;
     logic [1:0]              kind;
     logic [SEG_W-1:0]        segment;
-    logic [LEN_W-1:0]        length;
   } tracked_t;
 
   typedef struct packed {
@@ -107,9 +108,7 @@ module lsc_commit_port
     build.tag = tag;
     build.slice = index[10:9];
     build.address = {addr[ADDR_W-1:ADDR_W-TAG_W], index[BUCKET_W-1:0]};
-    build.length = length;
-    build.clean = clean;
-    build.segment = segment;
+    build.segment = (kind == KIND_WRITE) ? {3'd0, length, clean} : segment;
     build.offset = offset;
   endfunction
 
@@ -194,7 +193,7 @@ module lsc_commit_port
         end
         COP_WRITE: begin
           alloc_req_valid = !pending_full && (seals_outstanding == 3'd0);
-          pending_new.kind = KIND_WRITE;
+          pending_new = build(KIND_WRITE, beat_tag, beat_data[ADDR_W-1:0], beat_data[59:52], beat_data[51], '0, '0);
           pending_push = alloc_req_valid && alloc_req_ready;
           beat_take = pending_push;
         end
@@ -361,8 +360,8 @@ module lsc_commit_port
   always_comb begin
     case (pending_head.kind)
       KIND_WRITE: begin
-        lane_data = {SOP_WRITE, table_id, allocation.segment, allocation.offset, pending_head.length,
-                     pending_head.clean, inject_index, pending_head.address};
+        lane_data = {SOP_WRITE, table_id, allocation.segment, allocation.offset, pending_head.segment[LEN_W:0],
+                     inject_index, pending_head.address};
       end
       KIND_DESTAGE: begin
         lane_data = {SOP_DESTAGE, table_id, pending_head.segment, pending_head.offset, 10'd0, pending_head.address};
@@ -378,7 +377,6 @@ module lsc_commit_port
   assign table_new.tag = pending_head.tag;
   assign table_new.kind = pending_head.kind[1:0];
   assign table_new.segment = allocation.segment;
-  assign table_new.length = pending_head.length;
 
   // TRACKING TABLE
   logic dec_full;
@@ -443,14 +441,13 @@ module lsc_commit_port
     end
   end
 
+  // Loaded every cycle, because reply_valid and reply_done qualify them.
   always_ff @(posedge clk) begin
-    if (answer_take) begin
-      reply_data <= {answer_status, (is_write && moved) ? answer_old_location : LOC_W'(0), reply_location};
-      reply_tag <= tracked.tag;
-      reply_success <= written;
-      reply_segment <= tracked.segment;
-      reply_length <= tracked.length;
-    end
+    reply_data <= {answer_status, (is_write && moved) ? answer_old_location : LOC_W'(0), reply_location};
+    reply_tag <= tracked.tag;
+    reply_success <= written;
+    reply_segment <= tracked.segment;
+    reply_length <= answer_location[LEN_W-1:0];
   end
 
   assign host_done_valid = reply_done;
