@@ -171,13 +171,20 @@ module lsc_crossbar_lane
     end
   end
 
+  // The data register loads in every cycle, because the slice takes it only
+  // with req_valid. It holds the request inverted, so that the inverted
+  // output of the library's flops drives the pin without an inverter.
+  logic [79:0] request_inverted;
+
+  assign req_data = ~request_inverted;
+
   always_ff @(posedge clk) begin
     if (send_lookup) begin
-      req_data <= {SOP_LOOKUP, lookup_selected[SLICE_ADDR_W +: HOST_TAG_W], 21'd0, lookup_selected[SLICE_ADDR_W-1:0]};
+      request_inverted <= ~{SOP_LOOKUP, lookup_selected[SLICE_ADDR_W +: HOST_TAG_W], 21'd0, lookup_selected[SLICE_ADDR_W-1:0]};
     end else if (send_commit) begin
-      req_data <= commit_head;
-    end else if (send_clean) begin
-      req_data <= clean_head;
+      request_inverted <= ~commit_head;
+    end else begin
+      request_inverted <= ~clean_head;
     end
   end
 
