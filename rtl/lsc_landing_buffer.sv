@@ -1,9 +1,9 @@
-// Landing register and response buffer of one slice, with the response credits it grants.
+// Response buffer of one slice, loaded straight from the slice port, with the response credits it grants.
 module lsc_landing_buffer
   import lsc_pkg::*;
 #(
   parameter int DEPTH = 6,
-  localparam int ENTRY_W = 23 + 2 * LOC_W     // {stream, id, status, destaged}, location, old location
+  localparam int ENTRY_W = 11 + 2 * LOC_W     // {stream, status, id[4:0]}, location, operand
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -23,54 +23,39 @@ module lsc_landing_buffer
 
   localparam int OWED_W = $clog2(DEPTH + 1);
 
-  logic               landing_valid;
+  logic               lookup;
+  logic [11:0]        operand_low;
   logic [ENTRY_W-1:0] landing;
-  logic [ENTRY_W-1:0] buffer_head;
-  logic               buffer_empty;
-  logic               buffer_push;
-  logic               buffer_pop;
   logic [OWED_W-1:0]  owed;          // credits still to grant
   logic               grant;
 
-  // LANDING REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      landing_valid <= 1'b0;
-    end else begin
-      landing_valid <= rsp_valid;
-    end
-  end
-
-  // Bits [72:60] carry nothing and are not kept.
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      landing <= {rsp_data[95:73], rsp_data[59:0]};
-    end
-  end
+  // ENTRY FORMAT
+  // A lookup needs no old location, so its destaged flag and the upper bits
+  // of its host tag take the low operand bits. Other streams carry a 5-bit
+  // ID, and the slice's upper ID bits are dropped.
+  assign lookup = (rsp_data[95:94] == STREAM_LOOKUP);
+  assign operand_low = lookup ? {rsp_data[73], rsp_data[93:83]} : rsp_data[11:0];
+  assign landing = {rsp_data[95:94], rsp_data[77:74], rsp_data[82:78], rsp_data[59:12], operand_low};
 
   // BUFFER
-  // The landing register goes straight to the head when the buffer is empty.
-  assign buffer_push = landing_valid && !(buffer_empty && pop);
-  assign buffer_pop = pop && !buffer_empty;
-
+  // Each entry is a landing register beside the slice pins, so a response is
+  // at the head in the cycle after the slice sends it.
   lsc_fifo #(
     .WIDTH (ENTRY_W),
     .DEPTH (DEPTH)
   ) u_buffer (
     .clk       (clk),
     .rst       (rst),
-    .push      (buffer_push),
+    .push      (rsp_valid),
     .push_data (landing),
-    .pop       (buffer_pop),
-    .head      (buffer_head),
-    .empty     (buffer_empty),
+    .pop       (pop),
+    .head      (head),
+    .empty     (empty),
     .full      (),
     .count     ()
   );
 
-  assign head_valid = landing_valid || !buffer_empty;
-  assign head = buffer_empty ? landing : buffer_head;
-  assign empty = !landing_valid && buffer_empty;
+  assign head_valid = !empty;
 
   // RESPONSE CREDITS
   // One credit for each buffer entry after the slice starts, then one for

@@ -37,7 +37,7 @@ module lsc_response_merge
   output logic                  empty
 );
 
-  localparam int ENTRY_W = 23 + 2 * LOC_W;
+  localparam int ENTRY_W = 11 + 2 * LOC_W;
 
   logic [3:0]              head_valid;
   logic [3:0][ENTRY_W-1:0] head;
@@ -97,9 +97,9 @@ module lsc_response_merge
   );
 
   assign lookup_entry = head[lookup_index];
-  assign lookup_tag = lookup_entry[80:65];
-  assign lookup_status = lookup_entry[64:61];
-  assign lookup_destaged = lookup_entry[60];
+  assign lookup_tag = {lookup_entry[10:0], lookup_entry[64:60]};
+  assign lookup_status = lookup_entry[68:65];
+  assign lookup_destaged = lookup_entry[11];
   assign lookup_location = lookup_entry[59:30];
 
   // COMMIT STREAM
@@ -115,8 +115,8 @@ module lsc_response_merge
   );
 
   assign commit_entry = head[commit_index];
-  assign commit_id = commit_entry[69:65];
-  assign commit_status = commit_entry[64:61];
+  assign commit_id = commit_entry[64:60];
+  assign commit_status = commit_entry[68:65];
   assign commit_location = commit_entry[59:30];
   assign commit_old_location = commit_entry[29:0];
 
@@ -148,6 +148,7 @@ module lsc_response_merge
     end
   end
 
-  assign clean_rsp_data = {clean_out[ENTRY_W-1:60], 13'd0, clean_out[59:0]};
+  // A cleaner answer has a 5-bit ID and no destaged flag.
+  assign clean_rsp_data = {clean_out[70:69], 11'd0, clean_out[64:60], clean_out[68:65], 14'd0, clean_out[59:0]};
 
 endmodule
