@@ -28,9 +28,9 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "lsc_index_slice"
-lef = "build/hadleigh_lsc/slice/lsc_index_slice.lef"
-lib = { slow = "build/hadleigh_lsc/slice/lsc_index_slice_slow.lib", typical = "build/hadleigh_lsc/slice/lsc_index_slice_typical.lib", fast = "build/hadleigh_lsc/slice/lsc_index_slice_fast.lib" }
-gds = "build/lsc_index_slice/6_final.gds"
+lef = "build/lsc_index_slice/views/lsc_index_slice.lef"
+lib = { slow = "build/lsc_index_slice/views/lsc_index_slice_slow.lib", typical = "build/lsc_index_slice/views/lsc_index_slice_typical.lib", fast = "build/lsc_index_slice/views/lsc_index_slice_fast.lib" }
+gds = "build/lsc_index_slice/views/lsc_index_slice.gds"
 
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -50,3 +50,10 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/common/flow_checks.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/hadleigh_lsc/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/grid_check.tcl
+
+# LATER STAGES
+# Their settings stand apart, so that a change there reruns the layout from
+# that stage on and leaves synthesis and placement as they are.
+include $(FLOW_DIR)/hadleigh_lsc/cts.mk
+include $(FLOW_DIR)/hadleigh_lsc/route.mk
+include $(FLOW_DIR)/hadleigh_lsc/final.mk

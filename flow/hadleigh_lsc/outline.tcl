@@ -52,7 +52,7 @@ if {$channel > 12.0} {
 
 # The spine keeps a margin above and below the live-table SRAMs for the
 # registers beside each slice's pins and for the slice buses that run along it.
-set spine_margin 10.0
+set spine_margin 12.0
 set spine_rows [expr {int(ceil(($spine_macro_height + 2 * $spine_margin) / $row_height))}]
 set spine_height [expr {$spine_rows * $row_height}]
 

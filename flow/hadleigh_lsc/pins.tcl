@@ -36,12 +36,47 @@ proc ports {patterns} {
   return $names
 }
 
+# M7 straps of the supply grid, as pdn.tcl lays them: 0.544 um wide, VSS
+# and VDD by turns, their centres 5.344 um apart from 2.0 um. Over the south
+# slices every layer below M7 is closed, so an M7 pin in a routing cell that
+# a strap crosses has no way out, and one near a slice's edge is led
+# sideways into the closed layers. The south rows skip slots within 0.75 um
+# of a strap and 2 um of a slice edge, and their pins stand six M7 tracks
+# apart.
+set m7_slot 0.384
+set ::m7_blocked {}
+for {set centre 2.0} {$centre < $die_width} {set centre [expr {$centre + 5.344}]} {
+  lappend ::m7_blocked [list [expr {$centre - 0.272 - 0.75}] [expr {$centre + 0.272 + 0.75}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
+    set slice_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+}
+foreach edge [list $slice_width [expr {$die_width - $slice_width}]] {
+  lappend ::m7_blocked [list [expr {$edge - 2.0}] [expr {$edge + 2.0}]]
+}
+
+proc clear_slot {at step} {
+  foreach strap $::m7_blocked {
+    lassign $strap low high
+    if {$at >= $low && $at <= $high} {
+      return [clear_slot [expr {$at + $step}] $step]
+    }
+  }
+  return $at
+}
+
 # A row of pins on one edge, from a start along the edge, one slot apart.
 proc pin_row {names layer edge start step} {
   set block [ord::get_db_block]
   set east [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
   set at $start
   foreach name $names {
+    if {$layer eq "M7"} {
+      set at [clear_slot $at $step]
+    }
     switch $edge {
       west { set location [list 0 $at] }
       east { set location [list $east $at] }
@@ -50,6 +85,7 @@ proc pin_row {names layer edge start step} {
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     set at [expr {$at + $step}]
   }
+  return $at
 }
 
 # WEST: host ports
@@ -74,7 +110,7 @@ set test_west [ports {scan_in* test_mode scan_enable bist_enable}]
 set test_east [ports {bist_done bist_fail scan_out*}]
 pin_row lite_clk M7 south $middle $slot
 pin_row lite_rst_n M7 south [expr {$middle + $slot}] $slot
-pin_row [lreverse $lite_west] M7 south [expr {$middle - $slot}] -$slot
-pin_row $lite_east M7 south [expr {$middle + 2 * $slot}] $slot
-pin_row [lreverse $test_west] M7 south [expr {$middle - ([llength $lite_west] + 1) * $slot}] -$slot
-pin_row $test_east M7 south [expr {$middle + ([llength $lite_east] + 2) * $slot}] $slot
+set west_end [pin_row [lreverse $lite_west] M7 south [expr {$middle - $m7_slot}] -$m7_slot]
+set east_end [pin_row $lite_east M7 south [expr {$middle + $slot + $m7_slot}] $m7_slot]
+pin_row [lreverse $test_west] M7 south $west_end -$m7_slot
+pin_row $test_east M7 south $east_end $m7_slot

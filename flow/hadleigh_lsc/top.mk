@@ -1,7 +1,10 @@
 # HADLEIGH_LSC
 # The top level takes the slice as a hardened block, so the slice's own RTL
-# stays out of the top's synthesis, which reads the slice's timing view.
-TOP_SLICE_VIEWS  := $(BUILD)/hadleigh_lsc/slice
+# stays out of the top's synthesis, which reads the slice's timing view. The
+# top reads the routed slice's own views. TOP_SLICE_VIEWS=$(TOP_EARLY_VIEWS)
+# starts it early instead, from views written of TOP_SLICE_SOURCE.
+TOP_SLICE_VIEWS  ?= $(SLICE_VIEWS)
+TOP_EARLY_VIEWS  := $(BUILD)/hadleigh_lsc/slice
 TOP_SLICE_SOURCE ?= $(lsc_index_slice_DIR)/3_place_dp.odb
 TOP_MACROS       := fakeram7_2048x39
 TOP_MACRO_LIBS   := $(foreach name,$(TOP_MACROS),$(KIT_LIB_DIR)/$(name).lib)
@@ -11,7 +14,7 @@ hadleigh_lsc_FILES := $(filter-out rtl/lsc_index_slice.sv,$(shell sed -e 's/#.*/
 hadleigh_lsc_PARAMS ?=
 $(eval $(call level,hadleigh_lsc,top))
 
-# SLICE VIEWS
+# EARLY SLICE VIEWS
 # The slice's abstract and one timing view a corner, each corner in a session
 # of its own, from the slice's latest placed or routed database, which the
 # slice's own targets build. The stamp changes only with the views' content,
@@ -26,17 +29,17 @@ TOP_VIEW_KIT_fast    := FF
 .PHONY: slice-views
 slice-views: $(TOP_SLICE_VIEWS)/views.stamp
 
-$(TOP_SLICE_VIEWS)/lsc_index_slice_%.lib: $(TOP_SLICE_SOURCE) flow/hadleigh_lsc/slice_views.tcl
+$(TOP_EARLY_VIEWS)/lsc_index_slice_%.lib: $(TOP_SLICE_SOURCE) flow/hadleigh_lsc/slice_views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DIR=$(@D) SLICE_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEW_LIBS='$(call kit_libs,$(TOP_VIEW_KIT_$*)) $(MACRO_LIBS)' \
 	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/slice_views.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
-$(TOP_SLICE_VIEWS)/lsc_index_slice.lef: $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+$(TOP_EARLY_VIEWS)/lsc_index_slice.lef: $(TOP_EARLY_VIEWS)/lsc_index_slice_slow.lib
 
-$(TOP_SLICE_VIEWS)/views.stamp: $(TOP_VIEW_FILES) FORCE
-	$(call stamp,views,$(TOP_VIEW_FILES))
+$(TOP_EARLY_VIEWS)/views.stamp: $(addprefix $(TOP_EARLY_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) FORCE
+	$(call stamp,views,$^)
 
 # The top's synthesis and layout read the spine's second SRAM and the slice.
 $(hadleigh_lsc_DIR)/synth/synth.v: $(TOP_SLICE_VIEWS)/views.stamp
@@ -64,3 +67,49 @@ picture-spine-top: $(hadleigh_lsc_DIR)/3_place_dp.def
 	PICTURE_AREA="$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print 0, 0.3 * $$8 / unit, $$7 / unit, 0.7 * $$8 / unit}' $<)" \
 	PICTURE_PNG=$(hadleigh_lsc_DIR)/spine.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(ROOT)/flow/hadleigh_lsc/picture.tcl > $(hadleigh_lsc_DIR)/spine.log 2>&1
+
+# FLAT TIMING
+# Both levels' final netlists linked, each slice copy with the slice's SPEF
+# under its instance, every mode at SS and FF, one session each so that
+# each corner is loaded alone.
+FLAT_DIR     := $(hadleigh_lsc_DIR)/flat
+FLAT_MODES   := func shift bist
+FLAT_CORNERS := slow fast
+FLAT_INPUTS  := $(hadleigh_lsc_DIR)/6_final.v $(hadleigh_lsc_DIR)/6_final.spef \
+	$(lsc_index_slice_DIR)/6_final.v $(lsc_index_slice_DIR)/6_final.spef
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/summary.txt
+	@for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    case $$corner in slow) libs='$(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS)';; \
+	      fast) libs='$(call kit_libs,FF) $(MACRO_LIBS) $(TOP_MACRO_LIBS)';; esac; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_TOP_NETLIST=$(hadleigh_lsc_DIR)/6_final.v FLAT_TOP_SPEF=$(hadleigh_lsc_DIR)/6_final.spef \
+	    FLAT_SLICE_NETLIST=$(lsc_index_slice_DIR)/6_final.v FLAT_SLICE_SPEF=$(lsc_index_slice_DIR)/6_final.spef \
+	    FLAT_SDC=constraints/hadleigh_lsc/$$mode.sdc FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
+	    $(LAYOUT_TCL) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 \
+	      || { grep -E 'FLAT-ERROR|Error' $(FLAT_DIR)/$$mode.$$corner.log | tail -5; exit 1; }; \
+	    grep '^FLAT ' $(FLAT_DIR)/$$mode.$$corner.log >> $(FLAT_DIR)/summary.txt \
+	      || { echo "flat timing of $$mode at $$corner gave no figures"; exit 1; }; \
+	  done; \
+	done
+	@cat $(FLAT_DIR)/summary.txt
+
+# A small picture of the routed top, supply hidden, for the documents.
+.PHONY: picture-routed-top
+picture-routed-top: $(hadleigh_lsc_DIR)/6_final.def
+	LEFS='$(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef' DEF=$< \
+		IMAGE=$(hadleigh_lsc_DIR)/routed.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_image.tcl > $(hadleigh_lsc_DIR)/picture_routed.log 2>&1
+
+# LATER STAGES
+# The clock tree and global route hooks are the slice's, which serve any
+# level, so a change to them reruns the top's stages too.
+hadleigh_lsc_CTS_FILES += $(addprefix flow/lsc_index_slice/,cts_prepare.tcl cts_finish.tcl stage_report.tcl)
+hadleigh_lsc_ROUTE_FILES += $(addprefix flow/lsc_index_slice/,route_check.tcl stage_report.tcl)
+
+# This file holds rules, not layout settings, so an edit here reruns nothing.
+hadleigh_lsc_SCRIPTS := $(filter-out flow/hadleigh_lsc/top.mk,$(hadleigh_lsc_SCRIPTS))
