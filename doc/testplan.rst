@@ -126,7 +126,8 @@ Runs
        clear), evictions that only take destaged ways, 400 mixed commits and
        lookups on two buckets with the pseudo-LRU walk predicted exactly,
        bad opcodes, a broken DESTAGE pair, lookup and WRITE offered in one
-       cycle, and index parity through ERR_INJECT[0] (PARITY answers, the
+       cycle or the lookup a cycle or two ahead behind a queue of lookups to
+       its slice, and index parity through ERR_INJECT[0] (PARITY answers, the
        entry written invalid, ERROR.index_parity set once).
      - DR1, DR12, index rules
    * - space

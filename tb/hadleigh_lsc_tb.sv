@@ -1455,6 +1455,23 @@ module hadleigh_lsc_tb;
     end
     wait_data();
 
+    // a lookup taken ahead of a WRITE of its block, behind a queue of
+    // lookups to the same slice, still sees the state before the WRITE
+    for (int k = 0; k < 16; k++) begin
+      addr_t x = b2[k % 8];
+      wait_data();
+      for (int q = 0; q < 8; q++)
+        void'(host.new_lookup(addr_in_bucket(bucket2 ^ (q + 1), 31'(q * 31 + k)), 1'b0));
+      t1 = host.new_lookup(x, 1'b1);
+      repeat (k % 3) @(negedge clk);
+      t2 = host.new_write(x, 1, 1'b0, 1'b1);
+      host.wait_commit(t2, rsp);
+      while (!host.lookup_answers.exists(t1))
+        @(negedge clk);
+      host.lookup_answers.delete(t1);
+    end
+    wait_data();
+
     // index parity, one error seen in ERROR
     c = fresh_addr();
     csr_write(REG_ERR_INJECT, 1);
