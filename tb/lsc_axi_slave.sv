@@ -244,7 +244,7 @@ module lsc_axi_slave
         if (b.kind == 0) begin
           summary_reads++;
           last_summary_read[segment_of_summary(b.addr)] = edge_count;
-          if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192) begin
+          if (b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192 && edge_count + 1 != core_reset_edge) begin
             model.summary_read(segment_of_summary(b.addr), edge_count, live_threshold);
             if (clean_threshold == 0 && edge_count - clean_threshold_edge > 2000)
               fail($sformatf("summary of segment %0d read with CLEAN_THRESHOLD 0", segment_of_summary(b.addr)));

@@ -122,7 +122,7 @@ module lsc_copy_engine
       if (seq != 0 || src_segment < 0 || dst_segment < 0 || !src_aligned || !dst_aligned ||
           src_offset + length + 1 > SEG_UNITS || dst_offset + length + 1 > SEG_UNITS)
         fail($sformatf("bad copy descriptor %h", desc));
-      else
+      else if (edge_count + 1 != core_reset_edge)
         model.copy_taken(src_segment, src_offset, dst_segment, dst_offset, length + 1, edge_count);
       copy_number++;
       copies++;
@@ -156,7 +156,7 @@ module lsc_copy_engine
       f.delay   = pick(fence_delay_min, fence_delay_max);
       f.dropped = 1'b0;
       f.late    = 1'b0;
-      f.stale   = 1'b0;
+      f.stale   = edge_count + 1 == core_reset_edge;
       f.batch   = model.fence_taken(edge_count);
       if (drop_fences > 0) begin
         drop_fences--;
@@ -175,7 +175,9 @@ module lsc_copy_engine
 
   // Outstanding work is drained during a reset, as the system must before it
   // releases rst_n, but nothing new is taken. Ready is chosen first, so a
-  // descriptor seen now is the one the next rising edge takes.
+  // descriptor seen now is the one the next rising edge takes. A descriptor
+  // taken on the edge that starts a core reset is carried out but not
+  // reported, because the model has already been reset.
   always @(negedge clk) begin
     retire_copies();
     retire_fences();

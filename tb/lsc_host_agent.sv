@@ -584,6 +584,7 @@ module lsc_host_agent
     commit_taken     = 1'b0;
     tokens     = 0.0;
     reset_edge = edge_count + 1;
+    core_reset_edge = reset_edge;
     model.reset();
   endfunction
 

@@ -9,6 +9,7 @@ package lsc_tb_pkg;
   string        first_error;
   bit           quiet_checks = 0;        // ports must stay idle (reset, BIST, disabled)
   longint       completion_zero_edge = -1; // B of the last zero write to the completion word
+  longint       core_reset_edge = -1;    // first edge of the last core reset or BIST entry
 
   // Configuration the core runs with, as last applied by an enable.
   logic [39:0]  data_base = '0;
