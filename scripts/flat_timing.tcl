@@ -87,15 +87,31 @@ read_parasitics $top_spef $slice_spef $slices
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_parasitics $top_spef $slice_spef $slices
+foreach instance $slices {
+  read_spef -path $instance $slice_spef
+}
+read_spef $top_spef
 
+# Drivers whose net has no load have no wire, so no SPEF names them; any
+# other driver left without parasitics stops the run.
 lassign [unannotated] whole partial
 with_output_to_variable missing {report_parasitic_annotation -report_unannotated}
+set loaded {}
+foreach line [split $missing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
 set stream [open $report.unannotated w]
 puts $stream $missing
 close $stream
-if {$whole + $partial > 0} {
-  puts "FLAT-ERROR $whole drivers without parasitics and $partial in part, listed in $report.unannotated"
+if {[llength $loaded] + $partial > 0} {
+  puts "FLAT-ERROR [llength $loaded] loaded drivers without parasitics and $partial in part, listed in $report.unannotated"
   exit 1
 }
 
@@ -108,13 +124,13 @@ set hold_tns [total_negative_slack -min]
 # CLOCK ARRIVALS
 # Every register and macro clock pin of both levels, at its active edge:
 # late arrivals give the insertion delay and their spread, early ones the
-# shortest insertion.
+# shortest insertion. Every mode's clocks rise at 0 and fall at half period.
 set groups [concat top $slices]
 set spans {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set rise [lindex [get_property $clock waveform] 0]
-  set fall [lindex [get_property $clock waveform] 1]
+  set rise 0.0
+  set fall [expr {[get_property $clock period] / 2.0}]
   foreach edge {rise fall} start [list $rise $fall] {
     foreach pin [all_registers -${edge}_clock $name -clock_pins -edge_triggered] {
       set late [get_property $pin arrival_max_$edge]

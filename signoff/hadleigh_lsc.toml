@@ -28,7 +28,7 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "lsc_index_slice"
-lef = "build/lsc_index_slice/views/lsc_index_slice.lef"
+lef = "build/hadleigh_lsc/abstract/lsc_index_slice.lef"
 lib = { slow = "build/lsc_index_slice/views/lsc_index_slice_slow.lib", typical = "build/lsc_index_slice/views/lsc_index_slice_typical.lib", fast = "build/lsc_index_slice/views/lsc_index_slice_fast.lib" }
 gds = "build/lsc_index_slice/views/lsc_index_slice.gds"
 

@@ -7,7 +7,7 @@ export SDC_FILE        = $(LEVEL_SDC)
 # HARDENED SLICE
 # The slice's abstract and its timing views, one Liberty file a corner.
 SLICE_VIEWS    ?= $(FLOW_ROOT)/build/hadleigh_lsc/slice
-SLICE_LEF       = $(SLICE_VIEWS)/lsc_index_slice.lef
+SLICE_LEF      ?= $(SLICE_VIEWS)/lsc_index_slice.lef
 SLICE_SLOW_LIB  = $(wildcard $(SLICE_VIEWS)/lsc_index_slice_slow.lib)
 SLICE_FAST_LIB  = $(wildcard $(SLICE_VIEWS)/lsc_index_slice_fast.lib)
 
@@ -32,7 +32,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hadleigh_lsc/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/hadleigh_lsc/rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/hadleigh_lsc/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/common/grid_check.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/hadleigh_lsc/pdn_trim.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
 

@@ -5,6 +5,7 @@
 # starts it early instead, from views written of TOP_SLICE_SOURCE.
 TOP_SLICE_VIEWS  ?= $(SLICE_VIEWS)
 TOP_EARLY_VIEWS  := $(BUILD)/hadleigh_lsc/slice
+TOP_SLICE_LEF    := $(BUILD)/hadleigh_lsc/abstract/lsc_index_slice.lef
 TOP_SLICE_SOURCE ?= $(lsc_index_slice_DIR)/3_place_dp.odb
 TOP_MACROS       := fakeram7_2048x39
 TOP_MACRO_LIBS   := $(foreach name,$(TOP_MACROS),$(KIT_LIB_DIR)/$(name).lib)
@@ -20,7 +21,7 @@ $(eval $(call level,hadleigh_lsc,top))
 # slice's own targets build. The stamp changes only with the views' content,
 # so a rebuilt slice that looks the same from outside leaves the top alone.
 TOP_VIEW_CORNERS := slow typical fast
-TOP_VIEW_FILES := $(TOP_SLICE_VIEWS)/lsc_index_slice.lef \
+TOP_VIEW_FILES := $(TOP_SLICE_LEF) \
 	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_SLICE_VIEWS)/lsc_index_slice_$(corner).lib)
 TOP_VIEW_KIT_slow    := SS
 TOP_VIEW_KIT_typical := TT
@@ -41,15 +42,27 @@ $(TOP_EARLY_VIEWS)/lsc_index_slice.lef: $(TOP_EARLY_VIEWS)/lsc_index_slice_slow.
 $(TOP_EARLY_VIEWS)/views.stamp: $(addprefix $(TOP_EARLY_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) FORCE
 	$(call stamp,views,$^)
 
+# TOP'S ABSTRACT OF THE SLICE
+# The slice's own abstract, with the empty strip along the slice's outer
+# edge opened (slice_abstract.tcl).
+$(TOP_SLICE_LEF): $(TOP_SLICE_VIEWS)/lsc_index_slice.lef $(lsc_index_slice_DIR)/6_final.def \
+		flow/hadleigh_lsc/slice_abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_IN=$< ABSTRACT_DEF=$(lsc_index_slice_DIR)/6_final.def ABSTRACT_OUT=$@ \
+		tclsh flow/hadleigh_lsc/slice_abstract.tcl
+
+$(hadleigh_lsc_DIR)/layout.stamp: $(TOP_SLICE_LEF)
+
 # The top's synthesis and layout read the spine's second SRAM and the slice.
 $(hadleigh_lsc_DIR)/synth/synth.v: $(TOP_SLICE_VIEWS)/views.stamp
 $(hadleigh_lsc_DIR)/synth/synth.v timing-top: \
 	private SYNTH_LIBS += $(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+$(hadleigh_lsc_DIR)/synth/synth.v: $(TOP_SLICE_LEF)
 $(hadleigh_lsc_DIR)/synth/synth.v: \
-	private SYNTH_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef
+	private SYNTH_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 hadleigh_lsc_SCRIPTS += $(TOP_VIEW_FILES)
-hadleigh_lsc_LAYOUT += SLICE_VIEWS=$(TOP_SLICE_VIEWS)
-picture-top: private KIT_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef
+hadleigh_lsc_LAYOUT += SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_LEF=$(TOP_SLICE_LEF)
+picture-top: private KIT_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # BUMPS
 # Sign-off feeds the grid at the M9 straps under each bump, so the list of
@@ -63,7 +76,7 @@ bumps-top: $(hadleigh_lsc_DIR)/2_floorplan.odb
 .PHONY: picture-spine-top
 picture-spine-top: $(hadleigh_lsc_DIR)/3_place_dp.def
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_LAYERS= PICTURE_WIDTH=1200 \
-	PICTURE_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef' \
+	PICTURE_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)' \
 	PICTURE_AREA="$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print 0, 0.3 * $$8 / unit, $$7 / unit, 0.7 * $$8 / unit}' $<)" \
 	PICTURE_PNG=$(hadleigh_lsc_DIR)/spine.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(ROOT)/flow/hadleigh_lsc/picture.tcl > $(hadleigh_lsc_DIR)/spine.log 2>&1
@@ -101,7 +114,7 @@ flat-timing: $(FLAT_INPUTS)
 # A small picture of the routed top, supply hidden, for the documents.
 .PHONY: picture-routed-top
 picture-routed-top: $(hadleigh_lsc_DIR)/6_final.def
-	LEFS='$(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_VIEWS)/lsc_index_slice.lef' DEF=$< \
+	LEFS='$(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)' DEF=$< \
 		IMAGE=$(hadleigh_lsc_DIR)/routed.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl > $(hadleigh_lsc_DIR)/picture_routed.log 2>&1
 
