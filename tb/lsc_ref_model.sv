@@ -979,8 +979,10 @@ package lsc_ref_model;
         return;
       v = versions[int'(entry[63:32])];
       // A segment refilled by FULL answers alone is reused unseen, so only a
-      // block that is still mapped there is compared.
-      if (!is_current(v) || loc_segment(v.place[v.latest_confirmed()]) != s)
+      // block that is still mapped there, and has no completed copy elsewhere,
+      // is compared.
+      if (!is_current(v) || loc_segment(v.place[v.latest_confirmed()]) != s ||
+          loc_segment(v.place[v.deepest_landed()]) != s)
         return;
       if (v.addr != a || v.units != units)
         error($sformatf("summary of segment %0d at %0d names %h of %0d units, block %h of %0d units was placed there",
