@@ -644,9 +644,12 @@ module hadleigh_lsc_tb;
     $finish;
   endfunction
 
-  // Lookups and commits still unanswered when a run ends are faults.
+  // Lookups and commits still unanswered when a run ends are faults. Every
+  // block still mapped is then looked up once more, so that a block lost to
+  // an early reuse of its segment shows as bad data.
   task automatic final_drain(input int bound = 5000);
     longint start = edge_count;
+    int     mapped = 0;
     host.lookup_traffic = 1'b0;
     host.commit_traffic = 1'b0;
     while (host.busy() && edge_count - start < bound)
@@ -654,6 +657,17 @@ module hadleigh_lsc_tb;
     if (host.busy())
       fail($sformatf("%0d commits and %0d lookups unanswered at the end", model.outstanding_commits(),
                      model.outstanding_lookups()));
+    foreach (model.blocks[a])
+      if (model.mapped(a)) begin
+        void'(host.new_lookup(a, 1'b0));
+        mapped++;
+      end
+    start = edge_count;
+    while (host.busy() && edge_count - start < bound)
+      @(negedge clk);
+    if (host.busy())
+      fail("read-back lookups unanswered at the end");
+    $display("%0d mapped blocks read back at the end", mapped);
     csr_expect(REG_ERROR, 0, "ERROR at the end of the run");
   endtask
 
