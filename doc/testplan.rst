@@ -50,6 +50,9 @@ that covers it has completed, so an early relocation, a relocation of an
 abandoned batch or a reuse inside the grace period shows up as a bad
 answer or bad data.
 
+At the end of every run each block still mapped is looked up once more, so
+a block lost to an early reuse of its segment cannot pass unseen.
+
 A bad index entry is written invalid but keeps its units counted in its
 segment, so the model adds them to that segment's expected live count and
 flags any reuse of it.
