@@ -210,8 +210,8 @@ Host ports
 Request crossbar
   Hash, a two-entry queue for each stream (lookup, commit, cleaner) and
   slice, round-robin with lookups first, and credits. The response side has
-  a buffer of six responses for each slice, loaded from the slice pins, which
-  covers the response credit loop of five cycles with one to spare, and
+  a buffer of five responses for each slice, loaded from the slice pins, which
+  covers the response credit loop of five cycles, and
   merges them to the lookup port, the commit path and the cleaner. It sits
   between the west units and the live-table block.
 Segment manager

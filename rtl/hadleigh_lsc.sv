@@ -90,7 +90,7 @@ module hadleigh_lsc
   // The partition is hardened with its default depth, so the slices take no
   // override; this copy sizes the crossbar's credit counters to match.
   localparam int SLICE_QUEUE_DEPTH = 16;
-  localparam int LANDING_DEPTH = 6;      // response credit round trip of five cycles, and one spare
+  localparam int LANDING_DEPTH = 5;      // one response a cycle over the five-cycle credit loop
 
   // RESETS
   logic       port_block;

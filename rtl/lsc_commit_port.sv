@@ -65,7 +65,9 @@ module lsc_commit_port
   output logic                   idle
 );
 
-  localparam int PENDING_DEPTH = 4;
+  // A WRITE waits three cycles for its allocation, so two entries carry 0.67
+  // commits a cycle against the sustained 0.5.
+  localparam int PENDING_DEPTH = 2;
 
   localparam logic [2:0] KIND_WRITE      = 3'd1;
   localparam logic [2:0] KIND_INVALIDATE = 3'd2;

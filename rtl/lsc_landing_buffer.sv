@@ -2,7 +2,7 @@
 module lsc_landing_buffer
   import lsc_pkg::*;
 #(
-  parameter int DEPTH = 6,
+  parameter int DEPTH = 5,
   localparam int ENTRY_W = 11 + 2 * LOC_W     // {stream, status, id[4:0]}, location, operand
 ) (
   input  logic               clk,

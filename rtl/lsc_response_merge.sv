@@ -2,7 +2,7 @@
 module lsc_response_merge
   import lsc_pkg::*;
 #(
-  parameter int LANDING_DEPTH = 6
+  parameter int LANDING_DEPTH = 5
 ) (
   input  logic                  clk,
   input  logic                  rst,
