@@ -121,7 +121,8 @@ module lsc_csr
   logic        data_held;
   logic        address_open;
   logic        data_open;
-  logic [15:0] write_address;
+  logic [4:0]  write_index;
+  logic        write_in_map;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_now;
@@ -159,7 +160,8 @@ module lsc_csr
 
   always_ff @(posedge lite_clk) begin
     if (s_axil_awvalid && s_axil_awready) begin
-      write_address <= s_axil_awaddr;
+      write_index <= s_axil_awaddr[6:2];
+      write_in_map <= mapped(s_axil_awaddr);
     end
     if (s_axil_wvalid && s_axil_wready) begin
       write_data <= s_axil_wdata;
@@ -168,53 +170,28 @@ module lsc_csr
   end
 
   // REGISTERS
-  logic [4:0]  write_index;
+  // Each register merges the strobed bytes with its own value, so a write
+  // needs no read of the other registers.
   logic        write_mapped;
-  logic [31:0] current;
-  logic [31:0] merged;
   logic [12:0] limit_value;
   logic [10:0] live_value;
   logic [12:0] reserve_value;
 
-  assign write_index = write_address[6:2];
-  assign write_mapped = write_now && mapped(write_address);
-
-  always_comb begin
-    case (write_index)
-      R_CTRL:            current = {31'd0, ctrl_enable};
-      R_DATA_BASE_LO:    current = data_base[31:0];
-      R_DATA_BASE_HI:    current = {24'd0, data_base[39:32]};
-      R_SUMMARY_BASE_LO: current = summary_base[31:0];
-      R_SUMMARY_BASE_HI: current = {24'd0, summary_base[39:32]};
-      R_COMPLETION_LO:   current = completion_addr[31:0];
-      R_COMPLETION_HI:   current = {24'd0, completion_addr[39:32]};
-      R_SEGMENT_LIMIT:   current = {19'd0, segment_limit};
-      R_LIVE_THRESHOLD:  current = {21'd0, live_threshold};
-      R_CLEAN_THRESHOLD: current = {19'd0, clean_threshold};
-      R_RESERVE:         current = {19'd0, reserve};
-      R_GRACE:           current = {12'd0, grace};
-      R_FENCE_TIMEOUT:   current = {8'd0, fence_timeout};
-      R_ERR_INJECT:      current = {30'd0, inject_pending};
-      R_DIAG_SEGMENT:    current = {20'd0, diag_segment};
-      default:           current = '0;
-    endcase
-  end
-
-  assign merged = merge(current, write_data, write_strobe);
+  assign write_mapped = write_now && write_in_map;
 
   // CLAMPS
   always_comb begin
-    limit_value = merged[12:0];
+    limit_value = 13'(merge({19'd0, segment_limit}, write_data, write_strobe));
     if (limit_value < 13'd8) begin
       limit_value = 13'd8;
     end else if (limit_value > 13'd4096) begin
       limit_value = 13'd4096;
     end
-    live_value = merged[10:0];
+    live_value = 11'(merge({21'd0, live_threshold}, write_data, write_strobe));
     if (live_value > 11'd768) begin
       live_value = 11'd768;
     end
-    reserve_value = merged[12:0];
+    reserve_value = 13'(merge({19'd0, reserve}, write_data, write_strobe));
     if (reserve_value < 13'd2) begin
       reserve_value = 13'd2;
     end
@@ -243,7 +220,7 @@ module lsc_csr
       case (write_index)
         R_CTRL: begin
           if (write_strobe[0]) begin
-            ctrl_enable <= merged[0];
+            ctrl_enable <= write_data[0];
             ctrl_toggle <= !ctrl_toggle;
           end
         end
@@ -253,18 +230,18 @@ module lsc_csr
             error_toggle <= !error_toggle;
           end
         end
-        R_DATA_BASE_LO:    data_base[31:0] <= merged;
-        R_DATA_BASE_HI:    data_base[39:32] <= merged[7:0];
-        R_SUMMARY_BASE_LO: summary_base[31:0] <= merged;
-        R_SUMMARY_BASE_HI: summary_base[39:32] <= merged[7:0];
-        R_COMPLETION_LO:   completion_stored[31:4] <= merged[31:4];
-        R_COMPLETION_HI:   completion_stored[39:32] <= merged[7:0];
+        R_DATA_BASE_LO:    data_base[31:0] <= merge(data_base[31:0], write_data, write_strobe);
+        R_DATA_BASE_HI:    data_base[39:32] <= write_strobe[0] ? write_data[7:0] : data_base[39:32];
+        R_SUMMARY_BASE_LO: summary_base[31:0] <= merge(summary_base[31:0], write_data, write_strobe);
+        R_SUMMARY_BASE_HI: summary_base[39:32] <= write_strobe[0] ? write_data[7:0] : summary_base[39:32];
+        R_COMPLETION_LO:   completion_stored[31:4] <= 28'(merge(completion_addr[31:0], write_data, write_strobe) >> 4);
+        R_COMPLETION_HI:   completion_stored[39:32] <= write_strobe[0] ? write_data[7:0] : completion_stored[39:32];
         R_SEGMENT_LIMIT:   segment_limit <= limit_value;
         R_LIVE_THRESHOLD:  live_threshold <= live_value;
-        R_CLEAN_THRESHOLD: clean_threshold <= merged[12:0];
+        R_CLEAN_THRESHOLD: clean_threshold <= 13'(merge({19'd0, clean_threshold}, write_data, write_strobe));
         R_RESERVE:         reserve <= reserve_value;
-        R_GRACE:           grace <= merged[19:0];
-        R_FENCE_TIMEOUT:   fence_timeout <= merged[23:0];
+        R_GRACE:           grace <= 20'(merge({12'd0, grace}, write_data, write_strobe));
+        R_FENCE_TIMEOUT:   fence_timeout <= 24'(merge({8'd0, fence_timeout}, write_data, write_strobe));
         R_ERR_INJECT: begin
           if (write_strobe[0]) begin
             inject_value <= write_data[1:0];
@@ -272,7 +249,7 @@ module lsc_csr
           end
         end
         R_DIAG_SEGMENT: begin
-          diag_segment <= merged[SEG_W-1:0];
+          diag_segment <= SEG_W'(merge({20'd0, diag_segment}, write_data, write_strobe));
           diag_toggle <= !diag_toggle;
         end
         default: begin
