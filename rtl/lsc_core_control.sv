@@ -151,17 +151,29 @@ module lsc_core_control
   end
 
   // COUNTERS
+  // Held inverted, so that the inverted outputs of the library's flops give
+  // the counts without inverters.
+  logic [31:0] lookup_inverted;
+  logic [31:0] commit_inverted;
+  logic [31:0] freed_inverted;
+  logic [31:0] copy_inverted;
+
+  assign lookup_count = ~lookup_inverted;
+  assign commit_count = ~commit_inverted;
+  assign freed_count = ~freed_inverted;
+  assign copy_count = ~copy_inverted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_count <= '0;
-      commit_count <= '0;
-      freed_count <= '0;
-      copy_count <= '0;
+      lookup_inverted <= '1;
+      commit_inverted <= '1;
+      freed_inverted <= '1;
+      copy_inverted <= '1;
     end else begin
-      lookup_count <= lookup_count + 32'(lookup_accepted);
-      commit_count <= commit_count + 32'(commit_accepted);
-      freed_count <= freed_count + 32'(ev_segment_freed);
-      copy_count <= copy_count + 32'(ev_copy_taken);
+      lookup_inverted <= lookup_inverted - 32'(lookup_accepted);
+      commit_inverted <= commit_inverted - 32'(commit_accepted);
+      freed_inverted <= freed_inverted - 32'(ev_segment_freed);
+      copy_inverted <= copy_inverted - 32'(ev_copy_taken);
     end
   end
 
