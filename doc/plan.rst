@@ -205,7 +205,7 @@ block, the top BIST status and the reset distribution.
 
 Host ports
   Input and output registers at the west pins. A commit tracking table of 32
-  entries of 30 bits (host tag, kind and segment) gives each commit
+  entries of 29 bits (host tag, WRITE flag and segment) gives each commit
   in flight a 5-bit ID and pairs the two beats of a DESTAGE.
 Request crossbar
   Hash, a two-entry queue for each stream (lookup, commit, cleaner) and

@@ -87,11 +87,12 @@ module lsc_commit_port
   } pending_t;
 
   // A written entry's length comes back in its answer, so only the segment
-  // is kept for the WRITE outcome.
+  // is kept for the WRITE outcome. Other commits mark an INVALIDATE in its
+  // place.
   typedef struct packed {
     logic [HOST_TAG_W-1:0]   tag;
-    logic [1:0]              kind;
-    logic [SEG_W-1:0]        segment;
+    logic                    write;
+    logic [SEG_W-1:0]        segment;     // WRITE, or bit 0 for an INVALIDATE
   } tracked_t;
 
   typedef struct packed {
@@ -377,8 +378,8 @@ module lsc_commit_port
   assign inject_index_used = lane_push && (pending_head.kind == KIND_WRITE) && inject_index;
 
   assign table_new.tag = pending_head.tag;
-  assign table_new.kind = pending_head.kind[1:0];
-  assign table_new.segment = allocation.segment;
+  assign table_new.write = (pending_head.kind == KIND_WRITE);
+  assign table_new.segment = (pending_head.kind == KIND_WRITE) ? allocation.segment : SEG_W'(pending_head.kind == KIND_INVALIDATE);
 
   // TRACKING TABLE
   logic dec_full;
@@ -418,8 +419,8 @@ module lsc_commit_port
   logic [HOST_TAG_W-1:0] reply_tag;
   logic [LOC_W-1:0] reply_location;
 
-  assign is_write = (tracked.kind == KIND_WRITE[1:0]);
-  assign is_invalidate = (tracked.kind == KIND_INVALIDATE[1:0]);
+  assign is_write = tracked.write;
+  assign is_invalidate = !tracked.write && tracked.segment[0];
   assign written = (answer_status == ST_WRITE_NEW) || (answer_status == ST_REPLACED) || (answer_status == ST_EVICTED);
   assign moved = (answer_status == ST_REPLACED) || (answer_status == ST_EVICTED);
   assign located = written || (answer_status == ST_OK) || (answer_status == ST_STALE);
