@@ -315,5 +315,8 @@ help:
 	@echo "check-floorplan-slice, check-floorplan-bad-slice"
 	@echo "ci-flow           the flow's part of CI"
 	@echo "ci                the README's test command"
+	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
+	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
+	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"
 	@echo "model             the protocol models (outside CI)"

@@ -1,6 +1,10 @@
 include = ["signoff/hadleigh_lsc.limits.toml", "signoff/hadleigh_lsc.bumps.toml"]
 design = "design.json"
 
+# The top holds about 115,000 cells with the slices, so every tool gets
+# three times its usual time.
+patience = 3
+
 [files]
 synth = "build/hadleigh_lsc/synth/synth.v"
 def = "build/hadleigh_lsc/6_final.def"
