@@ -5,10 +5,10 @@ The top level ``hadleigh_lsc`` holds the four hardened slices in two bands
 and the spine between them, which carries the top logic and the four top
 SRAMs. This note derives the outline, the channels, the pin rows, the supply
 bumps and the clock budgets from the figures of our runs, which are listed
-in the run table. The figures are those of run ``top-place-3``, which read
-the slice's abstract and timing views from the slice's placed database at
-``QUEUE_DEPTH`` = 16. That slice has an ideal clock, so all timing here is
-an estimate until the slice is routed.
+in the run table. The outline, pins and clock figures are those of run
+``top-final-1``, which read the routed slice of ``slice-final-2`` through its
+own timing views and the top's abstract of it. The spine's content is
+still that of run ``top-place-3``.
 
 Outline
 -------
@@ -17,19 +17,19 @@ The flow reads the slice's size from its abstract and the spine's SRAM
 height from the live-table macro, and derives the rest:
 
 ==================  =================================  ===================
-Figure              Arithmetic                         top-place-3 (um)
+Figure              Arithmetic                         top-final-1 (um)
 ==================  =================================  ===================
-slice               from its abstract                  102.708 x 170.370
-channel             10 um, grown by whole sites until  10.368
+slice               from its abstract                  102.546 x 170.640
+channel             10 um, grown by whole sites until  10.260
                     the mirrored slices' M5 pins are
                     on track
-spine height        166.6 + 2 x 10, rounded up to      186.840
-                    whole rows (692 x 0.27)
-die width           2 x 102.708 + 10.368               215.784
-die height          2 x 170.370 + 186.840              527.580
+spine height        166.6 + 2 x 12, rounded up to      190.620
+                    whole rows (706 x 0.27)
+die width           2 x 102.546 + 10.260               215.352
+die height          2 x 170.640 + 190.620              531.900
 ==================  =================================  ===================
 
-The die is 113,843 um², against the plan's estimate of 190 x 546 um. The
+The die is 114,546 um², against the plan's estimate of 190 x 546 um. The
 core is the whole die. Rows are cut 2 um beside and 1 um above and below
 every macro, and a row piece narrower than 14 um is dropped, because it
 would get no tap. This clears both channels of rows, so they carry only
@@ -39,13 +39,15 @@ The channel starts at 10 um rounded up to whole sites (186 sites, 10.044 um)
 and grows one site at a time. The east slices are mirrored, so a pin that
 sits on the slice's own M5 track lands on the top's track only if the die
 width less twice the track offset (12 nm) is a whole number of M5 pitches
-(48 nm). For a 102.708 um slice this takes six more sites. The flow stops if
+(48 nm). For a 102.546 um slice this takes four more sites. The flow stops if
 the channel would pass 12 um, or if any slice pin lies off track.
 
 Margins of 6.5 um above and below the live-table macros overflowed the
 global route on M6 under the west macro, where the south nets reach the
 spine beside the buses of the south slices (runs ``top-dev-2`` and
-``top-dev-3``). With 10 um the spine is 11 um taller than the plan's 176 um.
+``top-dev-3``). With 10 um the routed top still overflowed there by a few
+tracks, and with 12 um the global route is clean (run record of the top's
+routing). The spine is then 15 um taller than the plan's 176 um.
 
 Spine
 -----
@@ -82,24 +84,29 @@ them on M5 to M7.
 Pins
 ----
 
-Every pin has a slot of 0.192 um (four M4 tracks, three M7 tracks).
+West and east pins have a slot of 0.192 um (four M4 tracks), south pins one
+of 0.384 um (six M7 tracks).
 
 ======  =====  =========================================  =====  ========
 Edge    Pins   Ports                                      Layer  Span
 ======  =====  =========================================  =====  ========
 west    328    lookup 163, commit 163, clk, rst_n         M4     63 um
 east    492    AXI4 master 394, copy descriptors 98       M4     94.5 um
-south   241    AXI4-Lite 114, lite_clk, lite_rst_n,       M7     46.3 um
+south   241    AXI4-Lite 114, lite_clk, lite_rst_n,       M7     182 um
                test 125
 ======  =====  =========================================  =====  ========
 
 West and east pins are centred on the spine's mid-height (y = 263.79 um),
 with ``clk`` exactly there and ``rst_n`` below it. The slices own M1 to M6
-in their bands, so these rows must fit the spine's 186.84 um, which they do
+in their bands, so these rows must fit the spine's 190.62 um, which they do
 with room to spare. The south row is centred on the channel's mouth
-(x = 107.89 um) with ``lite_clk`` at its middle. It is wider than the
-10.4 um mouth, so its nets run north on M7 over the south slices, about
-170 um.
+(x = 107.68 um) with ``lite_clk`` at its middle. It is far wider than the
+10.3 um mouth, so its nets run north on M7 over the south slices, about
+172 um, where the slices leave them no other layer. A south pin must
+therefore not stand in a routing cell that an M7 supply strap crosses, nor
+within 2 um of a slice edge, and the row skips those slots. Its nets are
+drawn at twice the M7 width and spacing, which keeps the slew at their first
+buffer in the spine under the 320 ps limit.
 
 Port budgets
 ------------
@@ -128,16 +135,16 @@ and the scan ports over the die. With 444 ps at the top's ports,
 Clock budgets
 -------------
 
-``clk`` enters on the west at (0, 263.79) and the slices' clock pins sit at
+``clk`` enters on the west at (0, 265.93) and the slices' clock pins sit at
 the middle of their spine-facing edges:
 
 ===================  ===================  ==============================
 Slice clock pin      Position (um)        Manhattan distance from clk
 ===================  ===================  ==============================
-u_slice0, u_slice2   (51.35, 357.21),     145 um
-                     (51.35, 170.37)
-u_slice1, u_slice3   (164.43, 357.21),    258 um
-                     (164.43, 170.37)
+u_slice0, u_slice2   (51.28, 361.30),     147 um
+                     (51.28, 170.60)
+u_slice1, u_slice3   (164.08, 361.30),    260 um
+                     (164.08, 170.60)
 ===================  ===================  ==============================
 
 =========================================  ========
@@ -150,11 +157,25 @@ insertion to any sink, cap                 600 ps
 skew over both levels, flat                100 ps
 =========================================  ========
 
-The longest arm is 258 um, so 200 ps allows about 0.78 ps an um of buffered
+The longest arm is 260 um, so 200 ps allows about 0.77 ps an um of buffered
 clock wire. The SRAMs' clock pins hang on the register tree. ``lite_clk``
-enters at the middle of the south row and feeds only the CSR block, which
-the placer spread along the spine's south margin, centred 27 um east of the
-mouth. Neither tree is built yet, so none of these figures is measured.
+enters at the middle of the south row and feeds only the CSR block, and its
+tree is delayed by buffers at its root until its mean arrival equals that of
+the top's core registers. In run ``top-final-1`` at SS:
+
+===========================================  ==============  ============
+Figure                                       Measured        Budget
+===========================================  ==============  ============
+clk pin to a slice's clock pin, late         185 to 192 ps   200 ps
+slice clock pin to its sinks (its views)     140 to 176 ps   250 ps
+latest sink of both levels, flat             365.6 ps        600 ps
+spread of the late arrivals, flat            34.9 ps         100 ps
+top's own sinks, late                        335.8 to 351.6
+lite_clk sinks, late                         347.3 to 353.9
+===========================================  ==============  ============
+
+The slices' clock-pin figures are the flow's estimate on the routed top;
+the flat ones link both levels' extracted parasitics.
 
 Bumps and IR drop
 -----------------
@@ -166,9 +187,9 @@ along the M9 straps of its own net under its pad. The M9 straps are 1.6 um
 wide, one of each net every 8 um, so every pad covers two straps of its net.
 
 ================================  ==========================
-Figure                            top-place-3 floorplan
+Figure                            top-final-1 floorplan
 ================================  ==========================
-VDD bumps, source points          44, 768
+VDD bumps, source points          44, 792
 VSS bumps, source points          40, 720
 M7 straps                         0.544 um, 10.688 um pitch
 M8 straps                         1.6 um, 10 um pitch
@@ -183,8 +204,7 @@ because it needs a routed top and the workload's activity.
 What is not measured
 --------------------
 
-* Clock insertion, skew and hold at FF. The top has no clock tree yet, and
-  the placed timing is at SS with ideal clocks.
-* Slack inside the slices. The top reads the slices' timing views, written
-  from a placed slice with an ideal clock.
-* Static IR drop and grid resistance above M6.
+* Static IR drop at the top. It needs the workload's activity, which the
+  bench does not yet give on the final netlist.
+* The slices' clock-pin arrivals from extracted parasitics alone; the flat
+  figures include them only as part of each sink's arrival.

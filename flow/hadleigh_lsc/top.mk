@@ -115,7 +115,7 @@ flat-timing: $(FLAT_INPUTS)
 .PHONY: picture-routed-top
 picture-routed-top: $(hadleigh_lsc_DIR)/6_final.def
 	LEFS='$(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)' DEF=$< \
-		IMAGE=$(hadleigh_lsc_DIR)/routed.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+		IMAGE=$(hadleigh_lsc_DIR)/routed.png RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl > $(hadleigh_lsc_DIR)/picture_routed.log 2>&1
 
 # LATER STAGES
