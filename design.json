@@ -71,7 +71,9 @@
       "tb/models/fakeram7_2048x39.sv",
       "tb/lsc_ref_model.sv",
       "tb/lsc_tb_pkg.sv",
+      "tb/lsc_live_rules.sv",
       "tb/lsc_axi_slave.sv",
+      "tb/lsc_axi_rules.sv",
       "tb/lsc_copy_engine.sv",
       "tb/lsc_lite_master.sv",
       "tb/lsc_host_agent.sv",
@@ -83,6 +85,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bist_faults",
       "+test=bist_midtraffic",
       "+test=resets",
       "+test=csr",
