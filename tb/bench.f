@@ -2,7 +2,9 @@ tb/models/fakeram_256x64.sv
 tb/models/fakeram7_2048x39.sv
 tb/lsc_ref_model.sv
 tb/lsc_tb_pkg.sv
+tb/lsc_live_rules.sv
 tb/lsc_axi_slave.sv
+tb/lsc_axi_rules.sv
 tb/lsc_copy_engine.sv
 tb/lsc_lite_master.sv
 tb/lsc_host_agent.sv

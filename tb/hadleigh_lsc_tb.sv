@@ -219,6 +219,8 @@ module hadleigh_lsc_tb;
     .copy_desc  (copy_desc)
   );
 
+  lsc_axi_rules axi_rules (.*);
+
   lsc_lite_master lite (
     .clk      (clk),
     .lite_clk (lite_clk),
@@ -470,6 +472,7 @@ module hadleigh_lsc_tb;
       fail($sformatf("diagnostic read of segment %0d never completed", segment));
     csr_read(REG_DIAG_DATA_LO, low);
     entry = {high[6:0], low};
+    lsc_live_rules::check_age(segment, entry);
   endtask
 
   function automatic int entry_live(logic [38:0] e);
