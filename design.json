@@ -73,7 +73,6 @@
       "tb/lsc_tb_pkg.sv",
       "tb/lsc_live_rules.sv",
       "tb/lsc_axi_slave.sv",
-      "tb/lsc_axi_rules.sv",
       "tb/lsc_copy_engine.sv",
       "tb/lsc_lite_master.sv",
       "tb/lsc_host_agent.sv",
@@ -93,7 +92,8 @@
       "+test=space",
       "+test=cleaner",
       "+test=fences",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,7 @@
 # in build/bench, and a run passes when its last line is BENCH PASS (the
 # lines that Verilator prints at the finish, starting "- ", aside).
 
-BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol
+BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol contention
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
 BENCH_TOP     := hadleigh_lsc_tb
 BENCH_PERIOD  := 1.111
@@ -33,7 +33,7 @@ bench:
 bench-verilator: $(BENCH_BINARY)
 	$(call bench_verdicts,$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1,-verilator)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS)
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS) $(wildcard tb/*.svh)
 	@mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal --top $(BENCH_TOP) $(foreach list,$(BENCH_LISTS),-f $(list)) \
 	  -Mdir $(dir $@) -o sim -j 4 > $(BENCH_DIR)/verilator-build.log 2>&1 \

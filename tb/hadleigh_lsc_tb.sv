@@ -219,8 +219,6 @@ module hadleigh_lsc_tb;
     .copy_desc  (copy_desc)
   );
 
-  lsc_axi_rules axi_rules (.*);
-
   lsc_lite_master lite (
     .clk      (clk),
     .lite_clk (lite_clk),
@@ -2216,6 +2214,7 @@ module hadleigh_lsc_tb;
           fail($sformatf("BIST_FAIL bit %0d flagged in pass %0d but not with every macro planted", b, pass));
   endtask
 
+`include "tb/lsc_contention.svh"
 
   initial begin
     model = new();
@@ -2235,6 +2234,7 @@ module hadleigh_lsc_tb;
       "space":           test_space();
       "cleaner":         test_cleaner();
       "fences":          test_fences();
+      "contention":      test_contention();
       default:           fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

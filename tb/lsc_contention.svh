@@ -1,0 +1,60 @@
+  // CONTENTION
+
+  // Address in a random bucket of one slice.
+  function automatic addr_t addr_in_slice(int slice);
+    return addr_in_bucket(slice * 512 + int'($urandom_range(511)), TAG_W'({$urandom, $urandom}));
+  endfunction
+
+  // A commit to a slice is answered while lookups to that slice arrive every
+  // cycle. The lookups go on until the answer comes, so a commit that never
+  // gets past them shows as a fault and not as a late answer.
+  longint longest_commit_wait = 0;
+
+  task automatic commit_behind_lookups(input int slice, input int tag, input int bound);
+    longint start = edge_count;
+    while (!host.commit_answers.exists(tag)) begin
+      while (host.lookup_queue.size() < 4)
+        void'(host.new_lookup(addr_in_slice(slice), 1'b0));
+      if (edge_count - start > bound) begin
+        fail($sformatf("commit to slice %0d unanswered after %0d cycles of lookups to its slice", slice, bound));
+        return;
+      end
+      @(negedge clk);
+    end
+    host.commit_answers.delete(tag);
+    if (edge_count - start > longest_commit_wait)
+      longest_commit_wait = edge_count - start;
+  endtask
+
+  task automatic test_contention();
+    longint start;
+    watchdog_edges = 60000;
+    power_up();
+    configure(16, 4, 16, 768, 256);
+    enable_core();
+
+    // commits under a flood of lookups to their slice
+    for (int slice = 0; slice < 4; slice++)
+      for (int n = 0; n < 6; n++) begin
+        addr_t x = addr_in_slice(slice);
+        int    tag = (n % 2 == 0) ? host.new_write(x, n, 1'b0, 1'b1) : host.new_invalidate(x, 1'b1);
+        commit_behind_lookups(slice, tag, 600);
+      end
+    host.drain();
+    $display("longest commit answer behind lookups to its slice: %0d cycles", longest_commit_wait);
+
+    // cleaning under host traffic with AXI4 requests taken late, so that the
+    // completion word write meets a summary write still waiting for awready
+    random_working_set(512);
+    host.length_max     = 15;
+    axi.ready_percent   = 15;
+    host.lookup_traffic = 1'b1;
+    host.commit_traffic = 1'b1;
+    start = edge_count;
+    while (axi.completion_writes < 16 && edge_count - start < 30000)
+      @(negedge clk);
+    if (axi.completion_writes < 16)
+      fail($sformatf("%0d completion word writes in %0d cycles of cleaning", axi.completion_writes, edge_count - start));
+    axi.ready_percent = 80;
+    final_drain();
+  endtask
