@@ -26,10 +26,53 @@
       longest_commit_wait = edge_count - start;
   endtask
 
+  // A commit to a quiet slice is answered while the answers of two busy
+  // slices queue up behind the decrements of a stream of INVALIDATEs, which
+  // the live table takes more slowly than they come when all of them fall in
+  // even segments. Its answer must not wait for the stream to end.
+  task automatic commit_among_backlog(input int quiet_slice);
+    addr_t       blocks[int][$];
+    addr_t       order[$];
+    logic [63:0] rsp;
+    int          tag = -1;
+    int          left;
+    for (int k = 0; k < 160; k++) begin
+      addr_t x = addr_in_slice(quiet_slice ^ (2 + k % 2));
+      host.write(x, 255, 1'b0, rsp);
+      expect_status(rsp, ST_WRITE_NEW, "WRITE of a full-size block");
+      if (loc_segment(rsp[29:0]) % 2 == 0)
+        blocks[loc_segment(rsp[29:0])].push_back(x);
+    end
+    wait_data();
+    for (int n = 0; n < 4; n++)
+      foreach (blocks[s])
+        if (blocks[s].size() > n)
+          order.push_back(blocks[s][n]);
+    foreach (order[k]) begin
+      if (k == 32)
+        tag = host.new_invalidate(addr_in_slice(quiet_slice), 1'b1);
+      void'(host.new_invalidate(order[k], 1'b0));
+    end
+    while (!host.commit_answers.exists(tag))
+      @(negedge clk);
+    host.commit_answers.delete(tag);
+    left = host.commit_queue.size();
+    $display("commit to slice %0d answered with %0d of %0d INVALIDATEs to other slices still to offer", quiet_slice,
+             left, order.size());
+    if (left == 0)
+      fail($sformatf("commit to slice %0d answered only once the INVALIDATEs to slices %0d and %0d had all been taken",
+                     quiet_slice, quiet_slice ^ 2, quiet_slice ^ 3));
+    host.drain();
+  endtask
+
   task automatic test_contention();
     longint start;
     watchdog_edges = 60000;
     power_up();
+    configure(4096, 4, 0, 768, 256);
+    enable_core();
+    commit_among_backlog(0);
+    core_reset();
     configure(16, 4, 16, 768, 256);
     enable_core();
 
