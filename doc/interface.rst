@@ -253,12 +253,12 @@ different requests come in any order, and the host matches them by tag.
 =====================================  ======================================
 Case                                   Outcome
 =====================================  ======================================
-lookup and commit to one address       the lookup sees the state before the
-accepted in the same cycle             commit
 lookup accepted after a commit's       the lookup sees the commit
 answer was delivered
-lookup accepted while a commit to the  order is free: old or new state
-same address is in flight
+lookup and commit to one address in    order is free: old or new state,
+flight together, in either order of    because a lookup that waits behind
+acceptance                             other lookups can be overtaken by a
+                                       commit accepted after it
 WRITE and cleaner RELOCATE to one      whichever reaches the slice first
 block                                  acts first. If the WRITE is first the
                                        RELOCATE fails and the host's

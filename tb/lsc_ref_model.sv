@@ -1192,10 +1192,10 @@ package lsc_ref_model;
       release_lookups();
     endfunction
 
-    // A lookup is judged once every commit accepted before it has been processed.
+    // A lookup is judged once every commit accepted before its answer has been processed.
     function void release_lookups();
       while (ready_lookups.size() > 0) begin
-        if (order.size() > 0 && order[0].accepted < ready_lookups[0].accepted)
+        if (order.size() > 0 && order[0].accepted < ready_lookups[0].answered)
           break;
         check_lookup(ready_lookups.pop_front());
       end
@@ -1220,7 +1220,7 @@ package lsc_ref_model;
         for (int k = 0; k < blk.history.size(); k++) begin
           if (blk.history[k].answered < l.accepted)
             low = k;
-          if (blk.history[k].accepted < l.accepted)
+          if (blk.history[k].accepted < l.answered)
             high = k;
         end
 
