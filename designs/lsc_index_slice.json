@@ -59,6 +59,7 @@
       "tb/models/fakeram7_2048x39.sv",
       "tb/lsc_ref_model.sv",
       "tb/lsc_tb_pkg.sv",
+      "tb/lsc_live_rules.sv",
       "tb/lsc_axi_slave.sv",
       "tb/lsc_copy_engine.sv",
       "tb/lsc_lite_master.sv",
@@ -70,7 +71,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_faults",
+      "+test=bist_midtraffic",
+      "+test=resets",
+      "+test=csr",
+      "+test=index",
+      "+test=space",
+      "+test=cleaner",
+      "+test=fences",
+      "+test=protocol",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",
