@@ -65,6 +65,57 @@
     host.drain();
   endtask
 
+  // Two victims are cleaned in one batch, the emptier one first, while a
+  // stream of INVALIDATEs keeps host decrements waiting. The first victim's
+  // last decrement must then wait for them, with the second victim's
+  // relocations answered behind it.
+  task automatic relocations_under_decrements();
+    addr_t       victim_blocks[$];
+    logic [63:0] rsps[$];
+    addr_t       blocks[int][$];
+    addr_t       order[$];
+    logic [63:0] rsp;
+    int          live[int];
+    longint      start;
+    longint      fences;
+    for (int k = 0; k < 128; k++)
+      victim_blocks.push_back(fresh_addr());
+    write_burst(victim_blocks, 15, rsps);
+    foreach (rsps[k]) begin
+      int segment = loc_segment(rsps[k][29:0]);
+      if (!live.exists(segment))
+        live[segment] = 0;
+      if (live[segment] < (segment == loc_segment(rsps[0][29:0]) ? 4 : 24))
+        live[segment]++;
+      else
+        void'(host.new_invalidate(victim_blocks[k], 1'b0));
+    end
+    for (int k = 0; k < 200; k++) begin
+      addr_t x = fresh_addr();
+      host.write(x, 255, 1'b0, rsp);
+      if (loc_segment(rsp[29:0]) % 2 == 0)
+        blocks[loc_segment(rsp[29:0])].push_back(x);
+    end
+    host.drain();
+    seal_closed(model.host_segment);
+    for (int n = 0; n < 4; n++)
+      foreach (blocks[s])
+        if (blocks[s].size() > n)
+          order.push_back(blocks[s][n]);
+    fences = copier.fences_completed;
+    csr_write(REG_CLEAN_THRESHOLD, 64);
+    start = edge_count;
+    while (copier.fences_completed == fences && edge_count - start < 5000)
+      @(negedge clk);
+    foreach (order[k])
+      void'(host.new_invalidate(order[k], 1'b0));
+    host.drain();
+    wait_cleaning_done(64, 6000, "victims cleaned under host decrements");
+    check_closed_segments("after cleaning under host decrements");
+    $display("cleaning under host decrements: %0d copies, %0d fences, %0d INVALIDATEs", copier.copies, copier.fences,
+             order.size());
+  endtask
+
   task automatic test_contention();
     longint start;
     watchdog_edges = 60000;
@@ -72,6 +123,10 @@
     configure(4096, 4, 0, 768, 256);
     enable_core();
     commit_among_backlog(0);
+    core_reset();
+    configure(64, 2, 0, 768, 256);
+    enable_core();
+    relocations_under_decrements();
     core_reset();
     configure(16, 4, 16, 768, 256);
     enable_core();
