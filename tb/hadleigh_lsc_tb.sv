@@ -219,6 +219,8 @@ module hadleigh_lsc_tb;
     .copy_desc  (copy_desc)
   );
 
+  lsc_answer_rules answer_rules (.*);
+
   lsc_lite_master lite (
     .clk      (clk),
     .lite_clk (lite_clk),

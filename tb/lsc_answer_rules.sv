@@ -1,0 +1,43 @@
+`timescale 1ns/1ps
+module lsc_answer_rules
+  import lsc_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        system_reset,
+
+  input  logic        lookup_rsp_valid,
+  input  logic [63:0] lookup_rsp_data,
+  input  logic [15:0] lookup_rsp_tag,
+  input  logic        commit_rsp_valid,
+  input  logic [63:0] commit_rsp_data,
+  input  logic [15:0] commit_rsp_tag
+);
+
+  // HELD ANSWERS
+  // Sign-off judges every output in every cycle, so an answer port must keep
+  // its last answer until the next one. The answer registers are cleared a
+  // few cycles into a reset, so the rule rests for a while after one.
+  int          quiet_edges = 0;
+  logic [79:0] lookup_last;
+  logic [79:0] commit_last;
+  int          lookup_faults = 0;
+  int          commit_faults = 0;
+
+  always @(posedge clk) begin
+    if (system_reset)
+      quiet_edges = 0;
+    else if (quiet_edges < 8)
+      quiet_edges++;
+    if (quiet_edges == 8) begin
+      if (lookup_rsp_valid === 1'b0 && {lookup_rsp_tag, lookup_rsp_data} !== lookup_last && lookup_faults++ < 4)
+        fail($sformatf("lookup answer port changed to %h tag %0d between answers (was %h tag %0d)", lookup_rsp_data,
+                       lookup_rsp_tag, lookup_last[63:0], lookup_last[79:64]));
+      if (commit_rsp_valid === 1'b0 && {commit_rsp_tag, commit_rsp_data} !== commit_last && commit_faults++ < 4)
+        fail($sformatf("commit answer port changed to %h tag %0d between answers (was %h tag %0d)", commit_rsp_data,
+                       commit_rsp_tag, commit_last[63:0], commit_last[79:64]));
+    end
+    lookup_last = {lookup_rsp_tag, lookup_rsp_data};
+    commit_last = {commit_rsp_tag, commit_rsp_data};
+  end
+
+endmodule
