@@ -36,6 +36,11 @@ checks every answer.
   zero, with its response, before each fence.
 - The AXI4-Lite master runs on ``lite_clk``, with address and data in
   either order.
+- Two port rules watch every run. Between answers, each answer port keeps
+  the data and tag of its last answer, because sign-off judges outputs in
+  every cycle (the specification leaves the port open while valid is low).
+  Every diagnostic read has an age no later than the time since the core
+  reset allows, and a segment's age never moves back while it is in use.
 - Every agent samples and drives on the falling edge of ``clk``. Both
   clocks come from one process, ``lite_clk`` at twice the period and in
   phase, and ``clk`` takes its period from ``+period_ns``.
@@ -172,6 +177,19 @@ Runs
        one bucket on consecutive cycles with lookups of a neighbour bucket
        of the same bank.
      - protocol models
+   * - contention
+     - Forward progress under contention. A commit to each slice is
+       answered while lookups to that slice arrive every cycle, and they go
+       on until it is. A commit to slice 0 is answered before a stream of
+       INVALIDATEs to slices 2 and 3 has all been taken, while their answers
+       queue up behind decrements to even segments. Two victims are cleaned
+       in one pass while INVALIDATEs keep host decrements waiting, so the
+       first victim's last decrement waits with the second victim's
+       relocations answered behind it, and both must leave CLEANING with
+       their live counts right. Last, cleaning under host traffic with the
+       AXI4 slave ready in about one cycle in seven, so that a completion word
+       write meets a summary write still waiting for ``awready``.
+     - DR2, DR3, order and conflicts
 
 The protocol models' other bench cases are run where they fit:
 copy_across_core_reset in resets, stale_completion_word in fences,
