@@ -261,6 +261,57 @@ picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
 # HADLEIGH_LSC
 include flow/hadleigh_lsc/top.mk
 
+# TOP VIEWS
+# The routed top's abstract, its GDS, and one timing view a corner, each in a
+# session of its own with that corner's libraries and the slice's view.
+TOP_VIEWS := $(hadleigh_lsc_DIR)/views
+TOP_VIEW_FILES_OUT := $(TOP_VIEWS)/hadleigh_lsc.lef $(TOP_VIEWS)/hadleigh_lsc.gds \
+	$(foreach corner,$(SLICE_VIEW_CORNERS),$(TOP_VIEWS)/hadleigh_lsc_$(corner).lib)
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES_OUT)
+
+$(TOP_VIEWS)/views.stamp: $(hadleigh_lsc_DIR)/6_final.odb FORCE
+	$(call stamp,views $(THREADS),$< $(hadleigh_lsc_DIR)/6_final.spef \
+		flow/hadleigh_lsc/views.tcl constraints/hadleigh_lsc/views.sdc tools/tools.mk)
+
+$(TOP_VIEWS)/hadleigh_lsc_%.lib: $(TOP_VIEWS)/views.stamp
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_DB=$(hadleigh_lsc_DIR)/6_final.odb \
+	VIEW_SPEF=$(hadleigh_lsc_DIR)/6_final.spef VIEW_SDC=constraints/hadleigh_lsc/views.sdc \
+	VIEW_LIBS='$(call kit_libs,$(SLICE_VIEW_KIT_$*)) $(MACRO_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/lsc_index_slice_$*.lib' \
+	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TOP_VIEWS)/hadleigh_lsc.lef: $(TOP_VIEWS)/hadleigh_lsc_slow.lib
+
+$(TOP_VIEWS)/hadleigh_lsc.gds: $(TOP_VIEWS)/views.stamp
+	cp $(hadleigh_lsc_DIR)/6_final.gds $@
+
+# HAND-OFF
+# Every level's GDS, abstract, timing views, netlist, parasitics and
+# constraints by mode in build/LEVEL/views; the partition's budgets are in its
+# constraints and in signoff/lsc_index_slice.toml.
+.PHONY: views
+views: views-slice views-top
+	for level in lsc_index_slice hadleigh_lsc; do \
+	  cp $(BUILD)/$$level/6_final.v $(BUILD)/$$level/views/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $(BUILD)/$$level/views/$$level.spef; \
+	  rm -rf $(BUILD)/$$level/views/sdc; \
+	  cp -r constraints/$$level $(BUILD)/$$level/views/sdc; \
+	done
+	ls -l $(SLICE_VIEWS) $(TOP_VIEWS)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, the project's own checks and flat timing. It runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-slice views-slice
+	signoff run signoff/lsc_index_slice.toml -j $(THREADS)
+	$(MAKE) --no-print-directory final-top views
+	signoff run signoff/hadleigh_lsc.toml -j $(THREADS)
+	$(MAKE) --no-print-directory scan-slice scan-top xcheck targets-slice targets-top flat-timing
+
 # TESTBENCH AND PROTOCOL MODELS
 include tb/bench.mk
 include model/model.mk
@@ -315,6 +366,8 @@ help:
 	@echo "check-floorplan-slice, check-floorplan-bad-slice"
 	@echo "ci-flow           the flow's part of CI"
 	@echo "ci                the README's test command"
+	@echo "views             hand-off views of both levels"
+	@echo "signoff           every level to GDS, sign-off and the own checks (outside CI)"
 	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
 	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
 	@echo "picture-routed-top  picture of the routed top"
