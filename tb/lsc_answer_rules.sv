@@ -28,13 +28,17 @@ module lsc_answer_rules
       quiet_edges = 0;
     else if (quiet_edges < 8)
       quiet_edges++;
-    if (quiet_edges == 8) begin
-      if (lookup_rsp_valid === 1'b0 && {lookup_rsp_tag, lookup_rsp_data} !== lookup_last && lookup_faults++ < 4)
+    if (quiet_edges == 8 && lookup_rsp_valid === 1'b0 && {lookup_rsp_tag, lookup_rsp_data} !== lookup_last) begin
+      if (lookup_faults < 4)
         fail($sformatf("lookup answer port changed to %h tag %0d between answers (was %h tag %0d)", lookup_rsp_data,
                        lookup_rsp_tag, lookup_last[63:0], lookup_last[79:64]));
-      if (commit_rsp_valid === 1'b0 && {commit_rsp_tag, commit_rsp_data} !== commit_last && commit_faults++ < 4)
+      lookup_faults++;
+    end
+    if (quiet_edges == 8 && commit_rsp_valid === 1'b0 && {commit_rsp_tag, commit_rsp_data} !== commit_last) begin
+      if (commit_faults < 4)
         fail($sformatf("commit answer port changed to %h tag %0d between answers (was %h tag %0d)", commit_rsp_data,
                        commit_rsp_tag, commit_last[63:0], commit_last[79:64]));
+      commit_faults++;
     end
     lookup_last = {lookup_rsp_tag, lookup_rsp_data};
     commit_last = {commit_rsp_tag, commit_rsp_data};
