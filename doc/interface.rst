@@ -36,8 +36,9 @@ commit_rsp_data       out    64     answer, see below
 commit_rsp_tag        out    16     the request's tag
 ====================  =====  =====  ==========================================
 
-The host takes every answer in the cycle it is valid. Ready never depends
-combinationally on valid. Tags are the host's own and need not be unique,
+The host takes every answer in the cycle it is valid. Between answers each
+answer port holds its last answer, and it reads zero after a core reset until
+the first one. Ready never depends combinationally on valid. Tags are the host's own and need not be unique,
 but the host can only tell answers apart by them.
 
 AXI4 master (east edge)
