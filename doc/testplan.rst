@@ -37,9 +37,8 @@ checks every answer.
 - The AXI4-Lite master runs on ``lite_clk``, with address and data in
   either order.
 - Two port rules watch every run. Between answers, each answer port keeps
-  the data and tag of its last answer, because sign-off judges outputs in
-  every cycle (the specification leaves the port open while valid is low).
-  Every diagnostic read has an age no later than the time since the core
+  the data and tag of its last answer, and it reads zero from a core reset
+  until its first answer. Every diagnostic read has an age no later than the time since the core
   reset allows, and a segment's age never moves back while it is in use.
 - Every agent samples and drives on the falling edge of ``clk``. Both
   clocks come from one process, ``lite_clk`` at twice the period and in
