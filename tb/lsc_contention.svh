@@ -116,6 +116,31 @@
              order.size());
   endtask
 
+  // Two SEALs back to back of the open segment: the first closes it and the
+  // second must meet it sealed and waiting for its count or summary. Seven
+  // segments in a row pass through every place that a closed segment waits
+  // in.
+  task automatic seals_of_waiting_segments();
+    logic [63:0] rsp;
+    int          open;
+    int          first, second;
+    for (int n = 0; n < 7; n++) begin
+      for (int k = 0; k < 2; k++) begin
+        host.write(fresh_addr(), 127, 1'b0, rsp);
+        expect_status(rsp, ST_WRITE_NEW, "WRITE before a SEAL of the open segment");
+      end
+      wait_data();
+      open   = model.host_segment;
+      first  = host.new_seal(open, 1'b1);
+      second = host.new_seal(open, 1'b1);
+      host.wait_commit(first, rsp);
+      expect_status(rsp, ST_OK, $sformatf("SEAL of open segment %0d", open));
+      host.wait_commit(second, rsp);
+      expect_status(rsp, ST_BAD_REQUEST, $sformatf("second SEAL of segment %0d", open));
+    end
+    host.drain();
+  endtask
+
   task automatic test_contention();
     longint start;
     watchdog_edges = 60000;
@@ -130,6 +155,7 @@
     core_reset();
     configure(16, 4, 16, 768, 256);
     enable_core();
+    seals_of_waiting_segments();
 
     // commits under a flood of lookups to their slice
     for (int slice = 0; slice < 4; slice++)
