@@ -23,3 +23,8 @@ own-targets-slice-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make tar
 own-targets-top-1,2026-12-21,hadleigh_lsc,clock tree,,,,,,,ebe3d56,make targets-top on 4_cts.odb: FAIL on routing layers (not routed); SLVT 2.7% (1.3% with the slices); channels 10.260 um; 1.080 um to the spine rows; every port on its edge; clk insertion 420.6 ps and skew 95.0 ps at SS with the slices' own latency; lite_clk 377.9 and 47.5 ps (placement estimate)
 own-targets-bad-slice-1,2026-12-21,lsc_index_slice,clock tree,,,,,,,ebe3d56,make targets-bad-slice: refused; SLVT case 40.2%; clock tree of 3_place_dp N/A in all three modes at SS and FF
 own-targets-bad-top-1,2026-12-21,hadleigh_lsc,clock tree,,,,,,,ebe3d56,make targets-bad-top: refused; north channel 12.260 um; clk 20.000 um from the spine's middle
+top-grt-1,2026-12-21,hadleigh_lsc,global route,0.041,0.000,0.036,95,,,c342162,trial on the synthesis of 14:16 with the routed slice's own abstract; figures at the clock tree; overflow M6 77 M4 17; nine in ten crowded cells in the south pin row over the south slices (pins 0.192 um apart; some under M7 straps)
+top-grt-2,2026-12-21,hadleigh_lsc,global route,,,,6,,,f2c01b6,south pins 0.384 um apart and clear of the M7 straps and slice edges; spine margins 12 um; M4 and M6 at 0.15; 100 rounds; all six at the pin row; seeds and layer settings on the same placement never cleared it with the slice's own abstract
+top-route-1,2026-12-21,hadleigh_lsc,detailed route,0.029,0.000,0.037,0,76,,6159ffe,top's abstract with the slice's empty outer strip open; every track counted and no critical nets first; 76 V6 cut spacing violations on VSS from supply pieces laid in the opened strip; taken out at the supply step (57 shapes) and then 0
+top-final-0,2026-12-21,hadleigh_lsc,final,0.051,0.000,0.006,0,0,,6159ffe,synthesis of 14:16 (before the area commits); flat SS setup and FF hold; sign-off of layout and timing groups FAIL on one slew only (scan_in[16] into load_slew6359/A 0.3253 ns against 0.32); insertion 368.2 ps and spread 36.0 ps flat at SS
+top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings, levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)

@@ -10,3 +10,14 @@ lsc_index_slice,setup_slack_ns,0.141363
 lsc_index_slice,synth_cells,20398
 lsc_index_slice,timed_endpoints,40962
 lsc_index_slice,wire_length_um,179554
+hadleigh_lsc,cell_area_um2,9400.17798
+hadleigh_lsc,core_area_um2,40585.23792
+hadleigh_lsc,die_area_um2,114545.7288
+hadleigh_lsc,excepted_endpoints,0
+hadleigh_lsc,exceptions,6
+hadleigh_lsc,hold_slack_ns,0.014022
+hadleigh_lsc,period_ns,1.111
+hadleigh_lsc,setup_slack_ns,0.054723
+hadleigh_lsc,synth_cells,52662
+hadleigh_lsc,timed_endpoints,96920
+hadleigh_lsc,wire_length_um,563228.13
