@@ -27,4 +27,4 @@ top-grt-1,2026-12-21,hadleigh_lsc,global route,0.041,0.000,0.036,95,,,c342162,tr
 top-grt-2,2026-12-21,hadleigh_lsc,global route,,,,6,,,f2c01b6,south pins 0.384 um apart and clear of the M7 straps and slice edges; spine margins 12 um; M4 and M6 at 0.15; 100 rounds; all six at the pin row; seeds and layer settings on the same placement never cleared it with the slice's own abstract
 top-route-1,2026-12-21,hadleigh_lsc,detailed route,0.029,0.000,0.037,0,76,,6159ffe,top's abstract with the slice's empty outer strip open; every track counted and no critical nets first; 76 V6 cut spacing violations on VSS from supply pieces laid in the opened strip; taken out at the supply step (57 shapes) and then 0
 top-final-0,2026-12-21,hadleigh_lsc,final,0.051,0.000,0.006,0,0,,6159ffe,synthesis of 14:16 (before the area commits); flat SS setup and FF hold; sign-off of layout and timing groups FAIL on one slew only (scan_in[16] into load_slew6359/A 0.3253 ns against 0.32); insertion 368.2 ps and spread 36.0 ps flat at SS
-top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings, levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)
+top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings (since mended by naming the clocks related), levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)

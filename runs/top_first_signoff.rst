@@ -48,7 +48,8 @@ Logic misses
 
   The two clocks are synchronous and phase-aligned at the pins, and the
   flow balances the lite_clk tree to the core tree, but the configuration
-  does not yet name them as related clocks.
+  did not name them as related clocks. It now does, and a run of the
+  crossings check alone on the same layout passes (4 of 4 items).
 
 The bench passes on the RTL, but its build for the final netlist and for the
 mutants stops at ``lsc_live_rules``, which it does not find, so gatesim,

@@ -5,6 +5,11 @@ design = "design.json"
 # three times its usual time.
 patience = 3
 
+# lite_clk is half the core clock, synchronous and phase-aligned with it at
+# the pins, and its tree is balanced to the core tree, so data crosses
+# between them as between registers of one clock.
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/hadleigh_lsc/synth/synth.v"
 def = "build/hadleigh_lsc/6_final.def"
