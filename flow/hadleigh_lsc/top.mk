@@ -2,8 +2,10 @@
 # The top level takes the slice as a hardened block, so the slice's own RTL
 # stays out of the top's synthesis, which reads the slice's timing view. The
 # top reads the routed slice's own views. TOP_SLICE_VIEWS=$(TOP_EARLY_VIEWS)
-# starts it early instead, from views written of TOP_SLICE_SOURCE.
+# with TOP_SLICE_DEF set to the same database's DEF starts it early instead,
+# from views written of TOP_SLICE_SOURCE.
 TOP_SLICE_VIEWS  ?= $(SLICE_VIEWS)
+TOP_SLICE_DEF    ?= $(lsc_index_slice_DIR)/6_final.def
 TOP_EARLY_VIEWS  := $(BUILD)/hadleigh_lsc/slice
 TOP_SLICE_LEF    := $(BUILD)/hadleigh_lsc/abstract/lsc_index_slice.lef
 TOP_SLICE_SOURCE ?= $(lsc_index_slice_DIR)/3_place_dp.odb
@@ -45,10 +47,10 @@ $(TOP_EARLY_VIEWS)/views.stamp: $(addprefix $(TOP_EARLY_VIEWS)/,$(notdir $(TOP_V
 # TOP'S ABSTRACT OF THE SLICE
 # The slice's own abstract, with the empty strip along the slice's outer
 # edge opened (slice_abstract.tcl).
-$(TOP_SLICE_LEF): $(TOP_SLICE_VIEWS)/lsc_index_slice.lef $(lsc_index_slice_DIR)/6_final.def \
+$(TOP_SLICE_LEF): $(TOP_SLICE_VIEWS)/lsc_index_slice.lef $(TOP_SLICE_DEF) \
 		flow/hadleigh_lsc/slice_abstract.tcl
 	@mkdir -p $(@D)
-	ABSTRACT_IN=$< ABSTRACT_DEF=$(lsc_index_slice_DIR)/6_final.def ABSTRACT_OUT=$@ \
+	ABSTRACT_IN=$< ABSTRACT_DEF=$(TOP_SLICE_DEF) ABSTRACT_OUT=$@ \
 		tclsh flow/hadleigh_lsc/slice_abstract.tcl
 
 $(hadleigh_lsc_DIR)/layout.stamp: $(TOP_SLICE_LEF)
