@@ -45,9 +45,10 @@ the channel would pass 12 um, or if any slice pin lies off track.
 Margins of 6.5 um above and below the live-table macros overflowed the
 global route on M6 under the west macro, where the south nets reach the
 spine beside the buses of the south slices (runs ``top-dev-2`` and
-``top-dev-3``). With 10 um the routed top still overflowed there by a few
-tracks, and with 12 um the global route is clean (run record of the top's
-routing). The spine is then 15 um taller than the plan's 176 um.
+``top-dev-3``). With 10 um the top still overflowed there by a few tracks
+once routed against the routed slice. We took 12 um, and with the settings
+of the top's routing record the global route is clean. The spine is then
+15 um taller than the plan's 176 um.
 
 Spine
 -----
