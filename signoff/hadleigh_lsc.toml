@@ -88,3 +88,39 @@ output_ns = [0.0, 0.222]
 [power.macro_mw]
 fakeram_256x64 = 3.5
 fakeram7_2048x39 = 6.0
+
+# Ports that the interface specification fixes or ignores.
+[[allow]]
+what = "constant_output"
+names = ["lookup_rsp_data[31]", "lookup_rsp_data[32]", "lookup_rsp_data[33]",
+  "lookup_rsp_data[34]", "lookup_rsp_data[35]", "lookup_rsp_data[36]",
+  "lookup_rsp_data[37]", "lookup_rsp_data[38]", "lookup_rsp_data[39]",
+  "lookup_rsp_data[40]", "lookup_rsp_data[41]", "lookup_rsp_data[42]",
+  "lookup_rsp_data[43]", "lookup_rsp_data[44]", "lookup_rsp_data[45]",
+  "lookup_rsp_data[46]", "lookup_rsp_data[47]", "lookup_rsp_data[48]",
+  "lookup_rsp_data[49]", "lookup_rsp_data[50]", "lookup_rsp_data[51]",
+  "lookup_rsp_data[52]", "lookup_rsp_data[53]", "lookup_rsp_data[54]",
+  "lookup_rsp_data[55]", "lookup_rsp_data[56]", "lookup_rsp_data[57]",
+  "lookup_rsp_data[58]", "lookup_rsp_data[59]", "m_axi_arburst",
+  "m_axi_arsize", "m_axi_awburst", "m_axi_awsize", "s_axil_bresp",
+  "s_axil_rresp"]
+reason = "fixed by the interface specification: a lookup answer's bits 59 to 31 are zero, bursts are INCR of 16-byte beats, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["commit_req_data[42]", "commit_req_data[43]", "commit_req_data[44]",
+  "commit_req_data[45]", "commit_req_data[46]", "commit_req_data[47]",
+  "commit_req_data[48]", "commit_req_data[49]", "commit_req_data[50]",
+  "lookup_req_data[42]", "lookup_req_data[43]", "lookup_req_data[44]",
+  "lookup_req_data[45]", "lookup_req_data[46]", "lookup_req_data[47]",
+  "lookup_req_data[48]", "lookup_req_data[49]", "lookup_req_data[50]",
+  "lookup_req_data[51]", "lookup_req_data[52]", "lookup_req_data[53]",
+  "lookup_req_data[54]", "lookup_req_data[55]", "lookup_req_data[56]",
+  "lookup_req_data[57]", "lookup_req_data[58]", "lookup_req_data[59]",
+  "lookup_req_data[60]", "lookup_req_data[61]", "lookup_req_data[62]",
+  "lookup_req_data[63]", "m_axi_rdata[60]", "m_axi_rdata[61]",
+  "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[124]",
+  "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]",
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]",
+  "s_axil_awaddr[1]"]
+reason = "ignored by the interface specification: request bits outside the opcode's operands, the reserved top four bits of each summary entry in read data, and the byte offset of the 32-bit register addresses"
