@@ -224,3 +224,21 @@ Two points that the specification leaves open are taken as follows. A
 relocation keeps the entry's destaged flag. The interconnect and the copy
 engine are reset while ``bist_enable`` is high, as with ``rst_n``, because
 BIST drops the work in flight as a core reset does.
+
+Open faults
+-----------
+
+- A second SEAL of the open segment, right behind the SEAL that closed it,
+  can be answered OK instead of BAD_REQUEST when summary writes are slow.
+  The contention run shows it with the AXI4 slave ready one cycle in ten
+  (``make bench-open-fault``: simulator seed 2, segment 5 at cycle 17,087).
+  At that SEAL the segment is neither open, closing nor found in the list of
+  closed segments, so the SEAL is taken to the live table, where it still
+  reads OPEN. The default runs keep the slave ready four cycles in five and
+  pass. The design is not yet mended. The target passes while the run
+  fails.
+- Mutants 7, 11, 12 and 19 of the sign-off draw survive. 11 and 12 change no
+  output (a reset value that only gated registers read, and a term of the
+  idle flag that the pending list already covers), 19 changes only orders
+  that the specification leaves free, and 7 (a decrement merge across the
+  queue's wrap) could not be reached by any sequence tried.

@@ -124,6 +124,10 @@
     logic [63:0] rsp;
     int          open;
     int          first, second;
+    // Slow summary writes keep a sealed segment waiting longer, which shows
+    // the open SEAL fault listed in the test plan.
+    if ($test$plusargs("slow_summary"))
+      axi.ready_percent = 10;
     for (int n = 0; n < 7; n++) begin
       for (int k = 0; k < 2; k++) begin
         host.write(fresh_addr(), 127, 1'b0, rsp);
