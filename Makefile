@@ -330,10 +330,11 @@ ci-flow: place-slice
 	$(MAKE) --no-print-directory check-floorplan-bad-slice
 
 # The README's test command: sign-off's function checks on the RTL and the
-# bench, the slice's flow through placement with its checks, and the early
-# sign-off of the top on its synthesized netlist.
+# bench (coverage and mutants included), the slice's flow through placement
+# with its checks, and the early sign-off of the top on its synthesized
+# netlist, which reads the routed slice's views.
 SIGNOFF_CI := $(BUILD)/signoff-ci
-CI_CHECKS  ?= lock,design,bench
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early-top
 ci: ci-function ci-flow
