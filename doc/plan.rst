@@ -191,7 +191,7 @@ Credits and queue depth
 A request credit travels from the slice's S0 through the slice's output
 register and the top's credit register before the top can send again, a loop
 of about five cycles, the same as the response credits' loop for which the
-top's landing buffers hold six entries. With ``QUEUE_DEPTH`` = 4 the top
+top's landing buffers hold five entries. With ``QUEUE_DEPTH`` = 4 the top
 can send four requests every five cycles, 0.8 a cycle for one slice, against
 the sustained need of 0.375. Depth therefore sets only the burst that a
 slice absorbs while its bank or its response path is busy, and the
@@ -614,7 +614,9 @@ Spine
 ~~~~~
 
 The first synthesis of the top gave 58,738 cells and 14,770 registers on
-8,467 um², against the estimate of 16,000 cells. Placed with scan flops and
+8,467 um², against the estimate of 16,000 cells. After one round of area
+cuts in the front units (commit d5a64ca, run ``top-final-1``) it gives
+52,670 cells and 13,318 registers, still over the size bar of 48,000. Placed with scan flops and
 repair (run ``top-place-3``, with the depth-16 slice) the top's cells take
 9,708 um².
 
@@ -943,7 +945,9 @@ within one clock and so made 11 chains of 1,313 flops on ``clk`` and one of
 one for the lite-side CSR flops), and at least 26 at the limit of 600. The
 RTL now gives the top 32 chains, which leaves 31 chains of about 466 flops
 on ``clk`` and one of 327 on ``lite_clk`` *(est.)* until the top is
-synthesized and stitched again. The scan buses are 80 bits wide.
+synthesized and stitched again. The scan buses are 80 bits wide. The top
+has since been rebuilt with 13,318 registers, so its 31 core-clock chains
+hold about 420 flops each (``make scan-top`` gives the measured figure).
 
 Memory BIST
 ~~~~~~~~~~~
