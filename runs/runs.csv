@@ -28,3 +28,5 @@ top-grt-2,2026-12-21,hadleigh_lsc,global route,,,,6,,,f2c01b6,south pins 0.384 u
 top-route-1,2026-12-21,hadleigh_lsc,detailed route,0.029,0.000,0.037,0,76,,6159ffe,top's abstract with the slice's empty outer strip open; every track counted and no critical nets first; 76 V6 cut spacing violations on VSS from supply pieces laid in the opened strip; taken out at the supply step (57 shapes) and then 0
 top-final-0,2026-12-21,hadleigh_lsc,final,0.051,0.000,0.006,0,0,,6159ffe,synthesis of 14:16 (before the area commits); flat SS setup and FF hold; sign-off of layout and timing groups FAIL on one slew only (scan_in[16] into load_slew6359/A 0.3253 ns against 0.32); insertion 368.2 ps and spread 36.0 ps flat at SS
 top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings (since mended by naming the clocks related), levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)
+own-scan-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make scan-top on the rebuilt top: PASS; 80 chains at the ports (32 own); 13318 of 13318 scan flops on chains; longest 463 flops (a slice chain); shift passed on every chain
+own-targets-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make targets-top on 6_final.odb: PASS; channels 10.26 um; ports on their edges; signals within M7 and supply M8 M9; clk 388.2 ps insertion and 94.3 ps skew at SS with the slices' view latency added (flat timing gives 365.6 ps and 34.9 ps on every sink)
