@@ -344,7 +344,7 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run signoff/hadleigh_lsc.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc
 
-ci-early-top: $(hadleigh_lsc_DIR)/synth/synth.v
+ci-early-top: $(hadleigh_lsc_DIR)/synth/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/hadleigh_lsc.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc.early
 
 # HELP
