@@ -1,18 +1,7 @@
 name,figure,value
-lsc_index_slice,cell_area_um2,3728.46
-lsc_index_slice,core_area_um2,10926.6
-lsc_index_slice,die_area_um2,17498.4
-lsc_index_slice,excepted_endpoints,0
-lsc_index_slice,exceptions,8
-lsc_index_slice,hold_slack_ns,0.009405
-lsc_index_slice,period_ns,1.111
-lsc_index_slice,setup_slack_ns,0.141363
-lsc_index_slice,synth_cells,20398
-lsc_index_slice,timed_endpoints,40962
-lsc_index_slice,wire_length_um,179554
-hadleigh_lsc,cell_area_um2,9400.17798
-hadleigh_lsc,core_area_um2,40585.23792
-hadleigh_lsc,die_area_um2,114545.7288
+hadleigh_lsc,cell_area_um2,9400.18
+hadleigh_lsc,core_area_um2,40585.2
+hadleigh_lsc,die_area_um2,114546
 hadleigh_lsc,excepted_endpoints,0
 hadleigh_lsc,exceptions,6
 hadleigh_lsc,hold_slack_ns,0.014022
@@ -20,4 +9,20 @@ hadleigh_lsc,period_ns,1.111
 hadleigh_lsc,setup_slack_ns,0.054723
 hadleigh_lsc,synth_cells,52662
 hadleigh_lsc,timed_endpoints,96920
-hadleigh_lsc,wire_length_um,563228.13
+hadleigh_lsc,wire_length_um,563228
+lsc_index_slice,bench_bist_cycles,20488
+lsc_index_slice,bench_commit_rate,0.5002
+lsc_index_slice,bench_lookup_latency,8
+lsc_index_slice,bench_lookup_rate,0.9962
+lsc_index_slice,cell_area_um2,3728.46
+lsc_index_slice,core_area_um2,10926.6
+lsc_index_slice,die_area_um2,17498.4
+lsc_index_slice,excepted_endpoints,0
+lsc_index_slice,exceptions,8
+lsc_index_slice,hold_slack_ns,0.009405
+lsc_index_slice,period_ns,1.111
+lsc_index_slice,power_mw,58.2149
+lsc_index_slice,setup_slack_ns,0.141363
+lsc_index_slice,synth_cells,20398
+lsc_index_slice,timed_endpoints,40962
+lsc_index_slice,wire_length_um,179554
