@@ -1514,6 +1514,60 @@ module hadleigh_lsc_tb;
     csr_write(REG_ERROR, 32'h1);
     host.write(c, 0, 1'b0, rsp);
     expect_status(rsp, ST_WRITE_NEW, "WRITE after a parity error");
+    csr_write(REG_ERROR, 32'h1);
+
+    // lookups right behind a parity invalidation in slice 0, for each bad way
+    for (int bad = 0; bad < 4; bad++) begin
+      int    near_bucket;
+      addr_t near[4];
+      do
+        near_bucket = 64 * bad + int'($urandom_range(63)) + 256 * (bad % 2);
+      while (model.index.used_ways(near_bucket) != 0);
+      for (int w = 0; w < 4; w++) begin
+        near[w] = addr_in_bucket(near_bucket, TAG_W'({$urandom, $urandom}));
+        if (w == bad)
+          csr_write(REG_ERR_INJECT, 1);
+        host.write(near[w], 0, 1'b0, rsp);
+        expect_status(rsp, ST_WRITE_NEW, "WRITE into a free way next to a bad one");
+      end
+      wait_data();
+      void'(host.new_lookup(near[bad], 1'b0));
+      for (int k = 0; k < 4; k++)
+        void'(host.new_lookup(near[bad ^ 1], 1'b0));
+      for (int k = 0; k < 2; k++)
+        void'(host.new_lookup(near[bad ^ 2], 1'b0));
+      host.drain();
+      csr_expect(REG_ERROR, 32'h1, "ERROR.index_parity after a bad way in a busy bucket", 32'h1);
+      csr_write(REG_ERROR, 32'h1);
+    end
+
+    // pseudo-LRU eviction order in slice 0 buckets with bit 5 low
+    for (int n = 0; n < 2; n++) begin
+      int    plru_bucket;
+      addr_t held[$];
+      do
+        plru_bucket = (int'($urandom_range(511)) & 'h1DF) ^ (256 * n);
+      while (model.index.used_ways(plru_bucket) != 0);
+      for (int w = 0; w < 4; w++) begin
+        held.push_back(addr_in_bucket(plru_bucket, TAG_W'({$urandom, $urandom})));
+        host.write(held[w], 0, 1'b0, rsp);
+        expect_status(rsp, ST_WRITE_NEW, "WRITE into a free way");
+      end
+      wait_data();
+      foreach (held[w]) begin
+        host.destage(held[w], model.place_of(held[w]), rsp);
+        expect_status(rsp, ST_OK, "DESTAGE of the current location");
+      end
+      hit_check(held[n], "lookup ahead of an eviction");
+      for (int k = 0; k < 8; k++) begin
+        addr_t x = addr_in_bucket(plru_bucket, TAG_W'({$urandom, $urandom}));
+        host.write(x, 0, 1'b1, rsp);
+        expect_status(rsp, ST_EVICTED, "WRITE into a bucket of destaged ways");
+        wait_data();
+        if (k % 3 == 1)
+          hit_check(x, "lookup between evictions");
+      end
+    end
     final_drain();
   endtask
 
@@ -1707,6 +1761,10 @@ module hadleigh_lsc_tb;
   // CLEANER
 
   // Victims: every segment holds four blocks of 240 units, three stay live.
+  // The first two blocks of victim v go to crowded_buckets[v] when it is
+  // given, in the ways behind the ones already used there.
+  int crowded_buckets[$];
+
   task automatic build_victims(input int count, input int live, ref addr_t kept[$], ref int victims[$]);
     addr_t       fill[$];
     logic [63:0] rsps[$];
@@ -1720,7 +1778,10 @@ module hadleigh_lsc_tb;
       end
       fill.delete();
       for (int k = 0; k < 4; k++)
-        fill.push_back(fresh_addr());
+        if (k < 2 && v < crowded_buckets.size())
+          fill.push_back(addr_in_bucket(crowded_buckets[v], TAG_W'({$urandom, $urandom})));
+        else
+          fill.push_back(fresh_addr());
       write_burst(fill, 239, rsps);
       if (loc_segment(rsps[0][29:0]) != loc_segment(rsps[3][29:0]) || loc_offset(rsps[0][29:0]) != 0) begin
         fail("victim blocks not placed in one fresh segment");
@@ -1753,10 +1814,23 @@ module hadleigh_lsc_tb;
     copier.copy_delay_min = 40;
     copier.copy_delay_max = 160;
 
+    // relocations out of ways 2 and 3 of slice 0, bank 0
+    while (crowded_buckets.size() < 4) begin
+      int b = $urandom_range(255);
+      if (!(b inside {crowded_buckets}))
+        crowded_buckets.push_back(b);
+    end
+    foreach (crowded_buckets[v])
+      for (int w = 0; w < 2; w++) begin
+        host.write(addr_in_bucket(crowded_buckets[v], TAG_W'({$urandom, $urandom})), 0, 1'b0, rsp);
+        expect_status(rsp, ST_WRITE_NEW, "WRITE ahead of a victim block in the same bucket");
+      end
+
     // one fresh segment so that victims start at offset 0
     host.write(fresh_addr(), 255, 1'b0, rsp);
     seal_open_segment(seal_rsp);
     build_victims(4, 3, kept, victims);
+    crowded_buckets.delete();
 
     // the emptiest closed segment is left without SEAL
     build_victims(1, 1, unsealed_blocks, lone);
