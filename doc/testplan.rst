@@ -135,7 +135,11 @@ Runs
        bad opcodes, a broken DESTAGE pair, lookup and WRITE offered in one
        cycle or the lookup a cycle or two ahead behind a queue of lookups to
        its slice, and index parity through ERR_INJECT[0] (PARITY answers, the
-       entry written invalid, ERROR.index_parity set once).
+       entry written invalid, ERROR.index_parity set once). In slice 0, a
+       bad entry in each way in turn is looked up with lookups of another
+       way of its bucket right behind it, which must all hit, and two
+       buckets with bit 5 low are filled, destaged and evicted eight times
+       with the pseudo-LRU walk predicted exactly.
      - DR1, DR12, index rules
    * - space
      - SEGMENT_LIMIT 8 with RESERVE 2: segments used lowest first, two
@@ -149,7 +153,8 @@ Runs
      - DR4, DR5, R2-1, R2-2, R2-4
    * - cleaner
      - Four victims of three 240-unit blocks each, so a batch meets the end
-       of a second cleaner segment, and a closed segment without SEAL that
+       of a second cleaner segment, with two blocks of each victim in ways 2
+       and 3 of a bank 0 bucket of slice 0, and a closed segment without SEAL that
        is the emptiest but is never read. A rewrite between a copy and its
        relocation makes the relocation fail. Live counts of every closed
        segment against the model after cleaning, DESTAGE of a moved block
