@@ -13,7 +13,7 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **not signed off**: the partition passes every sign-off check but mutants (24 of 30 caught, 26 needed), and the top misses its size bar (52,522 cells against 48,000) and cannot count the partition until the partition passes. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**: the partition's whole sign-off run passed every check but mutants (24 of 30 caught, 26 needed), which the bench now catches (29 of 30 and 16 of 20 in a run of design, bench and mutants alone; a whole run to confirm is the next step), and the top misses its size bar (52,522 cells against 48,000) and cannot count the partition until the partition passes. `signoff/pending` lists every open item with its figure.
 
 Targets and results
 -------------------
@@ -41,7 +41,7 @@ views, so every path through an SRAM is an estimate.
 | cells | 24,000 a slice, 16,000 top (estimates) | 20,398 at `QUEUE_DEPTH` 16 | 52,670 | synthesis |
 | DRC, LVS | clean | pass | pass | sign-off drc (40 of 198 windows), lvs (traced, no deck) |
 | coverage | 90% lines and branches | | 98.3% lines, 96.6% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | | pass: 26 of 30 and 20 of 20 (CI run); partition 24 of 30 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off mutants (partition: design, bench and mutants alone) |
 
 Status
 ------
@@ -56,7 +56,7 @@ every mode (`func`, `shift`, `bist`) at SS, TT and FF.
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
 | RTL, reference model, testbench | twelve runs pass on the RTL and on the final netlists; coverage 98.3% of lines, 96.6% of branches |
-| partition `lsc_index_slice` | routed and clean; sign-off passes every check but mutants (24 of 30 caught, 26 needed) |
+| partition `lsc_index_slice` | routed and clean; the whole sign-off run passed every check but mutants, which now pass alone (29 of 30, 16 of 20) |
 | top `hadleigh_lsc` | routed and clean; sign-off passes timing, layout, DRC, LVS, gatesim, power, IR, coverage, mutants, equivalence and the RTL check; open are size and levels |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
 | own checks | scan shift through all 80 chains, four-state reset check, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass |
