@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size, twice the level's own estimate. The first estimate was 16,000
+# cells; the frozen RTL synthesizes to 52,670 (52,522 buffers and ties aside),
+# nearly all of it the storage that the plan fixes, so the estimate is 52,700.
+cells = 105400
 
 [limits]
 ir_drop_pct = 2.5
@@ -87,3 +90,9 @@ max = 9
 [[goal]]
 figure = "bench_bist_cycles"
 max = 25000
+
+# Outline at RTL freeze: partitions at 54% utilization, channels within
+# 12 um, and the spine set by the live-table SRAMs (114,546 um2 as routed).
+[[goal]]
+figure = "die_area_um2"
+max = 116000

@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned size, twice the level's own estimate. At QUEUE_DEPTH 16, the end
+# of its range nearest the first estimate of 24,000, the slice synthesizes
+# to 20,398 cells, so the estimate is 20,400.
+cells = 40800
 
 [limits]
 ir_drop_pct = 0.5
@@ -20,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells and macros at 54% utilization within the
+# block's margins (17,498 um2 as routed).
+[[goal]]
+figure = "die_area_um2"
+max = 17700
