@@ -64,11 +64,12 @@ $(1)_SDC     := $(ROOT)/constraints/$(1)/flow.sdc
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_REPORTS := $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 $(1)_SOURCES := $$(call level_files,$(1),$(2))
-$(1)_LATE    := $$(wildcard flow/$(1)/cts* flow/$(1)/route* flow/$(1)/final* flow/$(1)/views* \
+$(1)_LATE    := $$(wildcard flow/$(1)/cts* flow/$(1)/route* flow/$(1)/eco* flow/common/eco* flow/$(1)/final* flow/$(1)/views* \
 	flow/$(1)/stage_report.tcl constraints/$(1)/views.sdc)
 $(1)_SCRIPTS := $$(filter-out $$($(1)_LATE),$$(wildcard flow/$(1)/* flow/common/* constraints/$(1)/*)) tools/tools.mk
 $(1)_CTS_FILES   := $$(wildcard flow/$(1)/cts* flow/$(1)/stage_report.tcl) tools/tools.mk
 $(1)_ROUTE_FILES := $$(wildcard flow/$(1)/route* flow/$(1)/stage_report.tcl) tools/tools.mk
+$(1)_ECO_FILES   := $$(wildcard flow/$(1)/eco*) flow/common/eco.tcl tools/tools.mk
 $(1)_FINAL_FILES := $$(wildcard flow/$(1)/final*) tools/tools.mk
 $(1)_LAYOUT   = $$(LAYOUT_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs \
 	FLOW_ROOT=$(ROOT) LEVEL_SDC=$$($(1)_SDC)
@@ -135,7 +136,10 @@ $$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
 $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
 	$$(call stamp,$(1) route $$(THREADS),$$< $$($(1)_ROUTE_FILES))
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_route.odb FORCE
+$$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call stamp,$(1) eco $$(THREADS),$$< $$($(1)_DIR)/5_route.sdc $$($(1)_ECO_FILES))
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE
 	$$(call stamp,$(1) final $$(THREADS),$$< $$($(1)_FINAL_FILES))
 
 # CLOCK TREE: tree, SRAM clock pins, setup and hold repair at both corners
@@ -167,9 +171,18 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	@cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_DIR)/5_route.sdc
 	@cp $$($(1)_RESULTS)/5_route.odb $$@
 
+# ECO: timing repaired on the routed database, only where the extracted
+# slack falls below the level's floors; otherwise the database passes as is
+$$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
+	@mkdir -p $$($(1)_DIR)/eco
+	$$(call layout,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl ECO_SETTINGS=$(ROOT)/flow/$(1)/eco.tcl ECO_DB_IN=$$($(1)_DIR)/5_route.odb \
+		ECO_SDC=$$($(1)_DIR)/5_route.sdc ECO_DIR=$$($(1)_DIR)/eco ECO_DB_OUT=$$@.new,5_eco)
+	@grep '^ECO' $$($(1)_DIR)/logs/5_eco.log
+	@mv -f $$@.new $$@
+
 # FINAL: database, DEF, netlist, parasitics and GDS
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	@cp $$($(1)_DIR)/5_route.odb $$($(1)_RESULTS)/5_route.odb
+	@cp $$($(1)_DIR)/5_eco.odb $$($(1)_RESULTS)/5_route.odb
 	@cp $$($(1)_DIR)/5_route.sdc $$($(1)_RESULTS)/5_route.sdc
 	$$(call layout,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final)
 	@cp $$($(1)_RESULTS)/6_final.odb $$@
