@@ -30,3 +30,4 @@ top-final-0,2026-12-21,hadleigh_lsc,final,0.051,0.000,0.006,0,0,,6159ffe,synthes
 top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings (since mended by naming the clocks related), levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)
 own-scan-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make scan-top on the rebuilt top: PASS; 80 chains at the ports (32 own); 13318 of 13318 scan flops on chains; longest 463 flops (a slice chain); shift passed on every chain
 own-targets-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make targets-top on 6_final.odb: PASS; channels 10.26 um; ports on their edges; signals within M7 and supply M8 M9; clk 388.2 ps insertion and 94.3 ps skew at SS with the slices' view latency added (flat timing gives 365.6 ps and 34.9 ps on every sink)
+eco-trial-top,2026-12-21,hadleigh_lsc,eco,0.053,0.000,0.028,,0,,3e9a8ae,ECO stage on the route of top-final-1 with the hold floor raised on purpose to 100 ps and a 25 ps margin: 10879 hold buffers; flow extraction before setup +53.5 ps hold +14.4 ps after +53.4 and +27.8; no router violation; not signed off (runs/eco_stage_trial.rst)
