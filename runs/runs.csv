@@ -31,3 +31,4 @@ top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of 
 own-scan-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make scan-top on the rebuilt top: PASS; 80 chains at the ports (32 own); 13318 of 13318 scan flops on chains; longest 463 flops (a slice chain); shift passed on every chain
 own-targets-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make targets-top on 6_final.odb: PASS; channels 10.26 um; ports on their edges; signals within M7 and supply M8 M9; clk 388.2 ps insertion and 94.3 ps skew at SS with the slices' view latency added (flat timing gives 365.6 ps and 34.9 ps on every sink)
 eco-trial-top,2026-12-21,hadleigh_lsc,eco,0.053,0.000,0.028,,0,,3e9a8ae,ECO stage on the route of top-final-1 with the hold floor raised on purpose to 100 ps and a 25 ps margin: 10879 hold buffers; flow extraction before setup +53.5 ps hold +14.4 ps after +53.4 and +27.8; no router violation; not signed off (runs/eco_stage_trial.rst)
+so-slice-3,2026-12-21,lsc_index_slice,signoff,0.141,0.000,0.009,0,0,17498.4,6ddb7cb,whole sign-off run of the slice (RTL of d5a64ca with the bench of 62b8244; layout of slice-final-2): SIGNOFF PASS in 914 s on 8 jobs; mutants 29 of 30 (one equivalent) and 16 of 20; power 58.2 mW
