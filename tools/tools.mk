@@ -49,3 +49,15 @@ sim_run = $(POPPY) sim --threads $(SIM_THREADS) $(foreach list,$(1),-f $(list)) 
 # $(call sim_cells_run,LISTS,TOP,PLUSARGS,LOG): the same on a gate netlist,
 # with the cell models' timing paths and checks left out.
 sim_cells_run = $(POPPY) sim --threads $(SIM_THREADS) -nospecify $(foreach list,$(1),-f $(list)) --top $(2) $(3) > $(4) 2>&1
+
+# $(call sim_timed_run,LISTS,TOP,PLUSARGS,LOG,SCOPE,SDF,VIOLATIONS): the same
+# with the cell models' timing on, the SDF's late delays annotated below
+# SCOPE, and every timing check violation written to VIOLATIONS and made an
+# unknown at the flop's output.
+sim_timed_run = $(POPPY) sim --threads $(SIM_THREADS) $(foreach list,$(1),-f $(list)) --top $(2) \
+	-sdf max:$(5)=$(6) -sdf_port_wires -tchk_xgen -tchk_report $(7) $(3) > $(4) 2>&1
+
+# $(call sim_timed_verdict,LOG): the annotation and timing check counts of a
+# timed run; fails unless every cell, path and check of the SDF was
+# annotated and no check was violated.
+sim_timed_verdict = $(TOOLS_DIR)/timed_verdict.sh $(1)
