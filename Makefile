@@ -236,36 +236,9 @@ check-floorplan-slice: $(lsc_index_slice_DIR)/3_place_gp.def
 check-floorplan-bad-slice: $(lsc_index_slice_DIR)/3_place_gp.def
 	! CASE=tests/cases/floorplan_unmirrored_macro.tcl $(SLICE_CHECK) | grep -E '^(FAULT|FLOORPLAN|Error)'
 
-# SLICE VIEWS
-# The routed slice's abstract, its GDS, and one timing view a corner, each
-# corner in a session of its own with only that corner's libraries.
-SLICE_VIEWS        := $(lsc_index_slice_DIR)/views
-SLICE_VIEW_CORNERS := slow typical fast
-SLICE_VIEW_KIT_slow    := SS
-SLICE_VIEW_KIT_typical := TT
-SLICE_VIEW_KIT_fast    := FF
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/lsc_index_slice.lef $(SLICE_VIEWS)/lsc_index_slice.gds \
-	$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/lsc_index_slice_$(corner).lib)
+include flow/views.mk
 
-.PHONY: views-slice
-views-slice: $(SLICE_VIEW_FILES)
-
-$(SLICE_VIEWS)/views.stamp: $(lsc_index_slice_DIR)/6_final.odb FORCE
-	$(call stamp,views $(THREADS),$< $(lsc_index_slice_DIR)/6_final.spef \
-		flow/lsc_index_slice/views.tcl constraints/lsc_index_slice/views.sdc tools/tools.mk)
-
-$(SLICE_VIEWS)/lsc_index_slice_%.lib: $(SLICE_VIEWS)/views.stamp
-	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_DB=$(lsc_index_slice_DIR)/6_final.odb \
-	VIEW_SPEF=$(lsc_index_slice_DIR)/6_final.spef VIEW_SDC=constraints/lsc_index_slice/views.sdc \
-	VIEW_LIBS='$(call kit_libs,$(SLICE_VIEW_KIT_$*)) $(MACRO_LIBS)' \
-	$(LAYOUT_TCL) $(ROOT)/flow/lsc_index_slice/views.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; exit 1; }
-
-$(SLICE_VIEWS)/lsc_index_slice.lef: $(SLICE_VIEWS)/lsc_index_slice_slow.lib
-
-$(SLICE_VIEWS)/lsc_index_slice.gds: $(SLICE_VIEWS)/views.stamp
-	cp $(lsc_index_slice_DIR)/6_final.gds $@
-
+# PICTURES
 .PHONY: picture-routed-slice
 picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
 	LEFS='$(KIT_LEFS)' DEF=$< IMAGE=$(lsc_index_slice_DIR)/routed.png RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
@@ -273,46 +246,6 @@ picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
 
 # HADLEIGH_LSC
 include flow/hadleigh_lsc/top.mk
-
-# TOP VIEWS
-# The routed top's abstract, its GDS, and one timing view a corner, each in a
-# session of its own with that corner's libraries and the slice's view.
-TOP_VIEWS := $(hadleigh_lsc_DIR)/views
-TOP_VIEW_FILES_OUT := $(TOP_VIEWS)/hadleigh_lsc.lef $(TOP_VIEWS)/hadleigh_lsc.gds \
-	$(foreach corner,$(SLICE_VIEW_CORNERS),$(TOP_VIEWS)/hadleigh_lsc_$(corner).lib)
-
-.PHONY: views-top
-views-top: $(TOP_VIEW_FILES_OUT)
-
-$(TOP_VIEWS)/views.stamp: $(hadleigh_lsc_DIR)/6_final.odb FORCE
-	$(call stamp,views $(THREADS),$< $(hadleigh_lsc_DIR)/6_final.spef \
-		flow/hadleigh_lsc/views.tcl constraints/hadleigh_lsc/views.sdc tools/tools.mk)
-
-$(TOP_VIEWS)/hadleigh_lsc_%.lib: $(TOP_VIEWS)/views.stamp
-	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_DB=$(hadleigh_lsc_DIR)/6_final.odb \
-	VIEW_SPEF=$(hadleigh_lsc_DIR)/6_final.spef VIEW_SDC=constraints/hadleigh_lsc/views.sdc \
-	VIEW_LIBS='$(call kit_libs,$(SLICE_VIEW_KIT_$*)) $(MACRO_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/lsc_index_slice_$*.lib' \
-	$(LAYOUT_TCL) $(ROOT)/flow/hadleigh_lsc/views.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; exit 1; }
-
-$(TOP_VIEWS)/hadleigh_lsc.lef: $(TOP_VIEWS)/hadleigh_lsc_slow.lib
-
-$(TOP_VIEWS)/hadleigh_lsc.gds: $(TOP_VIEWS)/views.stamp
-	cp $(hadleigh_lsc_DIR)/6_final.gds $@
-
-# HAND-OFF
-# Every level's GDS, abstract, timing views, netlist, parasitics and
-# constraints by mode in build/LEVEL/views; the partition's budgets are in its
-# constraints and in signoff/lsc_index_slice.toml.
-.PHONY: views
-views: views-slice views-top
-	for level in lsc_index_slice hadleigh_lsc; do \
-	  cp $(BUILD)/$$level/6_final.v $(BUILD)/$$level/views/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(BUILD)/$$level/views/$$level.spef; \
-	  rm -rf $(BUILD)/$$level/views/sdc; \
-	  cp -r constraints/$$level $(BUILD)/$$level/views/sdc; \
-	done
-	ls -l $(SLICE_VIEWS) $(TOP_VIEWS)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
@@ -371,7 +304,9 @@ help:
 	@echo "grt-slice         global route and repair; stops on overflow"
 	@echo "route-slice       detailed route, antenna repair and filler cells"
 	@echo "final-slice       final database, DEF, netlist, parasitics and GDS"
-	@echo "views-slice       abstract, GDS and a timing view a corner"
+	@echo "views-slice       the slice's hand-off views"
+	@echo "views-top         the top's hand-off views"
+	@echo "views-bad-slice   the views' checks on bad inputs, which they must refuse"
 	@echo "picture-routed-slice  picture of the routed slice"
 	@echo "timing-slice      slow-corner timing of the placed slice by mode"
 	@echo "picture-slice     picture of the placed slice"

@@ -1,0 +1,147 @@
+# HAND-OFF VIEWS
+# Each level's views in build/LEVEL/views, from its routed database. Every
+# stage keeps a content stamp and reruns when the content of its inputs
+# changes. Sessions run on four threads, whatever THREADS says.
+VIEW_THREADS := 4
+VIEW_CORNERS := slow typical fast
+VIEW_KIT_slow    := SS
+VIEW_KIT_typical := TT
+VIEW_KIT_fast    := FF
+VIEW_MODES   := func shift bist
+
+# The slice takes its supply on its M6 straps, the top on the M9 mesh under
+# the bumps (each level's pdn.tcl).
+lsc_index_slice_VIEW_SUPPLY := M6
+hadleigh_lsc_VIEW_SUPPLY    := M9
+
+# Liberty of a level's sessions at one corner: the kit's cells, the SRAMs
+# and, at the top, the slice's own model of that corner, which is built
+# first.
+hadleigh_lsc_view_inputs = $(BUILD)/lsc_index_slice/views/lsc_index_slice_$(1).lib
+lsc_index_slice_view_libs = $(call kit_libs,$(VIEW_KIT_$(1))) $(MACRO_LIBS)
+hadleigh_lsc_view_libs = $(call kit_libs,$(VIEW_KIT_$(1))) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
+	$(call hadleigh_lsc_view_inputs,$(1))
+
+# $(call view_note,SHORT,SOURCES) and $(call view_header,FILE,OPEN,NOTE,CLOSE):
+# every written view says in its first line which target wrote it.
+view_note   = Written by make views-$(1) from $(patsubst $(ROOT)/%,%,$(2))
+view_header = sed -i '1i $(2) $(3)$(if $(4), $(4))' $(1)
+
+# $(call view_session,LOG,SETTINGS,SCRIPT): one session of the router's
+# tool, its log kept and its end shown on failure.
+define view_session
+	@mkdir -p $(dir $(1))
+	@echo "views: $(3) > $(patsubst $(ROOT)/%,%,$(1))"
+	@$(2) $(LAYOUT_TCL) $(ROOT)/scripts/$(3) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# $(call view_rules,LEVEL,SHORT): the views of one level.
+define view_rules
+$(1)_VIEWS       := $(BUILD)/$(1)/views
+$(1)_VIEW_DB     := $(BUILD)/$(1)/6_final.odb
+$(1)_VIEW_SPEF   := $(BUILD)/$(1)/6_final.spef
+$(1)_VIEW_SDC    := constraints/$(1)/views.sdc
+$(1)_SHARED_SDC  := $$(filter-out $(foreach mode,$(VIEW_MODES) views flow,%/$(mode).sdc),\
+	$$(wildcard constraints/$(1)/*.sdc))
+$(1)_VIEW_MODELS := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
+$(1)_VIEW_SDCS   := $$(foreach mode,$(VIEW_MODES),$$($(1)_VIEWS)/$(1).$$(mode).sdc)
+$(1)_HANDOFF     := $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEW_MODELS) \
+	$$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v $$($(1)_VIEWS)/$(1).spef $$($(1)_VIEW_SDCS) \
+	$$($(1)_VIEWS)/$(1).budgets.txt
+
+.PHONY: views-$(2)
+views-$(2): $$($(1)_HANDOFF)
+
+$$($(1)_VIEWS)/%: private THREADS := $(VIEW_THREADS)
+.PRECIOUS: $$($(1)_VIEWS)/model_%.stamp $$($(1)_VIEWS)/sdc_%.stamp
+
+# GDS: the flow's merged stream, the one that sign-off reads
+$$($(1)_VIEWS)/gds.stamp: $(BUILD)/$(1)/6_final.gds FORCE
+	$$(call stamp,gds,$$<)
+
+$$($(1)_VIEWS)/$(1).gds: $$($(1)_VIEWS)/gds.stamp
+	cp $(BUILD)/$(1)/6_final.gds $$@
+
+# PARASITICS
+# The kit has one set of extraction rules, so one file serves every corner.
+$$($(1)_VIEWS)/spef.stamp: $$($(1)_VIEW_SPEF) FORCE
+	$$(call stamp,spef,$$<)
+
+$$($(1)_VIEWS)/$(1).spef: $$($(1)_VIEWS)/spef.stamp
+	{ echo '// $$(call view_note,$(2),$$($(1)_VIEW_SPEF))'; cat $$($(1)_VIEW_SPEF); } > $$@
+
+# ABSTRACT AND NETLISTS
+$$($(1)_VIEWS)/abstract.stamp: $$($(1)_VIEW_DB) FORCE
+	$$(call stamp,abstract $$($(1)_VIEW_SUPPLY),$$< scripts/views_abstract.tcl tools/tools.mk)
+
+$$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v &: $$($(1)_VIEWS)/abstract.stamp
+	$$(call view_session,$$(@D)/logs/abstract.log,VIEW_DB=$$($(1)_VIEW_DB) VIEW_DIR=$$(@D) \
+		VIEW_SUPPLY_LAYER=$$($(1)_VIEW_SUPPLY),views_abstract.tcl)
+	@grep '^VIEWS' $$(@D)/logs/abstract.log || true
+	$$(call view_header,$$(@D)/$(1).lef,#,$$(call view_note,$(2),$$($(1)_VIEW_DB)),)
+	$$(call view_header,$$(@D)/$(1).v,//,$$(call view_note,$(2),$$($(1)_VIEW_DB)),)
+	$$(call view_header,$$(@D)/$(1).pg.v,//,$$(call view_note,$(2),$$($(1)_VIEW_DB)),)
+
+# TIMING MODELS, one session a corner
+$$($(1)_VIEWS)/model_%.stamp: $$($(1)_VIEW_DB) $$(call $(1)_view_inputs,%) FORCE
+	$$(call stamp,model $$* $$(call $(1)_view_libs,$$*),$$< $$($(1)_VIEW_SPEF) $$($(1)_VIEW_SDC) \
+		$$(call $(1)_view_inputs,$$*) scripts/views_model.tcl tools/tools.mk)
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEWS)/model_%.stamp
+	$$(call view_session,$$(@D)/logs/model_$$*.log,VIEW_CORNER=$$* VIEW_DB=$$($(1)_VIEW_DB) \
+		VIEW_SPEF=$$($(1)_VIEW_SPEF) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_LIBS='$$(call $(1)_view_libs,$$*)' \
+		VIEW_OUT=$$@,views_model.tcl)
+	$$(call view_header,$$@,/*,$$(call view_note,$(2),$$($(1)_VIEW_DB) at $$*),*/)
+
+# SDC BY MODE
+# The project's SDC read behind the tree at all three corners and written
+# out with plain numbers.
+$(1)_SDC_INPUTS := $$(foreach corner,$(VIEW_CORNERS),$$(call $(1)_view_inputs,$$(corner)))
+
+$$($(1)_VIEWS)/sdc_%.stamp: $$($(1)_VIEW_DB) $$($(1)_SDC_INPUTS) FORCE
+	$$(call stamp,sdc $$* $$(foreach corner,$(VIEW_CORNERS),$$(call $(1)_view_libs,$$(corner))),\
+		$$< $$($(1)_VIEW_SPEF) constraints/$(1)/$$*.sdc $$($(1)_SHARED_SDC) /opt/signoff/sdc.tcl \
+		$$($(1)_SDC_INPUTS) scripts/views_sdc.tcl scripts/views_sdc.py tools/tools.mk)
+
+$$($(1)_VIEWS)/$(1).%.sdc: $$($(1)_VIEWS)/sdc_%.stamp
+	$$(call view_session,$$(@D)/logs/sdc_$$*.log,\
+		$$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$$(corner)='$$(call $(1)_view_libs,$$(corner))') \
+		VIEW_DB=$$($(1)_VIEW_DB) VIEW_SPEF=$$($(1)_VIEW_SPEF) VIEW_MODE_SDC=$(ROOT)/constraints/$(1)/$$*.sdc \
+		VIEW_OUT=$$(@D)/logs/$$*.written.sdc,views_sdc.tcl)
+	python3 scripts/views_sdc.py $$(@D)/logs/$$*.written.sdc $$@ \
+		'$$(call view_note,$(2),constraints/$(1)/$$*.sdc and $$($(1)_VIEW_DB))'
+
+$$($(1)_VIEWS)/$(1).budgets.txt: $$($(1)_VIEW_SDCS) scripts/views_budgets.py
+	python3 scripts/views_budgets.py '$$(call view_note,$(2),$$($(1)_VIEWS)/$(1).*.sdc)' $$@ $$($(1)_VIEW_SDCS)
+endef
+
+# SLICE VIEWS
+$(eval $(call view_rules,lsc_index_slice,slice))
+SLICE_VIEWS := $(lsc_index_slice_VIEWS)
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/lsc_index_slice.lef $(SLICE_VIEWS)/lsc_index_slice.gds \
+	$(lsc_index_slice_VIEW_MODELS)
+
+# The top's synthesis and layout read the slice's abstract and models, and
+# rerun only when their content changes.
+$(SLICE_VIEWS)/views.stamp: $(SLICE_VIEWS)/lsc_index_slice.lef $(lsc_index_slice_VIEW_MODELS) FORCE
+	$(call stamp,views,$(filter-out FORCE,$^))
+
+# The hand-off SDC must refuse one that still sources the sign-off helper.
+SLICE_VIEWS_BAD := $(SLICE_VIEWS)/bad
+
+.PHONY: views-bad-slice
+views-bad-slice:
+	@mkdir -p $(SLICE_VIEWS_BAD)
+	! python3 scripts/views_sdc.py tests/cases/views_sdc_helper.sdc $(SLICE_VIEWS_BAD)/helper.sdc case \
+		> $(SLICE_VIEWS_BAD)/sdc.log
+	grep -E '^VIEWS FAULT' $(SLICE_VIEWS_BAD)/sdc.log
+
+# TOP VIEWS
+$(eval $(call view_rules,hadleigh_lsc,top))
+TOP_VIEWS := $(hadleigh_lsc_VIEWS)
+
+# HAND-OFF
+# Both levels' views. The manifest is in doc/integration.rst, "Hand-off
+# views".
+.PHONY: views
+views: views-slice views-top
