@@ -9,6 +9,10 @@ VIEW_KIT_typical := TT
 VIEW_KIT_fast    := FF
 VIEW_MODES   := func shift bist
 
+# Largest difference allowed between a timing model and its level's own
+# timing on any port arc, in ps.
+VIEW_MODEL_ERROR := 2.0
+
 # The slice takes its supply on its M6 straps, the top on the M9 mesh under
 # the bumps (each level's pdn.tcl).
 lsc_index_slice_VIEW_SUPPLY := M6
@@ -45,15 +49,17 @@ $(1)_SHARED_SDC  := $$(filter-out $(foreach mode,$(VIEW_MODES) views flow,%/$(mo
 	$$(wildcard constraints/$(1)/*.sdc))
 $(1)_VIEW_MODELS := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 $(1)_VIEW_SDCS   := $$(foreach mode,$(VIEW_MODES),$$($(1)_VIEWS)/$(1).$$(mode).sdc)
+$(1)_VIEW_CHECKS := $$(foreach corner,$(VIEW_CORNERS),\
+	$$($(1)_VIEWS)/check/own_$$(corner).tsv $$($(1)_VIEWS)/check/model_$$(corner).tsv)
 $(1)_HANDOFF     := $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEW_MODELS) \
 	$$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v $$($(1)_VIEWS)/$(1).spef $$($(1)_VIEW_SDCS) \
-	$$($(1)_VIEWS)/$(1).budgets.txt
+	$$($(1)_VIEWS)/$(1).budgets.txt $$($(1)_VIEWS)/$(1).models.txt
 
 .PHONY: views-$(2)
 views-$(2): $$($(1)_HANDOFF)
 
 $$($(1)_VIEWS)/%: private THREADS := $(VIEW_THREADS)
-.PRECIOUS: $$($(1)_VIEWS)/model_%.stamp $$($(1)_VIEWS)/sdc_%.stamp
+.PRECIOUS: $$($(1)_VIEWS)/model_%.stamp $$($(1)_VIEWS)/sdc_%.stamp $$($(1)_VIEWS)/check/check_%.stamp
 
 # GDS: the flow's merged stream, the one that sign-off reads
 $$($(1)_VIEWS)/gds.stamp: $(BUILD)/$(1)/6_final.gds FORCE
@@ -113,6 +119,29 @@ $$($(1)_VIEWS)/$(1).%.sdc: $$($(1)_VIEWS)/sdc_%.stamp
 
 $$($(1)_VIEWS)/$(1).budgets.txt: $$($(1)_VIEW_SDCS) scripts/views_budgets.py
 	python3 scripts/views_budgets.py '$$(call view_note,$(2),$$($(1)_VIEWS)/$(1).*.sdc)' $$@ $$($(1)_VIEW_SDCS)
+
+# MODEL CHECK
+# Port slacks of the level with its parasitics and of its model alone, at
+# each corner, with the views' constraints.
+$$($(1)_VIEWS)/check/check_%.stamp: $$($(1)_VIEWS)/$(1)_%.lib $$(call $(1)_view_inputs,%) FORCE
+	$$(call stamp,check $$* $$(call $(1)_view_libs,$$*),$$< $$($(1)_VIEW_DB) $$($(1)_VIEW_SPEF) $$($(1)_VIEW_SDC) \
+		$$(call $(1)_view_inputs,$$*) scripts/views_ports.tcl tools/tools.mk)
+
+$$($(1)_VIEWS)/check/own_%.tsv $$($(1)_VIEWS)/check/model_%.tsv: $$($(1)_VIEWS)/check/check_%.stamp
+	$$(call view_session,$$(@D)/own_$$*.log,PORTS_SIDE=own PORTS_LEVEL=$(1) \
+		PORTS_LIBS='$$(call $(1)_view_libs,$$*)' PORTS_DB=$$($(1)_VIEW_DB) PORTS_SPEF=$$($(1)_VIEW_SPEF) \
+		PORTS_SDC=$$($(1)_VIEW_SDC) PORTS_WRAPPER=$$(@D)/wrapper_$$*.v PORTS_OUT=$$(@D)/own_$$*.tsv,views_ports.tcl)
+	$$(call view_session,$$(@D)/model_$$*.log,PORTS_SIDE=model PORTS_LEVEL=$(1) \
+		PORTS_LIBS=$$($(1)_VIEWS)/$(1)_$$*.lib PORTS_SDC=$$($(1)_VIEW_SDC) \
+		PORTS_WRAPPER=$$(@D)/wrapper_$$*.v PORTS_OUT=$$(@D)/model_$$*.tsv,views_ports.tcl)
+
+$$($(1)_VIEWS)/models.stamp: $$($(1)_VIEW_CHECKS) FORCE
+	$$(call stamp,models $(VIEW_MODEL_ERROR),$$($(1)_VIEW_CHECKS) scripts/views_check.py)
+
+$$($(1)_VIEWS)/$(1).models.txt: $$($(1)_VIEWS)/models.stamp
+	python3 scripts/views_check.py --level $(1) --allowed $(VIEW_MODEL_ERROR) --table $$@ \
+		--note '$$(call view_note,$(2),$$($(1)_VIEWS)/check)' \
+		$$(foreach corner,$(VIEW_CORNERS),$$(corner):$$($(1)_VIEWS)/check/own_$$(corner).tsv:$$($(1)_VIEWS)/check/model_$$(corner).tsv)
 endef
 
 # SLICE VIEWS
@@ -126,12 +155,25 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/lsc_index_slice.lef $(SLICE_VIEWS)/lsc_index_
 $(SLICE_VIEWS)/views.stamp: $(SLICE_VIEWS)/lsc_index_slice.lef $(lsc_index_slice_VIEW_MODELS) FORCE
 	$(call stamp,views,$(filter-out FORCE,$^))
 
-# The hand-off SDC must refuse one that still sources the sign-off helper.
+# The check must refuse a model written on parasitics estimated from the
+# routes in place of the extracted ones, and the hand-off SDC one that
+# still sources the sign-off helper.
 SLICE_VIEWS_BAD := $(SLICE_VIEWS)/bad
 
 .PHONY: views-bad-slice
-views-bad-slice:
-	@mkdir -p $(SLICE_VIEWS_BAD)
+views-bad-slice: private THREADS := $(VIEW_THREADS)
+views-bad-slice: $(SLICE_VIEWS)/check/own_fast.tsv
+	$(call view_session,$(SLICE_VIEWS_BAD)/model_fast.log,VIEW_CORNER=fast \
+		VIEW_CASE=$(ROOT)/tests/cases/views_estimated_parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_DB=$(lsc_index_slice_VIEW_DB) VIEW_SPEF=$(lsc_index_slice_VIEW_SPEF) \
+		VIEW_SDC=$(lsc_index_slice_VIEW_SDC) VIEW_LIBS='$(call lsc_index_slice_view_libs,fast)' \
+		VIEW_OUT=$(SLICE_VIEWS_BAD)/lsc_index_slice_fast.lib,views_model.tcl)
+	$(call view_session,$(SLICE_VIEWS_BAD)/ports_fast.log,PORTS_SIDE=model PORTS_LEVEL=lsc_index_slice \
+		PORTS_LIBS=$(SLICE_VIEWS_BAD)/lsc_index_slice_fast.lib PORTS_SDC=$(lsc_index_slice_VIEW_SDC) \
+		PORTS_WRAPPER=$(SLICE_VIEWS)/check/wrapper_fast.v PORTS_OUT=$(SLICE_VIEWS_BAD)/model_fast.tsv,views_ports.tcl)
+	! python3 scripts/views_check.py --level lsc_index_slice --allowed $(VIEW_MODEL_ERROR) \
+		--table $(SLICE_VIEWS_BAD)/models.txt fast:$<:$(SLICE_VIEWS_BAD)/model_fast.tsv > $(SLICE_VIEWS_BAD)/check.log
+	grep -E '^VIEWS (FAULT|CHECK)' $(SLICE_VIEWS_BAD)/check.log
 	! python3 scripts/views_sdc.py tests/cases/views_sdc_helper.sdc $(SLICE_VIEWS_BAD)/helper.sdc case \
 		> $(SLICE_VIEWS_BAD)/sdc.log
 	grep -E '^VIEWS FAULT' $(SLICE_VIEWS_BAD)/sdc.log
@@ -141,7 +183,7 @@ $(eval $(call view_rules,hadleigh_lsc,top))
 TOP_VIEWS := $(hadleigh_lsc_VIEWS)
 
 # HAND-OFF
-# Both levels' views. The manifest is in doc/integration.rst, "Hand-off
-# views".
+# Both levels' views. The manifest and the model check's figures are in
+# doc/integration.rst, "Hand-off views".
 .PHONY: views
 views: views-slice views-top

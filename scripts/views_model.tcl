@@ -9,6 +9,11 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# A case from tests/cases may spoil the session, for the check's own test.
+if {[info exists ::env(VIEW_CASE)]} {
+  source $::env(VIEW_CASE)
+}
+
 # TIMING MODEL
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(VIEW_CORNER) -cell_name $name $::env(VIEW_OUT)
