@@ -248,3 +248,5 @@ targets-bad-top:
 	  TARGETS_TOP=$(CHECKS)/targets/bad_top
 	@grep -q '^FAULT: clk is' $(CHECKS)/targets/bad_top/channels.log
 	@grep -q '^FAULT: the north channel' $(CHECKS)/targets/bad_top/channels.log
+
+include scripts/netlist_tests.mk
