@@ -6,7 +6,8 @@ NETLIST         := $(CHECKS)/netlist
 SLICE_FINAL     := $(lsc_index_slice_DIR)/6_final
 TOP_FINAL       := $(hadleigh_lsc_DIR)/6_final
 FINAL_NETLISTS  := $(SLICE_FINAL).v $(TOP_FINAL).v
-NETLIST_TARGETS := netlist-bist netlist-bist-bad netlist-bist-faults netlist-bist-faults-bad
+NETLIST_TARGETS := netlist-bist netlist-bist-bad netlist-bist-faults netlist-bist-faults-bad \
+	netlist-bench netlist-bench-bad netlist-xcheck netlist-xcheck-bad
 .PHONY: netlist-tests $(NETLIST_TARGETS)
 
 netlist-tests $(NETLIST_TARGETS): THREADS = $(CHECK_THREADS)
@@ -118,3 +119,81 @@ netlist-bist-faults-bad: $(CHECK_CELLS)
 .PHONY: fault-runs-case
 fault-runs-case: $(CHECK_CELLS)
 	$(call fault_runs,$(FAULTS_BAD_DIR),$(FAULTS_BAD_DIR)/hadleigh_lsc.v,$(firstword $(BIST_FAULTS)))
+
+# TESTBENCH RUNS
+# The top-level testbench's reset, first-access and BIST runs on both final
+# netlists together, from an unknown start and without delays.
+NETLIST_BENCH_RUNS := resets bist_midtraffic bist bist_faults
+
+# $(call bench_runs,DIR,TOP_NETLIST,RUNS): each run must end in BENCH PASS.
+define bench_runs
+	@mkdir -p $(1)
+	@{ printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(SLICE_FINAL).v $(2) \
+	    $(ROOT)/rtl/lsc_pkg.sv $(ROOT)/rtl/lsc_segment_pkg.sv; \
+	  grep -v '^tb/models/' $(ROOT)/tb/bench.f | sed 's#^#$(ROOT)/#'; } > $(1)/sim.f
+	@failed=0; for run in $(3); do \
+	  log=$(1)/$$run.log; start=$$(date +%s); \
+	  $(call sim_cells_run,$(CHECK_CELLS) $(1)/sim.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$$log) || true; \
+	  last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+	  printf '%-16s %4d s  %s\n' $$run $$(( $$(date +%s) - start )) "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+endef
+
+netlist-bench: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS))
+	$(call bench_runs,$(NETLIST)/bench,$(TOP_FINAL).v,$(NETLIST_BENCH_RUNS))
+
+# The resets run on a top whose m_axi_awvalid flop is fed from its own
+# output must fail.
+BENCH_BAD_CASE := netlist_awvalid_unreset.tcl
+BENCH_BAD_DIR  := $(NETLIST)/bench_bad
+
+netlist-bench-bad: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS) $(TOP_FINAL).odb)
+	@mkdir -p $(BENCH_BAD_DIR)
+	@$(call case_netlist,$(TOP_FINAL).odb,$(BENCH_BAD_CASE),$(BENCH_BAD_DIR)/hadleigh_lsc.v)
+	@! $(MAKE) --no-print-directory bench-runs-case THREADS=$(CHECK_THREADS)
+	@grep -q '^BENCH FAIL' $(BENCH_BAD_DIR)/resets.log
+	@echo "$(BENCH_BAD_CASE) refused"
+
+.PHONY: bench-runs-case
+bench-runs-case: $(CHECK_CELLS)
+	$(call bench_runs,$(BENCH_BAD_DIR),$(BENCH_BAD_DIR)/hadleigh_lsc.v,resets)
+
+# RESET FROM UNKNOWN
+# Each reset alone from an unknown state, on the RTL and on the final
+# netlists, in the four-state simulator.
+XCHECK_DIR := $(NETLIST)/xcheck
+
+# $(call reset_list,DIR,SOURCES): sources, macro models and the testbench.
+define reset_list
+	@mkdir -p $(1)
+	@printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
+	  $(ROOT)/tests/reset_alone_x_tb.sv > $(1)/sim.f
+endef
+
+netlist-xcheck: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS))
+	$(call reset_list,$(XCHECK_DIR)/rtl,$(addprefix $(ROOT)/,$(shell sed -e 's/#.*//' rtl/files_top.f)))
+	@echo "reset from unknown: RTL"
+	@$(call logged,$(call sim_run,$(XCHECK_DIR)/rtl/sim.f,reset_alone_x_tb,,$(XCHECK_DIR)/rtl/sim.log),\
+		$(XCHECK_DIR)/rtl/sim.log,XCHECK)
+	$(call reset_list,$(XCHECK_DIR)/final,$(FINAL_NETLISTS) $(ROOT)/rtl/lsc_pkg.sv)
+	@echo "reset from unknown: final netlists"
+	@$(call logged,$(call sim_cells_run,$(CHECK_CELLS) $(XCHECK_DIR)/final/sim.f,reset_alone_x_tb,,$(XCHECK_DIR)/final/sim.log),\
+		$(XCHECK_DIR)/final/sim.log,XCHECK)
+
+# The flop of m_axi_awvalid fed from its own output, in the top's netlist.
+XCHECK_BAD_CASE := netlist_awvalid_unreset.tcl
+XCHECK_BAD_DIR  := $(XCHECK_DIR)/bad
+
+netlist-xcheck-bad: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS) $(TOP_FINAL).odb)
+	@mkdir -p $(XCHECK_BAD_DIR)
+	@$(call case_netlist,$(TOP_FINAL).odb,$(XCHECK_BAD_CASE),$(XCHECK_BAD_DIR)/hadleigh_lsc.v)
+	$(call reset_list,$(XCHECK_BAD_DIR),$(SLICE_FINAL).v $(XCHECK_BAD_DIR)/hadleigh_lsc.v $(ROOT)/rtl/lsc_pkg.sv)
+	@! ( $(call sim_cells_run,$(CHECK_CELLS) $(XCHECK_BAD_DIR)/sim.f,reset_alone_x_tb,,$(XCHECK_BAD_DIR)/sim.log) )
+	@grep -E '^(FAULT|XCHECK FAILED)' $(XCHECK_BAD_DIR)/sim.log
+	@grep -q '^FAULT: .*m_axi_awvalid unknown' $(XCHECK_BAD_DIR)/sim.log
+	@echo "$(XCHECK_BAD_CASE) refused"
