@@ -228,6 +228,115 @@ any traffic in flight, so raising it in the field is a core reset for the
 host. When it falls the block initialises again and waits for an enable
 write. The lite domain must be out of reset to read the failing macros.
 
+Scan chains
+-----------
+
+Every scan flop is an ASAP7 SDFH cell, which has only an inverted output
+(QN). Each flop passes on the complement of the bit it took, so a chain
+inverts when its flops and the inverters on its path add up to an odd
+number of inversions. The test program must load and compare each chain
+with the polarity given below.
+
+The shift simulation of the final netlists of both levels
+(``make netlist-scan``) sends random bits through all 80 chains and checks
+each ``scan_out`` against the length and polarity in the table.
+
+.. Chain table begin: written by make scan-table, not by hand.
+
+The top's 32 own chains hold 319 to 420 flops, and the 48 chains through
+the slices 462 or 463. 42 of the 80 chains invert. Every chain shifts in
+as many cycles as it has flops. The table is written by
+``make scan-table`` from a trace of the final databases of both levels,
+through buffers, inverters and the slices' own chains, from each
+``scan_in`` port to its ``scan_out`` port.
+
+=====  ========  =====  ============  ========================
+Chain  Through   Flops  Shift cycles  From scan_in to scan_out
+=====  ========  =====  ============  ========================
+0      top       419    419           inverting
+1      top       419    419           inverting
+2      top       419    419           inverting
+3      top       420    420           non-inverting
+4      top       419    419           inverting
+5      top       419    419           inverting
+6      top       420    420           non-inverting
+7      top       419    419           inverting
+8      top       419    419           inverting
+9      top       420    420           non-inverting
+10     top       419    419           inverting
+11     top       419    419           inverting
+12     top       420    420           non-inverting
+13     top       419    419           inverting
+14     top       419    419           inverting
+15     top       420    420           non-inverting
+16     top       419    419           inverting
+17     top       419    419           inverting
+18     top       420    420           non-inverting
+19     top       419    419           inverting
+20     top       419    419           inverting
+21     top       420    420           non-inverting
+22     top       419    419           inverting
+23     top       419    419           inverting
+24     top       420    420           non-inverting
+25     top       419    419           inverting
+26     top       419    419           inverting
+27     top       420    420           non-inverting
+28     top       419    419           inverting
+29     top       419    419           inverting
+30     top       420    420           non-inverting
+31     top       319    319           inverting
+32     u_slice0  462    462           non-inverting
+33     u_slice0  462    462           non-inverting
+34     u_slice0  463    463           inverting
+35     u_slice0  462    462           non-inverting
+36     u_slice0  463    463           inverting
+37     u_slice0  462    462           non-inverting
+38     u_slice0  462    462           non-inverting
+39     u_slice0  463    463           inverting
+40     u_slice0  462    462           non-inverting
+41     u_slice0  463    463           inverting
+42     u_slice0  462    462           non-inverting
+43     u_slice0  463    463           inverting
+44     u_slice1  462    462           non-inverting
+45     u_slice1  462    462           non-inverting
+46     u_slice1  463    463           inverting
+47     u_slice1  462    462           non-inverting
+48     u_slice1  463    463           inverting
+49     u_slice1  462    462           non-inverting
+50     u_slice1  462    462           non-inverting
+51     u_slice1  463    463           inverting
+52     u_slice1  462    462           non-inverting
+53     u_slice1  463    463           inverting
+54     u_slice1  462    462           non-inverting
+55     u_slice1  463    463           inverting
+56     u_slice2  462    462           non-inverting
+57     u_slice2  462    462           non-inverting
+58     u_slice2  463    463           inverting
+59     u_slice2  462    462           non-inverting
+60     u_slice2  463    463           inverting
+61     u_slice2  462    462           non-inverting
+62     u_slice2  462    462           non-inverting
+63     u_slice2  463    463           inverting
+64     u_slice2  462    462           non-inverting
+65     u_slice2  463    463           inverting
+66     u_slice2  462    462           non-inverting
+67     u_slice2  463    463           inverting
+68     u_slice3  462    462           non-inverting
+69     u_slice3  462    462           non-inverting
+70     u_slice3  463    463           inverting
+71     u_slice3  462    462           non-inverting
+72     u_slice3  463    463           inverting
+73     u_slice3  462    462           non-inverting
+74     u_slice3  462    462           non-inverting
+75     u_slice3  463    463           inverting
+76     u_slice3  462    462           non-inverting
+77     u_slice3  463    463           inverting
+78     u_slice3  462    462           non-inverting
+79     u_slice3  463    463           inverting
+=====  ========  =====  ============  ========================
+
+.. Chain table end.
+
 Power
 -----
 

@@ -7,7 +7,7 @@ SLICE_FINAL     := $(lsc_index_slice_DIR)/6_final
 TOP_FINAL       := $(hadleigh_lsc_DIR)/6_final
 FINAL_NETLISTS  := $(SLICE_FINAL).v $(TOP_FINAL).v
 NETLIST_TARGETS := netlist-bist netlist-bist-bad netlist-bist-faults netlist-bist-faults-bad \
-	netlist-bench netlist-bench-bad netlist-xcheck netlist-xcheck-bad
+	netlist-bench netlist-bench-bad netlist-scan netlist-scan-bad scan-table netlist-xcheck netlist-xcheck-bad
 .PHONY: netlist-tests $(NETLIST_TARGETS)
 
 netlist-tests $(NETLIST_TARGETS): THREADS = $(CHECK_THREADS)
@@ -160,6 +160,67 @@ netlist-bench-bad: $(CHECK_CELLS)
 .PHONY: bench-runs-case
 bench-runs-case: $(CHECK_CELLS)
 	$(call bench_runs,$(BENCH_BAD_DIR),$(BENCH_BAD_DIR)/hadleigh_lsc.v,resets)
+
+# SCAN
+# The trace and the shift simulation of the scan check, on each level's
+# final database and netlist; the top's chains run on through the slice's.
+# SCAN_RUN names a variant and SCAN_CUT its case, whose edited netlist is
+# then simulated in place of the final one.
+NETLIST_SCAN := $(NETLIST)/scan
+SCAN_RUN     ?=
+SCAN_CUT     ?=
+SCAN_CUT_CASE := scan_chain_cut.tcl
+
+.PHONY: netlist-scan-trace-slice netlist-scan-shift-slice netlist-scan-trace-top netlist-scan-shift-top
+netlist-scan-trace-slice:
+	$(call scan_trace,$(SLICE_FINAL).odb,SLICE_CHAINS,$(NETLIST_SCAN)/$(SCAN_RUN)slice,$(SCAN_CUT))
+
+netlist-scan-shift-slice:
+	$(call scan_shift,$(NETLIST_SCAN)/$(SCAN_RUN)slice,\
+		$(if $(SCAN_CUT),$(NETLIST_SCAN)/$(SCAN_RUN)slice/netlist.v,$(SLICE_FINAL).v))
+
+netlist-scan-trace-top:
+	$(call scan_trace,$(TOP_FINAL).odb,TOP_CHAINS,$(NETLIST_SCAN)/$(SCAN_RUN)top,$(SCAN_CUT),\
+		lsc_index_slice $(NETLIST_SCAN)/slice/chains.txt)
+
+netlist-scan-shift-top:
+	$(call scan_shift,$(NETLIST_SCAN)/$(SCAN_RUN)top,$(SLICE_FINAL).v \
+		$(if $(SCAN_CUT),$(NETLIST_SCAN)/$(SCAN_RUN)top/netlist.v,$(TOP_FINAL).v))
+
+# $(call chain_table,DOC_MODE): the table of every chain at the top's ports,
+# in the build folder, and compared with or written into the integration
+# notes.
+define chain_table
+	@echo "chain table: $(TOP_FINAL).odb"
+	@$(call logged,DB=$(TOP_FINAL).odb SLICE_TABLE=$(NETLIST_SCAN)/slice/chains.txt PACKAGE=$(ROOT)/rtl/lsc_pkg.sv \
+	  TABLE_OUT=$(NETLIST_SCAN)/chain_table.rst DOC=$(ROOT)/doc/integration.rst DOC_MODE=$(1) \
+	  $(LAYOUT_TCL) $(ROOT)/scripts/scan_table.tcl > $(NETLIST_SCAN)/table.log 2>&1,$(NETLIST_SCAN)/table.log,note|SCAN TABLE)
+endef
+
+netlist-scan: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS) $(SLICE_FINAL).odb $(TOP_FINAL).odb)
+	@$(MAKE) --no-print-directory netlist-scan-trace-slice netlist-scan-shift-slice \
+	  netlist-scan-trace-top netlist-scan-shift-top THREADS=$(CHECK_THREADS)
+	$(call chain_table,compare)
+
+scan-table:
+	@$(call need_files,$(TOP_FINAL).odb $(SLICE_FINAL).odb)
+	@$(MAKE) --no-print-directory netlist-scan-trace-slice THREADS=$(CHECK_THREADS)
+	$(call chain_table,write)
+
+# One flop in the middle of the name order loses its scan input, on each
+# level in turn; the shift simulation must fail.
+netlist-scan-bad: $(CHECK_CELLS)
+	@$(call need_files,$(FINAL_NETLISTS) $(SLICE_FINAL).odb $(TOP_FINAL).odb)
+	@$(MAKE) --no-print-directory netlist-scan-trace-slice THREADS=$(CHECK_THREADS)
+	@for level in slice top; do \
+	  $(MAKE) --no-print-directory -k netlist-scan-trace-$$level netlist-scan-shift-$$level THREADS=$(CHECK_THREADS) \
+	    SCAN_RUN=cut_ SCAN_CUT=$(ROOT)/tests/cases/$(SCAN_CUT_CASE) \
+	    && { echo "FAULT: the scan check passed $(SCAN_CUT_CASE) on the $$level"; exit 1; }; \
+	  grep -q '^SCAN SHIFT FAILED' $(NETLIST_SCAN)/cut_$$level/sim.log \
+	    || { echo "FAULT: the shift simulation passed $(SCAN_CUT_CASE) on the $$level"; exit 1; }; \
+	  echo "$(SCAN_CUT_CASE) refused on the $$level"; \
+	done
 
 # RESET FROM UNKNOWN
 # Each reset alone from an unknown state, on the RTL and on the final
