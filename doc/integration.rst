@@ -371,28 +371,129 @@ from the workload's activity replaces the estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from a clean checkout, after
-the layout has been built, and puts them in ``build/<level>/views/``:
+``make views`` writes the views of both levels from their routed databases
+into ``build/LEVEL/views``. The partition's views serve the top and a flat
+timing or an ECO of the partition, and the top's views stand for the whole
+block in the chip. Each text file begins with a comment that names the make
+target that wrote it, and none is kept in the repository. Every stage reruns
+when the content of its inputs changes.
 
-=================  ==================================  ===========================
-View               File                                Levels
-=================  ==================================  ===========================
-GDS                ``<level>.gds``                     both, the top with the
-                                                       partitions merged
-LEF                ``<level>.lef``                     both, pins, obstructions
-                                                       and supply pins
-Liberty            ``<level>_slow.lib``,               both, timing models at
-                   ``<level>_typical.lib``,            the slow, typical and
-                   ``<level>_fast.lib``                fast corners
-netlist            ``<level>.v``                       both, final, with scan
-SPEF               ``<level>.spef``                    both, routed parasitics
-SDC                ``<level>.func.sdc``,               both, one for each mode
-                   ``<level>.shift.sdc``,
-                   ``<level>.bist.sdc``
-partition budgets  ``lsc_index_slice.budget.sdc``      the partition, its port
-                                                       budgets inside the top
-=================  ==================================  ===========================
+=====================  ===============================  ============================
+View                   Partition                        Top
+=====================  ===============================  ============================
+make target            ``views-slice``                  ``views-top``
+folder under build/    ``lsc_index_slice/views``        ``hadleigh_lsc/views``
+layout run             ``slice-final-2``                ``top-final-1``
+GDS, merged            ``lsc_index_slice.gds``          ``hadleigh_lsc.gds``
+LEF abstract           ``lsc_index_slice.lef``          ``hadleigh_lsc.lef``
+Liberty, one a corner  ``lsc_index_slice_CORNER.lib``   ``hadleigh_lsc_CORNER.lib``
+netlist                ``lsc_index_slice.v``            ``hadleigh_lsc.v``
+netlist with supplies  ``lsc_index_slice.pg.v``         ``hadleigh_lsc.pg.v``
+SPEF                   ``lsc_index_slice.spef``         ``hadleigh_lsc.spef``
+SDC, one a mode        ``lsc_index_slice.MODE.sdc``     ``hadleigh_lsc.MODE.sdc``
+port budgets by mode   ``lsc_index_slice.budgets.txt``  ``hadleigh_lsc.budgets.txt``
+model check            ``lsc_index_slice.models.txt``   ``hadleigh_lsc.models.txt``
+=====================  ===============================  ============================
 
-The top's views stand for the whole block. The partition's are for flat
-timing with the top and for an ECO at the partition level. None of these
-files is kept in the repository.
+CORNER is ``slow``, ``typical`` or ``fast`` (the kit's SS, TT and FF), and
+MODE is ``func``, ``shift`` or ``bist``. Each view of a column is written
+by that column's target and carries the figures of its layout run.
+``make views`` builds both, the top after the partition, whose models it
+reads.
+
+Layout
+~~~~~~
+
+The GDS is the flow's merged stream, the same file that sign-off reads. It
+holds the kit's cells, the SRAMs and, at the top, the partition's own GDS.
+The abstract closes every layer that the level uses over its whole outline
+and carries these pins:
+
+=========  ==========================================  ========================
+Level      Signal pins                                 Supply pins, each rail
+=========  ==========================================  ========================
+partition  218 on M5                                   32 straps on M6
+top        820 on M4 (west and east), 281 on M7        27 straps on M9
+           (south)
+=========  ==========================================  ========================
+
+The supply pins lie where the level above connects. The partition's grid
+makes its M6 straps into pins. The top's grid makes no pins of its own, so
+its abstract would carry only the straps' ends at the die edge on M1, M2, M6
+and M8. The views script writes the M9 straps under the bumps as the top's
+supply pins instead.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL.v`` has no supply ports and leaves out the taps, fill and decaps,
+which have no signal pins. ``LEVEL.pg.v`` connects the supplies of every
+cell. Scan flops are swapped in after the floorplan and stitched into
+chains after placement, so the final netlist is also the scan netlist. The
+scan and BIST simulations of the final layout read the flow's ``6_final.v``
+of each level, which ``LEVEL.v`` repeats below its first line.
+
+``LEVEL.spef`` is the flow's extraction of the routed database. The kit has
+one set of extraction rules, so one file serves the slow, typical and fast
+corners. Sign-off extracts the same rules once for each corner with another
+extractor. Against its parasitics the partition's port arcs at SS move by
+up to 7 ps.
+
+Constraints
+~~~~~~~~~~~
+
+``LEVEL.MODE.sdc`` is the project's SDC for that mode as a timing session
+reads it on the routed database, with all three corners loaded and the
+clock tree built, and as the timer then writes it back. Port delays still
+count from the mean clock arrival, each through ``-reference_pin`` at the
+register nearest the mean at every corner. The file therefore holds only
+numbers and object names and sources nothing. Driving cells name no
+library, so that the reader's own corner supplies the cell. The target
+refuses a written SDC that still reads a file, a variable or a computed
+value (``make views-bad-slice``). Read in place of the project's SDC, each
+file gave the same worst setup and hold slack at every corner, in every
+mode and at both levels.
+
+``LEVEL.budgets.txt`` lists the port delays of each mode as that SDC holds
+them. The partition's budgets agree in every mode with the note "Slice port
+budgets" and with its sign-off limits: 444 ps in and out of the partition in
+func and bist, 4,000 ps in shift, and 0 ps minimum.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session of its own, with only that
+corner's Liberty loaded (the top with the partition's model of the same
+corner), from the level's database and SPEF. Its SDC holds the port budgets'
+clocks at their functional periods (``clk`` in the partition, ``clk`` and
+``lite_clk`` at the top) and the 6 fF output load, with no driving cell.
+
+We check every model against its level's own timing. At each corner one
+session times the level on its database with its SPEF and another times the
+model alone, both with the same SDC and a zero delay on every port against
+every clock. The worst late and early slack of each port then give its
+arcs: setup and hold from an input into registers, and the latest and
+earliest clock to output from registers to an output. The model comes from
+the same timer and parasitics, so what remains is the tables' interpolation,
+and their extrapolation below the first load point (12.8 fF in the
+partition's tables, 19.3 fF in the top's). We allow 2 ps on any arc, a
+quarter of the 8 ps hold uncertainty. The check fails above that, and on an
+arc that only one side has. A model written on parasitics estimated from
+the routes was 12 to 14 ps off and was refused (``make views-bad-slice``).
+
+The worst difference of each class, in ps:
+
+=========  ======  =====  =====  =====================  ======================
+Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
+=========  ======  =====  =====  =====================  ======================
+partition  SS      0.01   0.00   0.68                   0.53
+partition  TT      0.01   0.00   0.31                   0.32
+partition  FF      0.01   0.00   0.25                   0.27
+top        SS      1.10   0.01   0.52                   0.83
+top        TT      0.80   0.01   0.72                   0.59
+top        FF      0.60   0.00   0.33                   0.36
+=========  ======  =====  =====  =====================  ======================
+
+The top's largest setup difference is at ``m_axi_bresp[0]`` at every corner.
+Neither level has a combinational arc from an input to an output. The
+models' clock tree figures and pulse width limits are not compared.
