@@ -201,6 +201,119 @@ no_space_then_invalidate and full_only_segment in space. The host agent
 obeys the host rules of the models, and asserts the DESTAGE and SEAL rules
 when it issues a request.
 
+Test on the final netlist
+-------------------------
+
+The runs above check the RTL. The tests below take the routed netlists of
+both levels together, the top's final netlist with the slice's final
+netlist in all four copies, and the bench's macro models. They read only
+the final files of each level, so a level that is being rebuilt is tested
+on its last final netlist until the new one is written.
+``make netlist-tests`` runs them all in about two and a half minutes on
+four threads.
+
+=====================  ========================================  ===============================
+Target                 What it checks                            Result on the current netlists
+=====================  ========================================  ===============================
+netlist-bist           March C- on all 36 macros with SS         20,488 cycles, fail map 0, no
+                       delays, from the edge that samples        timing violation
+                       ``bist_enable`` to the edge that shows
+                       ``bist_done`` (at most 25,000 cycles),
+                       with ``bist_fail`` low, BIST_FAIL_HI and
+                       BIST_FAIL_LO zero and no timing check
+                       violated.
+netlist-bist-faults    A read bit stuck at one in slice 2's      bit 22 alone (``000400000``),
+                       macro of bank 1, way 2, then in the live  then bit 35 alone
+                       table's second macro, each in a BIST run  (``800000000``)
+                       of its own without delays. ``bist_fail``
+                       must rise, and the 36-bit fail map must
+                       name exactly that macro.
+netlist-bench          The resets, bist_midtraffic, bist and     all four pass
+                       bist_faults runs of the bench, without
+                       delays, from an unknown start.
+netlist-scan           Scan trace and shift of every chain of    12 and 80 chains, the longest
+                       both levels, and the chain table of the   463 flops
+                       integration notes.
+netlist-xcheck         From an unknown start, ``lite_rst_n``     passes on the RTL and on the
+                       alone, then ``rst_n`` alone, then each    netlists
+                       once more. After each, no control output
+                       of a domain that has been reset may be
+                       unknown in the next 2,200 cycles.
+=====================  ========================================  ===============================
+
+The SDF of netlist-bist comes from flat timing of both final netlists at
+SS, with each level's SPEF and the functional constraints without their
+mode constants, so that every arc gets a delay. The simulator annotates it
+on all 150,033 cells, 2,611,213 paths and 1,496,864 timing checks and on
+the pins of all 36 macros. The run fails if any of them is left out or a
+check is violated, and a violation also turns the flop's output unknown.
+The port budgets count from the mean clock arrival at the registers, which
+is written beside the SDF (0.319 ns for ``clk`` and 0.330 ns for
+``lite_clk``), so the testbench changes its inputs a tenth of a period
+after that arrival and samples the outputs a tenth of a period before the
+next one.
+
+The timed run has these limits.
+
+- Only the late SS delays are simulated. Hold at the fast corner is left to
+  timing analysis.
+- 9,233 cell arcs that start at an output pin, such as a full adder's CON
+  to SN, are left out of the SDF because the cell models have no timing
+  path for them, so those outputs switch early.
+- For negative hold limits the simulator delays data and clock inside each
+  flop. It reports 206,725 check offsets looser than their own limit, so a
+  small violation can pass unseen. The fast clock case shows that gross
+  ones are caught.
+- 13 of the 640 wires that end at an output port of the top take no delay.
+- The bench runs and the reset check take no delays, because the bench
+  drives and samples on the falling edge of ``clk``, which does not keep to
+  the port budgets once the clock tree has its SS delay.
+
+With ``rst_n`` pulsed first from the unknown start (``+core_first``), the
+netlist's ``lookup_req_ready``, ``commit_req_ready``, ``lookup_rsp_valid``,
+``commit_rsp_valid`` and ``m_axi_arvalid`` turn unknown when
+initialisation ends, 2,055 cycles after the reset, and stay unknown through
+a later lite reset. The core takes enable writes from a toggle in the lite
+registers, which no reset has reached yet, and acts on them when
+initialisation ends. The RTL shows known values there, because an
+unknown condition takes the else branch. At power-up the "Hadleigh-LSC
+integration notes" (section "Resets") release ``lite_rst_n`` first, so
+the judged sequence does the same.
+
+Every test has a bad input that it must refuse.
+
+=======================  ===============================================  ===================================
+Target                   Bad input                                        Seen
+=======================  ===============================================  ===================================
+netlist-bist-bad         ``clk`` at 0.7 ns                                4,178 timing violations, fail map
+                                                                          ``0X3X3X3X3``
+netlist-bist-faults-bad  slice 2's fail bits of ways 2 and 3 of bank 1    the slice fault shows as bit 23
+                         swapped where the top takes them
+netlist-bench-bad        the ``m_axi_awvalid`` flop fed from its own      the resets run fails, a control
+                         output                                           output unknown after reset
+netlist-xcheck-bad       the same flop                                    ``m_axi_awvalid`` unknown after
+                                                                          each reset
+netlist-scan-bad         one flop cut from its chain on each level        the shift fails on ``scan_out[1]``
+                                                                          of the slice and ``scan_out[20]``
+                                                                          of the top
+=======================  ===============================================  ===================================
+
+Sign-off's gate simulation runs every bench run on the final netlist of
+each level, without delays, in Verilator from three random two-state
+starts and from all ones. The reset and first-access cases are in resets
+(``rst_n`` alone under traffic with copies in flight and requests held
+from the first cycle after it, and ``lite_rst_n`` alone twice under
+traffic with a read and a write in the first lite cycle after it) and in
+bist_midtraffic (BIST entered under traffic and a lookup offered from the
+first cycle after it). The fault run is bist_faults. The slice's sign-off
+puts its final netlist in all four copies under the top's RTL, and the
+top's puts its final netlist over the slices' RTL. In the last sign-off
+output of both levels, resets, bist, bist_midtraffic and bist_faults pass
+from every start at each level. Gate simulation thus runs these cases, but
+never on both final netlists together, never from an unknown four-state
+start and never with delays. netlist-bench covers the first two, and
+netlist-bist covers BIST with SS delays.
+
 Not covered
 -----------
 
