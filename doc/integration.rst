@@ -405,7 +405,8 @@ Layout
 ~~~~~~
 
 The GDS is the flow's merged stream, the same file that sign-off reads. It
-holds the kit's cells, the SRAMs and, at the top, the partition's own GDS.
+holds the kit's cells and, at the top, the partition's own GDS. The SRAM
+cells stand empty, because the kit ships no layout for its fakeram macros.
 The abstract closes every layer that the level uses over its whole outline
 and carries these pins:
 
