@@ -84,8 +84,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=bist_faults",
+      "+test=bist +then=bist_faults",
       "+test=bist_midtraffic",
       "+test=resets",
       "+test=csr",

@@ -72,8 +72,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=bist_faults",
+      "+test=bist +then=bist_faults",
       "+test=bist_midtraffic",
       "+test=resets",
       "+test=csr",

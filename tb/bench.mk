@@ -5,6 +5,9 @@
 # lines that Verilator prints at the finish, starting "- ", aside).
 
 BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol contention
+# Sign-off takes twelve runs at most, so its lists in design.json and
+# designs/lsc_index_slice.json run bist_faults right after bist in one
+# simulation (+test=bist +then=bist_faults).
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
 BENCH_TOP     := hadleigh_lsc_tb
 BENCH_PERIOD  := 1.111

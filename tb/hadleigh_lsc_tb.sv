@@ -246,6 +246,7 @@ module hadleigh_lsc_tb;
   // RUN STATE
   string  test;
   longint watchdog_edges = 200000;
+  longint watchdog_from = 0;                 // start of the current test
   bit     lite_quiet = 0;
   bit     outputs_known = 0;                 // after the first reset has acted
   longint quiet_violations = 0;
@@ -294,7 +295,7 @@ module hadleigh_lsc_tb;
       fail("AXI4-Lite ready or response during lite reset");
 
   always @(negedge clk)
-    if (edge_count == watchdog_edges) begin
+    if (edge_count == watchdog_from + watchdog_edges) begin
       fail($sformatf("watchdog: run %s still going after %0d cycles (lite aw %b%b w %b%b b %b ar %b%b r %b)", test,
                      watchdog_edges, s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_bvalid,
                      s_axil_arvalid, s_axil_arready, s_axil_rvalid));
@@ -2292,11 +2293,7 @@ module hadleigh_lsc_tb;
 
 `include "tb/lsc_contention.svh"
 
-  initial begin
-    model = new();
-    model.verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+  task automatic run_test();
     $display("run %s, clk period %0.3f ns", test, period_ns);
     case (test)
       "workload":        test_workload();
@@ -2313,6 +2310,22 @@ module hadleigh_lsc_tb;
       "contention":      test_contention();
       default:           fail($sformatf("unknown run %s", test));
     endcase
+  endtask
+
+  // A second test may follow the first in the same simulation (+then=NAME).
+  // It starts from its own power-up, and its watchdog counts from its start.
+  initial begin
+    string next;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    run_test();
+    if ($value$plusargs("then=%s", next)) begin
+      test          = next;
+      watchdog_from = edge_count;
+      run_test();
+    end
     finish_run();
   end
 
