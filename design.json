@@ -93,7 +93,8 @@
       "+test=cleaner",
       "+test=fences",
       "+test=protocol",
-      "+test=contention"
+      "+test=contention",
+      "+test=contention_slow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,8 @@
 # in build/bench, and a run passes when its last line is BENCH PASS (the
 # lines that Verilator prints at the finish, starting "- ", aside).
 
-BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol contention
+BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol contention \
+	contention_slow
 # Sign-off takes twelve runs at most, so its lists in design.json and
 # designs/lsc_index_slice.json run bist_faults right after bist in one
 # simulation (+test=bist +then=bist_faults).
@@ -41,15 +42,3 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS) $(wildcard tb/*.svh)
 	verilator --binary --timing -Wno-fatal --top $(BENCH_TOP) $(foreach list,$(BENCH_LISTS),-f $(list)) \
 	  -Mdir $(dir $@) -o sim -j 4 > $(BENCH_DIR)/verilator-build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator-build.log | head -40; exit 1; }
-
-# OPEN FAULT
-# The contention run with slow summary writes: a second SEAL of a segment
-# that the first SEAL closed is answered OK, not BAD_REQUEST (listed in the
-# test plan and the README). The target passes only while the run fails, and
-# becomes a plain run of the bench once the design is mended.
-.PHONY: bench-open-fault
-bench-open-fault:
-	@mkdir -p $(BENCH_DIR)
-	$(call sim_run,$(BENCH_LISTS),$(BENCH_TOP),--seed 2 +test=contention +slow_summary +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/open-fault.log) || true
-	@grep -v '^- ' $(BENCH_DIR)/open-fault.log | tail -n 1
-	@! grep -qx 'BENCH PASS' $(BENCH_DIR)/open-fault.log

@@ -2308,6 +2308,7 @@ module hadleigh_lsc_tb;
       "cleaner":         test_cleaner();
       "fences":          test_fences();
       "contention":      test_contention();
+      "contention_slow": test_contention_slow();
       default:           fail($sformatf("unknown run %s", test));
     endcase
   endtask

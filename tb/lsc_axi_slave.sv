@@ -36,6 +36,7 @@ module lsc_axi_slave
 
   // KNOBS
   int     ready_percent = 80;
+  bit     hold_writes   = 0;             // awready and wready held low
   int     latency_min   = 4;
   int     latency_max   = 24;
   bit     error_next_b = 0;
@@ -142,8 +143,8 @@ module lsc_axi_slave
       if (w_hold_valid && (!wvalid || wdata != w_hold_data))
         fail("AXI wvalid or its data dropped before wready");
 
-      awready = $urandom_range(99) < ready_percent;
-      wready  = $urandom_range(99) < ready_percent;
+      awready = $urandom_range(99) < ready_percent && !hold_writes;
+      wready  = $urandom_range(99) < ready_percent && !hold_writes;
       arready = $urandom_range(99) < ready_percent;
       aw_hold_valid = awvalid && !awready;
       aw_hold_addr  = awaddr;

@@ -124,10 +124,6 @@
     logic [63:0] rsp;
     int          open;
     int          first, second;
-    // Slow summary writes keep a sealed segment waiting longer, which shows
-    // the open SEAL fault listed in the test plan.
-    if ($test$plusargs("slow_summary"))
-      axi.ready_percent = 10;
     for (int n = 0; n < 7; n++) begin
       for (int k = 0; k < 2; k++) begin
         host.write(fresh_addr(), 127, 1'b0, rsp);
@@ -184,5 +180,66 @@
     if (axi.completion_writes < 16)
       fail($sformatf("%0d completion word writes in %0d cycles of cleaning", axi.completion_writes, edge_count - start));
     axi.ready_percent = 80;
+    final_drain();
+  endtask
+
+  // CONTENTION WITH HELD SUMMARY WRITES
+
+  // Each round holds every AXI4 write back while its segments are sealed
+  // twice, so that each segment waits for its summary behind the others of
+  // its round when the second SEAL arrives. The second SEAL follows the first
+  // after a gap swept from 0 to 7 cycles. Rounds of four segments and of one
+  // alternate, so that a segment waits behind none to three others, starting
+  // from every place of a ring of four. Once the writes are let go and the
+  // engine is idle, each segment is sealed a third time.
+  task automatic seals_behind_held_summaries();
+    int          sizes[$] = '{4, 1, 4, 1, 4, 1, 4};
+    int          gaps[4] = '{0, 1, 3, 7};
+    int          round_segments[$];
+    int          open;
+    int          first, second;
+    int          sealed = 0;
+    longint      issued;
+    logic [63:0] rsp;
+    foreach (sizes[r]) begin
+      round_segments.delete();
+      axi.hold_writes = 1'b1;
+      for (int n = 0; n < sizes[r]; n++) begin
+        for (int k = 0; k < 2; k++) begin
+          host.write(fresh_addr(), 127, 1'b0, rsp);
+          expect_status(rsp, ST_WRITE_NEW, "WRITE before a SEAL of the open segment");
+        end
+        wait_data();
+        open  = model.host_segment;
+        first = host.new_seal(open, 1'b1);
+        cycles(gaps[sealed % 4]);
+        issued = edge_count;
+        second = host.new_seal(open, 1'b1);
+        host.wait_commit(first, rsp);
+        expect_status(rsp, ST_OK, $sformatf("SEAL of open segment %0d", open));
+        host.wait_commit(second, rsp);
+        if (rsp[63:60] != ST_BAD_REQUEST)
+          fail($sformatf("second SEAL of segment %0d at cycle %0d, summary write held: answered %h, not BAD_REQUEST",
+                         open, issued, rsp));
+        round_segments.push_back(open);
+        sealed++;
+      end
+      axi.hold_writes = 1'b0;
+      wait_idle();
+      foreach (round_segments[k]) begin
+        host.seal(round_segments[k], rsp);
+        expect_status(rsp, ST_BAD_REQUEST,
+                      $sformatf("third SEAL of segment %0d, its summary written", round_segments[k]));
+      end
+    end
+    $display("%0d segments sealed twice with their summary writes held", sealed);
+  endtask
+
+  task automatic test_contention_slow();
+    watchdog_edges = 40000;
+    power_up();
+    configure(64, 4, 0, 768, 256);
+    enable_core();
+    seals_behind_held_summaries();
     final_drain();
   endtask
