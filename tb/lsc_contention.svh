@@ -141,9 +141,87 @@
     host.drain();
   endtask
 
+  // Victims cleaned while host decrements wait. In each trial a victim keeps
+  // 12 of its 64 blocks, and INVALIDATEs that empty eight even segments in
+  // turn, whose decrements the live table takes more slowly than they come,
+  // start 0 to 23 cycles after the victim's fence is taken. The victim's
+  // relocations are then answered while host decrements wait, at a different
+  // point of the backlog in each trial. All its live blocks are relocated, so
+  // the victim is done with a count of 0 and must not set
+  // ERROR.victim_not_empty. Addresses, delays and ready are fixed, so the
+  // trials run alike in both simulators and under any seed.
+  int trial_blocks = 0;
+
+  function automatic addr_t trial_addr();
+    trial_blocks++;
+    return addr_in_bucket(trial_blocks * 389 % NUM_BUCKETS, TAG_W'(32'h6000_0000 + trial_blocks));
+  endfunction
+
+  task automatic victim_behind_host_decrements(input int trial, input int offset);
+    addr_t       fill[$];
+    addr_t       even[int][$];
+    addr_t       odd[$];
+    addr_t       victim_blocks[$];
+    addr_t       order[$];
+    logic [63:0] rsps[$];
+    logic [63:0] rsp;
+    logic [31:0] value;
+    longint      fences;
+    longint      start;
+    int          victim;
+
+    // sixteen full segments, then the victim in a segment of its own
+    for (int k = 0; k < 64; k++)
+      fill.push_back(trial_addr());
+    write_burst(fill, 255, rsps);
+    foreach (fill[k])
+      if (loc_segment(rsps[k][29:0]) % 2 == 0)
+        even[loc_segment(rsps[k][29:0])].push_back(fill[k]);
+      else
+        odd.push_back(fill[k]);
+    for (int k = 0; k < 64; k++)
+      victim_blocks.push_back(trial_addr());
+    write_burst(victim_blocks, 15, rsps);
+    victim = loc_segment(rsps[0][29:0]);
+    for (int k = 12; k < 64; k++)
+      void'(host.new_invalidate(victim_blocks[k], 1'b0));
+    host.drain();
+    seal_closed(model.host_segment);
+    seal_open_segment(rsp);
+    expect_status(rsp, ST_OK, $sformatf("SEAL of victim %0d", victim));
+
+    // the INVALIDATE stream, started after the victim's fence
+    for (int n = 0; n < 4; n++)
+      foreach (even[s])
+        order.push_back(even[s][n]);
+    fences = copier.fences;
+    csr_write(REG_CLEAN_THRESHOLD, 64);
+    start = edge_count;
+    while (copier.fences == fences && edge_count - start < 5000)
+      @(negedge clk);
+    cycles(offset);
+    foreach (order[k])
+      void'(host.new_invalidate(order[k], 1'b0));
+    host.drain();
+    wait_freed(victim, 5000, $sformatf("victim %0d of trial %0d", victim, trial));
+    csr_read(REG_ERROR, value);
+    if (value[ERROR_VICTIM])
+      fail($sformatf("trial %0d: victim %0d, all of its live blocks relocated, set ERROR.victim_not_empty", trial,
+                     victim));
+    csr_write(REG_ERROR, 32'h1 << ERROR_VICTIM);
+
+    // empty the rest, so that every segment is freed for the next trial
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    foreach (odd[k])
+      void'(host.new_invalidate(odd[k], 1'b0));
+    for (int k = 0; k < 12; k++)
+      void'(host.new_invalidate(victim_blocks[k], 1'b0));
+    wait_idle();
+  endtask
+
   task automatic test_contention();
     longint start;
-    watchdog_edges = 60000;
+    watchdog_edges = 100000;
     power_up();
     configure(4096, 4, 0, 768, 256);
     enable_core();
@@ -180,6 +258,25 @@
     if (axi.completion_writes < 16)
       fail($sformatf("%0d completion word writes in %0d cycles of cleaning", axi.completion_writes, edge_count - start));
     axi.ready_percent = 80;
+    final_drain();
+
+    // victims cleaned behind host decrements, with fixed timing
+    core_reset();
+    configure(64, 2, 0, 768, 128);
+    enable_core();
+    axi.ready_percent        = 100;
+    axi.latency_min          = 8;
+    axi.latency_max          = 8;
+    copier.ready_percent     = 100;
+    copier.copy_delay_min    = 10;
+    copier.copy_delay_max    = 10;
+    copier.fence_delay_min   = 20;
+    copier.fence_delay_max   = 20;
+    host.data_delay_min      = 4;
+    host.data_delay_max      = 4;
+    host.random_ignored_bits = 1'b0;
+    for (int trial = 0; trial < 24; trial++)
+      victim_behind_host_decrements(trial, trial);
     final_drain();
   endtask
 
