@@ -6,7 +6,10 @@ judges it against the "Hadleigh-LSC interface specification". It was written
 from that specification and not from the RTL. Every run is a plusarg
 ``+test=NAME`` of one bench top, ``hadleigh_lsc_tb``, and the runs are built
 the same way in Verilator and in the four-state simulator (``make bench``
-and ``make bench-verilator``, logs in ``build/bench``).
+and ``make bench-verilator``, logs in ``build/bench``). Sign-off takes twelve
+runs at most, so its list runs bist_faults right after bist in one
+simulation: ``+then=NAME`` starts a second test from its own power-up once
+the first has ended.
 
 Bench
 -----
@@ -25,7 +28,8 @@ checks every answer.
   rules as each request is issued. At a core reset the host completes its
   data writes and forgets every location.
 - The AXI4 slave holds a sparse DRAM and answers with random ready and
-  latency, write data before its address included. It checks burst form,
+  latency, write data before its address included. It can also hold
+  ``awready`` and ``wready`` low for as long as a test asks. It checks burst form,
   the completion word write, that every address falls in the summary area
   or is the completion word, and that every summary entry names the block
   placed at its offset.
@@ -192,8 +196,27 @@ Runs
        relocations answered behind it, and both must leave CLEANING with
        their live counts right. Last, cleaning under host traffic with the
        AXI4 slave ready in about one cycle in seven, so that a completion word
-       write meets a summary write still waiting for ``awready``.
+       write meets a summary write still waiting for ``awready``. Then,
+       after a core reset and with fixed addresses, delays and ready, 24
+       trials each clean a victim of 12 live blocks while INVALIDATEs that
+       empty eight even segments in turn start 0 to 23 cycles after the
+       victim's fence is taken. The victim's relocations are answered while
+       host decrements wait, at a different point of the backlog in each
+       trial. Every victim is done with a live count of 0, so none may set
+       ERROR.victim_not_empty. The trials run alike in both simulators and
+       under any seed.
      - DR2, DR3, order and conflicts
+   * - contention_slow
+     - SEAL while summary writes are held. With ``awready`` and ``wready``
+       low, each segment gets two WRITEs and two SEALs, the second 0, 1, 3
+       or 7 cycles after the first, in rounds of four segments and of one.
+       A segment thus waits for its summary behind none to three others of
+       its round, and the rounds start at every place of the wait. The
+       second SEAL must be answered BAD_REQUEST. After each round the writes
+       are let go and, once the engine is idle, a third SEAL of each segment
+       must be answered BAD_REQUEST too. It fails on the current RTL (see
+       open faults).
+     - SEAL rules, order and conflicts
 
 The protocol models' other bench cases are run where they fit:
 copy_across_core_reset in resets, stale_completion_word in fences,
@@ -347,16 +370,56 @@ Open faults
 -----------
 
 - A second SEAL of the open segment, right behind the SEAL that closed it,
-  can be answered OK instead of BAD_REQUEST when summary writes are slow.
-  The contention run shows it with the AXI4 slave ready one cycle in ten
-  (``make bench-open-fault``: simulator seed 2, segment 5 at cycle 17,087).
-  At that SEAL the segment is neither open, closing nor found in the list of
-  closed segments, so the SEAL is taken to the live table, where it still
-  reads OPEN. The default runs keep the slave ready four cycles in five and
-  pass. The design is not yet mended. The target passes while the run
-  fails.
-- Mutants 7, 11, 12 and 19 of the sign-off draw survive. 11 and 12 change no
-  output (a reset value that only gated registers read, and a term of the
-  idle flag that the pending list already covers), 19 changes only orders
-  that the specification leaves free, and 7 (a decrement merge across the
-  queue's wrap) could not be reached by any sequence tried.
+  is answered OK instead of BAD_REQUEST when the segment waits for its
+  summary write behind other closed segments. The contention_slow run
+  shows it under any seed. The same six of its 19 segments (8, 12, 13, 16,
+  17 and 18) are answered OK in both simulators. The first failing line in
+  the four-state simulator is::
+
+      ERROR 2689: second SEAL of segment 8 at cycle 2674, summary write held: answered 0000000000000008, not BAD_REQUEST
+
+  and in Verilator, where the random delays before it differ::
+
+      ERROR 2721: second SEAL of segment 8 at cycle 2706, summary write held: answered 0000000000000008, not BAD_REQUEST
+
+  At that SEAL the segment is neither open nor closing, and the search of
+  the closed segments that wait for their summary misses it, so the SEAL
+  goes to the live table, where the segment still reads OPEN. The six are
+  exactly the segments stored below the head of that four-place ring: the
+  search (``lsc_append_stream``) takes a slot's distance from the head in
+  three bits, so such a slot seems out of the ring. The design is not yet
+  mended, and the run fails until it is.
+
+Mutants
+-------
+
+Of the top's last sign-off draw, three mutants stay alive, and no rule of
+the specification tells any of them from the design.
+
+- The reset value of ``u_slice0.clear_last_valid`` inverted. The flag is
+  then 1 only during a core reset or BIST and in the cycle after it, when
+  no request is in the slice's decision stage. Every register that takes a
+  decision is loaded only with a valid request or read only behind a flag
+  that is, so no output changes.
+- ``seals_outstanding == 0`` stuck at 1 in ``u_commit.idle``. A SEAL keeps
+  its entry in the commit port's pending list until its answer has come
+  back, so the list already holds the idle flag low.
+- ``u_crossbar.g_lane[2].pending[0]`` inverted. The count of older lookups
+  that a commit to slice 2 must let go before it passes lookups is then one
+  too low, one too high, or wraps to seven. The commit passes a lookup
+  accepted before it, or passes lookups up to seven lookups later. The
+  first changes only the order of a lookup and a commit in flight together,
+  which the specification leaves free, and the second only delays the
+  commit, for which it gives no bound.
+
+The merge mutant of the decrement queue (``3'(i) == head`` stuck at 1 in
+the merge search) is caught by the contention run. With it, a decrement
+that arrives while the head entry leaves takes an entry of its own even
+when its segment already has one, and a later decrement of that segment
+merges into the one at the higher slot, which past the queue's wrap is the
+older. When that later decrement is a victim's last, the live table judges
+the victim before the newer entry has been subtracted, so the victim sets
+ERROR.victim_not_empty and is freed only when its count reaches 0 later.
+With the mutation made in a copy of the RTL, six of the contention run's
+24 fixed-timing trials (8, 11, 14, 15, 19 and 21) catch it in both
+simulators, and none fails on the design.
