@@ -249,14 +249,29 @@ include flow/hadleigh_lsc/top.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the project's own checks and flat timing. It runs outside CI.
+# level, the project's own checks and flat timing. It runs outside CI. Every
+# part runs even when an earlier one fails, and build/signoff/summary.txt
+# keeps each verdict and its time.
+SIGNOFF_RUNS       := $(BUILD)/signoff
+SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-slice views-slice
-	signoff run signoff/lsc_index_slice.toml -j $(THREADS)
 	$(MAKE) --no-print-directory final-top views
-	signoff run signoff/hadleigh_lsc.toml -j $(THREADS)
-	$(MAKE) --no-print-directory scan-slice scan-top xcheck targets-slice targets-top flat-timing
+	@mkdir -p $(SIGNOFF_RUNS)
+	@status=0; : > $(SIGNOFF_RUNS)/summary.txt; \
+	for level in lsc_index_slice hadleigh_lsc; do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 || status=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_RUNS)/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict} ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
+	done; \
+	exit $$status
 
 # TESTBENCH AND PROTOCOL MODELS
 include tb/bench.mk
@@ -319,6 +334,7 @@ help:
 	@echo "signoff           every level to GDS, sign-off and the own checks (outside CI)"
 	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
 	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
+	@echo "netlist-tests     BIST at SS, the fault map, bench runs, scan and reset checks on the final netlists"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"
 	@echo "model             the protocol models (outside CI)"
