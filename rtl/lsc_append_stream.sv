@@ -158,6 +158,19 @@ module lsc_append_stream
   assign c_out_d = c_out - 9'(done_closing);
   assign c_succ_d = c_succ || (done_closing && done_success);
 
+  // LIVE SLOTS OF THE LIST
+  // The distance from the head must wrap in two bits, as the pointers do.
+  // Taken in three bits, a slot behind a wrapped head reads as empty.
+  logic [PEND-1:0]    p_live;
+  logic [1:0]         p_distance [PEND];
+
+  always_comb begin
+    for (int i = 0; i < PEND; i++) begin
+      p_distance[i] = 2'(i) - p_head;
+      p_live[i] = (3'(p_distance[i]) < p_count);
+    end
+  end
+
   // SEAL
   // A segment that is already sealed is found here but answered BAD_REQUEST.
   logic               seal_open;
@@ -172,7 +185,7 @@ module lsc_append_stream
     seal_pending_match = 1'b0;
     seal_slot = '0;
     for (int i = 0; i < PEND; i++) begin
-      if ((3'(2'(i) - p_head) < p_count) && (p_seg[i] == seal_seg)) begin
+      if (p_live[i] && (p_seg[i] == seal_seg)) begin
         seal_pending_match = 1'b1;
         seal_slot = 2'(i);
       end
@@ -384,14 +397,6 @@ module lsc_append_stream
   end
 
   // FENCE WANTED
-  logic [PEND-1:0] p_live;
-
-  always_comb begin
-    for (int i = 0; i < PEND; i++) begin
-      p_live[i] = (3'(2'(i) - p_head) < p_count);
-    end
-  end
-
   assign cover_wanted = CLEANER && (((p_live & ~p_sealed) != '0) || (c_valid && !c_sealed && (c_out == 9'd0)));
 
   // Cleaner segments that wait only for a fence do not hold idle low.

@@ -269,6 +269,17 @@ module lsc_cleaner
   assign cand_pop = take_now;
   assign take_back = result.valid && (result.kind == OP_TAKE) && taking;
 
+  // Summary beats held, counted from the head in two bits as the pointers wrap.
+  logic [SBD-1:0]    sb_live;
+  logic [1:0]        sb_distance [SBD];
+
+  always_comb begin
+    for (int i = 0; i < SBD; i++) begin
+      sb_distance[i] = 2'(i) - sb_head;
+      sb_live[i] = (3'(sb_distance[i]) < sb_count);
+    end
+  end
+
   // A failed victim goes back to SEALED once nothing of it is in flight.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -276,7 +287,7 @@ module lsc_cleaner
                 && (s_beats_out[k] == 5'd0) && (s_batch[k] == 5'd0) && (s_setv_ack[k] == s_setv_sent[k])
                 && !(read_gap || (read_valid && (read_kind == READ_SUMMARY) && (read_slot == 2'(k))));
       for (int i = 0; i < SBD; i++) begin
-        if ((3'(2'(i) - sb_head) < sb_count) && (sb_slot[i] == 2'(k))) begin
+        if (sb_live[i] && (sb_slot[i] == 2'(k))) begin
           drained[k] = 1'b0;
         end
       end
