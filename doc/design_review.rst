@@ -184,3 +184,15 @@ the failing case that asked for them.
      - The sweep wraps at SEGMENT_LIMIT and takes a table cycle at least
        every 7 cycles. Worst case from count 0 to FREE is stated in the plan.
      - ``workload``
+   * - F1
+     - Found after the RTL freeze by the contention_slow run. A segment
+       sealed and closed waits for its summary write in a four-place ring.
+       When it is stored below the ring's head, the SEAL search takes its
+       distance from the head in three bits, misses it, and sends a second
+       SEAL to the live table, which still reads OPEN and answers OK.
+     - high
+     - The distance wraps in two bits, as the pointers do. The rule of the
+       specification is unchanged, so the protocol models were not run
+       again. The cleaner's fence wish and its check of held summary beats
+       had the same expression and were mended with it.
+     - ``contention_slow``

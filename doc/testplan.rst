@@ -366,29 +366,27 @@ relocation keeps the entry's destaged flag. The interconnect and the copy
 engine are reset while ``bist_enable`` is high, as with ``rst_n``, because
 BIST drops the work in flight as a core reset does.
 
-Open faults
------------
+Faults found after the RTL freeze
+---------------------------------
 
 - A second SEAL of the open segment, right behind the SEAL that closed it,
-  is answered OK instead of BAD_REQUEST when the segment waits for its
+  was answered OK instead of BAD_REQUEST when the segment waited for its
   summary write behind other closed segments. The contention_slow run
-  shows it under any seed. The same six of its 19 segments (8, 12, 13, 16,
-  17 and 18) are answered OK in both simulators. The first failing line in
-  the four-state simulator is::
+  showed it under any seed. The same six of its 19 segments (8, 12, 13, 16,
+  17 and 18) were answered OK in both simulators, the first of them with::
 
       ERROR 2689: second SEAL of segment 8 at cycle 2674, summary write held: answered 0000000000000008, not BAD_REQUEST
 
-  and in Verilator, where the random delays before it differ::
-
-      ERROR 2721: second SEAL of segment 8 at cycle 2706, summary write held: answered 0000000000000008, not BAD_REQUEST
-
-  At that SEAL the segment is neither open nor closing, and the search of
-  the closed segments that wait for their summary misses it, so the SEAL
-  goes to the live table, where the segment still reads OPEN. The six are
+  At that SEAL the segment was neither open nor closing, and the search of
+  the closed segments that wait for their summary missed it, so the SEAL
+  went to the live table, where the segment still read OPEN. The six are
   exactly the segments stored below the head of that four-place ring: the
-  search (``lsc_append_stream``) takes a slot's distance from the head in
-  three bits, so such a slot seems out of the ring. The design is not yet
-  mended, and the run fails until it is.
+  search (``lsc_append_stream``) took a slot's distance from the head in
+  three bits, so such a slot seemed out of the ring. The distance now wraps
+  in two bits, as the pointers do (commit 16dcd9e), and every run passes.
+  The cleaner's fence wish and its check for held summary beats of a failed
+  victim used the same expression and were mended with it. No run shows a
+  fault of those two, and none was written for them.
 
 Mutants
 -------
