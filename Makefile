@@ -179,6 +179,7 @@ $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 		ECO_SDC=$$($(1)_DIR)/5_route.sdc ECO_DIR=$$($(1)_DIR)/eco ECO_DB_OUT=$$@.new,5_eco)
 	@grep '^ECO' $$($(1)_DIR)/logs/5_eco.log
 	@mv -f $$@.new $$@
+	@touch $$@
 
 # FINAL: database, DEF, netlist, parasitics and GDS
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
