@@ -48,9 +48,10 @@ stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and its own chains are stitched to their ports after placement"
 
 # Port budgets that the specification leaves open. Resets take the budget of
-# their clock's interface. Test ports take 20% of the core period, half of
-# what the slices allow outside their own pins, and in shift every port keeps
-# at least that much outside.
+# their clock's interface. At the core clock the scan ports keep 20% of the
+# period outside and the BIST ports 40%. In shift the test ports keep 3 ns of
+# the 4 ns that the slices leave outside their pins, and every other port at
+# least 0.222 ns.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "bist"]
@@ -75,8 +76,25 @@ input_ns = [0.0, 0.222]
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.222]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
 
 [[timing.port]]
 name = "*"

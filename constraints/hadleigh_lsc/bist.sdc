@@ -9,4 +9,8 @@ set_case_analysis 1 [get_ports bist_enable]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
+# TEST PORT BUDGETS
+set scan_budget 222
+set bist_budget 444
+
 source [file join [file dirname [info script]] interfaces.sdc]

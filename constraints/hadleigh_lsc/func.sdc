@@ -8,4 +8,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports bist_enable]
 
+# TEST PORT BUDGETS
+# The scan ports carry nothing while scan_enable is low, but they stay timed
+# at the core clock. The BIST results leave 40% of the period outside, as the
+# slices' ports do.
+set scan_budget 222
+set bist_budget 444
+
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -69,12 +69,17 @@ set_output_delay {*}$lite -max 1000 $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
 
 # TEST PORTS, SOUTH EDGE
-# Most test ports go straight to the slices, which allow 40% of the core
-# period outside their pins. Half of that is left outside the top, so the
-# other half covers the spread of the test controls across the die.
-set test_inputs [get_ports {test_mode scan_enable scan_in[*] bist_enable}]
-set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
-set_input_delay {*}$core -max 222 $test_inputs
+# Each mode sets scan_budget and bist_budget (ps) before sourcing this file.
+set test_inputs [get_ports {test_mode scan_enable scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max $scan_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 222 $test_outputs
+set_output_delay {*}$core -max $scan_budget $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+
+set bist_inputs [get_ports bist_enable]
+set bist_outputs [get_ports {bist_done bist_fail}]
+set_input_delay {*}$core -max $bist_budget $bist_inputs
+set_input_delay {*}$core -min 0 $bist_inputs
+set_output_delay {*}$core -max $bist_budget $bist_outputs
+set_output_delay {*}$core -min 0 $bist_outputs

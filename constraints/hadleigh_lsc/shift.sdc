@@ -11,4 +11,10 @@ set_case_analysis 1 [get_ports test_mode]
 # bist_enable is free too, and this is the one mode that times its path into
 # the reset pipeline.
 
+# TEST PORT BUDGETS
+# The slices leave 4 ns outside their pins. The tester gets 3 ns of it, and
+# the top's route and the skew between the levels take the rest.
+set scan_budget 3000
+set bist_budget 3000
+
 source [file join [file dirname [info script]] interfaces.sdc]
