@@ -120,18 +120,124 @@ Ports                  In (ps)   Out (ps)   Reason
 =====================  ========  =========  ================================
 rst_n                  500       none       the host ports' budget
 lite_rst_n             1,000     none       the AXI4-Lite budget
-test ports             222       222        half of the slices' 444 ps
-every port, shift      at least  at least   the 10 ns clock leaves far more
+test ports             by mode   by mode    derived below
+other ports, shift     at least  at least   the 10 ns clock leaves far more
                        222       222
 =====================  ========  =========  ================================
 
-Most test ports run straight to the slices' pins, where the slices allow
-444 ps (40% of the period) outside. We leave half of that outside the top,
-so that the other half covers the spread of ``scan_enable``, ``test_mode``
-and the scan ports over the die. With 444 ps at the top's ports,
-``scan_enable`` missed the slice's own setup time by 108 ps in run
-``top-dev-3``. With 222 ps it met in runs ``top-place-1`` to
-``top-place-3``.
+Test port budgets by mode
+-------------------------
+
+The test ports stand on the south edge, and their nets run north on M7 over
+the south slices into the spine. What lies behind a pin sets its budget:
+
+* ``scan_in[79:32]`` and ``scan_out[79:32]`` carry the slices' chains and
+  reach the slices' pins through buffers alone.
+* ``scan_in[31:0]`` and ``scan_out[31:0]`` carry the top's own chains, whose
+  first and last flops stand in the spine.
+* ``scan_enable`` and ``test_mode`` reach all four slices and the top's scan
+  flops and SRAM enables.
+* ``bist_enable`` feeds two registers of the reset pipeline, and
+  ``bist_done`` and ``bist_fail`` leave the BIST status registers.
+
+Every delay counts from the mean arrival of ``clk`` at the top's registers,
+and every minimum is 0. We measured the route across the top on the routed
+top of run ``top-final-1`` at SS with the late derate, from the port to the
+slice pin or register pin, and from the slice pin or register output to the
+port:
+
+==========================================  ===========  ===================
+Path                                        Longest      Worst case
+                                            route (ps)
+==========================================  ===========  ===================
+``scan_in`` to a slice pin                  482          ``scan_in[51]``,
+                                                         ``u_slice1``
+slice pin to ``scan_out``                   397          ``u_slice0``,
+                                                         ``scan_out[32]``
+``scan_enable`` to a slice pin              289          ``u_slice3``
+``test_mode`` to a slice pin                315          ``u_slice1``
+``scan_enable`` to a top register           522          summary staging
+                                                         logic
+``scan_in`` to a top chain's first flop     301          ``scan_in[28]``
+top chain's last flop to ``scan_out``       320          ``scan_out[4]``
+``bist_enable`` to the reset pipeline       144
+BIST status register to the port            175          ``bist_fail``
+==========================================  ===========  ===================
+
+Shift
+~~~~~
+
+In shift the slices leave 4,000 ps outside their pins. A slice's scan input
+has to fit the tester's share, the top's route and the skew between the
+levels into that, and we allow the flat skew limit of 100 ps. With 3,000 ps
+for the tester, the longest input takes 3,000 + 482 + 100 = 3,582 ps and
+the longest output 3,000 + 397 + 100 = 3,497 ps. At least 418 ps remain
+for a longer route in a later layout. ``scan_enable`` takes
+3,000 + 289 + 100 = 3,389 ps at the slices.
+
+A tester at 100 MHz then drives each input within 3 ns of the clock edge at
+the pins and strobes each output in the last 3 ns of the cycle, which is an
+easy edge placement. The top's own chains and the BIST ports take the same
+figure, because the tester handles them beside the others. Inside the top
+their paths leave more than 6 ns.
+
+Functional and BIST modes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan data ports stay timed at the core clock with 222 ps outside, a
+fifth of the period, although ``scan_enable`` is held low at both levels and
+no chain captures there. The slices give these pins 444 ps outside, but the
+route to ``u_slice1`` alone takes 482 ps, and no top budget can leave that
+share whole. The paths still meet, with 201 ps at SS, because the slices'
+own logic behind the scan pins is short. The fifth dates from run
+``top-dev-3``, where 444 ps at the ports made ``scan_enable`` miss the
+slice's setup time by 108 ps at the core clock.
+
+``bist_done`` and ``bist_fail`` are read by the chip's test controller at
+the core clock. Each leaves a register through wire and buffers alone, as
+the slices' ports do, and takes the slices' 40% outside (444 ps) for the
+controller's wire, the skew and its setup time. The top keeps 366 ps of
+slack behind them at SS.
+
+The controls are held by case analysis except where they switch:
+
+================  =========  =========  =================================
+Port              func       bist       shift
+================  =========  =========  =================================
+``test_mode``     held 0     held 0     held 1
+``scan_enable``   held 0     held 0     timed, shift and capture
+``bist_enable``   held 0     held 1     timed into the reset pipeline
+================  =========  =========  =================================
+
+This matches the slices' modes, where ``test_mode`` is held in every mode
+and ``scan_enable`` is timed only in shift. The slices never see the
+``bist_enable`` port itself, only the reset pipeline's registered copy.
+Earlier, the top's bist mode held
+``bist_enable`` alone, which timed ``test_mode`` and ``scan_enable`` at the
+core clock although the slices' bist mode holds both low. Its shift mode
+held ``scan_enable`` high and left the enable's own paths untimed at the
+test clock.
+
+==============================  ==========  =========  =======  =======  ===========================
+Ports                           Mode        Clock      In (ps)  Out      Arithmetic
+                                                                (ps)
+==============================  ==========  =========  =======  =======  ===========================
+scan ports, slices' chains      shift       clk 10 ns  3,000    3,000    4,000 less 482 of route
+                                                                         and 100 of skew, rounded
+                                                                         down
+scan ports, top's chains        shift       clk 10 ns  3,000    3,000    as the slices' chains
+``scan_enable``, ``test_mode``  shift       clk 10 ns  3,000             4,000 less 315 and 100,
+                                                                         rounded down
+BIST ports                      shift       clk 10 ns  3,000    3,000    as the scan ports
+scan ports                      func, bist  clk 1.111  222      222      20% of the period
+``scan_enable``, ``test_mode``  func, bist  clk 1.111  222               held
+``bist_enable``                 func, bist  clk 1.111  444               held
+``bist_done``, ``bist_fail``    func, bist  clk 1.111           444      40% of the period, as
+                                                                         the slices' ports
+==============================  ==========  =========  =======  =======  ===========================
+
+The same figures stand in the mode files of the top's constraints and as
+``[[timing.port]]`` entries of its sign-off configuration.
 
 Clock budgets
 -------------
