@@ -135,13 +135,17 @@ AXI4 master and copy descriptors    clk        560          560
 AXI4-Lite                           lite_clk   1,000        1,000
 rst_n                               clk        500
 lite_rst_n                          lite_clk   1,000
-test_mode, scan_enable, scan and    clk        222          222
-BIST ports
+test_mode, scan_enable, scan ports  clk        222          222
+(func, bist)
+bist_enable (func, bist)            clk        444
+bist_done, bist_fail (func, bist)   clk                     444
+every test port (shift, 10 ns)      clk        3,000        3,000
 ==================================  =========  ===========  ============
 
-The test ports reach the slices across the die, so the top leaves only a
-fifth of the period outside its pins for them. The same delays apply in the
-shift mode at the 10 ns test clock.
+The test ports reach the slices across the die, so at the core clock the
+top leaves only a fifth of the period outside its pins for the scan and
+control ports. In the shift mode, at the 10 ns test clock, a tester gets
+3,000 ps at each test port. The top's budget notes derive both.
 
 Clocks
 ------

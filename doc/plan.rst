@@ -68,10 +68,9 @@ shift  10 ns, both clocks     1            see below    0
 bist   1.111 ns and 2.222 ns  0            0            1
 =====  =====================  ===========  ===========  ===========
 
-In the slice's shift mode scan_enable is left free, so shift and capture
-are both timed at the test clock. The top's shift mode holds scan_enable at
-1 and times the shift paths only, since its capture paths are the
-functional ones, timed at the core clock in func. test_mode holds all
+In the shift mode of both levels scan_enable is left free, so shift and
+capture are both timed at the test clock, and the enable itself is timed
+where it switches. test_mode holds all
 SRAMs disabled. In the bist mode the functional logic is held as in core
 reset while March C- runs at the core clock. Each mode has its own constraint set, and the layout is
 timed on the union of the three.
@@ -718,14 +717,21 @@ Ports                  In (ps)   Out (ps)   Reason
 =====================  ========  =========  ====================================
 rst_n                  500       none       the host ports' budget
 lite_rst_n             1,000     none       the AXI4-Lite budget
-test ports             222       222        half of the slices' 444 ps
+test ports, func, bist 222       222        a fifth of the core period
+BIST status, func,     none      444        the slices' own split
+bist
+test ports, shift      3,000     3,000      the slices' 4,000 ps less the
+                                            route across the top and skew
 =====================  ========  =========  ====================================
 
-Most test ports run straight to the slices' pins, where the slices allow
-444 ps outside. Half of that is left outside the top, and the other half
-covers the spread of ``scan_enable``, ``test_mode`` and the scan ports over
-the die. With 444 ps at the top's ports ``scan_enable`` missed the slice's
-setup by 108 ps (run ``top-dev-3``), and with 222 ps it met.
+Most test ports run straight to the slices' pins. At the core clock the
+top leaves a fifth of the period outside its pins, because the route to
+the far slice takes most of the slices' 444 ps. In func and bist the scan
+data ports carry no path that matters, since scan_enable is held at 0 and
+the scan flops take their functional input. In shift, at the 10 ns test
+clock, the slices allow 4,000 ps outside, and the top keeps 3,000 ps after
+the longest route across it (482 ps) and 100 ps of skew. The derivation is
+in the top's budget notes, section "Test port budgets by mode".
 
 Pins
 ~~~~
