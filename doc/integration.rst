@@ -96,8 +96,9 @@ Software
 * Write all load fields (bases, completion address, SEGMENT_LIMIT) before
   CTRL.enable = 1. After a lite reset alone write them again before the next
   enable, because the CSRs are back at their reset values.
-* Place the summary region at a multiple of 4 KiB, so that no summary burst
-  crosses a 4 KiB boundary.
+* Place the summary region at a multiple of 8 KiB, as the interface
+  specification requires, so that no summary burst crosses a 4 KiB
+  boundary.
 * Set GRACE above the host's longest read of a looked-up location, and well
   below 2^20 cycles. The age field wraps every 2^20 cycles, and a drained
   segment is freed only while its elapsed time lies between GRACE and the
@@ -224,8 +225,10 @@ bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
               name the failing macros, over AXI4-Lite.
 ============  ====================================================================
 
-The top has 32 chains because its 14,770 flops need at least 30 at the
-planned 500 a chain (design plan, section "Scan").
+The top's 13,318 scan flops (own-scan-top-2) sit on 32 chains of its own.
+Chains 0 to 30 hold the 12,999 flops on ``clk``, 419 or 420 each, and
+chain 31 holds the 319 flops on ``lite_clk``, because a chain holds flops
+of one clock only.
 
 While ``bist_enable`` is high the block behaves as in core reset. It drops
 any traffic in flight, so raising it in the field is a core reset for the
