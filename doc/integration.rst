@@ -148,6 +148,47 @@ top leaves only a fifth of the period outside its pins for the scan and
 control ports. In the shift mode, at the 10 ns test clock, a tester gets
 3,000 ps at each test port. The top's budget notes derive both.
 
+Pins
+----
+
+The top's 1,101 signal pins stand on three edges of its die of
+215.352 x 531.900 um. West and east pins lie on M4 at a slot of 0.192 um,
+centred on the spine's mid-height, because the partitions take M1 to M6 in
+the north and south bands. The south row lies on M7 at a slot of 0.384 um,
+centred on the mouth of the south channel, and it skips the slots under the
+M7 supply straps and within 2 um of a partition edge. Positions are pin
+centres in um from the die's south-west corner, from the layout of run
+``top-final-1``.
+
+=====  =====  =====  ===================  =======================================
+Edge   Layer  Pins   Span (um)            Ports in order along the edge
+=====  =====  =====  ===================  =======================================
+west   M4     328    y 234.44 to 297.42   ``clk`` at y 265.93 with ``rst_n`` one
+                                          slot below it, the lookup port above
+                                          and the commit port below
+east   M4     492    y 218.70 to 312.97   from south to north the AXI4 write
+                                          address, write data, write response,
+                                          read address and read data channels,
+                                          then the copy descriptors
+south  M7     281    x 15.50 to 197.71    from west to east ``scan_in[0]`` to
+                                          ``scan_in[79]``, ``test_mode``,
+                                          ``scan_enable``, ``bist_enable``, the
+                                          AXI4-Lite write channels, ``lite_clk``
+                                          at x 107.66, ``lite_rst_n``, the
+                                          AXI4-Lite read channels,
+                                          ``bist_done``, ``bist_fail`` and
+                                          ``scan_out[0]`` to ``scan_out[79]``
+north         0
+=====  =====  =====  ===================  =======================================
+
+The top's abstract blocks M1 to M9 over the whole die, so no chip wire can
+cross the block. The south nets run about 172 um north on M7 over the south
+partitions before their first buffer in the spine. They are drawn at twice
+the M7 width and spacing, and the port budgets above already include them.
+
+Each partition has 218 pins on M5 in one group of 41.7 um at the middle of
+its spine-facing edge, which only the top connects.
+
 Clocks
 ------
 
