@@ -248,33 +248,129 @@ enabled.
 Test
 ----
 
-============  ====================================================================
-Item          Use
-============  ====================================================================
-scan          80 chains, ``scan_in[79:0]`` and ``scan_out[79:0]`` on M7 on the south
-              edge. Chains 0 to 31 are the top's, 32 + 12k to 43 + 12k are slice
-              k's. At most 600 flops a chain, mux-D flops, no compression.
-test_mode     held high for the whole scan session. It keeps all SRAMs
-              disabled, so the ATPG treats the macros as black boxes.
-scan_enable   shift when high. Shift and capture both run on the 100 MHz
-              scan clock.
-bist_enable   high to run March C- on all 36 macros at 900 MHz, with both
-              functional clocks running
-bist_done     high within 25,000 clk cycles of bist_enable rising, until
-              bist_enable falls
-bist_fail     valid while bist_done is high. BIST_FAIL_LO and BIST_FAIL_HI
-              name the failing macros, over AXI4-Lite.
-============  ====================================================================
+The block has three modes, set by its test controls. Each mode has its own
+SDC among the hand-off views.
 
-The top's 13,318 scan flops (own-scan-top-2) sit on 32 chains of its own.
-Chains 0 to 30 hold the 12,999 flops on ``clk``, 419 or 420 each, and
-chain 31 holds the 319 flops on ``lite_clk``, because a chain holds flops
-of one clock only.
+=====  ==========================  =========  ============  ===========
+Mode   Clocks at the pins          test_mode  scan_enable   bist_enable
+=====  ==========================  =========  ============  ===========
+func   clk 900 MHz, lite_clk       0          0             0
+       450 MHz
+shift  100 MHz on both pins, in    1          1 to shift,   0
+       phase                                  0 to capture
+bist   clk 900 MHz, lite_clk       0          0             1
+       450 MHz
+=====  ==========================  =========  ============  ===========
 
-While ``bist_enable`` is high the block behaves as in core reset. It drops
-any traffic in flight, so raising it in the field is a core reset for the
-host. When it falls the block initialises again and waits for an enable
-write. The lite domain must be out of reset to read the failing macros.
+The block has no clock multiplexer. The chip switches both clock pins
+between the functional and the test clock and keeps them in phase.
+
+===========  =====  ===========================================================
+Port         Dir    Use
+===========  =====  ===========================================================
+test_mode    in     high for the whole scan session. It holds all SRAMs
+                    disabled, so the ATPG treats the macros as black boxes.
+scan_enable  in     shift when high, capture when low, both at the test clock
+scan_in      in     80 chain inputs, ``scan_in[k]`` for chain k
+scan_out     out    80 chain outputs, ``scan_out[k]`` for chain k
+bist_enable  in     memory BIST runs while it is high
+bist_done    out    high once every BIST controller has finished, until
+                    ``bist_enable`` falls
+bist_fail    out    high with ``bist_done`` when any macro failed
+===========  =====  ===========================================================
+
+Scan test
+~~~~~~~~~
+
+The 80 chains are made of mux-D flops, with no compression and at most 600
+flops a chain. Chains 0 to 31 are the top's, and chains 32 + 12k to
+43 + 12k run through ``u_slice<k>``. The top's 13,318 scan flops
+(own-scan-top-2) fill its 32 chains. Chains 0 to 30 hold the 12,999 flops
+on ``clk``, 419 or 420 each, and chain 31 holds the 319 flops on
+``lite_clk``, because a chain holds flops of one clock only. Length and
+polarity of each chain are in the table under "Scan chains".
+
+#. Hold ``bist_enable`` low and switch both clock pins to the test clock.
+#. Raise ``test_mode``. Shift with ``scan_enable`` high and capture with it
+   low, at the port budgets of the shift mode under "Port timing".
+#. After the last pattern, lower ``scan_enable`` and ``test_mode`` and
+   restore the functional clocks.
+#. Apply both resets in the power-up order under "Resets" before any
+   functional use, because every flop then holds pattern data.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 36 macros at the core clock. Each slice has one
+controller for its eight macros, and the top has one for the two staging
+macros and one for the two live-table macros, whose 2,048 words set the
+time.
+
+#. Keep both functional clocks running, ``rst_n`` high and ``test_mode``
+   and ``scan_enable`` low. Release ``lite_rst_n`` if the result is to be
+   read over AXI4-Lite.
+#. Raise ``bist_enable``. The block drops any work in flight as a core
+   reset does, so the copy engine and the AXI4 interconnect are held in
+   reset while it is high (see "Copy engine contract").
+#. Wait for ``bist_done``. It rises within 25,000 clk cycles of
+   ``bist_enable`` rising, and took 20,488 in the bench run ``bist`` of
+   so-slice-3. ``bist_fail`` is valid while ``bist_done`` is high.
+#. Lower ``bist_enable``. The block initialises again and waits for
+   CTRL.enable = 1 as after a core reset, with the CSRs unchanged.
+
+BIST_FAIL_LO and BIST_FAIL_HI name the failing macros. They keep the result
+after ``bist_enable`` falls, until the next BIST run starts or a core reset
+clears them. A core reset during BIST also stops the slices' controllers,
+so ``rst_n`` must stay high until the result has been read.
+
+Instance names below are those of the final netlists, where each RTL path
+is one flat name. The four bits of a row belong to ``u_slice0`` to
+``u_slice3`` in that order, so BIST_FAIL_LO[8k + m] is macro m of
+``u_slice<k>``, with m = 4 x bank + way.
+
+=============  =======================  ========  =====================
+BIST_FAIL_LO   Instance in              Bank,     Place in the
+bits           ``lsc_index_slice``      way       partition
+=============  =======================  ========  =====================
+0, 8, 16, 24   ``u_sram_b0_w0.u_ram``   0, 0      west column, first
+                                                  from the pin edge
+1, 9, 17, 25   ``u_sram_b0_w1.u_ram``   0, 1      west, second
+2, 10, 18, 26  ``u_sram_b0_w2.u_ram``   0, 2      east, first
+3, 11, 19, 27  ``u_sram_b0_w3.u_ram``   0, 3      east, second
+4, 12, 20, 28  ``u_sram_b1_w0.u_ram``   1, 0      west, third
+5, 13, 21, 29  ``u_sram_b1_w1.u_ram``   1, 1      west, fourth
+6, 14, 22, 30  ``u_sram_b1_w2.u_ram``   1, 2      east, third
+7, 15, 23, 31  ``u_sram_b1_w3.u_ram``   1, 3      east, fourth
+=============  =======================  ========  =====================
+
+These macros are ``fakeram_256x64``. West and east are those of the
+partition master, whose pin edge is its south edge. In ``u_slice1`` (MY)
+and ``u_slice3`` (R180) the two columns change sides on the die.
+
+============  ===================================================  =====================
+BIST_FAIL_HI  Instance in ``hadleigh_lsc``                         Content and place
+bit
+============  ===================================================  =====================
+0             ``u_segment.u_summary_stage.g_ram[0].u_sram.u_ram``  staging, even
+                                                                   entries, the north
+                                                                   macro of the pair
+1             ``u_segment.u_summary_stage.g_ram[1].u_sram.u_ram``  staging, odd
+                                                                   entries, the south
+                                                                   macro of the pair
+2             ``u_segment.u_live_table.g_ram[0].u_sram.u_ram``     live table, even
+                                                                   segments, the west
+                                                                   macro
+3             ``u_segment.u_live_table.g_ram[1].u_sram.u_ram``     live table, odd
+                                                                   segments, the east
+                                                                   macro
+============  ===================================================  =====================
+
+The staging macros are ``fakeram_256x64`` and the live-table macros
+``fakeram7_2048x39``. The bench run ``bist_faults`` catches each of the 36
+macros on its own bit. On the final netlists a stuck read bit in bank 1,
+way 2 of ``u_slice2`` shows as BIST_FAIL_LO[22] alone, and one in the
+second live-table macro as BIST_FAIL_HI[3] alone (test plan, section "Test
+on the final netlist").
 
 Scan chains
 -----------
