@@ -220,9 +220,12 @@ rst_n        clk        4 clk cycles       synchronously to clk
 lite_rst_n   lite_clk   4 lite_clk cycles  synchronously to lite_clk
 ===========  =========  =================  ===================================
 
-Both are active low and synchronous. The copy engine and the AXI4
-interconnect go into reset with ``rst_n``. At power-up we expect both resets
-low, then:
+Both are active low and synchronous to their own clock. The copy engine and
+the AXI4 interconnect go into reset with ``rst_n`` and while ``bist_enable``
+is high.
+
+At power-up both resets are low while the supply and the clocks come up,
+then:
 
 #. ``lite_rst_n`` released, and the configuration written over AXI4-Lite.
 #. ``rst_n`` released. The slices clear the index in 256 cycles and the
@@ -233,17 +236,37 @@ low, then:
 
 A write of CTRL.enable during step 2 is kept and applied at its end.
 
-A core reset alone drops all requests in flight without an answer and
-empties the index, so the host must treat its cache as empty and every
-unanswered commit as lost. Before ``rst_n`` is released the host completes
-its data writes, stops using earlier lookup answers, and forgets each
-location, pending DESTAGE and SEAL from before the reset. The CSRs keep their values, so software only
-writes CTRL.enable = 1 again. A lite reset alone leaves the core running
-with its loaded configuration and its own enable, while the CSRs return to
-their reset values and CTRL.enable reads 0. Software must then rewrite each
-load field before it writes CTRL.enable = 1 again, because that write loads
-the fields into the core at the next idle. STATUS shows whether the core is
-enabled.
+The lite domain must have been reset before the core's initialisation ends.
+The core takes enable writes from a toggle flop in the lite domain, which
+holds no defined value until ``lite_rst_n`` has been applied, so the core
+could otherwise act on an enable that software never wrote. Started from an
+unknown state with ``rst_n`` alone, the final netlists' request readies
+turned unknown when initialisation ended (test plan, section "Test on the
+final netlist").
+
+Either reset can also be applied alone:
+
+=======================  ========================================  ==========================================
+Event                    What the block does                       What the chip and software must do
+=======================  ========================================  ==========================================
+``rst_n`` alone          drops all requests in flight without an   reset the copy engine and the interconnect
+                         answer, empties the index, writes the     with it and drain them before release. The
+                         live table FREE and keeps both host       host treats its cache as empty and each
+                         ports not ready until CTRL.enable = 1.    unanswered commit as lost. It completes its
+                         The CSRs keep their values, and the BIST  data writes, stops using earlier lookup
+                         result is cleared.                        answers and forgets each location, pending
+                                                                   DESTAGE and SEAL from before the reset.
+                                                                   Software then writes CTRL.enable = 1.
+``lite_rst_n`` alone     returns the CSRs to their reset values,   rewrite each load field before writing
+                         so CTRL.enable reads 0, and holds the     CTRL.enable = 1, because that write loads
+                         AXI4-Lite readies low while it lasts.     the fields into the core at the next idle.
+                         The core goes on with its loaded          STATUS shows whether the core is enabled.
+                         configuration and its own enable. An
+                         access in the first lite cycle after the
+                         reset is served.
+``bist_enable`` high     as ``rst_n`` alone, except that the BIST  as for ``rst_n`` alone
+                         result is kept (see "Memory BIST")
+=======================  ========================================  ==========================================
 
 Test
 ----
@@ -328,42 +351,36 @@ is one flat name. The four bits of a row belong to ``u_slice0`` to
 ``u_slice3`` in that order, so BIST_FAIL_LO[8k + m] is macro m of
 ``u_slice<k>``, with m = 4 x bank + way.
 
-=============  =======================  ========  =====================
-BIST_FAIL_LO   Instance in              Bank,     Place in the
-bits           ``lsc_index_slice``      way       partition
-=============  =======================  ========  =====================
-0, 8, 16, 24   ``u_sram_b0_w0.u_ram``   0, 0      west column, first
-                                                  from the pin edge
-1, 9, 17, 25   ``u_sram_b0_w1.u_ram``   0, 1      west, second
-2, 10, 18, 26  ``u_sram_b0_w2.u_ram``   0, 2      east, first
-3, 11, 19, 27  ``u_sram_b0_w3.u_ram``   0, 3      east, second
-4, 12, 20, 28  ``u_sram_b1_w0.u_ram``   1, 0      west, third
-5, 13, 21, 29  ``u_sram_b1_w1.u_ram``   1, 1      west, fourth
-6, 14, 22, 30  ``u_sram_b1_w2.u_ram``   1, 2      east, third
-7, 15, 23, 31  ``u_sram_b1_w3.u_ram``   1, 3      east, fourth
-=============  =======================  ========  =====================
+=================  =======================  =========  =====================
+BIST_FAIL_LO bits  Instance in the slice    Bank, way  Place in the slice
+=================  =======================  =========  =====================
+0, 8, 16, 24       ``u_sram_b0_w0.u_ram``   0, 0       west column, first
+                                                       from the pin edge
+1, 9, 17, 25       ``u_sram_b0_w1.u_ram``   0, 1       west, second
+2, 10, 18, 26      ``u_sram_b0_w2.u_ram``   0, 2       east, first
+3, 11, 19, 27      ``u_sram_b0_w3.u_ram``   0, 3       east, second
+4, 12, 20, 28      ``u_sram_b1_w0.u_ram``   1, 0       west, third
+5, 13, 21, 29      ``u_sram_b1_w1.u_ram``   1, 1       west, fourth
+6, 14, 22, 30      ``u_sram_b1_w2.u_ram``   1, 2       east, third
+7, 15, 23, 31      ``u_sram_b1_w3.u_ram``   1, 3       east, fourth
+=================  =======================  =========  =====================
 
 These macros are ``fakeram_256x64``. West and east are those of the
 partition master, whose pin edge is its south edge. In ``u_slice1`` (MY)
 and ``u_slice3`` (R180) the two columns change sides on the die.
 
-============  ===================================================  =====================
-BIST_FAIL_HI  Instance in ``hadleigh_lsc``                         Content and place
-bit
-============  ===================================================  =====================
-0             ``u_segment.u_summary_stage.g_ram[0].u_sram.u_ram``  staging, even
-                                                                   entries, the north
-                                                                   macro of the pair
-1             ``u_segment.u_summary_stage.g_ram[1].u_sram.u_ram``  staging, odd
-                                                                   entries, the south
-                                                                   macro of the pair
-2             ``u_segment.u_live_table.g_ram[0].u_sram.u_ram``     live table, even
-                                                                   segments, the west
-                                                                   macro
-3             ``u_segment.u_live_table.g_ram[1].u_sram.u_ram``     live table, odd
-                                                                   segments, the east
-                                                                   macro
-============  ===================================================  =====================
+================  ===================================================  ========================
+BIST_FAIL_HI bit  Instance in the top                                  Content and place
+================  ===================================================  ========================
+0                 ``u_segment.u_summary_stage.g_ram[0].u_sram.u_ram``  staging, even entries,
+                                                                       north macro of the pair
+1                 ``u_segment.u_summary_stage.g_ram[1].u_sram.u_ram``  staging, odd entries,
+                                                                       south macro of the pair
+2                 ``u_segment.u_live_table.g_ram[0].u_sram.u_ram``     live table, even
+                                                                       segments, west macro
+3                 ``u_segment.u_live_table.g_ram[1].u_sram.u_ram``     live table, odd
+                                                                       segments, east macro
+================  ===================================================  ========================
 
 The staging macros are ``fakeram_256x64`` and the live-table macros
 ``fakeram7_2048x39``. The bench run ``bist_faults`` catches each of the 36
