@@ -502,32 +502,90 @@ Power
 -----
 
 The block has one supply pair, VDD (0.7 V nominal, 0.63 V at the slow
-corner) and VSS, with no power gating and no retention.
+corner) and VSS, with no power gating and no retention. Both levels share
+the two rails, so each rail carries the current of the whole block.
 
-=====================================  =======================================
-Item                                   Figure
-=====================================  =======================================
-bumps of each rail                     50 um grid centred on the die, VDD and
-                                       VSS offset by half a pitch in both
-                                       directions, 16 um pads
-bumps on the planned die               44 VDD, 40 VSS (215.78 x 527.58 um)
-top supply layers                      M8 and M9 mesh under the bumps, M7
-                                       straps across the die
-partition supply                       M6 straps at 5.4 um, as pins
-static IR drop                         3% of the supply on each rail, from
-                                       the bumps to any cell: 2.5% top,
-                                       0.5% partition
-256x64 macro                           3.5 mW each, 34 macros, 119 mW
-2048x39 macro                          6 mW each, 2 macros, 12 mW
-one slice, macros included             41.8 mW (layout tool's estimate at
-                                       20% activity)
-top logic and clock                    about 37 mW (estimate)
-total                                  about 223 mW (estimate), 319 mA
-=====================================  =======================================
+=================================  ====================  ========================================
+Consumer                           Power                 Source
+=================================  ====================  ========================================
+one slice, macros included         58.2 mW               sign-off power check of so-slice-3, on
+                                                         the workload's activity
+four slices                        232.8 mW              4 x 58.2 mW
+256x64 macro                       3.5 mW each           sign-off configuration (estimate)
+2048x39 macro                      6 mW each             sign-off configuration (estimate)
+top logic, clock tree and macros   not recorded          passed the sign-off power check of
+                                                         top-final-1, whose figure was not kept
+block total                        about 290 mW          four slices as measured, 19 mW for the
+                                   (estimate)            top's four macros and the design plan's
+                                                         37 mW for the top's logic and tree
+current on each rail               about 413 mA          290 mW at 0.7 V, about 9.4 mA a VDD
+                                   (estimate)            bump and 10.3 mA a VSS bump
+=================================  ====================  ========================================
+
+The plan's 37 mW scales the slice's earlier flow estimate of 41.8 mW, which
+the measured 58.2 mW exceeds by 39%, so the total is more likely low than
+high.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail, from the bumps to any cell. The
+two levels' drops add, because a partition cell is fed through the top's
+grid to the partition's M6 pins and then through the partition's own grid.
+The limit is therefore shared out, and each level is checked alone: the
+partition with an ideal supply at its M6 pins, and the top with each
+partition drawn as its current at those pins. The top takes the larger share
+because it carries the current of the whole block over up to 35 um from the
+nearest bump.
+
+=========  ===============================  =====  ========  ======  ======  =========================
+Level      Path                             Share  At 0.7 V  VDD     VSS     Run
+=========  ===============================  =====  ========  ======  ======  =========================
+partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  sign-off of slice-final-2
+top        bumps to the partitions' pins    2.5%   17.5 mV   0.96%   0.99%   sign-off of top-final-1
+           and to the top's cells
+sum                                         3%     21 mV     1.16%   1.17%   sum of the two rows
+=========  ===============================  =====  ========  ======  ======  =========================
 
 The drop of the package and of the chip's grid above the bumps is not in the
-block's 3%. The chip must deliver the supply at the bumps. The power report
-from the workload's activity replaces the estimates.
+block's 3%. The chip must deliver the supply at the bumps.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The supply bumps stand on a 50 um grid for each rail. The two rails are
+offset by half a pitch in both directions, so each VSS bump sits between
+four VDD bumps and the reverse. The combined 25 um pattern is centred on the
+die, and each 16 um pad lies wholly inside it. Positions are bump centres
+in um on the die of top-final-1 (215.352 x 531.900 um).
+
+=======================  =====================================  =====================================
+Item                     VDD                                    VSS
+=======================  =====================================  =====================================
+bumps                    44, 4 columns of 11                    40, 4 columns of 10
+columns, x               20.18, 70.18, 120.18, 170.18           45.18, 95.18, 145.18, 195.18
+rows, y                  15.95 to 515.95, 50 apart              40.95 to 490.95, 50 apart
+landing                  two M9 straps of the net under each    the same
+                         pad
+sign-off source points   792, every 2 um along each strap       720
+                         under a pad
+=======================  =====================================  =====================================
+
+Sign-off fed the top's grid at these points, so the chip's bumps, or its
+own grid, must feed the M9 straps at the same places to keep the drop
+above. The top's abstract carries the M9 straps as its supply pins (see
+"Hand-off views").
+
+=========  ==================================================================
+Level      Supply grid
+=========  ==================================================================
+top        M9 straps 1.6 um wide every 8 um and M8 straps 1.6 um wide every
+           10 um under the bumps, M7 straps 0.544 um wide every 10.688 um
+           across the whole die, which take the partitions' M6 pins through
+           vias, and M1, M2, M5 and M6 in the spine as in the partition
+partition  rails on M1 and M2, M5 straps every 2.7 um and M6 straps every
+           5.4 um, the M6 straps being its supply pins
+=========  ==================================================================
 
 Hand-off views
 --------------
