@@ -128,25 +128,26 @@ Port delays count from the mean arrival of the block's clock at its own
 registers, with a BUFx4 driver on each input and 6 fF on each output.
 Minimum delays are 0.
 
-==================================  =========  ===========  ============
-Ports                               Clock      Input (ps)   Output (ps)
-==================================  =========  ===========  ============
-lookup and commit ports             clk        500          450
-AXI4 master and copy descriptors    clk        560          560
-AXI4-Lite                           lite_clk   1,000        1,000
-rst_n                               clk        500
-lite_rst_n                          lite_clk   1,000
-test_mode, scan_enable, scan ports  clk        222          222
-(func, bist)
-bist_enable (func, bist)            clk        444
-bist_done, bist_fail (func, bist)   clk                     444
-every test port (shift, 10 ns)      clk        3,000        3,000
-==================================  =========  ===========  ============
+==================================  ==========  ==============  ==========  ===========
+Ports                               Modes       Clock           Input (ps)  Output (ps)
+==================================  ==========  ==============  ==========  ===========
+lookup and commit ports             func, bist  clk             500         450
+AXI4 master and copy descriptors    func, bist  clk             560         560
+AXI4-Lite                           func, bist  lite_clk        1,000       1,000
+rst_n                               func, bist  clk             500
+lite_rst_n                          func, bist  lite_clk        1,000
+test_mode, scan_enable, scan ports  func, bist  clk             222         222
+bist_enable                         func, bist  clk             444
+bist_done, bist_fail                func, bist  clk                         444
+every test port                     shift       both at 10 ns   3,000       3,000
+every other port                    shift       both at 10 ns   222         222
+==================================  ==========  ==============  ==========  ===========
 
 The test ports reach the slices across the die, so at the core clock the
 top leaves only a fifth of the period outside its pins for the scan and
 control ports. In the shift mode, at the 10 ns test clock, a tester gets
-3,000 ps at each test port. The top's budget notes derive both.
+3,000 ps at each test port. Both are derived in "Top-level floorplan and
+budgets" (section "Test port budgets by mode").
 
 Pins
 ----
@@ -195,10 +196,11 @@ Clocks
 ==========  ==========  ======================================================
 Clock       Frequency   Requirement at the pins
 ==========  ==========  ======================================================
-clk         900 MHz     from the DPU's core clock tree, on the west edge
+clk         900 MHz     from the DPU's core clock tree, on the west edge at
+                        y 265.93 um
 lite_clk    450 MHz     clk divided by two, from the same source, its rising
                         edges aligned with every second rising edge of clk at
-                        the pins
+                        the pins, on the south edge at x 107.66 um
 scan clock  100 MHz     both pins, in phase, while test_mode is high
 ==========  ==========  ======================================================
 
@@ -209,6 +211,24 @@ uncertainty of 8 ps, or be given to us so that the crossings are timed with
 it. Inside the block the insertion delay of each flop and macro is at most
 600 ps (450 ps planned), to match the neighbouring engines, with at most
 100 ps of skew.
+
+The routed block meets both with room. Flat timing of both levels of
+top-final-1 gives these arrivals at every flop and SRAM, from the earliest
+early arrival to the latest late one, with the spread of the late arrivals:
+
+==========  ======  ======  ==============  ===========
+Clock       Corner  Sinks   Arrival (ps)    Spread (ps)
+==========  ======  ======  ==============  ===========
+clk         SS      35,231  287.7 to 365.6  34.9
+clk         FF      35,231  170.5 to 226.8  32.7
+lite_clk    SS      319     306.4 to 353.9  6.6
+lite_clk    FF      319     174.1 to 204.1  7.7
+==========  ======  ======  ==============  ===========
+
+The ``lite_clk`` tree is delayed at its root until the mean arrival at the
+CSR registers matches that of the core registers (373.2 against 365.2 ps at
+SS in the clock tree of top-final-1), so the two clocks stay aligned at the crossing registers as they are at
+the pins.
 
 Resets
 ------
@@ -515,10 +535,10 @@ four slices                        232.8 mW              4 x 58.2 mW
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
 top logic, clock tree and macros   not recorded          passed the sign-off power check of
                                                          top-final-1, whose figure was not kept
-block total                        about 290 mW          four slices as measured, 19 mW for the
+block total                        about 289 mW          four slices as measured, 19 mW for the
                                    (estimate)            top's four macros and the design plan's
                                                          37 mW for the top's logic and tree
-current on each rail               about 413 mA          290 mW at 0.7 V, about 9.4 mA a VDD
+current on each rail               about 413 mA          289 mW at 0.7 V, about 9.4 mA a VDD
                                    (estimate)            bump and 10.3 mA a VSS bump
 =================================  ====================  ========================================
 
