@@ -737,3 +737,45 @@ top        FF      0.60   0.00   0.33                   0.36
 The top's largest setup difference is at ``m_axi_bresp[0]`` at every corner.
 Neither level has a combinational arc from an input to an output. The
 models' clock tree figures and pulse width limits are not compared.
+
+Estimates and unmeasured items
+------------------------------
+
+The figures and checks below rest on estimates or were not measured. The
+chip should keep its own margin where they matter to it.
+
+=============================  ================================================================
+Item                           Basis
+=============================  ================================================================
+SRAM timing                    The kit's SRAM views are typical only and are used with a
+                               10% derate. Every path through an SRAM is an estimate, the
+                               S2 read cycle and the BIST compare included.
+SRAM layout                    The kit ships no layout for its fakeram macros, so their
+                               cells stand empty in both GDS views.
+SRAM power                     3.5 mW a 256x64 macro and 6 mW a 2048x39 macro, as given to
+                               the sign-off configuration.
+DRC                            The deck ran on sampled windows, 40 of the partition's 198 in
+                               slice-final-2. The top's window count was not recorded. DRC
+                               outside the windows is not checked.
+LVS                            ASAP7 has no LVS deck, so LVS traced metal and vias to the
+                               cells' pins and took the SRAMs as their LEF pins.
+top power                      The figure of top-final-1 was not kept, so the block total and
+                               the rail current under "Power" are estimates.
+current density                Not judged at either level.
+extraction                     One set of rules serves all three corners (see "Netlists and
+                               parasitics").
+slices' clock pins             The arrival at each slice's clock pin (185 to 192 ps late at
+                               SS) is the flow's estimate on the routed top. The flat
+                               arrivals under "Clocks" include it only within each sink's
+                               arrival.
+test port budgets              The sum of the top's share, its route and 100 ps of skew
+                               between the levels is our arithmetic. No check adds the two
+                               levels' budgets.
+timed BIST                     Only the late SS delays were simulated on the final netlists.
+                               Hold at the fast corner rests on timing analysis.
+scan coverage                  No test patterns were generated, and only the shift was
+                               simulated, so fault coverage is not measured.
+cleaning capacity              The design plan's rates assume that the copy engine moves a
+                               batch within two AXI4 round trips. A slower copy engine
+                               lowers them (design plan, section "Cleaning capacity").
+=============================  ================================================================
