@@ -9,6 +9,12 @@ by reading summaries over its AXI4 master and handing copy descriptors to the
 copy engine. The DPU carries two such blocks, one for each port group, and
 they share nothing.
 
+The block is hardened at two levels. The partition ``lsc_index_slice`` is
+placed four times (``u_slice0`` to ``u_slice3``) inside the top
+``hadleigh_lsc``, which is the only level that the chip instantiates. The
+chip reads the top's views (see "Hand-off views") and needs none of our
+tools.
+
 Ports, registers and what a transfer does are given in the "Hadleigh-LSC
 interface specification". This note gives what the chip around the block
 must do and what it gets from us.
@@ -33,7 +39,8 @@ and each breach corrupts the cache in a way that no later request repairs.
   none of its WRITEs is unanswered, because a WRITE still in the port can be
   placed in that segment after the host decided to seal it. A segment into
   which no WRITE succeeded needs no SEAL, so WRITEs answered FULL never
-  leave a segment that the host cannot seal.
+  leave a segment that the host cannot seal. Each segment is sealed once.
+  A second SEAL of it is answered BAD_REQUEST and changes nothing.
 * A pending DESTAGE of a block must be dropped once the host has issued a
   later WRITE or INVALIDATE of that block. The old location can be freed and
   reused after its grace period, and a late DESTAGE could then match new data
@@ -227,8 +234,8 @@ lite_clk    FF      319     174.1 to 204.1  7.7
 
 The ``lite_clk`` tree is delayed at its root until the mean arrival at the
 CSR registers matches that of the core registers (373.2 against 365.2 ps at
-SS in the clock tree of top-final-1), so the two clocks stay aligned at the crossing registers as they are at
-the pins.
+SS in the clock tree of top-final-1), so the two clocks stay aligned at the
+crossing registers as they are at the pins.
 
 Resets
 ------
@@ -600,11 +607,12 @@ above. The top's abstract carries the M9 straps as its supply pins (see
 Level      Supply grid
 =========  ==================================================================
 top        M9 straps 1.6 um wide every 8 um and M8 straps 1.6 um wide every
-           10 um under the bumps, M7 straps 0.544 um wide every 10.688 um
-           across the whole die, which take the partitions' M6 pins through
-           vias, and M1, M2, M5 and M6 in the spine as in the partition
+           10 um under the bumps, and M7 straps 0.544 um wide every
+           10.688 um across the whole die, which take the partitions' M6
+           pins through vias. The spine has rails on M1 and M2 and straps on
+           M5 and M6 every 5.4 um.
 partition  rails on M1 and M2, M5 straps every 2.7 um and M6 straps every
-           5.4 um, the M6 straps being its supply pins
+           5.4 um, with the M6 straps as its supply pins
 =========  ==================================================================
 
 Hand-off views
