@@ -263,13 +263,12 @@ then:
 
 A write of CTRL.enable during step 2 is kept and applied at its end.
 
-The lite domain must have been reset before the core's initialisation ends.
-The core takes enable writes from a toggle flop in the lite domain, which
-holds no defined value until ``lite_rst_n`` has been applied, so the core
-could otherwise act on an enable that software never wrote. Started from an
-unknown state with ``rst_n`` alone, the final netlists' request readies
-turned unknown when initialisation ended (test plan, section "Test on the
-final netlist").
+The lite domain must be reset at power-up together with the core or before
+it. The core sees each enable write as a change of a toggle flop in the lite
+domain, which has no defined value until ``lite_rst_n`` has been applied.
+Only this order was verified from an unknown start. With ``rst_n`` alone,
+the final netlists' request readies turned unknown when initialisation
+ended (test plan, section "Test on the final netlist").
 
 Either reset can also be applied alone:
 
