@@ -247,8 +247,8 @@ rst_n        clk        4 clk cycles       synchronously to clk
 lite_rst_n   lite_clk   4 lite_clk cycles  synchronously to lite_clk
 ===========  =========  =================  ===================================
 
-Both are active low and synchronous to their own clock. The copy engine and
-the AXI4 interconnect go into reset with ``rst_n`` and while ``bist_enable``
+Both are active low, each synchronous to its clock. The copy engine and the
+AXI4 interconnect go into reset with ``rst_n`` and while ``bist_enable``
 is high.
 
 At power-up both resets are low while the supply and the clocks come up,
@@ -410,7 +410,7 @@ BIST_FAIL_HI bit  Instance in the top                                  Content a
 
 The staging macros are ``fakeram_256x64`` and the live-table macros
 ``fakeram7_2048x39``. The bench run ``bist_faults`` catches each of the 36
-macros on its own bit. On the final netlists a stuck read bit in bank 1,
+macros on a separate bit. On the final netlists a stuck read bit in bank 1,
 way 2 of ``u_slice2`` shows as BIST_FAIL_LO[22] alone, and one in the
 second live-table macro as BIST_FAIL_HI[3] alone (test plan, section "Test
 on the final netlist").
@@ -557,7 +557,7 @@ Static IR drop
 
 The limit is 3% of the supply on each rail, from the bumps to any cell. The
 two levels' drops add, because a partition cell is fed through the top's
-grid to the partition's M6 pins and then through the partition's own grid.
+grid to the partition's M6 pins and then through the partition's grid.
 The limit is therefore shared out, and each level is checked alone: the
 partition with an ideal supply at its M6 pins, and the top with each
 partition drawn as its current at those pins. The top takes the larger share
@@ -597,8 +597,8 @@ sign-off source points   792, every 2 um along each strap       720
                          under a pad
 =======================  =====================================  =====================================
 
-Sign-off fed the top's grid at these points, so the chip's bumps, or its
-own grid, must feed the M9 straps at the same places to keep the drop
+Sign-off fed the top's grid at these points, so the chip's bumps, or the
+chip's grid, must feed the M9 straps at the same places to keep the drop
 above. The top's abstract carries the M9 straps as its supply pins (see
 "Hand-off views").
 
@@ -749,7 +749,7 @@ Estimates and unmeasured items
 ------------------------------
 
 The figures and checks below rest on estimates or were not measured. The
-chip should keep its own margin where they matter to it.
+chip should keep a margin for them where they matter to it.
 
 =============================  ================================================================
 Item                           Basis
