@@ -1,15 +1,20 @@
 name,figure,value
-hadleigh_lsc,cell_area_um2,9400.18
+hadleigh_lsc,bench_bist_cycles,20488
+hadleigh_lsc,bench_commit_rate,0.5002
+hadleigh_lsc,bench_lookup_latency,8
+hadleigh_lsc,bench_lookup_rate,0.9962
+hadleigh_lsc,cell_area_um2,9363.35
 hadleigh_lsc,core_area_um2,40585.2
 hadleigh_lsc,die_area_um2,114546
 hadleigh_lsc,excepted_endpoints,0
-hadleigh_lsc,exceptions,6
-hadleigh_lsc,hold_slack_ns,0.014022
+hadleigh_lsc,exceptions,7
+hadleigh_lsc,hold_slack_ns,0.013496
 hadleigh_lsc,period_ns,1.111
-hadleigh_lsc,setup_slack_ns,0.054723
-hadleigh_lsc,synth_cells,52662
-hadleigh_lsc,timed_endpoints,96920
-hadleigh_lsc,wire_length_um,563228
+hadleigh_lsc,power_mw,285.649
+hadleigh_lsc,setup_slack_ns,0.045107
+hadleigh_lsc,synth_cells,51210
+hadleigh_lsc,timed_endpoints,96916
+hadleigh_lsc,wire_length_um,558136
 lsc_index_slice,bench_bist_cycles,20488
 lsc_index_slice,bench_commit_rate,0.5002
 lsc_index_slice,bench_lookup_latency,8
