@@ -958,6 +958,61 @@ module hadleigh_lsc_tb;
 
   // RESETS
 
+  // The first host segment after a core reset must get its summary at its
+  // own rows, whatever the staging buffer held before. Before the reset,
+  // four full-size blocks fill segment 0 and a fifth opens segment 1, so the
+  // last item staged is the first entry of segment 1. After it, one block
+  // is written alone and 31 more follow back to back, which makes a full
+  // first burst of 32 entries.
+  task automatic summary_after_core_reset();
+    addr_t        blocks[$];
+    logic [63:0]  rsps[$];
+    logic [63:0]  rsp;
+    logic [63:0]  want;
+    logic [127:0] beat;
+    logic [63:0]  entry;
+    logic [39:0]  row;
+    int           segment;
+
+    // segment 1 opened just before the reset
+    core_reset();
+    enable_core();
+    for (int k = 0; k < 5; k++)
+      blocks.push_back(fresh_addr());
+    write_burst(blocks, 255, rsps);
+    foreach (rsps[k])
+      expect_status(rsps[k], ST_WRITE_NEW, "WRITE of a full-size block before a core reset");
+    wait_idle();
+    core_reset();
+    enable_core();
+
+    // one block alone, then 31 back to back
+    blocks.delete();
+    for (int k = 0; k < 32; k++)
+      blocks.push_back(fresh_addr());
+    host.write(blocks[0], 0, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "first WRITE after a core reset");
+    segment = loc_segment(rsp[29:0]);
+    for (int r = 0; r < 16; r++)
+      dram.delete(beat_key(summary_base + 40'(segment) * 8192 + 40'(r * 16)));
+    write_burst(blocks[1:31], 0, rsps);
+    rsps.push_front(rsp);
+    wait_idle();
+
+    // entries 0 to 31 at the segment's own rows
+    foreach (rsps[k]) begin
+      expect_status(rsps[k], ST_WRITE_NEW, "WRITE of a one-unit block after a core reset");
+      want = {4'd0, rsps[k][7:0], rsps[k][17:8], blocks[k]};
+      row = summary_base + 40'(segment) * 8192 + 40'(k / 2 * 16);
+      beat = dram_read(row);
+      entry = beat[64 * (k % 2) +: 64];
+      if (entry != want)
+        fail($sformatf("summary entry %0d of segment %0d, the first after a core reset, reads %h at %h, expected %h",
+                       k, segment, entry, row + 40'(k % 2 * 8), want));
+    end
+    $display("first summary burst after a core reset: segment %0d", segment);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [63:0] rsp;
@@ -1107,6 +1162,9 @@ module hadleigh_lsc_tb;
     csr_expect(REG_GRACE, 32'h300, "GRACE written in the first lite cycle after a lite reset");
     configure(16, 4, 16, 768, 256);
     cycles(1500);
+    final_drain();
+
+    summary_after_core_reset();
     final_drain();
   endtask
 
