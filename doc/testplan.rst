@@ -118,8 +118,11 @@ Runs
        written during initialisation applied at its end, requests held from
        the first cycle after the reset. ``lite_rst_n`` alone twice under
        traffic: the core goes on, registers return to reset values, a read
-       and a write in the first lite cycle after the reset.
-     - R2-5, R2-6, reset rules
+       and a write in the first lite cycle after the reset. Last, a core
+       reset just after a fifth full-size block has opened segment 1, then
+       one block alone in segment 0 and 31 back to back. The 32 entries of
+       its first summary burst must be at segment 0's own rows.
+     - R2-5, R2-6, reset rules, summary address
    * - csr
      - Every register's reset value, widths, clamping, byte strobes,
        unmapped addresses, the three write orders, a write and a read in
@@ -421,3 +424,19 @@ ERROR.victim_not_empty and is freed only when its count reaches 0 later.
 With the mutation made in a copy of the RTL, six of the contention run's
 24 fixed-timing trials (8, 11, 14, 15, 19 and 21) catch it in both
 simulators, and none fails on the design.
+
+The control draw's mutant of the summary staging (``do_item`` stuck at 1 in
+the load of ``cur_seg``) is caught by the resets run. The staging buffer
+then takes the segment of its full bursts from any first entry at the head
+of a stream's two-place input queue, even one already written out. Between
+resets such an entry can only belong to the segment in use, so nothing
+changes. A core reset leaves the queue's contents, though. When the last
+host item before the reset was the first entry of segment 1, the empty
+queue shows that entry again once the first entry after the reset has left
+it, and the first burst of segment 0 (entries 0 to 31) is written at
+segment 1's summary rows (0x35_0001_2000 in place of 0x35_0001_0000). The
+second and third entries must come back to back, because a queue that runs
+empty between them shows the first entry of segment 0 and puts the segment
+right. With the mutation made in a copy of the RTL, the new case fails on
+all 32 entries in both simulators, under several seeds and from sign-off's
+all-ones start in Verilator, and all 13 runs pass on the design.
