@@ -534,23 +534,17 @@ the two rails, so each rail carries the current of the whole block.
 =================================  ====================  ========================================
 Consumer                           Power                 Source
 =================================  ====================  ========================================
-one slice, macros included         58.2 mW               sign-off power check of so-slice-3, on
+one slice, macros included         58.2 mW               sign-off power check of so-slice-4, on
                                                          the workload's activity
-four slices                        232.8 mW              4 x 58.2 mW
+block total                        285.6 mW              sign-off power check of so-top-5, each
+                                                         slice counted with its own run's power
+of which macros                    262.1 mW              the four slices and the top's four SRAMs
+of which top logic and clock tree  23.5 mW               the rest of the same figure
 256x64 macro                       3.5 mW each           sign-off configuration (estimate)
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
-top logic, clock tree and macros   not recorded          passed the sign-off power check of
-                                                         top-final-1, whose figure was not kept
-block total                        about 289 mW          four slices as measured, 19 mW for the
-                                   (estimate)            top's four macros and the design plan's
-                                                         37 mW for the top's logic and tree
-current on each rail               about 413 mA          289 mW at 0.7 V, about 9.4 mA a VDD
-                                   (estimate)            bump and 10.3 mA a VSS bump
+current on each rail               408 mA                285.6 mW at 0.7 V, about 9.3 mA a VDD
+                                                         bump and 10.2 mA a VSS bump
 =================================  ====================  ========================================
-
-The plan's 37 mW scales the slice's earlier flow estimate of 41.8 mW, which
-the measured 58.2 mW exceeds by 39%, so the total is more likely low than
-high.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -567,11 +561,18 @@ nearest bump.
 =========  ===============================  =====  ========  ======  ======  =========================
 Level      Path                             Share  At 0.7 V  VDD     VSS     Run
 =========  ===============================  =====  ========  ======  ======  =========================
-partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  sign-off of slice-final-2
-top        bumps to the partitions' pins    2.5%   17.5 mV   0.96%   0.99%   sign-off of top-final-1
+partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  sign-off of so-slice-4
+top        bumps to the partitions' pins    2.5%   17.5 mV   2.26%   2.48%   sign-off of so-top-5
            and to the top's cells
-sum                                         3%     21 mV     1.16%   1.17%   sum of the two rows
+sum                                         3%     21 mV     2.46%   2.66%   sum of the two rows
 =========  ===============================  =====  ========  ======  ======  =========================
+
+The top's VSS figure leaves 0.02% of its share. The worst points are the
+north-east and south-east slices (17.4 mV and 17.2 mV on VSS), whose
+current sign-off draws at one point in each slice. The earlier run top-final-1 read 0.96% and 0.99% while the
+partition had no passing run of its own, before the slices' measured power
+was counted. More margin would need denser M8 and M9 straps over the slices
+or more bumps, and was not tried.
 
 The drop of the package and of the chip's grid above the bumps is not in the
 block's 3%. The chip must deliver the supply at the bumps.
@@ -766,8 +767,6 @@ DRC                            The deck ran on sampled windows, 40 of the partit
                                outside the windows is not checked.
 LVS                            ASAP7 has no LVS deck, so LVS traced metal and vias to the
                                cells' pins and took the SRAMs as their LEF pins.
-top power                      The figure of top-final-1 was not kept, so the block total and
-                               the rail current under "Power" are estimates.
 current density                Not judged at either level.
 extraction                     One set of rules serves all three corners (see "Netlists and
                                parasitics").
