@@ -44,9 +44,10 @@ lines, branches                96.9%, 97.7%           98.4%, 96.8%
 mutants, all and control       29 of 30, 16 of 20     27 of 30, 20 of 20
 =============================  =====================  =====================
 
-The figures equal those of the runs ``so-slice-4`` and ``so-top-5`` on the
-working build of the same sources, so the layout repeats exactly from a
-clean build with the thread count pinned. Nothing failed. Not part of this
+The layout, timing, power and IR figures equal those of the runs
+``so-slice-4`` and ``so-top-5`` on the working build, so the layout repeats
+exactly from a clean build with the thread count pinned. The top's control
+mutants rose from 19 to 20 of 20 with the resets run's new case. Nothing failed. Not part of this
 run: the protocol models (``make model``), the views' bad-input cases
 (``make views-bad-slice``) and the own checks' other bad-input targets,
 each of which was run while it was written.
