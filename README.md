@@ -13,61 +13,64 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **not signed off**: the partition's whole sign-off run passed every check but mutants (24 of 30 caught, 26 needed), which the bench now catches (29 of 30 and 16 of 20 in a run of design, bench and mutants alone; a whole run to confirm is the next step), and the top misses its size bar (52,522 cells against 48,000) and cannot count the partition until the partition passes. `signoff/pending` lists every open item with its figure.
+The design is **signed off**: one `make signoff` from a clean checkout of
+commit 1e3d10a gave SIGNOFF PASS for `lsc_index_slice` and for
+`hadleigh_lsc`, and every own check passed (`runs/make_signoff_1.rst`).
+`signoff/pending` is empty.
 
 Targets and results
 -------------------
 
-Figures come from the RTL frozen at commit d5a64ca, laid out by the flow of commit 7eaa05b, and the runs named (records in `runs/`,
-table `runs/runs.csv`). SRAM timing rests on the kit's typical-only SRAM
-views, so every path through an SRAM is an estimate.
+Figures come from `make signoff` run from a clean checkout of commit
+1e3d10a with an empty `build/` (run `make-signoff-1`, record in
+`runs/make_signoff_1.rst`; table `runs/runs.csv`). SRAM timing rests on the
+kit's typical-only SRAM views, so every path through an SRAM is an
+estimate.
 
-| target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | run |
+| target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +141.4 ps | +54.7 ps alone, +52.7 ps flat | sign-off `slice-final-2`, `top-final-1`, flat timing |
-| hold at SS and FF, 8 ps | >= 0 | +9.4 ps (FF) | +14.0 ps alone, +13.5 ps flat (FF) | same |
-| clock insertion, every flop and macro, every mode | <= 600 ps | 175 ps mean, 214 ps most (SS) | 288 to 366 ps flat (SS) | `slice-final-2`, flat timing `top-final-1` |
-| clock skew | <= 100 ps | 14 ps (registers), 55 ps with SRAMs | 34.9 ps flat (SS), 32.7 ps (FF) | same |
-| lookup rate, sustained | >= 0.99 a cycle | | 0.9925 | bench `workload` in sign-off |
-| commit rate, sustained | >= 0.495 a cycle | | 0.500 | same |
-| lookup latency without contention | <= 9 cycles | | 8 | same |
-| memory BIST, March C- on all 36 SRAMs | <= 25,000 cycles | | 20,488 | bench `bist` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +141.4 ps | +45.1 ps alone, +46.5 ps flat | sign-off slack; `make flat-timing` |
+| hold at SS and FF, 8 ps | >= 0 | +9.4 ps (FF) | +13.5 ps alone, +12.3 ps flat, slice copies included (FF) | same |
+| clock insertion, every flop and macro, every mode | <= 600 ps | 214 ps most (SS) | 285 to 373 ps flat (SS) | `make targets-slice`; `make flat-timing` |
+| clock skew | <= 100 ps | 14 ps at registers, 55 ps with the SRAMs (SS) | 17 ps alone, 45 ps flat spread (SS) | sign-off clocks; `make targets-slice`; `make flat-timing` |
+| lookup rate, sustained | >= 0.99 a cycle | 0.9962 | 0.9962 | bench `workload` in each level's sign-off |
+| commit rate, sustained | >= 0.495 a cycle | 0.5002 | 0.5002 | same |
+| lookup latency without contention | <= 9 cycles | 8 | 8 | same |
+| memory BIST, March C- on all 36 SRAMs | <= 25,000 cycles | 20,488 | 20,488 (RTL), 20,488 (final netlists, SS delays) | bench `bist`; `make netlist-tests` |
 | longest scan chain | <= 600 flops | 463 (12 chains) | 463 (80 chains in all) | `make scan-slice`, `make scan-top` |
-| partition utilization | 54% | 55.3% | | `make targets-slice` (54 +- 3 held) |
+| partition utilization | 54% | 55.2% | | `make targets-slice` (54 +- 3 held) |
 | top channels | <= 12 um | | 10.26 um | `make targets-top` |
-| SLVT share of cells | <= 32% | 0.3% | 3.8% | `make targets-slice`, `top-final-1` |
+| die area (goal) | <= 17,700 / 116,000 um2 | 17,498 um2 | 114,546 um2 | sign-off goals |
+| SLVT share of cells | <= 32% | 0.3% | 1.7% (0.9% with the slices) | `make targets-slice`, `make targets-top` |
 | routing layers | M1-M6 / M1-M7, supply M8-M9 | met | met | sign-off routing, `make targets-top` |
-| static IR drop | 0.5% partition, 2.5% top | 0.196% VDD, 0.181% VSS | 0.96% VDD, 0.99% VSS at the bumps | sign-off ir |
-| cells | 24,000 a slice, 16,000 top (estimates) | 20,398 at `QUEUE_DEPTH` 16 | 52,670 | synthesis |
-| DRC, LVS | clean | pass | pass | sign-off drc (40 of 198 windows), lvs (traced, no deck) |
-| coverage | 90% lines and branches | | 98.3% lines, 96.6% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off mutants (partition: design, bench and mutants alone) |
+| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.196% VDD, 0.181% VSS | 2.26% VDD, 2.48% VSS | sign-off ir |
+| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,210 | synthesis: the engine is 4 x 20,398 + 51,210 = 132,802 cells (134,262 at RTL freeze, with 52,670 at the top); `doc/plan.rst`, Size |
+| power, workload activity | | 58.2 mW | 285.6 mW, slices included | sign-off power |
+| DRC, LVS | clean | pass | pass | sign-off drc (sampled windows), lvs (metal traced, no deck) |
+| coverage | 90% lines and branches | | 98.4% lines, 96.8% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 
 Status
 ------
-
-RTL is frozen at commit d5a64ca: later RTL changes need a reason from a
-report, a review or a failing test. Both levels are routed to GDS, with
-their views (`make views`), and the sign-off command has been run on each in
-every mode (`func`, `shift`, `bist`) at SS, TT and FF.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
-| RTL, reference model, testbench | twelve runs pass on the RTL and on the final netlists; coverage 98.3% of lines, 96.6% of branches |
-| partition `lsc_index_slice` | routed and clean; the whole sign-off run passed every check but mutants, which now pass alone (29 of 30, 16 of 20) |
-| top `hadleigh_lsc` | routed and clean; sign-off passes timing, layout, DRC, LVS, gatesim, power, IR, coverage, mutants, equivalence and the RTL check; open are size and levels |
+| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed once since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e, `doc/testplan.rst`) |
+| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` |
+| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff`, with `levels` passing on the partition's run |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
-| own checks | scan shift through all 80 chains, four-state reset check, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass |
-| open design fault | a second SEAL of a just-sealed segment can be answered OK when summary writes are slow (`make bench-open-fault`, `doc/testplan.rst`) |
-| open items | `signoff/pending` lists every sign-off miss with its figure |
+| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass, each refusing its bad input |
+| tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
+| hand-off views | `make views`: GDS, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode (`doc/integration.rst`, "Hand-off views") |
+| open items | `signoff/pending` is empty |
 
-Not run this session: `make signoff` end to end from a clean checkout (its
-stages were each run, and CI rebuilds the partition through GDS from a
-clean checkout). The DRC deck runs on a sample of windows (40 of 198 on the
-partition), and LVS traces metal to the cells' pins, since ASAP7 has no LVS
-deck.
+Known limits of what was checked: the DRC deck runs on sampled windows, LVS
+traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
+timing is typical-only and their GDS cells are empty, the top's VSS drop
+leaves 0.02% of its 2.5% share, and the timed netlist simulation covers the
+SS maximum delays only (FF hold is left to timing analysis).
 
 Building and testing
 --------------------
@@ -80,7 +83,8 @@ It runs the sign-off command's function checks on the RTL and the testbench
 (lock, design, bench, coverage, mutants), the partition's flow through global
 placement with equivalence against the RTL, the early sign-off and the
 floorplan check (which must also refuse a bad floorplan), then the early
-sign-off of the top on its synthesized netlist.
+sign-off of the top on its synthesized netlist. It took 749 s on a clean
+checkout of commit 791e22f.
 
 Other targets (`make help` lists them all):
 
@@ -93,6 +97,7 @@ Other targets (`make help` lists them all):
 | `make signoff` | both levels to GDS, the sign-off command on each, the own checks and flat timing (outside CI) |
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at SS and FF |
 | `make scan-slice`, `make scan-top`, `make xcheck`, `make targets-slice`, `make targets-top` | the project's own checks of what sign-off does not measure |
+| `make netlist-tests` | BIST with SS delays, the BIST fault map, bench runs, scan and reset checks on the final netlists |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 its SIGNOFF PASS is signed off), the synthesis, layout, simulation and
