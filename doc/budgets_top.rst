@@ -93,11 +93,11 @@ Edge    Pins   Ports                                      Layer  Span
 ======  =====  =========================================  =====  ========
 west    328    lookup 163, commit 163, clk, rst_n         M4     63 um
 east    492    AXI4 master 394, copy descriptors 98       M4     94.5 um
-south   241    AXI4-Lite 114, lite_clk, lite_rst_n,       M7     182 um
-               test 125
+south   281    AXI4-Lite 114, lite_clk, lite_rst_n,       M7     182 um
+               test 165
 ======  =====  =========================================  =====  ========
 
-West and east pins are centred on the spine's mid-height (y = 263.79 um),
+West and east pins are centred on the spine's mid-height (y = 265.93 um),
 with ``clk`` exactly there and ``rst_n`` below it. The slices own M1 to M6
 in their bands, so these rows must fit the spine's 190.62 um, which they do
 with room to spare. The south row is centred on the channel's mouth

@@ -801,7 +801,8 @@ tree and is not spent on skew repair. The insertion delay of each sink falls
 between 390 and 450 ps, which keeps the global skew within 60 ps against the
 100 ps limit. The slice's port budget sets aside the whole 100 ps for skew
 between the levels, so the port paths close even at the limit. The top has
-14,770 sinks of its own, more than any partition, so its tree must be built
+14,770 sinks of its own in its first synthesis (13,318 in the final one),
+more than any partition, so its tree must be built
 to the partitions' latency and not to its own shortest.
 
 ``lite_clk`` enters at the middle of the south pin row and feeds only the
@@ -872,6 +873,10 @@ top logic and clock tree               about 37 mW     14,770 flops at the
 total                                  about 223 mW    319 mA at 0.7 V, about
                                        *(est.)*        7.3 mA a VDD bump
 =====================================  ==============  ========================
+
+The sign-off power check on the workload's activity later measured 58.2 mW
+a slice and 285.6 mW for the block (run ``make-signoff-1``), 28% above this
+estimate, mostly in the slices' SRAMs.
 
 The slice figure is the layout tool's estimate at an assumed activity, since
 the workload run, whose activity sign-off reads, does not pass yet. A slice
