@@ -51,3 +51,17 @@ mutants rose from 19 to 20 of 20 with the resets run's new case. Nothing failed.
 run: the protocol models (``make model``), the views' bad-input cases
 (``make views-bad-slice``) and the own checks' other bad-input targets,
 each of which was run while it was written.
+
+Release runs
+------------
+
+In the same checkout and build, right after ``make signoff``, we ran the
+release bars of each level (``signoff run signoff/LEVEL.toml --release``,
+with ``-j 6`` and ``-j 8`` side by side):
+
+.. code-block:: text
+
+   SIGNOFF PASS lsc_index_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hadleigh_lsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing was open. Commit 1e3d10a carries the tag ``v1.0``.

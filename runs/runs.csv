@@ -38,3 +38,4 @@ so-top-5,2026-12-21,hadleigh_lsc,signoff,0.045,0.000,0.013,0,0,114546,16dcd9e,wh
 own-checks-5,2026-12-21,both,final,,,,,,,16dcd9e,scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests on top-final-2 with the slice of so-slice-4: all pass and every bad case refused; flat SS setup +46.5 ps FF hold +12.3 ps; flat clk insertion 284.9 to 372.6 ps spread 45.4 ps at SS; netlist BIST 20488 cycles with SS delays
 so-slice-rel,2026-12-21,lsc_index_slice,release,0.141,0.000,0.009,0,0,17498.4,16dcd9e,signoff --release on the partition: SIGNOFF PASS
 make-signoff-1,2026-12-21,both,signoff,0.045,0.000,0.013,0,0,114546,1e3d10a,make signoff from a clean checkout with an empty build (2958 s on 8 threads): lsc_index_slice SIGNOFF PASS (628 s) and hadleigh_lsc SIGNOFF PASS (2003 s) with levels passing; scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests all PASS; partition setup +141.4 hold +9.4 ps; top setup +45.1 hold +13.5 ps; flat +46.5 and +12.3 ps (runs/make_signoff_1.rst)
+release-1,2026-12-21,both,release,0.045,0.000,0.013,0,0,114546,1e3d10a,signoff --release of both levels in the clean checkout and build of make-signoff-1: lsc_index_slice SIGNOFF PASS and hadleigh_lsc SIGNOFF PASS; nothing open; tagged v1.0

@@ -72,6 +72,23 @@ timing is typical-only and their GDS cells are empty, the top's VSS drop
 leaves 0.02% of its 2.5% share, and the timed netlist simulation covers the
 SS maximum delays only (FF hold is left to timing analysis).
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 1e3d10a, tagged `v1.0`. From a clean checkout of it,
+`make signoff` gave SIGNOFF PASS for both levels with every own check
+passed, and `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF
+PASS for `lsc_index_slice` (29 checks passed) and for `hadleigh_lsc` (30
+passed, `levels` included), with nothing open (`runs/make_signoff_1.rst`).
+Later commits change only documents and run records.
+
+`make views` builds the hand-off views of each level in `build/LEVEL/views`:
+the merged GDS, the LEF abstract with its supply pins, Liberty models at SS,
+TT and FF, the final netlist with and without supply ports (the scan-inserted
+netlist that the scan and BIST simulations read), SPEF, and standalone SDC
+for `func`, `shift` and `bist`. The manifest is in `doc/integration.rst`,
+"Hand-off views".
+
 Building and testing
 --------------------
 
