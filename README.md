@@ -61,7 +61,7 @@ Status
 | partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` |
 | top `hadleigh_lsc` | SIGNOFF PASS in `make signoff`, with `levels` passing on the partition's run |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
-| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass, each refusing its bad input |
+| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass; each was seen to refuse its bad input when it was written |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
 | hand-off views | `make views`: GDS, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode (`doc/integration.rst`, "Hand-off views") |
 | open items | `signoff/pending` is empty |
