@@ -100,8 +100,8 @@ It runs the sign-off command's function checks on the RTL and the testbench
 (lock, design, bench, coverage, mutants), the partition's flow through global
 placement with equivalence against the RTL, the early sign-off and the
 floorplan check (which must also refuse a bad floorplan), then the early
-sign-off of the top on its synthesized netlist. It took 749 s on a clean
-checkout of commit 791e22f.
+sign-off of the top on its synthesized netlist. It took 580 s on a clean
+checkout of commit 1b46c33.
 
 Other targets (`make help` lists them all):
 
