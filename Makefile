@@ -74,9 +74,10 @@ $(1)_FINAL_FILES := $$(wildcard flow/$(1)/final*) tools/tools.mk
 $(1)_LAYOUT   = $$(LAYOUT_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs \
 	FLOW_ROOT=$(ROOT) LEVEL_SDC=$$($(1)_SDC)
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) dplace-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2)
+.PHONY: synth-$(2) floorplan-$(2) spares-$(2) place-$(2) dplace-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2)
 synth-$(2): $$($(1)_DIR)/1_synth.odb
 floorplan-$(2): $$($(1)_DIR)/2_floorplan.odb
+spares-$(2): $$($(1)_DIR)/2_spares.odb
 place-$(2): $$($(1)_DIR)/3_place_gp.def
 dplace-$(2): $$($(1)_DIR)/3_place_dp.def
 cts-$(2): $$($(1)_DIR)/4_cts.def
@@ -110,8 +111,16 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.odb
 	$$(call layout,$(1),do-floorplan,2_floorplan)
 	@cp $$($(1)_RESULTS)/2_floorplan.odb $$@
 
+# SPARE CELLS: groups fixed on the rows before the logic is placed
+$$($(1)_DIR)/2_spares.odb: $$($(1)_DIR)/2_floorplan.odb
+	$$(call layout,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/spares.tcl SPARE_SETTINGS=$(ROOT)/flow/$(1)/spares.tcl \
+		SPARE_DB_IN=$$< SPARE_DB_OUT=$$@.new,2_spares)
+	@grep '^SPARE' $$($(1)_DIR)/logs/2_spares.log
+	@mv -f $$@.new $$@
+
 # GLOBAL PLACEMENT: cells, scan chains, pins, port buffers and design repair
-$$($(1)_DIR)/3_place_gp.odb: $$($(1)_DIR)/2_floorplan.odb
+$$($(1)_DIR)/3_place_gp.odb: $$($(1)_DIR)/2_spares.odb
+	@cp $$< $$($(1)_RESULTS)/2_floorplan.odb
 	$$(call layout,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized,3_place_gp)
 	@cp $$($(1)_RESULTS)/3_4_place_resized.odb $$@
 

@@ -166,14 +166,19 @@ dict for {in_bit chain} $chains {
   }
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 lappend notes "$width chains at the ports, $own_chains of them the level's own ($count_name = $planned)"
 lappend notes "$own_flops of $scan_flops scan flops on chains; the longest chain is $longest_name with $longest flops\
   (limit 600, planned 500)"
+lappend notes "$spare_flops spare flops off the chains"
 if {$own_chains != $planned} {
   lappend faults "$own_chains own chains, not $count_name = $planned"
 }

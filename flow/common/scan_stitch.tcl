@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  # Spare flops hold no state and stay off the chains.
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y [string match SDFL* [[$inst getMaster] getName]]]
 }

@@ -1,3 +1,8 @@
+# SPARE FLOPS
+foreach inst $::spare_flops {
+  $inst setDoNotTouch 1
+}
+
 # LITE CLOCK BALANCE
 # The tree builder balances each clock alone, and the CSR block's small
 # lite_clk tree comes out about 150 ps ahead of the core tree. Buffers go in

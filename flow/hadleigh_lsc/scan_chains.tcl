@@ -48,6 +48,8 @@ if {$chains == 0 || $chains != [llength $outputs]} {
 set domains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  # Spare flops hold no state and stay off the chains.
+  if {[string match spare_* [$inst getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   set clock ""
   if {$clock_net ne "NULL"} {

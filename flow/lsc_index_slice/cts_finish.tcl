@@ -1,3 +1,8 @@
+# SPARE FLOPS
+foreach inst $::spare_flops {
+  $inst setDoNotTouch 1
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a copy of the leaf buffer nearest to its clock pin, driven
 # from the same branch, so that it is clocked with the flops of that leaf and

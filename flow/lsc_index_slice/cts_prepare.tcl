@@ -19,3 +19,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 941 "[expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins taken off the clock net for the tree."
+
+# SPARE FLOPS
+# The tree builder moves the spare flops' clock pins to its leaf nets, which
+# dont_touch forbids. It is cleared for them here and set again once the
+# tree is built.
+set ::spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops $inst
+  }
+}
+utl::info FLW 944 "[llength $::spare_flops] spare flops opened to the tree builder."
