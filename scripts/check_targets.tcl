@@ -247,5 +247,113 @@ if {"layers" in $items} {
   }
 }
 
+# SPARE CELLS
+# Every group whole and free: its cells fixed and kept from repair, every
+# input on the group's tie net but the flops' clocks, every output open.
+# Every other placed cell lies within the reach of a group's centre, as
+# wire runs (x plus y). SPARE_SETTINGS gives the reach.
+if {"spares" in $items} {
+  source $::env(SPARE_SETTINGS)
+  set kinds {ao0 aoi0 buf0 buf1 flop0 flop1 inv0 inv1 nand0 nand1 nor0 nor1 oai0 tie0 xor0}
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_g([0-9]+)_([a-z]+[0-9])$} [$inst getName] -> group kind]} continue
+    dict lappend members $group $kind $inst
+  }
+  set centres {}
+  set spare_cells 0
+  set spare_area 0.0
+  dict for {group list} $members {
+    set found [lsort [dict keys $list]]
+    if {$found ne $kinds} {
+      lappend faults "spare group $group holds [join $found {, }]"
+      continue
+    }
+    set tie_net [[[dict get $list tie0] findITerm L] getNet]
+    set x_min ""
+    foreach {kind inst} $list {
+      incr spare_cells
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend faults "spare [$inst getName] is not fixed and kept from repair"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$kind eq "tie0"} continue
+        if {$pin eq "CLK"} {
+          if {$net eq "NULL" || $net eq $tie_net} {
+            lappend faults "spare [$inst getName] has no clock"
+          }
+        } elseif {[$iterm isInputSignal] && $net ne $tie_net} {
+          lappend faults "spare [$inst getName] pin $pin is not on its tie net"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          lappend faults "spare [$inst getName] pin $pin drives [$net getName]"
+        }
+      }
+      set box [$inst getBBox]
+      if {$x_min eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+      }
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    lappend centres [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+  }
+
+  # Groups in bins a reach wide, so that a cell looks only at its own bin
+  # and the eight around it.
+  set reach [expr {round($spare_reach * $dbu)}]
+  set bins {}
+  foreach centre $centres {
+    lassign $centre x y
+    dict lappend bins [list [expr {$x / $reach}] [expr {$y / $reach}]] $centre
+  }
+  set farthest 0
+  set outside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$x / $reach + $dx}] [expr {$y / $reach + $dy}]]
+        if {![dict exists $bins $key]} continue
+        foreach centre [dict get $bins $key] {
+          set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+      incr outside
+      if {$outside <= 10} {
+        lappend faults [format "cell %s at (%.1f, %.1f) has no spare group within %.1f um" \
+          [$inst getName] [um $x] [um $y] $spare_reach]
+      }
+      continue
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  lappend notes [format "spares: %d groups, %d cells, %.1f um2; farthest cell %.2f um from a group's centre (reach %.1f)" \
+    [llength $centres] $spare_cells $spare_area [um $farthest] $spare_reach]
+  if {$outside} {
+    lappend faults "$outside cells have no spare group within $spare_reach um"
+  }
+  if {![llength $centres]} {
+    lappend faults "no spare groups"
+  }
+}
+
 # VERDICT
 verdict "TARGETS CHECK" $notes $faults

@@ -187,10 +187,10 @@ SLICE_PLACED_DB = $(lsc_index_slice_DIR)/3_place_dp.odb
 SLICE_CHECK_DEF = LEFS='$(KIT_LEFS)' DEF=$(TARGETS_SLICE)/3_place_dp.def CONFIG=$(lsc_index_slice_CONFIG) \
 	PACKAGE=rtl/lsc_pkg.sv openroad -no_init -exit scripts/check_floorplan.tcl 2>&1
 
-.PHONY: targets-slice-floorplan targets-slice-cells targets-slice-layers targets-slice-clock
+.PHONY: targets-slice-floorplan targets-slice-cells targets-slice-layers targets-slice-clock targets-slice-spares
 targets-slice:
 	@$(call need_db,$(SLICE_DB),placed slice)
-	@$(call targets_check,$(addprefix targets-slice-,floorplan cells layers clock))
+	@$(call targets_check,$(addprefix targets-slice-,floorplan cells layers clock spares))
 
 # 54% +- 3 points, held by the floorplan check.
 targets-slice-floorplan:
@@ -210,12 +210,15 @@ targets-slice-layers:
 targets-slice-clock:
 	$(call clock_items,lsc_index_slice,$(SLICE_CLOCK_DB),$(TARGETS_SLICE))
 
+targets-slice-spares:
+	$(call target_items,$(SLICE_LAYERS_DB),spares,$(TARGETS_SLICE),SPARE_SETTINGS=$(ROOT)/flow/lsc_index_slice/spares.tcl CASE=$(TARGETS_CASE))
+
 # The top's SLVT share and clock latency also count the slices' cells and
 # registers, from the slice's own latest database.
-.PHONY: targets-top-cells targets-top-outline targets-top-layers targets-top-clock
+.PHONY: targets-top-cells targets-top-outline targets-top-layers targets-top-clock targets-top-spares
 targets-top:
 	@$(call need_db,$(TOP_DB),placed top)
-	@$(call targets_check,targets-slice-cells targets-slice-clock $(addprefix targets-top-,cells outline layers clock))
+	@$(call targets_check,targets-slice-cells targets-slice-clock $(addprefix targets-top-,cells outline layers clock spares))
 
 targets-top-cells:
 	$(call target_items,$(TOP_DB),slvt,$(TARGETS_TOP),BLOCK_CELLS=$(TARGETS_SLICE)/cells.txt)
@@ -226,13 +229,17 @@ targets-top-outline:
 targets-top-layers:
 	$(call target_items,$(TOP_LAYERS_DB),layers,$(TARGETS_TOP),MAX_SIGNAL_LAYER=M7 MAX_SUPPLY_LAYER=M9 SUPPLY_LAYERS='M8 M9')
 
+targets-top-spares:
+	$(call target_items,$(TOP_LAYERS_DB),spares,$(TARGETS_TOP),SPARE_SETTINGS=$(ROOT)/flow/hadleigh_lsc/spares.tcl)
+
 targets-top-clock:
 	$(call clock_items,hadleigh_lsc,$(TOP_CLOCK_DB),$(TARGETS_TOP),\
 		$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib,\
 		$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_fast.lib,lsc_index_slice $(TARGETS_SLICE))
 
 # The SLVT case must fail the slice's cell count, the detailed placement
-# the clock tree item, and the outline case the top's pins and channels.
+# the clock tree item, three spare groups taken out the spare item, and the
+# outline case the top's pins and channels.
 targets-bad-slice:
 	@$(call need_db,$(SLICE_DB),placed slice)
 	! $(MAKE) --no-print-directory targets-slice-cells THREADS=$(CHECK_THREADS) TARGETS_CASE=$(ROOT)/tests/cases/targets_slvt_slice.tcl \
@@ -241,6 +248,9 @@ targets-bad-slice:
 	! $(MAKE) --no-print-directory targets-slice-clock THREADS=$(CHECK_THREADS) SLICE_CLOCK_DB=$(SLICE_PLACED_DB) \
 	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
 	@grep -q 'N/A: no clock tree' $(CHECKS)/targets/bad_slice/clock_func_SS.log
+	! $(MAKE) --no-print-directory targets-slice-spares THREADS=$(CHECK_THREADS) TARGETS_CASE=$(ROOT)/tests/cases/targets_spares_slice.tcl \
+	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
+	@grep -q '^FAULT: [0-9]* cells have no spare group' $(CHECKS)/targets/bad_slice/spares.log
 
 targets-bad-top:
 	@$(call need_db,$(TOP_DB),placed top)
