@@ -71,6 +71,7 @@ $(1)_CTS_FILES   := $$(wildcard flow/$(1)/cts* flow/$(1)/stage_report.tcl) tools
 $(1)_ROUTE_FILES := $$(wildcard flow/$(1)/route* flow/$(1)/stage_report.tcl) tools/tools.mk
 $(1)_ECO_FILES   := $$(wildcard flow/$(1)/eco*) flow/common/eco.tcl tools/tools.mk
 $(1)_FINAL_FILES := $$(wildcard flow/$(1)/final*) tools/tools.mk
+$(1)_FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 $(1)_LAYOUT   = $$(LAYOUT_MAKE) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs \
 	FLOW_ROOT=$(ROOT) LEVEL_SDC=$$($(1)_SDC)
 
@@ -149,7 +150,7 @@ $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call stamp,$(1) eco $$(THREADS),$$< $$($(1)_DIR)/5_route.sdc $$($(1)_ECO_FILES))
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE
-	$$(call stamp,$(1) final $$(THREADS),$$< $$($(1)_FINAL_FILES))
+	$$(call stamp,$(1) final $$(THREADS) $$($(1)_FINAL_STEPS),$$< $$($(1)_FINAL_FILES))
 
 # CLOCK TREE: tree, SRAM clock pins, setup and hold repair at both corners
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
@@ -194,7 +195,7 @@ $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	@cp $$($(1)_DIR)/5_eco.odb $$($(1)_RESULTS)/5_route.odb
 	@cp $$($(1)_DIR)/5_route.sdc $$($(1)_RESULTS)/5_route.sdc
-	$$(call layout,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final)
+	$$(call layout,$(1),$$($(1)_FINAL_STEPS),6_final)
 	@cp $$($(1)_RESULTS)/6_final.odb $$@
 	@for kind in def v sdc spef gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_DIR)/6_final.$$$$kind; done
 
@@ -332,6 +333,7 @@ help:
 	@echo "views-slice       the slice's hand-off views"
 	@echo "views-top         the top's hand-off views"
 	@echo "views-bad-slice   the views' checks on bad inputs, which they must refuse"
+	@echo "views-bad-gds     the GDS check on bad merges, which it must refuse"
 	@echo "picture-routed-slice  picture of the routed slice"
 	@echo "timing-slice      slow-corner timing of the placed slice by mode"
 	@echo "picture-slice     picture of the placed slice"

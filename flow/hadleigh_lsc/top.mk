@@ -66,6 +66,15 @@ hadleigh_lsc_SCRIPTS += $(TOP_VIEW_FILES)
 hadleigh_lsc_LAYOUT += SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_LEF=$(TOP_SLICE_LEF)
 picture-top: private KIT_LEFS += $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
+# GDS
+# The final stage streams the top with the slice left empty and then merges
+# in the slice's own GDS (final.mk), so it waits for that GDS and reruns when
+# it or the merge changes.
+TOP_SLICE_GDS = $(TOP_SLICE_VIEWS)/lsc_index_slice.gds
+hadleigh_lsc_FINAL_STEPS += do-gds-slice
+hadleigh_lsc_FINAL_FILES += $(TOP_SLICE_GDS) scripts/gds_merge.py
+$(hadleigh_lsc_DIR)/6_final.stamp: $(TOP_SLICE_GDS)
+
 # BUMPS
 # Sign-off feeds the grid at the M9 straps under each bump, so the list of
 # feed points follows the floorplan and is written from it.
