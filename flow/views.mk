@@ -26,6 +26,10 @@ lsc_index_slice_view_libs = $(call kit_libs,$(VIEW_KIT_$(1))) $(MACRO_LIBS)
 hadleigh_lsc_view_libs = $(call kit_libs,$(VIEW_KIT_$(1))) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
 	$(call hadleigh_lsc_view_inputs,$(1))
 
+# The kit's GDS, against whose cells the GDS check counts repeated shapes.
+VIEW_KIT_GDS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE   ?= python3
+
 # $(call view_note,SHORT,SOURCES) and $(call view_header,FILE,OPEN,NOTE,CLOSE):
 # every written view says in its first line which target wrote it.
 view_note   = Written by make views-$(1) from $(patsubst $(ROOT)/%,%,$(2))
@@ -53,7 +57,7 @@ $(1)_VIEW_CHECKS := $$(foreach corner,$(VIEW_CORNERS),\
 	$$($(1)_VIEWS)/check/own_$$(corner).tsv $$($(1)_VIEWS)/check/model_$$(corner).tsv)
 $(1)_HANDOFF     := $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEW_MODELS) \
 	$$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v $$($(1)_VIEWS)/$(1).spef $$($(1)_VIEW_SDCS) \
-	$$($(1)_VIEWS)/$(1).budgets.txt $$($(1)_VIEWS)/$(1).models.txt
+	$$($(1)_VIEWS)/$(1).budgets.txt $$($(1)_VIEWS)/$(1).models.txt $$($(1)_VIEWS)/$(1).cells.txt
 
 .PHONY: views-$(2)
 views-$(2): $$($(1)_HANDOFF)
@@ -67,6 +71,16 @@ $$($(1)_VIEWS)/gds.stamp: $(BUILD)/$(1)/6_final.gds FORCE
 
 $$($(1)_VIEWS)/$(1).gds: $$($(1)_VIEWS)/gds.stamp
 	cp $(BUILD)/$(1)/6_final.gds $$@
+
+# Every cell must be defined once, and no cell may draw a shape more often
+# than the kit's own cell of that name does.
+$$($(1)_VIEWS)/check/cells.stamp: $$($(1)_VIEWS)/$(1).gds FORCE
+	$$(call stamp,cells $(VIEW_KIT_GDS),$$< scripts/gds_duplicates.py)
+
+$$($(1)_VIEWS)/$(1).cells.txt: $$($(1)_VIEWS)/check/cells.stamp
+	@rm -f $$@
+	$(PYTHON_EXE) scripts/gds_duplicates.py $(addprefix --kit ,$(VIEW_KIT_GDS)) --report $$@ $$($(1)_VIEWS)/$(1).gds
+	$$(call view_header,$$@,#,$$(call view_note,$(2),$$($(1)_VIEWS)/$(1).gds),)
 
 # PARASITICS
 # The kit has one set of extraction rules, so one file serves every corner.
@@ -177,6 +191,23 @@ views-bad-slice: $(SLICE_VIEWS)/check/own_fast.tsv
 	! python3 scripts/views_sdc.py tests/cases/views_sdc_helper.sdc $(SLICE_VIEWS_BAD)/helper.sdc case \
 		> $(SLICE_VIEWS_BAD)/sdc.log
 	grep -E '^VIEWS FAULT' $(SLICE_VIEWS_BAD)/sdc.log
+
+# The GDS check must refuse the slice's GDS merged over the kit's cells as
+# the flow merged it before, and a stream that defines the kit's names twice.
+GDS_BAD := $(SLICE_VIEWS)/bad
+
+.PHONY: views-bad-gds
+views-bad-gds: $(SLICE_VIEWS)/lsc_index_slice.gds
+	@mkdir -p $(GDS_BAD)
+	$(PYTHON_EXE) tests/cases/gds_old_merge.py $(addprefix --kit ,$(VIEW_KIT_GDS)) --partition $< \
+		--merged $(GDS_BAD)/old_merge.gds --joined $(GDS_BAD)/joined.gds
+	! $(PYTHON_EXE) scripts/gds_duplicates.py $(addprefix --kit ,$(VIEW_KIT_GDS)) $(GDS_BAD)/old_merge.gds \
+		> $(GDS_BAD)/old_merge.log
+	grep -E '^GDS DUPLICATES FAILED: .* [1-9][0-9]* repeated shapes' $(GDS_BAD)/old_merge.log
+	! $(PYTHON_EXE) scripts/gds_duplicates.py $(addprefix --kit ,$(VIEW_KIT_GDS)) $(GDS_BAD)/joined.gds \
+		> $(GDS_BAD)/joined.log
+	grep -E '^GDS DUPLICATES FAILED: .* [1-9][0-9]* defined more than once' $(GDS_BAD)/joined.log
+	rm -f $(GDS_BAD)/old_merge.gds $(GDS_BAD)/joined.gds
 
 # TOP VIEWS
 $(eval $(call view_rules,hadleigh_lsc,top))
