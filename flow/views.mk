@@ -57,7 +57,8 @@ $(1)_VIEW_CHECKS := $$(foreach corner,$(VIEW_CORNERS),\
 	$$($(1)_VIEWS)/check/own_$$(corner).tsv $$($(1)_VIEWS)/check/model_$$(corner).tsv)
 $(1)_HANDOFF     := $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEW_MODELS) \
 	$$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v $$($(1)_VIEWS)/$(1).spef $$($(1)_VIEW_SDCS) \
-	$$($(1)_VIEWS)/$(1).budgets.txt $$($(1)_VIEWS)/$(1).models.txt $$($(1)_VIEWS)/$(1).cells.txt
+	$$($(1)_VIEWS)/$(1).budgets.txt $$($(1)_VIEWS)/$(1).models.txt $$($(1)_VIEWS)/$(1).cells.txt \
+	$$($(1)_VIEWS)/$(1).spares.txt
 
 .PHONY: views-$(2)
 views-$(2): $$($(1)_HANDOFF)
@@ -81,6 +82,15 @@ $$($(1)_VIEWS)/$(1).cells.txt: $$($(1)_VIEWS)/check/cells.stamp
 	@rm -f $$@
 	$(PYTHON_EXE) scripts/gds_duplicates.py $(addprefix --kit ,$(VIEW_KIT_GDS)) --report $$@ $$($(1)_VIEWS)/$(1).gds
 	$$(call view_header,$$@,#,$$(call view_note,$(2),$$($(1)_VIEWS)/$(1).gds),)
+
+# SPARE CELLS: every spare with its place and whether a fix has used it
+$$($(1)_VIEWS)/spares.stamp: $$($(1)_VIEW_DB) FORCE
+	$$(call stamp,spares,$$< scripts/views_spares.tcl tools/tools.mk)
+
+$$($(1)_VIEWS)/$(1).spares.txt: $$($(1)_VIEWS)/spares.stamp
+	$$(call view_session,$$(@D)/logs/spares.log,VIEW_DB=$$($(1)_VIEW_DB) VIEW_OUT=$$@,views_spares.tcl)
+	@grep '^VIEWS' $$(@D)/logs/spares.log
+	$$(call view_header,$$@,#,$$(call view_note,$(2),$$($(1)_VIEW_DB)),)
 
 # PARASITICS
 # The kit has one set of extraction rules, so one file serves every corner.
