@@ -56,6 +56,34 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# PORT LANDING ROWS
+# Where pins on the die's south edge send their wires over a partition, the
+# wires land on the first rows above it and their port buffers stand there.
+# Groups keep out of those rows, spare_landing_depth deep across the pins'
+# span, so that each buffer can stand over its own pin.
+if {[info exists spare_landing_depth]} {
+  set die [$block getDieArea]
+  set pin_x {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] == [$die yMin]} {
+          lappend pin_x [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  set low [tcl::mathfunc::min {*}$pin_x]
+  set high [tcl::mathfunc::max {*}$pin_x]
+  foreach row $rows {
+    lassign $row y x_min x_max
+    if {$x_max > $low && $x_min < $high} break
+  }
+  set landing [odb::Rect]
+  $landing init $low $y $high [expr {$y + round($spare_landing_depth * $dbu)}]
+  lappend obstacles $landing
+}
+
 # Occupied spans of each row piece, kept sorted by x.
 proc add_span {spans low high} {
   lappend spans [list $low $high]

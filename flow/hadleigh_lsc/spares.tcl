@@ -5,3 +5,7 @@
 set spare_reach 12.0
 set spare_shift 2.0
 set spare_clock clk
+
+# The AXI4-Lite and test pins' buffers fill the spine's first rows over the
+# south slices.
+set spare_landing_depth 4.0
