@@ -640,6 +640,7 @@ SPEF                   ``lsc_index_slice.spef``         ``hadleigh_lsc.spef``
 SDC, one a mode        ``lsc_index_slice.MODE.sdc``     ``hadleigh_lsc.MODE.sdc``
 port budgets by mode   ``lsc_index_slice.budgets.txt``  ``hadleigh_lsc.budgets.txt``
 model check            ``lsc_index_slice.models.txt``   ``hadleigh_lsc.models.txt``
+GDS cell check         ``lsc_index_slice.cells.txt``    ``hadleigh_lsc.cells.txt``
 =====================  ===============================  ============================
 
 CORNER is ``slow``, ``typical`` or ``fast`` (the kit's SS, TT and FF), and
@@ -654,6 +655,14 @@ Layout
 The GDS is the flow's merged stream, the same file that sign-off reads. It
 holds the kit's cells and, at the top, the partition's own GDS. The SRAM
 cells stand empty, because the kit ships no layout for its fakeram macros.
+
+The top's GDS defines each cell once. The flow streams the top with
+``lsc_index_slice`` left empty, and the final stage merges in the
+partition's GDS, mapping each of its copies of a kit cell onto the kit's
+definition after checking that both hold the same shapes. The cell check
+fails on a name defined twice in the stream or a shape repeated within a
+cell beyond the kit's own cell.
+
 The abstract closes every layer that the level uses over its whole outline
 and carries these pins:
 
