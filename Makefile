@@ -64,7 +64,8 @@ $(1)_SDC     := $(ROOT)/constraints/$(1)/flow.sdc
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_REPORTS := $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 $(1)_SOURCES := $$(call level_files,$(1),$(2))
-$(1)_LATE    := $$(wildcard flow/$(1)/cts* flow/$(1)/route* flow/$(1)/eco* flow/common/eco* flow/$(1)/final* flow/$(1)/views* \
+$(1)_LATE    := $$(wildcard flow/$(1)/cts* flow/$(1)/route* flow/$(1)/eco* flow/common/eco* flow/common/metal_eco* flow/$(1)/metal_eco* \
+	flow/$(1)/final* flow/$(1)/views* \
 	flow/$(1)/stage_report.tcl constraints/$(1)/views.sdc)
 $(1)_SCRIPTS := $$(filter-out $$($(1)_LATE),$$(wildcard flow/$(1)/* flow/common/* constraints/$(1)/*)) tools/tools.mk
 $(1)_CTS_FILES   := $$(wildcard flow/$(1)/cts* flow/$(1)/stage_report.tcl) tools/tools.mk
@@ -248,6 +249,7 @@ check-floorplan-bad-slice: $(lsc_index_slice_DIR)/3_place_gp.def
 	! CASE=tests/cases/floorplan_unmirrored_macro.tcl $(SLICE_CHECK) | grep -E '^(FAULT|FLOORPLAN|Error)'
 
 include flow/views.mk
+include flow/metal_eco.mk
 
 # PICTURES
 .PHONY: picture-routed-slice
