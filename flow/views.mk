@@ -113,14 +113,25 @@ $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).pg.v &: $$($(1
 	$$(call view_header,$$(@D)/$(1).pg.v,//,$$(call view_note,$(2),$$($(1)_VIEW_DB)),)
 
 # TIMING MODELS, one session a corner
+# The model as written, then its input setup arcs raised wherever the
+# level's own timing reads them worse (views_margin.py), then the check.
 $$($(1)_VIEWS)/model_%.stamp: $$($(1)_VIEW_DB) $$(call $(1)_view_inputs,%) FORCE
 	$$(call stamp,model $$* $$(call $(1)_view_libs,$$*),$$< $$($(1)_VIEW_SPEF) $$($(1)_VIEW_SDC) \
-		$$(call $(1)_view_inputs,$$*) scripts/views_model.tcl tools/tools.mk)
+		$$(call $(1)_view_inputs,$$*) scripts/views_model.tcl scripts/views_ports.tcl scripts/views_margin.py \
+		tools/tools.mk)
 
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEWS)/model_%.stamp
 	$$(call view_session,$$(@D)/logs/model_$$*.log,VIEW_CORNER=$$* VIEW_DB=$$($(1)_VIEW_DB) \
 		VIEW_SPEF=$$($(1)_VIEW_SPEF) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_LIBS='$$(call $(1)_view_libs,$$*)' \
-		VIEW_OUT=$$@,views_model.tcl)
+		VIEW_OUT=$$(@D)/raw/$(1)_$$*.lib,views_model.tcl)
+	$$(call view_session,$$(@D)/raw/own_$$*.log,PORTS_SIDE=own PORTS_LEVEL=$(1) \
+		PORTS_LIBS='$$(call $(1)_view_libs,$$*)' PORTS_DB=$$($(1)_VIEW_DB) PORTS_SPEF=$$($(1)_VIEW_SPEF) \
+		PORTS_SDC=$$($(1)_VIEW_SDC) PORTS_WRAPPER=$$(@D)/raw/wrapper_$$*.v PORTS_OUT=$$(@D)/raw/own_$$*.tsv,views_ports.tcl)
+	$$(call view_session,$$(@D)/raw/model_$$*.log,PORTS_SIDE=model PORTS_LEVEL=$(1) \
+		PORTS_LIBS=$$(@D)/raw/$(1)_$$*.lib PORTS_SDC=$$($(1)_VIEW_SDC) \
+		PORTS_WRAPPER=$$(@D)/raw/wrapper_$$*.v PORTS_OUT=$$(@D)/raw/model_$$*.tsv,views_ports.tcl)
+	python3 scripts/views_margin.py --level $(1) --corner $$* --own $$(@D)/raw/own_$$*.tsv \
+		--model $$(@D)/raw/model_$$*.tsv --log $$(@D)/raw/margin_$$*.txt $$(@D)/raw/$(1)_$$*.lib $$@
 	$$(call view_header,$$@,/*,$$(call view_note,$(2),$$($(1)_VIEW_DB) at $$*),*/)
 
 # SDC BY MODE
