@@ -615,6 +615,45 @@ partition  rails on M1 and M2, M5 straps every 2.7 um and M6 straps every
            5.4 um, with the M6 straps as its supply pins
 =========  ==================================================================
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes by metal alone. They are placed in
+groups of fifteen LVT cells: two INVx2, two NAND2x1, two NOR2x1, one each of
+AOI22x1, OAI22x1, AO22x1 and XOR2x1, two BUFx4, two SDFHx1 scan flops and
+one TIELOx1. The groups stand on a lattice over every row, so that each
+placed cell has a group's centre within 12 um of wire ("Hadleigh-LSC design
+plan", Spare cells).
+
+=========  ======  ======  ===================================================
+Level      Groups  Cells   Places
+=========  ======  ======  ===================================================
+partition  74      1,110   over the rows between the SRAM columns, in every
+                           one of the four instances (296 groups in all)
+top        244     3,660   over the spine's rows; none in the channels, which
+                           hold no rows, and none on the spine's first 4 um
+                           above the south pins
+=========  ======  ======  ===================================================
+
+``LEVEL.spares.txt`` in the hand-off views lists every spare with its group,
+master, place and orientation, and whether a fix has used it. The chip
+should treat the spares as follows:
+
+* Keep them. They drive nothing and every input is tied low by the group's
+  tie cell, so a chip-level optimisation or a netlist cleanup may see them
+  as dead logic. They are marked dont_touch in both levels' databases.
+* Their clock pins load the core clock tree at both levels (148 flops in
+  each partition, 488 at the top), and the port budgets and insertion
+  figures above include them. They hold no state and are on no scan chain,
+  so scan and BIST patterns ignore them.
+* A metal fix inside the partition changes the partition's master and so
+  all four instances alike. A fix that differs between instances must use
+  the top's spares.
+* A fix may change V1 and the metals above it. The layers below V1 (the
+  devices, the local interconnects, V0 and M1) must stay as released, and
+  the ECO stage proves that by an XOR of the GDS ("Hadleigh-LSC design
+  plan", Metal-only ECO).
+
 Hand-off views
 --------------
 
@@ -641,6 +680,7 @@ SDC, one a mode        ``lsc_index_slice.MODE.sdc``     ``hadleigh_lsc.MODE.sdc`
 port budgets by mode   ``lsc_index_slice.budgets.txt``  ``hadleigh_lsc.budgets.txt``
 model check            ``lsc_index_slice.models.txt``   ``hadleigh_lsc.models.txt``
 GDS cell check         ``lsc_index_slice.cells.txt``    ``hadleigh_lsc.cells.txt``
+spare cells            ``lsc_index_slice.spares.txt``   ``hadleigh_lsc.spares.txt``
 =====================  ===============================  ============================
 
 CORNER is ``slow``, ``typical`` or ``fast`` (the kit's SS, TT and FF), and
@@ -724,6 +764,16 @@ corner's Liberty loaded (the top with the partition's model of the same
 corner), from the level's database and SPEF. Its SDC holds the port budgets'
 clocks at their functional periods (``clk`` in the partition, ``clk`` and
 ``lite_clk`` at the top) and the 6 fF output load, with no driving cell.
+
+The model writer takes each register's setup time at the slew that the
+register's other paths give its D pin. Where an input's own path reaches the
+register with a slower slew, that input's setup arc comes out short of the
+level's own timing. After writing a model we therefore time the level and
+the model once more, as in the check below, and raise every input's setup
+arcs, all table points alike, by what the level's own timing reads worse,
+wherever that is more than the tables' rounding of 0.01 ps. The folder
+``raw`` beside the views keeps the model as written and, in
+``margin_CORNER.txt``, each arc raised and by how much.
 
 We check every model against its level's own timing. At each corner one
 session times the level on its database with its SPEF and another times the

@@ -980,6 +980,118 @@ bist_done after bist_enable rises           about 20,490  limit 25,000, so
                                                           margin
 ==========================================  ============  =====================
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a functional fix found
+after tape-out can go in by changing metal and vias alone. The groups are
+placed and fixed by their own layout stage (``2_spares``, after the floorplan
+and before global placement), so the synthesized netlists and their cell
+counts do not change. The stage (``flow/common/spares.tcl``) finds the rows,
+the placed macros and taps and the hard blockages by query, and reads the
+reach and the clock from each level's ``spares.tcl``.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds the cells that late fixes in a block like this one most often
+need. They are LVT cells, the threshold of the design's registers and clock
+buffers, because a spare's threshold cannot be changed by metal.
+
+==============  =====  ==========  ============================================
+Cell            Count  Width (um)  Use
+==============  =====  ==========  ============================================
+INVx2           2      0.216       inversion, a mux select
+NAND2x1         2      0.324       gating, with the inverters any AND or OR
+NOR2x1          2      0.324       gating, a qualifier on a valid or a status
+AOI22x1         1      0.540       two-term select or merge, inverted
+OAI22x1         1      0.540       two-term qualify, inverted
+AO22x1          1      0.486       a 2:1 mux with one inverter (the kit has no
+                                   mux cell)
+XOR2x1          1      0.648       parity and compare fixes
+BUFx4           2      0.378       a repeater for a longer fix, a hold delay
+SDFHx1          2      1.350       a register bit, the scan flop of the
+                                   design's registers
+TIELOx1         1      0.162       holds every input of the group low
+==============  =====  ==========  ============================================
+
+The fifteen cells stand in two abutting rows, 3.29 um and 4.27 um long
+(2.04 um2), so every cell of a group lies within 2 um of the group's centre.
+
+* Every input, the flops' D, SI and SE included, is tied to the group's own
+  TIELOx1, and every output is left open. One tie cell serves the group's 32
+  inputs over about 5 um of wire, and a fix that uses a cell lifts only that
+  cell's inputs off the tie net.
+* The spare flops' clock pins are on the core clock tree (``clk`` at each
+  level). A used flop then needs no clock route and is already balanced with
+  the registers around it, whereas a flop off the tree would need a clock
+  wire from the nearest leaf whose delay the fix would have to balance by
+  hand against the 100 ps skew limit. The cost is one clock pin a flop on
+  the tree (148 in each slice, 488 at the top) and their clock power, given
+  under Power with the measured figure.
+* The spare flops are on no scan chain. A spare holds no state that a test
+  needs, and its D is a constant, so a chain through it would lengthen shift
+  without covering logic. A fix that uses a spare flop as a register bit
+  joins it to a chain with the same metal change (SI from its neighbour on
+  a chain, SE to ``scan_enable``).
+* Every spare instance and tie net is marked dont_touch in the database, so
+  repair, resizing, buffer removal, the timing ECO stage and later stages
+  leave them alone. The clock tree step clears the mark on the flops while
+  it moves their clock pins to its leaf nets, and sets it again after the
+  tree. Scripts find the spares by the name prefix ``spare_g<N>_``, followed
+  by the kind and copy (``spare_g12_nand1``), and the tie net
+  ``spare_g<N>_tie``.
+
+Reach and spacing
+~~~~~~~~~~~~~~~~~
+
+A fix joins a path at some cell and adds the spare's own delay and the
+wire to the spare and back. The reach is set so that a fix still meets on a
+path that keeps the smallest setup margin of the design, the top's 45 ps at
+release 1.0.
+
+==========================================  ==========  =======================
+Item                                        Value       Arithmetic
+==========================================  ==========  =======================
+spare's own delay, NAND2x1 at SS, 20 ps     28 ps       kit Liberty, 3 fF load
+slew
+signal wire capacitance                     0.17 fF/um  platform wire estimate
+an x1 driver at SS                          5.1 ps/fF   kit Liberty, NAND2x1
+wire of one leg of the detour               2.4 fF      14 um x 0.17
+delay added by the detour at the driver     12 ps       2.4 fF x 5.1
+added to the path                           40 ps       28 + 12, below 45
+reach, cell to the farthest spare           14 um
+reach, cell to a group's centre             12 um       14 less 2
+allowance for a centre off its point        2 um        site grid, taps, other
+                                                        groups
+lattice pitch                               10 um       12 less 2
+==========================================  ==========  =======================
+
+Distances are wire runs (x plus y). The groups stand on a lattice of points
+10 um apart in y and 20 um in x, every other line shifted by 10 um, so the
+diamonds of 10 um around the points tile the rows with one group to 200 um2.
+Each point takes the nearest free slot (two abutting row pieces with the
+group's width free); points off the rows take a group only where a slot lies
+within a pitch, as along macros and at the edges of the spine. A last pass
+adds a group wherever a row point is still out of reach. At the top the
+rows are in the spine only; the channels between the slices are 10.3 um
+wide and hold no rows, so no group stands there.
+
+==============================  ==============  ==============
+Figure                          Slice           Top
+==============================  ==============  ==============
+groups                          74              244
+cells                           1,110           3,660
+area                            151.0 um2       498.1 um2
+farthest cell from a centre     11.07 um        see runs/
+==============================  ==============  ==============
+
+The outlines stay as at release 1.0. The slice's utilization with the
+spares counted is 56.1% at placement, against the 54% target (55.2% at
+release 1.0), and the top's channels stay at 10.26 um against 12 um.
+``make targets-slice`` and ``make targets-top`` hold every group whole, fixed
+and free, and every placed cell within 12 um of a group's centre.
+
 Verification
 ------------
 
