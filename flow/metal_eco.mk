@@ -1,0 +1,110 @@
+# METAL-ONLY ECO
+# A change list in eco/ is carried out on the spare cells of a copy of a
+# level's final database, and the level's own final steps then write the
+# result. The result must keep every instance where it was and every layer
+# below V1 as it was, match the changed RTL, and meet timing in every mode.
+# The trial on the top is not part of sign-off.
+
+# Base layers by GDS number in the kit's layer map: wells, fins, gate, gate
+# cut, active, implants, local interconnect, V0, M1, threshold and SRAM
+# markers, cell boundary and die area. V1 and M2 to M9 may change.
+ECO_FIXED_LAYERS := 1 2 3 7 8 10 11 12 13 16 17 18 19 88 97 98 99 100 110 235
+ECO_FREE_LAYERS  := 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
+ECO_VARIANT      := eco
+ECO_SIGNOFF      := signoff/hadleigh_lsc_eco.toml
+
+# The top's equivalence runs on both clocks, from both resets.
+hadleigh_lsc_EQUIV_CLOCKS := clk lite_clk
+hadleigh_lsc_EQUIV_RESETS := rst_n=0 lite_rst_n=0
+
+# $(call eco_layout,LEVEL,DIR,STEPS,LOG): the stock flow's steps on the
+# variant in DIR, with the log in DIR/logs and its errors shown on failure.
+define eco_layout
+	@echo "layout $(4): $(3)"
+	@$($(1)_LAYOUT) WORK_HOME=$(2)/orfs FLOW_VARIANT=$(ECO_VARIANT) $(3) > $(2)/logs/$(4).log 2>&1 || { \
+	  grep -E 'Error|ERROR|FLOW CHECK|FAULT' $(2)/logs/$(4).log | tail -30; exit 1; }
+endef
+
+# $(call metal_eco,LEVEL,CHANGES,DIR): the stage and its layout proofs. The
+# level's final files are copied first, so a rebuild of the level during the
+# run changes nothing here.
+define metal_eco
+	@test -f $($(1)_DIR)/6_final.odb || { echo "no final database of $(1)"; exit 1; }
+	rm -rf $(3)
+	@mkdir -p $(3)/base/synth $(3)/logs $(3)/orfs/results/asap7/$(1)/$(ECO_VARIANT)
+	@for kind in odb def v sdc spef gds; do cp $($(1)_DIR)/6_final.$$kind $(3)/base/6_final.$$kind; done
+	@cp $($(1)_DIR)/synth/synth.v $(3)/base/synth/synth.v
+	@cp $(2) $(3)/changes.eco
+
+	$(call eco_layout,$(1),$(3),run RUN_SCRIPT=$(ROOT)/flow/common/metal_eco.tcl ECO_DB_IN=$(3)/base/6_final.odb \
+		ECO_SDC=$(3)/base/6_final.sdc ECO_CHANGES=$(3)/changes.eco ECO_DIR=$(3) \
+		ECO_DB_OUT=$(3)/orfs/results/asap7/$(1)/$(ECO_VARIANT)/5_route.odb,metal_eco)
+	@grep '^ECO' $(3)/logs/metal_eco.log | grep -v '^ECO free' || true
+	@cp $(3)/base/6_final.sdc $(3)/orfs/results/asap7/$(1)/$(ECO_VARIANT)/5_route.sdc
+	$(call eco_layout,$(1),$(3),$($(1)_FINAL_STEPS),final)
+	@for kind in odb def v sdc spef gds; do cp $(3)/orfs/results/asap7/$(1)/$(ECO_VARIANT)/6_final.$$kind $(3)/6_final.$$kind; done
+
+	@status=0; \
+	grep -q '^ECO router violations: 0$$' $(3)/logs/metal_eco.log || status=1; \
+	python3 scripts/eco_components.py $(3)/base/6_final.def $(3)/6_final.def > $(3)/components.txt || status=1; \
+	cat $(3)/components.txt; \
+	$(PYTHON_EXE) scripts/gds_xor.py $(3)/base/6_final.gds $(3)/6_final.gds --fixed '$(ECO_FIXED_LAYERS)' \
+	  --free '$(ECO_FREE_LAYERS)' --threads $(THREADS) --report $(3)/xor.txt > $(3)/xor.log || status=1; \
+	grep -E 'DIFFERS|changed|ERROR|FAIL|PASS' $(3)/xor.log || true; \
+	if [ $$status != 0 ]; then echo "METAL ECO FAIL: the result is not a metal-only change of $(1)"; exit 1; fi
+endef
+
+# $(call eco_equiv,LEVEL,PATCH,DIR): the RTL change applied to a copy of
+# the sources, synthesized for the sign-off's files, and the result's
+# netlist proved equal to it.
+define eco_equiv
+	@rm -rf $(3)/rtl $(3)/synth
+	@cp -r $(sort $(dir $($(1)_SOURCES))) $(3)/
+	cd $(3) && patch -p1 --no-backup-if-mismatch < $(ROOT)/$(2)
+	$(call synth_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_SDC),$($(1)_PARAMS),$(3)/synth)
+	@start=$$(date +%s); \
+	EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' EQUIV_RESETS='$($(1)_EQUIV_RESETS)' \
+	$(call equiv_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_PARAMS),$(3)/6_final.odb,$(3)/synth/stages,\
+		scan_enable=0,scan_out,$(3)/equiv) \
+	  || { echo "METAL ECO FAIL: the netlist is not equal to the changed RTL"; exit 1; }; \
+	echo "equivalence with the changed RTL: pass in $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call eco_timing,DIR,RESULT,OUT): the sign-off's timing and frozen
+# checks on the database in RESULT, which the ECO's configuration reads.
+define eco_timing
+	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base --only timing,frozen -j $(THREADS) \
+	  --out $(3) > $(3).log 2>&1 || status=$$?; \
+	grep -E '^ *(PASS|FAIL|N/A)|^SIGNOFF' $(3).log || true; \
+	test $$status = 0 && grep -q '^SIGNOFF PARTIAL' $(3).log \
+	  || { echo "METAL ECO FAIL: sign-off's timing or frozen checks failed on $(2)"; exit 1; }
+endef
+
+# TRIAL ON THE TOP
+# A fence timeout also sets the AXI error bit (eco/fence_axi_error.*), on a
+# copy of the routed top. The bad trial moves the chosen spare and adds a
+# cell, which the stage must refuse.
+ECO_TRIAL     := build/eco-trial
+ECO_TRIAL_BAD := build/eco-trial-bad
+
+.PHONY: eco-trial eco-trial-bad
+eco-trial: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
+	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+eco-trial: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+eco-trial:
+	$(call metal_eco,hadleigh_lsc,eco/fence_axi_error.eco,$(ROOT)/$(ECO_TRIAL))
+	$(call eco_equiv,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL)/base,$(ECO_TRIAL)/signoff-base)
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),$(ECO_TRIAL)/signoff)
+	@echo "METAL ECO PASS: $(ECO_TRIAL)"
+
+eco-trial-bad:
+	@if $(MAKE) --no-print-directory eco-trial-bad-stage > $(ROOT)/$(ECO_TRIAL_BAD).log 2>&1; then \
+	  echo "the stage took a change list that moves and adds cells"; exit 1; fi
+	@grep -E '^(ECO router|COMPONENTS|XOR|METAL ECO|  (added|changed))' $(ROOT)/$(ECO_TRIAL_BAD).log || true
+	@grep -q '^COMPONENTS FAIL' $(ROOT)/$(ECO_TRIAL_BAD).log && grep -q '^XOR FAIL' $(ROOT)/$(ECO_TRIAL_BAD).log
+	@echo "the stage refused the bad change list"
+
+.PHONY: eco-trial-bad-stage
+eco-trial-bad-stage:
+	$(call metal_eco,hadleigh_lsc,eco/fence_axi_error_bad.eco,$(ROOT)/$(ECO_TRIAL_BAD))
