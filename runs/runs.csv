@@ -39,3 +39,4 @@ own-checks-5,2026-12-21,both,final,,,,,,,16dcd9e,scan-slice scan-top xcheck targ
 so-slice-rel,2026-12-21,lsc_index_slice,release,0.141,0.000,0.009,0,0,17498.4,16dcd9e,signoff --release on the partition: SIGNOFF PASS
 make-signoff-1,2026-12-21,both,signoff,0.045,0.000,0.013,0,0,114546,1e3d10a,make signoff from a clean checkout with an empty build (2958 s on 8 threads): lsc_index_slice SIGNOFF PASS (628 s) and hadleigh_lsc SIGNOFF PASS (2003 s) with levels passing; scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests all PASS; partition setup +141.4 hold +9.4 ps; top setup +45.1 hold +13.5 ps; flat +46.5 and +12.3 ps (runs/make_signoff_1.rst)
 release-1,2026-12-21,both,release,0.045,0.000,0.013,0,0,114546,1e3d10a,signoff --release of both levels in the clean checkout and build of make-signoff-1: lsc_index_slice SIGNOFF PASS and hadleigh_lsc SIGNOFF PASS; nothing open; tagged v1.0
+top-gds-merge-1,2026-12-22,hadleigh_lsc,final,,,,,0,,dc463a4,final stage of the make-signoff-1 top rerun with the new GDS merge in a clone of 1e3d10a with the merge and check (34 s on 4 threads): 275 cells; none defined twice; 0 shapes repeated beyond the kit's cells against 19089 in 180 cells in the 1.0 GDS (19607 in 203 cells with the kit's own 518); same distinct shapes and instances as the 1.0 GDS; sign-off lvs and drc PASS with --only; no whole sign-off (runs/top_gds_merge.rst)
