@@ -121,6 +121,7 @@ $$($(1)_VIEWS)/model_%.stamp: $$($(1)_VIEW_DB) $$(call $(1)_view_inputs,%) FORCE
 		tools/tools.mk)
 
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEWS)/model_%.stamp
+	@mkdir -p $$(@D)/raw
 	$$(call view_session,$$(@D)/logs/model_$$*.log,VIEW_CORNER=$$* VIEW_DB=$$($(1)_VIEW_DB) \
 		VIEW_SPEF=$$($(1)_VIEW_SPEF) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_LIBS='$$(call $(1)_view_libs,$$*)' \
 		VIEW_OUT=$$(@D)/raw/$(1)_$$*.lib,views_model.tcl)
