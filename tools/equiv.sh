@@ -2,7 +2,8 @@
 # Proves a placed, scan-stitched netlist equal to the RTL with eqcheck.
 # Words: top, RTL files, parameters (name value ...), placed .odb, synthesis
 # stages folder, held inputs (name=value ...), removed output ports, work
-# folder, Liberty files, threads.
+# folder, Liberty files, threads. EQUIV_CLOCKS (default clk), EQUIV_RESETS
+# (name=value ...) and EQUIV_BUDGET (seconds, default 900) may be set.
 set -euo pipefail
 top=$1 files=$2 params=$3 odb=$4 stages=$(echo $5) constants=$6 removed=$7 dir=$(echo $8) libs=$9 threads=${10}
 tools=$(dirname "$(realpath "$0")")
@@ -29,6 +30,16 @@ ${GATESYN:-gatesyn} ref --top "$top" "${lib_words[@]}" "${param_words[@]}" "${po
 # JOB
 quoted_libs=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 held=$(for pair in $constants; do printf "%s: %s, " "${pair%%=*}" "${pair##*=}"; done)
+clocks=$(for clock in ${EQUIV_CLOCKS:-clk}; do printf "'%s', " "$clock"; done)
+# Registers of several clocks need eqcheck's pulse guard off.
+extra=""
+if [ $(echo ${EQUIV_CLOCKS:-clk} | wc -w) -gt 1 ]; then
+  extra+="control_rule: off"$'\n'
+fi
+if [ -n "${EQUIV_RESETS:-}" ]; then
+  resets=$(for pair in $EQUIV_RESETS; do printf "%s: %s, " "${pair%%=*}" "${pair##*=}"; done)
+  extra+="reset: {${resets%, }}"$'\n'"reset_cycles: 16"$'\n'
+fi
 cat > "$dir/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -39,12 +50,13 @@ liberty_files: [${quoted_libs%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clocks%, }]
 constants: {${held%, }}
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_BUDGET:-900}
 report_json: 'report.json'
+${extra}
 JOB
 
 cd "$dir"
