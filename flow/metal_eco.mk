@@ -12,10 +12,13 @@ ECO_FIXED_LAYERS := 1 2 3 7 8 10 11 12 13 16 17 18 19 88 97 98 99 100 110 235
 ECO_FREE_LAYERS  := 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
 ECO_VARIANT      := eco
 ECO_SIGNOFF      := signoff/hadleigh_lsc_eco.toml
+comma            := ,
 
-# The top's equivalence runs on both clocks, from both resets.
+# The top's equivalence runs on both clocks, from both resets, for up to an
+# hour.
 hadleigh_lsc_EQUIV_CLOCKS := clk lite_clk
 hadleigh_lsc_EQUIV_RESETS := rst_n=0 lite_rst_n=0
+hadleigh_lsc_EQUIV_BUDGET := 3600
 
 # $(call eco_layout,LEVEL,DIR,STEPS,LOG): the stock flow's steps on the
 # variant in DIR, with the log in DIR/logs and its errors shown on failure.
@@ -54,30 +57,35 @@ define metal_eco
 	if [ $$status != 0 ]; then echo "METAL ECO FAIL: the result is not a metal-only change of $(1)"; exit 1; fi
 endef
 
-# $(call eco_equiv,LEVEL,PATCH,DIR): the RTL change applied to a copy of
-# the sources, synthesized for the sign-off's files, and the result's
-# netlist proved equal to it.
-define eco_equiv
+# $(call eco_rtl,LEVEL,PATCH,DIR): the RTL change applied to a copy of the
+# sources, and synthesized for the sign-off's files and the equivalence's
+# guide.
+define eco_rtl
 	@rm -rf $(3)/rtl $(3)/synth
 	@cp -r $(sort $(dir $($(1)_SOURCES))) $(3)/
 	cd $(3) && patch -p1 --no-backup-if-mismatch < $(ROOT)/$(2)
 	$(call synth_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_SDC),$($(1)_PARAMS),$(3)/synth)
+endef
+
+# $(call eco_equiv,LEVEL,DIR): the result's netlist proved equal to the
+# changed RTL.
+define eco_equiv
 	@start=$$(date +%s); \
-	EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' EQUIV_RESETS='$($(1)_EQUIV_RESETS)' \
-	$(call equiv_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_PARAMS),$(3)/6_final.odb,$(3)/synth/stages,\
-		scan_enable=0,scan_out,$(3)/equiv) \
+	EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' EQUIV_RESETS='$($(1)_EQUIV_RESETS)' EQUIV_BUDGET='$($(1)_EQUIV_BUDGET)' \
+	$(call equiv_run,$(1),$(addprefix $(2)/,$($(1)_SOURCES)),$($(1)_PARAMS),$(2)/6_final.odb,$(2)/synth/stages,\
+		scan_enable=0,scan_out,$(2)/equiv) \
 	  || { echo "METAL ECO FAIL: the netlist is not equal to the changed RTL"; exit 1; }; \
 	echo "equivalence with the changed RTL: pass in $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call eco_timing,DIR,RESULT,OUT): the sign-off's timing and frozen
-# checks on the database in RESULT, which the ECO's configuration reads.
+# $(call eco_timing,DIR,RESULT,CHECKS,OUT): sign-off's CHECKS on the
+# database in RESULT, which the ECO's configuration reads.
 define eco_timing
-	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base --only timing,frozen -j $(THREADS) \
-	  --out $(3) > $(3).log 2>&1 || status=$$?; \
-	grep -E '^ *(PASS|FAIL|N/A)|^SIGNOFF' $(3).log || true; \
-	test $$status = 0 && grep -q '^SIGNOFF PARTIAL' $(3).log \
-	  || { echo "METAL ECO FAIL: sign-off's timing or frozen checks failed on $(2)"; exit 1; }
+	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base --only $(3) -j $(THREADS) \
+	  --out $(4) > $(4).log 2>&1 || status=$$?; \
+	grep -E '^ *(PASS|FAIL|N/A)|^SIGNOFF|^figures' $(4).log || true; \
+	test $$status = 0 && grep -q '^SIGNOFF PARTIAL' $(4).log \
+	  || { echo "METAL ECO FAIL: sign-off's $(3) failed on $(2)"; exit 1; }
 endef
 
 # TRIAL ON THE TOP
@@ -87,16 +95,29 @@ endef
 ECO_TRIAL     := build/eco-trial
 ECO_TRIAL_BAD := build/eco-trial-bad
 
-.PHONY: eco-trial eco-trial-bad
-eco-trial: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
-	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
-eco-trial: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+.PHONY: eco-trial eco-trial-bad eco-trial-layout eco-trial-rtl eco-trial-equiv eco-trial-timing
 eco-trial:
-	$(call metal_eco,hadleigh_lsc,eco/fence_axi_error.eco,$(ROOT)/$(ECO_TRIAL))
-	$(call eco_equiv,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
-	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL)/base,$(ECO_TRIAL)/signoff-base)
-	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),$(ECO_TRIAL)/signoff)
+	$(MAKE) --no-print-directory eco-trial-layout
+	$(MAKE) --no-print-directory eco-trial-rtl
+	$(MAKE) --no-print-directory -k eco-trial-equiv eco-trial-timing
 	@echo "METAL ECO PASS: $(ECO_TRIAL)"
+
+eco-trial-layout:
+	$(call metal_eco,hadleigh_lsc,eco/fence_axi_error.eco,$(ROOT)/$(ECO_TRIAL))
+
+eco-trial-rtl eco-trial-equiv: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
+	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+eco-trial-rtl:
+	$(call eco_rtl,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
+
+# Equivalence and timing both run even when the other fails.
+eco-trial-equiv:
+	$(call eco_equiv,hadleigh_lsc,$(ROOT)/$(ECO_TRIAL))
+
+eco-trial-timing:
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL)/base,slack,$(ECO_TRIAL)/signoff-base)
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),timing$(comma)frozen,$(ECO_TRIAL)/signoff)
 
 eco-trial-bad:
 	@if $(MAKE) --no-print-directory eco-trial-bad-stage > $(ROOT)/$(ECO_TRIAL_BAD).log 2>&1; then \

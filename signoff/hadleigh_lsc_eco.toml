@@ -24,7 +24,6 @@ gds = "$result/6_final.gds"
 [frozen]
 start = "$start/6_final.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1"]
 reason = "a metal-only ECO reconnects spare cells and changes only V1 and the metals from M2 up"
 
 [[mode]]

@@ -78,6 +78,7 @@ proc centre {box} {
 # net NAME                    a new net
 # gate LABEL KIND PIN=NET ... a function on the nearest free spare of KIND
 # move INSTANCE/PIN NET       a load pin moved to another net
+# loads NET NET               every load pin of the first net moved
 # place INSTANCE X Y [ORIENT] a cell moved (um) or turned
 # add NAME MASTER [X Y]       a cell added, placed or not (um)
 # A NET is a net's name, or pin:INSTANCE/PIN for the net on that pin before
@@ -85,6 +86,7 @@ proc centre {box} {
 # must not do; the proofs after the route refuse them.
 set gates {}
 set moves {}
+set load_moves {}
 set places {}
 set adds {}
 set new_nets {}
@@ -115,6 +117,10 @@ while {[gets $stream line] >= 0} {
       if {[llength $words] != 2} { fail "line $number: move INSTANCE/PIN NET" }
       lappend moves $words
     }
+    loads {
+      if {[llength $words] != 2} { fail "line $number: loads NET NET" }
+      lappend load_moves $words
+    }
     place {
       if {[llength $words] ni {3 4}} { fail "line $number: place INSTANCE X Y \[ORIENT\]" }
       lappend places $words
@@ -143,6 +149,19 @@ foreach gate $gates {
     if {$reference ni $new_nets} {
       dict set resolved $reference [find_net $reference]
     }
+  }
+}
+foreach load_move $load_moves {
+  lassign $load_move source target
+  set count 0
+  foreach iterm [[find_net $source] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend moves [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $target]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "net $source has no loads to move"
   }
 }
 foreach move $moves {
