@@ -79,7 +79,8 @@ define eco_equiv
 endef
 
 # $(call eco_timing,DIR,RESULT,CHECKS,OUT): sign-off's CHECKS on the
-# database in RESULT, which the ECO's configuration reads.
+# database in RESULT, which the ECO's configuration reads. Its equiv check
+# compares the result's netlist with the changed RTL's synthesis.
 define eco_timing
 	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base --only $(3) -j $(THREADS) \
 	  --out $(4) > $(4).log 2>&1 || status=$$?; \
@@ -117,7 +118,7 @@ eco-trial-equiv:
 
 eco-trial-timing:
 	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL)/base,slack,$(ECO_TRIAL)/signoff-base)
-	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),timing$(comma)frozen,$(ECO_TRIAL)/signoff)
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),timing$(comma)frozen$(comma)equiv,$(ECO_TRIAL)/signoff)
 
 eco-trial-bad:
 	@if $(MAKE) --no-print-directory eco-trial-bad-stage > $(ROOT)/$(ECO_TRIAL_BAD).log 2>&1; then \
