@@ -3,31 +3,31 @@ hadleigh_lsc,bench_bist_cycles,20488
 hadleigh_lsc,bench_commit_rate,0.5002
 hadleigh_lsc,bench_lookup_latency,8
 hadleigh_lsc,bench_lookup_rate,0.9962
-hadleigh_lsc,cell_area_um2,9363.35
+hadleigh_lsc,cell_area_um2,9895.87
 hadleigh_lsc,core_area_um2,40585.2
 hadleigh_lsc,die_area_um2,114546
 hadleigh_lsc,excepted_endpoints,0
 hadleigh_lsc,exceptions,7
-hadleigh_lsc,hold_slack_ns,0.013496
+hadleigh_lsc,hold_slack_ns,0.013849
 hadleigh_lsc,period_ns,1.111
-hadleigh_lsc,power_mw,285.649
-hadleigh_lsc,setup_slack_ns,0.045107
-hadleigh_lsc,synth_cells,51210
+hadleigh_lsc,power_mw,287.292
+hadleigh_lsc,setup_slack_ns,0.076801
+hadleigh_lsc,synth_cells,51187
 hadleigh_lsc,timed_endpoints,96916
-hadleigh_lsc,wire_length_um,558136
+hadleigh_lsc,wire_length_um,571450
 lsc_index_slice,bench_bist_cycles,20488
 lsc_index_slice,bench_commit_rate,0.5002
 lsc_index_slice,bench_lookup_latency,8
 lsc_index_slice,bench_lookup_rate,0.9962
-lsc_index_slice,cell_area_um2,3728.46
+lsc_index_slice,cell_area_um2,3875.48
 lsc_index_slice,core_area_um2,10926.6
 lsc_index_slice,die_area_um2,17498.4
 lsc_index_slice,excepted_endpoints,0
 lsc_index_slice,exceptions,8
-lsc_index_slice,hold_slack_ns,0.009405
+lsc_index_slice,hold_slack_ns,0.009502
 lsc_index_slice,period_ns,1.111
-lsc_index_slice,power_mw,58.2149
-lsc_index_slice,setup_slack_ns,0.141363
+lsc_index_slice,power_mw,58.4426
+lsc_index_slice,setup_slack_ns,0.115685
 lsc_index_slice,synth_cells,20398
 lsc_index_slice,timed_endpoints,40962
-lsc_index_slice,wire_length_um,179554
+lsc_index_slice,wire_length_um,181006
