@@ -1083,7 +1083,7 @@ Figure                          Slice           Top
 groups                          74              244
 cells                           1,110           3,660
 area                            151.0 um2       498.1 um2
-farthest cell from a centre     11.07 um        see runs/
+farthest cell from a centre     11.07 um        11.07 um
 ==============================  ==============  ==============
 
 The outlines stay as at release 1.0. The slice's utilization with the
