@@ -100,7 +100,7 @@ ECO_TRIAL_BAD := build/eco-trial-bad
 eco-trial:
 	$(MAKE) --no-print-directory eco-trial-layout
 	$(MAKE) --no-print-directory eco-trial-rtl
-	$(MAKE) --no-print-directory -k eco-trial-equiv eco-trial-timing
+	$(MAKE) --no-print-directory -k -j 2 eco-trial-equiv eco-trial-timing
 	@echo "METAL ECO PASS: $(ECO_TRIAL)"
 
 eco-trial-layout:
@@ -112,7 +112,8 @@ eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LE
 eco-trial-rtl:
 	$(call eco_rtl,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
 
-# Equivalence and timing both run even when the other fails.
+# Equivalence and timing run side by side, and each runs to its end even
+# when the other fails.
 eco-trial-equiv:
 	$(call eco_equiv,hadleigh_lsc,$(ROOT)/$(ECO_TRIAL))
 
