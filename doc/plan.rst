@@ -1351,3 +1351,123 @@ slice power at 20% activity, top logic power        workload activity and power 
 cleaning capacity (copy engine within 2L)           workload run with the cleaner
                                                     active
 ==================================================  ===================================
+
+Metal-only ECO
+--------------
+
+A functional fix that has to reach silicon after the base masks are made
+goes in as a metal-only ECO on the spare cells (see Spare cells). Only the
+vias from V1 up and the metals from M2 up change, so every mask below them
+is kept. The frozen RTL and the layout scripts stay as they are, and make
+still rebuilds the released database. The ECO is a change list in ``eco/``
+that works on that database, with the RTL change beside it as a patch that
+make applies to a copy of ``rtl/``.
+
+Stage
+~~~~~
+
+The stage (``flow/common/metal_eco.tcl``, with its rules in
+``flow/metal_eco.mk``) works on a copy of a level's final files in a build
+folder of its own:
+
+* It lists the free spares. A spare is free while its output is open and
+  every input but a flop's clock is on its group's tie net.
+* Each new gate takes the free spare of its kind nearest (x plus y) to the
+  middle of the pins it joins, that is the drivers of its input nets and
+  the loads of its output net, moved pins included.
+* The spare's named inputs leave the tie net, its output joins its net, and
+  the named load pins move. dont_touch on the spares and tie nets is lifted
+  only for the edit.
+* Every net that gained or lost a pin, tie nets included, loses its wire
+  and is routed again between an incremental global route and a detailed
+  route on M2 to M7. The other nets keep their wires, although the router
+  may shift a neighbour's wire on the free layers.
+* The level's own final steps (``LEVEL_FINAL_STEPS``, as ``make final-top``
+  runs them) then write the database, DEF, netlist, SPEF and merged GDS in a
+  flow variant of their own.
+
+A change list has one statement a line:
+
+===============================  ===========================================
+Statement                        Meaning
+===============================  ===========================================
+``net NAME``                     a new net
+``gate LABEL KIND PIN=NET ...``  a gate on the nearest free spare of KIND
+                                 (inv, nand, nor, aoi, oai, ao, xor, buf,
+                                 flop); pins not named stay on the tie net
+``move INSTANCE/PIN NET``        a load pin moved to another net
+``loads NET NET``                every load of the first net moved
+``place INSTANCE X Y [ORIENT]``  a cell moved or turned
+``add NAME MASTER [X Y]``        a cell added
+===============================  ===========================================
+
+A NET is a net's name, or ``pin:INSTANCE/PIN`` for the net on that pin
+before the change. Naming nets by the synthesized cells and registers
+around them keeps a change list valid across layouts of the same netlist.
+``place`` and ``add`` change the base layers. The stage carries them out so
+that its proofs can be seen to refuse them.
+
+Proofs
+~~~~~~
+
+The stage fails with a plain message when any of these fails:
+
+==============  ========================================  ========================
+Proof           How                                       Passes when
+==============  ========================================  ========================
+route           the router's violation report             no violation
+instances       ``scripts/eco_components.py`` on the      every instance keeps its
+                DEF COMPONENTS of start and result        master, status, place
+                                                          and orientation, none
+                                                          added or removed
+base layers     ``scripts/gds_xor.py``, XOR by layer in   every fixed layer equal,
+                KLayout on the two merged GDS files       labels included
+function        equivalence (``equiv_run``) of the        equal
+                result's netlist with the patched RTL,
+                on both clocks and from both resets
+timing, frozen  sign-off's timing, frozen and equiv       no check fails
+                checks, with the ECO's own configuration
+                (``signoff/hadleigh_lsc_eco.toml``)
+==============  ========================================  ========================
+
+The ECO's sign-off configuration has the top's limits, modes and port
+budgets, its files in the trial's folder, and a [frozen] table that starts
+from the copied database and keeps placement, base layers, ports, pins, pin
+order, outline and clock tree. Its files.synth is the synthesis of the
+patched RTL, so sign-off's equiv check compares the result with it register
+by register. The slack before the change comes from the same configuration
+pointed at the copy (``-D result=``).
+
+The fixed layers are every layer of the kit's layer map below V1. M1 is one
+of them because in ASAP7 it holds the cells' own wiring and pins and the
+row rails, and signals are routed from M2 up. A new via to a pin lands on
+the pin's M1, and its enclosure must lie within it.
+
+==========  ======================================  =========
+GDS layer   Kit layer                               Change
+==========  ======================================  =========
+1           well, and its pin (251)                 fixed
+2           fin                                     fixed
+3           P_SUB pin (251)                         fixed
+7, 8        gate, dummy gate                        fixed
+10          gate cut                                fixed
+11          active                                  fixed
+12, 13      N and P select                          fixed
+16, 17      local interconnect to gate (LIG) and    fixed
+            to source and drain (LISD)
+18          V0                                      fixed
+19          M1, its pins and labels                 fixed
+88          source-drain trench (SDT)               fixed
+97, 98      SLVT and LVT markers                    fixed
+99, 110     SRAM rule and threshold markers         fixed
+100         cell boundary                           fixed
+235         die area                                fixed
+21          V1                                      free
+20 to 90    M2 to M9 (every tenth number)           free
+25 to 95    V2 to V9                                free
+==========  ======================================  =========
+
+A layer found in either GDS that is in neither list stops the XOR. The
+trial on the top (``make eco-trial``, and ``make eco-trial-bad`` for the
+refusal) has its own run record, Metal-only ECO trial on the top. Neither
+target is part of ``make signoff``.
