@@ -1,9 +1,7 @@
 # METAL-ONLY ECO
-# A change list in eco/ is carried out on the spare cells of a copy of a
-# level's final database, and the level's own final steps then write the
-# result. The result must keep every instance where it was and every layer
-# below V1 as it was, match the changed RTL, and meet timing in every mode.
-# The trial on the top is not part of sign-off.
+# A change list in eco/ on the spare cells of a copy of a level's final
+# database, written out by the level's own final steps and then proved. The
+# trial on the top is not part of sign-off.
 
 # Base layers by GDS number in the kit's layer map: wells, fins, gate, gate
 # cut, active, implants, local interconnect, V0, M1, threshold and SRAM
