@@ -56,13 +56,16 @@ define metal_eco
 endef
 
 # $(call eco_rtl,LEVEL,PATCH,DIR): the RTL change applied to a copy of the
-# sources, and synthesized for the sign-off's files and the equivalence's
-# guide.
+# sources, synthesized for the sign-off's files and the equivalence's guide,
+# and a copy of design.json that names the patched sources.
 define eco_rtl
 	@rm -rf $(3)/rtl $(3)/synth
 	@cp -r $(sort $(dir $($(1)_SOURCES))) $(3)/
 	cd $(3) && patch -p1 --no-backup-if-mismatch < $(ROOT)/$(2)
 	$(call synth_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_SDC),$($(1)_PARAMS),$(3)/synth)
+	@python3 -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = ["$(patsubst $(ROOT)/%,%,$(3))/" + name for name in design["files"]]; \
+	  json.dump(design, open("$(3)/design.json", "w"), indent=2)'
 endef
 
 # $(call eco_equiv,LEVEL,DIR): the result's netlist proved equal to the
@@ -76,11 +79,12 @@ define eco_equiv
 	echo "equivalence with the changed RTL: pass in $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call eco_timing,DIR,RESULT,CHECKS,OUT): sign-off's CHECKS on the
-# database in RESULT, which the ECO's configuration reads. Its equiv check
-# compares the result's netlist with the changed RTL's synthesis.
+# $(call eco_timing,DIR,RESULT,CHECKS,OUT[,WORDS]): sign-off's CHECKS on
+# the database in RESULT, which the ECO's configuration reads. Its equiv
+# check compares the result's netlist with the changed RTL's synthesis, and
+# its rtl check with the changed RTL itself.
 define eco_timing
-	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base --only $(3) -j $(THREADS) \
+	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base $(5) --only $(3) -j $(THREADS) \
 	  --out $(4) > $(4).log 2>&1 || status=$$?; \
 	grep -E '^ *(PASS|FAIL|N/A)|^SIGNOFF|^figures' $(4).log || true; \
 	test $$status = 0 && grep -q '^SIGNOFF PARTIAL' $(4).log \
@@ -94,11 +98,11 @@ endef
 ECO_TRIAL     := build/eco-trial
 ECO_TRIAL_BAD := build/eco-trial-bad
 
-.PHONY: eco-trial eco-trial-bad eco-trial-layout eco-trial-rtl eco-trial-equiv eco-trial-timing
+.PHONY: eco-trial eco-trial-bad eco-trial-layout eco-trial-rtl eco-trial-equiv eco-trial-rtl-check eco-trial-timing
 eco-trial:
 	$(MAKE) --no-print-directory eco-trial-layout
 	$(MAKE) --no-print-directory eco-trial-rtl
-	$(MAKE) --no-print-directory -k -j 2 eco-trial-equiv eco-trial-timing
+	$(MAKE) --no-print-directory -k -j 3 eco-trial-equiv eco-trial-rtl-check eco-trial-timing
 	@echo "METAL ECO PASS: $(ECO_TRIAL)"
 
 eco-trial-layout:
@@ -110,10 +114,13 @@ eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LE
 eco-trial-rtl:
 	$(call eco_rtl,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
 
-# Equivalence and timing run side by side, and each runs to its end even
-# when the other fails.
+# Equivalence, sign-off's RTL check and timing run side by side, and each
+# runs to its end even when another fails.
 eco-trial-equiv:
 	$(call eco_equiv,hadleigh_lsc,$(ROOT)/$(ECO_TRIAL))
+
+eco-trial-rtl-check:
+	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL),rtl,$(ECO_TRIAL)/signoff-rtl,-D design=$(ECO_TRIAL)/design.json)
 
 eco-trial-timing:
 	$(call eco_timing,$(ECO_TRIAL),$(ECO_TRIAL)/base,slack,$(ECO_TRIAL)/signoff-base)

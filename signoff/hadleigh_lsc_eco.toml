@@ -1,5 +1,5 @@
 include = ["signoff/hadleigh_lsc.limits.toml", "signoff/hadleigh_lsc.bumps.toml"]
-design = "design.json"
+design = "$design"
 
 # The top holds about 115,000 cells with the slices, so every tool gets
 # three times its usual time.
@@ -11,10 +11,12 @@ patience = 3
 related_clocks = [["clk", "lite_clk"]]
 
 # The metal-only ECO's result, and the routed top that it starts from. The
-# run before the change points result at the copy of the start.
+# run before the change points result at the copy of the start, and the RTL
+# check points design at the patched sources' description.
 [vars]
 result = "build/eco-trial"
 start = "build/eco-trial/base"
+design = "design.json"
 
 [files]
 synth = "$result/synth/synth.v"
