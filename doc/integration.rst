@@ -534,16 +534,16 @@ the two rails, so each rail carries the current of the whole block.
 =================================  ====================  ========================================
 Consumer                           Power                 Source
 =================================  ====================  ========================================
-one slice, macros included         58.2 mW               sign-off power check of so-slice-4, on
-                                                         the workload's activity
-block total                        285.6 mW              sign-off power check of so-top-5, each
+one slice, macros included         58.4 mW               sign-off power of make-signoff-2, on the
+                                                         workload's activity
+block total                        287.3 mW              sign-off power of make-signoff-2, each
                                                          slice counted with its own run's power
-of which macros                    262.1 mW              the four slices and the top's four SRAMs
-of which top logic and clock tree  23.5 mW               the rest of the same figure
+of which macros                    263.0 mW              the four slices and the top's four SRAMs
+of which top logic and clock tree  24.3 mW               the rest of the same figure
 256x64 macro                       3.5 mW each           sign-off configuration (estimate)
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
-current on each rail               408 mA                285.6 mW at 0.7 V, about 9.3 mA a VDD
-                                                         bump and 10.2 mA a VSS bump
+current on each rail               410 mA                287.3 mW at 0.7 V, about 9.4 mA a VDD
+                                                         bump and 10.3 mA a VSS bump
 =================================  ====================  ========================================
 
 Static IR drop
@@ -561,13 +561,14 @@ nearest bump.
 =========  ===============================  =====  ========  ======  ======  =========================
 Level      Path                             Share  At 0.7 V  VDD     VSS     Run
 =========  ===============================  =====  ========  ======  ======  =========================
-partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  sign-off of so-slice-4
-top        bumps to the partitions' pins    2.5%   17.5 mV   2.26%   2.48%   sign-off of so-top-5
+partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  make-signoff-2
+top        bumps to the partitions' pins    2.5%   17.5 mV   2.27%   2.49%   make-signoff-2
            and to the top's cells
-sum                                         3%     21 mV     2.46%   2.66%   sum of the two rows
+sum                                         3%     21 mV     2.47%   2.67%   sum of the two rows
 =========  ===============================  =====  ========  ======  ======  =========================
 
-The top's VSS figure leaves 0.02% of its share. The worst points are the
+The top's VSS figure leaves 0.01% of its share (0.02% at release 1.0,
+before the spare cells). The worst points are the
 north-east and south-east slices (17.4 mV and 17.2 mV on VSS), whose
 current sign-off draws at one point in each slice. The earlier run top-final-1 read 0.96% and 0.99% while the
 partition had no passing run of its own, before the slices' measured power
@@ -669,7 +670,7 @@ View                   Partition                        Top
 =====================  ===============================  ============================
 make target            ``views-slice``                  ``views-top``
 folder under build/    ``lsc_index_slice/views``        ``hadleigh_lsc/views``
-layout run             ``slice-final-2``                ``top-final-1``
+layout run             ``make-signoff-2``               ``make-signoff-2``
 GDS, merged            ``lsc_index_slice.gds``          ``hadleigh_lsc.gds``
 LEF abstract           ``lsc_index_slice.lef``          ``hadleigh_lsc.lef``
 Liberty, one a corner  ``lsc_index_slice_CORNER.lib``   ``hadleigh_lsc_CORNER.lib``
@@ -788,20 +789,21 @@ quarter of the 8 ps hold uncertainty. The check fails above that, and on an
 arc that only one side has. A model written on parasitics estimated from
 the routes was 12 to 14 ps off and was refused (``make views-bad-slice``).
 
-The worst difference of each class, in ps:
+The worst difference of each class, in ps, in run ``make-signoff-2``:
 
 =========  ======  =====  =====  =====================  ======================
 Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
 =========  ======  =====  =====  =====================  ======================
-partition  SS      0.01   0.00   0.68                   0.53
-partition  TT      0.01   0.00   0.31                   0.32
-partition  FF      0.01   0.00   0.25                   0.27
-top        SS      1.10   0.01   0.52                   0.83
-top        TT      0.80   0.01   0.72                   0.59
-top        FF      0.60   0.00   0.33                   0.36
+partition  SS      0.01   0.00   0.56                   0.70
+partition  TT      0.01   0.01   0.41                   0.45
+partition  FF      0.01   0.00   0.24                   0.31
+top        SS      0.99   0.61   0.52                   0.96
+top        TT      0.77   0.26   0.76                   0.58
+top        FF      0.69   0.16   0.34                   0.39
 =========  ======  =====  =====  =====================  ======================
 
-The top's largest setup difference is at ``m_axi_bresp[0]`` at every corner.
+The top's largest setup difference is at ``m_axi_rresp[0]`` at every corner,
+and no arc needed raising in that run.
 Neither level has a combinational arc from an input to an output. The
 models' clock tree figures and pulse width limits are not compared.
 

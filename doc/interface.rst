@@ -145,16 +145,16 @@ Commit requests and answers
 
 Opcodes and operands (``commit_req_data``):
 
-==================  =======  ================================================
-Opcode [63:60]      Name     Operands
-==================  =======  ================================================
-1                   WRITE    [59:52] length less one, [51] clean, [41:0] address
-2                   INVALIDATE  [41:0] address
-3                   DESTAGE  first beat: [41:0] address
-4                   DESTAGE second beat: [21:10] segment, [9:0] offset
-5                   SEAL     [11:0] segment
-others              none     answered BAD_REQUEST, no effect
-==================  =======  ================================================
+==================  ===========  ====================================================
+Opcode [63:60]      Name         Operands
+==================  ===========  ====================================================
+1                   WRITE        [59:52] length less one, [51] clean, [41:0] address
+2                   INVALIDATE   [41:0] address
+3                   DESTAGE      first beat: [41:0] address
+4                   DESTAGE      second beat: [21:10] segment, [9:0] offset
+5                   SEAL         [11:0] segment
+others              none         answered BAD_REQUEST, no effect
+==================  ===========  ====================================================
 
 DESTAGE is two beats with the same tag, and the second beat must be the next
 commit beat. A DESTAGE whose next beat has another opcode is answered

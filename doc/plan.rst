@@ -712,17 +712,16 @@ The budgets of the host, AXI4, descriptor and AXI4-Lite ports stand as the
 requirements give them, counted from the mean clock arrival at the top's
 registers. The ports that they leave open take these:
 
-=====================  ========  =========  ====================================
-Ports                  In (ps)   Out (ps)   Reason
-=====================  ========  =========  ====================================
-rst_n                  500       none       the host ports' budget
-lite_rst_n             1,000     none       the AXI4-Lite budget
-test ports, func, bist 222       222        a fifth of the core period
-BIST status, func,     none      444        the slices' own split
-bist
-test ports, shift      3,000     3,000      the slices' 4,000 ps less the
-                                            route across the top and skew
-=====================  ========  =========  ====================================
+=========================  ========  =========  ====================================
+Ports                      In (ps)   Out (ps)   Reason
+=========================  ========  =========  ====================================
+rst_n                      500       none       the host ports' budget
+lite_rst_n                 1,000     none       the AXI4-Lite budget
+test ports, func, bist     222       222        a fifth of the core period
+BIST status, func, bist    none      444        the slices' own split
+test ports, shift          3,000     3,000      the slices' 4,000 ps less the
+                                                route across the top and skew
+=========================  ========  =========  ====================================
 
 Most test ports run straight to the slices' pins. At the core clock the
 top leaves a fifth of the period outside its pins, because the route to

@@ -90,17 +90,17 @@ Timing
 Figures of the final run on the RTL of d5a64ca. The flow's figures time the
 slices by their views; the flat ones link both levels with their SPEF.
 
-======  =====  ==========  =========  ==========  =========
-mode    corner setup WNS   setup TNS  hold WNS    hold TNS
+======  ======  ==========  =========  ==========  =========
+mode    corner  setup WNS   setup TNS  hold WNS    hold TNS
                 (ps)        (ps)       (ps)        (ps)
-======  =====  ==========  =========  ==========  =========
-func    SS     +52.7       0          +39.6       0
-bist    SS     +52.7       0          +39.6       0
-shift   SS     +8,246.7    0          +39.6       0
-func    FF     +269.0      0          +13.5       0
-bist    FF     +269.0      0          +13.5       0
-shift   FF     +8,584.5    0          +13.5       0
-======  =====  ==========  =========  ==========  =========
+======  ======  ==========  =========  ==========  =========
+func    SS      +52.7       0          +39.6       0
+bist    SS      +52.7       0          +39.6       0
+shift   SS      +8,246.7    0          +39.6       0
+func    FF      +269.0      0          +13.5       0
+bist    FF      +269.0      0          +13.5       0
+shift   FF      +8,584.5    0          +13.5       0
+======  ======  ==========  =========  ==========  =========
 
 At the flow's global route the top alone read +37.4 ps of setup and
 +39.6 ps of hold at SS, and +15.0 ps of hold at FF.
