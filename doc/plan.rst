@@ -1424,18 +1424,21 @@ base layers     ``scripts/gds_xor.py``, XOR by layer in   every fixed layer equa
 function        equivalence (``equiv_run``) of the        equal
                 result's netlist with the patched RTL,
                 on both clocks and from both resets
-timing, frozen  sign-off's timing, frozen and equiv       no check fails
-                checks, with the ECO's own configuration
-                (``signoff/hadleigh_lsc_eco.toml``)
+function        sign-off's rtl check against the          no check fails
+                patched RTL and its equiv check against
+                the patched RTL's synthesis
+timing, frozen  sign-off's timing and frozen checks       no check fails
 ==============  ========================================  ========================
 
-The ECO's sign-off configuration has the top's limits, modes and port
-budgets, its files in the trial's folder, and a [frozen] table that starts
-from the copied database and keeps placement, base layers, ports, pins, pin
-order, outline and clock tree. Its files.synth is the synthesis of the
-patched RTL, so sign-off's equiv check compares the result with it register
-by register. The slack before the change comes from the same configuration
-pointed at the copy (``-D result=``).
+Sign-off's checks run with the ECO's own configuration
+(``signoff/hadleigh_lsc_eco.toml``). It has the top's limits, modes and
+port budgets, its files in the trial's folder, and a [frozen] table that
+starts from the copied database and keeps placement, base layers, ports,
+pins, pin order, outline and clock tree. Its files.synth is the synthesis
+of the patched RTL, and for the rtl check its design is a copy of
+``design.json`` that names the patched sources. The slack before the
+change comes from the same configuration pointed at the copy
+(``-D result=``).
 
 The fixed layers are every layer of the kit's layer map below V1. M1 is one
 of them because in ASAP7 it holds the cells' own wiring and pins and the
