@@ -326,6 +326,7 @@ ci-early-top: $(hadleigh_lsc_DIR)/synth/synth.v $(SLICE_VIEW_FILES)
 help:
 	@echo "synth-slice       synthesis of lsc_index_slice"
 	@echo "floorplan-slice   floorplan, SRAMs, grid and scan flops"
+	@echo "spares-slice      spare-cell groups fixed on the rows (spares-top for the top)"
 	@echo "place-slice       global placement, scan chains, pins and design repair"
 	@echo "dplace-slice      detailed placement"
 	@echo "cts-slice         clock tree, SRAM clock pins, setup and hold repair"
@@ -349,6 +350,8 @@ help:
 	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
 	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
 	@echo "netlist-tests     BIST at SS, the fault map, bench runs, scan and reset checks on the final netlists"
+	@echo "eco-trial         the metal-only ECO stage and its proofs on a copy of the routed top (outside signoff)"
+	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"
 	@echo "model             the protocol models (outside CI)"
