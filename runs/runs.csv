@@ -40,4 +40,8 @@ so-slice-rel,2026-12-21,lsc_index_slice,release,0.141,0.000,0.009,0,0,17498.4,16
 make-signoff-1,2026-12-21,both,signoff,0.045,0.000,0.013,0,0,114546,1e3d10a,make signoff from a clean checkout with an empty build (2958 s on 8 threads): lsc_index_slice SIGNOFF PASS (628 s) and hadleigh_lsc SIGNOFF PASS (2003 s) with levels passing; scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests all PASS; partition setup +141.4 hold +9.4 ps; top setup +45.1 hold +13.5 ps; flat +46.5 and +12.3 ps (runs/make_signoff_1.rst)
 release-1,2026-12-21,both,release,0.045,0.000,0.013,0,0,114546,1e3d10a,signoff --release of both levels in the clean checkout and build of make-signoff-1: lsc_index_slice SIGNOFF PASS and hadleigh_lsc SIGNOFF PASS; nothing open; tagged v1.0
 top-gds-merge-1,2026-12-22,hadleigh_lsc,final,,,,,0,,dc463a4,final stage of the make-signoff-1 top rerun with the new GDS merge in a clone of 1e3d10a with the merge and check (34 s on 4 threads): 275 cells; none defined twice; 0 shapes repeated beyond the kit's cells against 19089 in 180 cells in the 1.0 GDS (19607 in 203 cells with the kit's own 518); same distinct shapes and instances as the 1.0 GDS; sign-off lvs and drc PASS with --only; no whole sign-off (runs/top_gds_merge.rst)
+spares-top-grt-1,2026-12-22,hadleigh_lsc,grt,,,,2,,,819c817,first top with spare groups: global route overflow 2 over the south-west slice (s_axil_wready and s_axil_wdata[0] crossing where no horizontal track is free); a spare group on the port landing rows had moved the AXI4-Lite buffers (runs/spare_cells.rst)
+make-signoff-2-pre,2026-12-22,both,signoff,0.077,0.000,0.014,0,0,114546,03834ca,make signoff from a clean checkout with spares (ae741f0 fix applied): every figure as make-signoff-2; failed only record (1.0 figures still recorded) and levels following from it; own checks all PASS
+make-signoff-2,2026-12-22,both,signoff,0.077,0.000,0.014,0,0,114546,fd059a4,make signoff from a clean checkout with an empty build (3772 s on 8 threads on a loaded machine): lsc_index_slice SIGNOFF PASS (1019 s) and hadleigh_lsc SIGNOFF PASS (2276 s) with levels passing; own checks all PASS; partition setup +115.7 hold +9.5 ps; top setup +76.8 hold +13.8 ps; flat +69.0 and +12.9 ps; IR top 2.27% VDD and 2.49% VSS; spares 74 and 244 groups (runs/make_signoff_2.rst)
 metal-eco-trial-1,2026-12-22,hadleigh_lsc,metal eco,0.077,0.000,0.014,,0,114546,f50d004,metal-only ECO on a copy of the routed top with spares: a fence timeout also sets the AXI error bit on spare_g4_oai0 (OAI22x1 at 115.074 176.040 um); 6 nets routed again with 0 router violations; COMPONENTS PASS on 184115 instances; XOR equal on every layer below V1; sign-off frozen 7 of 7 and timing all PASS; sign-off equiv and rtl PASS on the patched RTL; equiv_run inconclusive after 3600 s as on the unchanged top; slack before +76.8 ps setup +13.8 ps hold and after +77.0 and +13.8 ps; the bad change list refused by route and components and XOR (runs/metal_eco_trial.rst)
+release-2,2026-12-22,both,release,0.077,0.000,0.014,0,0,114546,fd059a4,signoff --release of both levels in the clean checkout and build of make-signoff-2: lsc_index_slice SIGNOFF PASS and hadleigh_lsc SIGNOFF PASS; nothing open; tagged v1.1

@@ -13,41 +13,53 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **signed off**: one `make signoff` from a clean checkout of
-commit 1e3d10a gave SIGNOFF PASS for `lsc_index_slice` and for
-`hadleigh_lsc`, and every own check passed (`runs/make_signoff_1.rst`).
-`signoff/pending` is empty.
+The design is **signed off** at release 1.1: one `make signoff` from a
+clean checkout of commit fd059a4 gave SIGNOFF PASS for `lsc_index_slice` and
+for `hadleigh_lsc`, every own check passed, and the release bars of both
+levels passed (`runs/make_signoff_2.rst`). `signoff/pending` is empty.
+
+Releases
+--------
+
+| release | commit | tag | what changed | figures from |
+|---|---|---|---|---|
+| 1.0 | 1e3d10a | `v1.0` | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
+| 1.1 | fd059a4 | `v1.1` | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
+
+The RTL is the same in both releases. Release 1.0 stays buildable from its
+tag.
 
 Targets and results
 -------------------
 
 Figures come from `make signoff` run from a clean checkout of commit
-1e3d10a with an empty `build/` (run `make-signoff-1`, record in
-`runs/make_signoff_1.rst`; table `runs/runs.csv`). SRAM timing rests on the
+fd059a4 with an empty `build/` (run `make-signoff-2`, record in
+`runs/make_signoff_2.rst`; table `runs/runs.csv`). SRAM timing rests on the
 kit's typical-only SRAM views, so every path through an SRAM is an
 estimate.
 
 | target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +141.4 ps | +45.1 ps alone, +46.5 ps flat | sign-off slack; `make flat-timing` |
-| hold at SS and FF, 8 ps | >= 0 | +9.4 ps (FF) | +13.5 ps alone, +12.3 ps flat, slice copies included (FF) | same |
-| clock insertion, every flop and macro, every mode | <= 600 ps | 214 ps most (SS) | 285 to 373 ps flat (SS) | `make targets-slice`; `make flat-timing` |
-| clock skew | <= 100 ps | 14 ps at registers, 55 ps with the SRAMs (SS) | 17 ps alone, 45 ps flat spread (SS) | sign-off clocks; `make targets-slice`; `make flat-timing` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +76.8 ps alone, +69.0 ps flat | sign-off slack; `make flat-timing` |
+| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +13.8 ps alone, +12.9 ps flat, slice copies included (FF) | same |
+| clock insertion, every flop and macro, every mode | <= 600 ps | 203 ps most (SS) | 282 to 382 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
+| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 26 ps at registers alone; 99.95 ps between the latest late and the earliest early arrival with 5% derates, slices included; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
 | lookup rate, sustained | >= 0.99 a cycle | 0.9962 | 0.9962 | bench `workload` in each level's sign-off |
 | commit rate, sustained | >= 0.495 a cycle | 0.5002 | 0.5002 | same |
 | lookup latency without contention | <= 9 cycles | 8 | 8 | same |
 | memory BIST, March C- on all 36 SRAMs | <= 25,000 cycles | 20,488 | 20,488 (RTL), 20,488 (final netlists, SS delays) | bench `bist`; `make netlist-tests` |
 | longest scan chain | <= 600 flops | 463 (12 chains) | 463 (80 chains in all) | `make scan-slice`, `make scan-top` |
-| partition utilization | 54% | 55.2% | | `make targets-slice` (54 +- 3 held) |
+| partition utilization | 54% | 56.1% with the spares (55.2% at 1.0) | | `make targets-slice` (54 +- 3 held) |
 | top channels | <= 12 um | | 10.26 um | `make targets-top` |
 | die area (goal) | <= 17,700 / 116,000 um2 | 17,498 um2 | 114,546 um2 | sign-off goals |
-| SLVT share of cells | <= 32% | 0.3% | 1.7% (0.9% with the slices) | `make targets-slice`, `make targets-top` |
+| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells; farthest 11.07 um | `make targets-slice`, `make targets-top` |
+| SLVT share of cells | <= 32% | 1.1% | 4.3% (2.3% with the slices) | `make targets-slice`, `make targets-top` |
 | routing layers | M1-M6 / M1-M7, supply M8-M9 | met | met | sign-off routing, `make targets-top` |
-| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.196% VDD, 0.181% VSS | 2.26% VDD, 2.48% VSS | sign-off ir |
-| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,210 | synthesis: the engine is 4 x 20,398 + 51,210 = 132,802 cells (134,262 at RTL freeze, with 52,670 at the top); `doc/plan.rst`, Size |
-| power, workload activity | | 58.2 mW | 285.6 mW, slices included | sign-off power |
+| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 2.27% VDD, 2.49% VSS | sign-off ir |
+| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,187 | sign-off size, spares aside: the engine is 4 x 20,398 + 51,187 = 132,779 cells; `doc/plan.rst`, Size |
+| power, workload activity | | 58.4 mW | 287.3 mW, slices included | sign-off power |
 | DRC, LVS | clean | pass | pass | sign-off drc (sampled windows), lvs (metal traced, no deck) |
-| coverage | 90% lines and branches | | 98.4% lines, 96.8% branches | sign-off coverage |
+| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 96.8% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 
 Status
@@ -57,37 +69,44 @@ Status
 |---|---|
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
-| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed once since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e, `doc/testplan.rst`) |
-| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` |
-| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff`, with `levels` passing on the partition's run |
+| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed once since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e, `doc/testplan.rst`); unchanged in release 1.1 |
+| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` and with `--release` |
+| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` and with `--release`, with `levels` passing on the partition's run |
+| spare cells | both levels, placed before global placement and kept through every later stage (`doc/plan.rst`, Spare cells; `runs/spare_cells.rst`) |
+| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). Tried once on a copy of the routed 1.1 top, not released (`runs/metal_eco_trial.rst`): a fence timeout also sets the AXI error bit, on one OAI22 spare; six nets routed again with no router violation; every instance and every GDS layer below V1 unchanged; sign-off's frozen, equiv and rtl checks pass against the patched RTL and its timing in every mode at SS and FF (setup +77.0 ps, hold +13.8 ps). The project's own equivalence recipe gives no verdict on the top within its hour, on the unchanged top as well, so `make eco-trial` ends in a failure at that step (a listed miss); a bad change list was refused |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
-| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew: all pass; each was seen to refuse its bad input when it was written |
+| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach: all pass; each was seen to refuse its bad input when it was written |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
-| hand-off views | `make views`: GDS, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode (`doc/integration.rst`, "Hand-off views") |
+| hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views") |
 | open items | `signoff/pending` is empty |
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
-timing is typical-only and their GDS cells are empty, the top's VSS drop
-leaves 0.02% of its 2.5% share, and the timed netlist simulation covers the
-SS maximum delays only (FF hold is left to timing analysis).
+timing is typical-only and their GDS cells are empty, and the timed netlist
+simulation covers the SS maximum delays only (FF hold is left to timing
+analysis). Two margins are thin at release 1.1: the top's VSS drop leaves
+0.01% of its 2.5% share, and the own skew figure with derates leaves
+0.05 ps of the 100 ps limit.
 
-Release 1.0
------------
+Misses and gaps of release 1.1: the equivalence recipe of `tools/` gives no
+verdict on the top (the slice proves in under a minute), so the ECO trial's
+own equivalence step fails and sign-off's equiv and rtl checks stand for it;
+the trial's patched RTL has no bench run, and the bench's fences case would
+read the new error bit as a failure.
 
-Release 1.0 is commit 1e3d10a, tagged `v1.0`. From a clean checkout of it,
-`make signoff` gave SIGNOFF PASS for both levels with every own check
-passed, and `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF
-PASS for `lsc_index_slice` (29 checks passed) and for `hadleigh_lsc` (30
-passed, `levels` included), with nothing open (`runs/make_signoff_1.rst`).
-Later commits change only documents and run records.
+Items that release 1.0 left open stay open: no bench run measures the
+cleaning capacity limit (the second run of review item DR6), no test shows
+the two distance faults mended in the cleaner, and released core-first
+without a lite reset five core outputs turn unknown on the netlist.
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
-the merged GDS, the LEF abstract with its supply pins, Liberty models at SS,
-TT and FF, the final netlist with and without supply ports (the scan-inserted
-netlist that the scan and BIST simulations read), SPEF, and standalone SDC
-for `func`, `shift` and `bist`. The manifest is in `doc/integration.rst`,
-"Hand-off views".
+the merged GDS, in which each cell is defined once, the LEF abstract with its
+supply pins, Liberty models at SS, TT and FF, the final netlist with and
+without supply ports (the scan-inserted netlist that the scan and BIST
+simulations read), SPEF, standalone SDC for `func`, `shift` and `bist`, and
+the list of spare cells. The manifest is in `doc/integration.rst`,
+"Hand-off views", and the spares and how the chip should treat them under
+"Spare cells".
 
 Building and testing
 --------------------
@@ -100,8 +119,10 @@ It runs the sign-off command's function checks on the RTL and the testbench
 (lock, design, bench, coverage, mutants), the partition's flow through global
 placement with equivalence against the RTL, the early sign-off and the
 floorplan check (which must also refuse a bad floorplan), then the early
-sign-off of the top on its synthesized netlist. It took 580 s on a clean
-checkout of commit 1b46c33.
+sign-off of the top on its synthesized netlist. Through `.ci/run` with an
+empty HOME it passed in 1,239 s on a clean checkout of commit 7493664, on
+this machine while a `make signoff` ran beside it (580 s at commit 1b46c33
+with little else running).
 
 Other targets (`make help` lists them all):
 
@@ -115,6 +136,7 @@ Other targets (`make help` lists them all):
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at SS and FF |
 | `make scan-slice`, `make scan-top`, `make xcheck`, `make targets-slice`, `make targets-top` | the project's own checks of what sign-off does not measure |
 | `make netlist-tests` | BIST with SS delays, the BIST fault map, bench runs, scan and reset checks on the final netlists |
+| `make eco-trial` | the metal-only ECO stage on a copy of the routed top with the change list in `eco/`, and its proofs (outside `make signoff`) |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 its SIGNOFF PASS is signed off), the synthesis, layout, simulation and
