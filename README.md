@@ -26,8 +26,8 @@ Releases
 | 1.0 | 1e3d10a | `v1.0` | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
 | 1.1 | fd059a4 | `v1.1` | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
 
-The RTL is the same in both releases. Release 1.0 stays buildable from its
-tag.
+The RTL is the same in both releases, and release 1.0 is kept unchanged at
+its tag.
 
 Targets and results
 -------------------
