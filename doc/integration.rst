@@ -695,7 +695,8 @@ Layout
 
 The GDS is the flow's merged stream, the same file that sign-off reads. It
 holds the kit's cells and, at the top, the partition's own GDS. The SRAM
-cells stand empty, because the kit ships no layout for its fakeram macros.
+cells are referenced but not defined in the stream, because the kit ships
+no layout for its fakeram macros (the top's stream defines 289 cells).
 
 The top's GDS defines each cell once. The flow streams the top with
 ``lsc_index_slice`` left empty, and the final stage merges in the
@@ -820,7 +821,7 @@ SRAM timing                    The kit's SRAM views are typical only and are use
                                10% derate. Every path through an SRAM is an estimate, the
                                S2 read cycle and the BIST compare included.
 SRAM layout                    The kit ships no layout for its fakeram macros, so their
-                               cells stand empty in both GDS views.
+                               cells are referenced without a definition in both GDS views.
 SRAM power                     3.5 mW a 256x64 macro and 6 mW a 2048x39 macro, as given to
                                the sign-off configuration.
 DRC                            The deck ran on sampled windows, 40 of the partition's 198 in

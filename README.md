@@ -82,7 +82,7 @@ Status
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
-timing is typical-only and their GDS cells are empty, and the timed netlist
+timing is typical-only and their GDS cells have no layout, and the timed netlist
 simulation covers the SS maximum delays only (FF hold is left to timing
 analysis). Two margins are thin at release 1.1: the top's VSS drop leaves
 0.01% of its 2.5% share, and the own skew figure with derates leaves
