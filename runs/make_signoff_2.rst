@@ -95,5 +95,6 @@ top's ``levels`` check read the partition's run of ``make signoff``):
 
 Nothing was open, and every figure equalled that of ``make signoff``.
 Commit fd059a4 carries the tag ``v1.1``. Later commits change only
-documents, run records, the help text and the metal-only ECO trial's
-record, which is not part of the release.
+documents, run records, the help text, and the metal-only ECO trial's
+change lists, rules, configuration and record, none of which the release
+builds.
