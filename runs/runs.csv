@@ -27,14 +27,14 @@ top-grt-1,2026-12-21,hadleigh_lsc,global route,0.041,0.000,0.036,95,,,c342162,tr
 top-grt-2,2026-12-21,hadleigh_lsc,global route,,,,6,,,f2c01b6,south pins 0.384 um apart and clear of the M7 straps and slice edges; spine margins 12 um; M4 and M6 at 0.15; 100 rounds; all six at the pin row; seeds and layer settings on the same placement never cleared it with the slice's own abstract
 top-route-1,2026-12-21,hadleigh_lsc,detailed route,0.029,0.000,0.037,0,76,,6159ffe,top's abstract with the slice's empty outer strip open; every track counted and no critical nets first; 76 V6 cut spacing violations on VSS from supply pieces laid in the opened strip; taken out at the supply step (57 shapes) and then 0
 top-final-0,2026-12-21,hadleigh_lsc,final,0.051,0.000,0.006,0,0,,6159ffe,synthesis of 14:16 (before the area commits); flat SS setup and FF hold; sign-off of layout and timing groups FAIL on one slew only (scan_in[16] into load_slew6359/A 0.3253 ns against 0.32); insertion 368.2 ps and spread 36.0 ps flat at SS
-top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings (since mended by naming the clocks related), levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)
+top-final-1,2026-12-21,hadleigh_lsc,final,0.053,0.000,0.014,0,0,,56ea837,"RTL of d5a64ca; 52670 cells from synthesis; flat SS setup +52.7 ps and FF hold +13.5 ps (SS hold +39.6); insertion 365.6 ps and spread 34.9 ps flat at SS (32.7 at FF); south port nets wide on M7; SLVT 3.8% of cells; die 215.352 x 531.900 um; sign-off FAIL on size, structure, crossings (since mended by naming the clocks related), levels and record and on the bench-fed checks, with every layout and timing check passed (SS setup +54.7 ps, FF hold +14.0 ps by the slice views)"
 own-scan-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make scan-top on the rebuilt top: PASS; 80 chains at the ports (32 own); 13318 of 13318 scan flops on chains; longest 463 flops (a slice chain); shift passed on every chain
 own-targets-top-2,2026-12-21,hadleigh_lsc,final,,,,,,,aabbdad,make targets-top on 6_final.odb: PASS; channels 10.26 um; ports on their edges; signals within M7 and supply M8 M9; clk 388.2 ps insertion and 94.3 ps skew at SS with the slices' view latency added (flat timing gives 365.6 ps and 34.9 ps on every sink)
 eco-trial-top,2026-12-21,hadleigh_lsc,eco,0.053,0.000,0.028,,0,,3e9a8ae,ECO stage on the route of top-final-1 with the hold floor raised on purpose to 100 ps and a 25 ps margin: 10879 hold buffers; flow extraction before setup +53.5 ps hold +14.4 ps after +53.4 and +27.8; no router violation; not signed off (runs/eco_stage_trial.rst)
 so-slice-3,2026-12-21,lsc_index_slice,signoff,0.141,0.000,0.009,0,0,17498.4,6ddb7cb,whole sign-off run of the slice (RTL of d5a64ca with the bench of 62b8244; layout of slice-final-2): SIGNOFF PASS in 914 s on 8 jobs; mutants 29 of 30 (one equivalent) and 16 of 20; power 58.2 mW
 so-slice-4,2026-12-21,lsc_index_slice,signoff,0.141,0.000,0.009,0,0,17498.4,16dcd9e,whole sign-off run with --record on the mended RTL and the 13-run bench (slice layout rebuilt from synthesis with the ECO stage passing it unchanged; figures equal to so-slice-3): SIGNOFF PASS; mutants 29 of 30 and 16 of 20
 top-final-2,2026-12-21,hadleigh_lsc,final,0.045,0.000,0.013,0,0,,16dcd9e,mended RTL and the top's test port budgets by mode; 51218 cells from synthesis; CTS slow setup +35.4 hold +35.9 fast hold +15.0 ps; global route overflow 0; router violations 0; ECO stage before setup +46.5 hold +12.7 ps (flow extraction): nothing to repair
-so-top-5,2026-12-21,hadleigh_lsc,signoff,0.045,0.000,0.013,0,0,114546,16dcd9e,whole sign-off run with --record of top-final-2: every check passed (drc 2597 s) but size and levels, which failed only because their pending rows had nothing left under them (rows since removed); mutants 27 of 30 and 19 of 20; power 285.6 mW; goals 5 of 5 (lookup 0.9962 commit 0.5002 latency 8 BIST 20488 die 114546 um2)
+so-top-5,2026-12-21,hadleigh_lsc,signoff,0.045,0.000,0.013,0,0,114546,16dcd9e,"whole sign-off run with --record of top-final-2: every check passed (drc 2597 s) but size and levels, which failed only because their pending rows had nothing left under them (rows since removed); mutants 27 of 30 and 19 of 20; power 285.6 mW; goals 5 of 5 (lookup 0.9962 commit 0.5002 latency 8 BIST 20488 die 114546 um2)"
 own-checks-5,2026-12-21,both,final,,,,,,,16dcd9e,scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests on top-final-2 with the slice of so-slice-4: all pass and every bad case refused; flat SS setup +46.5 ps FF hold +12.3 ps; flat clk insertion 284.9 to 372.6 ps spread 45.4 ps at SS; netlist BIST 20488 cycles with SS delays
 so-slice-rel,2026-12-21,lsc_index_slice,release,0.141,0.000,0.009,0,0,17498.4,16dcd9e,signoff --release on the partition: SIGNOFF PASS
 make-signoff-1,2026-12-21,both,signoff,0.045,0.000,0.013,0,0,114546,1e3d10a,make signoff from a clean checkout with an empty build (2958 s on 8 threads): lsc_index_slice SIGNOFF PASS (628 s) and hadleigh_lsc SIGNOFF PASS (2003 s) with levels passing; scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests all PASS; partition setup +141.4 hold +9.4 ps; top setup +45.1 hold +13.5 ps; flat +46.5 and +12.3 ps (runs/make_signoff_1.rst)
