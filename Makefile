@@ -290,6 +290,7 @@ signoff:
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/reset_order.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis and global placement of the slice, which stop on unconstrained
