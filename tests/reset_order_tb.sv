@@ -5,7 +5,7 @@ module reset_order_tb;
 
   localparam real PERIOD         = 1.111; // clk, 900 MHz
   localparam int  RESET_CYCLES   = 16;    // clk cycles low, twice the lite reset's minimum
-  localparam int  SETTLE_CYCLES  = 8;     // from a reset's fall to the point where its hold is judged
+  localparam int  HOLD_CYCLES    = 4;     // from the first edge that samples a reset low to the ports held
   localparam int  GAP_CYCLES     = 2600;  // between two releases, longer than the initialisation
   localparam int  KNOWN_AFTER    = 0;     // cycles after a domain's release before its outputs are judged
   localparam int  INIT_CYCLES    = 2048;  // the live table written FREE
@@ -121,9 +121,9 @@ module reset_order_tb;
   int core_from = -1;     // cycle of the release after which each domain is judged
   int lite_from = -1;
   int core_release = -1;  // the last release of rst_n
-  int core_low = 0;       // samples since each reset fell
-  int lite_low = 0;
-  bit quiet = 1'b0;       // from a core reset's hold until the enable write
+  int core_held = 0;      // edges of clk in a row that sampled each reset low
+  int lite_held = 0;
+  bit quiet = 1'b0;       // from a core reset until the enable write
 
   function automatic bit judged(int k);
     int from;
@@ -154,10 +154,12 @@ module reset_order_tb;
     end
   end
 
-  always @(negedge clk) begin
-    core_low = (rst_n === 1'b0) ? core_low + 1 : 0;
-    lite_low = (lite_rst_n === 1'b0) ? lite_low + 1 : 0;
+  always @(posedge clk) begin
+    core_held = (rst_n === 1'b0) ? core_held + 1 : 0;
+    lite_held = (lite_rst_n === 1'b0) ? lite_held + 1 : 0;
+  end
 
+  always @(negedge clk) begin
     for (int k = 0; k < CONTROLS; k++) begin
       if (judged(k)) begin
         samples[k]++;
@@ -170,7 +172,7 @@ module reset_order_tb;
       end
     end
 
-    if (quiet) begin
+    if (quiet && (rst_n === 1'b1 || core_held > HOLD_CYCLES)) begin
       for (int q = 0; q < QUIET; q++) begin
         if (quiet_outputs[QUIET-1-q] !== 1'b0 && first_active[q] < 0) begin
           first_active[q] = cycle;
@@ -178,7 +180,7 @@ module reset_order_tb;
       end
     end
 
-    if (core_low >= SETTLE_CYCLES || lite_low >= SETTLE_CYCLES) begin
+    if (core_held > HOLD_CYCLES || lite_held > HOLD_CYCLES) begin
       for (int r = 0; r < HELD; r++) begin
         if (held_outputs[HELD-1-r] !== 1'b0 && first_open[r] < 0) begin
           first_open[r] = cycle;
@@ -247,9 +249,8 @@ module reset_order_tb;
   task automatic pulse_core();
     lite_aligned();
     rst_n = 1'b0;
-    repeat (SETTLE_CYCLES) @(negedge clk);
     quiet = 1'b1;
-    repeat (RESET_CYCLES - SETTLE_CYCLES) @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
     release_core();
   endtask
 
@@ -595,9 +596,8 @@ module reset_order_tb;
 
     case (scenario)
       "lite_first", "core_first", "together": begin
-        repeat (SETTLE_CYCLES) @(negedge clk);
         quiet = 1'b1;
-        repeat (RESET_CYCLES - SETTLE_CYCLES) @(negedge clk);
+        repeat (RESET_CYCLES) @(negedge clk);
       end
       "core_only": begin
         repeat (4) @(negedge clk);
