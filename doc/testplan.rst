@@ -340,6 +340,99 @@ never on both final netlists together, never from an unknown four-state
 start and never with delays. netlist-bench covers the first two, and
 netlist-bist covers BIST with SS delays.
 
+Reset order
+-----------
+
+``make reset-order`` starts the top from an unknown four-state state, with
+every input driven known, and releases its two resets in one of four
+orders. Each order is a simulation of its own (``+scenario=NAME`` of
+``reset_order_tb``), run on the RTL and on the final netlists of both levels
+with the kit's cell models and without delays, as netlist-xcheck runs
+them. RESET_ORDER_RTL names the folder that holds ``rtl/``, so that a
+patched copy of the sources can be run, and RESET_ORDER_TOP and
+RESET_ORDER_SLICE name the netlists. A scenario takes a few seconds on
+either.
+
+The test holds the top to the core reset as corrected after release 1.1,
+in which ``rst_n`` also resets the lite domain. Every CSR is then back at
+its reset value after a core reset, and the AXI4-Lite readies are low
+while it lasts.
+
+==========  ================================================================
+Scenario    Resets
+==========  ================================================================
+lite_first  both low from the start for 16 clk cycles, ``lite_rst_n``
+            released, ``rst_n`` released 2,600 cycles later
+core_first  the same with ``rst_n`` released first
+together    both low for 16 cycles, released at the same lite edge
+core_only   ``lite_rst_n`` high from the start, ``rst_n`` low for 16 cycles,
+            traffic, then ``lite_rst_n`` alone low for 16 cycles and traffic
+            again
+==========  ================================================================
+
+A reset changes at a falling edge of ``clk`` just ahead of a lite rising
+edge. The gap of 2,600 cycles is longer than the initialisation, so in
+core_first the core ends its initialisation while the lite domain is still
+held.
+
+Traffic starts once 2,048 + 256 cycles have passed since ``rst_n`` rose.
+The testbench reads STATUS and every register that has a reset value, once
+each, then writes the load fields and CTRL.enable = 1, waits at most 1,000
+cycles for both request readies, and sends in turn two lookups, two WRITEs,
+a lookup and two INVALIDATEs, and a last lookup. Each answer must carry the
+tag of a request in flight and the status that the interface specification
+gives for it (MISS, WRITE_NEW, HIT, OK, NOT_FOUND). AXI4 takes every beat at
+once and answers OKAY with zero read data, and ``copy_ready`` is held high.
+In core_only the reads after the lite reset expect STATUS to show the core
+still enabled.
+
+Each failing item is a ``FAULT:`` line with the output or register, the
+scenario and the first cycle, and the run ends in ``RESET ORDER PASSED`` or
+``RESET ORDER FAILED: N``.
+
+- The 17 control outputs of netlist-xcheck must be known at every sample
+  from the first one after their domain's release to the end. The core's
+  outputs count from the release of ``rst_n``, the lite domain's from the
+  first release of either reset, so a domain out of reset is judged while
+  the other is still held.
+- From the fifth ``clk`` edge that samples ``rst_n`` low until the enable
+  write, the request readies, the answer valids, ``m_axi_awvalid``,
+  ``m_axi_wvalid``, ``m_axi_arvalid`` and ``copy_valid`` must be low.
+- From the fifth ``clk`` edge that samples either reset low until it rises,
+  the AXI4-Lite readies must be low. The core reset allows four cycles.
+- STATUS (enabled, initialised and the BIST bits) and each register with a
+  reset value must read back known and at that value.
+- Every AXI4-Lite access must complete within 64 lite cycles a handshake,
+  every request be accepted and every answer come within 200 cycles.
+
+``make reset-order-bad`` runs the four netlist scenarios with the top
+netlist given in RESET_ORDER_BAD_TOP. It passes only if they fail and
+core_only shows ``lookup_req_ready``, ``commit_req_ready``,
+``lookup_rsp_valid``, ``commit_rsp_valid`` and ``m_axi_arvalid`` unknown.
+
+==========  ===========  ===================  ===========
+Scenario    1.1 RTL      1.1 final netlists   patched RTL
+==========  ===========  ===================  ===========
+lite_first  3 faults     3 faults             pass
+core_first  pass         pass                 pass
+together    pass         pass                 pass
+core_only   9 faults     25 faults            pass
+==========  ===========  ===================  ===========
+
+On the release 1.1 netlists core_only shows the fault that netlist-xcheck
+found with ``+core_first``. The request readies turn unknown 2,055 cycles
+after ``rst_n`` rose, ``m_axi_arvalid`` 2,064 and the answer valids 2,070
+and 2,071 cycles after it, and all five stay unknown through the later lite
+reset. After that reset STATUS, ERROR, ERR_INJECT, DIAG_DATA_LO and
+DIAG_DATA_HI read with unknown bits, the readies never rise and no request
+is accepted. The 1.1 RTL fails core_only only on its AXI4-Lite
+outputs, which stay unknown until the lite reset because nothing else
+resets them. Both fail lite_first because the AXI4-Lite readies rise while
+``rst_n`` is still low, which release 1.1 allowed. core_first passes on
+1.1, since both resets start low together and the lite reset reaches the
+CSR toggles long before the core's initialisation ends. The run record
+"Reset order on release 1.1 and the core-reset fix" has the lines.
+
 Not covered
 -----------
 
