@@ -552,6 +552,11 @@ module reset_order_tb;
     return "rst_n";
   endfunction
 
+  function automatic string since_core(int first);
+    if (first > core_release) return $sformatf("%0d after rst_n rose", first - core_release);
+    return "while rst_n was low";
+  endfunction
+
   task automatic report();
     int from;
     for (int k = 0; k < CONTROLS; k++) begin
@@ -564,8 +569,8 @@ module reset_order_tb;
     end
     for (int q = 0; q < QUIET; q++) begin
       if (first_active[q] >= 0) begin
-        fault($sformatf("%s not low before the enable write in %s, first in cycle %0d, %0d after rst_n rose",
-                        QUIET_NAMES[q], scenario, first_active[q], first_active[q] - core_release));
+        fault($sformatf("%s not low before the enable write in %s, first in cycle %0d, %s",
+                        QUIET_NAMES[q], scenario, first_active[q], since_core(first_active[q])));
       end
     end
     for (int r = 0; r < HELD; r++) begin
