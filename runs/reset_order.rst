@@ -3,7 +3,7 @@ Reset order on release 1.1 and the core-reset fix
 
 Release 1.1 was verified from an unknown start only with ``lite_rst_n``
 released first. We ran the reset-order test (test plan, section "Reset
-order") at 5c8e068 on the final netlists of a clean build of release 1.1,
+order") at e9f8e2e on the final netlists of a clean build of release 1.1,
 on the 1.1 RTL and on a copy of the RTL with the core-reset fix
 (``eco/core_reset_lite.patch``) applied. The cell file list and the logs
 are in ``build/resetdev``. Each target took 9 to 17 s for its eight
