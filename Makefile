@@ -261,27 +261,51 @@ picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
 include flow/hadleigh_lsc/top.mk
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the project's own checks and flat timing. It runs outside CI. Every
-# part runs even when an earlier one fails, and build/signoff/summary.txt
-# keeps each verdict and its time.
+# Every level from a clean checkout to GDS, the metal-only ECO of release 1.2
+# on the routed top, then the sign-off command on the slice, the top and the
+# ECO's result, and the project's own checks on the slice and the ECO's
+# result. It runs outside CI. Every part runs even when an earlier one
+# fails, and build/signoff/summary.txt keeps each verdict and its time.
+# SIGNOFF_FLAGS=--release holds every configuration to the release bars.
+# The slice's run goes beside the top's layout, and the own checks beside
+# the top's run.
 SIGNOFF_RUNS       := $(BUILD)/signoff
-SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests
-.PHONY: signoff
+SIGNOFF_FLAGS      ?=
+SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests \
+	reset-order reset-order-bad eco-equiv
+SIGNOFF_CHECK_VARS := hadleigh_lsc_CHECK_DIR=$(ECO_DIR) CHECK_SOURCES=$(ECO_DIR) \
+	RESET_ORDER_RTL=$(ECO_DIR) RESET_ORDER_TOP=$(ECO_DIR)/6_final.v RESET_ORDER_BAD_TOP=$(hadleigh_lsc_DIR)/6_final.v
+.PHONY: signoff signoff-top-build signoff-checks $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco)
 signoff:
 	$(MAKE) --no-print-directory final-slice views-slice
-	$(MAKE) --no-print-directory final-top views
+	@mkdir -p $(SIGNOFF_RUNS) && : > $(SIGNOFF_RUNS)/summary.txt
+	-$(MAKE) --no-print-directory -j 2 signoff-run-lsc_index_slice signoff-top-build SIGNOFF_JOBS=4
+	-$(MAKE) --no-print-directory -j 2 signoff-run-hadleigh_lsc signoff-checks
+	-$(MAKE) --no-print-directory signoff-run-hadleigh_lsc_eco
+	@cat $(SIGNOFF_RUNS)/summary.txt
+	@test $$(wc -l < $(SIGNOFF_RUNS)/summary.txt) = $(words lsc_index_slice hadleigh_lsc hadleigh_lsc_eco $(SIGNOFF_OWN_CHECKS)) \
+	  || { echo "some part of the sign-off gave no verdict"; exit 1; }
+	@! grep -v -E ': (SIGNOFF PASS|PASS) ' $(SIGNOFF_RUNS)/summary.txt
+
+signoff-top-build:
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views-top
+
+SIGNOFF_JOBS ?= $(THREADS)
+signoff-run-%:
 	@mkdir -p $(SIGNOFF_RUNS)
-	@status=0; : > $(SIGNOFF_RUNS)/summary.txt; \
-	for level in lsc_index_slice hadleigh_lsc; do \
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1 || status=1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_RUNS)/$*.log | tail -n 1); \
+	echo "$*: $${verdict:-no verdict} ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
+	exit $$status
+
+signoff-checks:
+	@status=0; for check in $(SIGNOFF_OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 || status=1; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_RUNS)/$$level.log | tail -n 1); \
-	  echo "$$level: $${verdict:-no verdict} ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
-	done; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
 	  echo "$$check: $$verdict ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
 	done; \
 	exit $$status
@@ -347,11 +371,14 @@ help:
 	@echo "ci-flow           the flow's part of CI"
 	@echo "ci                the README's test command"
 	@echo "views             hand-off views of both levels"
-	@echo "signoff           every level to GDS, sign-off and the own checks (outside CI)"
+	@echo "signoff           every level to GDS, the release ECO, sign-off and the own checks (outside CI);"
+	@echo "                  SIGNOFF_FLAGS=--release holds each configuration to the release bars"
 	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
 	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
 	@echo "netlist-tests     BIST at SS, the fault map, bench runs, scan and reset checks on the final netlists"
-	@echo "eco-trial         the metal-only ECO stage and its proofs on a copy of the routed top (outside signoff)"
+	@echo "eco               release 1.2's metal-only ECO on the routed top, its layout proofs and patched sources"
+	@echo "eco-equiv         the ECO's final netlist proved equal to the patched RTL"
+	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"

@@ -1,7 +1,8 @@
 # METAL-ONLY ECO
 # A change list in eco/ on the spare cells of a copy of a level's final
-# database, written out by the level's own final steps and then proved. The
-# trial on the top is not part of sign-off.
+# database, written out by the level's own final steps and then proved.
+# Release 1.2 is such an ECO on the routed 1.1 top; the trial of 1.1 stays
+# outside sign-off.
 
 # Base layers by GDS number in the kit's layer map: wells, fins, gate, gate
 # cut, active, implants, local interconnect, V0, M1, threshold and SRAM
@@ -9,7 +10,6 @@
 ECO_FIXED_LAYERS := 1 2 3 7 8 10 11 12 13 16 17 18 19 88 97 98 99 100 110 235
 ECO_FREE_LAYERS  := 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
 ECO_VARIANT      := eco
-ECO_SIGNOFF      := signoff/hadleigh_lsc_eco.toml
 comma            := ,
 
 # The top's equivalence runs on both clocks, from both resets, for up to an
@@ -26,15 +26,16 @@ define eco_layout
 	  grep -E 'Error|ERROR|FLOW CHECK|FAULT' $(2)/logs/$(4).log | tail -30; exit 1; }
 endef
 
-# $(call metal_eco,LEVEL,CHANGES,DIR): the stage and its layout proofs. The
-# level's final files are copied first, so a rebuild of the level during the
-# run changes nothing here.
+# $(call metal_eco,LEVEL,CHANGES,DIR[,BASE]): the stage and its layout
+# proofs, on the final files of BASE (default the level's build folder). They
+# are copied first, so a rebuild of the level during the run changes nothing
+# here.
 define metal_eco
-	@test -f $($(1)_DIR)/6_final.odb || { echo "no final database of $(1)"; exit 1; }
+	@test -f $(or $(4),$($(1)_DIR))/6_final.odb || { echo "no final database of $(1)"; exit 1; }
 	rm -rf $(3)
 	@mkdir -p $(3)/base/synth $(3)/logs $(3)/orfs/results/asap7/$(1)/$(ECO_VARIANT)
-	@for kind in odb def v sdc spef gds; do cp $($(1)_DIR)/6_final.$$kind $(3)/base/6_final.$$kind; done
-	@cp $($(1)_DIR)/synth/synth.v $(3)/base/synth/synth.v
+	@for kind in odb def v sdc spef gds; do cp $(or $(4),$($(1)_DIR))/6_final.$$kind $(3)/base/6_final.$$kind; done
+	@cp $(or $(4),$($(1)_DIR))/synth/synth.v $(3)/base/synth/synth.v
 	@cp $(2) $(3)/changes.eco
 
 	$(call eco_layout,$(1),$(3),run RUN_SCRIPT=$(ROOT)/flow/common/metal_eco.tcl ECO_DB_IN=$(3)/base/6_final.odb \
@@ -55,16 +56,20 @@ define metal_eco
 	if [ $$status != 0 ]; then echo "METAL ECO FAIL: the result is not a metal-only change of $(1)"; exit 1; fi
 endef
 
-# $(call eco_rtl,LEVEL,PATCH,DIR): the RTL change applied to a copy of the
-# sources, synthesized for the sign-off's files and the equivalence's guide,
-# and a copy of design.json that names the patched sources.
+# $(call eco_rtl,LEVEL,PATCHES,DIR): the patches applied in turn to a copy
+# of rtl/ and tb/, the RTL synthesized for the sign-off's files and the
+# equivalence's guide, and a copy of design.json that names the copies.
 define eco_rtl
-	@rm -rf $(3)/rtl $(3)/synth
-	@cp -r $(sort $(dir $($(1)_SOURCES))) $(3)/
-	cd $(3) && patch -p1 --no-backup-if-mismatch < $(ROOT)/$(2)
+	@rm -rf $(3)/rtl $(3)/tb $(3)/synth
+	@mkdir -p $(3)
+	@cp -r rtl tb $(3)/
+	@for patch in $(2); do echo "patch: $$patch"; patch -s -d $(3) -p1 --no-backup-if-mismatch < $(ROOT)/$$patch || exit 1; done
 	$(call synth_run,$(1),$(addprefix $(3)/,$($(1)_SOURCES)),$($(1)_SDC),$($(1)_PARAMS),$(3)/synth)
 	@python3 -c 'import json; design = json.load(open("design.json")); \
-	  design["files"] = ["$(patsubst $(ROOT)/%,%,$(3))/" + name for name in design["files"]]; \
+	  copy = lambda name: "$(patsubst $(ROOT)/%,%,$(3))/" + name if name.split("/")[0] in ("rtl", "tb") else name; \
+	  design["files"] = [copy(name) for name in design["files"]]; \
+	  design["bench"]["files"] = [copy(name) for name in design["bench"]["files"]]; \
+	  design["model"] = copy(design["model"]); \
 	  json.dump(design, open("$(3)/design.json", "w"), indent=2)'
 endef
 
@@ -80,16 +85,46 @@ define eco_equiv
 endef
 
 # $(call eco_timing,DIR,RESULT,CHECKS,OUT[,WORDS]): sign-off's CHECKS on
-# the database in RESULT, which the ECO's configuration reads. Its equiv
+# the database in RESULT, which the trial's configuration reads. Its equiv
 # check compares the result's netlist with the changed RTL's synthesis, and
 # its rtl check with the changed RTL itself.
+ECO_TRIAL_SIGNOFF := signoff/hadleigh_lsc_eco_trial.toml
+
 define eco_timing
-	@status=0; signoff run $(ECO_SIGNOFF) -D result=$(2) -D start=$(1)/base $(5) --only $(3) -j $(THREADS) \
+	@status=0; signoff run $(ECO_TRIAL_SIGNOFF) -D result=$(2) -D start=$(1)/base $(5) --only $(3) -j $(THREADS) \
 	  --out $(4) > $(4).log 2>&1 || status=$$?; \
 	grep -E '^ *(PASS|FAIL|N/A)|^SIGNOFF|^figures' $(4).log || true; \
 	test $$status = 0 && grep -q '^SIGNOFF PARTIAL' $(4).log \
 	  || { echo "METAL ECO FAIL: sign-off's $(3) failed on $(2)"; exit 1; }
 endef
+
+# RELEASE 1.2
+# A core reset resets the lite domain too, so no CSR state that no reset
+# reached can act on the core (eco/core_reset_lite.*), on the routed top that
+# make rebuilds from the frozen sources. The result, its start and the
+# patched sources' description are in build/eco, where the ECO's sign-off
+# configuration reads them. ECO_BASE may name another routed top.
+ECO_DIR     := $(BUILD)/eco
+ECO_BASE    ?= $(hadleigh_lsc_DIR)
+ECO_CHANGES := eco/core_reset_lite.eco
+ECO_PATCHES := eco/core_reset_lite.patch eco/core_reset_lite_bench.patch
+
+.PHONY: eco eco-layout eco-rtl eco-equiv
+eco:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-rtl
+
+eco-layout:
+	$(call metal_eco,hadleigh_lsc,$(ECO_CHANGES),$(ECO_DIR),$(ECO_BASE))
+
+eco-rtl eco-equiv eco-trial-rtl eco-trial-equiv: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
+	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+eco-rtl eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+eco-rtl:
+	$(call eco_rtl,hadleigh_lsc,$(ECO_PATCHES),$(ECO_DIR))
+
+eco-equiv:
+	$(call eco_equiv,hadleigh_lsc,$(ECO_DIR))
 
 # TRIAL ON THE TOP
 # A fence timeout also sets the AXI error bit (eco/fence_axi_error.*), on a
@@ -108,9 +143,6 @@ eco-trial:
 eco-trial-layout:
 	$(call metal_eco,hadleigh_lsc,eco/fence_axi_error.eco,$(ROOT)/$(ECO_TRIAL))
 
-eco-trial-rtl eco-trial-equiv: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS) \
-	$(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
-eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 eco-trial-rtl:
 	$(call eco_rtl,hadleigh_lsc,eco/fence_axi_error.patch,$(ROOT)/$(ECO_TRIAL))
 

@@ -43,11 +43,16 @@ define view_session
 	@$(2) $(LAYOUT_TCL) $(ROOT)/scripts/$(3) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
+# The final files that the views come from: the slice's own, and at the top
+# the result of release 1.2's metal-only ECO.
+lsc_index_slice_VIEW_FROM := $(BUILD)/lsc_index_slice
+hadleigh_lsc_VIEW_FROM    := $(BUILD)/eco
+
 # $(call view_rules,LEVEL,SHORT): the views of one level.
 define view_rules
 $(1)_VIEWS       := $(BUILD)/$(1)/views
-$(1)_VIEW_DB     := $(BUILD)/$(1)/6_final.odb
-$(1)_VIEW_SPEF   := $(BUILD)/$(1)/6_final.spef
+$(1)_VIEW_DB     := $$($(1)_VIEW_FROM)/6_final.odb
+$(1)_VIEW_SPEF   := $$($(1)_VIEW_FROM)/6_final.spef
 $(1)_VIEW_SDC    := constraints/$(1)/views.sdc
 $(1)_SHARED_SDC  := $$(filter-out $(foreach mode,$(VIEW_MODES) views flow,%/$(mode).sdc),\
 	$$(wildcard constraints/$(1)/*.sdc))
@@ -67,11 +72,11 @@ $$($(1)_VIEWS)/%: private THREADS := $(VIEW_THREADS)
 .PRECIOUS: $$($(1)_VIEWS)/model_%.stamp $$($(1)_VIEWS)/sdc_%.stamp $$($(1)_VIEWS)/check/check_%.stamp
 
 # GDS: the flow's merged stream, the one that sign-off reads
-$$($(1)_VIEWS)/gds.stamp: $(BUILD)/$(1)/6_final.gds FORCE
+$$($(1)_VIEWS)/gds.stamp: $$($(1)_VIEW_FROM)/6_final.gds FORCE
 	$$(call stamp,gds,$$<)
 
 $$($(1)_VIEWS)/$(1).gds: $$($(1)_VIEWS)/gds.stamp
-	cp $(BUILD)/$(1)/6_final.gds $$@
+	cp $$($(1)_VIEW_FROM)/6_final.gds $$@
 
 # Every cell must be defined once, and no cell may draw a shape more often
 # than the kit's own cell of that name does.

@@ -11,7 +11,7 @@ CHECK_TARGETS := scan-slice scan-top scan-bad-slice xcheck xcheck-bad \
 # The newest of a level's databases among the stages given. While a stage
 # is being rerun, the later stages' databases are older than its own and
 # describe an earlier layout.
-latest_db = $(if $(wildcard $(addprefix $($(1)_DIR)/,$(2))),$(firstword $(shell ls -t $(wildcard $(addprefix $($(1)_DIR)/,$(2))))))
+latest_db = $(if $(wildcard $(addprefix $($(1)_CHECK_DIR)/,$(2))),$(firstword $(shell ls -t $(wildcard $(addprefix $($(1)_CHECK_DIR)/,$(2))))))
 PLACED_STAGES := 3_place_dp.odb 4_cts.odb 5_route.odb 6_final.odb
 TREE_STAGES   := 4_cts.odb 5_route.odb 6_final.odb
 ROUTED_STAGES := 5_route.odb 6_final.odb
@@ -117,12 +117,12 @@ scan-bad-slice-shift:
 define xcheck_list
 	@mkdir -p $(1)
 	@{ sed -e 's/#.*//' -e '/^\s*$$/d' -e 's#^#$(2)/#' rtl/files_top.f; \
-	  printf '%s\n' $(ROOT)/tb/models/*.sv $(ROOT)/tests/reset_x_tb.sv; } > $(1)/sim.f
+	  printf '%s\n' $(CHECK_SOURCES)/tb/models/*.sv $(ROOT)/tests/reset_x_tb.sv; } > $(1)/sim.f
 endef
 xcheck_sim = $(call logged,$(call sim_run,$(1)/sim.f,reset_x_tb,,$(1)/sim.log),$(1)/sim.log,XCHECK)
 
 XCHECK_CASE := tests/cases/xcheck_awvalid_unreset.patch
-XCHECK_RTL  ?= $(ROOT)
+XCHECK_RTL  ?= $(CHECK_SOURCES)
 
 xcheck:
 	$(call xcheck_list,$(CHECKS)/xcheck/rtl,$(XCHECK_RTL))

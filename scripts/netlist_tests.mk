@@ -3,8 +3,8 @@
 # of an earlier stage, which is newer while a level is being rebuilt. Like
 # the other own checks they rebuild no layout: a missing file stops them.
 NETLIST         := $(CHECKS)/netlist
-SLICE_FINAL     := $(lsc_index_slice_DIR)/6_final
-TOP_FINAL       := $(hadleigh_lsc_DIR)/6_final
+SLICE_FINAL     := $(lsc_index_slice_CHECK_DIR)/6_final
+TOP_FINAL       := $(hadleigh_lsc_CHECK_DIR)/6_final
 FINAL_NETLISTS  := $(SLICE_FINAL).v $(TOP_FINAL).v
 NETLIST_TARGETS := netlist-bist netlist-bist-bad netlist-bist-faults netlist-bist-faults-bad \
 	netlist-bench netlist-bench-bad netlist-scan netlist-scan-bad scan-table netlist-xcheck netlist-xcheck-bad
@@ -23,8 +23,8 @@ need_files = for file in $(1); do test -s $$file || { echo "FAULT: no $$file"; e
 # packages the testbench imports, and the testbench.
 define netlist_list
 	@mkdir -p $(1)
-	@printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
-	  $(ROOT)/rtl/lsc_pkg.sv $(ROOT)/tb/lsc_ref_model.sv $(ROOT)/tb/lsc_tb_pkg.sv $(ROOT)/tests/$(3) > $(1)/sim.f
+	@printf '%s\n' $(CHECK_SOURCES)/tb/models/fakeram_256x64.sv $(CHECK_SOURCES)/tb/models/fakeram7_2048x39.sv $(2) \
+	  $(ROOT)/rtl/lsc_pkg.sv $(CHECK_SOURCES)/tb/lsc_ref_model.sv $(CHECK_SOURCES)/tb/lsc_tb_pkg.sv $(ROOT)/tests/$(3) > $(1)/sim.f
 endef
 
 # $(call case_netlist,DB,CASE,OUT): the netlist of DB after a case's edit.
@@ -128,9 +128,9 @@ NETLIST_BENCH_RUNS := resets bist_midtraffic bist bist_faults
 # $(call bench_runs,DIR,TOP_NETLIST,RUNS): each run must end in BENCH PASS.
 define bench_runs
 	@mkdir -p $(1)
-	@{ printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(SLICE_FINAL).v $(2) \
-	    $(ROOT)/rtl/lsc_pkg.sv $(ROOT)/rtl/lsc_segment_pkg.sv; \
-	  grep -v '^tb/models/' $(ROOT)/tb/bench.f | sed 's#^#$(ROOT)/#'; } > $(1)/sim.f
+	@{ printf '%s\n' $(CHECK_SOURCES)/tb/models/fakeram_256x64.sv $(CHECK_SOURCES)/tb/models/fakeram7_2048x39.sv $(SLICE_FINAL).v $(2) \
+	    $(ROOT)/rtl/lsc_pkg.sv $(CHECK_SOURCES)/rtl/lsc_segment_pkg.sv; \
+	  grep -v '^tb/models/' $(CHECK_SOURCES)/tb/bench.f | sed 's#^#$(CHECK_SOURCES)/#'; } > $(1)/sim.f
 	@failed=0; for run in $(3); do \
 	  log=$(1)/$$run.log; start=$$(date +%s); \
 	  $(call sim_cells_run,$(CHECK_CELLS) $(1)/sim.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$$log) || true; \
@@ -230,13 +230,13 @@ XCHECK_DIR := $(NETLIST)/xcheck
 # $(call reset_list,DIR,SOURCES): sources, macro models and the testbench.
 define reset_list
 	@mkdir -p $(1)
-	@printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
+	@printf '%s\n' $(CHECK_SOURCES)/tb/models/fakeram_256x64.sv $(CHECK_SOURCES)/tb/models/fakeram7_2048x39.sv $(2) \
 	  $(ROOT)/tests/reset_alone_x_tb.sv > $(1)/sim.f
 endef
 
 netlist-xcheck: $(CHECK_CELLS)
 	@$(call need_files,$(FINAL_NETLISTS))
-	$(call reset_list,$(XCHECK_DIR)/rtl,$(addprefix $(ROOT)/,$(shell sed -e 's/#.*//' rtl/files_top.f)))
+	$(call reset_list,$(XCHECK_DIR)/rtl,$(addprefix $(CHECK_SOURCES)/,$(shell sed -e 's/#.*//' rtl/files_top.f)))
 	@echo "reset from unknown: RTL"
 	@$(call logged,$(call sim_run,$(XCHECK_DIR)/rtl/sim.f,reset_alone_x_tb,,$(XCHECK_DIR)/rtl/sim.log),\
 		$(XCHECK_DIR)/rtl/sim.log,XCHECK)

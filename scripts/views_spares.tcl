@@ -3,10 +3,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SPARE CELLS
-# One line a spare cell: group, instance, master, lower-left corner in um,
-# orientation, and whether the cell is still free (inputs on its tie net,
-# output open).
+# One line a free spare cell (inputs on its tie net, output open): group,
+# instance, master, lower-left corner in um and orientation. Spares that a
+# fix has used are named in the header only.
 set lines {}
+set used {}
 set groups {}
 set counts {}
 foreach inst [$block getInsts] {
@@ -22,11 +23,15 @@ foreach inst [$block getInsts] {
       set free 0
     }
   }
+  dict set groups $group 1
+  if {!$free} {
+    lappend used "[$inst getName] ($master)"
+    continue
+  }
   lassign [$inst getLocation] x y
   lappend lines [list $group [$inst getName] $master [format %.3f [expr {double($x) / $dbu}]] \
-    [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] [expr {$free ? "free" : "used"}]]
+    [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
   dict incr counts $master
-  dict set groups $group 1
 }
 if {![llength $lines]} {
   puts "VIEWS FAULT: no spare cells in [$block getName]"
@@ -34,13 +39,14 @@ if {![llength $lines]} {
 }
 
 set stream [open $::env(VIEW_OUT) w]
-puts $stream "# [dict size $groups] groups, [llength $lines] cells"
+puts $stream "# [dict size $groups] groups, [llength $lines] free cells"
+puts $stream "# used by fixes and left out: [expr {[llength $used] ? [join $used {, }] : {none}}]"
 dict for {master count} $counts {
   puts $stream "# $master $count"
 }
-puts $stream "# group instance master x_um y_um orientation state"
+puts $stream "# group instance master x_um y_um orientation"
 foreach line [lsort -integer -index 0 $lines] {
   puts $stream [join $line " "]
 }
 close $stream
-puts "VIEWS spares: [dict size $groups] groups, [llength $lines] cells"
+puts "VIEWS spares: [dict size $groups] groups, [llength $lines] free cells, [llength $used] used"

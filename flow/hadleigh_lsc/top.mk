@@ -17,6 +17,13 @@ hadleigh_lsc_FILES := $(filter-out rtl/lsc_index_slice.sv,$(shell sed -e 's/#.*/
 hadleigh_lsc_PARAMS ?=
 $(eval $(call level,hadleigh_lsc,top))
 
+# The own checks read the final files of these folders. Release 1.2 points
+# the top's at the metal-only ECO's result, and the sources' at its patched
+# copy of rtl/ and tb/.
+lsc_index_slice_CHECK_DIR ?= $(lsc_index_slice_DIR)
+hadleigh_lsc_CHECK_DIR    ?= $(hadleigh_lsc_DIR)
+CHECK_SOURCES             ?= $(ROOT)
+
 # EARLY SLICE VIEWS
 # The slice's abstract and one timing view a corner, each corner in a session
 # of its own, from the slice's latest placed or routed database, which the
@@ -96,11 +103,11 @@ picture-spine-top: $(hadleigh_lsc_DIR)/3_place_dp.def
 # Both levels' final netlists linked, each slice copy with the slice's SPEF
 # under its instance, every mode at SS and FF, one session each so that
 # each corner is loaded alone.
-FLAT_DIR     := $(hadleigh_lsc_DIR)/flat
+FLAT_DIR     := $(hadleigh_lsc_CHECK_DIR)/flat
 FLAT_MODES   := func shift bist
 FLAT_CORNERS := slow fast
-FLAT_INPUTS  := $(hadleigh_lsc_DIR)/6_final.v $(hadleigh_lsc_DIR)/6_final.spef \
-	$(lsc_index_slice_DIR)/6_final.v $(lsc_index_slice_DIR)/6_final.spef
+FLAT_INPUTS  := $(hadleigh_lsc_CHECK_DIR)/6_final.v $(hadleigh_lsc_CHECK_DIR)/6_final.spef \
+	$(lsc_index_slice_CHECK_DIR)/6_final.v $(lsc_index_slice_CHECK_DIR)/6_final.spef
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_INPUTS)
@@ -111,8 +118,8 @@ flat-timing: $(FLAT_INPUTS)
 	    case $$corner in slow) libs='$(call kit_libs,SS) $(MACRO_LIBS) $(TOP_MACRO_LIBS)';; \
 	      fast) libs='$(call kit_libs,FF) $(MACRO_LIBS) $(TOP_MACRO_LIBS)';; esac; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
-	    FLAT_TOP_NETLIST=$(hadleigh_lsc_DIR)/6_final.v FLAT_TOP_SPEF=$(hadleigh_lsc_DIR)/6_final.spef \
-	    FLAT_SLICE_NETLIST=$(lsc_index_slice_DIR)/6_final.v FLAT_SLICE_SPEF=$(lsc_index_slice_DIR)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(hadleigh_lsc_CHECK_DIR)/6_final.v FLAT_TOP_SPEF=$(hadleigh_lsc_CHECK_DIR)/6_final.spef \
+	    FLAT_SLICE_NETLIST=$(lsc_index_slice_CHECK_DIR)/6_final.v FLAT_SLICE_SPEF=$(lsc_index_slice_CHECK_DIR)/6_final.spef \
 	    FLAT_SDC=constraints/hadleigh_lsc/$$mode.sdc FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
 	    $(LAYOUT_TCL) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 \
 	      || { grep -E 'FLAT-ERROR|Error' $(FLAT_DIR)/$$mode.$$corner.log | tail -5; exit 1; }; \
