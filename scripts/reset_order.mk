@@ -7,17 +7,23 @@ RESET_ORDER_DIR       ?= $(CHECKS)/reset_order
 RESET_ORDER_RTL       ?= $(ROOT)
 RESET_ORDER_TOP       ?= $(TOP_FINAL).v
 RESET_ORDER_SLICE     ?= $(SLICE_FINAL).v
-RESET_ORDER_SCENARIOS := lite_first core_first together core_only
-.PHONY: reset-order reset-order-bad
+RESET_ORDER_SCENARIOS := lite_first core_first together core_only \
+	core_only_4_lite core_only_4_between core_only_5_lite core_only_5_between
+.PHONY: reset-order reset-order-bad reset-order-bad-rtl
 
-reset-order reset-order-bad: THREADS = $(CHECK_THREADS)
+reset-order reset-order-bad reset-order-bad-rtl: THREADS = $(CHECK_THREADS)
 
-reset_order_sources = $(addprefix $(RESET_ORDER_RTL)/,$(shell sed -e 's/\#.*//' $(RESET_ORDER_RTL)/rtl/files_top.f 2>/dev/null))
+# $(call reset_order_sources,FOLDER,LISTED): the top's sources in FOLDER as
+# LISTED/rtl/files_top.f names them. A recipe is expanded before it runs, so
+# a copy that the recipe makes takes its list from the frozen sources.
+reset_order_sources = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(2)/rtl/files_top.f 2>/dev/null))
 
-# $(call reset_order_list,DIR,SOURCES): macro models, sources and the testbench.
+# $(call reset_order_list,DIR,SOURCES,OPTIONS): macro models, sources and
+# the testbench. The netlists give +define+RESET_ORDER_NETLIST, so that
+# the testbench finds the CSR flop by its netlist name.
 define reset_order_list
 	@mkdir -p $(1)
-	@printf '%s\n' $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
+	@printf '%s\n' $(3) $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
 	  $(ROOT)/tests/reset_order_tb.sv > $(1)/sim.f
 endef
 
@@ -28,7 +34,7 @@ define reset_order_runs
 	failed=0; for scenario in $(RESET_ORDER_SCENARIOS); do \
 	  log=$(1)/$$scenario.log; \
 	  $(call $(3),$(2),reset_order_tb,+scenario=$$scenario,$$log) || failed=1; \
-	  grep -E '^(FAULT|RESET ORDER|Error|ERROR|error)' $$log || true; \
+	  grep -E '^(FAULT|RESET ORDER|RESET TIMING|Error|ERROR|error)' $$log || true; \
 	  [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "RESET ORDER PASSED" ] || failed=1; \
 	done; exit $$failed
 endef
@@ -36,8 +42,8 @@ endef
 # The RTL and the netlists both run, and either failing fails the target.
 reset-order: $(CHECK_CELLS)
 	@$(call need_files,$(RESET_ORDER_RTL)/rtl/files_top.f $(RESET_ORDER_TOP) $(RESET_ORDER_SLICE))
-	$(call reset_order_list,$(RESET_ORDER_DIR)/rtl,$(reset_order_sources))
-	$(call reset_order_list,$(RESET_ORDER_DIR)/final,$(RESET_ORDER_SLICE) $(RESET_ORDER_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv)
+	$(call reset_order_list,$(RESET_ORDER_DIR)/rtl,$(call reset_order_sources,$(RESET_ORDER_RTL),$(RESET_ORDER_RTL)))
+	$(call reset_order_list,$(RESET_ORDER_DIR)/final,$(RESET_ORDER_SLICE) $(RESET_ORDER_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,+define+RESET_ORDER_NETLIST)
 	@status=0; \
 	echo "reset order: RTL in $(RESET_ORDER_RTL)"; \
 	( $(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(RESET_ORDER_DIR)/rtl/sim.f,sim_run) ) || status=1; \
@@ -55,7 +61,7 @@ RESET_ORDER_BAD_OUTPUTS := lookup_req_ready commit_req_ready lookup_rsp_valid co
 reset-order-bad: $(CHECK_CELLS)
 	@test -n "$(RESET_ORDER_BAD_TOP)" || { echo "FAULT: no bad top netlist given in RESET_ORDER_BAD_TOP"; exit 1; }
 	@$(call need_files,$(RESET_ORDER_BAD_TOP) $(RESET_ORDER_SLICE))
-	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_SLICE) $(RESET_ORDER_BAD_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv)
+	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_SLICE) $(RESET_ORDER_BAD_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,+define+RESET_ORDER_NETLIST)
 	@echo "reset order: $(RESET_ORDER_BAD_TOP) with $(RESET_ORDER_SLICE), which must fail"
 	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_DIR)/sim.f,sim_cells_run) )
 	@for name in $(RESET_ORDER_BAD_OUTPUTS); do \
@@ -63,3 +69,28 @@ reset-order-bad: $(CHECK_CELLS)
 	    || { echo "FAULT: core_only did not show $$name unknown"; exit 1; }; \
 	done
 	@echo "$(RESET_ORDER_BAD_TOP) refused"
+
+# The first core-reset fix, which left csr_rst behind the lite pipeline. With
+# rst_n low for four cycles, or five from an edge at a lite edge, the readies
+# rise a lite cycle before the CSR reset acts, so a write taken then is
+# erased without a response. The simulator's RTL takes the else branch of an
+# unknown toggle, so the core's share of the fault shows on a netlist only.
+RESET_ORDER_BAD_RTL_DIR   := $(RESET_ORDER_DIR)/bad_rtl
+RESET_ORDER_BAD_RTL_PATCH ?= $(ROOT)/tests/cases/core_reset_lite_first.patch
+RESET_ORDER_BAD_RTL_CASES := core_only_4_lite core_only_4_between core_only_5_lite
+
+reset-order-bad-rtl:
+	@rm -rf $(RESET_ORDER_BAD_RTL_DIR)/copy
+	@mkdir -p $(RESET_ORDER_BAD_RTL_DIR)/copy
+	@cp -r $(ROOT)/rtl $(RESET_ORDER_BAD_RTL_DIR)/copy/
+	@patch -s -d $(RESET_ORDER_BAD_RTL_DIR)/copy -p1 < $(RESET_ORDER_BAD_RTL_PATCH)
+	$(call reset_order_list,$(RESET_ORDER_BAD_RTL_DIR),$(call reset_order_sources,$(RESET_ORDER_BAD_RTL_DIR)/copy,$(ROOT)))
+	@echo "reset order: RTL with the first core-reset fix, which must fail"
+	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_RTL_DIR),$(RESET_ORDER_BAD_RTL_DIR)/sim.f,sim_run) )
+	@for scenario in $(RESET_ORDER_BAD_RTL_CASES); do \
+	  for name in GRACE FENCE_TIMEOUT; do \
+	    grep -q "^FAULT: write of $$name not completed in $$scenario " $(RESET_ORDER_BAD_RTL_DIR)/$$scenario.log \
+	      || { echo "FAULT: $$scenario did not lose the $$name write"; exit 1; }; \
+	  done; \
+	done
+	@echo "first core-reset fix refused"

@@ -5,6 +5,7 @@ module reset_order_tb;
 
   localparam real PERIOD         = 1.111; // clk, 900 MHz
   localparam int  RESET_CYCLES   = 16;    // clk cycles low, twice the lite reset's minimum
+  localparam int  LITE_MINIMUM   = 4;     // lite cycles low
   localparam int  HOLD_CYCLES    = 4;     // from the first edge that samples a reset low to the ports held
   localparam int  GAP_CYCLES     = 2600;  // between two releases, longer than the initialisation
   localparam int  KNOWN_AFTER    = 0;     // cycles after a domain's release before its outputs are judged
@@ -30,10 +31,6 @@ module reset_order_tb;
   end
 
   int cycle = 0;
-
-  always @(posedge clk) begin
-    cycle++;
-  end
 
   // CONTROL OUTPUTS
   logic lookup_req_ready, commit_req_ready, lookup_rsp_valid, commit_rsp_valid;
@@ -123,6 +120,10 @@ module reset_order_tb;
   int core_release = -1;  // the last release of rst_n
   int core_held = 0;      // edges of clk in a row that sampled each reset low
   int lite_held = 0;
+  int core_low_from = -1; // the edge that first sampled each reset low, then high
+  int core_high_from = -1;
+  int lite_low_from = -1;
+  int lite_high_from = -1;
   bit quiet = 1'b0;       // from a core reset until the enable write
 
   function automatic bit judged(int k);
@@ -138,6 +139,7 @@ module reset_order_tb;
   int unknown [CONTROLS];
   int first_unknown [CONTROLS];
   int first_active [QUIET];
+  int active_release [QUIET];  // the release of rst_n before it
   int first_open [HELD];
 
   initial begin
@@ -154,10 +156,32 @@ module reset_order_tb;
     end
   end
 
+  // The cycle count and the reset edges are kept in one process, so that
+  // every other process sees them updated for the edge just passed.
   always @(posedge clk) begin
-    core_held = (rst_n === 1'b0) ? core_held + 1 : 0;
-    lite_held = (lite_rst_n === 1'b0) ? lite_held + 1 : 0;
+    cycle++;
+    if (rst_n === 1'b0) begin
+      if (core_held == 0) core_low_from = cycle;
+      core_held++;
+    end else begin
+      if (core_held > 0) core_high_from = cycle;
+      core_held = 0;
+    end
+    if (lite_rst_n === 1'b0) begin
+      if (lite_held == 0) lite_low_from = cycle;
+      lite_held++;
+    end else begin
+      if (lite_held > 0) lite_high_from = cycle;
+      lite_held = 0;
+    end
   end
+
+  // A core pulse of exactly four cycles ends at the fifth edge, which must
+  // still see the readies low.
+  function automatic bit held_now();
+    return core_held > HOLD_CYCLES || lite_held > HOLD_CYCLES
+      || (cycle == core_high_from && cycle - core_low_from >= HOLD_CYCLES);
+  endfunction
 
   always @(negedge clk) begin
     for (int k = 0; k < CONTROLS; k++) begin
@@ -176,16 +200,38 @@ module reset_order_tb;
       for (int q = 0; q < QUIET; q++) begin
         if (quiet_outputs[QUIET-1-q] !== 1'b0 && first_active[q] < 0) begin
           first_active[q] = cycle;
+          active_release[q] = core_release;
         end
       end
     end
 
-    if (core_held > HOLD_CYCLES || lite_held > HOLD_CYCLES) begin
+    if (held_now()) begin
       for (int r = 0; r < HELD; r++) begin
         if (held_outputs[HELD-1-r] !== 1'b0 && first_open[r] < 0) begin
           first_open[r] = cycle;
         end
       end
+    end
+  end
+
+  // RESET TIMING
+  // CLEAN_THRESHOLD bit 0, written 1 ahead of a reset and 0 after it. The
+  // netlists keep the register's name and polarity on a flop with an
+  // inverted output.
+`ifdef RESET_ORDER_NETLIST
+  wire csr_probe = !dut.\u_csr.clean_threshold[0]$_DFFE_PP_ .QN;
+`else
+  wire csr_probe = dut.u_csr.clean_threshold[0];
+`endif
+
+  int measure_from = -1;  // the edge that first samples the reset low
+  int readies_low_at = -1;
+  int csr_reset_at = -1;
+
+  always @(negedge clk) begin
+    if (measure_from >= 0 && cycle >= measure_from) begin
+      if (readies_low_at < 0 && held_outputs === '0) readies_low_at = cycle;
+      if (csr_reset_at < 0 && csr_probe === 1'b0) csr_reset_at = cycle;
     end
   end
 
@@ -246,19 +292,28 @@ module reset_order_tb;
     if (lite_from < 0) lite_from = cycle;
   endtask
 
-  task automatic pulse_core();
-    lite_aligned();
+  // A core pulse starts at the falling edge ahead of a lite rising edge
+  // (on_lite) or ahead of the edge between two, and is sampled low by
+  // exactly WIDTH edges of clk.
+  task automatic pulse_core(int width, bit on_lite);
+    do begin
+      @(negedge clk);
+    end while (lite_clk == on_lite);
     rst_n = 1'b0;
     quiet = 1'b1;
-    repeat (RESET_CYCLES) @(negedge clk);
-    release_core();
+    repeat (width) @(negedge clk);
+    rst_n = 1'b1;
+    core_release = cycle;
+    if (core_from < 0) core_from = cycle;
+    if (lite_from < 0) lite_from = cycle;
   endtask
 
-  task automatic pulse_lite();
+  // Exactly WIDTH lite edges sample lite_rst_n low.
+  task automatic pulse_lite(int width);
     lite_aligned();
     lite_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
-    release_lite();
+    repeat (2 * width) @(negedge clk);
+    lite_rst_n = 1'b1;
   endtask
 
   // AXI4-LITE HOST
@@ -267,21 +322,28 @@ module reset_order_tb;
   // first access that does not complete, the phase makes no more.
   bit lite_broken = 1'b0;
 
-  task automatic lite_write(string name, logic [15:0] address, logic [31:0] data);
+  // With at_once the valids rise at the present falling edge, which need
+  // not be ahead of a lite edge. write_taken is the edge of clk at which
+  // the last of the two handshakes completed.
+  int write_taken = -1;
+
+  task automatic lite_write(string name, logic [15:0] address, logic [31:0] data, bit at_once = 1'b0);
     int  waited;
     bit  address_taken, data_taken, address_now, data_now, answered;
+    write_taken = -1;
     if (lite_broken) return;
     waited = 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
     answered = 1'b0;
 
-    lite_aligned();
+    if (!at_once) lite_aligned();
     s_axil_awaddr = address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
     s_axil_wstrb = 4'hF;
     s_axil_wvalid = 1'b1;
+    if (lite_clk) @(negedge clk);
     while (!(address_taken && data_taken) && waited < LITE_TIMEOUT) begin
       address_now = s_axil_awvalid && s_axil_awready === 1'b1;
       data_now = s_axil_wvalid && s_axil_wready === 1'b1;
@@ -295,6 +357,7 @@ module reset_order_tb;
         data_taken = 1'b1;
         s_axil_wvalid = 1'b0;
       end
+      if (address_taken && data_taken && write_taken < 0) write_taken = cycle - 1;
     end
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
@@ -546,14 +609,110 @@ module reset_order_tb;
     traffic(number);
   endtask
 
+  // AROUND A RESET
+  // A register written ahead of the reset, a reset pulse, and one write
+  // that must be accepted after it, answered and kept. An early write rises
+  // at the falling edge after the fifth edge that samples rst_n low and
+  // waits out the reset. Otherwise the write rises as soon as the readies
+  // are seen high and must be taken at the lite edge that ends that lite
+  // cycle. Times are in clk cycles from the first edge that samples the
+  // reset low and, for the access, from the first that samples it high.
+  function automatic string figure(int at, int from);
+    return at < 0 ? "never" : $sformatf("%0d", at - from);
+  endfunction
+
+  task automatic around_reset(string label, bit lite, int width, bit on_lite, bit early, bit written);
+    string       name;
+    logic [15:0] address;
+    logic [31:0] data, reset_value, value;
+    int          high_from, seen, expected, waited, taken;
+    bit          done;
+    name = early ? "GRACE" : "FENCE_TIMEOUT";
+    address = early ? 16'h38 : 16'h3C;
+    data = early ? 32'h0001_2345 : 32'h00AB_CDEF;
+    reset_value = early ? 32'd4096 : 32'd65536;
+    if (written) lite_write("CLEAN_THRESHOLD", 16'h30, 32'h77);
+
+    if (lite) begin
+      lite_aligned();
+    end else begin
+      do begin
+        @(negedge clk);
+      end while (lite_clk == on_lite);
+    end
+    measure_from = cycle + 1;
+    readies_low_at = -1;
+    csr_reset_at = -1;
+    if (lite) begin
+      lite_rst_n = 1'b0;
+      repeat (2 * width) @(negedge clk);
+      lite_rst_n = 1'b1;
+      high_from = cycle + 1;
+    end else begin
+      rst_n = 1'b0;
+      quiet = 1'b1;
+      fork
+        begin
+          repeat (width) @(negedge clk);
+          rst_n = 1'b1;
+          core_release = cycle;
+          if (core_from < 0) core_from = cycle;
+          if (lite_from < 0) lite_from = cycle;
+        end
+        if (early) begin
+          repeat (HOLD_CYCLES + 1) @(negedge clk);
+          lite_broken = 1'b0;
+          lite_write(name, address, data, 1'b1);
+        end
+      join
+      high_from = core_release + 1;
+    end
+
+    // The readies of a four-cycle reset can fall only after rst_n rose, so
+    // the ready write waits for them to fall first.
+    if (!early) begin
+      waited = 0;
+      while (!(readies_low_at >= 0 && s_axil_awready === 1'b1 && s_axil_wready === 1'b1)
+             && waited < 2 * LITE_TIMEOUT) begin
+        @(negedge clk);
+        waited++;
+      end
+      seen = cycle;
+      expected = seen + (lite_clk ? 2 : 1);
+      lite_broken = 1'b0;
+      lite_write(name, address, data, 1'b1);
+      if (write_taken >= 0 && write_taken != expected) begin
+        fault($sformatf("%s write seen ready in cycle %0d taken in cycle %0d, not %0d, after the %s reset in %s",
+                        name, seen, write_taken, expected, label, scenario));
+      end
+    end
+    taken = write_taken;
+    if (taken >= 0 && taken < high_from) begin
+      fault($sformatf("%s write taken in cycle %0d while the %s reset lasted, until cycle %0d, in %s",
+                      name, taken, label, high_from, scenario));
+    end
+
+    lite_read(name, address, value, done);
+    if (done && value !== data) begin
+      fault($sformatf("%s reads 0x%08h, not the 0x%08h written in cycle %0d after the %s reset, in %s at cycle %0d",
+                      name, value, data, taken, label, scenario, cycle));
+    end
+    lite_write(name, address, reset_value);
+
+    $display("RESET TIMING %s %s readies_low %s", scenario, label, figure(readies_low_at, measure_from));
+    $display("RESET TIMING %s %s csr_reset %s", scenario, label, figure(csr_reset_at, measure_from));
+    $display("RESET TIMING %s %s first_access %s", scenario, label, figure(taken, high_from));
+    measure_from = -1;
+  endtask
+
   // REPORT
   function automatic string release_name(int k);
     if (k >= CONTROLS - LITE_CONTROLS && lite_from != core_from) return "lite_rst_n";
     return "rst_n";
   endfunction
 
-  function automatic string since_core(int first);
-    if (first > core_release) return $sformatf("%0d after rst_n rose", first - core_release);
+  function automatic string since_core(int first, int released);
+    if (first > released) return $sformatf("%0d after rst_n rose", first - released);
     return "while rst_n was low";
   endfunction
 
@@ -570,7 +729,7 @@ module reset_order_tb;
     for (int q = 0; q < QUIET; q++) begin
       if (first_active[q] >= 0) begin
         fault($sformatf("%s not low before the enable write in %s, first in cycle %0d, %s",
-                        QUIET_NAMES[q], scenario, first_active[q], since_core(first_active[q])));
+                        QUIET_NAMES[q], scenario, first_active[q], since_core(first_active[q], active_release[q])));
       end
     end
     for (int r = 0; r < HELD; r++) begin
@@ -590,21 +749,27 @@ module reset_order_tb;
   endtask
 
   // SCENARIOS
-  // Both resets start low, except in core_only, where both start high and
-  // the lite reset is applied only after the first traffic.
+  // Both resets start low, except in the core_only scenarios, where both
+  // start high and the lite reset is applied only after the traffic. The
+  // scenarios named for a width pulse rst_n for exactly that many cycles
+  // from an unknown start, again while enabled with a write from the fifth
+  // edge and with a write at the first ready, and pulse lite_rst_n last.
+  int width;
+  bit on_lite;
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) begin
       scenario = "";
     end
-    rst_n = scenario == "core_only";
-    lite_rst_n = scenario == "core_only";
+    rst_n = scenario.substr(0, 8) == "core_only";
+    lite_rst_n = scenario.substr(0, 8) == "core_only";
 
     case (scenario)
       "lite_first", "core_first", "together": begin
         quiet = 1'b1;
         repeat (RESET_CYCLES) @(negedge clk);
       end
-      "core_only": begin
+      "core_only", "core_only_4_lite", "core_only_4_between", "core_only_5_lite", "core_only_5_between": begin
         repeat (4) @(negedge clk);
       end
       default: begin
@@ -634,17 +799,36 @@ module reset_order_tb;
         phase(0, 1'b0);
       end
       "core_only": begin
-        pulse_core();
+        pulse_core(RESET_CYCLES, 1'b1);
         phase(0, 1'b0);
         repeat (TAIL_CYCLES) @(negedge clk);
-        pulse_lite();
+        pulse_lite(RESET_CYCLES / 2);
         lite_broken = 1'b0;
         read_registers(ports_open);
         enable();
         traffic(1);
       end
+      "core_only_4_lite", "core_only_4_between", "core_only_5_lite", "core_only_5_between": begin
+        width = scenario.substr(10, 10) == "4" ? 4 : 5;
+        on_lite = scenario.substr(12, scenario.len() - 1) == "lite";
+        around_reset("power_up", 1'b0, width, on_lite, 1'b1, 1'b0);
+        phase(0, 1'b0);
+        repeat (TAIL_CYCLES) @(negedge clk);
+        around_reset("enabled", 1'b0, width, on_lite, 1'b1, 1'b1);
+        phase(1, 1'b0);
+        repeat (TAIL_CYCLES) @(negedge clk);
+        around_reset("enabled_ready", 1'b0, width, on_lite, 1'b0, 1'b1);
+        phase(2, 1'b0);
+        repeat (TAIL_CYCLES) @(negedge clk);
+        around_reset("lite", 1'b1, LITE_MINIMUM, 1'b1, 1'b0, 1'b1);
+        lite_broken = 1'b0;
+        read_registers(ports_open);
+        enable();
+        traffic(3);
+      end
       default: begin
-        fault($sformatf("no scenario '%s': give +scenario=lite_first, core_first, together or core_only", scenario));
+        fault($sformatf("no scenario '%s': give +scenario=lite_first, core_first, together, core_only or core_only_W_lite or _between with W 4 or 5",
+                        scenario));
       end
     endcase
 
