@@ -227,9 +227,11 @@ module reset_order_tb;
   int measure_from = -1;  // the edge that first samples the reset low
   int readies_low_at = -1;
   int csr_reset_at = -1;
+  int readies_high_at = -1;
 
   always @(negedge clk) begin
     if (measure_from >= 0 && cycle >= measure_from) begin
+      if (readies_low_at >= 0 && readies_high_at < 0 && held_outputs === '1) readies_high_at = cycle;
       if (readies_low_at < 0 && held_outputs === '0) readies_low_at = cycle;
       if (csr_reset_at < 0 && csr_probe === 1'b0) csr_reset_at = cycle;
     end
@@ -616,7 +618,8 @@ module reset_order_tb;
   // waits out the reset. Otherwise the write rises as soon as the readies
   // are seen high and must be taken at the lite edge that ends that lite
   // cycle. Times are in clk cycles from the first edge that samples the
-  // reset low and, for the access, from the first that samples it high.
+  // reset low and, for the readies' rise and the access, from the first
+  // that samples it high.
   function automatic string figure(int at, int from);
     return at < 0 ? "never" : $sformatf("%0d", at - from);
   endfunction
@@ -643,6 +646,7 @@ module reset_order_tb;
     measure_from = cycle + 1;
     readies_low_at = -1;
     csr_reset_at = -1;
+    readies_high_at = -1;
     if (lite) begin
       lite_rst_n = 1'b0;
       repeat (2 * width) @(negedge clk);
@@ -701,6 +705,7 @@ module reset_order_tb;
 
     $display("RESET TIMING %s %s readies_low %s", scenario, label, figure(readies_low_at, measure_from));
     $display("RESET TIMING %s %s csr_reset %s", scenario, label, figure(csr_reset_at, measure_from));
+    $display("RESET TIMING %s %s readies_high %s", scenario, label, figure(readies_high_at, high_from));
     $display("RESET TIMING %s %s first_access %s", scenario, label, figure(taken, high_from));
     measure_from = -1;
   endtask
