@@ -248,10 +248,12 @@ if {"layers" in $items} {
 }
 
 # SPARE CELLS
-# Every group whole and free: its cells fixed and kept from repair, every
-# input on the group's tie net but the flops' clocks, every output open.
-# Every other placed cell lies within the reach of a group's centre, as
-# wire runs (x plus y). SPARE_SETTINGS gives the reach.
+# Every group whole: its cells fixed and kept from repair, and each free
+# cell with every input on the group's tie net but the flops' clocks and
+# every output open. A cell whose output drives a net has been used by a
+# metal-only ECO: it is named, and none of its inputs may be open. Every
+# other placed cell lies within the reach of a group's centre, as wire runs
+# (x plus y). SPARE_SETTINGS gives the reach.
 if {"spares" in $items} {
   source $::env(SPARE_SETTINGS)
   set kinds {ao0 aoi0 buf0 buf1 flop0 flop1 inv0 inv1 nand0 nand1 nor0 nor1 oai0 tie0 xor0}
@@ -278,11 +280,25 @@ if {"spares" in $items} {
       if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "FIRM"} {
         lappend faults "spare [$inst getName] is not fixed and kept from repair"
       }
+      set used ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ne "tie0"} {
+          set used [[$iterm getNet] getName]
+        }
+      }
+      if {$used ne ""} {
+        lappend notes "spare [$inst getName] used: drives $used"
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend faults "used spare [$inst getName] has pin [[$iterm getMTerm] getName] open"
+          }
+        }
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$kind eq "tie0"} continue
+        if {$kind eq "tie0" || $used ne ""} continue
         if {$pin eq "CLK"} {
           if {$net eq "NULL" || $net eq $tie_net} {
             lappend faults "spare [$inst getName] has no clock"
