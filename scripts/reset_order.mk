@@ -52,8 +52,9 @@ reset-order: $(CHECK_CELLS)
 	exit $$status
 
 # A top netlist that takes enable toggles from lite flops that no reset has
-# reached, as release 1.1 does. Its core_only run must fail with the five
-# outputs unknown.
+# reached, as release 1.1 does, or takes them for a cycle or two after a
+# short core reset, as the first core-reset fix did. One of its core_only
+# runs must fail with each of the five outputs unknown.
 RESET_ORDER_BAD_TOP ?=
 RESET_ORDER_BAD_DIR := $(RESET_ORDER_DIR)/bad
 RESET_ORDER_BAD_OUTPUTS := lookup_req_ready commit_req_ready lookup_rsp_valid commit_rsp_valid m_axi_arvalid
@@ -65,8 +66,8 @@ reset-order-bad: $(CHECK_CELLS)
 	@echo "reset order: $(RESET_ORDER_BAD_TOP) with $(RESET_ORDER_SLICE), which must fail"
 	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_DIR)/sim.f,sim_cells_run) )
 	@for name in $(RESET_ORDER_BAD_OUTPUTS); do \
-	  grep -q "^FAULT: $$name unknown in core_only" $(RESET_ORDER_BAD_DIR)/core_only.log \
-	    || { echo "FAULT: core_only did not show $$name unknown"; exit 1; }; \
+	  cat $(RESET_ORDER_BAD_DIR)/core_only*.log | grep -q "^FAULT: $$name unknown in core_only" \
+	    || { echo "FAULT: no core_only scenario showed $$name unknown"; exit 1; }; \
 	done
 	@echo "$(RESET_ORDER_BAD_TOP) refused"
 
