@@ -344,36 +344,50 @@ Reset order
 -----------
 
 ``make reset-order`` starts the top from an unknown four-state state, with
-every input driven known, and releases its two resets in one of four
-orders. Each order is a simulation of its own (``+scenario=NAME`` of
-``reset_order_tb``), run on the RTL and on the final netlists of both levels
-with the kit's cell models and without delays, as netlist-xcheck runs
-them. RESET_ORDER_RTL names the folder that holds ``rtl/``, so that a
-patched copy of the sources can be run, and RESET_ORDER_TOP and
-RESET_ORDER_SLICE name the netlists. A scenario takes a few seconds on
-either.
+every input driven known, and releases or pulses its two resets in one of
+eight scenarios. Each scenario is a simulation of its own
+(``+scenario=NAME`` of ``reset_order_tb``), run on the RTL and on the final
+netlists of both levels with the kit's cell models and without delays, as
+netlist-xcheck runs them. RESET_ORDER_RTL names the folder that holds
+``rtl/``, so that a patched copy of the sources can be run, and
+RESET_ORDER_TOP and RESET_ORDER_SLICE name the netlists. A scenario takes a
+few seconds on either.
 
 The test holds the top to the core reset as corrected after release 1.1,
 in which ``rst_n`` also resets the lite domain. Every CSR is then back at
 its reset value after a core reset, and the AXI4-Lite readies are low
 while it lasts.
 
-==========  ================================================================
-Scenario    Resets
-==========  ================================================================
-lite_first  both low from the start for 16 clk cycles, ``lite_rst_n``
-            released, ``rst_n`` released 2,600 cycles later
-core_first  the same with ``rst_n`` released first
-together    both low for 16 cycles, released at the same lite edge
-core_only   ``lite_rst_n`` high from the start, ``rst_n`` low for 16 cycles,
-            traffic, then ``lite_rst_n`` alone low for 16 cycles and traffic
-            again
-==========  ================================================================
+===================  =========================================================
+Scenario             Resets
+===================  =========================================================
+lite_first           both low from the start for 16 clk cycles,
+                     ``lite_rst_n`` released, ``rst_n`` released 2,600
+                     cycles later
+core_first           the same with ``rst_n`` released first
+together             both low for 16 cycles, released at the same lite edge
+core_only            ``lite_rst_n`` high from the start, ``rst_n`` low for
+                     exactly 16 cycles, traffic, then ``lite_rst_n`` alone
+                     low for 8 lite cycles and traffic again
+core_only_4_lite     ``lite_rst_n`` high from the start and four pulses, each
+                     followed by traffic: ``rst_n`` low for exactly 4 cycles
+                     from the unknown start, again twice while enabled, then
+                     ``lite_rst_n`` low for exactly 4 lite cycles
+core_only_4_between  the same with the first low sample of ``rst_n`` between
+                     two lite edges
+core_only_5_lite     as core_only_4_lite with ``rst_n`` low for 5 cycles
+core_only_5_between  as core_only_4_between with ``rst_n`` low for 5 cycles
+===================  =========================================================
 
-A reset changes at a falling edge of ``clk`` just ahead of a lite rising
-edge. The gap of 2,600 cycles is longer than the initialisation, so in
-core_first the core ends its initialisation while the lite domain is still
-held.
+A reset changes at a falling edge of ``clk``. In lite_first, core_first
+and together it changes just ahead of a lite rising edge. A core_only pulse
+is sampled low by exactly the given number of ``clk`` edges, the first of
+them a lite edge, or in the ``_between`` scenarios the edge between two,
+and its release is not moved to a lite edge. With 4 cycles, the minimum of
+the core reset, and with 5, the core reset's last copy meets two or three
+lite edges. The gap of 2,600 cycles is longer than the initialisation, so
+in core_first the core ends its initialisation while the lite domain is
+still held.
 
 Traffic starts once 2,048 + 256 cycles have passed since ``rst_n`` rose.
 The testbench reads STATUS and every register that has a reset value, once
@@ -383,8 +397,35 @@ a lookup and two INVALIDATEs, and a last lookup. Each answer must carry the
 tag of a request in flight and the status that the interface specification
 gives for it (MISS, WRITE_NEW, HIT, OK, NOT_FOUND). AXI4 takes every beat at
 once and answers OKAY with zero read data, and ``copy_ready`` is held high.
-In core_only the reads after the lite reset expect STATUS to show the core
-still enabled.
+The reads after a lite reset expect STATUS to show the core still enabled.
+
+Around each pulse of the width scenarios the AXI4-Lite host makes one
+write, which must be accepted no earlier than the first edge that samples
+the reset high, answered OKAY on B and read back with the value written:
+
+- From the unknown start and in the first pulse while enabled, GRACE is
+  written from the falling edge after the fifth edge that samples ``rst_n``
+  low. Its valids stay high through the reset.
+- In the second pulse while enabled and in the lite pulse, FENCE_TIMEOUT is
+  written as soon as the readies are seen high again after they fell. The
+  handshake must complete at the lite edge that ends that lite cycle.
+
+CLEAN_THRESHOLD is written 0x77 ahead of every pulse but the first, and the
+reads after the pulse expect its reset value, 64. The testbench prints
+``RESET TIMING`` lines with these times in ``clk`` cycles:
+
+==============  ==============================================================
+Figure          Measured
+==============  ==============================================================
+readies_low     from the first edge that samples the reset low to the edge
+                after which the three AXI4-Lite readies are low
+csr_reset       from the same edge to the edge at which CLEAN_THRESHOLD bit 0
+                takes its reset value, read from the register's flop (the
+                netlists keep its name and polarity)
+readies_high    from the first edge that samples the reset high to the edge
+                after which the three readies are high again
+first_access    from the same edge to the edge of the write's handshake
+==============  ==============================================================
 
 Each failing item is a ``FAULT:`` line with the output or register, the
 scenario and the first cycle, and the run ends in ``RESET ORDER PASSED`` or
@@ -392,32 +433,52 @@ scenario and the first cycle, and the run ends in ``RESET ORDER PASSED`` or
 
 - The 17 control outputs of netlist-xcheck must be known at every sample
   from the first one after their domain's release to the end. The core's
-  outputs count from the release of ``rst_n``, the lite domain's from the
-  first release of either reset, so a domain out of reset is judged while
-  the other is still held.
+  outputs count from the first release of ``rst_n``, the lite domain's
+  from the first release of either reset, so a domain out of reset is
+  judged while the other is still held.
 - From the fifth ``clk`` edge that samples ``rst_n`` low until the enable
   write, the request readies, the answer valids, ``m_axi_awvalid``,
-  ``m_axi_wvalid``, ``m_axi_arvalid`` and ``copy_valid`` must be low.
+  ``m_axi_wvalid``, ``m_axi_arvalid`` and ``copy_valid`` must be low. A
+  pulse of 4 cycles is judged from the edge that samples it high.
 - From the fifth ``clk`` edge that samples either reset low until it rises,
-  the AXI4-Lite readies must be low. The core reset allows four cycles.
+  the AXI4-Lite readies must be low. The core reset allows four cycles. For
+  a core pulse of 4 cycles this is the edge that samples it high.
 - STATUS (enabled, initialised and the BIST bits) and each register with a
   reset value must read back known and at that value.
 - Every AXI4-Lite access must complete within 64 lite cycles a handshake,
   every request be accepted and every answer come within 200 cycles.
 
-``make reset-order-bad`` runs the four netlist scenarios with the top
-netlist given in RESET_ORDER_BAD_TOP. It passes only if they fail and
-core_only shows ``lookup_req_ready``, ``commit_req_ready``,
-``lookup_rsp_valid``, ``commit_rsp_valid`` and ``m_axi_arvalid`` unknown.
+``make reset-order-bad`` runs the netlist scenarios with the top netlist
+given in RESET_ORDER_BAD_TOP. It passes only if they fail and core_only
+shows ``lookup_req_ready``, ``commit_req_ready``, ``lookup_rsp_valid``,
+``commit_rsp_valid`` and ``m_axi_arvalid`` unknown.
 
-==========  ===========  ===================  ===========
-Scenario    1.1 RTL      1.1 final netlists   patched RTL
-==========  ===========  ===================  ===========
-lite_first  3 faults     3 faults             pass
-core_first  pass         pass                 pass
-together    pass         pass                 pass
-core_only   9 faults     25 faults            pass
-==========  ===========  ===================  ===========
+``make reset-order-bad-rtl`` applies the first version of the core-reset
+fix (``tests/cases/core_reset_lite_first.patch``, in which ``csr_rst`` is
+still driven by the second lite stage alone) to a copy of ``rtl/`` and runs
+the RTL scenarios. It passes only if they fail and core_only_4_lite,
+core_only_4_between and core_only_5_lite each lose the GRACE and the
+FENCE_TIMEOUT write. That fix also let the core take unknown CSR toggles for
+a cycle or two after a 4-cycle reset, which only a netlist shows, since the
+RTL takes the else branch of an unknown condition.
+
+===================  =======  ==========  =========  ==========  =======  ==========
+Scenario             1.1 RTL  1.1 final   first fix  first fix   patched  ECO final
+                              netlists    RTL        netlist     RTL      netlist
+===================  =======  ==========  =========  ==========  =======  ==========
+lite_first           3        3           pass       pass        pass     pass
+core_first           pass     pass        pass       pass        pass     pass
+together             pass     pass        pass       pass        pass     pass
+core_only            9        25          pass       pass        pass     pass
+core_only_4_lite     14       30          7          23          pass     pass
+core_only_4_between  14       30          7          23          pass     pass
+core_only_5_lite     14       30          7          23          pass     pass
+core_only_5_between  14       30          pass       pass        pass     pass
+===================  =======  ==========  =========  ==========  =======  ==========
+
+The figures are fault counts. The first fix's netlist is the ECO's result
+with the D pin of ``csr_rst`` put back on the second lite stage
+(``tests/cases/eco_first_csr_rst.sed``).
 
 On the release 1.1 netlists core_only shows the fault that netlist-xcheck
 found with ``+core_first``. The request readies turn unknown 2,055 cycles
@@ -430,8 +491,34 @@ outputs, which stay unknown until the lite reset because nothing else
 resets them. Both fail lite_first because the AXI4-Lite readies rise while
 ``rst_n`` is still low, which release 1.1 allowed. core_first passes on
 1.1, since both resets start low together and the lite reset reaches the
-CSR toggles long before the core's initialisation ends. The run record
-"Reset order on release 1.1 and the core-reset fix" has the lines.
+CSR toggles long before the core's initialisation ends.
+
+The first fix fails wherever the core reset's last copy meets only two lite
+edges, which is every 4-cycle pulse and a 5-cycle pulse whose first low
+sample is a lite edge. The readies rise a lite cycle before the CSR reset
+acts, and the GRACE and FENCE_TIMEOUT writes taken then are erased without
+a B response. Its netlist also shows the five core outputs unknown 2,055 to
+2,071 cycles after the pulse from the unknown start, as release 1.1 does.
+
+With the revised fix the RTL and the ECO's netlist print the same times in
+every width scenario, in ``clk`` cycles:
+
+=============  ===============  ===========  =========  ============  ============
+Reset          First low        readies_low  csr_reset  readies_high  first_access
+               sample
+=============  ===============  ===========  =========  ============  ============
+4 cycles       at a lite edge   4            6          10            12
+4 cycles       between two      3            5          9             11
+5 cycles       at a lite edge   4            6          9             11
+5 cycles       between two      3            5          10            12
+4 lite cycles  at a lite edge   0            6          6             8
+=============  ===============  ===========  =========  ============  ============
+
+The last row is ``lite_rst_n``, the others ``rst_n``. The port thus serves
+again 11 or 12 cycles after ``rst_n`` is first sampled high, and its
+readies rise 9 or 10 cycles after it. The longer times go with a first high
+sample at a lite edge. The run record "Reset order on release 1.1 and the
+core-reset fix" has the lines.
 
 Not covered
 -----------

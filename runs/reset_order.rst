@@ -3,17 +3,28 @@ Reset order on release 1.1 and the core-reset fix
 
 Release 1.1 was verified from an unknown start only with ``lite_rst_n``
 released first. We ran the reset-order test (test plan, section "Reset
-order") at e9f8e2e on the final netlists of a clean build of release 1.1,
-on the 1.1 RTL and on a copy of the RTL with the core-reset fix
-(``eco/core_reset_lite.patch``) applied. The cell file list and the logs
-are in ``build/resetdev``. Each target took 9 to 17 s for its eight
+order") at 43df115 on the final netlists of release 1.1, on the 1.1 RTL, on
+a copy of the RTL with the revised core-reset fix
+(``eco/core_reset_lite.patch``) applied and on the metal-only ECO's result
+netlist of that fix, with the 1.1 slice netlist under it. The first version
+of the fix was run as RTL (``make reset-order-bad-rtl``) and as the ECO's
+result with the one changed D pin put back. The cell file list and the logs
+are in ``build/resetdev2``. A target took 45 to 75 s for its sixteen
 simulations, run one at a time on 4 threads::
 
-  make reset-order CHECKS=build/resetdev/checks RESET_ORDER_DIR=build/resetdev/run_base_c12 \
-    RESET_ORDER_TOP=build/resetdev/c12/hadleigh_lsc/6_final.v \
-    RESET_ORDER_SLICE=build/resetdev/c12/lsc_index_slice/6_final.v
-  make reset-order ... RESET_ORDER_RTL=build/resetdev/patched RESET_ORDER_DIR=build/resetdev/run_patched_c12
-  make reset-order-bad ... RESET_ORDER_BAD_TOP=build/resetdev/c12/hadleigh_lsc/6_final.v
+  make reset-order CHECKS=build/resetdev2/checks RESET_ORDER_DIR=build/resetdev2/run_base_c12 \
+    RESET_ORDER_TOP=/var/cache/hadleigh-c12/hadleigh_lsc/6_final.v \
+    RESET_ORDER_SLICE=/var/cache/hadleigh-c12/lsc_index_slice/6_final.v
+  make reset-order ... RESET_ORDER_RTL=build/resetdev2/patched RESET_ORDER_TOP=build/eco/6_final.v \
+    RESET_ORDER_DIR=build/resetdev2/run_eco
+  make reset-order-bad-rtl CHECKS=build/resetdev2/checks RESET_ORDER_DIR=build/resetdev2/bad_rtl_run
+  sed -f tests/cases/eco_first_csr_rst.sed build/eco/6_final.v > build/resetdev2/eco_first_6_final.v
+  make reset-order-bad ... RESET_ORDER_BAD_TOP=build/resetdev2/eco_first_6_final.v
+  make reset-order-bad ... RESET_ORDER_BAD_TOP=/var/cache/hadleigh-c12/hadleigh_lsc/6_final.v
+
+The ECO's result was the one of 05:52, whose change list equals
+``eco/core_reset_lite.eco`` as it now stands. The change list was saved
+again at 05:56 without a rebuild, so that netlist is older than the file.
 
 Cause
 -----
@@ -26,94 +37,129 @@ start, the enable logic sees unknown toggles when the initialisation ends,
 and the final netlist's request readies turn unknown. The RTL hides this,
 because an ``if`` on an unknown condition takes the else branch.
 
-The fix resets the lite domain with ``rst_n`` too, through the lite reset
-pipeline. ``lite_rst_n`` alone still resets only the lite domain.
+The first fix fed the core reset's last copy into the lite reset pipeline
+only. That copy is high for as many ``clk`` edges as ``rst_n`` was sampled
+low. With 4 cycles, or with 5 from a lite edge, it meets two lite edges,
+and ``csr_rst`` then rises only at the lite edge at which ``lite_block``
+falls. The readies open a lite cycle before the CSR reset acts, and the
+core leaves its own reset a cycle or two before ``csr_rst`` masks the
+toggles. The revised fix also drives ``csr_rst`` straight from that copy.
 
 Results
 -------
 
-==========  ===========  ===================  ===========
-Scenario    1.1 RTL      1.1 final netlists   patched RTL
-==========  ===========  ===================  ===========
-lite_first  3 faults     3 faults             pass
-core_first  pass         pass                 pass
-together    pass         pass                 pass
-core_only   9 faults     25 faults            pass
-==========  ===========  ===================  ===========
+===================  =======  ==========  =========  ==========  =======  ==========
+Scenario             1.1 RTL  1.1 final   first fix  first fix   patched  ECO final
+                              netlists    RTL        netlist     RTL      netlist
+===================  =======  ==========  =========  ==========  =======  ==========
+lite_first           3        3           pass       pass        pass     pass
+core_first           pass     pass        pass       pass        pass     pass
+together             pass     pass        pass       pass        pass     pass
+core_only            9        25          pass       pass        pass     pass
+core_only_4_lite     14       30          7          23          pass     pass
+core_only_4_between  14       30          7          23          pass     pass
+core_only_5_lite     14       30          7          23          pass     pass
+core_only_5_between  14       30          pass       pass        pass     pass
+===================  =======  ==========  =========  ==========  =======  ==========
 
-On the patched RTL every scenario answered all of its requests (8, and 16
-in core_only). ``make reset-order-bad`` refused the 1.1 top netlist.
+On the patched RTL and the ECO's netlist every scenario answered all of its
+requests (8, 16 in core_only and 32 in the width scenarios).
+``make reset-order-bad-rtl`` refused the first fix, and both
+``make reset-order-bad`` runs refused their netlists. As bad inputs for the
+two targets, reset-order-bad-rtl given the revised patch
+(RESET_ORDER_BAD_RTL_PATCH) and reset-order-bad given the ECO's netlist
+both failed, because every scenario passed.
 
-The 1.1 netlists in core_only, where ``rst_n`` rose in cycle 24 and the
-lite reset came after the first traffic::
+The first fix as RTL, with ``rst_n`` low for 4 cycles from a lite edge. The
+early GRACE write is taken 6 cycles after ``rst_n`` rose and erased by the
+CSR reset, which acts 10 cycles after the first low sample, and neither
+write gets its B response::
 
-  FAULT: read of ID not completed in core_only at cycle 2458
-  FAULT: STATUS reads 0x0000000X, not 0x00000002 under mask 0x00000033, in core_only at cycle 2758
-  FAULT: ERROR reads 0x0000000X, not 0x00000000 under mask 0xffffffff, in core_only at cycle 2764
-  FAULT: ERR_INJECT reads 0x0000000X, not 0x00000000 under mask 0xffffffff, in core_only at cycle 2842
-  FAULT: DIAG_DATA_LO reads 0xxxxxxxxx, not 0x00000000 under mask 0xffffffff, in core_only at cycle 2854
-  FAULT: DIAG_DATA_HI reads 0xX00000Xx, not 0x00000000 under mask 0xffffffff, in core_only at cycle 2860
-  FAULT: request readies not both high within 1000 cycles of the enable in core_only at cycle 3924
-  FAULT: lookup_req_ready unknown in core_only, 2101 of 4155 samples, first in cycle 2079, 2055 after rst_n rose
-  FAULT: commit_req_ready unknown in core_only, 2101 of 4155 samples, first in cycle 2079, 2055 after rst_n rose
-  FAULT: lookup_rsp_valid unknown in core_only, 2086 of 4155 samples, first in cycle 2094, 2070 after rst_n rose
-  FAULT: commit_rsp_valid unknown in core_only, 2085 of 4155 samples, first in cycle 2095, 2071 after rst_n rose
-  FAULT: m_axi_arvalid unknown in core_only, 2092 of 4155 samples, first in cycle 2088, 2064 after rst_n rose
-  FAULT: s_axil_awready unknown in core_only, 2692 of 4155 samples, first in cycle 25, 1 after rst_n rose
-  FAULT: lookup_req_ready not low before the enable write in core_only, first in cycle 2079, 2055 after rst_n rose
+  FAULT: write of GRACE not completed in core_only_4_lite at cycle 3082
+  RESET TIMING core_only_4_lite enabled readies_low 4
+  RESET TIMING core_only_4_lite enabled csr_reset 10
+  RESET TIMING core_only_4_lite enabled readies_high 4
+  RESET TIMING core_only_4_lite enabled first_access 6
+  FAULT: write of FENCE_TIMEOUT not completed in core_only_4_lite at cycle 5900
+  FAULT: s_axil_awready unknown in core_only_4_lite, 2 of 8969 samples, first in cycle 15, 5 after rst_n rose
+  RESET ORDER FAILED: 7
+
+The other unknown lines are the same for ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid``. The RTL shows no
+fault of the core's outputs. The first fix's netlist adds them after the
+pulse from the unknown start, 2,055 to 2,071 cycles after ``rst_n`` rose, as
+on release 1.1::
+
+  FAULT: STATUS reads 0x0000000X, not 0x00000002 under mask 0x00000033, in core_only_4_lite at cycle 2332
+  FAULT: request readies not both high within 1000 cycles of the enable in core_only_4_lite at cycle 3498
+  FAULT: lookup_req_ready unknown in core_only_4_lite, 1700 of 9913 samples, first in cycle 2065, 2055 after rst_n rose
+  FAULT: m_axi_arvalid unknown in core_only_4_lite, 1691 of 9913 samples, first in cycle 2074, 2064 after rst_n rose
+  FAULT: commit_rsp_valid unknown in core_only_4_lite, 1684 of 9913 samples, first in cycle 2081, 2071 after rst_n rose
+
+The 1.1 netlists in core_only, where ``rst_n`` rose in cycle 22 and the
+lite reset came after the first traffic, fail as before. The five outputs
+turn unknown at the cycle that netlist-xcheck gave for ``+core_first`` and
+stay so through the lite reset, and ERROR, ERR_INJECT and the diagnostic
+read are unknown after it::
+
+  FAULT: lookup_req_ready unknown in core_only, 2099 of 4153 samples, first in cycle 2077, 2055 after rst_n rose
   FAULT: s_axil_awready not low during a reset in core_only, first in cycle 11
   RESET ORDER FAILED: 25
 
-The five outputs turn unknown at the cycle that netlist-xcheck gave for
-``+core_first`` and stay so through the lite reset. The core-domain
-registers behind ERROR, ERR_INJECT and the diagnostic read are unknown
-after it too, so a lite reset does not recover the block. The lines not
-shown are the same faults of ``s_axil_wready``, ``s_axil_bvalid``,
-``s_axil_arready``, ``s_axil_rvalid`` and of the other four outputs that
-must stay low before the enable write.
+In the width scenarios release 1.1 fails the same way, with every write
+around a core pulse lost, because nothing resets the lite domain until the
+last pulse. lite_first fails on the 1.1 RTL and netlists alike, because the
+AXI4-Lite readies rise when ``lite_rst_n`` is released in cycle 18 while
+``rst_n`` stays low until cycle 2620.
 
-The 1.1 RTL in core_only shows only the lite domain, which nothing resets
-until ``lite_rst_n``. The core's outputs stay known, and after the lite
-reset the traffic passes::
+Reset timing
+------------
 
-  FAULT: read of ID not completed in core_only at cycle 2458
-  FAULT: s_axil_awready unknown in core_only, 2692 of 3211 samples, first in cycle 25, 1 after rst_n rose
-  FAULT: s_axil_awready not low during a reset in core_only, first in cycle 11
-  RESET ORDER core_only: rst_n rose in cycle 24, the lite domain judged from cycle 24, 8 answers, ended in cycle 3236
-  RESET ORDER FAILED: 9
+The revised fix prints the same ``RESET TIMING`` lines on the RTL and the
+ECO's netlist, and the same in the pulse from the unknown start as in the
+two pulses while enabled. In ``clk`` cycles, readies_low and csr_reset from
+the first edge that samples the reset low, readies_high and first_access
+from the first edge that samples it high:
 
-lite_first fails on the 1.1 RTL and netlists alike, because the AXI4-Lite
-readies rise when ``lite_rst_n`` is released in cycle 18 while ``rst_n``
-stays low until cycle 2620. Release 1.1 allowed this, and the fix does not::
+=============  ==============  ===========  =========  ============  ============
+Reset          First low       readies_low  csr_reset  readies_high  first_access
+               sample
+=============  ==============  ===========  =========  ============  ============
+rst_n, 4       lite edge       4            6          10            12
+rst_n, 4       between         3            5          9             11
+rst_n, 5       lite edge       4            6          9             11
+rst_n, 5       between         3            5          10            12
+lite_rst_n, 4  lite edge       0            6          6             8
+lite cycles
+=============  ==============  ===========  =========  ============  ============
 
-  FAULT: s_axil_awready not low during a reset in lite_first, first in cycle 25
-  FAULT: s_axil_wready not low during a reset in lite_first, first in cycle 25
-  FAULT: s_axil_arready not low during a reset in lite_first, first in cycle 25
+The interface specification gives at most 4 cycles for the readies and at
+most 8 for the CSRs, which hold, and at most 8 cycles after ``rst_n`` is
+first sampled high for the port to serve again, which does not: the readies
+rise 9 or 10 cycles after it and the first write is taken 11 or 12 cycles
+after it. After a lite reset the readies rise three lite cycles after
+``lite_rst_n`` is first sampled high, so an access offered in the first
+lite cycle after the reset is taken at the fourth lite edge after that
+sample at the earliest. This test offers its write only once the readies
+are high.
 
-core_first passes on 1.1. Both resets start low together there, so the lite
-reset has cleared the toggles within its first cycles, long before the
-initialisation ends. Release 1.1 fails only where the lite domain has
-not been reset at all.
-
-As a further bad input for the RTL leg, the unreset ``m_axi_awvalid`` of
-the xcheck case was applied to the patched copy. lite_first, core_first and
-together then failed with ``m_axi_awvalid unknown ... 1 after rst_n rose``.
-core_only passed, because that flop is cleared by ``m_axi_awready``, which
-the testbench holds high from the start, before ``rst_n`` falls.
-
-The AXI4-Lite readies on the patched RTL fall exactly four cycles after the
-first edge that samples ``rst_n`` low. With the check moved one cycle
-earlier core_only failed, so the check sits at the limit.
+A write offered while a 4-cycle ``rst_n`` pulse from a lite edge ends is
+taken at the edge that first samples ``rst_n`` high, since the readies fall
+only after that edge, and the CSR reset then erases it. The interface
+requires the AXI4-Lite master to be idle or reset during a core reset, and
+the early write of the test waits until the readies are low.
 
 Not checked
 -----------
 
-- The patched design has run only as RTL. The metal-only ECO's final
-  netlist must still be run with ``make reset-order`` and
-  RESET_ORDER_TOP set to it, because the RTL hides unknown conditions.
-- The runs take no delays, and every reset changes just ahead of a lite
-  rising edge.
-- The registers are read 2,304 cycles after ``rst_n`` rose, so how soon the
-  CSRs are reset and the AXI4-Lite port serves again after a core reset is
-  not measured.
+- The rebuilt ECO netlist, newer than the change list, did not appear while
+  this ran. The one of 05:52 holds the same change.
+- The first fix's netlist is the ECO's result with one D pin rewired by
+  hand, not a layout of its own.
+- The runs take no delays. Every lite edge comes with a ``clk`` edge, and
+  the resets change at falling edges of ``clk``.
+- csr_reset is taken from one bit of CLEAN_THRESHOLD. The other registers
+  are only read back after the reset, at their reset values.
+- Widths of 6 cycles and more are run only as the 16-cycle pulses of the
+  first four scenarios, every one of them from a lite edge.
 - The counters and FREE_COUNT, which have no reset value, are not read.
