@@ -120,10 +120,8 @@ module reset_order_tb;
   int core_release = -1;  // the last release of rst_n
   int core_held = 0;      // edges of clk in a row that sampled each reset low
   int lite_held = 0;
-  int core_low_from = -1; // the edge that first sampled each reset low, then high
+  int core_low_from = -1; // the edge that first sampled rst_n low, then high
   int core_high_from = -1;
-  int lite_low_from = -1;
-  int lite_high_from = -1;
   bit quiet = 1'b0;       // from a core reset until the enable write
 
   function automatic bit judged(int k);
@@ -167,13 +165,7 @@ module reset_order_tb;
       if (core_held > 0) core_high_from = cycle;
       core_held = 0;
     end
-    if (lite_rst_n === 1'b0) begin
-      if (lite_held == 0) lite_low_from = cycle;
-      lite_held++;
-    end else begin
-      if (lite_held > 0) lite_high_from = cycle;
-      lite_held = 0;
-    end
+    lite_held = (lite_rst_n === 1'b0) ? lite_held + 1 : 0;
   end
 
   // A core pulse of exactly four cycles ends at the fifth edge, which must
@@ -228,6 +220,13 @@ module reset_order_tb;
   int readies_low_at = -1;
   int csr_reset_at = -1;
   int readies_high_at = -1;
+
+  function automatic void start_measure();
+    measure_from = cycle + 1;
+    readies_low_at = -1;
+    csr_reset_at = -1;
+    readies_high_at = -1;
+  endfunction
 
   always @(negedge clk) begin
     if (measure_from >= 0 && cycle >= measure_from) begin
@@ -301,6 +300,7 @@ module reset_order_tb;
     do begin
       @(negedge clk);
     end while (lite_clk == on_lite);
+    start_measure();
     rst_n = 1'b0;
     quiet = 1'b1;
     repeat (width) @(negedge clk);
@@ -313,6 +313,7 @@ module reset_order_tb;
   // Exactly WIDTH lite edges sample lite_rst_n low.
   task automatic pulse_lite(int width);
     lite_aligned();
+    start_measure();
     lite_rst_n = 1'b0;
     repeat (2 * width) @(negedge clk);
     lite_rst_n = 1'b1;
@@ -637,33 +638,13 @@ module reset_order_tb;
     if (written) lite_write("CLEAN_THRESHOLD", 16'h30, 32'h77);
 
     if (lite) begin
-      lite_aligned();
-    end else begin
-      do begin
-        @(negedge clk);
-      end while (lite_clk == on_lite);
-    end
-    measure_from = cycle + 1;
-    readies_low_at = -1;
-    csr_reset_at = -1;
-    readies_high_at = -1;
-    if (lite) begin
-      lite_rst_n = 1'b0;
-      repeat (2 * width) @(negedge clk);
-      lite_rst_n = 1'b1;
+      pulse_lite(width);
       high_from = cycle + 1;
     end else begin
-      rst_n = 1'b0;
-      quiet = 1'b1;
       fork
-        begin
-          repeat (width) @(negedge clk);
-          rst_n = 1'b1;
-          core_release = cycle;
-          if (core_from < 0) core_from = cycle;
-          if (lite_from < 0) lite_from = cycle;
-        end
+        pulse_core(width, on_lite);
         if (early) begin
+          wait (rst_n === 1'b0);
           repeat (HOLD_CYCLES + 1) @(negedge clk);
           lite_broken = 1'b0;
           lite_write(name, address, data, 1'b1);
