@@ -3,13 +3,13 @@ Reset order on release 1.1 and the core-reset fix
 
 Release 1.1 was verified from an unknown start only with ``lite_rst_n``
 released first. We ran the reset-order test (test plan, section "Reset
-order") at 43df115 on the final netlists of release 1.1, on the 1.1 RTL, on
+order") at ee7169f on the final netlists of release 1.1, on the 1.1 RTL, on
 a copy of the RTL with the revised core-reset fix
 (``eco/core_reset_lite.patch``) applied and on the metal-only ECO's result
 netlist of that fix, with the 1.1 slice netlist under it. The first version
 of the fix was run as RTL (``make reset-order-bad-rtl``) and as the ECO's
 result with the one changed D pin put back. The cell file list and the logs
-are in ``build/resetdev2``. A target took 45 to 75 s for its sixteen
+are in ``build/resetdev2``. A target took 44 to 47 s for its sixteen
 simulations, run one at a time on 4 threads::
 
   make reset-order CHECKS=build/resetdev2/checks RESET_ORDER_DIR=build/resetdev2/run_base_c12 \
