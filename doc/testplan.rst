@@ -404,8 +404,9 @@ write, which must be accepted no earlier than the first edge that samples
 the reset high, answered OKAY on B and read back with the value written:
 
 - From the unknown start and in the first pulse while enabled, GRACE is
-  written from the falling edge after the fifth edge that samples ``rst_n``
-  low. Its valids stay high through the reset.
+  written from the falling edge after the fifth ``clk`` edge, counting the
+  first that samples ``rst_n`` low as the first. Its valids stay high
+  through the reset.
 - In the second pulse while enabled and in the lite pulse, FENCE_TIMEOUT is
   written as soon as the readies are seen high again after they fell. The
   handshake must complete at the lite edge that ends that lite cycle.

@@ -615,8 +615,9 @@ module reset_order_tb;
   // AROUND A RESET
   // A register written ahead of the reset, a reset pulse, and one write
   // that must be accepted after it, answered and kept. An early write rises
-  // at the falling edge after the fifth edge that samples rst_n low and
-  // waits out the reset. Otherwise the write rises as soon as the readies
+  // at the falling edge after the fifth edge from the first that samples
+  // rst_n low, which a four-cycle pulse samples high, and waits out the
+  // reset. Otherwise the write rises as soon as the readies
   // are seen high and must be taken at the lite edge that ends that lite
   // cycle. Times are in clk cycles from the first edge that samples the
   // reset low and, for the readies' rise and the access, from the first
