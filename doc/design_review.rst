@@ -196,3 +196,65 @@ the failing case that asked for them.
        again. The cleaner's fence wish and its check of held summary beats
        had the same expression and were mended with it.
      - ``contention_slow``
+
+Review of the reset change
+--------------------------
+
+Release 1.2 changes the reset architecture: the core reset also resets the
+lite domain (interface specification, section "Resets, enable and BIST").
+The change was reviewed the same way, by a reader who had only the
+requirements, the plan and the change, and who worked each case cycle by
+cycle with its own simulations of the RTL and of the ECO's netlist. The
+first version took the core reset's last copy (``bist_status_rst``) into the
+first lite stage and ``lite_block`` only. Every case below was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - ``rst_n`` low for the minimum 4 cycles gives the lite pipeline only
+       two lite edges. ``lite_block`` falls one lite cycle before
+       ``csr_rst`` first acts, so the AXI4-Lite readies show their old
+       state, a write is taken and then erased by the CSR reset, and its B
+       response never comes.
+     - high
+     - ``csr_rst`` also takes ``bist_status_rst`` directly, so the CSRs are
+       reset before ``lite_block`` falls. A second NAND2 spare.
+     - ``reset-order``, minimum-width cases
+   * - R3-2
+     - ``rst_n`` alone from power-up, 4 cycles: the core leaves reset one or
+       two cycles before ``csr_rst`` masks the toggles, takes an unknown
+       toggle, and the five control outputs turn unknown after
+       initialisation, as in release 1.1.
+     - high
+     - As R3-1: the mask holds until the core has left reset.
+     - ``reset-order`` core_only, 4 cycles
+   * - R3-3
+     - A CTRL write taken while ``rst_n`` is low, before the readies fall,
+       reaches the core as an event after its reset, so the core enables
+       itself with the reset values of the load fields while CTRL reads 0.
+     - medium
+     - As R3-1, and the specification requires the AXI4-Lite master to be
+       idle while ``rst_n`` is low, or to be reset with it.
+     - ``reset-order``, access during the reset
+   * - R3-4
+     - The interface specification gave cycle counts for the CSR reset and
+       the return of the AXI4-Lite port that the design does not meet.
+     - low
+     - The counts are those measured by the reset-order test.
+     - ``reset-order``, RESET TIMING lines
+   * - R3-5
+     - The reset-order test realigned every pulse to a lite edge, so a
+       4-cycle ``rst_n`` came out as 6, one lite phase only, and no AXI4-Lite
+       access near a core reset. It passed the first version.
+     - medium
+     - 4- and 5-cycle pulses at both lite phases, and AXI4-Lite writes
+       during and right after a core reset. The first version is kept as a
+       case that the test must refuse.
+     - ``reset-order-bad-rtl``

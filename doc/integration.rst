@@ -101,8 +101,8 @@ Software
 --------
 
 * Write all load fields (bases, completion address, SEGMENT_LIMIT) before
-  CTRL.enable = 1. After a lite reset alone write them again before the next
-  enable, because the CSRs are back at their reset values.
+  CTRL.enable = 1. After either reset write them again, with the thresholds,
+  before the next enable, because the CSRs are back at their reset values.
 * Place the summary region at a multiple of 8 KiB, as the interface
   specification requires, so that no summary burst crosses a 4 KiB
   boundary.
@@ -249,26 +249,31 @@ lite_rst_n   lite_clk   4 lite_clk cycles  synchronously to lite_clk
 
 Both are active low, each synchronous to its clock. The copy engine and the
 AXI4 interconnect go into reset with ``rst_n`` and while ``bist_enable``
-is high.
+is high. The core reset also resets the lite domain (CSRs and the AXI4-Lite
+port), so an AXI4-Lite master must be idle from the fall of ``rst_n`` until
+the port serves again (at most 12 core cycles after ``rst_n`` rises), or be
+reset with it.
 
 At power-up both resets are low while the supply and the clocks come up,
 then:
 
-#. ``lite_rst_n`` released, and the configuration written over AXI4-Lite.
-#. ``rst_n`` released. The slices clear the index in 256 cycles and the
-   live table is written FREE in 2,048 cycles, with both host ports not
-   ready.
+#. ``rst_n`` and ``lite_rst_n`` released, in either order or together.
+#. The slices clear the index in 256 cycles and the live table is written
+   FREE in 2,048 cycles, with both host ports not ready. The configuration
+   is written over AXI4-Lite once the lite domain is out of reset.
 #. CTRL.enable written 1. The core loads the configuration once it is idle,
    and the first request can be accepted two core cycles after that.
 
 A write of CTRL.enable during step 2 is kept and applied at its end.
 
-The lite domain must be reset at power-up together with the core or before
-it. The core sees each enable write as a change of a toggle flop in the lite
-domain, which has no defined value until ``lite_rst_n`` has been applied.
-Only this order was verified from an unknown start. With ``rst_n`` alone,
-the final netlists' request readies turned unknown when initialisation
-ended (test plan, section "Test on the final netlist").
+The resets may be released in any order, and ``lite_rst_n`` need not be
+applied at power-up at all, because ``rst_n`` resets the lite domain too.
+Release 1.1 required ``lite_rst_n`` first: there the core took each enable
+write as the change of a lite-domain toggle flop that ``rst_n`` did not
+reach, and with ``rst_n`` alone the final netlist's request readies turned
+unknown when initialisation ended. Every order is now checked from an
+unknown start on the RTL and the final netlists (test plan, section "Reset
+order").
 
 Either reset can also be applied alone:
 
@@ -279,10 +284,12 @@ Event                    What the block does                       What the chip
                          answer, empties the index, writes the     with it and drain them before release. The
                          live table FREE and keeps both host       host treats its cache as empty and each
                          ports not ready until CTRL.enable = 1.    unanswered commit as lost. It completes its
-                         The CSRs keep their values, and the BIST  data writes, stops using earlier lookup
-                         result is cleared.                        answers and forgets each location, pending
-                                                                   DESTAGE and SEAL from before the reset.
-                                                                   Software then writes CTRL.enable = 1.
+                         The CSRs return to their reset values,    data writes, stops using earlier lookup
+                         the AXI4-Lite readies are low while it    answers and forgets each location, pending
+                         lasts, and the BIST result is cleared.    DESTAGE and SEAL from before the reset.
+                                                                   Software lets its AXI4-Lite accesses end
+                                                                   first, then writes each load field and
+                                                                   CTRL.enable = 1.
 ``lite_rst_n`` alone     returns the CSRs to their reset values,   rewrite each load field before writing
                          so CTRL.enable reads 0, and holds the     CTRL.enable = 1, because that write loads
                          AXI4-Lite readies low while it lasts.     the fields into the core at the next idle.
@@ -290,8 +297,9 @@ Event                    What the block does                       What the chip
                          configuration and its own enable. An
                          access in the first lite cycle after the
                          reset is served.
-``bist_enable`` high     as ``rst_n`` alone, except that the BIST  as for ``rst_n`` alone
-                         result is kept (see "Memory BIST")
+``bist_enable`` high     as ``rst_n`` alone, except that the CSRs  as for ``rst_n`` alone, without the
+                         and the BIST result are kept (see         AXI4-Lite rule and the rewrite of the load
+                         "Memory BIST")                            fields
 =======================  ========================================  ==========================================
 
 Test

@@ -329,7 +329,7 @@ Registers
 ---------
 
 All registers are 32 bits at byte addresses on the AXI4-Lite port. Reset
-values apply after ``lite_rst_n``. Fields marked *load* are copied into the
+values apply after ``lite_rst_n`` and after ``rst_n``. Fields marked *load* are copied into the
 core when CTRL.enable is written 1 and the engine is idle. The others act
 within a few cycles of a write.
 
@@ -411,8 +411,16 @@ Core reset (``rst_n`` low for at least 4 cycles)
   with rst_n and must drain their outstanding writes before rst_n is
   released. Before it releases rst_n the host must complete its data writes,
   stop using earlier LOOKUP answers, and forget every location and every
-  pending DESTAGE and SEAL. The registers in the lite domain keep their
-  values.
+  pending DESTAGE and SEAL.
+  The core reset also resets the lite domain. The AXI4-Lite ready signals
+  fall at most 4 core cycles after rst_n is first sampled low and every CSR
+  returns to its reset value at most 6 core cycles after it. The readies
+  rise again at most 10 core cycles after rst_n is first sampled high, and
+  an access offered then is taken at most 12 cycles after it, long before
+  the initialisation ends. An AXI4-Lite access that is offered while rst_n
+  is low, or is in flight when it falls, can be lost without a response, so
+  the AXI4-Lite master must be idle from the fall of rst_n until the readies
+  rise again, or be reset with rst_n.
 Lite reset (``lite_rst_n`` low for at least 4 lite cycles)
   The registers return to their reset values and the AXI4-Lite ready signals
   stay low while it lasts. The core keeps its copied configuration and its
@@ -431,3 +439,31 @@ BIST (``bist_enable``)
   the failing macros. When bist_enable falls the initialisation runs again,
   and the engine waits for an enable write as after a core reset. Raising
   bist_enable during traffic drops the work in flight as a core reset does.
+
+The core takes each write of CTRL, ERROR, ERR_INJECT and DIAG_SEGMENT as the
+change of a toggle flop in the lite domain, and it reads LIVE_THRESHOLD,
+CLEAN_THRESHOLD, RESERVE, GRACE and FENCE_TIMEOUT straight from the CSRs. A flop
+that no reset has reached holds some level, so the core must never see a lite
+domain that has not been reset. Because the core reset resets the lite domain
+too, every order of the two resets ends with both domains defined:
+
+==========================  ==================================================
+Release order               Result
+==========================  ==================================================
+``lite_rst_n`` first        the CSRs are at their reset values twice over;
+                            the core initialises and waits for CTRL.enable
+``rst_n`` first             the lite domain stays in reset until
+                            ``lite_rst_n`` rises; the core initialises
+                            meanwhile and takes no toggle until then
+both in one cycle           as ``lite_rst_n`` first
+``rst_n`` alone from power  the lite domain is reset by ``rst_n``; the
+up (no ``lite_rst_n``)      engine waits for CTRL.enable
+``lite_rst_n`` alone later  the CSRs are reset, the core goes on enabled
+==========================  ==================================================
+
+In every order the request readies are known and low from the first core
+cycle after rst_n is sampled low until the enable is applied, and no toggle
+or live field acts on the core before software writes it. Release 1.1 kept
+the CSRs across a core reset; from an unknown start with ``rst_n`` released
+before any ``lite_rst_n`` its core could act on a toggle that no reset had
+reached (test plan, section "Reset order").

@@ -816,9 +816,11 @@ Resets
 Both resets are synchronous to their own clock and pipelined to their loads.
 ``rst_n`` enters on the west beside ``clk`` and reaches each slice through
 the top's reset pipeline and the slice's own ``rst_n`` port register.
-``lite_rst_n`` enters on the south and resets the CSR block only. What each
-reset does at the ports, and their minimum widths, are in the interface
-specification (section "Resets, enable and BIST").
+``lite_rst_n`` enters on the south and resets the CSR block only. From
+release 1.2 the core reset's last copy also enters the lite pipeline, so
+``rst_n`` resets the CSR block too. What each reset does at the ports, and
+their minimum widths, are in the interface specification (section "Resets,
+enable and BIST").
 
 Power
 -----
@@ -1430,15 +1432,14 @@ function        sign-off's rtl check against the          no check fails
 timing, frozen  sign-off's timing and frozen checks       no check fails
 ==============  ========================================  ========================
 
-Sign-off's checks run with the ECO's own configuration
-(``signoff/hadleigh_lsc_eco.toml``). It has the top's limits, modes and
-port budgets, its files in the trial's folder, and a [frozen] table that
-starts from the copied database and keeps placement, base layers, ports,
-pins, pin order, outline and clock tree. Its files.synth is the synthesis
-of the patched RTL, and for the rtl check its design is a copy of
-``design.json`` that names the patched sources. The slack before the
-change comes from the same configuration pointed at the copy
-(``-D result=``).
+Sign-off's checks run with the ECO's own configuration. It has the top's
+limits, modes and port budgets, its files in the ECO's folder, and a
+[frozen] table that starts from the copied database and keeps placement,
+base layers, ports, pins, pin order, outline and clock tree. Its
+files.synth is the synthesis of the patched RTL, and its design is a copy of
+``design.json`` that names the patched copies of ``rtl/`` and ``tb/``, so
+that the bench, coverage, mutants and gate simulation run on the patched
+design.
 
 The fixed layers are every layer of the kit's layer map below V1. M1 is one
 of them because in ASAP7 it holds the cells' own wiring and pins and the
@@ -1469,7 +1470,37 @@ GDS layer   Kit layer                               Change
 25 to 95    V2 to V9                                free
 ==========  ======================================  =========
 
-A layer found in either GDS that is in neither list stops the XOR. The
-trial on the top (``make eco-trial``, and ``make eco-trial-bad`` for the
-refusal) has its own run record, Metal-only ECO trial on the top. Neither
-target is part of ``make signoff``.
+A layer found in either GDS that is in neither list stops the XOR.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is one such ECO on the routed 1.1 top: a core reset resets the
+lite domain too (interface specification, section "Resets, enable and
+BIST"). The RTL change ORs ``bist_status_rst``, the core reset's last
+registered copy, into the first stage of the lite reset pipeline and into
+``csr_rst``, its last stage (``eco/core_reset_lite.patch``). The second
+term resets the CSRs before ``lite_block`` falls when ``rst_n`` is low for
+only four cycles, which a review of the first version showed (design
+review, R3-1). The bench patch holds the bench's reset cases to the new
+behaviour (``eco/core_reset_lite_bench.patch``). On the layout the change
+takes two NAND2 spares of one group beside the reset flops. One takes the
+buffered ``lite_rst_n`` and the inverted output of the ``bist_status_rst``
+flop and drives the D pins of ``lite_stage1`` and ``lite_block``; the other
+takes the inverted outputs of ``lite_stage2`` and ``bist_status_rst`` and
+drives the D pin of ``csr_rst`` (``eco/core_reset_lite.eco``). The two
+inverters that fed those pins are left without loads.
+
+``make eco`` runs the stage on ``build/hadleigh_lsc`` and writes the result,
+its start and the patched sources to ``build/eco``. ``make signoff`` builds
+the base and the ECO from a clean checkout and runs sign-off on the slice,
+on the unchanged top (``signoff/hadleigh_lsc.toml``) and on the ECO's
+result (``signoff/hadleigh_lsc_eco.toml``). The ECO's configuration adds two
+targets of its own: every placed instance is kept (63,551), and the static
+drop may not exceed the 2.491% of release 1.1. The own checks and the
+hand-off views of the top read the ECO's result.
+
+The trial of release 1.1 on the top (``make eco-trial``, and ``make
+eco-trial-bad`` for the refusal, with ``signoff/hadleigh_lsc_eco_trial.toml``)
+is kept as it was and is not part of ``make signoff``. Its run record is
+Metal-only ECO trial on the top.
