@@ -133,11 +133,11 @@ lite_rst_n, 4  lite edge       0            6          6             8
 lite cycles
 =============  ==============  ===========  =========  ============  ============
 
-The interface specification gives at most 4 cycles for the readies and at
-most 8 for the CSRs, which hold, and at most 8 cycles after ``rst_n`` is
-first sampled high for the port to serve again, which does not: the readies
-rise 9 or 10 cycles after it and the first write is taken 11 or 12 cycles
-after it. After a lite reset the readies rise three lite cycles after
+The interface specification (section "Resets, enable and BIST") gives
+the largest of these as its bounds: 4 cycles for the readies to fall, 6 for
+the CSRs, 10 for the readies to rise again and 12 for the first access.
+The readies rise 9 or 10 cycles after ``rst_n`` is first sampled high, and
+the first write is taken 11 or 12 cycles after it. After a lite reset the readies rise three lite cycles after
 ``lite_rst_n`` is first sampled high, so an access offered in the first
 lite cycle after the reset is taken at the fourth lite edge after that
 sample at the earliest. This test offers its write only once the readies
