@@ -137,17 +137,19 @@ The interface specification (section "Resets, enable and BIST") gives
 the largest of these as its bounds: 4 cycles for the readies to fall, 6 for
 the CSRs, 10 for the readies to rise again and 12 for the first access.
 The readies rise 9 or 10 cycles after ``rst_n`` is first sampled high, and
-the first write is taken 11 or 12 cycles after it. After a lite reset the readies rise three lite cycles after
-``lite_rst_n`` is first sampled high, so an access offered in the first
-lite cycle after the reset is taken at the fourth lite edge after that
-sample at the earliest. This test offers its write only once the readies
-are high.
+the first write is taken 11 or 12 cycles after it.
+
+After a lite reset the readies rise three lite cycles after ``lite_rst_n``
+is first sampled high, so an access offered in the first lite cycle after
+the reset is taken at the fourth lite edge after that sample at the
+earliest. This test offers its write only once the readies are high.
 
 A write offered while a 4-cycle ``rst_n`` pulse from a lite edge ends is
 taken at the edge that first samples ``rst_n`` high, since the readies fall
 only after that edge, and the CSR reset then erases it. The interface
-requires the AXI4-Lite master to be idle or reset during a core reset, and
-the early write of the test waits until the readies are low.
+requires the AXI4-Lite master to be idle from the fall of ``rst_n`` until
+the readies rise again, and the early write of the test starts only after
+the readies are low.
 
 Not checked
 -----------
