@@ -260,6 +260,67 @@ picture-routed-slice: $(lsc_index_slice_DIR)/6_final.def
 # HADLEIGH_LSC
 include flow/hadleigh_lsc/top.mk
 
+# TOP EQUIVALENCE
+# The routed top against the RTL on both clocks from both resets, with the
+# slices and SRAMs compared at their pins. EQUIV_TOP_BASE may name another
+# folder with a routed top (6_final.odb) and its synthesis (synth/). Cases
+# on that top test the proof. The core-reset fix made by hand in its netlist
+# must be equal to the patched RTL, and one gate changed, or the unchanged
+# top against the patched RTL, must be found to differ.
+EQUIV_TOP      := $(BUILD)/equiv-top
+EQUIV_TOP_BASE ?= $(hadleigh_lsc_DIR)
+EQUIV_TOP_ECO  := eco/core_reset_lite.patch
+
+# $(call top_equiv,SOURCES,ODB,SYNTH,DIR): the routed top's equivalence.
+top_equiv = EQUIV_CLOCKS='$(hadleigh_lsc_EQUIV_CLOCKS)' EQUIV_RESETS='$(hadleigh_lsc_EQUIV_RESETS)' \
+	$(call equiv_run,hadleigh_lsc,$(1),$(hadleigh_lsc_PARAMS),$(2),$(3)/stages,scan_enable=0,scan_out,$(4))
+
+# $(call case_db,DB,CASE,OUT): DB after a case's edit.
+case_db = DB=$(1) CASE=$(ROOT)/tests/cases/$(2) DB_OUT=$(3) \
+	$(LAYOUT_TCL) $(ROOT)/scripts/case_db.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+.PHONY: equiv-final-top equiv-eco-top equiv-bad-top
+equiv-final-top equiv-eco-top equiv-bad-top: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
+	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+equiv-eco-top: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+
+equiv-final-top:
+	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
+	@start=$$(date +%s); \
+	$(call top_equiv,$(addprefix $(ROOT)/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP_BASE)/6_final.odb,\
+		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/final); \
+	echo "equivalence of the routed top: pass in $$(( $$(date +%s) - start )) s"
+
+equiv-eco-top:
+	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
+	@rm -rf $(EQUIV_TOP)/eco && mkdir -p $(EQUIV_TOP)/eco
+	@$(call case_db,$(EQUIV_TOP_BASE)/6_final.odb,netlist_core_reset_lite.tcl,$(EQUIV_TOP)/eco/6_final.odb)
+	$(call eco_rtl,hadleigh_lsc,$(EQUIV_TOP_ECO),$(EQUIV_TOP)/eco)
+	@start=$$(date +%s); \
+	$(call top_equiv,$(addprefix $(EQUIV_TOP)/eco/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP)/eco/6_final.odb,\
+		$(EQUIV_TOP)/eco/synth,$(EQUIV_TOP)/eco/equiv); \
+	echo "equivalence of the hand-made ECO with the patched RTL: pass in $$(( $$(date +%s) - start )) s"
+
+# Both bad cases must be found to differ, and a run without a verdict fails:
+# one gate changed in the layout, and the unchanged top against the RTL with
+# the core-reset fix, which only the proof of the synthesis can refuse.
+equiv-bad-top:
+	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
+	@rm -rf $(EQUIV_TOP)/bad && mkdir -p $(EQUIV_TOP)/bad/gate $(EQUIV_TOP)/bad/patched
+	@$(call case_db,$(EQUIV_TOP_BASE)/6_final.odb,netlist_accepted_or.tcl,$(EQUIV_TOP)/bad/gate/6_final.odb)
+	@status=0; \
+	$(call top_equiv,$(addprefix $(ROOT)/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP)/bad/gate/6_final.odb,\
+		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/bad/gate/equiv) || status=$$?; \
+	test $$status = 1 || { echo "the equivalence did not find the changed gate (exit $$status)"; exit 1; }
+	@echo "netlist_accepted_or.tcl refused"
+	@cp -r rtl $(EQUIV_TOP)/bad/patched/
+	@patch -s -d $(EQUIV_TOP)/bad/patched -p1 --no-backup-if-mismatch < $(EQUIV_TOP_ECO)
+	@status=0; \
+	$(call top_equiv,$(addprefix $(EQUIV_TOP)/bad/patched/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP_BASE)/6_final.odb,\
+		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/bad/patched/equiv) || status=$$?; \
+	test $$status = 1 || { echo "the equivalence did not find the missing core-reset fix (exit $$status)"; exit 1; }
+	@echo "the unchanged top against $(EQUIV_TOP_ECO) refused"
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the metal-only ECO of release 1.2
 # on the routed top, then the sign-off command on the slice, the top and the
@@ -380,6 +441,9 @@ help:
 	@echo "eco-equiv         the ECO's final netlist proved equal to the patched RTL"
 	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
+	@echo "equiv-final-top   the routed top against the RTL (EQUIV_TOP_BASE, default the top's build folder)"
+	@echo "equiv-eco-top     the same with the core-reset fix made by hand in the netlist, against the patched RTL"
+	@echo "equiv-bad-top     one gate changed, and the fix left out, which the equivalence must refuse"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"
 	@echo "model             the protocol models (outside CI)"
