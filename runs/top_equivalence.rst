@@ -41,8 +41,9 @@ the RTL. Its call (``equiv_run``) and its words are unchanged.
 
 - The layout's netlist against the synthesis netlist beside the stages
   folder, register by register. Registers keep their synthesis names
-  through the scan swap, clock tree, repair and metal-only ECO, and the
-  spare flops are left unpaired and unread. This proof has a fifth of the
+  through the scan swap, clock tree, repair and metal-only ECO, a renamed
+  one is paired by its behaviour, and the spare flops are left unpaired and
+  unread. This proof has a fifth of the
   budget.
 - The synthesis netlist against the RTL, with registers paired freely, the
   caller's clocks and resets, and synthesis's stages as hints. Unknown values of the RTL are don't-care whenever the reference
@@ -108,8 +109,8 @@ Open points
   pulse although scan is held off.
 - A change that shows only where the RTL leaves a value unknown passes, as
   it does in synthesis.
-- An ECO that makes a new register from a spare flop must give the flop the
-  register's name in the synthesis of the patched RTL, or the layout proof
-  fails.
+- No ECO has yet made a register from a spare flop. The layout proof pairs
+  a renamed register by its behaviour (the flop of ``u_lookup.accepted``
+  renamed as a spare still passed), but a new one was not tried.
 - A difference deep in the RTL proof can use up the budget and end without
   a verdict. That fails too, but not as a difference.
