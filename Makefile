@@ -333,7 +333,7 @@ equiv-bad-top:
 SIGNOFF_RUNS       := $(BUILD)/signoff
 SIGNOFF_FLAGS      ?=
 SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests \
-	reset-order reset-order-bad eco-equiv
+	reset-order reset-order-bad reset-order-bad-rtl eco-equiv equiv-bad-top
 SIGNOFF_CHECK_VARS := hadleigh_lsc_CHECK_DIR=$(ECO_DIR) CHECK_SOURCES=$(ECO_DIR) \
 	RESET_ORDER_RTL=$(ECO_DIR) RESET_ORDER_TOP=$(ECO_DIR)/6_final.v RESET_ORDER_BAD_TOP=$(hadleigh_lsc_DIR)/6_final.v
 .PHONY: signoff signoff-top-build signoff-checks $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco)
@@ -439,6 +439,8 @@ help:
 	@echo "netlist-tests     BIST at SS, the fault map, bench runs, scan and reset checks on the final netlists"
 	@echo "eco               release 1.2's metal-only ECO on the routed top, its layout proofs and patched sources"
 	@echo "eco-equiv         the ECO's final netlist proved equal to the patched RTL"
+	@echo "reset-order       every release order of the two resets from an unknown start, RTL and final netlists"
+	@echo "reset-order-bad, reset-order-bad-rtl   a top netlist and an RTL that act on unreset lite state, which it must refuse"
 	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "equiv-final-top   the routed top against the RTL (EQUIV_TOP_BASE, default the top's build folder)"
