@@ -210,8 +210,10 @@ $$($(1)_DIR)/%.def: $$($(1)_DIR)/%.odb
 # CHECKS
 .PHONY: equiv-$(2) early-$(2) timing-$(2) picture-$(2)
 
-# Equivalence of the placed, stitched netlist with the RTL, scan held off.
+# Equivalence of the placed, stitched netlist with the RTL, scan held off,
+# on the level's clocks and resets where it names them.
 equiv-$(2): $$($(1)_DIR)/3_place_gp.odb
+	EQUIV_CLOCKS='$$(or $$($(1)_EQUIV_CLOCKS),clk)' EQUIV_RESETS='$$($(1)_EQUIV_RESETS)' \
 	$$(call equiv_run,$(1),$$(addprefix $(ROOT)/,$$($(1)_SOURCES)),$$($(1)_PARAMS),$$<,\
 		$$($(1)_DIR)/synth/stages,scan_enable=0,scan_out,$$($(1)_DIR)/equiv)
 
