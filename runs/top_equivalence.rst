@@ -49,6 +49,11 @@ the RTL. Its call (``equiv_run``) and its words are unchanged.
   caller's clocks and resets, and synthesis's stages as hints. Unknown values of the RTL are don't-care whenever the reference
   reports any, and the report lists them.
 
+Each level's ``equiv-`` target on the placed netlist now takes the clocks
+and resets that the level names, so the top's runs on both clocks from
+both resets. On ``clk`` alone the placed top's RTL proof found no relation
+within 564 s.
+
 The default budget is 900 s for both proofs, and each is stopped 30 s after
 its share, so a run ends within 960 s. Only a pass of both proofs passes.
 The recipe exits 1 on a difference found and 2 on anything else, which the
@@ -63,6 +68,7 @@ Case                                          Before                            
 1.1 top, 1.1 RTL                              no verdict in 300 s (3,600 s in the ECO trial)  pass, 18 s
 1.1 top with the fix by hand, patched RTL     no verdict in 720 s, unknowns as don't-care     pass, 21 s
 fence trial's routed result, its patched RTL  no verdict in 3,600 s                           pass, 21 s
+1.1 top, placed, ``make equiv-top``           no verdict in 564 s on ``clk`` alone            pass, 15 s
 slice, placed                                 pass, 5 s                                       pass, 11 s
 1.1 slice, routed                             not run                                         pass, 10 s
 1.1 top with one gate changed                 difference in 753 s, unknowns as don't-care     difference, 6 s
