@@ -8,8 +8,8 @@ equivalence compares at their pins on both sides. It runs on ``clk`` and
 ``scan_out`` taken off. The project's recipe proved the slice in under a
 minute but gave no verdict on the top within an hour, with or without a
 metal-only ECO. We found the cause, changed the recipe and added make
-targets that test it on copies of the 1.1 top (commits e16f1a0 and fb0fa8d,
-8 threads, one proof at a time).
+targets that test it on copies of the 1.1 top (commits e16f1a0, fb0fa8d
+and 482abdc, 8 threads, one proof at a time).
 
 Cause
 -----
@@ -18,8 +18,8 @@ The recipe ran one proof of the RTL against the layout's netlist, in which
 the checker has to find the relation between the registers itself. On the
 1.1 top with a 300 s budget it found none, with 13,470 compare points
 differing under the relation by name. The 699 registers without a partner
-are expected: 488 spare flops, and the rest bits that synthesis dropped as
-unused.
+are expected: 488 are spare flops, and the others are bits that synthesis
+dropped as unused.
 
 The top's RTL leaves some values unknown: cases with no match, and reads
 past the end of the landing buffers' five-entry FIFOs, whose pointers have
@@ -43,11 +43,11 @@ the RTL. Its call (``equiv_run``) and its words are unchanged.
   folder, register by register. Registers keep their synthesis names
   through the scan swap, clock tree, repair and metal-only ECO, a renamed
   one is paired by its behaviour, and the spare flops are left unpaired and
-  unread. This proof has a fifth of the
-  budget.
+  unread. This proof has a fifth of the budget.
 - The synthesis netlist against the RTL, with registers paired freely, the
-  caller's clocks and resets, and synthesis's stages as hints. Unknown values of the RTL are don't-care whenever the reference
-  reports any, and the report lists them.
+  caller's clocks and resets, and synthesis's stages as hints. Unknown
+  values of the RTL are don't-care whenever the reference reports any, and
+  the log lists them.
 
 Each level's ``equiv-`` target on the placed netlist now takes the clocks
 and resets that the level names, so the top's runs on both clocks from
@@ -97,7 +97,8 @@ named that gate as the one to mend, and gave ``u_lookup.accepted`` and
 ``u_lookup.idle`` as the registers whose next value differs. In the second,
 the unchanged top is proved against the RTL with the core-reset fix, so
 the layout proof passes and the RTL proof must refuse it. It did in 140 s
-and named ``lite_stage1``, ``lite_block`` and ``csr_rst`` in ``u_reset``.
+and named ``lite_block``, ``lite_stage2`` and ``csr_rst`` in ``u_reset``
+and the two inverters before them.
 The tools notes keep the closing lines of these runs.
 
 Open points
