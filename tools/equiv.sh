@@ -48,10 +48,11 @@ if grep -E '^(x|undriven|full_case|parallel_case) ' "$dir/in/ref.findings"; then
 fi
 
 # JOBS
-# A fifth of the budget for the layout's job, the rest for the RTL's.
+# A fifth of the budget for the layout's job and the rest for the RTL's, less
+# the two hard stops' margins, so the whole run ends within the budget.
 budget=${EQUIV_BUDGET:-900}
 layout_budget=$(( budget / 5 ))
-rtl_budget=$(( budget - layout_budget ))
+rtl_budget=$(( budget - layout_budget - 60 ))
 quoted_libs=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 held=$(for pair in $constants; do printf "%s: %s, " "${pair%%=*}" "${pair##*=}"; done)
 clocks=$(for clock in ${EQUIV_CLOCKS:-clk}; do printf "'%s', " "$clock"; done)
