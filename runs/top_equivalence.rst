@@ -54,10 +54,10 @@ and resets that the level names, so the top's runs on both clocks from
 both resets. On ``clk`` alone the placed top's RTL proof found no relation
 within 564 s.
 
-The default budget is 900 s for both proofs, and each is stopped 30 s after
-its share, so a run ends within 960 s. Only a pass of both proofs passes.
-The recipe exits 1 on a difference found and 2 on anything else, which the
-bad-case target tells apart.
+The default budget is 900 s for both proofs (180 s and 660 s), and each is
+stopped 30 s after its share, so a run ends within 900 s. Only a pass of
+both proofs passes. The recipe exits 1 on a difference found and 2 on
+anything else, which the bad-case target tells apart.
 
 Results
 -------
