@@ -12,11 +12,11 @@ ECO_FREE_LAYERS  := 20 21 25 30 35 40 45 50 55 60 65 70 75 80 85 90 95
 ECO_VARIANT      := eco
 comma            := ,
 
-# The top's equivalence runs on both clocks, from both resets, for up to an
-# hour.
+# The top's equivalence runs on both clocks, from both resets, within 15
+# minutes.
 hadleigh_lsc_EQUIV_CLOCKS := clk lite_clk
 hadleigh_lsc_EQUIV_RESETS := rst_n=0 lite_rst_n=0
-hadleigh_lsc_EQUIV_BUDGET := 3600
+hadleigh_lsc_EQUIV_BUDGET := 900
 
 # $(call eco_layout,LEVEL,DIR,STEPS,LOG): the stock flow's steps on the
 # variant in DIR, with the log in DIR/logs and its errors shown on failure.
