@@ -89,7 +89,7 @@
       "+test=resets",
       "+test=csr",
       "+test=index",
-      "+test=space",
+      "+test=space +then=capacity",
       "+test=cleaner",
       "+test=fences",
       "+test=protocol",

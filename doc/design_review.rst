@@ -59,7 +59,7 @@ runs those of the protocol models.
      - high
      - Four victims in flight, empty segments freed without a pass, a
        candidate queue fed by decrements, capacity stated in the plan.
-     - ``workload``. No run yet at the capacity limit.
+     - ``workload``, ``capacity``
    * - DR7
      - Configuration taken live starts the core with zero bases or moves
        them under open segments.

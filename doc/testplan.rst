@@ -220,6 +220,27 @@ Runs
        must be answered BAD_REQUEST too. It fails on the current RTL (see
        open faults).
      - SEAL rules, order and conflicts
+   * - capacity
+     - Cleaning at the figure of the design plan's "Cleaning capacity"
+       section, after space. WRITEs of new 64-unit blocks, SEGMENT_LIMIT 64,
+       RESERVE 8, CLEAN_THRESHOLD 24. The AXI4 slave answers 100 cycles
+       after each address (L = 100) and the copy engine completes a fence
+       200 cycles after taking it. Each closed host segment has 12 of its
+       16 blocks invalidated before its SEAL, so every victim has a live
+       fraction of 0.25. Three windows follow a quick fill of the pool:
+       WRITEs offered at the plan's net rate of 1.7 segments per 1,000
+       cycles (one WRITE in 36.8 cycles, 12,000 cycles), at four times that
+       (8,000 cycles), and none with CLEAN_THRESHOLD at SEGMENT_LIMIT (4,000
+       cycles). Each prints ``FIGURE capacity_NAME``, ``overload_NAME`` or
+       ``backlog_NAME`` for commit_rate (WRITEs placed a cycle),
+       freed_gross and freed_net (segments made FREE by cleaning per 1,000
+       cycles, and that less the cleaner segments filled), free_min and
+       free_mean (FREE_COUNT read back to back). At the net rate every
+       offered WRITE must be placed (within 3%) with no NO_SPACE and
+       FREE_COUNT above RESERVE. At four times the rate there must be
+       NO_SPACE answers and fewer than 97% placed. Saturated, at least 2.07
+       segments (the plan's 2.3 less 10%) must be freed per 1,000 cycles.
+     - DR6, cleaning capacity
 
 The protocol models' other bench cases are run where they fit:
 copy_across_core_reset in resets, stale_completion_word in fences,
@@ -527,9 +548,9 @@ Not covered
 - DR10 (IR drop) and DR11 (scan chain length) are not bench cases. The
   sign-off IR check and the scan chain script cover them, and the bench
   holds ``test_mode``, ``scan_enable`` and ``scan_in`` at 0.
-- The specification gives no cleaning capacity, so the second DR6 run at
-  the capacity limit has no figure to meet. The workload prints its NO_SPACE
-  answers instead.
+- The capacity run measures the plan's cleaning figure at L = 100 and a
+  live fraction of 0.25 only. The other cells of its table and a copy
+  engine slower than 2L are not run.
 - Tags are unique among outstanding requests. Answers to repeated tags are
   not exercised.
 - Only write responses carry an AXI4 error. An error on read data is not

@@ -5,10 +5,11 @@
 # lines that Verilator prints at the finish, starting "- ", aside).
 
 BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index space cleaner fences protocol contention \
-	contention_slow
+	contention_slow capacity summary_errors
 # Sign-off takes twelve runs at most, so its lists in design.json and
 # designs/lsc_index_slice.json run bist_faults right after bist in one
-# simulation (+test=bist +then=bist_faults).
+# simulation (+test=bist +then=bist_faults), and design.json runs capacity
+# after space and summary_errors after protocol.
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
 BENCH_TOP     := hadleigh_lsc_tb
 BENCH_PERIOD  := 1.111

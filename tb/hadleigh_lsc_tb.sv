@@ -2350,6 +2350,8 @@ module hadleigh_lsc_tb;
   endtask
 
 `include "tb/lsc_contention.svh"
+`include "tb/lsc_capacity.svh"
+`include "tb/lsc_rings.svh"
 
   task automatic run_test();
     $display("run %s, clk period %0.3f ns", test, period_ns);
@@ -2367,6 +2369,8 @@ module hadleigh_lsc_tb;
       "fences":          test_fences();
       "contention":      test_contention();
       "contention_slow": test_contention_slow();
+      "capacity":        test_capacity();
+      "summary_errors":  test_summary_errors();
       default:           fail($sformatf("unknown run %s", test));
     endcase
   endtask

@@ -41,6 +41,12 @@ module lsc_axi_slave
   int     latency_max   = 24;
   bit     error_next_b = 0;
   bit     error_next_r = 0;
+  // One summary read of error_segment, after error_read others of it, is
+  // answered with an error on its last beat, or on every beat with
+  // error_whole. error_segment then goes back to -1.
+  int     error_segment = -1;
+  int     error_read = 0;
+  bit     error_whole = 0;
 
   // OBSERVATIONS
   longint completion_writes = 0;
@@ -56,6 +62,7 @@ module lsc_axi_slave
     int          kind;                   // 0 summary, 1 completion
     longint      due;
     bit          error;
+    int          error_from;             // first beat of a read answered with an error
   } burst_t;
 
   typedef struct {
@@ -165,6 +172,7 @@ module lsc_axi_slave
         b.kind  = classify(awaddr, b.beats, 1'b1);
         b.due   = 0;
         b.error = 1'b0;
+        b.error_from = 0;
         if (model.verbose)
           $display("%0d AXI write %h len %0d", edge_count, awaddr, awlen);
         write_bursts.push_back(b);
@@ -239,7 +247,16 @@ module lsc_axi_slave
         b.kind  = classify(araddr, b.beats, 1'b0);
         b.due   = edge_count + pick(latency_min, latency_max);
         b.error = error_next_r;
+        b.error_from = 0;
         error_next_r = 1'b0;
+        if (b.kind == 0 && segment_of_summary(b.addr) == error_segment) begin
+          if (error_read == 0) begin
+            b.error = 1'b1;
+            b.error_from = error_whole ? 0 : b.beats - 1;
+            error_segment = -1;
+          end
+          error_read--;
+        end
         if (model.verbose)
           $display("%0d AXI read %h len %0d", edge_count, araddr, arlen);
         if (b.kind == 0) begin
@@ -267,7 +284,7 @@ module lsc_axi_slave
           $urandom_range(99) < ready_percent) begin
         rvalid = 1'b1;
         rdata  = dram_read(read_bursts[0].addr + 40'(read_bursts[0].done * 16));
-        rresp  = read_bursts[0].error ? 2'b10 : 2'b00;
+        rresp  = (read_bursts[0].error && read_bursts[0].done >= read_bursts[0].error_from) ? 2'b10 : 2'b00;
         rlast  = read_bursts[0].done == read_bursts[0].beats - 1;
       end
       r_taken = rvalid && rready;
