@@ -25,8 +25,10 @@ endef
 
 # LAYOUT
 # The stock flow's make, run on the layout tool. Each stage is called by its
-# do- target; the top Makefile decides what is out of date.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# do- target; the top Makefile decides what is out of date. A stage's do-
+# targets must run one after the other, so the call takes one job even when
+# the top make runs with several.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
