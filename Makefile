@@ -350,13 +350,15 @@ signoff:
 	  || { echo "some part of the sign-off gave no verdict"; exit 1; }
 	@! grep -v -E ': (SIGNOFF PASS|PASS) ' $(SIGNOFF_RUNS)/summary.txt
 
+# The top's build runs one job at a time, as it does alone, while the
+# slice's sign-off takes the other job.
 signoff-top-build:
-	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory -j 1 final-top
+	$(MAKE) --no-print-directory -j 1 eco
+	$(MAKE) --no-print-directory -j 1 views-top
 
 SIGNOFF_JOBS ?= $(THREADS)
-signoff-run-%:
+$(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco): signoff-run-%:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1 || status=1; \
