@@ -92,7 +92,7 @@
       "+test=space +then=capacity",
       "+test=cleaner",
       "+test=fences",
-      "+test=protocol",
+      "+test=protocol +then=summary_errors",
       "+test=contention",
       "+test=contention_slow"
     ]
