@@ -142,3 +142,9 @@ names = ["commit_req_data[42]", "commit_req_data[43]", "commit_req_data[44]",
   "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]",
   "s_axil_awaddr[1]"]
 reason = "ignored by the interface specification: request bits outside the opcode's operands, the reserved top four bits of each summary entry in read data, and the byte offset of the 32-bit register addresses"
+
+# Bench cases for the ring distances mended after the freeze. Each patch
+# takes one of the cleaner's distances from a ring's head in three bits again.
+[[fault]]
+patch = "tests/cases/sb_distance_three_bits.patch"
+fails = "bench:run/test=protocol,then=summary_errors"
