@@ -241,6 +241,21 @@ Runs
        NO_SPACE answers and fewer than 97% placed. Saturated, at least 2.07
        segments (the plan's 2.3 less 10%) must be freed per 1,000 cycles.
      - DR6, cleaning capacity
+   * - summary_errors
+     - A summary read answered with an error, after protocol, in 36 trials
+       with fixed timing (AXI4 ready at once and answering 16 cycles after
+       each address, copies landing in 10 cycles, fences completed 40
+       cycles after they are taken) and addresses from a counter. In each
+       trial a lone victim of 2 to 8 one-unit blocks is cleaned first, which
+       moves where the next victims' summary beats fall in the cleaner's
+       buffer of four beats. Three sealed segments of one-unit blocks
+       follow, all live, of 44 to 60 entries and 12 and 24 more. With
+       RESERVE 2 the cleaner takes the first two, and the second one's
+       second summary read is answered with an error on its last beat while
+       its first beat waits behind the first victim's last. It must go back
+       to SEALED and the third victim take its place, every victim must be
+       freed, and ERROR.axi must be set without ERROR.victim_not_empty.
+     - summary read errors, the cleaner's held summary beats
 
 The protocol models' other bench cases are run where they fit:
 copy_across_core_reset in resets, stale_completion_word in fences,
@@ -553,8 +568,9 @@ Not covered
   engine slower than 2L are not run.
 - Tags are unique among outstanding requests. Answers to repeated tags are
   not exercised.
-- Only write responses carry an AXI4 error. An error on read data is not
-  injected, because what the cleaner does after it is not specified.
+- An AXI4 error on read data is injected only on summary reads, in
+  summary_errors. An error on a completion word poll is not, because what
+  the cleaner does after it is not specified.
 - That ready never depends on valid within a cycle is not observed, since
   the host never makes valid depend on ready.
 - set_victim_then_relocate of the protocol models cannot be set up from
@@ -590,8 +606,10 @@ Faults found after the RTL freeze
   three bits, so such a slot seemed out of the ring. The distance now wraps
   in two bits, as the pointers do (commit 16dcd9e), and every run passes.
   The cleaner's fence wish and its check for held summary beats of a failed
-  victim used the same expression and were mended with it. No run shows a
-  fault of those two, and none was written for them.
+  victim used the same expression and were mended with it. The check of
+  held summary beats is shown by summary_errors: with the three-bit
+  distance put back, trials 28 and 29 (2 and 4 entries first, then 58) end
+  with ERROR.victim_not_empty. No run shows a fault of the fence wish yet.
 
 Mutants
 -------
