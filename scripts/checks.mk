@@ -251,6 +251,9 @@ targets-bad-slice:
 	! $(MAKE) --no-print-directory targets-slice-spares THREADS=$(CHECK_THREADS) TARGETS_CASE=$(ROOT)/tests/cases/targets_spares_slice.tcl \
 	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
 	@grep -q '^FAULT: [0-9]* cells have no spare group' $(CHECKS)/targets/bad_slice/spares.log
+	! $(MAKE) --no-print-directory targets-slice-spares THREADS=$(CHECK_THREADS) TARGETS_CASE=$(ROOT)/tests/cases/targets_used_spare_open.tcl \
+	  TARGETS_SLICE=$(CHECKS)/targets/bad_slice
+	@grep -q '^FAULT: used spare spare_g[0-9]*_nand0 has pin A open' $(CHECKS)/targets/bad_slice/spares.log
 
 targets-bad-top:
 	@$(call need_db,$(TOP_DB),placed top)
