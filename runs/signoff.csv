@@ -1,8 +1,23 @@
 name,figure,value
+hadleigh_lsc,bench_backlog_commit_rate,0
+hadleigh_lsc,bench_backlog_free_mean,14.6
+hadleigh_lsc,bench_backlog_free_min,8
+hadleigh_lsc,bench_backlog_freed_gross,3.99
+hadleigh_lsc,bench_backlog_freed_net,2.98
 hadleigh_lsc,bench_bist_cycles,20488
+hadleigh_lsc,bench_capacity_commit_rate,0.0272
+hadleigh_lsc,bench_capacity_free_mean,23.5
+hadleigh_lsc,bench_capacity_free_min,21
+hadleigh_lsc,bench_capacity_freed_gross,2.17
+hadleigh_lsc,bench_capacity_freed_net,1.65
 hadleigh_lsc,bench_commit_rate,0.5002
 hadleigh_lsc,bench_lookup_latency,8
 hadleigh_lsc,bench_lookup_rate,0.9962
+hadleigh_lsc,bench_overload_commit_rate,0.0466
+hadleigh_lsc,bench_overload_free_mean,7.9
+hadleigh_lsc,bench_overload_free_min,7
+hadleigh_lsc,bench_overload_freed_gross,3.75
+hadleigh_lsc,bench_overload_freed_net,2.8
 hadleigh_lsc,cell_area_um2,9895.87
 hadleigh_lsc,core_area_um2,40585.2
 hadleigh_lsc,die_area_um2,114546
@@ -15,10 +30,25 @@ hadleigh_lsc,setup_slack_ns,0.076801
 hadleigh_lsc,synth_cells,51187
 hadleigh_lsc,timed_endpoints,96916
 hadleigh_lsc,wire_length_um,571450
+hadleigh_lsc_eco,bench_backlog_commit_rate,0
+hadleigh_lsc_eco,bench_backlog_free_mean,14.6
+hadleigh_lsc_eco,bench_backlog_free_min,8
+hadleigh_lsc_eco,bench_backlog_freed_gross,3.99
+hadleigh_lsc_eco,bench_backlog_freed_net,2.98
 hadleigh_lsc_eco,bench_bist_cycles,20488
+hadleigh_lsc_eco,bench_capacity_commit_rate,0.0272
+hadleigh_lsc_eco,bench_capacity_free_mean,23.5
+hadleigh_lsc_eco,bench_capacity_free_min,21
+hadleigh_lsc_eco,bench_capacity_freed_gross,2.17
+hadleigh_lsc_eco,bench_capacity_freed_net,1.65
 hadleigh_lsc_eco,bench_commit_rate,0.5002
 hadleigh_lsc_eco,bench_lookup_latency,8
 hadleigh_lsc_eco,bench_lookup_rate,0.9962
+hadleigh_lsc_eco,bench_overload_commit_rate,0.0466
+hadleigh_lsc_eco,bench_overload_free_mean,7.9
+hadleigh_lsc_eco,bench_overload_free_min,7
+hadleigh_lsc_eco,bench_overload_freed_gross,3.75
+hadleigh_lsc_eco,bench_overload_freed_net,2.8
 hadleigh_lsc_eco,cell_area_um2,9895.87
 hadleigh_lsc_eco,core_area_um2,40585.2
 hadleigh_lsc_eco,die_area_um2,114546
