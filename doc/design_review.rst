@@ -194,8 +194,10 @@ the failing case that asked for them.
      - The distance wraps in two bits, as the pointers do. The rule of the
        specification is unchanged, so the protocol models were not run
        again. The cleaner's fence wish and its check of held summary beats
-       had the same expression and were mended with it.
-     - ``contention_slow``
+       had the same expression and were mended with it. The held-beat
+       check's old form fails summary_errors. The fence wish's old form
+       only delays a fence, which no run can tell at the ports.
+     - ``contention_slow``, ``summary_errors``
 
 Review of the reset change
 --------------------------

@@ -566,6 +566,8 @@ Not covered
 - The capacity run measures the plan's cleaning figure at L = 100 and a
   live fraction of 0.25 only. The other cells of its table and a copy
   engine slower than 2L are not run.
+- The fence wish's distance fault of F1 is not shown, since it only delays
+  a fence by an amount that no rule of the interface specification bounds.
 - Tags are unique among outstanding requests. Answers to repeated tags are
   not exercised.
 - An AXI4 error on read data is injected only on summary reads, in
@@ -609,7 +611,15 @@ Faults found after the RTL freeze
   victim used the same expression and were mended with it. The check of
   held summary beats is shown by summary_errors: with the three-bit
   distance put back, trials 28 and 29 (2 and 4 entries first, then 58) end
-  with ERROR.victim_not_empty. No run shows a fault of the fence wish yet.
+  with ERROR.victim_not_empty. No run shows a fault of the fence wish.
+  With the three-bit distance the wish only comes later: a waiting cleaner
+  segment stored behind a wrapped head is seen once the sealed segments
+  ahead of it leave the list, which they do as their summary writes are
+  answered, and the fence with no copies is then sent. The interface
+  specification bounds neither that delay nor the AXI4 slave's answer time,
+  and the completion-word write and the summary writes are answered in
+  order, so no check at the ports tells the two apart. The case is listed
+  as not shown (Not covered).
 
 Mutants
 -------
