@@ -18,6 +18,12 @@ clean checkout of commit fd059a4 gave SIGNOFF PASS for `lsc_index_slice` and
 for `hadleigh_lsc`, every own check passed, and the release bars of both
 levels passed (`runs/make_signoff_2.rst`). `signoff/pending` is empty.
 
+Release 1.2, which fixes the reset-order fault of 1.1 by a metal-only ECO
+on the routed 1.1 top, is built and checked but not yet signed off: the
+slice passes with `--release` at commit 20b41ac and every own check passes
+on the ECO's netlist, but the top's configuration has no complete run at
+that commit (`runs/make_signoff_3.rst`).
+
 Releases
 --------
 
@@ -26,8 +32,11 @@ Releases
 | 1.0 | 1e3d10a | `v1.0` | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
 | 1.1 | fd059a4 | `v1.1` | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
 
-The RTL is the same in both releases, and release 1.0 is kept unchanged at
-its tag.
+| 1.2 (candidate) | 20b41ac | none | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-3` (`runs/make_signoff_3.rst`), not signed off |
+
+The RTL is the same in releases 1.0 and 1.1, and release 1.0 is kept
+unchanged at its tag. Release 1.2 keeps `rtl/` as frozen and applies
+`eco/core_reset_lite.patch` to a copy of it.
 
 Targets and results
 -------------------
@@ -78,6 +87,7 @@ Status
 | own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach: all pass; each was seen to refuse its bad input when it was written |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
 | hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views") |
+| release 1.2 ECO | `make eco` carries `eco/core_reset_lite.eco` onto the routed 1.1 top (spare_g3_nand0 and spare_g3_nand1, 8 nets changed, 0 router violations, components equal, GDS XOR empty below V1) and patches a copy of `rtl/` and `tb/`; `make eco-equiv` proves the result equal to the patched RTL in 35 s, and `make equiv-bad-top` sees a changed gate and the unfixed top refused; the reset-order test passes all eight release orders on the patched RTL and the ECO's netlist and fails on the 1.1 netlist (`runs/reset_order.rst`) |
 | open items | `signoff/pending` is empty |
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
@@ -88,16 +98,25 @@ analysis). Two margins are thin at release 1.1: the top's VSS drop leaves
 0.01% of its 2.5% share, and the own skew figure with derates leaves
 0.05 ps of the 100 ps limit.
 
-Misses and gaps of release 1.1: the equivalence recipe of `tools/` gives no
-verdict on the top (the slice proves in under a minute), so the ECO trial's
-own equivalence step fails and sign-off's equiv and rtl checks stand for it;
-the trial's patched RTL has no bench run, and the bench's fences case would
-read the new error bit as a failure.
+Misses and gaps of release 1.1: the 1.1 top's final netlist turns five
+control outputs unknown when released core-first without a lite reset (the
+fault that release 1.2 fixes); the ECO trial's patched RTL (fence timeout
+on the AXI error bit, unreleased) has no bench run, and the bench's fences
+case would read the new error bit as a failure. The equivalence recipe of
+`tools/` now reaches a verdict on the top in under half a minute.
 
-Items that release 1.0 left open stay open: no bench run measures the
-cleaning capacity limit (the second run of review item DR6), no test shows
-the two distance faults mended in the cleaner, and released core-first
-without a lite reset five core outputs turn unknown on the netlist.
+Open at release 1.2: the top's sign-off at the candidate commit (its run
+was killed for memory, with no verdict) and one `make signoff` from an
+empty `build/` ending in three SIGNOFF PASS verdicts; the tag `v1.2`
+waits for both. The capacity run of review item DR6 is measured
+(`runs/capacity.rst`). The held-summary-beat distance fault is shown by
+summary_errors; the fence wish's only delays a fence by an amount that the
+interface specification does not bound, so no test shows it
+(`doc/testplan.rst`, Not covered). The ECO adds a hold path at FF with
++11.9 ps (1.1: +13.8 ps). The thin margins stay: the top's VSS drop
+(2.49% of 2.5%) and the derated own skew (99.95 of 100 ps) come from the
+base, which the ECO does not change. The top's equivalence recipe matches
+the RTL's unknown values as don't-care (`runs/top_equivalence.rst`).
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
 the merged GDS, in which each cell is defined once, the LEF abstract with its
@@ -136,6 +155,8 @@ Other targets (`make help` lists them all):
 | `make scan-slice`, `make scan-top`, `make xcheck`, `make targets-slice`, `make targets-top` | the project's own checks of what sign-off does not measure |
 | `make netlist-tests` | BIST with SS delays, the BIST fault map, bench runs, scan and reset checks on the final netlists |
 | `make eco-trial` | the metal-only ECO stage on a copy of the routed top with the change list in `eco/`, and its proofs (outside `make signoff`) |
+| `make eco`, `make eco-equiv` | the release 1.2 ECO on the routed top and the patched copy of `rtl/`, and the ECO's equivalence (inside `make signoff`) |
+| `make reset-order` | every release order of the two resets from an unknown start, on the RTL and the netlists |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 its SIGNOFF PASS is signed off), the synthesis, layout, simulation and
