@@ -103,14 +103,14 @@ setup, SS (sign-off)                +76.8 ps             +76.8 ps
 hold, FF (sign-off)                 +13.8 ps             +11.9 ps
 flat setup SS / hold FF             +69.0 / +12.9 ps     +69.0 / +12.9 ps
 own skew, derated, slices in        99.95 ps             100.0 ps printed
-IR drop VDD / VSS                   2.27 / 2.49%         ECO_IR
+IR drop VDD / VSS                   2.27 / 2.49%         2.27 / 2.49%
 spares used                         none                 spare_g3_nand0, spare_g3_nand1
 ==================================  ===================  ===================
 
-The ECO configuration's ``ir`` group passed at 20b41ac against the same
-limit goal as the base (``ir_drop_pct`` at most 2.4912%); its per-rail
-figures are in that run's report and are not copied here yet. The 1.1
-column is this run's base top (the same figures as release 1.1).
+The ECO's IR figures come from its configuration's ``ir`` group at
+20b41ac, which passed with its goal of ``ir_drop_pct`` at most 2.4912%
+(the VSS log reads ``Worstcase IR drop: 1.74e-02 V``, ``Percentage drop :
+2.49 %``). The 1.1 column is this run's base top (the same figures as release 1.1).
 The ECO's hold figure is the new path from ``u_reset.bist_status_rst`` to
 ``u_reset.csr_rst`` at FF, taken from the ECO configuration's first full
 run (``runs/signoff.csv``). The own skew check prints one decimal, so it
