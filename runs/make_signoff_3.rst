@@ -66,8 +66,9 @@ each with its own ``--out``, side by side):
    hadleigh_lsc_eco: still running (mutants) when this record was written
 
 The three runs together needed more memory than the machine's 47 GB; the
-top's run was killed with every group that had ended passing (coverage,
-macros, ir, gatesim among them). It was not run again in this session, so
+top's run was killed with 17 groups ended, every one passing (among them
+equiv, slack, routing, bench with the summary_errors chain, power and
+coverage); mutants, faults, ir, gatesim, drc and record had not ended. It was not run again in this session, so
 the top has no sign-off verdict at the candidate commit. ``make
 netlist-tests`` on the ECO's netlist at 20b41ac passed (327 s).
 
