@@ -7,8 +7,9 @@ synthesis, runs the ECO stage on the routed top, writes the top's views
 from the ECO's result, and runs the sign-off command on the slice, the top
 and the ECO's configuration (``signoff/hadleigh_lsc_eco.toml``), with the
 own checks on the ECO's netlist. This record covers the runs made for it.
-Release 1.2 is not signed off yet: the top's configuration has no complete
-run at the candidate commit (see below).
+Release 1.2 is not signed off yet: the slice and the ECO's configuration
+pass with ``--release`` at the candidate commit, but the top's
+configuration has no complete run there (see below).
 
 Runs
 ----
@@ -63,7 +64,7 @@ each with its own ``--out``, side by side):
 
    SIGNOFF PASS lsc_index_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (3430 s, -j 3)
    hadleigh_lsc: killed by the kernel's out-of-memory handler after 2154 s (-j 6), with no verdict
-   hadleigh_lsc_eco: still running (mutants) when this record was written
+   SIGNOFF PASS hadleigh_lsc_eco: 31 passed; not applicable: antenna, rebuilt, faults  (5165 s, -j 6)
 
 The three runs together needed more memory than the machine's 47 GB; the
 top's run was killed with 17 groups ended, every one passing (among them
@@ -113,8 +114,9 @@ The ECO's IR figures come from its configuration's ``ir`` group at
 (the VSS log reads ``Worstcase IR drop: 1.74e-02 V``, ``Percentage drop :
 2.49 %``). The 1.1 column is this run's base top (the same figures as release 1.1).
 The ECO's hold figure is the new path from ``u_reset.bist_status_rst`` to
-``u_reset.csr_rst`` at FF, taken from the ECO configuration's first full
-run (``runs/signoff.csv``). The own skew check prints one decimal, so it
+``u_reset.csr_rst`` at FF; its ``record`` check at 20b41ac passed 33 of 33
+figures against ``runs/signoff.csv`` (hold 0.011929 ns, setup 0.076801 ns),
+and its ``frozen`` check passed 7 of 7 against the base. The own skew check prints one decimal, so it
 reads 100.0 ps against the limit of 100 ps both before and after the ECO;
 the clock tree is not touched by it, and the check passes. Flat timing and
 the own checks ran on the ECO's netlist.

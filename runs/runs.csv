@@ -47,4 +47,4 @@ metal-eco-trial-1,2026-12-22,hadleigh_lsc,metal eco,0.077,0.000,0.014,,0,114546,
 release-2,2026-12-22,both,release,0.077,0.000,0.014,0,0,114546,fd059a4,signoff --release of both levels in the clean checkout and build of make-signoff-2: lsc_index_slice SIGNOFF PASS and hadleigh_lsc SIGNOFF PASS; nothing open; tagged v1.1
 make-signoff-3-first,2026-12-22,both,signoff,,,,,,,943beaa,"make signoff --release from a clean checkout with an empty build: stopped after ten minutes, the top's placement pin step ran before its first step had written its database under make -j 2, and the slice's sign-off was skipped as a phony pattern rule (runs/make_signoff_3.rst)"
 make-signoff-3,2026-12-22,both,signoff,0.077,0.000,0.014,0,0,114546,d56d5b1,"make signoff --release in the same folder, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2467 s); hadleigh_lsc 29 passed and failed only record (capacity figures not recorded); own checks all PASS on the ECO's netlist (scan 80 chains, reset-order, flat +69.0 and +12.9 ps, targets with spare_g3_nand0 and spare_g3_nand1 used); ECO 8 nets changed, 0 router violations, components equal, XOR empty below V1; stopped during the ECO configuration's run (runs/make_signoff_3.rst)"
-release-3-candidate,2026-12-22,both,release,,,,,,,20b41ac,"signoff --release of each configuration side by side on the make-signoff-3 build: lsc_index_slice SIGNOFF PASS (3430 s); hadleigh_lsc killed for memory after 2154 s with no verdict; hadleigh_lsc_eco see runs/make_signoff_3.rst; not tagged"
+release-3-candidate,2026-12-22,both,release,,,,,,,20b41ac,"signoff --release of each configuration side by side on the make-signoff-3 build: lsc_index_slice SIGNOFF PASS (3430 s); hadleigh_lsc killed for memory after 2154 s with no verdict; hadleigh_lsc_eco SIGNOFF PASS (5165 s) with frozen 7 of 7 and record 33 of 33; not tagged"

@@ -20,7 +20,8 @@ levels passed (`runs/make_signoff_2.rst`). `signoff/pending` is empty.
 
 Release 1.2, which fixes the reset-order fault of 1.1 by a metal-only ECO
 on the routed 1.1 top, is built and checked but not yet signed off: the
-slice passes with `--release` at commit 20b41ac and every own check passes
+slice and the ECO's configuration (`signoff/hadleigh_lsc_eco.toml`) give
+SIGNOFF PASS with `--release` at commit 20b41ac and every own check passes
 on the ECO's netlist, but the top's configuration has no complete run at
 that commit (`runs/make_signoff_3.rst`).
 
