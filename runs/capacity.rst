@@ -35,14 +35,17 @@ copies.
 Results
 -------
 
-The bench built with Verilator as sign-off builds it, clock period 1.111 ns::
+The figures below are those of sign-off's bench group, which runs the
+case as ``+test=space +then=capacity`` with seed 1 and records them in
+``runs/signoff.csv`` (run ``bench-capacity-2``, commit a0a8503, the bench
+built with Verilator as sign-off builds it, clock period 1.111 ns)::
 
    capacity: 12006 cycles, WRITEs offered 0.0272 and placed 0.0272 a cycle, 0 NO_SPACE
    capacity: segments freed per 1,000 cycles 2.17 gross, 1.65 net; free level lowest 21, mean 23.5
-   overload: 8010 cycles, WRITEs offered 0.1087 and placed 0.0489 a cycle, 480 NO_SPACE
-   overload: segments freed per 1,000 cycles 3.87 gross, 2.90 net; free level lowest 7, mean 8.0
+   overload: 8010 cycles, WRITEs offered 0.1087 and placed 0.0466 a cycle, 499 NO_SPACE
+   overload: segments freed per 1,000 cycles 3.75 gross, 2.80 net; free level lowest 7, mean 7.9
    backlog: 4008 cycles, WRITEs offered 0.0000 and placed 0.0000 a cycle, 0 NO_SPACE
-   backlog: segments freed per 1,000 cycles 4.24 gross, 3.20 net; free level lowest 8, mean 14.3
+   backlog: segments freed per 1,000 cycles 3.99 gross, 2.98 net; free level lowest 8, mean 14.6
 
 ===============================  ===========  ==========  ==========  ============  ==========
 Point                            WRITEs a     Gross per   Net per     Free level    NO_SPACE
@@ -50,9 +53,16 @@ Point                            WRITEs a     Gross per   Net per     Free level
 ===============================  ===========  ==========  ==========  ============  ==========
 plan, L 100, f 0.25              0.0272       2.3         1.7         --            --
 plan's net rate (12,000 cycles)  0.0272       2.17        1.65        21 / 23.5     0
-four times that (8,000 cycles)   0.0489       3.87        2.90        7 / 8.0       480
-backlog alone (4,000 cycles)     --           4.24        3.20        8 / 14.3      --
+four times that (8,000 cycles)   0.0466       3.75        2.80        7 / 7.9       499
+backlog alone (4,000 cycles)     --           3.99        2.98        8 / 14.6      --
 ===============================  ===========  ==========  ==========  ============  ==========
+
+The two saturated points depend on the state that the run starts from and
+on the seed, while the point at the net rate does not. The same binary run
+as ``+test=capacity`` alone gave 3.87 gross under overload with seeds 1
+and 2, and 3.99 and 3.74 gross for the backlog. The first version of this
+record (commit ff5de3d, the case run alone on the bench of that commit)
+gave 3.87 and 4.24. Every one of these is above the bar of 2.07 below.
 
 At the plan's net rate every WRITE was placed, with no NO_SPACE answer and
 the free level never below 21, so cleaning keeps up there. The gross rate
@@ -60,9 +70,9 @@ of that window is what the WRITEs asked for, not the limit, since the
 cleaner stops taking victims whenever FREE_COUNT reaches CLEAN_THRESHOLD.
 Four times the rate saturates the cleaner: the free level sits at RESERVE
 (7 at its lowest, because the cleaner's own stream may open a segment
-below it), 45% of the WRITEs are placed and the rest are answered NO_SPACE. The
-saturated rate is 3.87 segments per 1,000 cycles gross under host traffic
-and 4.24 with none, 1.7 and 1.8 times the plan's figure.
+below it), 43% of the WRITEs are placed and the rest are answered NO_SPACE. The
+saturated rate is 3.75 segments per 1,000 cycles gross under host traffic
+and 3.99 with none, 1.6 and 1.7 times the plan's figure.
 
 The run holds the design to the plan as follows, and passes:
 
