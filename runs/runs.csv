@@ -49,3 +49,4 @@ make-signoff-3-first,2026-12-22,both,signoff,,,,,,,943beaa,"make signoff --relea
 make-signoff-3,2026-12-22,both,signoff,0.077,0.000,0.014,0,0,114546,d56d5b1,"make signoff --release in the same folder, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2467 s); hadleigh_lsc 29 passed and failed only record (capacity figures not recorded); own checks all PASS on the ECO's netlist (scan 80 chains, reset-order, flat +69.0 and +12.9 ps, targets with spare_g3_nand0 and spare_g3_nand1 used); ECO 8 nets changed, 0 router violations, components equal, XOR empty below V1; stopped during the ECO configuration's run (runs/make_signoff_3.rst)"
 release-3-candidate,2026-12-22,both,release,,,,,,,20b41ac,"signoff --release of each configuration side by side on the make-signoff-3 build: lsc_index_slice SIGNOFF PASS (3430 s); hadleigh_lsc killed for memory after 2154 s with no verdict; hadleigh_lsc_eco SIGNOFF PASS (5165 s) with frozen 7 of 7 and record 33 of 33; not tagged"
 bench-capacity-2,2026-12-22,hadleigh_lsc,bench,,,,,,,a0a8503,"signoff --only bench on the 1.1 RTL: 16 of 16 PASS in 460 s; capacity 2.17 gross and 1.65 net at the plan's net rate with 0 NO_SPACE; overload 3.75 gross (499 NO_SPACE); backlog 3.99 gross; the case alone gives 3.87 and 3.74 to 3.99 by seed (runs/capacity.rst)"
+make-signoff-4,2026-12-22,both,signoff,0.077,0.000,0.012,0,0,114546,a0a8503,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2516 s); hadleigh_lsc SIGNOFF PASS (4630 s); hadleigh_lsc_eco SIGNOFF PASS (3477 s) with frozen 7 of 7 and record 33 of 33; own checks all PASS on the ECO netlist (flat +69.0 and +12.9 ps, scan 80 chains, reset-order, eco-equiv 25 s); ECO 8 nets changed on spare_g3_nand0 and spare_g3_nand1 with 0 router violations; IR 2.27% VDD and 2.49% VSS; tagged v1.2 (runs/make_signoff_4.rst)"

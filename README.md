@@ -13,17 +13,15 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **signed off** at release 1.1: one `make signoff` from a
-clean checkout of commit fd059a4 gave SIGNOFF PASS for `lsc_index_slice` and
-for `hadleigh_lsc`, every own check passed, and the release bars of both
-levels passed (`runs/make_signoff_2.rst`). `signoff/pending` is empty.
-
-Release 1.2, which fixes the reset-order fault of 1.1 by a metal-only ECO
-on the routed 1.1 top, is built and checked but not yet signed off: the
-slice and the ECO's configuration (`signoff/hadleigh_lsc_eco.toml`) give
-SIGNOFF PASS with `--release` at commit 20b41ac and every own check passes
-on the ECO's netlist, but the top's configuration has no complete run at
-that commit (`runs/make_signoff_3.rst`).
+The design is **signed off** at release 1.2: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit a0a8503 with an
+empty `build/` rebuilt both levels and the metal-only ECO, gave SIGNOFF PASS
+with the release bars for `lsc_index_slice`, for the 1.1 base top
+`hadleigh_lsc` and for the ECO's result (`signoff/hadleigh_lsc_eco.toml`),
+and every own check passed on the ECO's netlist (`runs/make_signoff_4.rst`).
+Release 1.2 fixes the reset-order fault of 1.1 by two spare NAND2 cells on
+the routed 1.1 top; its hand-off views of the top come from the ECO's
+result. `signoff/pending` is empty.
 
 Releases
 --------
@@ -32,8 +30,7 @@ Releases
 |---|---|---|---|---|
 | 1.0 | 1e3d10a | `v1.0` | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
 | 1.1 | fd059a4 | `v1.1` | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
-
-| 1.2 (candidate) | 20b41ac | none | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-3` (`runs/make_signoff_3.rst`), not signed off |
+| 1.2 | a0a8503 | `v1.2` | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-4` (`runs/make_signoff_4.rst`) |
 
 The RTL is the same in releases 1.0 and 1.1, and release 1.0 is kept
 unchanged at its tag. Release 1.2 keeps `rtl/` as frozen and applies
@@ -42,18 +39,21 @@ unchanged at its tag. Release 1.2 keeps `rtl/` as frozen and applies
 Targets and results
 -------------------
 
-Figures come from `make signoff` run from a clean checkout of commit
-fd059a4 with an empty `build/` (run `make-signoff-2`, record in
-`runs/make_signoff_2.rst`; table `runs/runs.csv`). SRAM timing rests on the
+Figures come from `make signoff SIGNOFF_FLAGS=--release` run from a clean
+checkout of commit a0a8503 with an empty `build/` (run `make-signoff-4`,
+record in `runs/make_signoff_4.rst`; table `runs/runs.csv`). The top's
+column is the release 1.2 top, the ECO's result, as its own configuration
+and the own checks measured it; where the 1.1 base differs, its figure from
+the same run follows. SRAM timing rests on the
 kit's typical-only SRAM views, so every path through an SRAM is an
 estimate.
 
 | target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +76.8 ps alone, +69.0 ps flat | sign-off slack; `make flat-timing` |
-| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +13.8 ps alone, +12.9 ps flat, slice copies included (FF) | same |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +76.8 ps alone (base the same), +69.0 ps flat | sign-off slack; `make flat-timing` |
+| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +11.9 ps alone (base +13.8 ps), +12.9 ps flat, slice copies included (FF) | same |
 | clock insertion, every flop and macro, every mode | <= 600 ps | 203 ps most (SS) | 282 to 382 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
-| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 26 ps at registers alone; 99.95 ps between the latest late and the earliest early arrival with 5% derates, slices included; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
+| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 26 ps at registers alone; 100.0 ps printed (limit 100) between the latest late and the earliest early arrival with 5% derates, slices included, 99.95 ps at 1.1 with the same tree; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
 | lookup rate, sustained | >= 0.99 a cycle | 0.9962 | 0.9962 | bench `workload` in each level's sign-off |
 | commit rate, sustained | >= 0.495 a cycle | 0.5002 | 0.5002 | same |
 | lookup latency without contention | <= 9 cycles | 8 | 8 | same |
@@ -62,14 +62,14 @@ estimate.
 | partition utilization | 54% | 56.1% with the spares (55.2% at 1.0) | | `make targets-slice` (54 +- 3 held) |
 | top channels | <= 12 um | | 10.26 um | `make targets-top` |
 | die area (goal) | <= 17,700 / 116,000 um2 | 17,498 um2 | 114,546 um2 | sign-off goals |
-| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells; farthest 11.07 um | `make targets-slice`, `make targets-top` |
+| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells, 2 used by the 1.2 ECO; farthest 11.07 um | `make targets-slice`, `make targets-top` |
 | SLVT share of cells | <= 32% | 1.1% | 4.3% (2.3% with the slices) | `make targets-slice`, `make targets-top` |
 | routing layers | M1-M6 / M1-M7, supply M8-M9 | met | met | sign-off routing, `make targets-top` |
-| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 2.27% VDD, 2.49% VSS | sign-off ir |
+| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 2.27% VDD, 2.49% VSS (base the same) | sign-off ir |
 | size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,187 | sign-off size, spares aside: the engine is 4 x 20,398 + 51,187 = 132,779 cells; `doc/plan.rst`, Size |
 | power, workload activity | | 58.4 mW | 287.3 mW, slices included | sign-off power |
 | DRC, LVS | clean | pass | pass | sign-off drc (sampled windows), lvs (metal traced, no deck) |
-| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 96.8% branches | sign-off coverage |
+| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 97.0% branches on the patched RTL (base 96.9%) | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 
 Status
@@ -81,7 +81,8 @@ Status
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
 | RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed once since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e, `doc/testplan.rst`); unchanged in release 1.1 |
 | partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` and with `--release` |
-| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` and with `--release`, with `levels` passing on the partition's run |
+| top `hadleigh_lsc` (1.1 base) | SIGNOFF PASS in `make signoff` with `--release`, with `levels` and the summary-beat distance fault (`faults`) passing |
+| release 1.2 top `hadleigh_lsc_eco` | SIGNOFF PASS with `--release` in the same run, with `frozen` 7 of 7 against the base |
 | spare cells | both levels, placed before global placement and kept through every later stage (`doc/plan.rst`, Spare cells; `runs/spare_cells.rst`) |
 | metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). Tried once on a copy of the routed 1.1 top, not released (`runs/metal_eco_trial.rst`): a fence timeout also sets the AXI error bit, on one OAI22 spare; six nets routed again with no router violation; every instance and every GDS layer below V1 unchanged; sign-off's frozen, equiv and rtl checks pass against the patched RTL and its timing in every mode at SS and FF (setup +77.0 ps, hold +13.8 ps). The project's own equivalence recipe gives no verdict on the top within its hour, on the unchanged top as well, so `make eco-trial` ends in a failure at that step (a listed miss); a bad change list was refused |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
@@ -95,9 +96,11 @@ Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
 timing is typical-only and their GDS cells have no layout, and the timed netlist
 simulation covers the SS maximum delays only (FF hold is left to timing
-analysis). Two margins are thin at release 1.1: the top's VSS drop leaves
-0.01% of its 2.5% share, and the own skew figure with derates leaves
-0.05 ps of the 100 ps limit.
+analysis). Two margins are thin at releases 1.1 and 1.2: the top's VSS drop leaves
+0.01% of its 2.5% share, and the own skew figure with derates is printed as
+100.0 ps against the 100 ps limit (99.95 ps at 1.1). Metal alone cannot
+mend either on this base, and the ECO makes neither worse; a later new base
+takes them.
 
 Misses and gaps of release 1.1: the 1.1 top's final netlist turns five
 control outputs unknown when released core-first without a lite reset (the
@@ -106,18 +109,16 @@ on the AXI error bit, unreleased) has no bench run, and the bench's fences
 case would read the new error bit as a failure. The equivalence recipe of
 `tools/` now reaches a verdict on the top in under half a minute.
 
-Open at release 1.2: the top's sign-off at the candidate commit (its run
-was killed for memory, with no verdict) and one `make signoff` from an
-empty `build/` ending in three SIGNOFF PASS verdicts; the tag `v1.2`
-waits for both. The capacity run of review item DR6 is measured
+Release 1.2 and what stays open: the capacity run of review item DR6 is measured
 (`runs/capacity.rst`). The held-summary-beat distance fault is shown by
 summary_errors; the fence wish's only delays a fence by an amount that the
 interface specification does not bound, so no test shows it
 (`doc/testplan.rst`, Not covered). The ECO adds a hold path at FF with
-+11.9 ps (1.1: +13.8 ps). The thin margins stay: the top's VSS drop
-(2.49% of 2.5%) and the derated own skew (99.95 of 100 ps) come from the
-base, which the ECO does not change. The top's equivalence recipe matches
++11.9 ps (1.1: +13.8 ps). The top's equivalence recipe matches
 the RTL's unknown values as don't-care (`runs/top_equivalence.rst`).
+The four-state reset-order test runs the netlists without delays. Sign-off's
+bench group takes 460 s on this machine against the 40 s that its guidance
+asks for all bench runs together, and no run was shortened for it.
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
 the merged GDS, in which each cell is defined once, the LEF abstract with its
