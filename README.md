@@ -141,8 +141,9 @@ It runs the sign-off command's function checks on the RTL and the testbench
 placement with equivalence against the RTL, the early sign-off and the
 floorplan check (which must also refuse a bad floorplan), then the early
 sign-off of the top on its synthesized netlist. Through `.ci/run` with an
-empty HOME it passed in 678 s on a clean checkout of commit fdc1168 on this
-machine (1,239 s at commit 7493664 while a `make signoff` ran beside it).
+empty HOME it passed in 1,260 s on a clean checkout of commit 9ac640c on
+this machine with nothing beside it; mutants (782 s) and the bench
+(522 s) take most of it.
 
 Other targets (`make help` lists them all):
 
