@@ -267,11 +267,12 @@ include flow/hadleigh_lsc/top.mk
 # slices and SRAMs compared at their pins. EQUIV_TOP_BASE may name another
 # folder with a routed top (6_final.odb) and its synthesis (synth/). Cases
 # on that top test the proof. The core-reset fix made by hand in its netlist
-# must be equal to the patched RTL, and one gate changed, or the unchanged
-# top against the patched RTL, must be found to differ.
-EQUIV_TOP      := $(BUILD)/equiv-top
-EQUIV_TOP_BASE ?= $(hadleigh_lsc_DIR)
-EQUIV_TOP_ECO  := eco/core_reset_lite.patch
+# must be equal to the patched RTL, and one gate changed, or the RTL with
+# the core-reset fix taken out, must be found to differ.
+EQUIV_TOP         := $(BUILD)/equiv-top
+EQUIV_TOP_BASE    ?= $(hadleigh_lsc_DIR)
+EQUIV_TOP_ECO     := eco/core_reset_lite.patch
+EQUIV_TOP_UNFIXED := tests/cases/core_reset_lite_removed.patch
 
 # $(call top_equiv,SOURCES,ODB,SYNTH,DIR): the routed top's equivalence.
 top_equiv = EQUIV_CLOCKS='$(hadleigh_lsc_EQUIV_CLOCKS)' EQUIV_RESETS='$(hadleigh_lsc_EQUIV_RESETS)' \
@@ -304,24 +305,24 @@ equiv-eco-top:
 	echo "equivalence of the hand-made ECO with the patched RTL: pass in $$(( $$(date +%s) - start )) s"
 
 # Both bad cases must be found to differ, and a run without a verdict fails:
-# one gate changed in the layout, and the unchanged top against the RTL with
+# one gate changed in the layout, and the routed top against the RTL without
 # the core-reset fix, which only the proof of the synthesis can refuse.
 equiv-bad-top:
 	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
-	@rm -rf $(EQUIV_TOP)/bad && mkdir -p $(EQUIV_TOP)/bad/gate $(EQUIV_TOP)/bad/patched
+	@rm -rf $(EQUIV_TOP)/bad && mkdir -p $(EQUIV_TOP)/bad/gate $(EQUIV_TOP)/bad/unfixed
 	@$(call case_db,$(EQUIV_TOP_BASE)/6_final.odb,netlist_accepted_or.tcl,$(EQUIV_TOP)/bad/gate/6_final.odb)
 	@status=0; \
 	$(call top_equiv,$(addprefix $(ROOT)/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP)/bad/gate/6_final.odb,\
 		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/bad/gate/equiv) || status=$$?; \
 	test $$status = 1 || { echo "the equivalence did not find the changed gate (exit $$status)"; exit 1; }
 	@echo "netlist_accepted_or.tcl refused"
-	@cp -r rtl $(EQUIV_TOP)/bad/patched/
-	@patch -s -d $(EQUIV_TOP)/bad/patched -p1 --no-backup-if-mismatch < $(EQUIV_TOP_ECO)
+	@cp -r rtl $(EQUIV_TOP)/bad/unfixed/
+	@patch -s -d $(EQUIV_TOP)/bad/unfixed -p1 --no-backup-if-mismatch < $(EQUIV_TOP_UNFIXED)
 	@status=0; \
-	$(call top_equiv,$(addprefix $(EQUIV_TOP)/bad/patched/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP_BASE)/6_final.odb,\
-		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/bad/patched/equiv) || status=$$?; \
-	test $$status = 1 || { echo "the equivalence did not find the missing core-reset fix (exit $$status)"; exit 1; }
-	@echo "the unchanged top against $(EQUIV_TOP_ECO) refused"
+	$(call top_equiv,$(addprefix $(EQUIV_TOP)/bad/unfixed/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP_BASE)/6_final.odb,\
+		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/bad/unfixed/equiv) || status=$$?; \
+	test $$status = 1 || { echo "the equivalence did not find the core-reset fix taken out (exit $$status)"; exit 1; }
+	@echo "the routed top against the RTL with $(notdir $(EQUIV_TOP_UNFIXED)) refused"
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the metal-only ECO of release 1.2
@@ -337,7 +338,7 @@ SIGNOFF_FLAGS      ?=
 SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests \
 	reset-order reset-order-bad reset-order-bad-rtl eco-equiv equiv-bad-top
 SIGNOFF_CHECK_VARS := hadleigh_lsc_CHECK_DIR=$(ECO_DIR) CHECK_SOURCES=$(ECO_DIR) \
-	RESET_ORDER_RTL=$(ECO_DIR) RESET_ORDER_TOP=$(ECO_DIR)/6_final.v RESET_ORDER_BAD_TOP=$(hadleigh_lsc_DIR)/6_final.v
+	RESET_ORDER_RTL=$(ECO_DIR) RESET_ORDER_TOP=$(ECO_DIR)/6_final.v
 .PHONY: signoff signoff-top-build signoff-checks $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco)
 signoff:
 	$(MAKE) --no-print-directory final-slice views-slice
@@ -444,12 +445,14 @@ help:
 	@echo "eco               release 1.2's metal-only ECO on the routed top, its layout proofs and patched sources"
 	@echo "eco-equiv         the ECO's final netlist proved equal to the patched RTL"
 	@echo "reset-order       every release order of the two resets from an unknown start, RTL and final netlists"
-	@echo "reset-order-bad, reset-order-bad-rtl   a top netlist and an RTL that act on unreset lite state, which it must refuse"
+	@echo "reset-order-rtl   the same on the RTL alone"
+	@echo "reset-order-bad, reset-order-bad-rtl   the top synthesized without the core-reset fix, and the RTL"
+	@echo "                  with its first version, which act on unreset lite state and which it must refuse"
 	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "equiv-final-top   the routed top against the RTL (EQUIV_TOP_BASE, default the top's build folder)"
 	@echo "equiv-eco-top     the same with the core-reset fix made by hand in the netlist, against the patched RTL"
-	@echo "equiv-bad-top     one gate changed, and the fix left out, which the equivalence must refuse"
+	@echo "equiv-bad-top     one gate changed, and the RTL without the core-reset fix, which the equivalence must refuse"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"
 	@echo "model             the protocol models (outside CI)"

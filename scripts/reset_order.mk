@@ -9,9 +9,9 @@ RESET_ORDER_TOP       ?= $(TOP_FINAL).v
 RESET_ORDER_SLICE     ?= $(SLICE_FINAL).v
 RESET_ORDER_SCENARIOS := lite_first core_first together core_only \
 	core_only_4_lite core_only_4_between core_only_5_lite core_only_5_between
-.PHONY: reset-order reset-order-bad reset-order-bad-rtl
+.PHONY: reset-order reset-order-rtl reset-order-bad reset-order-bad-rtl
 
-reset-order reset-order-bad reset-order-bad-rtl: THREADS = $(CHECK_THREADS)
+reset-order reset-order-rtl reset-order-bad reset-order-bad-rtl: THREADS = $(CHECK_THREADS)
 
 # $(call reset_order_sources,FOLDER,LISTED): the top's sources in FOLDER as
 # LISTED/rtl/files_top.f names them. A recipe is expanded before it runs, so
@@ -51,25 +51,44 @@ reset-order: $(CHECK_CELLS)
 	( $(call reset_order_runs,$(RESET_ORDER_DIR)/final,$(CHECK_CELLS) $(RESET_ORDER_DIR)/final/sim.f,sim_cells_run) ) || status=1; \
 	exit $$status
 
-# A top netlist that takes enable toggles from lite flops that no reset has
-# reached, as release 1.1 does, or takes them for a cycle or two after a
-# short core reset, as the first core-reset fix did. One of its core_only
-# runs must fail with each of the five outputs unknown.
-RESET_ORDER_BAD_TOP ?=
-RESET_ORDER_BAD_DIR := $(RESET_ORDER_DIR)/bad
-RESET_ORDER_BAD_OUTPUTS := lookup_req_ready commit_req_ready lookup_rsp_valid commit_rsp_valid m_axi_arvalid
+# The RTL half alone, for a base that has no routed top yet.
+reset-order-rtl:
+	@$(call need_files,$(RESET_ORDER_RTL)/rtl/files_top.f)
+	$(call reset_order_list,$(RESET_ORDER_DIR)/rtl,$(call reset_order_sources,$(RESET_ORDER_RTL),$(RESET_ORDER_RTL)))
+	@echo "reset order: RTL in $(RESET_ORDER_RTL)"
+	@$(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(RESET_ORDER_DIR)/rtl/sim.f,sim_run)
 
+# The top synthesized from a copy of rtl/ with the core-reset fix taken
+# out, whose core takes enable toggles from lite flops that no reset has
+# reached, as release 1.1 did. One of its core_only runs must fail with each
+# of the five outputs unknown.
+RESET_ORDER_BAD_DIR     := $(RESET_ORDER_DIR)/bad
+RESET_ORDER_BAD_PATCH   ?= $(ROOT)/tests/cases/core_reset_lite_removed.patch
+RESET_ORDER_BAD_OUTPUTS := lookup_req_ready commit_req_ready lookup_rsp_valid commit_rsp_valid m_axi_arvalid
+RESET_ORDER_BAD_SOURCES  = $(addprefix $(RESET_ORDER_BAD_DIR)/copy/,$(hadleigh_lsc_SOURCES))
+RESET_ORDER_BAD_NETLISTS = $(RESET_ORDER_SLICE) $(RESET_ORDER_BAD_DIR)/synth/synth.v $(RESET_ORDER_BAD_DIR)/copy/rtl/lsc_pkg.sv
+
+reset-order-bad: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
+	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+reset-order-bad: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 reset-order-bad: $(CHECK_CELLS)
-	@test -n "$(RESET_ORDER_BAD_TOP)" || { echo "FAULT: no bad top netlist given in RESET_ORDER_BAD_TOP"; exit 1; }
-	@$(call need_files,$(RESET_ORDER_BAD_TOP) $(RESET_ORDER_SLICE))
-	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_SLICE) $(RESET_ORDER_BAD_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,+define+RESET_ORDER_NETLIST)
-	@echo "reset order: $(RESET_ORDER_BAD_TOP) with $(RESET_ORDER_SLICE), which must fail"
+	@$(call need_files,$(RESET_ORDER_SLICE) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib $(TOP_SLICE_LEF))
+	@rm -rf $(RESET_ORDER_BAD_DIR)
+	@mkdir -p $(RESET_ORDER_BAD_DIR)/copy
+	@cp -r $(ROOT)/rtl $(RESET_ORDER_BAD_DIR)/copy/
+	@patch -s -d $(RESET_ORDER_BAD_DIR)/copy -p1 --no-backup-if-mismatch < $(RESET_ORDER_BAD_PATCH)
+	@echo "synthesis: hadleigh_lsc with $(notdir $(RESET_ORDER_BAD_PATCH))"
+	@date +%s > $(RESET_ORDER_BAD_DIR)/synth.start
+	$(call synth_run,hadleigh_lsc,$(RESET_ORDER_BAD_SOURCES),$(hadleigh_lsc_SDC),$(hadleigh_lsc_PARAMS),$(RESET_ORDER_BAD_DIR)/synth)
+	@echo "synthesis: $$(( $$(date +%s) - $$(cat $(RESET_ORDER_BAD_DIR)/synth.start) )) s"
+	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_BAD_NETLISTS),+define+RESET_ORDER_NETLIST)
+	@echo "reset order: the top without the core-reset fix with $(RESET_ORDER_SLICE), which must fail"
 	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_DIR)/sim.f,sim_cells_run) )
 	@for name in $(RESET_ORDER_BAD_OUTPUTS); do \
 	  cat $(RESET_ORDER_BAD_DIR)/core_only*.log | grep -q "^FAULT: $$name unknown in core_only" \
 	    || { echo "FAULT: no core_only scenario showed $$name unknown"; exit 1; }; \
 	done
-	@echo "$(RESET_ORDER_BAD_TOP) refused"
+	@echo "the top without the core-reset fix refused"
 
 # The first core-reset fix, which left csr_rst behind the lite pipeline. With
 # rst_n low for four cycles, or five from an edge at a lite edge, the readies
