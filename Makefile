@@ -266,12 +266,10 @@ include flow/hadleigh_lsc/top.mk
 # The routed top against the RTL on both clocks from both resets, with the
 # slices and SRAMs compared at their pins. EQUIV_TOP_BASE may name another
 # folder with a routed top (6_final.odb) and its synthesis (synth/). Cases
-# on that top test the proof. The core-reset fix made by hand in its netlist
-# must be equal to the patched RTL, and one gate changed, or the RTL with
-# the core-reset fix taken out, must be found to differ.
+# on that top test the proof: one gate changed, or the RTL with the
+# core-reset fix taken out, must be found to differ.
 EQUIV_TOP         := $(BUILD)/equiv-top
 EQUIV_TOP_BASE    ?= $(hadleigh_lsc_DIR)
-EQUIV_TOP_ECO     := eco/core_reset_lite.patch
 EQUIV_TOP_UNFIXED := tests/cases/core_reset_lite_removed.patch
 
 # $(call top_equiv,SOURCES,ODB,SYNTH,DIR): the routed top's equivalence.
@@ -282,10 +280,9 @@ top_equiv = EQUIV_CLOCKS='$(hadleigh_lsc_EQUIV_CLOCKS)' EQUIV_RESETS='$(hadleigh
 case_db = DB=$(1) CASE=$(ROOT)/tests/cases/$(2) DB_OUT=$(3) \
 	$(LAYOUT_TCL) $(ROOT)/scripts/case_db.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
-.PHONY: equiv-final-top equiv-eco-top equiv-bad-top
-equiv-final-top equiv-eco-top equiv-bad-top: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
+.PHONY: equiv-final-top equiv-bad-top
+equiv-final-top equiv-bad-top: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
 	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
-equiv-eco-top: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 equiv-final-top:
 	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
@@ -293,16 +290,6 @@ equiv-final-top:
 	$(call top_equiv,$(addprefix $(ROOT)/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP_BASE)/6_final.odb,\
 		$(EQUIV_TOP_BASE)/synth,$(EQUIV_TOP)/final); \
 	echo "equivalence of the routed top: pass in $$(( $$(date +%s) - start )) s"
-
-equiv-eco-top:
-	@test -s $(EQUIV_TOP_BASE)/6_final.odb || { echo "no routed top in $(EQUIV_TOP_BASE)"; exit 1; }
-	@rm -rf $(EQUIV_TOP)/eco && mkdir -p $(EQUIV_TOP)/eco
-	@$(call case_db,$(EQUIV_TOP_BASE)/6_final.odb,netlist_core_reset_lite.tcl,$(EQUIV_TOP)/eco/6_final.odb)
-	$(call eco_rtl,hadleigh_lsc,$(EQUIV_TOP_ECO),$(EQUIV_TOP)/eco)
-	@start=$$(date +%s); \
-	$(call top_equiv,$(addprefix $(EQUIV_TOP)/eco/,$(hadleigh_lsc_SOURCES)),$(EQUIV_TOP)/eco/6_final.odb,\
-		$(EQUIV_TOP)/eco/synth,$(EQUIV_TOP)/eco/equiv); \
-	echo "equivalence of the hand-made ECO with the patched RTL: pass in $$(( $$(date +%s) - start )) s"
 
 # Both bad cases must be found to differ, and a run without a verdict fails:
 # one gate changed in the layout, and the routed top against the RTL without
@@ -325,29 +312,26 @@ equiv-bad-top:
 	@echo "the routed top against the RTL with $(notdir $(EQUIV_TOP_UNFIXED)) refused"
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the metal-only ECO of release 1.2
-# on the routed top, then the sign-off command on the slice, the top and the
-# ECO's result, and the project's own checks on the slice and the ECO's
-# result. It runs outside CI. Every part runs even when an earlier one
-# fails, and build/signoff/summary.txt keeps each verdict and its time.
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# slice and the top, and the project's own checks on both levels' final
+# files and the RTL in rtl/. It runs outside CI. Every part runs even when
+# an earlier one fails, and build/signoff/summary.txt keeps each verdict and
+# its time.
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars.
 # The slice's run goes beside the top's layout, and the own checks beside
 # the top's run.
 SIGNOFF_RUNS       := $(BUILD)/signoff
 SIGNOFF_FLAGS      ?=
 SIGNOFF_OWN_CHECKS := scan-slice scan-top xcheck targets-slice targets-top flat-timing netlist-tests \
-	reset-order reset-order-bad reset-order-bad-rtl eco-equiv equiv-bad-top
-SIGNOFF_CHECK_VARS := hadleigh_lsc_CHECK_DIR=$(ECO_DIR) CHECK_SOURCES=$(ECO_DIR) \
-	RESET_ORDER_RTL=$(ECO_DIR) RESET_ORDER_TOP=$(ECO_DIR)/6_final.v
-.PHONY: signoff signoff-top-build signoff-checks $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco)
+	reset-order reset-order-bad reset-order-bad-rtl equiv-final-top equiv-bad-top
+.PHONY: signoff signoff-top-build signoff-checks $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc)
 signoff:
 	$(MAKE) --no-print-directory final-slice views-slice
 	@mkdir -p $(SIGNOFF_RUNS) && : > $(SIGNOFF_RUNS)/summary.txt
 	-$(MAKE) --no-print-directory -j 2 signoff-run-lsc_index_slice signoff-top-build SIGNOFF_JOBS=4
 	-$(MAKE) --no-print-directory -j 2 signoff-run-hadleigh_lsc signoff-checks
-	-$(MAKE) --no-print-directory signoff-run-hadleigh_lsc_eco
 	@cat $(SIGNOFF_RUNS)/summary.txt
-	@test $$(wc -l < $(SIGNOFF_RUNS)/summary.txt) = $(words lsc_index_slice hadleigh_lsc hadleigh_lsc_eco $(SIGNOFF_OWN_CHECKS)) \
+	@test $$(wc -l < $(SIGNOFF_RUNS)/summary.txt) = $(words lsc_index_slice hadleigh_lsc $(SIGNOFF_OWN_CHECKS)) \
 	  || { echo "some part of the sign-off gave no verdict"; exit 1; }
 	@! grep -v -E ': (SIGNOFF PASS|PASS) ' $(SIGNOFF_RUNS)/summary.txt
 
@@ -355,11 +339,10 @@ signoff:
 # slice's sign-off takes the other job.
 signoff-top-build:
 	$(MAKE) --no-print-directory -j 1 final-top
-	$(MAKE) --no-print-directory -j 1 eco
 	$(MAKE) --no-print-directory -j 1 views-top
 
 SIGNOFF_JOBS ?= $(THREADS)
-$(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco): signoff-run-%:
+$(addprefix signoff-run-,lsc_index_slice hadleigh_lsc): signoff-run-%:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1 || status=1; \
@@ -370,7 +353,7 @@ $(addprefix signoff-run-,lsc_index_slice hadleigh_lsc hadleigh_lsc_eco): signoff
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=PASS; \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; status=1; fi; \
 	  echo "$$check: $$verdict ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_RUNS)/summary.txt; \
 	done; \
@@ -437,13 +420,11 @@ help:
 	@echo "ci-flow           the flow's part of CI"
 	@echo "ci                the README's test command"
 	@echo "views             hand-off views of both levels"
-	@echo "signoff           every level to GDS, the release ECO, sign-off and the own checks (outside CI);"
+	@echo "signoff           every level to GDS, sign-off and the own checks (outside CI);"
 	@echo "                  SIGNOFF_FLAGS=--release holds each configuration to the release bars"
 	@echo "cts-top, grt-top, route-top, final-top   the top's clock tree, global route, detailed route and final database"
 	@echo "flat-timing       both levels' final netlists and parasitics, every mode at SS and FF"
 	@echo "netlist-tests     BIST at SS, the fault map, bench runs, scan and reset checks on the final netlists"
-	@echo "eco               release 1.2's metal-only ECO on the routed top, its layout proofs and patched sources"
-	@echo "eco-equiv         the ECO's final netlist proved equal to the patched RTL"
 	@echo "reset-order       every release order of the two resets from an unknown start, RTL and final netlists"
 	@echo "reset-order-rtl   the same on the RTL alone"
 	@echo "reset-order-bad, reset-order-bad-rtl   the top synthesized without the core-reset fix, and the RTL"
@@ -451,7 +432,6 @@ help:
 	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "equiv-final-top   the routed top against the RTL (EQUIV_TOP_BASE, default the top's build folder)"
-	@echo "equiv-eco-top     the same with the core-reset fix made by hand in the netlist, against the patched RTL"
 	@echo "equiv-bad-top     one gate changed, and the RTL without the core-reset fix, which the equivalence must refuse"
 	@echo "picture-routed-top  picture of the routed top"
 	@echo "bench, bench-verilator   every testbench run"

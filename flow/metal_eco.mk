@@ -1,8 +1,7 @@
 # METAL-ONLY ECO
 # A change list in eco/ on the spare cells of a copy of a level's final
 # database, written out by the level's own final steps and then proved.
-# Release 1.2 is such an ECO on the routed 1.1 top; the trial of 1.1 stays
-# outside sign-off.
+# The trial of 1.1 stays outside sign-off.
 
 # Base layers by GDS number in the kit's layer map: wells, fins, gate, gate
 # cut, active, implants, local interconnect, V0, M1, threshold and SRAM
@@ -98,34 +97,6 @@ define eco_timing
 	  || { echo "METAL ECO FAIL: sign-off's $(3) failed on $(2)"; exit 1; }
 endef
 
-# RELEASE 1.2
-# A core reset resets the lite domain too, so no CSR state that no reset
-# reached can act on the core (eco/core_reset_lite.*), on the routed top that
-# make rebuilds from the frozen sources. The result, its start and the
-# patched sources' description are in build/eco, where the ECO's sign-off
-# configuration reads them. ECO_BASE may name another routed top.
-ECO_DIR     := $(BUILD)/eco
-ECO_BASE    ?= $(hadleigh_lsc_DIR)
-ECO_CHANGES := eco/core_reset_lite.eco
-ECO_PATCHES := eco/core_reset_lite.patch eco/core_reset_lite_bench.patch
-
-.PHONY: eco eco-layout eco-rtl eco-equiv
-eco:
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-rtl
-
-eco-layout:
-	$(call metal_eco,hadleigh_lsc,$(ECO_CHANGES),$(ECO_DIR),$(ECO_BASE))
-
-eco-rtl eco-equiv eco-trial-rtl eco-trial-equiv: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
-	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
-eco-rtl eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
-eco-rtl:
-	$(call eco_rtl,hadleigh_lsc,$(ECO_PATCHES),$(ECO_DIR))
-
-eco-equiv:
-	$(call eco_equiv,hadleigh_lsc,$(ECO_DIR))
-
 # TRIAL ON THE TOP
 # A fence timeout also sets the AXI error bit (eco/fence_axi_error.*), on a
 # copy of the routed top. The bad trial moves the chosen spare and adds a
@@ -134,6 +105,10 @@ ECO_TRIAL     := build/eco-trial
 ECO_TRIAL_BAD := build/eco-trial-bad
 
 .PHONY: eco-trial eco-trial-bad eco-trial-layout eco-trial-rtl eco-trial-equiv eco-trial-rtl-check eco-trial-timing
+eco-trial-rtl eco-trial-equiv: private SYNTH_LIBS = $(call kit_libs,SS) $(MACRO_LIBS) \
+	$(TOP_MACRO_LIBS) $(TOP_SLICE_VIEWS)/lsc_index_slice_slow.lib
+eco-trial-rtl: private SYNTH_LEFS = $(KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+
 eco-trial:
 	$(MAKE) --no-print-directory eco-trial-layout
 	$(MAKE) --no-print-directory eco-trial-rtl

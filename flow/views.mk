@@ -43,10 +43,10 @@ define view_session
 	@$(2) $(LAYOUT_TCL) $(ROOT)/scripts/$(3) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
-# The final files that the views come from: the slice's own, and at the top
-# the result of release 1.2's metal-only ECO.
+# The final files that the views come from. A metal-only ECO that is
+# released points its level's at the ECO's result.
 lsc_index_slice_VIEW_FROM := $(BUILD)/lsc_index_slice
-hadleigh_lsc_VIEW_FROM    := $(BUILD)/eco
+hadleigh_lsc_VIEW_FROM    := $(BUILD)/hadleigh_lsc
 
 # $(call view_rules,LEVEL,SHORT): the views of one level.
 define view_rules
