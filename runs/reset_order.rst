@@ -9,18 +9,23 @@ a copy of the RTL with the revised core-reset fix
 netlist of that fix, with the 1.1 slice netlist under it. The first version
 of the fix was run as RTL (``make reset-order-bad-rtl``) and as the ECO's
 result with the one changed D pin put back. The cell file list and the logs
-are in ``build/resetdev2``. A target took 44 to 47 s for its sixteen
-simulations, run one at a time on 4 threads::
+are in ``build/resetdev2``. The 1.1 netlists came from a build folder of
+release 1.1, written ``BASE_1_1`` below. A target took 44 to 47 s for its
+sixteen simulations, run one at a time on 4 threads::
 
   make reset-order CHECKS=build/resetdev2/checks RESET_ORDER_DIR=build/resetdev2/run_base_c12 \
-    RESET_ORDER_TOP=/var/cache/hadleigh-c12/hadleigh_lsc/6_final.v \
-    RESET_ORDER_SLICE=/var/cache/hadleigh-c12/lsc_index_slice/6_final.v
+    RESET_ORDER_TOP=BASE_1_1/hadleigh_lsc/6_final.v \
+    RESET_ORDER_SLICE=BASE_1_1/lsc_index_slice/6_final.v
   make reset-order ... RESET_ORDER_RTL=build/resetdev2/patched RESET_ORDER_TOP=build/eco/6_final.v \
     RESET_ORDER_DIR=build/resetdev2/run_eco
   make reset-order-bad-rtl CHECKS=build/resetdev2/checks RESET_ORDER_DIR=build/resetdev2/bad_rtl_run
   sed -f tests/cases/eco_first_csr_rst.sed build/eco/6_final.v > build/resetdev2/eco_first_6_final.v
   make reset-order-bad ... RESET_ORDER_BAD_TOP=build/resetdev2/eco_first_6_final.v
-  make reset-order-bad ... RESET_ORDER_BAD_TOP=/var/cache/hadleigh-c12/hadleigh_lsc/6_final.v
+  make reset-order-bad ... RESET_ORDER_BAD_TOP=BASE_1_1/hadleigh_lsc/6_final.v
+
+These are the targets of release 1.2 (commit a0a8503). From release 1.3 the
+fix is part of ``rtl/``, and the ECO, the sed script and RESET_ORDER_BAD_TOP
+are gone (section "Release 1.3 RTL" below).
 
 The ECO's result was the one of 05:52, whose change list equals
 ``eco/core_reset_lite.eco`` as it now stands. The change list was saved
@@ -151,6 +156,60 @@ requires the AXI4-Lite master to be idle from the fall of ``rst_n`` until
 the readies rise again, and the early write of the test starts only after
 the readies are low.
 
+Release 1.3 RTL
+---------------
+
+Release 1.3 carries the revised fix in ``rtl/lsc_reset_ctrl.sv`` (commit
+13cc698), and its top is rebuilt from synthesis. We ran three targets at
+4d07430 (run ``reset-order-13``), on 4 threads each, with BUILD set to a
+build folder of their own::
+
+  make reset-order-rtl
+  make reset-order-bad
+  make reset-order-bad-rtl
+
+No routed 1.3 top existed yet, so the netlist half of ``make reset-order``
+was not run. ``make reset-order-bad`` now synthesizes the top from a copy
+of ``rtl/`` with the fix taken out
+(``tests/cases/core_reset_lite_removed.patch``), which gives the 1.1 RTL
+back, and runs the netlist scenarios on that netlist. Its synthesis gave
+51,195 cells, 13,318 of them registers, and an area of 53,179.2 um2, the
+figures of the 1.1 top's synthesis in make-signoff-4. The slice's final
+netlist, its slow timing view and the top's abstract of it were copied
+into the build folder from the make-signoff-4 build, since the slice's
+sources have not changed since a0a8503. ``make reset-order-bad-rtl`` takes
+the first fix as a patch rewritten against the new ``rtl/``
+(``tests/cases/core_reset_lite_first.patch``).
+
+===================  =======  ===============  =========
+Scenario             1.3 RTL  top synthesized  first fix
+                              without the fix  RTL
+===================  =======  ===============  =========
+lite_first           pass     3                pass
+core_first           pass     pass             pass
+together             pass     pass             pass
+core_only            pass     25               pass
+core_only_4_lite     pass     30               7
+core_only_4_between  pass     30               7
+core_only_5_lite     pass     30               7
+core_only_5_between  pass     30               pass
+===================  =======  ===============  =========
+
+The 1.3 RTL answered every request and printed the ``RESET TIMING`` lines
+of the table under "Reset timing" in every pulse. The top synthesized
+without the fix fails as the 1.1 final netlists did, with the same counts,
+and core_only shows the five outputs unknown from the same cycles::
+
+  FAULT: lookup_req_ready unknown in core_only, 2099 of 4153 samples, first in cycle 2077, 2055 after rst_n rose
+  FAULT: m_axi_arvalid unknown in core_only, 2090 of 4153 samples, first in cycle 2086, 2064 after rst_n rose
+  FAULT: commit_rsp_valid unknown in core_only, 2083 of 4153 samples, first in cycle 2093, 2071 after rst_n rose
+  RESET ORDER FAILED: 25
+
+Both bad targets refused their input. The first fix lost the GRACE and
+FENCE_TIMEOUT writes at cycles 3082 and 5900 in core_only_4_lite, as on
+the 1.1 base. reset-order-rtl took 4 s, reset-order-bad 48 s with 18 s of
+synthesis, and reset-order-bad-rtl 3 s.
+
 Not checked
 -----------
 
@@ -165,3 +224,5 @@ Not checked
 - Widths of 6 cycles and more are run only as the 16-cycle pulses of the
   first four scenarios, every one of them from a lite edge.
 - The counters and FREE_COUNT, which have no reset value, are not read.
+- On release 1.3 the reset order has not yet been run on a routed top, and
+  reset-order-bad runs a synthesized netlist, not a routed one.

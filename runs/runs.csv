@@ -50,3 +50,6 @@ make-signoff-3,2026-12-22,both,signoff,0.077,0.000,0.014,0,0,114546,d56d5b1,"mak
 release-3-candidate,2026-12-22,both,release,,,,,,,20b41ac,"signoff --release of each configuration side by side on the make-signoff-3 build: lsc_index_slice SIGNOFF PASS (3430 s); hadleigh_lsc killed for memory after 2154 s with no verdict; hadleigh_lsc_eco SIGNOFF PASS (5165 s) with frozen 7 of 7 and record 33 of 33; not tagged"
 bench-capacity-2,2026-12-22,hadleigh_lsc,bench,,,,,,,a0a8503,"signoff --only bench on the 1.1 RTL: 16 of 16 PASS in 460 s; capacity 2.17 gross and 1.65 net at the plan's net rate with 0 NO_SPACE; overload 3.75 gross (499 NO_SPACE); backlog 3.99 gross; the case alone gives 3.87 and 3.74 to 3.99 by seed (runs/capacity.rst)"
 make-signoff-4,2026-12-22,both,signoff,0.077,0.000,0.012,0,0,114546,a0a8503,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2516 s); hadleigh_lsc SIGNOFF PASS (4630 s); hadleigh_lsc_eco SIGNOFF PASS (3477 s) with frozen 7 of 7 and record 33 of 33; own checks all PASS on the ECO netlist (flat +69.0 and +12.9 ps, scan 80 chains, reset-order, eco-equiv 25 s); ECO 8 nets changed on spare_g3_nand0 and spare_g3_nand1 with 0 router violations; IR 2.27% VDD and 2.49% VSS; tagged v1.2 (runs/make_signoff_4.rst)"
+function-13,2026-12-22,hadleigh_lsc,function,,,,,,,13cc698,"signoff --only lock,design,bench,coverage,mutants -j 4 on the RTL and bench with the core-reset fix: SIGNOFF PARTIAL, 5 passed; bench 12 runs pass (16 of 16 items, 494 s); coverage 98.4% lines (2261 of 2297) and 97.0% branches (1063 of 1096) (344 s); mutants 27 of 30 and 20 of 20, the same three survivors (963 s); 963 s in all"
+function-slice-13,2026-12-22,lsc_index_slice,function,,,,,,,13cc698,"signoff --only lock,design,bench -j 4 on the slice, tested through the top's bench with the core-reset fix: SIGNOFF PARTIAL, 3 passed; bench 15 of 15 items (602 s)"
+reset-order-13,2026-12-22,hadleigh_lsc,RTL,,,,,,,4d07430,"make reset-order-rtl: all eight scenarios pass on the RTL with the fix (4 s); make reset-order-bad: the top synthesized without the fix (51195 cells, 18 s) fails 3/pass/pass/25/30/30/30/30 with the five outputs unknown, refused (48 s); make reset-order-bad-rtl: the first fix fails 7 in three width scenarios, refused (3 s); no routed 1.3 top, so the netlist half of reset-order was not run (runs/reset_order.rst)"
