@@ -198,6 +198,20 @@ the failing case that asked for them.
        check's old form fails summary_errors. The fence wish's old form
        only delays a fence, which no run can tell at the ports.
      - ``contention_slow``, ``summary_errors``
+   * - F2
+     - Found after the RTL freeze by the reset-order test on the release
+       1.1 netlists. With ``rst_n`` released from an unknown start before
+       any ``lite_rst_n``, the core takes enable toggles from lite-domain
+       flops that no reset has reached, and five control outputs of the
+       final netlist turn unknown when the initialisation ends.
+     - high
+     - The core reset also resets the lite domain and the CSRs
+       (``bist_status_rst`` into the first lite stage, ``lite_block`` and
+       ``csr_rst``), reviewed as R3-1 to R3-5. A metal-only ECO in release
+       1.2, part of the RTL from release 1.3. Every bench run, coverage and
+       mutants were run again on the changed RTL.
+     - ``reset-order``, ``reset-order-bad``, ``reset-order-bad-rtl``,
+       ``resets``
 
 Review of the reset change
 --------------------------

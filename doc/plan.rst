@@ -1475,32 +1475,18 @@ A layer found in either GDS that is in neither list stops the XOR.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is one such ECO on the routed 1.1 top: a core reset resets the
-lite domain too (interface specification, section "Resets, enable and
-BIST"). The RTL change ORs ``bist_status_rst``, the core reset's last
-registered copy, into the first stage of the lite reset pipeline and into
-``csr_rst``, its last stage (``eco/core_reset_lite.patch``). The second
-term resets the CSRs before ``lite_block`` falls when ``rst_n`` is low for
-only four cycles, which a review of the first version showed (design
-review, R3-1). The bench patch holds the bench's reset cases to the new
-behaviour (``eco/core_reset_lite_bench.patch``). On the layout the change
-takes two NAND2 spares of one group beside the reset flops. One takes the
-buffered ``lite_rst_n`` and the inverted output of the ``bist_status_rst``
-flop and drives the D pins of ``lite_stage1`` and ``lite_block``; the other
-takes the inverted outputs of ``lite_stage2`` and ``bist_status_rst`` and
-drives the D pin of ``csr_rst`` (``eco/core_reset_lite.eco``). The two
-inverters that fed those pins are left without loads.
-
-``make eco`` runs the stage on ``build/hadleigh_lsc`` and writes the result,
-its start and the patched sources to ``build/eco``. ``make signoff`` builds
-the base and the ECO from a clean checkout and runs sign-off on the slice,
-on the unchanged top (``signoff/hadleigh_lsc.toml``) and on the ECO's
-result (``signoff/hadleigh_lsc_eco.toml``). The ECO's configuration adds two
-targets of its own: every placed instance is kept (63,551), and the static
-drop may not exceed the 2.491% of release 1.1. The own checks and the
-hand-off views of the top read the ECO's result.
+Release 1.2 was one such ECO on the routed 1.1 top: a core reset resets
+the lite domain too (interface specification, section "Resets, enable and
+BIST"), on two NAND2 spares beside the reset flops. From release 1.3 the
+change is part of the RTL (``lsc_reset_ctrl``) and the top is rebuilt from
+synthesis, so its change list, its patches and its own sign-off
+configuration are gone, and ``make signoff`` judges the top as built.
+Release 1.2 is still built from its commit, a0a8503. The stage stays for
+later fixes.
 
 The trial of release 1.1 on the top (``make eco-trial``, and ``make
 eco-trial-bad`` for the refusal, with ``signoff/hadleigh_lsc_eco_trial.toml``)
 is kept as it was and is not part of ``make signoff``. Its run record is
-Metal-only ECO trial on the top.
+Metal-only ECO trial on the top. Its change list names gates of the 1.1
+netlist, so it must be written again for the 1.3 top before it is run on
+it. Its RTL patch still applies to the 1.3 RTL.

@@ -331,11 +331,11 @@ The timed run has these limits.
   drives and samples on the falling edge of ``clk``, which does not keep to
   the port budgets once the clock tree has its SS delay.
 
-With ``rst_n`` pulsed first from the unknown start (``+core_first``), the
-netlist's ``lookup_req_ready``, ``commit_req_ready``, ``lookup_rsp_valid``,
-``commit_rsp_valid`` and ``m_axi_arvalid`` turn unknown when
-initialisation ends, 2,055 cycles after the reset, and stay unknown through
-a later lite reset. The core takes enable writes from a toggle in the lite
+On the release 1.1 netlists, with ``rst_n`` pulsed first from the unknown
+start (``+core_first``), the top's ``lookup_req_ready``,
+``commit_req_ready``, ``lookup_rsp_valid``, ``commit_rsp_valid`` and
+``m_axi_arvalid`` turn unknown when initialisation ends, 2,055 cycles after
+the reset, and stay unknown through a later lite reset. The core takes enable writes from a toggle in the lite
 registers, which no reset has reached yet, and acts on them when
 initialisation ends. The RTL shows known values there, because an
 unknown condition takes the else branch. At power-up the "Hadleigh-LSC
@@ -387,12 +387,14 @@ netlists of both levels with the kit's cell models and without delays, as
 netlist-xcheck runs them. RESET_ORDER_RTL names the folder that holds
 ``rtl/``, so that a patched copy of the sources can be run, and
 RESET_ORDER_TOP and RESET_ORDER_SLICE name the netlists. A scenario takes a
-few seconds on either.
+few seconds on either. ``make reset-order-rtl`` runs the RTL half alone,
+for a base whose top has not been routed yet.
 
 The test holds the top to the core reset as corrected after release 1.1,
-in which ``rst_n`` also resets the lite domain. Every CSR is then back at
-its reset value after a core reset, and the AXI4-Lite readies are low
-while it lasts.
+in which ``rst_n`` also resets the lite domain. Release 1.2 carried the
+correction as a metal-only ECO, and from release 1.3 it is part of the
+RTL. Every CSR is then back at its reset value after a core reset, and the
+AXI4-Lite readies are low while it lasts.
 
 ===================  =========================================================
 Scenario             Resets
@@ -485,10 +487,13 @@ scenario and the first cycle, and the run ends in ``RESET ORDER PASSED`` or
 - Every AXI4-Lite access must complete within 64 lite cycles a handshake,
   every request be accepted and every answer come within 200 cycles.
 
-``make reset-order-bad`` runs the netlist scenarios with the top netlist
-given in RESET_ORDER_BAD_TOP. It passes only if they fail and core_only
-shows ``lookup_req_ready``, ``commit_req_ready``, ``lookup_rsp_valid``,
-``commit_rsp_valid`` and ``m_axi_arvalid`` unknown.
+``make reset-order-bad`` synthesizes the top from a copy of ``rtl/`` with
+the core-reset fix taken out (``tests/cases/core_reset_lite_removed.patch``,
+which gives the 1.1 RTL back) and runs the netlist scenarios on that
+netlist, with the slice's final netlist under it. It passes only if they
+fail and a core_only scenario shows ``lookup_req_ready``,
+``commit_req_ready``, ``lookup_rsp_valid``, ``commit_rsp_valid`` and
+``m_axi_arvalid`` unknown.
 
 ``make reset-order-bad-rtl`` applies the first version of the core-reset
 fix (``tests/cases/core_reset_lite_first.patch``, in which ``csr_rst`` is
@@ -513,9 +518,17 @@ core_only_5_lite     14       30          7          23          pass     pass
 core_only_5_between  14       30          pass       pass        pass     pass
 ===================  =======  ==========  =========  ==========  =======  ==========
 
-The figures are fault counts. The first fix's netlist is the ECO's result
-with the D pin of ``csr_rst`` put back on the second lite stage
-(``tests/cases/eco_first_csr_rst.sed``).
+The figures are fault counts, from the runs at ee7169f on the release 1.1
+base. The first fix's netlist is the ECO's result with the D pin of
+``csr_rst`` put back on the second lite stage, a rewire kept as a case up
+to release 1.2.
+
+On the release 1.3 RTL every scenario passes (run ``reset-order-13``). The
+top synthesized without the fix fails with the counts of the 1.1 final
+netlists above (3 in lite_first, 25 in core_only, 30 in each width
+scenario), with the five outputs unknown from the same cycles, and the
+first fix as RTL fails as in its column. Both bad targets refuse their
+input.
 
 On the release 1.1 netlists core_only shows the fault that netlist-xcheck
 found with ``+core_first``. The request readies turn unknown 2,055 cycles
@@ -538,7 +551,7 @@ a B response. Its netlist also shows the five core outputs unknown 2,055 to
 2,071 cycles after the pulse from the unknown start, as release 1.1 does.
 
 With the revised fix the RTL and the ECO's netlist print the same times in
-every width scenario, in ``clk`` cycles:
+every width scenario, and so does the release 1.3 RTL, in ``clk`` cycles:
 
 =============  ===============  ===========  =========  ============  ============
 Reset          First low        readies_low  csr_reset  readies_high  first_access
@@ -620,6 +633,30 @@ Faults found after the RTL freeze
   and the completion-word write and the summary writes are answered in
   order, so no check at the ports tells the two apart. The case is listed
   as not shown (Not covered).
+
+- With ``rst_n`` released before any ``lite_rst_n`` from an unknown start,
+  the release 1.1 final netlists turned five control outputs unknown when
+  the initialisation ended, because the core took enable toggles from
+  lite-domain flops that no reset had reached (section "Reset order", and
+  the run record "Reset order on release 1.1 and the core-reset fix").
+  The core reset now also resets the lite domain and the CSRs. Release 1.2
+  carried this as a metal-only ECO on the routed 1.1 top, and release 1.3
+  has it in the RTL (``lsc_reset_ctrl``, commit 13cc698), with the bench's
+  reset cases held to it. Every bench run, coverage and mutants were run
+  again on the changed RTL and bench (sign-off's function checks, run
+  ``function-13``):
+
+  =========================  ==============================================
+  Check                      Result
+  =========================  ==============================================
+  bench                      all 12 runs pass; the slice's sign-off bench
+                             passes too (run ``function-slice-13``)
+  coverage, lines            98.4% (2,261 of 2,297)
+  coverage, branches         97.0% (1,063 of 1,096)
+  mutants, all modules       27 of 30 caught, the three survivors of
+                             section "Mutants"
+  mutants, control logic     20 of 20 caught
+  =========================  ==============================================
 
 Mutants
 -------
