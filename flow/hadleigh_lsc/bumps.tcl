@@ -1,9 +1,10 @@
 # BUMPS
-# Each rail's bumps stand on a 50 um grid, the two grids offset by half a
-# pitch in both directions, and the pattern is centred on the die with every
-# 16 um pad inside it. A bump feeds the grid through the M9 straps of its own
-# net under its pad, so each strap under a pad gets source points 2 um apart
-# along the pad's height.
+# Each rail's bumps stand on a 50 um grid, and the VSS grid is offset by
+# half a pitch along x only, so that both rails get the same rows and the
+# same count. The pattern is centred on the die with every 16 um pad inside
+# it. A bump feeds the grid through the M9 straps of its own net under its
+# pad, so each strap under a pad gets source points 2 um apart along the
+# pad's height.
 read_db $::env(DB_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,12 +38,13 @@ set x_start [grid_start $width $pitch $pad]
 set y_start [grid_start $height $pitch $pad]
 
 set stream [open $::env(BUMPS_OUT) w]
+puts $stream "# Written by make bumps-top (flow/hadleigh_lsc/bumps.tcl) from the top's floorplan."
 puts $stream "\[power\]"
 foreach net {VDD VSS} offset {0.0 0.5} {
   set points {}
   set bumps 0
   for {set x [expr {$x_start + $offset * $pitch}]} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$y_start + $offset * $pitch}]} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
+    for {set y $y_start} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
       incr bumps
       foreach strap [straps $net] {
         lassign $strap center bottom top
