@@ -3,12 +3,6 @@ foreach inst $::spare_flops {
   $inst setDoNotTouch 1
 }
 
-# LITE CLOCK BALANCE
-# The tree builder balances each clock alone, and the CSR block's small
-# lite_clk tree comes out about 150 ps ahead of the core tree. Buffers go in
-# between the lite_clk port and its tree, one at a time, until the mean
-# arrival at the CSR registers is within half a buffer of the mean arrival
-# at the top's core registers, with which they exchange data.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -30,6 +24,106 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# SLICE TRUNK
+# The nets and buffers from the clk port to the slices' clock pins.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
+    lappend slice_pins [$inst findITerm clk]
+  }
+}
+set trunk_nets {}
+set trunk_insts {}
+foreach pin $slice_pins {
+  set net [$pin getNet]
+  while {$net ne "NULL" && [lsearch -exact $trunk_nets $net] < 0} {
+    lappend trunk_nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend trunk_insts $driver
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+proc slice_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins [$pin getName]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# REGISTER TREE LATENCY
+# The tree builder balances the top's registers against the slices' clock
+# pins plus the clock tree path of the slices' timing views, which leaves
+# out the slices' SRAMs. The top's registers then came out about 30 ps ahead
+# of the middle of the slices' own window of sinks (157 to 203 ps behind the
+# clock pin at SS with the derates, make-signoff-4), and set the clock skew
+# with them. Buffers go in ahead of every branch that leaves the slices'
+# trunk, one at a time, until the mean arrival at the top's registers is
+# SLICE_INSIDE_LATENCY past the mean arrival at the slices' clock pins.
+set branches {}
+foreach net $trunk_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lsearch -exact $trunk_insts [$iterm getInst]] >= 0 || [lsearch -exact $slice_pins $iterm] >= 0} continue
+    lappend loads [get_pins [$iterm getName]]
+  }
+  if {[llength $loads]} {
+    lappend branches $loads
+  }
+}
+set target [expr {[slice_pin_arrival $slice_pins] + $::env(SLICE_INSIDE_LATENCY)}]
+set core_mean [mean_arrival clk]
+utl::info FLW 974 [format "Mean arrival before delay: registers %.1f ps, slice pins %.1f ps, aim %.1f ps; %d branches off the slices' trunk." \
+  $core_mean [slice_pin_arrival $slice_pins] $target [llength $branches]]
+set step 0.0
+set added 0
+while {$added < 12} {
+  set gap [expr {$target - $core_mean}]
+  if {$gap <= 0 || $gap < $step / 2.0} break
+  set roots {}
+  foreach loads $branches {
+    set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name register_tree_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+      if {[$iterm isInputSignal]} {
+        lappend roots [list [get_pins [$iterm getName]]]
+      }
+    }
+  }
+  set branches $roots
+  incr added
+  estimate_parasitics -placement
+  set before $core_mean
+  set core_mean [mean_arrival clk]
+  set step [expr {$core_mean - $before}]
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 975 [format "Mean arrival after %d delay buffers a branch: registers %.1f ps, slice pins %.1f ps." \
+  $added [mean_arrival clk] [slice_pin_arrival $slice_pins]]
+
+# LITE CLOCK BALANCE
+# The tree builder balances each clock alone, and the CSR block's small
+# lite_clk tree comes out about 150 ps ahead of the core tree. Buffers go in
+# between the lite_clk port and its tree, one at a time, until the mean
+# arrival at the CSR registers is within half a buffer of the mean arrival
+# at the top's core registers, with which they exchange data.
 set lite_net [[$block findBTerm lite_clk] getNet]
 set sum_x 0
 set sum_y 0

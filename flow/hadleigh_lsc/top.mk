@@ -17,9 +17,9 @@ hadleigh_lsc_FILES := $(filter-out rtl/lsc_index_slice.sv,$(shell sed -e 's/#.*/
 hadleigh_lsc_PARAMS ?=
 $(eval $(call level,hadleigh_lsc,top))
 
-# The own checks read the final files of these folders. Release 1.2 points
-# the top's at the metal-only ECO's result, and the sources' at its patched
-# copy of rtl/ and tb/.
+# The own checks read the final files of these folders and the sources in
+# CHECK_SOURCES; a metal-only ECO can point them at its result and its
+# patched copy of rtl/ and tb/.
 lsc_index_slice_CHECK_DIR ?= $(lsc_index_slice_DIR)
 hadleigh_lsc_CHECK_DIR    ?= $(hadleigh_lsc_DIR)
 CHECK_SOURCES             ?= $(ROOT)
