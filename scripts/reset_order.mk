@@ -18,12 +18,18 @@ reset-order reset-order-rtl reset-order-bad reset-order-bad-rtl: THREADS = $(CHE
 # a copy that the recipe makes takes its list from the frozen sources.
 reset_order_sources = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(2)/rtl/files_top.f 2>/dev/null))
 
-# $(call reset_order_list,DIR,SOURCES,OPTIONS): macro models, sources and
-# the testbench. The netlists give +define+RESET_ORDER_NETLIST, so that
-# the testbench finds the CSR flop by its netlist name.
+# $(call reset_order_list,DIR,SOURCES[,NETLIST]): macro models, sources and
+# the testbench. A top NETLIST gives +define+RESET_ORDER_NETLIST and a
+# csr_probe.svh that names the CSR flop as that netlist does, since its
+# name carries the flop type that synthesis chose.
 define reset_order_list
 	@mkdir -p $(1)
-	@printf '%s\n' $(3) $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
+	@rm -f $(1)/csr_probe.svh
+	$(if $(3),@flop=$$(grep -o -m 1 '\\u_csr\.clean_threshold\[0\]\$$_[A-Z0-9_]*' $(3)); \
+	  test -n "$$flop" || { echo "FAULT: no CSR flop clean_threshold[0] in $(3)"; exit 1; }; \
+	  printf 'wire csr_probe = !dut.%s .QN;\n' "$$flop" > $(1)/csr_probe.svh)
+	@printf '%s\n' $(if $(3),+define+RESET_ORDER_NETLIST +incdir+$(1)) \
+	  $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_2048x39.sv $(2) \
 	  $(ROOT)/tests/reset_order_tb.sv > $(1)/sim.f
 endef
 
@@ -43,7 +49,7 @@ endef
 reset-order: $(CHECK_CELLS)
 	@$(call need_files,$(RESET_ORDER_RTL)/rtl/files_top.f $(RESET_ORDER_TOP) $(RESET_ORDER_SLICE))
 	$(call reset_order_list,$(RESET_ORDER_DIR)/rtl,$(call reset_order_sources,$(RESET_ORDER_RTL),$(RESET_ORDER_RTL)))
-	$(call reset_order_list,$(RESET_ORDER_DIR)/final,$(RESET_ORDER_SLICE) $(RESET_ORDER_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,+define+RESET_ORDER_NETLIST)
+	$(call reset_order_list,$(RESET_ORDER_DIR)/final,$(RESET_ORDER_SLICE) $(RESET_ORDER_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,$(RESET_ORDER_TOP))
 	@status=0; \
 	echo "reset order: RTL in $(RESET_ORDER_RTL)"; \
 	( $(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(RESET_ORDER_DIR)/rtl/sim.f,sim_run) ) || status=1; \
@@ -81,7 +87,7 @@ reset-order-bad: $(CHECK_CELLS)
 	@date +%s > $(RESET_ORDER_BAD_DIR)/synth.start
 	$(call synth_run,hadleigh_lsc,$(RESET_ORDER_BAD_SOURCES),$(hadleigh_lsc_SDC),$(hadleigh_lsc_PARAMS),$(RESET_ORDER_BAD_DIR)/synth)
 	@echo "synthesis: $$(( $$(date +%s) - $$(cat $(RESET_ORDER_BAD_DIR)/synth.start) )) s"
-	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_BAD_NETLISTS),+define+RESET_ORDER_NETLIST)
+	$(call reset_order_list,$(RESET_ORDER_BAD_DIR),$(RESET_ORDER_BAD_NETLISTS),$(RESET_ORDER_BAD_DIR)/synth/synth.v)
 	@echo "reset order: the top without the core-reset fix with $(RESET_ORDER_SLICE), which must fail"
 	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_DIR)/sim.f,sim_cells_run) )
 	@for name in $(RESET_ORDER_BAD_OUTPUTS); do \

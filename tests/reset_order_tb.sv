@@ -209,9 +209,9 @@ module reset_order_tb;
   // RESET TIMING
   // CLEAN_THRESHOLD bit 0, written 1 ahead of a reset and 0 after it. The
   // netlists keep the register's name and polarity on a flop with an
-  // inverted output.
+  // inverted output; csr_probe.svh names it as the netlist does.
 `ifdef RESET_ORDER_NETLIST
-  wire csr_probe = !dut.\u_csr.clean_threshold[0]$_DFFE_PP_ .QN;
+  `include "csr_probe.svh"
 `else
   wire csr_probe = dut.u_csr.clean_threshold[0];
 `endif
