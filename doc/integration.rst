@@ -589,21 +589,21 @@ block's 3%. The chip must deliver the supply at the bumps.
 Bumps and grid
 ~~~~~~~~~~~~~~
 
-The supply bumps stand on a 50 um grid for each rail. The two rails are
-offset by half a pitch in both directions, so each VSS bump sits between
-four VDD bumps and the reverse. The combined 25 um pattern is centred on the
-die, and each 16 um pad lies wholly inside it. Positions are bump centres
-in um on the die of top-final-1 (215.352 x 531.900 um).
+The supply bumps stand on a 50 um grid for each rail, in common rows. The
+VSS grid is offset from the VDD grid by half a pitch along x only, so each
+row alternates VDD and VSS bumps 25 um apart and both rails have 44 bumps.
+The pattern is centred on the die, and each 16 um pad lies wholly inside
+it. Positions are bump centres in um on the die of 215.352 x 531.900 um.
 
 =======================  =====================================  =====================================
 Item                     VDD                                    VSS
 =======================  =====================================  =====================================
-bumps                    44, 4 columns of 11                    40, 4 columns of 10
+bumps                    44, 4 columns of 11                    44, 4 columns of 11
 columns, x               20.18, 70.18, 120.18, 170.18           45.18, 95.18, 145.18, 195.18
-rows, y                  15.95 to 515.95, 50 apart              40.95 to 490.95, 50 apart
-landing                  two M9 straps of the net under each    the same
-                         pad
-sign-off source points   792, every 2 um along each strap       720
+rows, y                  15.95 to 515.95, 50 apart              the same
+landing                  the M9 straps of the net under each    the same
+                         pad (two or three)
+sign-off source points   1,188, every 2 um along each strap     1,287
                          under a pad
 =======================  =====================================  =====================================
 
@@ -615,11 +615,11 @@ above. The top's abstract carries the M9 straps as its supply pins (see
 =========  ==================================================================
 Level      Supply grid
 =========  ==================================================================
-top        M9 straps 1.6 um wide every 8 um and M8 straps 1.6 um wide every
-           10 um under the bumps, and M7 straps 0.544 um wide every
-           10.688 um across the whole die, which take the partitions' M6
-           pins through vias. The spine has rails on M1 and M2 and straps on
-           M5 and M6 every 5.4 um.
+top        M9 and M8 straps 1.6 um wide, each rail every 5.2 um, under the
+           bumps, and M7 straps 0.544 um wide every 10.255 um across the
+           whole die, a VSS and VDD pair over the middle of each partition,
+           which take the partitions' M6 pins through vias. The spine has
+           rails on M1 and M2 and straps on M5 and M6 every 5.4 um.
 partition  rails on M1 and M2, M5 straps every 2.7 um and M6 straps every
            5.4 um, with the M6 straps as its supply pins
 =========  ==================================================================

@@ -804,6 +804,29 @@ between the levels, so the port paths close even at the limit. The top has
 more than any partition, so its tree must be built
 to the partitions' latency and not to its own shortest.
 
+The derated skew that the own clock check prints is the latest late
+arrival at any sink, the slices' registers and SRAMs included, less the
+earliest early one. At release 1.2 it read 100.0 ps at SS (run
+``make-signoff-4``): the latest sink was inside ``u_slice3`` (381.7 ps), the
+earliest a crossbar flop at the top (281.8 ps). The tree builder balances
+the top's registers against the slices' clock pins plus the clock tree
+path of the slices' timing views, and that path leaves out each slice's
+SRAMs, which its own check puts up to 46 ps after its registers. The top's
+registers so came out about 30 ps ahead of the middle of the slices' window
+of sinks (157 to 203 ps behind the slice pin at SS with the derates), while
+their own window, 65 ps wide with the derates, would fit inside it. Spare
+flops were not the cause: the earliest of them came within 2 ps of the
+earliest functional flop.
+
+After the tree is built, buffers now go in ahead of every branch that
+leaves the slices' trunk, until the mean late arrival at the top's
+registers stands ``SLICE_INSIDE_LATENCY`` (190 ps) past that at the slices'
+clock pins (``flow/hadleigh_lsc/cts_finish.tcl``). The 190 ps put the
+middle of the top's window (20 ps before its late mean) at the middle of
+the slices' window (170 ps past the pins' late arrival). One BUFx4 a branch
+(about 26 ps) meets it on this tree. The slices' trunk, and so the
+insertion of the latest sink, is unchanged.
+
 ``lite_clk`` enters at the middle of the south pin row and feeds only the
 CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
 the two clocks stay phase-aligned inside the block as they are at the pins.
@@ -849,15 +872,52 @@ the nearest bump. A partition's supply pins are its M6 straps at 5.4 um
 across its whole area, so its own current only runs down the via stack and a
 few um along the rails.
 
-The top's grid has M7 straps at 10.688 um across the whole die, which take
-the partitions' M6 pins through vias, and a mesh of M8 at 10 um and M9 at
-8 um under the bumps. Bumps of each rail stand on a 50 um grid, the two rails
-offset by half a pitch in both directions, so that each VSS bump sits
-between four VDD bumps and the reverse. The combined 25 um pattern is
-centred on the die and each 16 um pad lies wholly inside it. On the die of
-215.78 x 527.58 um, as on the earlier 197.21 um one, this gives
-4 x 11 = 44 VDD bumps and 4 x 10 = 40 VSS bumps. Sign-off takes each bump as
-source points every 2 um along the M9 straps of its own net under its pad.
+Sign-off judges the top with each partition as one current, its own
+run's power, drawn at the middle of each of its M6 supply straps. At
+release 1.2 that model set the worst drop of both rails (VSS 2.49%, VDD
+2.27%, run ``make-signoff-4``): every one of a partition's 31 straps of a
+rail carries about 2.7 mA from its middle along 0.288 um of M6 (1.3 ohm an
+um) to the nearest M7 strap of its net, which stood 1.8 to 4.2 um away,
+then up six V6 cuts and along 0.544 um of M7 to an M8 strap up to 5 um
+away. The top's own cells saw at most 7 mV. The rail with fewer bumps (VSS,
+40 against 44) and the longer way from a partition's middle to a bump
+column was the worse.
+
+The grid is therefore built from the partitions outward:
+
+- An M7 pair, VSS and VDD 0.544 um wide and 0.256 um apart, stands over the
+  middle of every partition. The pitch divides the 112.8 um between the
+  west and east partitions' middles into 11 steps of 10.255 um, close to
+  the old 10.688 um, so the M7 share of the area stays at 10.6%.
+- Cuts between M6 and M7 stand 80 nm apart in both directions (48 nm of
+  spacing against the 45 nm rule), 21 cuts at each crossing where there
+  were 6.
+- M8 and M9 carry no signals, so their 1.6 um straps stand 1.0 um apart,
+  the least that the technology's spacing table allows beside metal over
+  1 um wide, at 5.2 um a pair. The earlier 10 um and 8 um pitches left the
+  current of a partition strap up to 5 um on M7.
+- Bumps of each rail stand on a 50 um grid, with the VSS grid offset by
+  half a pitch along x only. Both rails then get the same 11 rows and
+  4 columns, 44 bumps each, and each VSS column lies between two VDD
+  columns. The pattern is centred on the die and each 16 um pad lies
+  wholly inside it.
+
+Sign-off takes each bump as source points every 2 um along the M9 straps
+of its own net under its pad (``make bumps-top`` writes them into
+``signoff/hadleigh_lsc.bumps.toml``). Trial solves of the 1.2 layout with
+each change in turn, with the same sources and the instance powers of
+``make-signoff-4``, gave the steps below (``runs/top_power_grid.rst``).
+
+==========================================  ==========  ==========
+Grid                                        VSS         VDD
+==========================================  ==========  ==========
+release 1.2 (sign-off: 2.49%, 2.27%)        2.48%
+M7 pair over each partition's middle,       1.95%
+80 nm cuts
+and M8 and M9 at 5.2 um, bumps in common    1.00%       1.15%
+rows
+the same grid on the 1.3 layout             1.00%       1.15%
+==========================================  ==========  ==========
 
 =====================================  ==============  ========================
 Consumer                               Power           Arithmetic

@@ -53,3 +53,5 @@ make-signoff-4,2026-12-22,both,signoff,0.077,0.000,0.012,0,0,114546,a0a8503,"mak
 function-13,2026-12-22,hadleigh_lsc,function,,,,,,,13cc698,"signoff --only lock,design,bench,coverage,mutants -j 4 on the RTL and bench with the core-reset fix: SIGNOFF PARTIAL, 5 passed; bench 12 runs pass (16 of 16 items, 494 s); coverage 98.4% lines (2261 of 2297) and 97.0% branches (1063 of 1096) (344 s); mutants 27 of 30 and 20 of 20, the same three survivors (963 s); 963 s in all"
 function-slice-13,2026-12-22,lsc_index_slice,function,,,,,,,13cc698,"signoff --only lock,design,bench -j 4 on the slice, tested through the top's bench with the core-reset fix: SIGNOFF PARTIAL, 3 passed; bench 15 of 15 items (602 s)"
 reset-order-13,2026-12-22,hadleigh_lsc,RTL,,,,,,,4d07430,"make reset-order-rtl: all eight scenarios pass on the RTL with the fix (4 s); make reset-order-bad: the top synthesized without the fix (51195 cells, 18 s) fails 3/pass/pass/25/30/30/30/30 with the five outputs unknown, refused (48 s); make reset-order-bad-rtl: the first fix fails 7 in three width scenarios, refused (3 s); no routed 1.3 top, so the netlist half of reset-order was not run (runs/reset_order.rst)"
+top-13-clock,2026-12-22,hadleigh_lsc,final,0.081,0.000,0.014,0,317,,7786063,"RTL of 13cc698 with the register-tree delay (one BUFx4 on each of two branches) and a first dense grid (M8 at 5.0 um 0.9 um apart, M9 at 4.0 um 0.4 um apart): 317 router violations, Metal Spacing VDD to VSS on M8 (211) and M9 (106), since straps over 1 um wide need 1 um; own derated skew 84.6 ps at SS (latest a top SRAM at 393.4 ps), 53.9 ps at FF; not kept (runs/top_power_grid.rst, runs/top_clock_skew.rst)"
+top-13-grid,2026-12-22,hadleigh_lsc,final,0.063,0.000,0.013,0,0,,06f7212,"M7 pairs over the slices' middles at 10.2551 um, 80 nm V6 cuts, M8 and M9 1.6 um at 5.2 um, bumps in common rows (44 each); 51337 cells from synthesis; global route overflow 0; router violations 0; ECO stage before setup +63.1 ps hold +12.5 ps (flow extraction): nothing to repair; own skew 76.2 ps SS and 53.6 ps FF, insertion 378.9 ps; trial IR solve 1.00% VSS and 1.15% VDD; flat setup +64.7 ps SS and hold +10.3 ps FF; scan, targets, reset-order, equiv-final-top and equiv-bad-top pass (runs/top_power_grid.rst, runs/top_clock_skew.rst)"
