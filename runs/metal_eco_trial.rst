@@ -225,3 +225,200 @@ Left unchecked
 * The change list names two synthesized cells (``_075949_``,
   ``_075962_``). It holds for any layout of the same synthesis, and has to
   be written again after a new synthesis.
+
+Release 1.3
+-----------
+
+For release 1.3 the top was synthesized again with the core-reset fix in
+the RTL and routed from the files of commit 06f7212, with the new power
+grid and clock tree (51,337 cells from synthesis, 183,257 instances with
+244 spare groups). The 1.1 change lists named two synthesis gates
+that no longer exist in that form, so both were written again for the new
+netlist. We ran ``make eco-trial`` and then ``make eco-trial-bad`` on four
+threads, with the stage as it stands since release 1.2 (the top's
+equivalence has a 15-minute budget and proves in two steps). This time the
+trial passed end to end, since that equivalence now reaches its verdict on
+the top:
+
+.. code-block:: text
+
+   METAL ECO PASS: build/eco-trial
+
+The whole of ``make eco-trial`` took 3,941 s. A full sign-off run of the
+top shared the machine for most of it, so the times below are not those
+of an idle machine.
+
+Change in the new netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next value of ``u_control.error[4]`` now comes from an OA331
+(``_075986_``), whose output is the inverse of the old next value, through
+an inverter (``_075987_``) and two hold buffers (``hold10386``,
+``hold10699``) to D. The control reset no longer reaches that OA331 on an
+input of its own, since its C1 input mixes the reset with the error event
+and the bit's own value. We take the reset
+from the B input of the AO21 ``_075968_``, a leaf of the reset's buffer
+tree (``net2727``, 25 loads, driven by ``rebuffer2727``). The fence
+register still gives its value inverted. One OAI22 forms the same function
+as in 1.1, not (Y and (fence_n or reset)), and takes over the inverter's
+load:
+
+.. code-block:: text
+
+   net eco_error_axi_next
+   gate fence_to_axi oai A1=pin:u_segment.u_cleaner.ev_fence_timeout$_DFF_P_/QN A2=pin:_075968_/B B1=pin:_075986_/Y Y=eco_error_axi_next
+   loads pin:_075987_/Y eco_error_axi_next
+
+The first attempt passed, so no other change list was tried.
+
+==============================  ==========================================
+Item                            Result
+==============================  ==========================================
+spare used                      ``spare_g26_oai0`` (OAI22x1), placed at
+                                (115.074, 181.170) um, 2.7 um from the
+                                middle of its four pins; B2 stays on
+                                ``spare_g26_tie``
+free spares before              488 each of inv, nand, nor, buf, flop; 244
+                                each of aoi, oai, ao, xor
+nets changed and routed again   6: ``_013199_`` (fence, 4 loads before),
+                                ``_037743_`` (OA331 output), ``net2727``
+                                (control reset), ``_037744_`` (the
+                                inverter's, now without loads),
+                                ``eco_error_axi_next``, ``spare_g26_tie``
+router violations               0 (detailed route 2.7 s)
+stage and final steps           1 minute
+XOR                             12 minutes
+==============================  ==========================================
+
+Layout proofs
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   COMPONENTS base 183257, result 183257: 0 added, 0 removed, 0 changed
+   COMPONENTS PASS
+   XOR PASS: every fixed layer equal
+
+Every fixed layer was equal, labels included, and layers 8, 99 and 110
+were empty in both. The free layers changed only between x = 102.0 and
+128.1 um and y = 179.3 and 182.7 um:
+
+============  ==========  ===================
+GDS layer     Kit layer   Polygons changed
+============  ==========  ===================
+20/0          M2          88
+21/0          V1          23
+25/0          V2          50
+30/0          M3          91
+35/0          V3          15
+40/0          M4          35
+45/0          V4          11
+50/0          M5          26
+55/0          V5          4
+60/0          M6          5
+65/0 up       V6 to M9    equal
+============  ==========  ===================
+
+Function
+~~~~~~~~
+
+=====================================  ============  ======================
+Check                                  Time          Result
+=====================================  ============  ======================
+equivalence (``equiv_run``), both      37 s          pass
+clocks, from both resets
+sign-off's equiv, against the          293 s         pass, 6 of 6 items
+synthesis of the patched RTL (51,768
+cells, 13,318 registers)
+sign-off's rtl, against the patched    264 s         pass, 6 of 6 items
+RTL
+=====================================  ============  ======================
+
+The equivalence first proves the layout equal to the synthesis of the
+patched RTL register by register, then that synthesis equal to the patched
+RTL from both resets with registers free. Both sign-off checks proved all 13,318
+registers' next states, 560 outputs and 652 macro inputs with
+``scan_enable`` at 0.
+
+Timing
+~~~~~~
+
+Sign-off timed the copy before the change (``--only slack``) and the
+result (``--only timing,frozen,equiv``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 184 s
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  parasitics   3 of 3 items passed, 724 s
+   PASS  electrical   19 of 19 items passed, 724 s
+   PASS  slack        54 of 54 items passed, 731 s
+   PASS  corners      14 of 14 items passed, 731 s
+   PASS  exceptions   3 of 3 items passed, 2415 s
+   PASS  constrained  26 of 26 items passed, 2416 s
+   PASS  clocks       24 of 24 items passed, 2417 s
+   PASS  sdc          30 of 30 items passed, 2419 s
+
+The frozen check counted no cell added, removed, resized or moved and 6
+nets rerouted, exactly the six above. Every worst slack in sign-off's
+figures is the same before and after, TT included:
+
+======  ======  ==============  ==============  ==============  ==============
+Mode    Corner  Setup before    Setup after     Hold before     Hold after
+======  ======  ==============  ==============  ==============  ==============
+func    SS      +67.3 ps        +67.3 ps        +35.2 ps        +35.2 ps
+func    FF      +275.0 ps       +275.0 ps       +11.6 ps        +11.6 ps
+shift   SS      +6,298.8 ps     +6,298.8 ps     +35.2 ps        +35.2 ps
+shift   FF      +6,574.9 ps     +6,574.9 ps     +11.6 ps        +11.6 ps
+bist    SS      +67.3 ps        +67.3 ps        +35.2 ps        +35.2 ps
+bist    FF      +275.0 ps       +275.0 ps       +11.6 ps        +11.6 ps
+======  ======  ==============  ==============  ==============  ==============
+
+By the layout tool's own timing with each database's SPEF, the new path
+from the fence register through the OAI22 and both hold buffers to
+``u_control.error[4]`` has +833.0 ps of setup slack at SS and +73.6 ps of
+hold at FF. At that register's D the worst setup slack went from +400.1 to
++367.2 ps at SS and the worst hold from +45.8 to +54.3 ps at FF.
+
+The timing group took 40 minutes and the slack check on the copy 12.
+
+Refusal of the bad change list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bad change list turns the chosen spare over in its place
+(``place spare_g26_oai0 115.074 181.170 R180``) and adds an inverter over
+two fill cells beside the group's tie cell (``add eco_extra_inv
+INVx2_ASAP7_75t_L 112.698 180.900``). Its first run named the orientation
+as DEF writes it (``S``), and the stage stopped before routing, since it
+hands the orientation to the database, which takes only its own names:
+
+.. code-block:: text
+
+   Error: metal_eco.tcl, 346 ValueError Unknown orientation
+
+With ``R180`` the stage routed the change without violations, and the
+components and the XOR refused it (790 s):
+
+.. code-block:: text
+
+   ECO router violations: 0
+   COMPONENTS base 183257, result 183258: 1 added, 0 removed, 1 changed
+     added    eco_extra_inv INVx2_ASAP7_75t_L PLACED (112698 180900) N
+     changed  spare_g26_oai0 OAI22x1_ASAP7_75t_L FIXED (115074 181170) FS -> OAI22x1_ASAP7_75t_L FIXED (115074 181170) S
+   COMPONENTS FAIL
+   XOR FAIL on 1/251 3/251 10/0 11/0 16/0 17/0 18/0 19/0 19/251 88/0 98/0
+   METAL ECO FAIL: the result is not a metal-only change of hadleigh_lsc
+   the stage refused the bad change list
+
+Unlike 1.1, the router reported no violation, so the refusal rests on the
+components and the XOR.
+
+Left unchecked in 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* No bench ran on the patched RTL, as in 1.1.
+* Sign-off's drc, lvs, antenna, routing, ir and power checks did not run
+  on the result, and neither did flat timing with the slices.
+* The change list names three gates of this synthesis (``_075968_``,
+  ``_075986_``, ``_075987_``) and has to be written again after the next
+  one.
