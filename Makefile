@@ -429,7 +429,7 @@ help:
 	@echo "reset-order-rtl   the same on the RTL alone"
 	@echo "reset-order-bad, reset-order-bad-rtl   the top synthesized without the core-reset fix, and the RTL"
 	@echo "                  with its first version, which act on unreset lite state and which it must refuse"
-	@echo "eco-trial         the 1.1 trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
+	@echo "eco-trial         the trial of the metal-only ECO stage on a copy of the routed top (outside signoff)"
 	@echo "eco-trial-bad     the same with a change list that moves and adds cells, which the proofs must refuse"
 	@echo "equiv-final-top   the routed top against the RTL (EQUIV_TOP_BASE, default the top's build folder)"
 	@echo "equiv-bad-top     one gate changed, and the RTL without the core-reset fix, which the equivalence must refuse"

@@ -1,7 +1,7 @@
 # METAL-ONLY ECO
 # A change list in eco/ on the spare cells of a copy of a level's final
 # database, written out by the level's own final steps and then proved.
-# The trial of 1.1 stays outside sign-off.
+# The trial on the routed top stays outside sign-off.
 
 # Base layers by GDS number in the kit's layer map: wells, fins, gate, gate
 # cut, active, implants, local interconnect, V0, M1, threshold and SRAM

@@ -10,7 +10,7 @@ patience = 3
 # between them as between registers of one clock.
 related_clocks = [["clk", "lite_clk"]]
 
-# The trial of release 1.1: a fence timeout also sets the AXI error bit, on
+# The trial of the ECO stage: a fence timeout also sets the AXI error bit, on
 # a copy of the routed top. Not released. The run before the change points
 # result at the copy of the start, and the RTL check points design at the
 # patched sources' description.
