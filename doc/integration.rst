@@ -220,22 +220,26 @@ it. Inside the block the insertion delay of each flop and macro is at most
 100 ps of skew.
 
 The routed block meets both with room. Flat timing of both levels of
-top-final-1 gives these arrivals at every flop and SRAM, from the earliest
-early arrival to the latest late one, with the spread of the late arrivals:
+release 1.3 (run ``make-signoff-5``) gives these arrivals at every flop and
+SRAM, from the earliest early arrival to the latest late one, with the
+spread of the late arrivals:
 
 ==========  ======  ======  ==============  ===========
 Clock       Corner  Sinks   Arrival (ps)    Spread (ps)
 ==========  ======  ======  ==============  ===========
-clk         SS      35,231  287.7 to 365.6  34.9
-clk         FF      35,231  170.5 to 226.8  32.7
-lite_clk    SS      319     306.4 to 353.9  6.6
-lite_clk    FF      319     174.1 to 204.1  7.7
+clk         SS      36,311  292.0 to 372.2  36.1
+clk         FF      36,311  174.7 to 221.9  23.5
+lite_clk    SS      319     312.0 to 359.9  6.6
+lite_clk    FF      319     179.2 to 208.8  6.6
 ==========  ======  ======  ==============  ===========
 
-The ``lite_clk`` tree is delayed at its root until the mean arrival at the
-CSR registers matches that of the core registers (373.2 against 365.2 ps at
-SS in the clock tree of top-final-1), so the two clocks stay aligned at the
-crossing registers as they are at the pins.
+The top's register tree is delayed behind the slices' trunk until the mean
+arrival at the top's registers stands 190 ps past that at the slices'
+clock pins, which centres the top's sinks on the slices' own ("Hadleigh-LSC
+design plan", Clocking). The ``lite_clk`` tree is delayed at its root until
+the mean arrival at the CSR registers matches that of the core registers
+(374.6 against 375.0 ps at SS in the clock tree of make-signoff-5), so the
+two clocks stay aligned at the crossing registers as they are at the pins.
 
 Resets
 ------
@@ -542,16 +546,16 @@ the two rails, so each rail carries the current of the whole block.
 =================================  ====================  ========================================
 Consumer                           Power                 Source
 =================================  ====================  ========================================
-one slice, macros included         58.4 mW               sign-off power of make-signoff-2, on the
+one slice, macros included         58.4 mW               sign-off power of make-signoff-5, on the
                                                          workload's activity
-block total                        287.3 mW              sign-off power of make-signoff-2, each
+block total                        287.2 mW              sign-off power of make-signoff-5, each
                                                          slice counted with its own run's power
 of which macros                    263.0 mW              the four slices and the top's four SRAMs
-of which top logic and clock tree  24.3 mW               the rest of the same figure
+of which top logic and clock tree  24.2 mW               the rest of the same figure
 256x64 macro                       3.5 mW each           sign-off configuration (estimate)
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
-current on each rail               410 mA                287.3 mW at 0.7 V, about 9.4 mA a VDD
-                                                         bump and 10.3 mA a VSS bump
+current on each rail               410 mA                287.2 mW at 0.7 V, about 9.3 mA a bump
+                                                         on either rail (44 each)
 =================================  ====================  ========================================
 
 Static IR drop
@@ -569,19 +573,18 @@ nearest bump.
 =========  ===============================  =====  ========  ======  ======  =========================
 Level      Path                             Share  At 0.7 V  VDD     VSS     Run
 =========  ===============================  =====  ========  ======  ======  =========================
-partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  make-signoff-2
-top        bumps to the partitions' pins    2.5%   17.5 mV   2.27%   2.49%   make-signoff-2
+partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  make-signoff-5
+top        bumps to the partitions' pins    2.5%   17.5 mV   1.15%   1.00%   make-signoff-5
            and to the top's cells
-sum                                         3%     21 mV     2.47%   2.67%   sum of the two rows
+sum                                         3%     21 mV     1.35%   1.18%   sum of the two rows
 =========  ===============================  =====  ========  ======  ======  =========================
 
-The top's VSS figure leaves 0.01% of its share (0.02% at release 1.0,
-before the spare cells). The worst points are the
-north-east and south-east slices (17.4 mV and 17.2 mV on VSS), whose
-current sign-off draws at one point in each slice. The earlier run top-final-1 read 0.96% and 0.99% while the
-partition had no passing run of its own, before the slices' measured power
-was counted. More margin would need denser M8 and M9 straps over the slices
-or more bumps, and was not tried.
+The worst points of the top are still the slices, whose current sign-off
+draws at the middle of each of their supply straps (8.1 mV at the south-west
+slice on VDD, 7.0 mV at the north-east one on VSS). Release 1.2 read 2.27%
+and 2.49% there. The top's grid now has a VSS and VDD pair of M7 straps over
+each slice's middle and denser M8 and M9 straps ("Hadleigh-LSC design
+plan", Power).
 
 The drop of the package and of the chip's grid above the bumps is not in the
 block's 3%. The chip must deliver the supply at the bumps.
@@ -678,7 +681,7 @@ View                   Partition                        Top
 =====================  ===============================  ============================
 make target            ``views-slice``                  ``views-top``
 folder under build/    ``lsc_index_slice/views``        ``hadleigh_lsc/views``
-layout run             ``make-signoff-2``               ``make-signoff-2``
+layout run             ``make-signoff-5``               ``make-signoff-5``
 GDS, merged            ``lsc_index_slice.gds``          ``hadleigh_lsc.gds``
 LEF abstract           ``lsc_index_slice.lef``          ``hadleigh_lsc.lef``
 Liberty, one a corner  ``lsc_index_slice_CORNER.lib``   ``hadleigh_lsc_CORNER.lib``
@@ -798,7 +801,7 @@ quarter of the 8 ps hold uncertainty. The check fails above that, and on an
 arc that only one side has. A model written on parasitics estimated from
 the routes was 12 to 14 ps off and was refused (``make views-bad-slice``).
 
-The worst difference of each class, in ps, in run ``make-signoff-2``:
+The worst difference of each class, in ps, in run ``make-signoff-5``:
 
 =========  ======  =====  =====  =====================  ======================
 Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
@@ -806,13 +809,14 @@ Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
 partition  SS      0.01   0.00   0.56                   0.70
 partition  TT      0.01   0.01   0.41                   0.45
 partition  FF      0.01   0.00   0.24                   0.31
-top        SS      0.99   0.61   0.52                   0.96
-top        TT      0.77   0.26   0.76                   0.58
-top        FF      0.69   0.16   0.34                   0.39
+top        SS      1.19   0.00   0.53                   0.87
+top        TT      0.81   0.00   0.73                   0.53
+top        FF      0.63   0.00   0.27                   0.37
 =========  ======  =====  =====  =====================  ======================
 
-The top's largest setup difference is at ``m_axi_rresp[0]`` at every corner,
-and no arc needed raising in that run.
+The top's largest setup difference is at ``m_axi_bresp[0]`` at every
+corner. In that run one input setup arc of the top, at ``m_axi_rlast``, was
+raised to the top's own timing, by 0.55 ps at SS and 1.77 ps at TT.
 Neither level has a combinational arc from an input to an output. The
 models' clock tree figures and pulse width limits are not compared.
 

@@ -825,7 +825,10 @@ clock pins (``flow/hadleigh_lsc/cts_finish.tcl``). The 190 ps put the
 middle of the top's window (20 ps before its late mean) at the middle of
 the slices' window (170 ps past the pins' late arrival). One BUFx4 a branch
 (about 26 ps) meets it on this tree. The slices' trunk, and so the
-insertion of the latest sink, is unchanged.
+insertion of the latest sink, is unchanged. The own check then printed
+76.2 ps at SS and 53.6 ps at FF in every mode, with 378.9 ps of insertion
+at the latest sink, inside ``u_slice3`` (runs ``top-13-grid`` and
+``make-signoff-5``, whose layouts are the same).
 
 ``lite_clk`` enters at the middle of the south pin row and feeds only the
 CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
@@ -916,7 +919,7 @@ M7 pair over each partition's middle,       1.95%
 80 nm cuts
 and M8 and M9 at 5.2 um, bumps in common    1.00%       1.15%
 rows
-the same grid on the 1.3 layout             1.00%       1.15%
+the 1.3 layout (sign-off: the same)         1.00%       1.15%
 ==========================================  ==========  ==========
 
 =====================================  ==============  ========================
@@ -1544,9 +1547,10 @@ configuration are gone, and ``make signoff`` judges the top as built.
 Release 1.2 is still built from its commit, a0a8503. The stage stays for
 later fixes.
 
-The trial of release 1.1 on the top (``make eco-trial``, and ``make
-eco-trial-bad`` for the refusal, with ``signoff/hadleigh_lsc_eco_trial.toml``)
-is kept as it was and is not part of ``make signoff``. Its run record is
-Metal-only ECO trial on the top. Its change list names gates of the 1.1
-netlist, so it must be written again for the 1.3 top before it is run on
-it. Its RTL patch still applies to the 1.3 RTL.
+The trial on the top (``make eco-trial``, and ``make eco-trial-bad`` for
+the refusal, with ``signoff/hadleigh_lsc_eco_trial.toml``) is not part of
+``make signoff``. Its change list names gates of the top's netlist, so it
+is written again after every synthesis of the top. For release 1.3 it was
+written for the new netlist and passed end to end on the 1.3 top, the
+project's equivalence included (``runs/metal_eco_trial.rst``, section
+"Release 1.3").

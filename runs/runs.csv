@@ -56,3 +56,5 @@ reset-order-13,2026-12-22,hadleigh_lsc,RTL,,,,,,,4d07430,"make reset-order-rtl: 
 top-13-clock,2026-12-22,hadleigh_lsc,final,0.081,0.000,0.014,0,317,,7786063,"RTL of 13cc698 with the register-tree delay (one BUFx4 on each of two branches) and a first dense grid (M8 at 5.0 um 0.9 um apart, M9 at 4.0 um 0.4 um apart): 317 router violations, Metal Spacing VDD to VSS on M8 (211) and M9 (106), since straps over 1 um wide need 1 um; own derated skew 84.6 ps at SS (latest a top SRAM at 393.4 ps), 53.9 ps at FF; not kept (runs/top_power_grid.rst, runs/top_clock_skew.rst)"
 top-13-grid,2026-12-22,hadleigh_lsc,final,0.063,0.000,0.013,0,0,,06f7212,"M7 pairs over the slices' middles at 10.2551 um, 80 nm V6 cuts, M8 and M9 1.6 um at 5.2 um, bumps in common rows (44 each); 51337 cells from synthesis; global route overflow 0; router violations 0; ECO stage before setup +63.1 ps hold +12.5 ps (flow extraction): nothing to repair; own skew 76.2 ps SS and 53.6 ps FF, insertion 378.9 ps; trial IR solve 1.00% VSS and 1.15% VDD; flat setup +64.7 ps SS and hold +10.3 ps FF; scan, targets, reset-order, equiv-final-top and equiv-bad-top pass (runs/top_power_grid.rst, runs/top_clock_skew.rst)"
 metal-eco-trial-13,2026-12-22,hadleigh_lsc,metal eco,0.067,0.000,0.012,,0,114546,06f7212,"metal-only ECO trial on a copy of the 1.3 top (top-13-grid), change lists written again for its netlist: a fence timeout also sets the AXI error bit on spare_g26_oai0 (OAI22x1 at 115.074 181.170 um); 6 nets routed again with 0 router violations; COMPONENTS PASS on 183257 instances; XOR equal on every layer below V1; equiv_run PASS in 37 s; sign-off rtl (264 s) and equiv (293 s) PASS on the patched RTL; frozen 7 of 7 with 6 nets rerouted; timing all PASS; slack before and after +67.3 ps setup +11.6 ps hold; METAL ECO PASS in 3941 s; the bad change list refused by components and XOR (runs/metal_eco_trial.rst)"
+signoff-record-13,2026-12-22,hadleigh_lsc,signoff,0.067,0.000,0.012,0,0,114546,bcd9a08,"signoff run --record on the top of top-13-grid: SIGNOFF FAIL on levels alone (the slice run in build/signoff was 1.2's, whose inputs include the changed bench sources), 29 passed; record N/A with 31 figures written; since no slice run of its own was found, power (53.5 mW) and IR (0.71% VDD, 0.69% VSS) left the slices out and power_mw was not kept; top setup +67.3 ps (m_axi_awready to wj_count[2]) and hold +11.6 ps (74 min)"
+make-signoff-5,2026-12-23,both,signoff,0.067,0.000,0.012,0,0,114546,d952bbd,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2916 s); hadleigh_lsc SIGNOFF PASS (4739 s) with levels, faults and record 33 of 33; own checks all PASS (flat +64.7 and +10.3 ps, scan 80 chains longest 463, reset-order on rtl/ and the final netlists, equiv-final-top 27 s, equiv-bad-top 224 s); IR 1.15% VDD and 1.00% VSS; own skew 76.2 ps SS and 53.6 ps FF, insertion 378.9 ps; power 287.2 mW; top layout identical to top-13-grid; 130 min (runs/make_signoff_5.rst)"

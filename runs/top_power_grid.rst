@@ -95,7 +95,11 @@ offsets the VSS bumps along x only. The first layout with it
 trial solve read 1.00% on VSS and 1.15% on VDD. The slices' own grid is
 unchanged, so their drop stays at make-signoff-4's 0.20% and 0.18%.
 
-Sign-off's figures for release 1.3 are in ``runs/make_signoff_5.rst``.
+Sign-off's ir check of the release run read the same figures: 1.15% on
+VDD (8.1 mV at ``u_slice2``) and 1.00% on VSS (7.0 mV at ``u_slice1``), run
+``make-signoff-5`` (``runs/make_signoff_5.rst``). The worst nodes are still
+the slices' strap middles, now within 8.1 mV of the bumps, and the top's
+SRAMs and cells follow at 5 mV.
 
 Pictures
 --------

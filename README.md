@@ -13,47 +13,47 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **signed off** at release 1.2: one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit a0a8503 with an
-empty `build/` rebuilt both levels and the metal-only ECO, gave SIGNOFF PASS
-with the release bars for `lsc_index_slice`, for the 1.1 base top
-`hadleigh_lsc` and for the ECO's result (`signoff/hadleigh_lsc_eco.toml`),
-and every own check passed on the ECO's netlist (`runs/make_signoff_4.rst`).
-Release 1.2 fixes the reset-order fault of 1.1 by two spare NAND2 cells on
-the routed 1.1 top; its hand-off views of the top come from the ECO's
-result. `signoff/pending` is empty.
+The design is **signed off** at release 1.3: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit d952bbd with an
+empty `build/` rebuilt both levels from synthesis and gave SIGNOFF PASS with
+the release bars for `lsc_index_slice` and `hadleigh_lsc`, and every own
+check passed on the final netlists (`runs/make_signoff_5.rst`). Release 1.3
+is a new base: the core-reset fix that release 1.2 made by metal alone is
+in `rtl/` and `tb/`, and the top's power grid and clock tree were rebuilt
+at the causes of their thin margins (`runs/top_power_grid.rst`,
+`runs/top_clock_skew.rst`). `signoff/pending` is empty.
 
 Releases
 --------
 
-| release | commit | tag | what changed | figures from |
-|---|---|---|---|---|
-| 1.0 | 1e3d10a | `v1.0` | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
-| 1.1 | fd059a4 | `v1.1` | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
-| 1.2 | a0a8503 | `v1.2` | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-4` (`runs/make_signoff_4.rst`) |
+| release | commit | what changed | figures from |
+|---|---|---|---|
+| 1.0 | 1e3d10a | first release: both levels signed off, hand-off views, tests on the final netlists | `make-signoff-1` (`runs/make_signoff_1.rst`) |
+| 1.1 | fd059a4 | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
+| 1.2 | a0a8503 | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-4` (`runs/make_signoff_4.rst`) |
+| 1.3 | d952bbd | new base with the core-reset fix in `rtl/`; top power grid with an M7 pair over each slice's middle, dense M8 and M9 and both rails' bumps in common rows; the top's register tree delayed to the slices' sinks; the ECO trial written again and passed on the new top | `make-signoff-5` (`runs/make_signoff_5.rst`) |
 
-The RTL is the same in releases 1.0 and 1.1, and release 1.0 is kept
-unchanged at its tag. Release 1.2 keeps `rtl/` as frozen and applies
-`eco/core_reset_lite.patch` to a copy of it.
+Each release is rebuilt from its own commit with `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout; release 1.2's ECO
+configuration (`signoff/hadleigh_lsc_eco.toml`) and `make eco` exist only
+at a0a8503. The RTL changed after its freeze twice: for the SEAL fault at
+16dcd9e (before 1.0) and for the core reset at 13cc698 (release 1.3).
 
 Targets and results
 -------------------
 
 Figures come from `make signoff SIGNOFF_FLAGS=--release` run from a clean
-checkout of commit a0a8503 with an empty `build/` (run `make-signoff-4`,
-record in `runs/make_signoff_4.rst`; table `runs/runs.csv`). The top's
-column is the release 1.2 top, the ECO's result, as its own configuration
-and the own checks measured it; where the 1.1 base differs, its figure from
-the same run follows. SRAM timing rests on the
-kit's typical-only SRAM views, so every path through an SRAM is an
-estimate.
+checkout of commit d952bbd with an empty `build/` (run `make-signoff-5`,
+record in `runs/make_signoff_5.rst`, where each figure stands beside
+release 1.2's; table `runs/runs.csv`). SRAM timing rests on the kit's
+typical-only SRAM views, so every path through an SRAM is an estimate.
 
 | target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +76.8 ps alone (base the same), +69.0 ps flat | sign-off slack; `make flat-timing` |
-| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +11.9 ps alone (base +13.8 ps), +12.9 ps flat, slice copies included (FF) | same |
-| clock insertion, every flop and macro, every mode | <= 600 ps | 203 ps most (SS) | 282 to 382 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
-| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 26 ps at registers alone; 100.0 ps printed (limit 100) between the latest late and the earliest early arrival with 5% derates, slices included, 99.95 ps at 1.1 with the same tree; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +67.3 ps alone, +64.7 ps flat | sign-off slack; `make flat-timing` |
+| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +11.6 ps alone, +10.3 ps flat, slice copies included (FF) | same |
+| clock insertion, every flop and macro, every mode | <= 600 ps | 203 ps most (SS) | 303 to 379 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
+| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 76.2 ps between the latest late and the earliest early arrival with 5% derates, slices included (1.2: 100.0 ps); 53.6 ps at FF; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
 | lookup rate, sustained | >= 0.99 a cycle | 0.9962 | 0.9962 | bench `workload` in each level's sign-off |
 | commit rate, sustained | >= 0.495 a cycle | 0.5002 | 0.5002 | same |
 | lookup latency without contention | <= 9 cycles | 8 | 8 | same |
@@ -62,14 +62,14 @@ estimate.
 | partition utilization | 54% | 56.1% with the spares (55.2% at 1.0) | | `make targets-slice` (54 +- 3 held) |
 | top channels | <= 12 um | | 10.26 um | `make targets-top` |
 | die area (goal) | <= 17,700 / 116,000 um2 | 17,498 um2 | 114,546 um2 | sign-off goals |
-| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells, 2 used by the 1.2 ECO; farthest 11.07 um | `make targets-slice`, `make targets-top` |
-| SLVT share of cells | <= 32% | 1.1% | 4.3% (2.3% with the slices) | `make targets-slice`, `make targets-top` |
+| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells, none used; farthest 11.07 um | `make targets-slice`, `make targets-top` |
+| SLVT share of cells | <= 32% | 1.1% | 2.6% (1.7% with the slices) | `make targets-slice`, `make targets-top` |
 | routing layers | M1-M6 / M1-M7, supply M8-M9 | met | met | sign-off routing, `make targets-top` |
-| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 2.27% VDD, 2.49% VSS (base the same) | sign-off ir |
-| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,187 | sign-off size, spares aside: the engine is 4 x 20,398 + 51,187 = 132,779 cells; `doc/plan.rst`, Size |
-| power, workload activity | | 58.4 mW | 287.3 mW, slices included | sign-off power |
+| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 1.15% VDD, 1.00% VSS (1.2: 2.27% and 2.49%; maps `doc/img/ir_vss_1_2.png`, `doc/img/ir_vdd_1_3.png`) | sign-off ir |
+| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,329 | sign-off size, spares aside: the engine is 4 x 20,398 + 51,329 = 132,921 cells; `doc/plan.rst`, Size |
+| power, workload activity | | 58.4 mW | 287.2 mW, slices included | sign-off power |
 | DRC, LVS | clean | pass | pass | sign-off drc (sampled windows), lvs (metal traced, no deck) |
-| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 97.0% branches on the patched RTL (base 96.9%) | sign-off coverage |
+| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 97.0% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 
 Status
@@ -79,46 +79,36 @@ Status
 |---|---|
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
-| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed once since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e, `doc/testplan.rst`); unchanged in release 1.1 |
-| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` and with `--release` |
-| top `hadleigh_lsc` (1.1 base) | SIGNOFF PASS in `make signoff` with `--release`, with `levels` and the summary-beat distance fault (`faults`) passing |
-| release 1.2 top `hadleigh_lsc_eco` | SIGNOFF PASS with `--release` in the same run, with `frozen` 7 of 7 against the base |
+| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e) and for the core reset that the reset-order test showed on 1.1 (commit 13cc698, release 1.3); every bench run, coverage and mutants were run again on the second change (`doc/testplan.rst`) |
+| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` with `--release`; unchanged since release 1.0's layout scripts but for its views |
+| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` with `--release`, with `levels`, the summary-beat distance fault (`faults`) and `record` passing |
 | spare cells | both levels, placed before global placement and kept through every later stage (`doc/plan.rst`, Spare cells; `runs/spare_cells.rst`) |
-| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). Tried once on a copy of the routed 1.1 top, not released (`runs/metal_eco_trial.rst`): a fence timeout also sets the AXI error bit, on one OAI22 spare; six nets routed again with no router violation; every instance and every GDS layer below V1 unchanged; sign-off's frozen, equiv and rtl checks pass against the patched RTL and its timing in every mode at SS and FF (setup +77.0 ps, hold +13.8 ps). The project's own equivalence recipe gives no verdict on the top within its hour, on the unchanged top as well, so `make eco-trial` ends in a failure at that step (a listed miss); a bad change list was refused |
+| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). On the 1.3 top (`runs/metal_eco_trial.rst`, section "Release 1.3") a fence timeout also sets the AXI error bit, on the OAI22 spare `spare_g26_oai0`: six nets routed again with no router violation, every instance and every GDS layer below V1 unchanged, the project's equivalence with the patched RTL in 37 s, and sign-off's rtl, equiv, frozen and timing checks passing with slack unchanged (+67.3 ps setup, +11.6 ps hold); `make eco-trial-bad` refused a change list that moves a spare and adds a cell. The trial is not released |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
-| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach: all pass; each was seen to refuse its bad input when it was written |
+| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, every release order of the two resets on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach, the routed top's equivalence with the RTL: all pass; each refuses its bad input (`reset-order-bad` synthesizes the top without the core-reset fix, `equiv-bad-top` proves a changed gate and the RTL without the fix against the routed top) |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
-| hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views") |
-| release 1.2 ECO | `make eco` carries `eco/core_reset_lite.eco` onto the routed 1.1 top (spare_g3_nand0 and spare_g3_nand1, 8 nets changed, 0 router violations, components equal, GDS XOR empty below V1) and patches a copy of `rtl/` and `tb/`; `make eco-equiv` proves the result equal to the patched RTL in 35 s, and `make equiv-bad-top` sees a changed gate and the unfixed top refused; the reset-order test passes all eight release orders on the patched RTL and the ECO's netlist and fails on the 1.1 netlist (`runs/reset_order.rst`) |
+| hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views"), all from the 1.3 base |
 | open items | `signoff/pending` is empty |
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
 timing is typical-only and their GDS cells have no layout, and the timed netlist
 simulation covers the SS maximum delays only (FF hold is left to timing
-analysis). Two margins are thin at releases 1.1 and 1.2: the top's VSS drop leaves
-0.01% of its 2.5% share, and the own skew figure with derates is printed as
-100.0 ps against the 100 ps limit (99.95 ps at 1.1). Metal alone cannot
-mend either on this base, and the ECO makes neither worse; a later new base
-takes them.
+analysis). Sign-off draws each slice's current at the middle of its supply
+straps, and the top's grid is designed to that model; the power figures of
+the SRAMs are the configuration's estimates.
 
-Misses and gaps of release 1.1: the 1.1 top's final netlist turns five
-control outputs unknown when released core-first without a lite reset (the
-fault that release 1.2 fixes); the ECO trial's patched RTL (fence timeout
-on the AXI error bit, unreleased) has no bench run, and the bench's fences
-case would read the new error bit as a failure. The equivalence recipe of
-`tools/` now reaches a verdict on the top in under half a minute.
-
-Release 1.2 and what stays open: the capacity run of review item DR6 is measured
-(`runs/capacity.rst`). The held-summary-beat distance fault is shown by
-summary_errors; the fence wish's only delays a fence by an amount that the
-interface specification does not bound, so no test shows it
-(`doc/testplan.rst`, Not covered). The ECO adds a hold path at FF with
-+11.9 ps (1.1: +13.8 ps). The top's equivalence recipe matches
-the RTL's unknown values as don't-care (`runs/top_equivalence.rst`).
-The four-state reset-order test runs the netlists without delays. Sign-off's
-bench group takes 460 s on this machine against the 40 s that its guidance
-asks for all bench runs together, and no run was shortened for it.
+What stays open at release 1.3: the fence wish's three-bit distance only
+delays a fence by an amount that the interface specification does not
+bound, so no test shows it (`doc/testplan.rst`, Not covered). The top's
+equivalence recipe matches the RTL's unknown values as don't-care
+(`runs/top_equivalence.rst`). The four-state reset-order test runs the
+netlists without delays. The ECO trial's patched RTL has no bench run.
+The top's registers still start about 7 ps before the slices' earliest
+sink, since one delay buffer is the finest step of the register-tree delay.
+Sign-off's bench group takes about 500 s on this machine against the 40 s
+that its guidance asks for all bench runs together, and no run was
+shortened for it.
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
 the merged GDS, in which each cell is defined once, the LEF abstract with its
@@ -141,9 +131,9 @@ It runs the sign-off command's function checks on the RTL and the testbench
 placement with equivalence against the RTL, the early sign-off and the
 floorplan check (which must also refuse a bad floorplan), then the early
 sign-off of the top on its synthesized netlist. Through `.ci/run` with an
-empty HOME it passed in 1,260 s on a clean checkout of commit 9ac640c on
-this machine with nothing beside it; mutants (782 s) and the bench
-(522 s) take most of it.
+empty HOME it passed in 1,215 s on a clean checkout of commit bfd8b0f on
+this machine, beside the slice's sign-off run of `make-signoff-5`;
+mutants (744 s) and the bench (510 s) take most of it.
 
 Other targets (`make help` lists them all):
 
@@ -157,9 +147,11 @@ Other targets (`make help` lists them all):
 | `make flat-timing` | both levels timed flat with extracted parasitics, every mode at SS and FF |
 | `make scan-slice`, `make scan-top`, `make xcheck`, `make targets-slice`, `make targets-top` | the project's own checks of what sign-off does not measure |
 | `make netlist-tests` | BIST with SS delays, the BIST fault map, bench runs, scan and reset checks on the final netlists |
-| `make eco-trial` | the metal-only ECO stage on a copy of the routed top with the change list in `eco/`, and its proofs (outside `make signoff`) |
-| `make eco`, `make eco-equiv` | the release 1.2 ECO on the routed top and the patched copy of `rtl/`, and the ECO's equivalence (inside `make signoff`) |
-| `make reset-order` | every release order of the two resets from an unknown start, on the RTL and the netlists |
+| `make eco-trial`, `make eco-trial-bad` | the metal-only ECO stage on a copy of the routed top with the change list in `eco/`, and its proofs; the bad list must be refused (outside `make signoff`) |
+| `make reset-order`, `make reset-order-rtl` | every release order of the two resets from an unknown start, on the RTL and the final netlists, or on the RTL alone |
+| `make reset-order-bad`, `make reset-order-bad-rtl` | the top synthesized without the core-reset fix, and the RTL of the first fix, which the test must refuse |
+| `make equiv-final-top`, `make equiv-bad-top` | the routed top against the RTL, and a changed gate and the RTL without the core-reset fix, which it must refuse |
+| `make bumps-top` | the bumps' source points for sign-off, from the top's floorplan |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 its SIGNOFF PASS is signed off), the synthesis, layout, simulation and
