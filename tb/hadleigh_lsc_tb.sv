@@ -369,32 +369,74 @@ module hadleigh_lsc_tb;
     shadow[REG_DIAG_SEGMENT]    = 0;
   endfunction
 
+  // CSR ACCESSES
+  // csr_write and csr_read queue their access for one process and wait for
+  // it, so the simulator's compiler builds the access and the register
+  // shadow once and not at each of the bench's few hundred calls.
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+  } csr_access_t;
+
+  csr_access_t csr_queue[$];
+  logic [31:0] csr_answers[int];
+  int          csr_asked = 0;
+  int          csr_done = 0;
+
   task automatic csr_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                            input int order = 0);
-    logic [31:0] merged = shadow.exists(addr) ? shadow[addr] : 0;
-    for (int i = 0; i < 4; i++)
-      if (strobe[i])
-        merged[8*i +: 8] = data[8*i +: 8];
-    lite.write(addr, data, strobe, order);
-    if (shadow.exists(addr))
-      shadow[addr] = clamp(addr, merged);
-    if (addr == REG_FENCE_TIMEOUT)
-      fence_timeout = int'(shadow[addr]);
-    if (addr == REG_LIVE_THRESHOLD)
-      live_threshold = int'(shadow[addr]);
-    if (addr == REG_CLEAN_THRESHOLD) begin
-      clean_threshold      = int'(shadow[addr]);
-      clean_threshold_edge = edge_count;
-    end
-    if (addr == REG_ERR_INJECT && data[0] && strobe[0])
-      model.inject_index = 1'b1;
+    int ticket = csr_asked++;
+    csr_queue.push_back('{1'b1, addr, data, strobe, order});
+    while (csr_done <= ticket)
+      @(csr_done);
   endtask
 
   task automatic csr_read(input logic [15:0] addr, output logic [31:0] data);
-    if (model.verbose)
-      $display("%0d read %h", edge_count, addr);
-    lite.read(addr, data);
+    int ticket = csr_asked++;
+    csr_queue.push_back('{1'b0, addr, '0, '0, 0});
+    while (csr_done <= ticket)
+      @(csr_done);
+    data = csr_answers[ticket];
+    csr_answers.delete(ticket);
   endtask
+
+  initial forever begin
+    csr_access_t access;
+    logic [31:0] merged;
+    logic [31:0] data;
+    while (csr_done == csr_asked)
+      @(csr_asked);
+    access = csr_queue.pop_front();
+    if (access.write) begin
+      merged = shadow.exists(access.addr) ? shadow[access.addr] : 0;
+      for (int i = 0; i < 4; i++)
+        if (access.strobe[i])
+          merged[8*i +: 8] = access.data[8*i +: 8];
+      lite.write(access.addr, access.data, access.strobe, access.order);
+      if (shadow.exists(access.addr))
+        shadow[access.addr] = clamp(access.addr, merged);
+      if (access.addr == REG_FENCE_TIMEOUT)
+        fence_timeout = int'(shadow[access.addr]);
+      if (access.addr == REG_LIVE_THRESHOLD)
+        live_threshold = int'(shadow[access.addr]);
+      if (access.addr == REG_CLEAN_THRESHOLD) begin
+        clean_threshold      = int'(shadow[access.addr]);
+        clean_threshold_edge = edge_count;
+      end
+      if (access.addr == REG_ERR_INJECT && access.data[0] && access.strobe[0])
+        model.inject_index = 1'b1;
+    end
+    else begin
+      if (model.verbose)
+        $display("%0d read %h", edge_count, access.addr);
+      lite.read(access.addr, data);
+      csr_answers[csr_done] = data;
+    end
+    csr_done++;
+  end
 
   task automatic csr_expect(input logic [15:0] addr, input logic [31:0] want, input string what,
                             input logic [31:0] mask = 32'hFFFF_FFFF);
@@ -2404,27 +2446,153 @@ module hadleigh_lsc_tb;
 `include "tb/lsc_capacity.svh"
 `include "tb/lsc_rings.svh"
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own, which run_test starts and waits
+  // for. With every test called from one process, the simulator's compiler
+  // inlined all of them into a single block and took eight minutes to build
+  // the bench.
+  typedef enum {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_BIST,
+    TEST_BIST_FAULTS,
+    TEST_PROTOCOL,
+    TEST_BIST_MIDTRAFFIC,
+    TEST_RESETS,
+    TEST_CSR,
+    TEST_INDEX,
+    TEST_SPACE,
+    TEST_CLEANER,
+    TEST_FENCES,
+    TEST_CONTENTION,
+    TEST_CONTENTION_SLOW,
+    TEST_CAPACITY,
+    TEST_SUMMARY_ERRORS
+  } test_id_t;
+
+  test_id_t requested = TEST_NONE;           // the test whose process runs
+
   task automatic run_test();
+    test_id_t id;
     $display("run %s, clk period %0.3f ns", test, period_ns);
-    case (test)
-      "workload":        test_workload();
-      "bist":            test_bist();
-      "bist_faults":     test_bist_faults();
-      "protocol":        test_protocol();
-      "bist_midtraffic": test_bist_midtraffic();
-      "resets":          test_resets();
-      "csr":             test_csr();
-      "index":           test_index();
-      "space":           test_space();
-      "cleaner":         test_cleaner();
-      "fences":          test_fences();
-      "contention":      test_contention();
-      "contention_slow": test_contention_slow();
-      "capacity":        test_capacity();
-      "summary_errors":  test_summary_errors();
-      default:           fail($sformatf("unknown run %s", test));
-    endcase
+    id = id.first();
+    do begin
+      if (id.name() == {"TEST_", test.toupper()})
+        requested = id;
+      id = id.next();
+    end while (id != id.first());
+    if (requested == TEST_NONE) begin
+      fail($sformatf("unknown run %s", test));
+      return;
+    end
+    while (requested != TEST_NONE)
+      @(requested);
   endtask
+
+  initial forever begin
+    while (requested != TEST_WORKLOAD)
+      @(requested);
+    test_workload();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_BIST)
+      @(requested);
+    test_bist();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_BIST_FAULTS)
+      @(requested);
+    test_bist_faults();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_PROTOCOL)
+      @(requested);
+    test_protocol();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_BIST_MIDTRAFFIC)
+      @(requested);
+    test_bist_midtraffic();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_RESETS)
+      @(requested);
+    test_resets();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_CSR)
+      @(requested);
+    test_csr();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_INDEX)
+      @(requested);
+    test_index();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_SPACE)
+      @(requested);
+    test_space();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_CLEANER)
+      @(requested);
+    test_cleaner();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_FENCES)
+      @(requested);
+    test_fences();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_CONTENTION)
+      @(requested);
+    test_contention();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_CONTENTION_SLOW)
+      @(requested);
+    test_contention_slow();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_CAPACITY)
+      @(requested);
+    test_capacity();
+    requested = TEST_NONE;
+  end
+
+  initial forever begin
+    while (requested != TEST_SUMMARY_ERRORS)
+      @(requested);
+    test_summary_errors();
+    requested = TEST_NONE;
+  end
 
   // A second test may follow the first in the same simulation (+then=NAME).
   // It starts from its own power-up, and its watchdog counts from its start.
