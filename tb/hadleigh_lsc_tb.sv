@@ -369,74 +369,32 @@ module hadleigh_lsc_tb;
     shadow[REG_DIAG_SEGMENT]    = 0;
   endfunction
 
-  // CSR ACCESSES
-  // csr_write and csr_read queue their access for one process and wait for
-  // it, so the simulator's compiler builds the access and the register
-  // shadow once and not at each of the bench's few hundred calls.
-  typedef struct {
-    bit          write;
-    logic [15:0] addr;
-    logic [31:0] data;
-    logic [3:0]  strobe;
-    int          order;
-  } csr_access_t;
-
-  csr_access_t csr_queue[$];
-  logic [31:0] csr_answers[int];
-  int          csr_asked = 0;
-  int          csr_done = 0;
-
   task automatic csr_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                            input int order = 0);
-    int ticket = csr_asked++;
-    csr_queue.push_back('{1'b1, addr, data, strobe, order});
-    while (csr_done <= ticket)
-      @(csr_done);
+    logic [31:0] merged = shadow.exists(addr) ? shadow[addr] : 0;
+    for (int i = 0; i < 4; i++)
+      if (strobe[i])
+        merged[8*i +: 8] = data[8*i +: 8];
+    lite.write(addr, data, strobe, order);
+    if (shadow.exists(addr))
+      shadow[addr] = clamp(addr, merged);
+    if (addr == REG_FENCE_TIMEOUT)
+      fence_timeout = int'(shadow[addr]);
+    if (addr == REG_LIVE_THRESHOLD)
+      live_threshold = int'(shadow[addr]);
+    if (addr == REG_CLEAN_THRESHOLD) begin
+      clean_threshold      = int'(shadow[addr]);
+      clean_threshold_edge = edge_count;
+    end
+    if (addr == REG_ERR_INJECT && data[0] && strobe[0])
+      model.inject_index = 1'b1;
   endtask
 
   task automatic csr_read(input logic [15:0] addr, output logic [31:0] data);
-    int ticket = csr_asked++;
-    csr_queue.push_back('{1'b0, addr, '0, '0, 0});
-    while (csr_done <= ticket)
-      @(csr_done);
-    data = csr_answers[ticket];
-    csr_answers.delete(ticket);
+    if (model.verbose)
+      $display("%0d read %h", edge_count, addr);
+    lite.read(addr, data);
   endtask
-
-  initial forever begin
-    csr_access_t access;
-    logic [31:0] merged;
-    logic [31:0] data;
-    while (csr_done == csr_asked)
-      @(csr_asked);
-    access = csr_queue.pop_front();
-    if (access.write) begin
-      merged = shadow.exists(access.addr) ? shadow[access.addr] : 0;
-      for (int i = 0; i < 4; i++)
-        if (access.strobe[i])
-          merged[8*i +: 8] = access.data[8*i +: 8];
-      lite.write(access.addr, access.data, access.strobe, access.order);
-      if (shadow.exists(access.addr))
-        shadow[access.addr] = clamp(access.addr, merged);
-      if (access.addr == REG_FENCE_TIMEOUT)
-        fence_timeout = int'(shadow[access.addr]);
-      if (access.addr == REG_LIVE_THRESHOLD)
-        live_threshold = int'(shadow[access.addr]);
-      if (access.addr == REG_CLEAN_THRESHOLD) begin
-        clean_threshold      = int'(shadow[access.addr]);
-        clean_threshold_edge = edge_count;
-      end
-      if (access.addr == REG_ERR_INJECT && access.data[0] && access.strobe[0])
-        model.inject_index = 1'b1;
-    end
-    else begin
-      if (model.verbose)
-        $display("%0d read %h", edge_count, access.addr);
-      lite.read(access.addr, data);
-      csr_answers[csr_done] = data;
-    end
-    csr_done++;
-  end
 
   task automatic csr_expect(input logic [15:0] addr, input logic [31:0] want, input string what,
                             input logic [31:0] mask = 32'hFFFF_FFFF);

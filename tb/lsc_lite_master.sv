@@ -48,68 +48,25 @@ module lsc_lite_master
     while (lite_clk);
   endtask
 
-  // ACCESSES
-  // Each channel pair has one process that performs its accesses, and write
-  // and read hand theirs over and wait. The handshake loops, inlined by the
-  // simulator's compiler at each of the bench's few hundred calls, made the
-  // compiled bench several times larger. A write and a read can still be in
-  // flight together.
-  logic [15:0] write_addr;
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
-  int          write_order;
-  bit          write_aligned;
-  int          writes_asked = 0;
-  int          writes_done = 0;
-  logic [15:0] read_addr;
-  logic [31:0] read_data;
-  bit          read_aligned;
-  int          reads_asked = 0;
-  int          reads_done = 0;
-
   // Set aligned to drive in the current step, as at the release of a reset.
-  task automatic write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
-                       input int order = ORDER_TOGETHER, input bit aligned = 1'b0);
-    write_addr    = addr;
-    write_data    = data;
-    write_strobe  = strobe;
-    write_order   = order;
-    write_aligned = aligned;
-    writes_asked++;
-    while (writes_done != writes_asked)
-      @(writes_done);
-  endtask
-
-  task automatic read(input logic [15:0] addr, output logic [31:0] data, input bit aligned = 1'b0);
-    read_addr    = addr;
-    read_aligned = aligned;
-    reads_asked++;
-    while (reads_done != reads_asked)
-      @(reads_done);
-    data = read_data;
-  endtask
-
   // At a step, valid and ready show the handshake of the next lite edge, so
   // a request is withdrawn one step after it was seen taken.
-  initial forever begin
-    bit address_done;
-    bit data_done;
+  task automatic write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                       input int order = ORDER_TOGETHER, input bit aligned = 1'b0);
+    bit address_done = 1'b0;
+    bit data_done    = 1'b0;
     bit address_taken;
     bit data_taken;
-    while (writes_done == writes_asked)
-      @(writes_asked);
-    address_done = 1'b0;
-    data_done    = 1'b0;
-    if (!write_aligned)
+    if (!aligned)
       step();
-    if (write_order != ORDER_DATA) begin
+    if (order != ORDER_DATA) begin
       awvalid = 1'b1;
-      awaddr  = write_addr;
+      awaddr  = addr;
     end
-    if (write_order != ORDER_ADDRESS) begin
+    if (order != ORDER_ADDRESS) begin
       wvalid = 1'b1;
-      wdata  = write_data;
-      wstrb  = write_strobe;
+      wdata  = data;
+      wstrb  = strobe;
     end
     while (!(address_done && data_done)) begin
       address_taken = awvalid && awready;
@@ -118,47 +75,43 @@ module lsc_lite_master
       if (address_taken) begin
         address_done = 1'b1;
         awvalid = 1'b0;
-        if (write_order == ORDER_ADDRESS) begin
+        if (order == ORDER_ADDRESS) begin
           wvalid = 1'b1;
-          wdata  = write_data;
-          wstrb  = write_strobe;
+          wdata  = data;
+          wstrb  = strobe;
         end
       end
       if (data_taken) begin
         data_done = 1'b1;
         wvalid = 1'b0;
-        if (write_order == ORDER_DATA) begin
+        if (order == ORDER_DATA) begin
           awvalid = 1'b1;
-          awaddr  = write_addr;
+          awaddr  = addr;
         end
       end
     end
     while (!bvalid)
       step();
     if (bresp != 2'b00)
-      fail($sformatf("lite write %h answered %0d", write_addr, bresp));
+      fail($sformatf("lite write %h answered %0d", addr, bresp));
     step();
-    writes_done++;
-  end
+  endtask
 
-  initial forever begin
-    while (reads_done == reads_asked)
-      @(reads_asked);
-    if (!read_aligned)
+  task automatic read(input logic [15:0] addr, output logic [31:0] data, input bit aligned = 1'b0);
+    if (!aligned)
       step();
     arvalid = 1'b1;
-    araddr  = read_addr;
+    araddr  = addr;
     while (!arready)
       step();
     step();
     arvalid = 1'b0;
     while (!rvalid)
       step();
-    read_data = rdata;
+    data = rdata;
     if (rresp != 2'b00)
-      fail($sformatf("lite read %h answered %0d", read_addr, rresp));
+      fail($sformatf("lite read %h answered %0d", addr, rresp));
     step();
-    reads_done++;
-  end
+  endtask
 
 endmodule
