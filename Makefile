@@ -384,13 +384,25 @@ ci-flow: place-slice
 SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early-top
-ci: ci-function ci-flow
-	$(MAKE) --no-print-directory dplace-slice
-	$(MAKE) --no-print-directory ci-early-top
+# The function checks run beside the layout steps, on 7 cores against the
+# layout's 8, and their log follows the layout's at the end.
+CI_FUNCTION_JOBS ?= 7
+
+.PHONY: ci ci-function ci-layout ci-early-top
+ci:
+	@mkdir -p $(SIGNOFF_CI)
+	@$(MAKE) --no-print-directory ci-function > $(SIGNOFF_CI)/function.log 2>&1 & checks=$$!; \
+	  layout=0; $(MAKE) --no-print-directory ci-layout || layout=$$?; \
+	  function=0; wait $$checks || function=$$?; \
+	  cat $(SIGNOFF_CI)/function.log; \
+	  [ $$layout -eq 0 ] && [ $$function -eq 0 ]
 
 ci-function:
-	signoff run signoff/hadleigh_lsc.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc
+	signoff run signoff/hadleigh_lsc.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_CI)/hadleigh_lsc
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory dplace-slice
+	$(MAKE) --no-print-directory ci-early-top
 
 ci-early-top: $(hadleigh_lsc_DIR)/synth/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/hadleigh_lsc.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/hadleigh_lsc.early
