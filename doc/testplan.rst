@@ -9,7 +9,9 @@ the same way in Verilator and in the four-state simulator (``make bench``
 and ``make bench-verilator``, logs in ``build/bench``). Sign-off takes twelve
 runs at most, so its list runs bist_faults right after bist in one
 simulation: ``+then=NAME`` starts a second test from its own power-up once
-the first has ended.
+the first has ended. Each test is a process of its own, which ``run_test``
+starts and waits for, so that Verilator does not inline every test into one
+block (``runs/bench_time.rst``).
 
 Bench
 -----

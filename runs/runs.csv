@@ -58,3 +58,9 @@ top-13-grid,2026-12-22,hadleigh_lsc,final,0.063,0.000,0.013,0,0,,06f7212,"M7 pai
 metal-eco-trial-13,2026-12-22,hadleigh_lsc,metal eco,0.067,0.000,0.012,,0,114546,06f7212,"metal-only ECO trial on a copy of the 1.3 top (top-13-grid), change lists written again for its netlist: a fence timeout also sets the AXI error bit on spare_g26_oai0 (OAI22x1 at 115.074 181.170 um); 6 nets routed again with 0 router violations; COMPONENTS PASS on 183257 instances; XOR equal on every layer below V1; equiv_run PASS in 37 s; sign-off rtl (264 s) and equiv (293 s) PASS on the patched RTL; frozen 7 of 7 with 6 nets rerouted; timing all PASS; slack before and after +67.3 ps setup +11.6 ps hold; METAL ECO PASS in 3941 s; the bad change list refused by components and XOR (runs/metal_eco_trial.rst)"
 signoff-record-13,2026-12-22,hadleigh_lsc,signoff,0.067,0.000,0.012,0,0,114546,bcd9a08,"signoff run --record on the top of top-13-grid: SIGNOFF FAIL on levels alone (the slice run in build/signoff was 1.2's, whose inputs include the changed bench sources), 29 passed; record N/A with 31 figures written; since no slice run of its own was found, power (53.5 mW) and IR (0.71% VDD, 0.69% VSS) left the slices out and power_mw was not kept; top setup +67.3 ps (m_axi_awready to wj_count[2]) and hold +11.6 ps (74 min)"
 make-signoff-5,2026-12-23,both,signoff,0.067,0.000,0.012,0,0,114546,d952bbd,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2916 s); hadleigh_lsc SIGNOFF PASS (4739 s) with levels, faults and record 33 of 33; own checks all PASS (flat +64.7 and +10.3 ps, scan 80 chains longest 463, reset-order on rtl/ and the final netlists, equiv-final-top 27 s, equiv-bad-top 224 s); IR 1.15% VDD and 1.00% VSS; own skew 76.2 ps SS and 53.6 ps FF, insertion 378.9 ps; power 287.2 mW; top layout identical to top-13-grid; 130 min (runs/make_signoff_5.rst)"
+bench-13,2026-12-23,both,function,,,,,,,2e8a974,"signoff --only lock,design,bench -j 4 at each level on the 1.3 bench, both levels at once (runs/bench_time.rst): top bench group 593 s (verilation 502 s, of which Verilator's gate pass 427 s in a run with --stats; C++ compile 84 s; runs 13.8 s together), slice 602 s (verilation 512 s); function-13 style run with coverage and mutants: bench 522 s, coverage 396 s, mutants 987 s, 16 min 28 s in all"
+bench-14-access,2026-12-23,hadleigh_lsc,function,,,,,,,0322c35,"one process for each test and processes for CSR and AXI4-Lite accesses: verilation 7.5 s, C++ 12.5 MB, bench group 58 to 77 s alone; capacity figures moved (freed_net 1.65 to 1.64, overload_commit_rate 0.0466 to 0.0469); with coverage and mutants -j 4: mutants 26 of 30 and 20 of 20, mutant 8 (lsc_decrement_queue.sv:73, caught by contention at 1.3) survived; access processes taken out"
+bench-14-phases,2026-12-23,hadleigh_lsc,function,,,,,,,ed4fc93,"trial on top of ed4fc93, not kept: one wait for each AXI4-Lite access and one CSR write call in configure, order of events as before (figures equal to 1.3); suspension points 3,298 to 986 and C++ 19.0 to 14.9 MB, but compile 191 CPU s against 193 and bench group 76 s"
+bench-14,2026-12-23,both,function,,,,,,,ed4fc93,"one process for each test, kept: every run's cycles and every figure equal to 1.3; top bench group 67 s alone (verilation 14 s, C++ compile 46 s, runs 12.8 s together), slice 66 s (verilation 13 s, compile 48 s, runs 11.9 s); workload rates over seeds 1 to 5: lookup 0.9921 to 0.9962, commit 0.4996 to 0.5002"
+ci-14,2026-12-23,both,ci,,,,,,,71b8324,".ci/run with an empty HOME on a clean clone, function checks beside the layout steps: passed in 757 s (12 min 37 s); bench group 146 s, coverage 144 s (98.4% lines, 97.0% branches), mutants 755 s (27 of 30 and 20 of 20, survivors 11, 12 and 18 as at 1.3); layout part done in about 7 min"
+make-signoff-6,2026-12-23,both,signoff,0.067,0.000,0.012,0,0,114546,71b8324,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2250 s); hadleigh_lsc SIGNOFF PASS (3544 s) with levels, faults and record 33 of 33; own checks all PASS; both levels' final DEF and netlist with 1.3's SHA-256 sums, GDS equal but for record dates; every figure equal to make-signoff-5 but rtl_simulation_s; 99 min in all (1.3: 130 min) (runs/make_signoff_6.rst)"
