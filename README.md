@@ -13,15 +13,16 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **signed off** at release 1.3: one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit d952bbd with an
+The design is **signed off** at release 1.4: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 71b8324 with an
 empty `build/` rebuilt both levels from synthesis and gave SIGNOFF PASS with
 the release bars for `lsc_index_slice` and `hadleigh_lsc`, and every own
-check passed on the final netlists (`runs/make_signoff_5.rst`). Release 1.3
-is a new base: the core-reset fix that release 1.2 made by metal alone is
-in `rtl/` and `tb/`, and the top's power grid and clock tree were rebuilt
-at the causes of their thin margins (`runs/top_power_grid.rst`,
-`runs/top_clock_skew.rst`). `signoff/pending` is empty.
+check passed on the final netlists (`runs/make_signoff_6.rst`). Release 1.4
+changes the testbench's structure and CI alone: `rtl/`, the constraints and
+the layout scripts are those of 1.3, and both levels' final DEF and netlists
+have 1.3's SHA-256 sums. Each bench test now runs in a process of its own,
+which took sign-off's bench build from about 10 minutes to about one
+(`runs/bench_time.rst`). `signoff/pending` is empty.
 
 Releases
 --------
@@ -32,6 +33,7 @@ Releases
 | 1.1 | fd059a4 | spare-cell groups at both levels for fixes by metal alone; a metal-only ECO stage with its own proofs, tried on the top but not released; the top's GDS defines each cell once; timing models raised where the level's own timing reads an input's setup worse | `make-signoff-2` (`runs/make_signoff_2.rst`) |
 | 1.2 | a0a8503 | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-4` (`runs/make_signoff_4.rst`) |
 | 1.3 | d952bbd | new base with the core-reset fix in `rtl/`; top power grid with an M7 pair over each slice's middle, dense M8 and M9 and both rails' bumps in common rows; the top's register tree delayed to the slices' sinks; the ECO trial written again and passed on the new top | `make-signoff-5` (`runs/make_signoff_5.rst`) |
+| 1.4 | 71b8324 | one process for each bench test, so that the bench builds in about a minute instead of ten; CI's function checks beside its layout steps; layout and figures as at 1.3 | `make-signoff-6` (`runs/make_signoff_6.rst`) |
 
 Each release is rebuilt from its own commit with `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout; release 1.2's ECO
@@ -43,9 +45,10 @@ Targets and results
 -------------------
 
 Figures come from `make signoff SIGNOFF_FLAGS=--release` run from a clean
-checkout of commit d952bbd with an empty `build/` (run `make-signoff-5`,
-record in `runs/make_signoff_5.rst`, where each figure stands beside
-release 1.2's; table `runs/runs.csv`). SRAM timing rests on the kit's
+checkout of commit 71b8324 with an empty `build/` (run `make-signoff-6`,
+record in `runs/make_signoff_6.rst`; table `runs/runs.csv`). The layout is
+that of release 1.3, whose record (`runs/make_signoff_5.rst`) sets each
+figure beside release 1.2's. SRAM timing rests on the kit's
 typical-only SRAM views, so every path through an SRAM is an estimate.
 
 | target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
@@ -79,11 +82,11 @@ Status
 |---|---|
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
-| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e) and for the core reset that the reset-order test showed on 1.1 (commit 13cc698, release 1.3); every bench run, coverage and mutants were run again on the second change (`doc/testplan.rst`) |
+| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e) and for the core reset that the reset-order test showed on 1.1 (commit 13cc698, release 1.3); every bench run, coverage and mutants were run again on the second change (`doc/testplan.rst`); at 1.4 each test runs in a process of its own, with every run's cycles and figures as before (`runs/bench_time.rst`) |
 | partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` with `--release`; unchanged since release 1.0's layout scripts but for its views |
 | top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` with `--release`, with `levels`, the summary-beat distance fault (`faults`) and `record` passing |
 | spare cells | both levels, placed before global placement and kept through every later stage (`doc/plan.rst`, Spare cells; `runs/spare_cells.rst`) |
-| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). On the 1.3 top (`runs/metal_eco_trial.rst`, section "Release 1.3") a fence timeout also sets the AXI error bit, on the OAI22 spare `spare_g26_oai0`: six nets routed again with no router violation, every instance and every GDS layer below V1 unchanged, the project's equivalence with the patched RTL in 37 s, and sign-off's rtl, equiv, frozen and timing checks passing with slack unchanged (+67.3 ps setup, +11.6 ps hold); `make eco-trial-bad` refused a change list that moves a spare and adds a cell. The trial is not released |
+| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). On the 1.3 top (`runs/metal_eco_trial.rst`, section "Release 1.3") a fence timeout also sets the AXI error bit, on the OAI22 spare `spare_g26_oai0`: six nets routed again with no router violation, every instance and every GDS layer below V1 unchanged, the project's equivalence with the patched RTL in 37 s, and sign-off's rtl, equiv, frozen and timing checks passing with slack unchanged (+67.3 ps setup, +11.6 ps hold); `make eco-trial-bad` refused a change list that moves a spare and adds a cell. The 1.4 top's DEF and netlist are the same files as 1.3's. The trial is not released |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
 | own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, every release order of the two resets on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach, the routed top's equivalence with the RTL: all pass; each refuses its bad input (`reset-order-bad` synthesizes the top without the core-reset fix, `equiv-bad-top` proves a changed gate and the RTL without the fix against the routed top) |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
@@ -98,7 +101,7 @@ analysis). Sign-off draws each slice's current at the middle of its supply
 straps, and the top's grid is designed to that model; the power figures of
 the SRAMs are the configuration's estimates.
 
-What stays open at release 1.3: the fence wish's three-bit distance only
+What stays open at release 1.4: the fence wish's three-bit distance only
 delays a fence by an amount that the interface specification does not
 bound, so no test shows it (`doc/testplan.rst`, Not covered). The top's
 equivalence recipe matches the RTL's unknown values as don't-care
@@ -106,9 +109,15 @@ equivalence recipe matches the RTL's unknown values as don't-care
 netlists without delays. The ECO trial's patched RTL has no bench run.
 The top's registers still start about 7 ps before the slices' earliest
 sink, since one delay buffer is the finest step of the register-tree delay.
-Sign-off's bench group takes about 500 s on this machine against the 40 s
-that its guidance asks for all bench runs together, and no run was
-shortened for it.
+Sign-off's bench group takes about 67 s alone on this machine (593 s at
+1.3): the runs take 10 to 14 s together, and the rest is the simulator's
+build, mostly the C++ compile of the test processes and of the design's own
+model, so the group stays over the 40 s that sign-off's guidance gives for
+the runs; no run was shortened for it (`runs/bench_time.rst`). The top's
+mutant 8 (the decrement queue's merge during a pop) is caught by a single
+trial of the contention run, at one alignment of the cleaner's decrements
+with the queue's pops, so a later change of the bench's event order can
+lose it.
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
 the merged GDS, in which each cell is defined once, the LEF abstract with its
@@ -127,13 +136,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks on the RTL and the testbench
-(lock, design, bench, coverage, mutants), the partition's flow through global
-placement with equivalence against the RTL, the early sign-off and the
-floorplan check (which must also refuse a bad floorplan), then the early
-sign-off of the top on its synthesized netlist. Through `.ci/run` with an
-empty HOME it passed in 1,215 s on a clean checkout of commit bfd8b0f on
-this machine, beside the slice's sign-off run of `make-signoff-5`;
-mutants (744 s) and the bench (510 s) take most of it.
+(lock, design, bench, coverage, mutants) on 7 cores, and beside them on 8
+cores the partition's flow through global placement with equivalence
+against the RTL, the early sign-off and the floorplan check (which must
+also refuse a bad floorplan), then the early sign-off of the top on its
+synthesized netlist. Through `.ci/run` with an empty HOME it passed in
+757 s on a clean checkout of commit 71b8324 on this machine (run
+`ci-14`); the mutants (755 s) set it, and the layout part took about
+7 minutes beside them.
 
 Other targets (`make help` lists them all):
 
