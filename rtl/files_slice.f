@@ -1,4 +1,5 @@
 rtl/lsc_pkg.sv
+rtl/lsc_clock_gate.sv
 rtl/lsc_sram_256x64.sv
 rtl/lsc_bist_march.sv
 rtl/lsc_slice_queue.sv

@@ -1,5 +1,6 @@
 rtl/lsc_pkg.sv
 rtl/lsc_segment_pkg.sv
+rtl/lsc_clock_gate.sv
 rtl/lsc_sram_256x64.sv
 rtl/lsc_sram_2048x39.sv
 rtl/lsc_bist_march.sv

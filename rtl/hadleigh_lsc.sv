@@ -156,6 +156,7 @@ module hadleigh_lsc
   lsc_lookup_port u_lookup (
     .clk              (clk),
     .rst              (lookup_rst),
+    .scan_enable      (scan_enable),
     .block            (port_block),
     .enable           (core_enable),
     .lookup_req_valid (lookup_req_valid),
@@ -217,6 +218,7 @@ module hadleigh_lsc
   lsc_commit_port u_commit (
     .clk                 (clk),
     .rst                 (commit_rst),
+    .scan_enable         (scan_enable),
     .block               (port_block),
     .enable              (core_enable),
     .commit_req_valid    (commit_req_valid),
@@ -279,6 +281,7 @@ module hadleigh_lsc
   ) u_crossbar (
     .clk             (clk),
     .rst             (crossbar_rst),
+    .scan_enable     (scan_enable),
     .lookup_valid    (lookup_valid),
     .lookup_addr     (lookup_addr),
     .lookup_tag      (lookup_tag),
@@ -315,6 +318,7 @@ module hadleigh_lsc
   ) u_merge (
     .clk                 (clk),
     .rst                 (merge_rst),
+    .scan_enable         (scan_enable),
     .rsp_valid           (slice_rsp_valid),
     .rsp_data            (slice_rsp_data),
     .rsp_credit          (slice_rsp_credit),
@@ -446,6 +450,7 @@ module hadleigh_lsc
     .clk                 (clk),
     .core_rst            (segment_rst),
     .test_mode           (test_mode),
+    .scan_enable         (scan_enable),
     .core_enable         (core_enable),
     .cfg_data_base       (cfg_data_base),
     .cfg_summary_base    (cfg_summary_base),

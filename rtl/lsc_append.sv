@@ -5,6 +5,7 @@ module lsc_append
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
   input  logic               enable,          // initialised and enabled
   input  logic [12:0]        free_count,
   input  logic [12:0]        cfg_reserve,
@@ -141,6 +142,7 @@ module lsc_append
   ) u_host (
     .clk           (clk),
     .rst           (rst),
+    .scan_enable   (scan_enable),
     .free_count    (free_count),
     .reserve       (reserve),
     .req_valid     (alloc_req_valid && enable),
@@ -187,6 +189,7 @@ module lsc_append
   ) u_cleaner (
     .clk           (clk),
     .rst           (rst),
+    .scan_enable   (scan_enable),
     .free_count    (free_count),
     .reserve       (reserve),
     .req_valid     (clean_alloc_valid),
@@ -287,9 +290,18 @@ module lsc_append
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dec_valid && dec_ready) begin
-      d_loc[d_tail] <= dec_loc;
+  for (genvar i = 0; i < 2; i++) begin : g_decrement
+    logic decrement_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dec_valid && dec_ready && (d_tail == 1'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (decrement_clk)
+    );
+
+    always_ff @(posedge decrement_clk) begin
+      d_loc[i] <= dec_loc;
     end
   end
 
@@ -344,10 +356,20 @@ module lsc_append
     end
   end
 
+  logic seal_clk;
+
+  lsc_clock_gate u_seal_gate (
+    .clk         (clk),
+    .enable      (seal_req_valid && seal_req_ready),
+    .test_enable (scan_enable),
+    .gated_clk   (seal_clk)
+  );
+
+  always_ff @(posedge seal_clk) begin
+    seal_seg <= seal_req_seg;
+  end
+
   always_ff @(posedge clk) begin
-    if (seal_req_valid && seal_req_ready) begin
-      seal_seg <= seal_req_seg;
-    end
     if (seal_state == SEAL_LOCAL) begin
       seal_rsp_ok <= seal_hit;
     end
@@ -405,9 +427,18 @@ module lsc_append
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (q_push) begin
-      q_op[q_tail] <= push_op;
+  for (genvar i = 0; i < OPQ; i++) begin : g_op
+    logic op_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (q_push && (q_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+      q_op[i] <= push_op;
     end
   end
 

@@ -7,6 +7,7 @@ module lsc_append_stream
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
   input  logic [12:0]        free_count,
   input  logic [12:0]        reserve,
 
@@ -98,10 +99,19 @@ module lsc_append_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid && req_ready) begin
-      q_len[q_tail] <= req_len;
-      q_addr[q_tail] <= req_addr;
+  for (genvar i = 0; i < 2; i++) begin : g_request
+    logic request_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (req_valid && req_ready && (q_tail == 1'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      q_len[i] <= req_len;
+      q_addr[i] <= req_addr;
     end
   end
 
@@ -336,8 +346,6 @@ module lsc_append_stream
 
       if (move) begin
         c_valid <= 1'b1;
-        c_seg <= o_seg;
-        c_ent <= o_ent;
         c_count <= o_count_d;
         c_succ <= o_succ_d;
         c_out <= o_out_d;
@@ -348,7 +356,6 @@ module lsc_append_stream
 
       if (open_new) begin
         o_valid <= 1'b1;
-        o_seg <= free_seg;
         o_off <= '0;
         o_ent <= '0;
         o_count <= '0;
@@ -373,7 +380,6 @@ module lsc_append_stream
       end
 
       if (pend_push) begin
-        p_seg[p_tail] <= c_seg;
         p_sealed[p_tail] <= c_sealed_now;
         p_succ[p_tail] <= c_succ_d;
         p_tail <= p_tail + 2'd1;
@@ -387,13 +393,63 @@ module lsc_append_stream
     end
   end
 
-  // RESPONSE
-  always_ff @(posedge clk) begin
-    if (q_pop) begin
-      rsp_ok <= grant;
-      rsp_seg <= o_seg;
-      rsp_off <= o_off[9:0];
+  // SEGMENT NUMBERS AND THE CLOSING ENTRY COUNT
+  // These load only outside reset, as the registers above do.
+  logic open_clk;
+  logic closing_clk;
+
+  lsc_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (!rst && open_new),
+    .test_enable (scan_enable),
+    .gated_clk   (open_clk)
+  );
+
+  lsc_clock_gate u_closing_gate (
+    .clk         (clk),
+    .enable      (!rst && move),
+    .test_enable (scan_enable),
+    .gated_clk   (closing_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    o_seg <= free_seg;
+  end
+
+  always_ff @(posedge closing_clk) begin
+    c_seg <= o_seg;
+    c_ent <= o_ent;
+  end
+
+  for (genvar i = 0; i < PEND; i++) begin : g_pending
+    logic pending_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst && pend_push && (p_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      p_seg[i] <= c_seg;
     end
+  end
+
+  // RESPONSE
+  logic response_clk;
+
+  lsc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (q_pop),
+    .test_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_ok <= grant;
+    rsp_seg <= o_seg;
+    rsp_off <= o_off[9:0];
   end
 
   // FENCE WANTED

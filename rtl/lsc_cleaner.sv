@@ -5,6 +5,7 @@ module lsc_cleaner
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_enable,
   input  logic                          run,              // initialised and enabled
 
   input  logic [12:0]                   free_count,
@@ -337,13 +338,27 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic op_clk;
+
+  lsc_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (take_now || return_now),
+    .test_enable (scan_enable),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
     if (take_now) begin
       op <= table_op(OP_TAKE, cand_seg);
-      take_slot <= free_slot;
     end
-    else if (return_now) begin
+    else begin
       op <= table_op(OP_RETURN, s_seg[return_slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_now) begin
+      take_slot <= free_slot;
     end
   end
 
@@ -424,7 +439,16 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  lsc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (send_reloc || send_setv || send_check),
+    .test_enable (scan_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (send_reloc) begin
       clean_req_slice <= b_slice[b_sent[3:0]];
       clean_req_data <= {SOP_RELOCATE, b_slot[b_sent[3:0]], 2'b00, b_sel[b_sent[3:0]],
@@ -435,7 +459,7 @@ module lsc_cleaner
       clean_req_slice <= s_setv_sent[setv_slot][1:0];
       clean_req_data <= {SOP_SET_VICTIM, setv_slot, 3'b000, s_seg[setv_slot], 20'd0, 40'd0};
     end
-    else if (send_check) begin
+    else begin
       clean_req_slice <= entry_index[10:9];
       clean_req_data <= {SOP_CHECK, head_slot, free_tag, 22'd0, entry[51:42],
                          entry_addr[41:11], entry_index[8:0]};
@@ -546,10 +570,26 @@ module lsc_cleaner
     end
     else if (summary_now) begin
       read_kind <= READ_SUMMARY;
+      read_beats <= burst_q;
+    end
+  end
+
+  logic summary_clk;
+
+  // The gate opens on registers alone, since summary_now follows the AXI4
+  // read channel's ready.
+  lsc_clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (read_want_q && !read_gap),
+    .test_enable (scan_enable),
+    .gated_clk   (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    if (summary_now) begin
       read_slot <= read_pick_q;
       read_seg <= s_seg[read_pick_q];
       read_row <= s_rows_req[read_pick_q][6:0];
-      read_beats <= burst_q;
     end
   end
 
@@ -611,10 +651,23 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sb_push) begin
-      sb_data[sb_tail] <= r_data;
-      sb_slot[sb_tail] <= r_slot;
+  // A beat buffer's clock runs while it is the tail, and the read channel's
+  // valid, a port, stays in front of its flops.
+  for (genvar i = 0; i < SBD; i++) begin : g_beat
+    logic beat_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sb_tail == 2'(i)),
+      .test_enable (scan_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      if (sb_push) begin
+        sb_data[i] <= r_data;
+        sb_slot[i] <= r_slot;
+      end
     end
   end
 
@@ -703,12 +756,24 @@ module lsc_cleaner
     if (copy_start) begin
       copy_tag <= live_tag;
     end
+  end
+
+  logic desc_clk;
+
+  lsc_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (((copy_state == COPY_WAIT) && alloc_rsp_valid && alloc_rsp_ok) || fence_push),
+    .test_enable (scan_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
     if ((copy_state == COPY_WAIT) && alloc_rsp_valid && alloc_rsp_ok) begin
       desc <= {DESC_COPY, 6'd0, t_len[copy_tag],
                cfg_data_base + 40'({alloc_rsp_seg, alloc_rsp_off, 6'd0}),
                cfg_data_base + 40'({s_seg[t_slot[copy_tag]], t_off[copy_tag], 6'd0})};
     end
-    else if (fence_push) begin
+    else begin
       desc <= {DESC_FENCE, next_seq, 8'd0, cfg_completion_addr, 40'd0};
     end
   end
@@ -867,17 +932,39 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (batch_add) begin
-      b_slice[b_count[3:0]] <= slice_index(t_addr[copy_tag])[10:9];
-      b_saddr[b_count[3:0]] <= {t_addr[copy_tag][41:11], slice_index(t_addr[copy_tag])[8:0]};
-      b_sel[b_count[3:0]] <= new_sel;
-      b_new_off[b_count[3:0]] <= alloc_rsp_off;
-      b_old_off[b_count[3:0]] <= t_off[copy_tag];
-      b_slot[b_count[3:0]] <= t_slot[copy_tag];
-      if (b_segs == 2'd0 || new_sel) begin
-        b_seg[new_sel] <= alloc_rsp_seg;
-      end
+  for (genvar i = 0; i < BATCH; i++) begin : g_batch
+    logic batch_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (batch_add && (b_count[3:0] == 4'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (batch_clk)
+    );
+
+    always_ff @(posedge batch_clk) begin
+      b_slice[i] <= slice_index(t_addr[copy_tag])[10:9];
+      b_saddr[i] <= {t_addr[copy_tag][41:11], slice_index(t_addr[copy_tag])[8:0]};
+      b_sel[i] <= new_sel;
+      b_new_off[i] <= alloc_rsp_off;
+      b_old_off[i] <= t_off[copy_tag];
+      b_slot[i] <= t_slot[copy_tag];
+    end
+  end
+
+  // The first segment of a batch goes to entry 0, a second one to entry 1.
+  for (genvar j = 0; j < 2; j++) begin : g_batch_seg
+    logic seg_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (batch_add && ((j == 0) ? (b_segs == 2'd0) : new_sel)),
+      .test_enable (scan_enable),
+      .gated_clk   (seg_clk)
+    );
+
+    always_ff @(posedge seg_clk) begin
+      b_seg[j] <= alloc_rsp_seg;
     end
   end
 
@@ -955,11 +1042,20 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dq_push) begin
-      dq_seg[dq_tail] <= dq_push_seg;
-      dq_amount[dq_tail] <= dq_push_amount;
-      dq_finish[dq_tail] <= finish_now;
+  for (genvar i = 0; i < DECQ; i++) begin : g_decrement
+    logic decrement_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dq_push && (dq_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (decrement_clk)
+    );
+
+    always_ff @(posedge decrement_clk) begin
+      dq_seg[i] <= dq_push_seg;
+      dq_amount[i] <= dq_push_amount;
+      dq_finish[i] <= finish_now;
     end
   end
 
@@ -1005,7 +1101,6 @@ module lsc_cleaner
         end
         else if (take_now && (free_slot == 2'(k))) begin
           s_state[k] <= SLOT_TAKE;
-          s_seg[k] <= cand_seg;
         end
         if (take_back && (take_slot == 2'(k))) begin
           s_total[k] <= 9'(result.entry[LT_ENTRIES_LSB +: 10]);
@@ -1034,6 +1129,22 @@ module lsc_cleaner
           s_failed[k] <= 1'b1;
         end
       end
+    end
+  end
+
+  // A victim's segment is loaded with its TAKE, outside reset.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic seg_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst && take_now && (free_slot == 2'(k)) && !(take_back && (take_slot == 2'(k)))),
+      .test_enable (scan_enable),
+      .gated_clk   (seg_clk)
+    );
+
+    always_ff @(posedge seg_clk) begin
+      s_seg[k] <= cand_seg;
     end
   end
 
@@ -1078,12 +1189,21 @@ module lsc_cleaner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_check) begin
-      t_slot[free_tag] <= head_slot;
-      t_addr[free_tag] <= entry_addr;
-      t_off[free_tag] <= entry[51:42];
-      t_len[free_tag] <= entry[59:52];
+  for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    logic tag_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (send_check && (free_tag == 3'(t))),
+      .test_enable (scan_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      t_slot[t] <= head_slot;
+      t_addr[t] <= entry_addr;
+      t_off[t] <= entry[51:42];
+      t_len[t] <= entry[59:52];
     end
   end
 

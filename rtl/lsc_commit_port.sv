@@ -4,6 +4,7 @@ module lsc_commit_port
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_enable,
   input  logic                   block,
   input  logic                   enable,
 
@@ -128,19 +129,20 @@ module lsc_commit_port
   lsc_input_skid #(
     .WIDTH (80)
   ) u_input (
-    .clk        (clk),
-    .rst        (rst),
-    .block      (block),
-    .enable     (enable),
-    .in_valid   (commit_req_valid),
-    .in_ready   (commit_req_ready),
-    .in_data    ({commit_req_tag, commit_req_data}),
-    .accepted   (accept),
-    .out_valid  (beat_valid),
-    .out_data   (beat),
-    .out_take   (beat_take),
-    .skid_valid (skid_valid),
-    .skid_data  ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .block       (block),
+    .enable      (enable),
+    .in_valid    (commit_req_valid),
+    .in_ready    (commit_req_ready),
+    .in_data     ({commit_req_tag, commit_req_data}),
+    .accepted    (accept),
+    .out_valid   (beat_valid),
+    .out_data    (beat),
+    .out_take    (beat_take),
+    .skid_valid  (skid_valid),
+    .skid_data   ()
   );
 
   assign beat_data = beat[63:0];
@@ -237,11 +239,18 @@ module lsc_commit_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held_load) begin
-      held_addr <= beat_data[ADDR_W-1:0];
-      held_tag <= beat_tag;
-    end
+  logic held_clk;
+
+  lsc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr <= beat_data[ADDR_W-1:0];
+    held_tag <= beat_tag;
   end
 
   // PENDING COMMITS, ALLOCATIONS AND SEALS
@@ -256,45 +265,48 @@ module lsc_commit_port
     .WIDTH ($bits(pending_t)),
     .DEPTH (PENDING_DEPTH)
   ) u_pending (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (pending_push),
-    .push_data (pending_new),
-    .pop       (pending_pop),
-    .head      (pending_head),
-    .empty     (pending_empty),
-    .full      (pending_full),
-    .count     ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (pending_push),
+    .push_data   (pending_new),
+    .pop         (pending_pop),
+    .head        (pending_head),
+    .empty       (pending_empty),
+    .full        (pending_full),
+    .count       ()
   );
 
   lsc_fifo #(
     .WIDTH ($bits(allocation_t)),
     .DEPTH (PENDING_DEPTH)
   ) u_allocations (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (alloc_rsp_valid),
-    .push_data ({alloc_rsp_ok, alloc_rsp_seg, alloc_rsp_off}),
-    .pop       (allocation_pop),
-    .head      (allocation),
-    .empty     (allocation_empty),
-    .full      (),
-    .count     ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (alloc_rsp_valid),
+    .push_data   ({alloc_rsp_ok, alloc_rsp_seg, alloc_rsp_off}),
+    .pop         (allocation_pop),
+    .head        (allocation),
+    .empty       (allocation_empty),
+    .full        (),
+    .count       ()
   );
 
   lsc_fifo #(
     .WIDTH (1),
     .DEPTH (PENDING_DEPTH)
   ) u_seals (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (seal_rsp_valid),
-    .push_data (seal_rsp_ok),
-    .pop       (seal_pop),
-    .head      (seal_ok),
-    .empty     (seal_empty),
-    .full      (),
-    .count     ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (seal_rsp_valid),
+    .push_data   (seal_rsp_ok),
+    .pop         (seal_pop),
+    .head        (seal_ok),
+    .empty       (seal_empty),
+    .full        (),
+    .count       ()
   );
 
   // DISPATCH FROM THE HEAD
@@ -463,15 +475,16 @@ module lsc_commit_port
     .WIDTH (LOC_W),
     .DEPTH (2)
   ) u_decrements (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (dec_push),
-    .push_data (dec_new),
-    .pop       (dec_valid && dec_ready),
-    .head      (dec_loc),
-    .empty     (dec_empty),
-    .full      (dec_full),
-    .count     ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (dec_push),
+    .push_data   (dec_new),
+    .pop         (dec_valid && dec_ready),
+    .head        (dec_loc),
+    .empty       (dec_empty),
+    .full        (dec_full),
+    .count       ()
   );
 
   assign dec_valid = !dec_empty;
@@ -485,12 +498,19 @@ module lsc_commit_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_load) begin
-      local_answer <= local_status;
-      local_segment <= (pending_head.kind == KIND_SEAL && seal_ok) ? pending_head.segment : SEG_W'(0);
-      local_tag <= pending_head.tag;
-    end
+  logic local_clk;
+
+  lsc_clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_load),
+    .test_enable (scan_enable),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_answer <= local_status;
+    local_segment <= (pending_head.kind == KIND_SEAL && seal_ok) ? pending_head.segment : SEG_W'(0);
+    local_tag <= pending_head.tag;
   end
 
   assign local_data = {local_answer, 48'd0, local_segment};
@@ -498,20 +518,33 @@ module lsc_commit_port
   // ANSWER REGISTER
   logic answer_out_valid;
 
+  logic answer_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_out_valid <= 1'b0;
-      commit_rsp_data <= '0;
-      commit_rsp_tag <= '0;
     end else begin
       answer_out_valid <= reply_valid || local_valid;
-      if (reply_valid) begin
-        commit_rsp_data <= reply_data;
-        commit_rsp_tag <= reply_tag;
-      end else if (local_valid) begin
-        commit_rsp_data <= local_data;
-        commit_rsp_tag <= local_tag;
-      end
+    end
+  end
+
+  lsc_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (rst || reply_valid || local_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (rst) begin
+      commit_rsp_data <= '0;
+      commit_rsp_tag <= '0;
+    end else if (reply_valid) begin
+      commit_rsp_data <= reply_data;
+      commit_rsp_tag <= reply_tag;
+    end else begin
+      commit_rsp_data <= local_data;
+      commit_rsp_tag <= local_tag;
     end
   end
 

@@ -44,6 +44,8 @@ module lsc_copy_port (
     end
   end
 
+  // The descriptor registers load on copy_ready, a port, and keep the free
+  // clock.
   always_ff @(posedge clk) begin
     if (!copy_valid || take) begin
       copy_desc <= spare_valid ? spare_desc : push_desc;

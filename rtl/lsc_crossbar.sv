@@ -6,6 +6,7 @@ module lsc_crossbar
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_enable,
 
   // LOOKUPS FROM THE WEST INPUT REGISTER
   input  logic                  lookup_valid,
@@ -69,6 +70,7 @@ module lsc_crossbar
     ) u_lane (
       .clk            (clk),
       .rst            (rst),
+      .scan_enable    (scan_enable),
       .lookup_valid   (lookup_valid && (lookup_slice == 2'(k))),
       .lookup_request (lookup_request),
       .lookup_room    (lookup_room[k]),

@@ -6,6 +6,7 @@ module lsc_crossbar_lane
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_enable,
 
   // LOOKUP FROM THE WEST INPUT REGISTER
   input  logic                           lookup_valid,    // input register holds a lookup for this slice
@@ -66,15 +67,16 @@ module lsc_crossbar_lane
     .WIDTH (LOOKUP_W),
     .DEPTH (2)
   ) u_lookup_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (lookup_push),
-    .push_data (lookup_request),
-    .pop       (lookup_pop),
-    .head      (lookup_head),
-    .empty     (),
-    .full      (lookup_full),
-    .count     (lookup_count)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (lookup_push),
+    .push_data   (lookup_request),
+    .pop         (lookup_pop),
+    .head        (lookup_head),
+    .empty       (),
+    .full        (lookup_full),
+    .count       (lookup_count)
   );
 
   // An empty queue is bypassed, so a lookup reaches the spine register one

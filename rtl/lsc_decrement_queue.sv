@@ -5,6 +5,7 @@ module lsc_decrement_queue
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_enable,
 
   // CLEANER DECREMENTS, served first
   input  logic              cleaner_valid,
@@ -32,7 +33,7 @@ module lsc_decrement_queue
   logic [DEPTH-1:0]  used;
   logic [SEG_W-1:0]  seg [DEPTH];
   logic [10:0]       amount [DEPTH];
-  logic [DEPTH-1:0]  finish;
+  logic              finish [DEPTH];
   logic [2:0]        head;
   logic [2:0]        tail;
   logic [3:0]        count;
@@ -98,15 +99,41 @@ module lsc_decrement_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && merge) begin
-      amount[merge_slot] <= amount[merge_slot] + push_amount;
-      finish[merge_slot] <= finish[merge_slot] || push_finish;
+  // The gates open on registers alone, a superset of the loads, because the
+  // merge search is the slow path into this queue. The loads keep their muxes.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic segment_clk;
+    logic amount_clk;
+
+    lsc_clock_gate u_segment_gate (
+      .clk         (clk),
+      .enable      (!full && (tail == 3'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (segment_clk)
+    );
+
+    lsc_clock_gate u_amount_gate (
+      .clk         (clk),
+      .enable      (!full && (used[i] || (tail == 3'(i)))),
+      .test_enable (scan_enable),
+      .gated_clk   (amount_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      if (push && !merge && (tail == 3'(i))) begin
+        seg[i] <= push_seg;
+      end
     end
-    else if (push) begin
-      seg[tail] <= push_seg;
-      amount[tail] <= push_amount;
-      finish[tail] <= push_finish;
+
+    always_ff @(posedge amount_clk) begin
+      if (push && merge && (merge_slot == 3'(i))) begin
+        amount[i] <= amount[i] + push_amount;
+        finish[i] <= finish[i] || push_finish;
+      end
+      else if (push && !merge && (tail == 3'(i))) begin
+        amount[i] <= push_amount;
+        finish[i] <= push_finish;
+      end
     end
   end
 

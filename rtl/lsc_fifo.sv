@@ -7,6 +7,7 @@ module lsc_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -54,9 +55,27 @@ module lsc_fifo #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // An entry narrower than a byte keeps its hold mux, which costs less than a gate.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    if (WIDTH >= 8) begin : g_gated
+      logic entry_clk;
+
+      lsc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && (write_pointer == POINTER_W'(i))),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= push_data;
+      end
+    end else begin : g_held
+      always_ff @(posedge clk) begin
+        if (push && (write_pointer == POINTER_W'(i))) begin
+          entry[i] <= push_data;
+        end
+      end
     end
   end
 

@@ -109,6 +109,7 @@ module lsc_index_slice
   ) u_issue (
     .clk           (clk),
     .rst           (core_rst),
+    .test_enable   (scan_enable),
     .running       (running),
     .req_valid     (req_valid),
     .req_data      (req_data),
@@ -196,6 +197,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b0_w0 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[0]),
     .we          (sram_we[0]),
     .addr        (sram_addr[0]),
@@ -211,6 +213,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b0_w1 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[1]),
     .we          (sram_we[1]),
     .addr        (sram_addr[0]),
@@ -226,6 +229,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b0_w2 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[2]),
     .we          (sram_we[2]),
     .addr        (sram_addr[0]),
@@ -241,6 +245,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b0_w3 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[3]),
     .we          (sram_we[3]),
     .addr        (sram_addr[0]),
@@ -256,6 +261,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b1_w0 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[4]),
     .we          (sram_we[4]),
     .addr        (sram_addr[1]),
@@ -271,6 +277,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b1_w1 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[5]),
     .we          (sram_we[5]),
     .addr        (sram_addr[1]),
@@ -286,6 +293,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b1_w2 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[6]),
     .we          (sram_we[6]),
     .addr        (sram_addr[1]),
@@ -301,6 +309,7 @@ module lsc_index_slice
   lsc_sram_256x64 u_sram_b1_w3 (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .ce          (sram_ce[7]),
     .we          (sram_we[7]),
     .addr        (sram_addr[1]),
@@ -327,6 +336,7 @@ module lsc_index_slice
   lsc_slice_plru u_plru (
     .clk          (clk),
     .rst          (core_rst),
+    .test_enable  (scan_enable),
     .read_bucket  (s1_bucket),
     .read_bits    (plru_read),
     .write        (plru_forward_valid),
@@ -338,7 +348,31 @@ module lsc_index_slice
     for (int m = 0; m < 8; m++) begin
       s2_hit[m] <= sram_rdata[m][ENT_VALID] && (sram_rdata[m][ENT_TAG_LSB +: TAG_W] == s1_tag);
     end
-    s2_words <= sram_rdata;
+  end
+
+  // The macros hold their output between accesses, so a word register loads
+  // only in the cycle after its macro was clocked.
+  logic [7:0] word_load;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      word_load[m] <= !test_mode && (bist_select ? bist_ce : sram_ce[m]);
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_word
+    logic word_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load[m]),
+      .test_enable (scan_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      s2_words[m] <= sram_rdata[m];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -369,7 +403,7 @@ module lsc_index_slice
   end
 
   // S3: DECISION
-  logic [SEG_W-1:0] victims [NUM_VICTIMS];
+  logic [NUM_VICTIMS-1:0][SEG_W-1:0] victims;
   logic [SEG_W-1:0] expected_segment;
   logic [2:0]       plru_current;
 
@@ -416,14 +450,23 @@ module lsc_index_slice
   assign result_data = {s2_stream, s2_id, result_status, result_destaged, 13'd0, result_location, result_old};
 
   // VICTIM TABLE
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      for (int v = 0; v < NUM_VICTIMS; v++) begin
+  for (genvar v = 0; v < NUM_VICTIMS; v++) begin : g_victim
+    logic victim_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (core_rst || (s2_valid && (s2_opcode == SOP_SET_VICTIM) && (s2_id[4:3] == 2'(v)))),
+      .test_enable (scan_enable),
+      .gated_clk   (victim_clk)
+    );
+
+    always_ff @(posedge victim_clk) begin
+      if (core_rst) begin
         victims[v] <= '0;
       end
-    end
-    else if (s2_valid && (s2_opcode == SOP_SET_VICTIM)) begin
-      victims[s2_id[4:3]] <= s2_location[21:10];
+      else begin
+        victims[v] <= s2_location[21:10];
+      end
     end
   end
 
@@ -502,6 +545,7 @@ module lsc_index_slice
     .clk          (clk),
     .rst          (core_rst),
     .credit_rst   (credit_rst),
+    .test_enable  (scan_enable),
     .issue        (issue),
     .result_valid (s2_valid),
     .result_data  (result_data),

@@ -4,6 +4,7 @@ module lsc_input_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_enable,
   input  logic             block,        // reset entry, holds ready low at once
   input  logic             enable,
 
@@ -50,11 +51,31 @@ module lsc_input_skid #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (register_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (accepted && !register_free) begin
+  logic register_clk;
+  logic skid_clk;
+
+  lsc_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_free),
+    .test_enable (scan_enable),
+    .gated_clk   (register_clk)
+  );
+
+  // The skid gate opens on the register's state alone, and the port's
+  // valid stays in front of the skid flops.
+  lsc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!register_free),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    if (accepted) begin
       skid_data <= in_data;
     end
   end

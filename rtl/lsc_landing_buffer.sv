@@ -7,6 +7,7 @@ module lsc_landing_buffer
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
   input  logic               started,     // slice out of its initialisation
 
   // SLICE PORT
@@ -44,15 +45,16 @@ module lsc_landing_buffer
     .WIDTH (ENTRY_W),
     .DEPTH (DEPTH)
   ) u_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (rsp_valid),
-    .push_data (landing),
-    .pop       (pop),
-    .head      (head),
-    .empty     (empty),
-    .full      (),
-    .count     ()
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .push        (rsp_valid),
+    .push_data   (landing),
+    .pop         (pop),
+    .head        (head),
+    .empty       (empty),
+    .full        (),
+    .count       ()
   );
 
   assign head_valid = !empty;

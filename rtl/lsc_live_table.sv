@@ -6,6 +6,7 @@ module lsc_live_table
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          test_mode,
+  input  logic                          scan_enable,
 
   input  logic [19:0]                   cfg_grace,
   input  logic                          inject_parity,
@@ -165,10 +166,17 @@ module lsc_live_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      p1_op <= issue_op;
-    end
+  logic p1_clk;
+
+  lsc_clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_enable),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    p1_op <= issue_op;
   end
 
   // MACROS
@@ -197,6 +205,7 @@ module lsc_live_table
     lsc_sram_2048x39 u_sram (
       .clk         (clk),
       .test_mode   (test_mode),
+      .scan_enable (scan_enable),
       .ce          (ram_ce[m]),
       .we          (ram_we[m]),
       .addr        (ram_addr[m]),
@@ -210,10 +219,17 @@ module lsc_live_table
     );
 
     // Read data goes straight into this register, which is also the BIST compare point.
-    always_ff @(posedge clk) begin
-      if (bist_active || (p2_valid && (p2_op.seg[0] == 1'(m)))) begin
-        raw[m] <= rdata[m];
-      end
+    logic raw_clk;
+
+    lsc_clock_gate u_raw_gate (
+      .clk         (clk),
+      .enable      (bist_active || (p2_valid && (p2_op.seg[0] == 1'(m)))),
+      .test_enable (scan_enable),
+      .gated_clk   (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      raw[m] <= rdata[m];
     end
   end
 

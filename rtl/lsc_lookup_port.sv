@@ -4,6 +4,7 @@ module lsc_lookup_port
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_enable,
   input  logic                  block,
   input  logic                  enable,
 
@@ -50,19 +51,20 @@ module lsc_lookup_port
   lsc_input_skid #(
     .WIDTH (ADDR_W + HOST_TAG_W)
   ) u_input (
-    .clk        (clk),
-    .rst        (rst),
-    .block      (block),
-    .enable     (enable),
-    .in_valid   (lookup_req_valid),
-    .in_ready   (lookup_req_ready),
-    .in_data    ({lookup_req_tag, lookup_req_data[ADDR_W-1:0]}),
-    .accepted   (accept),
-    .out_valid  (request_valid),
-    .out_data   (register_data),
-    .out_take   (request_take),
-    .skid_valid (skid_valid),
-    .skid_data  (skid_data)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .block       (block),
+    .enable      (enable),
+    .in_valid    (lookup_req_valid),
+    .in_ready    (lookup_req_ready),
+    .in_data     ({lookup_req_tag, lookup_req_data[ADDR_W-1:0]}),
+    .accepted    (accept),
+    .out_valid   (request_valid),
+    .out_data    (register_data),
+    .out_take    (request_take),
+    .skid_valid  (skid_valid),
+    .skid_data   (skid_data)
   );
 
   assign request_addr = register_data[ADDR_W-1:0];
@@ -73,21 +75,34 @@ module lsc_lookup_port
   // Destaged flag and location are defined for a hit only.
   assign answer_hit = (answer_status == ST_HIT);
 
+  logic answer_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_out_valid <= 1'b0;
+    end else begin
+      answer_out_valid <= answer_valid;
+    end
+  end
+
+  lsc_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (rst || answer_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (rst) begin
       answer_out_status <= '0;
       answer_out_destaged <= 1'b0;
       answer_out_location <= '0;
       lookup_rsp_tag <= '0;
     end else begin
-      answer_out_valid <= answer_valid;
-      if (answer_valid) begin
-        answer_out_status <= answer_status;
-        answer_out_destaged <= answer_destaged && answer_hit;
-        answer_out_location <= answer_hit ? answer_location : LOC_W'(0);
-        lookup_rsp_tag <= answer_tag;
-      end
+      answer_out_status <= answer_status;
+      answer_out_destaged <= answer_destaged && answer_hit;
+      answer_out_location <= answer_hit ? answer_location : LOC_W'(0);
+      lookup_rsp_tag <= answer_tag;
     end
   end
 

@@ -6,6 +6,7 @@ module lsc_response_merge
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_enable,
 
   // SLICE PORTS
   input  logic [3:0]            rsp_valid,
@@ -61,16 +62,17 @@ module lsc_response_merge
     lsc_landing_buffer #(
       .DEPTH (LANDING_DEPTH)
     ) u_landing (
-      .clk        (clk),
-      .rst        (rst),
-      .started    (slice_started[k]),
-      .rsp_valid  (rsp_valid[k]),
-      .rsp_data   (rsp_data[k]),
-      .rsp_credit (rsp_credit[k]),
-      .head_valid (head_valid[k]),
-      .head       (head[k]),
-      .pop        (pop[k]),
-      .empty      (buffer_empty[k])
+      .clk         (clk),
+      .rst         (rst),
+      .scan_enable (scan_enable),
+      .started     (slice_started[k]),
+      .rsp_valid   (rsp_valid[k]),
+      .rsp_data    (rsp_data[k]),
+      .rsp_credit  (rsp_credit[k]),
+      .head_valid  (head_valid[k]),
+      .head        (head[k]),
+      .pop         (pop[k]),
+      .empty       (buffer_empty[k])
     );
 
     assign is_lookup[k] = head_valid[k] && (head[k][ENTRY_W-1 -: 2] == STREAM_LOOKUP);
@@ -137,14 +139,27 @@ module lsc_response_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       clean_rsp_valid <= 1'b0;
-      clean_out <= '0;
       parity_event <= 1'b0;
     end else begin
       clean_rsp_valid <= clean_any;
-      if (clean_any) begin
-        clean_out <= clean_entry;
-      end
       parity_event <= |parity_seen;
+    end
+  end
+
+  logic clean_clk;
+
+  lsc_clock_gate u_clean_gate (
+    .clk         (clk),
+    .enable      (rst || clean_any),
+    .test_enable (scan_enable),
+    .gated_clk   (clean_clk)
+  );
+
+  always_ff @(posedge clean_clk) begin
+    if (rst) begin
+      clean_out <= '0;
+    end else begin
+      clean_out <= clean_entry;
     end
   end
 

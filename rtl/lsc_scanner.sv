@@ -5,6 +5,7 @@ module lsc_scanner
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_enable,
   input  logic              init_done,
 
   input  logic [12:0]       cfg_segment_limit,
@@ -142,9 +143,18 @@ module lsc_scanner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fq_push) begin
-      fq_seg[fq_tail] <= res.seg;
+  for (genvar i = 0; i < 4; i++) begin : g_free
+    logic free_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fq_push && (fq_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      fq_seg[i] <= res.seg;
     end
   end
 
@@ -261,15 +271,32 @@ module lsc_scanner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res.valid && hit) begin
-      c_live[hit_slot] <= res_live;
-      c_age[hit_slot] <= res_age;
+  // A hit and an insert both load the result's count and age.
+  for (genvar i = 0; i < CANDS; i++) begin : g_candidate
+    logic key_clk;
+    logic segment_clk;
+
+    lsc_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      ((res.valid && hit && (hit_slot == 3'(i))) || (insert && (insert_slot == 3'(i)))),
+      .test_enable (scan_enable),
+      .gated_clk   (key_clk)
+    );
+
+    lsc_clock_gate u_segment_gate (
+      .clk         (clk),
+      .enable      (insert && (insert_slot == 3'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      c_live[i] <= res_live;
+      c_age[i] <= res_age;
     end
-    if (insert) begin
-      c_seg[insert_slot] <= res.seg;
-      c_live[insert_slot] <= res_live;
-      c_age[insert_slot] <= res_age;
+
+    always_ff @(posedge segment_clk) begin
+      c_seg[i] <= res.seg;
     end
   end
 

@@ -5,6 +5,7 @@ module lsc_segment_manager
   input  logic                  clk,
   input  logic                  core_rst,          // synchronous, high; also held during BIST
   input  logic                  test_mode,
+  input  logic                  scan_enable,
 
   // CONFIGURATION
   input  logic                  core_enable,
@@ -138,6 +139,7 @@ module lsc_segment_manager
     .clk                 (clk),
     .rst                 (core_rst),
     .test_mode           (test_mode),
+    .scan_enable         (scan_enable),
     .cfg_grace           (cfg_grace),
     .inject_parity       (inject_live_parity),
     .init_done           (init_done),
@@ -170,6 +172,7 @@ module lsc_segment_manager
   lsc_scanner u_scanner (
     .clk                (clk),
     .rst                (core_rst),
+    .scan_enable        (scan_enable),
     .init_done          (init_done),
     .cfg_segment_limit  (cfg_segment_limit),
     .cfg_live_threshold (cfg_live_threshold),
@@ -205,6 +208,7 @@ module lsc_segment_manager
   lsc_decrement_queue u_decrement_queue (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_enable    (scan_enable),
     .cleaner_valid  (victim_dec_valid),
     .cleaner_ready  (victim_dec_ready),
     .cleaner_seg    (victim_dec_seg),
@@ -245,6 +249,7 @@ module lsc_segment_manager
   lsc_append u_append (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_enable       (scan_enable),
     .enable            (run),
     .free_count        (free_count),
     .cfg_reserve       (cfg_reserve),
@@ -317,6 +322,7 @@ module lsc_segment_manager
     .clk         (clk),
     .rst         (core_rst),
     .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .item_valid  (item_valid),
     .item_ready  (item_ready),
     .item        (item),
@@ -418,6 +424,7 @@ module lsc_segment_manager
   lsc_cleaner u_cleaner (
     .clk                 (clk),
     .rst                 (core_rst),
+    .scan_enable         (scan_enable),
     .run                 (run),
     .free_count          (free_count),
     .cfg_clean_threshold (cfg_clean_threshold),
@@ -529,9 +536,19 @@ module lsc_segment_manager
     if (diag_req_valid) begin
       diag_seg <= diag_req_seg;
     end
-    if (result.valid && (result.kind == OP_READ)) begin
-      diag_rsp_data <= result.entry;
-    end
+  end
+
+  logic diag_clk;
+
+  lsc_clock_gate u_diag_gate (
+    .clk         (clk),
+    .enable      (result.valid && (result.kind == OP_READ)),
+    .test_enable (scan_enable),
+    .gated_clk   (diag_clk)
+  );
+
+  always_ff @(posedge diag_clk) begin
+    diag_rsp_data <= result.entry;
   end
 
   // STATUS

@@ -6,6 +6,7 @@ module lsc_slice_issue
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        running,         // initialisation finished
 
   // PORT
@@ -66,15 +67,16 @@ module lsc_slice_issue
     .DEPTH (QUEUE_DEPTH),
     .KEY_W (9)
   ) u_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .load      (in_valid),
-    .load_data (in_data),
-    .push      (in_valid && !(queue_empty && issue)),
-    .pop       (issue && !queue_empty),
-    .head_data (head_data),
-    .head_key  (head_bucket),
-    .empty     (queue_empty)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .load        (in_valid),
+    .load_data   (in_data),
+    .push        (in_valid && !(queue_empty && issue)),
+    .pop         (issue && !queue_empty),
+    .head_data   (head_data),
+    .head_key    (head_bucket),
+    .empty       (queue_empty)
   );
 
   assign present = !queue_empty || in_valid;

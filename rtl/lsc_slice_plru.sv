@@ -2,6 +2,7 @@
 module lsc_slice_plru (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_enable,
 
   // READ
   input  logic [8:0] read_bucket,
@@ -17,7 +18,19 @@ module lsc_slice_plru (
 
   assign read_bits = bits[read_bucket];
 
-  always_ff @(posedge clk) begin
+  // BANK CLOCK GATE
+  // One gate serves the whole bank, open in the cycles that update a bucket
+  // and through reset, and each bucket keeps its own load enable.
+  logic bank_clk;
+
+  lsc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst || write),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       for (int b = 0; b < 512; b++) begin
         bits[b] <= 3'b000;

@@ -6,6 +6,7 @@ module lsc_slice_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             load,        // write the free slot at the tail
   input  logic [WIDTH-1:0] load_data,
   input  logic             push,        // keep that slot as the new tail entry
@@ -19,7 +20,7 @@ module lsc_slice_queue #(
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam logic [PTR_W-1:0] LAST = PTR_W'(DEPTH - 1);
 
-  logic [WIDTH-1:0]   slots [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [PTR_W-1:0]   head;
   logic [PTR_W-1:0]   tail;
   logic [COUNT_W-1:0] count;
@@ -27,10 +28,19 @@ module lsc_slice_queue #(
 
   // STORAGE
   // The slot is written whether or not it is kept, so that the late push
-  // decision only moves the pointer and never gates the data flops.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      slots[tail] <= load_data;
+  // decision only moves the pointer and never reaches a clock gate.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && (tail == PTR_W'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slots[i] <= load_data;
     end
   end
 

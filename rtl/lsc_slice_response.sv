@@ -5,6 +5,7 @@ module lsc_slice_response #(
   input  logic        clk,
   input  logic        rst,
   input  logic        credit_rst,     // leaves reset a cycle before rst
+  input  logic        test_enable,
 
   // RESULTS
   input  logic        issue,          // a request entered the pipeline
@@ -50,15 +51,16 @@ module lsc_slice_response #(
     .WIDTH (96),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .load      (result_valid),
-    .load_data (result_data),
-    .push      (result_valid && !(queue_empty && have_credit)),
-    .pop       (have_credit && !queue_empty),
-    .head_data (head_data),
-    .head_key  (),
-    .empty     (queue_empty)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .load        (result_valid),
+    .load_data   (result_data),
+    .push        (result_valid && !(queue_empty && have_credit)),
+    .pop         (have_credit && !queue_empty),
+    .head_data   (head_data),
+    .head_key    (),
+    .empty       (queue_empty)
   );
 
   assign send = have_credit && (result_valid || !queue_empty);
@@ -73,10 +75,17 @@ module lsc_slice_response #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      rsp_data <= queue_empty ? result_data : head_data;
-    end
+  logic data_clk;
+
+  lsc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rsp_data <= queue_empty ? result_data : head_data;
   end
 
   // RESPONSE SLOTS

@@ -2,6 +2,7 @@
 module lsc_sram_2048x39 (
   input  logic        clk,
   input  logic        test_mode,    // holds the macro disabled
+  input  logic        scan_enable,  // opens the clock gate
 
   // FUNCTIONAL PORT
   input  logic        ce,
@@ -29,13 +30,25 @@ module lsc_sram_2048x39 (
   assign ram_addr = bist_select ? bist_addr : addr;
   assign ram_wdata = bist_select ? bist_wdata : wdata;
 
+  // CLOCK GATE
+  // The macro draws its clock energy at every edge, enabled or not, so its
+  // clock runs only in the cycles that read or write it.
+  logic ram_clk;
+
+  lsc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (scan_enable),
+    .gated_clk   (ram_clk)
+  );
+
   // MACRO
   fakeram7_2048x39 u_ram (
     .rd_out  (rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce)
   );
 

@@ -2,6 +2,7 @@
 module lsc_sram_256x64 (
   input  logic        clk,
   input  logic        test_mode,    // holds the macro disabled
+  input  logic        scan_enable,  // opens the clock gate
 
   // FUNCTIONAL PORT
   input  logic        ce,
@@ -29,6 +30,18 @@ module lsc_sram_256x64 (
   assign ram_addr = bist_select ? bist_addr : addr;
   assign ram_wdata = bist_select ? bist_wdata : wdata;
 
+  // CLOCK GATE
+  // The macro draws its clock energy at every edge, enabled or not, so its
+  // clock runs only in the cycles that read or write it.
+  logic ram_clk;
+
+  lsc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (scan_enable),
+    .gated_clk   (ram_clk)
+  );
+
   // MACRO
   // Read data goes straight to the users, so the collar adds nothing to the read path.
   fakeram_256x64 u_ram (
@@ -36,7 +49,7 @@ module lsc_sram_256x64 (
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce)
   );
 

@@ -6,6 +6,7 @@ module lsc_summary_stage
   input  logic               clk,
   input  logic               rst,
   input  logic               test_mode,
+  input  logic               scan_enable,
 
   // ENTRIES AND CLOSES, index 1 is the cleaner stream
   input  logic [1:0]         item_valid,
@@ -71,9 +72,18 @@ module lsc_summary_stage
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (item_valid[s] && item_ready[s]) begin
-        in_q[s][in_tail[s]] <= item[s];
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic entry_clk;
+
+      lsc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (item_valid[s] && item_ready[s] && (in_tail[s] == 1'(i))),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        in_q[s][i] <= item[s];
       end
     end
   end
@@ -208,9 +218,18 @@ module lsc_summary_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_item && !cur.close && (cur.index == 8'd0)) begin
-      cur_seg[item_sel] <= cur.seg;
+  for (genvar s = 0; s < 2; s++) begin : g_segment
+    logic segment_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_item && !cur.close && (cur.index == 8'd0) && (item_sel == 1'(s))),
+      .test_enable (scan_enable),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      cur_seg[s] <= cur.seg;
     end
   end
 
@@ -251,15 +270,33 @@ module lsc_summary_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_push) begin
-      d_q[d_tail] <= d_new;
+  for (genvar i = 0; i < QD; i++) begin : g_queue
+    logic descriptor_clk;
+    logic job_clk;
+
+    lsc_clock_gate u_descriptor_gate (
+      .clk         (clk),
+      .enable      (d_push && (d_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (descriptor_clk)
+    );
+
+    lsc_clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (j_push && (j_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      d_q[i] <= d_new;
     end
-    if (j_push) begin
-      j_stream[j_tail] <= item_sel;
-      j_ring[j_tail] <= j_new_ring;
-      j_beats[j_tail] <= j_new_beats;
-      j_half[j_tail] <= cur.close && half[item_sel];
+
+    always_ff @(posedge job_clk) begin
+      j_stream[i] <= item_sel;
+      j_ring[i] <= j_new_ring;
+      j_beats[i] <= j_new_beats;
+      j_half[i] <= cur.close && half[item_sel];
     end
   end
 
@@ -340,6 +377,7 @@ module lsc_summary_stage
     lsc_sram_256x64 u_sram (
       .clk         (clk),
       .test_mode   (test_mode),
+      .scan_enable (scan_enable),
       .ce          (ram_ce),
       .we          (ram_we),
       .addr        (cmd_addr),
@@ -352,10 +390,17 @@ module lsc_summary_stage
       .bist_wdata  (bist_wdata)
     );
 
-    always_ff @(posedge clk) begin
-      if (r1_valid || bist_active) begin
-        word[m] <= rdata[m];
-      end
+    logic word_clk;
+
+    lsc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (r1_valid || bist_active),
+      .test_enable (scan_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word[m] <= rdata[m];
     end
   end
 
@@ -381,10 +426,19 @@ module lsc_summary_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r2_valid) begin
-      b_data[b_tail] <= {word[1], word[0]};
-      b_half[b_tail] <= r2_half;
+  for (genvar i = 0; i < QD; i++) begin : g_beat
+    logic beat_clk;
+
+    lsc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (r2_valid && (b_tail == 2'(i))),
+      .test_enable (scan_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      b_data[i] <= {word[1], word[0]};
+      b_half[i] <= r2_half;
     end
   end
 

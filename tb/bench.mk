@@ -10,11 +10,15 @@ BENCH_RUNS    := workload bist bist_faults bist_midtraffic resets csr index spac
 # designs/lsc_index_slice.json run bist_faults right after bist in one
 # simulation (+test=bist +then=bist_faults), and design.json runs capacity
 # after space and summary_errors after protocol.
+# The RTL's clock gates instantiate the kit's cell. The four-state simulator
+# reads the kit's cell models, and Verilator, which does not run the kit's
+# latch primitive, reads a behavioural model of the gate.
+BENCH_CELLS   := $(BUILD)/checks/cells/cells.f
 BENCH_LISTS   := rtl/files_top.f tb/bench.f
 BENCH_TOP     := hadleigh_lsc_tb
 BENCH_PERIOD  := 1.111
-BENCH_DIR     := build/bench
-BENCH_SOURCES := $(shell cat $(BENCH_LISTS) 2>/dev/null)
+BENCH_DIR     := $(BUILD)/bench
+BENCH_SOURCES := $(shell cat rtl/files_top.f tb/bench.f 2>/dev/null)
 BENCH_BINARY  := $(BENCH_DIR)/verilator/sim
 
 # $(call bench_verdicts,COMMAND): COMMAND runs +test=$$run into $$log; the
@@ -32,14 +36,14 @@ endef
 
 .PHONY: bench bench-verilator
 
-bench:
-	$(call bench_verdicts,$(call sim_run,$(BENCH_LISTS),$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$$log))
+bench: $(BENCH_CELLS)
+	$(call bench_verdicts,$(call sim_run,$(BENCH_LISTS) $(BENCH_CELLS),$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$$log))
 
 bench-verilator: $(BENCH_BINARY)
 	$(call bench_verdicts,$(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1,-verilator)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS) $(wildcard tb/*.svh)
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_LISTS) $(wildcard tb/*.svh) tests/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(dir $@)
-	verilator --binary --timing -Wno-fatal --top $(BENCH_TOP) $(foreach list,$(BENCH_LISTS),-f $(list)) \
+	verilator --binary --timing -Wno-fatal --top $(BENCH_TOP) $(foreach list,$(BENCH_LISTS),-f $(list)) tests/models/ICGx1_ASAP7_75t_R.sv \
 	  -Mdir $(dir $@) -o sim -j 4 > $(BENCH_DIR)/verilator-build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator-build.log | head -40; exit 1; }
