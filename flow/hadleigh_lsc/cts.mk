@@ -1,7 +1,7 @@
 # CLOCK TREE
-# As in the slice, the SRAMs' clock pins leave the net while the tree is
-# built and hang on the register tree after it, and timing is repaired at
-# both corners only then. The slices stay on the net as sinks, and the tree
+# As in the slice, the SRAMs' clock gates leave the net while the tree is
+# built and join its branches after it, and timing is repaired at both
+# corners only then. The slices stay on the net as sinks, and the tree
 # builder counts the insertion delay of their timing views. The top's
 # register tree is then delayed to the slices' sinks, and the lite_clk tree
 # to the core tree's mean arrival (cts_finish.tcl).

@@ -168,6 +168,6 @@ set lite_mean [mean_arrival lite_clk]
 utl::info FLW 973 [format "Mean arrival after %d lite_clk buffers: clk %.1f ps, lite_clk %.1f ps." \
   [llength $delays] $core_mean $lite_mean]
 
-# SRAM CLOCK PINS AND TIMING REPAIR
+# TIMING REPAIR
 # The slice's own step serves the top unchanged.
 source $::env(FLOW_ROOT)/flow/lsc_index_slice/cts_finish.tcl

@@ -43,20 +43,31 @@ if {$chains == 0 || $chains != [llength $outputs]} {
   utl::error FLW 960 "Top scan ports do not pair: $chains free inputs, [llength $outputs] tied outputs."
 }
 
-# Flops by the clock port that drives their clock pin; before the tree the
-# port's net reaches the flops directly.
+# Flops by the clock port that drives their clock pin. Before the tree the
+# port's net reaches the flops directly or through a clock gate.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} break
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return ""
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
   # Spare flops hold no state and stay off the chains.
   if {[string match spare_* [$inst getName]]} continue
-  set clock_net [[$inst findITerm CLK] getNet]
-  set clock ""
-  if {$clock_net ne "NULL"} {
-    foreach bterm [$clock_net getBTerms] {
-      set clock [$bterm getName]
-    }
-  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {$clock eq ""} {
     utl::error FLW 962 "Scan flop [$inst getName] has no clock port on its clock net."
   }

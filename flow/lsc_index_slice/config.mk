@@ -24,6 +24,10 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export PDN_TCL             = $(FLOW_DIR)/lsc_index_slice/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/common/grid_check.tcl
 export TARGET_UTILIZATION  = 54
+# Placed cell area over synthesized cell area with scan flops, 1.108 at the
+# first layout with clock gates (3,308 against 2,985 um2): spares 151 um2,
+# hold buffers 267, repair and port buffers 113, taps 55.
+export PLACED_CELL_GROWTH  = 11
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1

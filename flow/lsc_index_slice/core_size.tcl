@@ -35,7 +35,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set gap [expr {2.0 * [[[$db getTech] findLayer M4] getPitch] / $dbu}]
 set rows [expr {int(ceil((4 * $macro_height + 3 * $gap) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
+# Placement adds spares, taps, port, repair and hold buffers, and the
+# target holds for the placed content, so the synthesized cells are grown
+# by PLACED_CELL_GROWTH percent.
+set placed_area [expr {$cell_area * (1.0 + $::env(PLACED_CELL_GROWTH) / 100.0)}]
+set core_area [expr {($placed_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
@@ -46,5 +50,5 @@ set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells (scan flops included) and %.0f um2 of macros at %s%%" \
-  $core_width $core_height $cell_area $macro_area $::env(TARGET_UTILIZATION)]
+puts [format "Core %.2f x %.2f um for %.0f um2 of cells (scan flops included, %.0f um2 as placed) and %.0f um2 of macros at %s%%" \
+  $core_width $core_height $cell_area $placed_area $macro_area $::env(TARGET_UTILIZATION)]

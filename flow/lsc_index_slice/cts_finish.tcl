@@ -3,67 +3,109 @@ foreach inst $::spare_flops {
   $inst setDoNotTouch 1
 }
 
-# SRAM CLOCK PINS
-# Each SRAM gets a copy of the leaf buffer nearest to its clock pin, driven
-# from the same branch, so that it is clocked with the flops of that leaf and
-# its 25 fF pin loads no flop's leaf.
+# SRAM CLOCK GATES
+# Each SRAM's clock gate joins the input net of one of the four leaf buffers
+# of the free register tree nearest to it, the one that clocks its macro
+# nearest to the mean arrival at the registers. The gate takes about as long
+# as a leaf buffer to drive the macro's 25 fF pin.
 set block [ord::get_db_block]
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set sinks 0
+
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+    && ![string match ICG* [$master getName]]}
+}
+
+# Leaf buffers of the free tree, which drive flops (clock gates aside) and
+# take their clock through no gate.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[register_clock_pin $iterm]} {
       incr sinks
     }
   }
-  if {$sinks > 0 && $driver ne "" && ![[[$driver getInst] getMaster] isSequential]} {
-    lappend leaves [$driver getInst]
+  if {$sinks == 0} continue
+  set above $driver
+  while {$above ne "" && [string match BUF* [[$above getMaster] getName]]} {
+    set above [net_driver [input_net $above]]
   }
+  if {$above ne "" && [string match ICG* [[$above getMaster] getName]]} continue
+  lappend leaves $driver
 }
 if {![llength $leaves]} {
   utl::error FLW 942 "The clock tree has no leaf buffers."
 }
 
-set index 0
-foreach {name old_net} $::sram_clock_pins {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set aim [expr {$total / $count}]
+
+foreach gate $::sram_gates {
+  lassign [$gate getLocation] x y
+  set by_distance {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
+    lappend by_distance [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  set candidates {}
+  foreach pair [lrange [lsort -integer -index 0 $by_distance] 0 3] {
+    set net [input_net [lindex $pair 1]]
+    if {[lsearch -exact $candidates $net] < 0} {
+      lappend candidates $net
     }
   }
-  set input_net ""
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
+  set macro_pin ""
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set macro_pin [get_pins [$sink getName]]
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
+
+  set best ""
+  foreach net $candidates {
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([get_property $macro_pin arrival_max_rise] - $aim)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
     }
+    [$gate findITerm CLK] disconnect
   }
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 943 "SRAM $name clocked by a copy of [$nearest getName] ([$input_net getName])."
-  incr index
+  [$gate findITerm CLK] connect $best
+  estimate_parasitics -placement
+  utl::info FLW 943 [format "SRAM clock gate %s on %s: macro %.1f ps, registers %.1f ps on average." \
+    [$gate getName] [$best getName] [get_property $macro_pin arrival_max_rise] $aim]
 }
-global_connect
-detailed_placement
 
 # TIMING REPAIR
 # Port delays count from the mean clock arrival at the registers, which the

@@ -3,22 +3,37 @@
 # clock wires is nearly three times the resistance of M5.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, balanced apart
-# from the flops. Their clock pins leave the clock net here, and cts_finish.tcl
-# hangs them on the register tree once it is built.
-set ::sram_clock_pins {}
+# SRAM CLOCK GATES
+# The tree builder balances each SRAM's clock gate as if it were a register
+# and puts the macro, which has no register delay of its own, 70 to 100 ps
+# ahead of the flops. The gates' clock pins leave the clock net here, and
+# cts_finish.tcl hangs each gate on a branch of the register tree. The
+# placer leaves a gate up to 50 um from its macro, where the smallest gate
+# takes 210 ps to drive the 25 fF clock pin and its wire, so each gate is
+# moved to its macro's clock pin and takes the strongest size (72 ps, where
+# ICGx4 took 93). The detailed placement after the tree finds it a legal
+# site.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set ::sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 940 "SRAM [$inst getName] has no clock net."
+  set net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
   }
-  lappend ::sram_clock_pins [$inst getName] [$net getName]
-  $pin disconnect
+  if {$gate eq ""} {
+    utl::error FLW 940 "SRAM [$inst getName] has no clock gate of its own."
+  }
+  lappend ::sram_gates $gate
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $sram_gate_master
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  $gate setLocation $x $y
 }
-utl::info FLW 941 "[expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins taken off the clock net for the tree."
+utl::info FLW 941 "[llength $::sram_gates] SRAM clock gates taken off the clock net for the tree."
 
 # SPARE FLOPS
 # The tree builder moves the spare flops' clock pins to its leaf nets, which
