@@ -6,6 +6,11 @@
 # register tree is then delayed to the slices' sinks, and the lite_clk tree
 # to the core tree's mean arrival (cts_finish.tcl).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder's own skew bound, a tenth of the period, left the top's
+# flops 405 to 453 ps from the port with the clock gates in the tree, and
+# the port registers up to 28 ps ahead of the mean that the port budgets
+# count from.
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -max_skew 20
 export PRE_CTS_TCL            = $(FLOW_DIR)/lsc_index_slice/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/hadleigh_lsc/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Sign-off draws each slice's current at the middle of each of its M6 supply
 # straps, and the drop along 0.288 um of M6 to the nearest M7 strap set the
 # top's worst drop. So a VSS and VDD pair stands over the middle of every
-# slice: the pitch divides the distance between the west and east slices'
-# middles into steps near 10.7 um, and the pattern starts from the west one.
+# slice (m7_pairs.tcl).
+source $::env(FLOW_ROOT)/flow/hadleigh_lsc/m7_pairs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set middles {}
@@ -22,10 +22,7 @@ foreach inst [$block getInsts] {
 set middles [lsort -real -unique $middles]
 set west [lindex $middles 0]
 set east [lindex $middles end]
-set m7_width 0.544
-set m7_spacing 0.256
-set m7_pitch [expr {($east - $west) / round(($east - $west) / 10.7)}]
-set m7_offset [expr {fmod($west - ($m7_width + $m7_spacing) / 2.0, $m7_pitch)}]
+lassign [m7_pairs $west $east] m7_pitch m7_offset
 utl::info FLW 981 [format "M7 pairs at %.4f um from %.4f um, over slice middles %s." $m7_pitch $m7_offset $middles]
 
 # CORE GRID
@@ -39,7 +36,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $::m7_width -spacing $::m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

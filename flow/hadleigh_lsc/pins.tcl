@@ -36,22 +36,26 @@ proc ports {patterns} {
   return $names
 }
 
-# M7 straps of the supply grid, as pdn.tcl lays them: 0.544 um wide, VSS
-# and VDD by turns, their centres 5.344 um apart from 2.0 um. Over the south
-# slices every layer below M7 is closed, so an M7 pin in a routing cell that
-# a strap crosses has no way out, and one near a slice's edge is led
-# sideways into the closed layers. The south rows skip slots within 0.75 um
-# of a strap and 2 um of a slice edge, and their pins stand six M7 tracks
-# apart.
+# M7 straps of the supply grid, as pdn.tcl lays them (m7_pairs.tcl) over
+# the slices' middles, the slices flush with the west and east edges. Over
+# the south slices every layer below M7 is closed, so an M7 pin in a routing
+# cell that a strap crosses has no way out, and one near a slice's edge is
+# led sideways into the closed layers. The south rows skip slots within
+# 0.75 um of a strap and 2 um of a slice edge, and their pins stand six M7
+# tracks apart.
+source $::env(FLOW_ROOT)/flow/hadleigh_lsc/m7_pairs.tcl
 set m7_slot 0.384
-set ::m7_blocked {}
-for {set centre 2.0} {$centre < $die_width} {set centre [expr {$centre + 5.344}]} {
-  lappend ::m7_blocked [list [expr {$centre - 0.272 - 0.75}] [expr {$centre + 0.272 + 0.75}]]
-}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
     set slice_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+}
+lassign [m7_pairs [expr {$slice_width / 2.0}] [expr {$die_width - $slice_width / 2.0}]] m7_pitch m7_offset
+set ::m7_blocked {}
+for {set centre $m7_offset} {$centre < $die_width} {set centre [expr {$centre + $m7_pitch}]} {
+  foreach strap [list $centre [expr {$centre + $::m7_width + $::m7_spacing}]] {
+    lappend ::m7_blocked [list [expr {$strap - $::m7_width / 2.0 - 0.75}] [expr {$strap + $::m7_width / 2.0 + 0.75}]]
   }
 }
 foreach edge [list $slice_width [expr {$die_width - $slice_width}]] {
