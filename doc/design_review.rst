@@ -274,3 +274,16 @@ first lite stage and ``lite_block`` only. Every case below was accepted.
        during and right after a core reset. The first version is kept as a
        case that the test must refuse.
      - ``reset-order-bad-rtl``
+   * - R4-1
+     - The plan's Clocking section named clock gates behind a wrapper, but
+       the RTL of releases 1.0 to 1.4 had none: every register and SRAM was
+       clocked on every cycle, and the engine drew 287.2 mW on the
+       workload (make-signoff-6), 87 mW of it the SRAMs' clock pins, which
+       draw the same energy whether enabled or not.
+     - medium
+     - After the freeze, the RTL gained a clock-gate wrapper with its test
+       enable on ``scan_enable``, a gate for each SRAM opened by its chip
+       enable, and gates on the register banks that load on an enable
+       (``runs/power_15.rst``).
+     - every bench run with 1.4's figures, coverage and mutants, the slice's
+       scan check; release 1.5 not yet run

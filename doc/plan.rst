@@ -833,8 +833,16 @@ at the latest sink, inside ``u_slice3`` (runs ``top-13-grid`` and
 ``lite_clk`` enters at the middle of the south pin row and feeds only the
 CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
 the two clocks stay phase-aligned inside the block as they are at the pins.
-Clock gates are ICG cells behind a wrapper with their test enable on
-``scan_enable``.
+Clock gates are ICG cells behind a wrapper (``lsc_clock_gate``) with their
+test enable on ``scan_enable``. From commit c5313af each SRAM is clocked
+through a gate opened by its chip enable, and the register banks that load
+on an enable sit behind gates: 54 in each slice and 174 at the top. No gate
+opens on a port of the engine. In the layout an SRAM's gate stands at its
+macro's clock pin and takes its clock from the leaf branch that clocks the
+macro nearest to the mean register arrival. The gated trees are deeper: the
+slice's sinks lie about 240 to 265 ps behind its pin, against 157 to 203 ps
+before, and the top's derated skew rose to 103.4 ps (``runs/power_15.rst``),
+which is not yet within the limit.
 
 Resets
 ------

@@ -378,6 +378,24 @@ never on both final netlists together, never from an unknown four-state
 start and never with delays. netlist-bench covers the first two, and
 netlist-bist covers BIST with SS delays.
 
+Clock gating
+------------
+
+The RTL changed after its freeze a third time to add clock gates, for two
+reasons: the power by unit of release 1.4 (``runs/power_15.rst``), in which
+the SRAMs' clock pins and the registers behind hold muxes drew most of what
+the design itself controls, and the plan's Clocking section, which named
+clock gates that the RTL did not have. A gate changes no register's load
+cycles, so the bench needed no new test: every run must give release 1.4's
+cycles and figures in both simulators, and it does. No gate opens on a port
+of the engine, because the ports' readies arrive late in the cycle. The scan
+check shifts every chain through the gates' test enables.
+
+The commit table and the crossbar's stream queues keep their hold muxes:
+gated, they gave sign-off's simulator other bench figures although the
+four-state simulator and the ports matched 1.4 cycle for cycle, and the
+cause was not found.
+
 Reset order
 -----------
 

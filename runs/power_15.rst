@@ -339,4 +339,101 @@ Not checked
 Changes and results
 -------------------
 
-The RTL change and its sign-off figures follow in the next step.
+The RTL change is in commit c5313af and the layout changes in 4a86cf5 and
+da4e2be. Release 1.5 was not run: the figures below come from runs of
+``signoff --only`` on intermediate layouts of this work, named in each
+row, and are not a release's.
+
+What changed:
+
+- ``rtl/lsc_clock_gate.sv`` wraps the kit's ICGx1 cell, with its test
+  enable on ``scan_enable``. Each SRAM wrapper clocks its macro through a
+  gate opened by the macro's chip enable (functional or BIST, held off by
+  ``test_mode``).
+- The slice has 54 gates: 8 SRAMs, 16 request and 16 response queue
+  slots, the pseudo-LRU bank, 8 read-word registers (loaded in the cycle
+  after their macro was clocked), 4 victim entries and the response data
+  register. The top has 174, on the crossbar's lookup queues, the landing
+  buffers, the cleaner's batch and tables, the summary stage, the append
+  engine, the scanner, the decrement queue, the live table, the input and
+  answer registers. Where the gate is the whole load condition, the hold
+  mux is gone.
+- No gate opens on a port of the engine. Registers that load on
+  ``copy_ready`` or an AXI4 ready keep the free clock, and the cleaner's
+  beat buffers and the input skid registers have a gate opened by
+  registers alone, with the port's valid kept in front of the flops.
+- The commit table and the crossbar's stream queues keep their hold muxes.
+  With their entries gated, every run in the four-state simulator was as
+  at 1.4, but sign-off's simulator gave other bench figures (lookup rate
+  0.9951, commit rate 0.4997) while the ports matched cycle for cycle until
+  the bench's own random draws parted. The cause was narrowed to those two
+  units by taking them out in turn, and was not found.
+- The pseudo-LRU bank has one gate. A gate a bucket made the bench five
+  times slower in sign-off's simulator (runs 61 s against 11.9 s), and a
+  gate for eight buckets left five mutants in one group's gate logic that
+  no run reaches, since the runs fill few of the 512 buckets.
+- Layout: each SRAM's gate leaves the clock net for the tree, moves to
+  its macro's clock pin at the strongest size (ICGx8DC, 72 ps into the
+  25 fF pin where ICGx4 took 93) and joins the input net of the nearby
+  leaf buffer that clocks the macro nearest to the mean register arrival.
+  The tree builder alone left the macros 70 to 100 ps early. The slice's
+  tree is built within 15 ps of skew, the top's within 20. The slice's
+  core is sized for its placed content (11% over the synthesized cells).
+  The top's south pins now follow the M7 pairs as the grid lays them.
+
+Before and after, in mW, at the workload's activity:
+
+=========================  ========  ===========================  =========================================
+Figure                     1.4       with clock gates             Run
+=========================  ========  ===========================  =========================================
+slice power_mw             58.443    35.891                       ``--only power`` on the slice of 4a86cf5's
+                                                                  flow before the pseudo-LRU bank gate
+slice clock + sequential   8.978     2.245 (-75%)                 same
+slice macro (Liberty)      20.548    4.851                        same
+top's own power_mw         53.471    37.781                       ``--only power`` on the top of c5313af
+                                                                  with the slices of the first slice layout
+top clock + sequential     21.178    11.844 (-44%)                same
+top macro (Liberty)        10.255    4.174                        same
+engine (top + 4 slices)    287.241   181.3 (estimate)             sum of the two rows above
+=========================  ========  ===========================  =========================================
+
+The engine figure is the sum of two runs on different intermediate
+layouts, not a sign-off figure, and the SRAM figures rest on the
+typical-only Liberty of the macros and on the fixed 131 mW of macro_mw,
+so they are estimates.
+
+Other figures of this work:
+
+- Every bench run gives 1.4's figures in sign-off's simulator (lookup rate
+  0.9962, commit rate 0.5002, latency 8, BIST 20,488 cycles and every
+  capacity figure), and every run in the four-state simulator has 1.4's
+  cycles and figures.
+- Coverage: slice 96.89% lines, 97.58% branches (1.4: 96.86, 97.66), top
+  98.45% and 96.75% (98.43, 96.99). Mutants: slice 28 of 30 and 16 of 20
+  (new survivor: ``bist_ce`` stuck at 1 in a read-word gate's enable,
+  which only loads a register with the macro's held output, but the proof
+  cuts the macro out), top 26 of 30 and 19 of 20 (new survivors: the
+  lookup reset stuck at 0 for ``answer_out_valid``, and ``aw_free`` stuck
+  at 1 in the AXI4 master's completion-word write).
+- Slice layout (flow of da4e2be): utilization 53.9%, setup +104 ps at
+  global route by the flow's estimate, own clock check 263.9 ps insertion
+  and 61.7 ps skew at SS; about 2,400 hold buffers against 212 at 1.4,
+  since a gated slot's data comes straight from a register with no mux.
+- Top layout (flow of da4e2be): sign-off slack +35.6 ps setup at SS and
+  +9.7 ps hold at FF, both under the 40 ps setup aim; the own clock check
+  gives 447.6 ps insertion and 103.4 ps of derated skew at SS, over the
+  100 ps limit. The top's registers sit 383 to 418 ps from the port, the
+  slices' sinks up to 264 ps behind their pins.
+
+Not done or not met:
+
+- No ``make signoff`` of this work was run, so nothing here is signed off.
+- Top setup slack (+35.6 ps) is below the 40 ps aim, and the top's derated
+  skew (103.4 ps) is over the limit. The worst setup paths run from
+  the cleaner's slot totals to its registered summary-read choice
+  (``read_want_q``, ``burst_q``) and from ``m_axi_awready`` and
+  ``m_axi_arready`` (``--only slack,clocks`` on the top of da4e2be's flow).
+- Flat timing, the own equivalence of the routed top, the netlist tests,
+  the scan check of the top, IR and the metal-only ECO trial were not run
+  on the gated design. The slice's scan check passed (5,557 flops on 12
+  chains, longest 464) on an earlier layout.

@@ -64,3 +64,6 @@ bench-14-phases,2026-12-23,hadleigh_lsc,function,,,,,,,ed4fc93,"trial on top of 
 bench-14,2026-12-23,both,function,,,,,,,ed4fc93,"one process for each test, kept: every run's cycles and every figure equal to 1.3; top bench group 67 s alone (verilation 14 s, C++ compile 46 s, runs 12.8 s together), slice 66 s (verilation 13 s, compile 48 s, runs 11.9 s); workload rates over seeds 1 to 5: lookup 0.9921 to 0.9962, commit 0.4996 to 0.5002"
 ci-14,2026-12-23,both,ci,,,,,,,71b8324,".ci/run with an empty HOME on a clean clone, function checks beside the layout steps: passed in 757 s (12 min 37 s); bench group 146 s, coverage 144 s (98.4% lines, 97.0% branches), mutants 755 s (27 of 30 and 20 of 20, survivors 11, 12 and 18 as at 1.3); layout part done in about 7 min"
 make-signoff-6,2026-12-23,both,signoff,0.067,0.000,0.012,0,0,114546,71b8324,"make signoff --release from a clean checkout with an empty build, every stage rebuilt: lsc_index_slice SIGNOFF PASS (2250 s); hadleigh_lsc SIGNOFF PASS (3544 s) with levels, faults and record 33 of 33; own checks all PASS; both levels' final DEF and netlist with 1.3's SHA-256 sums, GDS equal but for record dates; every figure equal to make-signoff-5 but rtl_simulation_s; 99 min in all (1.3: 130 min) (runs/make_signoff_6.rst)"
+slice-15-power,2026-12-23,lsc_index_slice,signoff-power,0.156,0.000,0.011,0,,,4a86cf5,"clock gates, pseudo-LRU gated in groups of eight (later one bank gate): signoff --only power,slack,clocks,electrical; power 35.891 mW (1.4: 58.443), clock 0.818, sequential 1.427, macro 32.851; all four checks pass (runs/power_15.rst)"
+top-15-power,2026-12-23,hadleigh_lsc,signoff-power,0.026,0.000,0.014,0,,,c5313af,"clock gates, top of c5313af with the first gated slice layout: signoff --only slack,clocks,electrical,power; top's own power 37.781 mW (1.4: 53.471), clock 3.924, sequential 7.920; slack passes at +26 ps setup (copy_ready and m_axi_wready paths); engine about 181.3 mW with four slices of slice-15-power (estimate)"
+top-15-route,2026-12-23,hadleigh_lsc,final,0.036,0.000,0.010,0,0,,da4e2be,"M7 pin clearance from the grid's own pattern (global route overflow 2 before, 0 after); top tree within 20 ps; sign-off slack +35.6 ps setup SS, +9.7 ps hold FF; own clock check 447.6 ps insertion and 103.4 ps derated skew at SS (limit 100), slice 263.9 ps and 61.7 ps"

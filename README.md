@@ -24,6 +24,17 @@ have 1.3's SHA-256 sums. Each bench test now runs in a process of its own,
 which took sign-off's bench build from about 10 minutes to about one
 (`runs/bench_time.rst`). `signoff/pending` is empty.
 
+Work after release 1.4 adds clock gating and is not released or signed
+off: each SRAM is clocked only in the cycles that access it, and the register
+banks that load on an enable sit behind clock gates (commits c5313af,
+4a86cf5, da4e2be). Every bench run keeps release 1.4's figures. By
+intermediate runs of sign-off's power check the engine falls from 287.2 mW
+to about 181 mW and the slice from 58.4 to 35.9 mW (estimates on the SRAMs'
+typical-only models; `runs/power_15.rst`). On the current layout the top's
+derated clock skew is 103.4 ps against the 100 ps limit and its setup slack
++35.6 ps, so `make signoff` was not run on this work; the own clock check
+stands in `signoff/pending`. The figures below are still release 1.4's.
+
 Releases
 --------
 
@@ -91,7 +102,7 @@ Status
 | own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, every release order of the two resets on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach, the routed top's equivalence with the RTL: all pass; each refuses its bad input (`reset-order-bad` synthesizes the top without the core-reset fix, `equiv-bad-top` proves a changed gate and the RTL without the fix against the routed top) |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
 | hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views"), all from the 1.3 base |
-| open items | `signoff/pending` is empty |
+| open items | `signoff/pending`: the top's own clock check (skew 103.4 ps over 100 ps with the clock gates), work after 1.4 |
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
