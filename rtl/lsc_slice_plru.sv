@@ -20,7 +20,7 @@ module lsc_slice_plru (
 
   // BANK CLOCK GATE
   // One gate serves the whole bank, open in the cycles that update a bucket
-  // and through reset, and each bucket keeps its own load enable.
+  // and through reset, and each bucket keeps its own select.
   logic bank_clk;
 
   lsc_clock_gate u_gate (
@@ -36,7 +36,7 @@ module lsc_slice_plru (
         bits[b] <= 3'b000;
       end
     end
-    else if (write) begin
+    else begin
       bits[write_bucket] <= write_bits;
     end
   end
