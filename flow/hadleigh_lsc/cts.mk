@@ -16,13 +16,19 @@ export POST_CTS_TCL           = $(FLOW_DIR)/hadleigh_lsc/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Mean late arrival at the top's registers less that at the slices' clock
-# pins, at SS with the derates, that puts the top's window of sinks in the
-# middle of the slices'. The slice's own clock check puts its sinks 157 to
-# 203 ps behind its pin, so the middle of the slices' window stands 170 ps
-# past the pins' late arrival (the pins' early arrival is 20 ps less), and
-# the top's registers' late mean stands 20 ps past the middle of their own
-# window (make-signoff-4).
-export SLICE_INSIDE_LATENCY   = 190
+# pins, as the placement estimates them after the tree, that lines the
+# earliest of the top's registers up with the earliest sinks of the slices.
+# From the routed top of the first gated tree (run top-15-route, SS with the
+# derates): the slice's own clock check puts its sinks 202 to 264 ps behind
+# its pin; a pin's early arrival is 20 ps less than its late one; the top's
+# earliest register comes 66 ps before its registers' late mean. Lined up,
+# the registers' late mean stands 248 ps past the pins' late arrival; the
+# placement estimate puts the registers 19 ps and the pins 13 ps later than
+# the routed parasitics do.
+export SLICE_INSIDE_LATENCY   = 254
+
+# Setup repair aims at 50 ps, over the 40 ps bar, for what routing takes.
+export SETUP_SLACK_MARGIN     = 50
 
 # Flat timing reads hold inside a slice a few ps worse than the slice alone,
 # and the top's ports into the slices take the same margin.

@@ -66,12 +66,11 @@ proc slice_pin_arrival {pins} {
 # REGISTER TREE LATENCY
 # The tree builder balances the top's registers against the slices' clock
 # pins plus the clock tree path of the slices' timing views, which leaves
-# out the slices' SRAMs. The top's registers then came out about 30 ps ahead
-# of the middle of the slices' own window of sinks (157 to 203 ps behind the
-# clock pin at SS with the derates, make-signoff-4), and set the clock skew
-# with them. Buffers go in ahead of every branch that leaves the slices'
-# trunk, one at a time, until the mean arrival at the top's registers is
-# SLICE_INSIDE_LATENCY past the mean arrival at the slices' clock pins.
+# out the slices' SRAMs and need not put the top's registers where the
+# slices' windows of sinks lie (cts.mk). Buffers go in ahead of every branch
+# that leaves the slices' trunk, one at a time, until the mean arrival at
+# the top's registers is SLICE_INSIDE_LATENCY past the mean arrival at the
+# slices' clock pins.
 set branches {}
 foreach net $trunk_nets {
   set loads {}
@@ -94,9 +93,11 @@ while {$added < 12} {
   set gap [expr {$target - $core_mean}]
   if {$gap <= 0 || $gap < $step / 2.0} break
   set roots {}
+  set last_round {}
   foreach loads $branches {
     set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name register_tree_delay]
     set inst [$block findInst [get_full_name $buffer]]
+    lappend last_round $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
         [$iterm getNet] setSigType CLOCK
@@ -112,6 +113,29 @@ while {$added < 12} {
   set before $core_mean
   set core_mean [mean_arrival clk]
   set step [expr {$core_mean - $before}]
+}
+# A whole buffer is a coarse step; the last ones take the size that brings
+# the mean nearest the aim.
+set delay_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+if {$added > 0} {
+  set best ""
+  foreach size $delay_sizes {
+    set master [[ord::get_db] findMaster $size]
+    foreach inst $last_round {
+      $inst swapMaster $master
+    }
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival clk] - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  foreach inst $last_round {
+    $inst swapMaster $best
+  }
+  utl::info FLW 978 "Last delay buffers a branch take [$best getName]."
 }
 detailed_placement
 estimate_parasitics -placement
