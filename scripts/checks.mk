@@ -111,7 +111,8 @@ scan-bad-slice-shift:
 	$(call scan_shift,$(CHECKS)/scan/$(SCAN_CASE),$(CHECKS)/scan/$(SCAN_CASE)/netlist.v)
 
 # RESET FROM UNKNOWN
-# The RTL top with the SRAM models, from X, in the four-state simulator.
+# The RTL top with the SRAM models and the kit's cell models (for the clock
+# gates' cell), from X, in the four-state simulator.
 # $(call xcheck_list,DIR,RTL): the file list, RTL being the folder that
 # holds rtl/.
 define xcheck_list
@@ -119,17 +120,17 @@ define xcheck_list
 	@{ sed -e 's/#.*//' -e '/^\s*$$/d' -e 's#^#$(2)/#' rtl/files_top.f; \
 	  printf '%s\n' $(CHECK_SOURCES)/tb/models/*.sv $(ROOT)/tests/reset_x_tb.sv; } > $(1)/sim.f
 endef
-xcheck_sim = $(call logged,$(call sim_run,$(1)/sim.f,reset_x_tb,,$(1)/sim.log),$(1)/sim.log,XCHECK)
+xcheck_sim = $(call logged,$(call sim_run,$(1)/sim.f $(CHECK_CELLS),reset_x_tb,,$(1)/sim.log),$(1)/sim.log,XCHECK)
 
 XCHECK_CASE := tests/cases/xcheck_awvalid_unreset.patch
 XCHECK_RTL  ?= $(CHECK_SOURCES)
 
-xcheck:
+xcheck: $(CHECK_CELLS)
 	$(call xcheck_list,$(CHECKS)/xcheck/rtl,$(XCHECK_RTL))
 	@$(call xcheck_sim,$(CHECKS)/xcheck/rtl)
 
 # The case is a patch on a copy of the RTL.
-xcheck-bad:
+xcheck-bad: $(CHECK_CELLS)
 	@rm -rf $(CHECKS)/xcheck/bad && mkdir -p $(CHECKS)/xcheck/bad
 	@cp -r $(XCHECK_RTL)/rtl $(CHECKS)/xcheck/bad/rtl
 	@patch -s -d $(CHECKS)/xcheck/bad -p1 < $(XCHECK_CASE)

@@ -19,7 +19,8 @@ reset-order reset-order-rtl reset-order-bad reset-order-bad-rtl: THREADS = $(CHE
 reset_order_sources = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(2)/rtl/files_top.f 2>/dev/null))
 
 # $(call reset_order_list,DIR,SOURCES[,NETLIST]): macro models, sources and
-# the testbench. A top NETLIST gives +define+RESET_ORDER_NETLIST and a
+# the testbench. Every run also reads the kit's cell models, which the RTL
+# needs for its clock gates' cell. A top NETLIST gives +define+RESET_ORDER_NETLIST and a
 # csr_probe.svh that names the CSR flop as that netlist does, since its
 # name carries the flop type that synthesis chose.
 define reset_order_list
@@ -52,17 +53,17 @@ reset-order: $(CHECK_CELLS)
 	$(call reset_order_list,$(RESET_ORDER_DIR)/final,$(RESET_ORDER_SLICE) $(RESET_ORDER_TOP) $(RESET_ORDER_RTL)/rtl/lsc_pkg.sv,$(RESET_ORDER_TOP))
 	@status=0; \
 	echo "reset order: RTL in $(RESET_ORDER_RTL)"; \
-	( $(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(RESET_ORDER_DIR)/rtl/sim.f,sim_run) ) || status=1; \
+	( $(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(CHECK_CELLS) $(RESET_ORDER_DIR)/rtl/sim.f,sim_run) ) || status=1; \
 	echo "reset order: $(RESET_ORDER_TOP) with $(RESET_ORDER_SLICE)"; \
 	( $(call reset_order_runs,$(RESET_ORDER_DIR)/final,$(CHECK_CELLS) $(RESET_ORDER_DIR)/final/sim.f,sim_cells_run) ) || status=1; \
 	exit $$status
 
 # The RTL half alone, for a base that has no routed top yet.
-reset-order-rtl:
+reset-order-rtl: $(CHECK_CELLS)
 	@$(call need_files,$(RESET_ORDER_RTL)/rtl/files_top.f)
 	$(call reset_order_list,$(RESET_ORDER_DIR)/rtl,$(call reset_order_sources,$(RESET_ORDER_RTL),$(RESET_ORDER_RTL)))
 	@echo "reset order: RTL in $(RESET_ORDER_RTL)"
-	@$(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(RESET_ORDER_DIR)/rtl/sim.f,sim_run)
+	@$(call reset_order_runs,$(RESET_ORDER_DIR)/rtl,$(CHECK_CELLS) $(RESET_ORDER_DIR)/rtl/sim.f,sim_run)
 
 # The top synthesized from a copy of rtl/ with the core-reset fix taken
 # out, whose core takes enable toggles from lite flops that no reset has
@@ -91,7 +92,7 @@ reset-order-bad: $(CHECK_CELLS)
 	@echo "reset order: the top without the core-reset fix with $(RESET_ORDER_SLICE), which must fail"
 	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_DIR)/sim.f,sim_cells_run) )
 	@for name in $(RESET_ORDER_BAD_OUTPUTS); do \
-	  cat $(RESET_ORDER_BAD_DIR)/core_only*.log | grep -q "^FAULT: $$name unknown in core_only" \
+	  grep -q "^FAULT: $$name unknown in core_only" $(RESET_ORDER_BAD_DIR)/core_only*.log \
 	    || { echo "FAULT: no core_only scenario showed $$name unknown"; exit 1; }; \
 	done
 	@echo "the top without the core-reset fix refused"
@@ -105,14 +106,14 @@ RESET_ORDER_BAD_RTL_DIR   := $(RESET_ORDER_DIR)/bad_rtl
 RESET_ORDER_BAD_RTL_PATCH ?= $(ROOT)/tests/cases/core_reset_lite_first.patch
 RESET_ORDER_BAD_RTL_CASES := core_only_4_lite core_only_4_between core_only_5_lite
 
-reset-order-bad-rtl:
+reset-order-bad-rtl: $(CHECK_CELLS)
 	@rm -rf $(RESET_ORDER_BAD_RTL_DIR)/copy
 	@mkdir -p $(RESET_ORDER_BAD_RTL_DIR)/copy
 	@cp -r $(ROOT)/rtl $(RESET_ORDER_BAD_RTL_DIR)/copy/
 	@patch -s -d $(RESET_ORDER_BAD_RTL_DIR)/copy -p1 < $(RESET_ORDER_BAD_RTL_PATCH)
 	$(call reset_order_list,$(RESET_ORDER_BAD_RTL_DIR),$(call reset_order_sources,$(RESET_ORDER_BAD_RTL_DIR)/copy,$(ROOT)))
 	@echo "reset order: RTL with the first core-reset fix, which must fail"
-	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_RTL_DIR),$(RESET_ORDER_BAD_RTL_DIR)/sim.f,sim_run) )
+	@! ( $(call reset_order_runs,$(RESET_ORDER_BAD_RTL_DIR),$(CHECK_CELLS) $(RESET_ORDER_BAD_RTL_DIR)/sim.f,sim_run) )
 	@for scenario in $(RESET_ORDER_BAD_RTL_CASES); do \
 	  for name in GRACE FENCE_TIMEOUT; do \
 	    grep -q "^FAULT: write of $$name not completed in $$scenario " $(RESET_ORDER_BAD_RTL_DIR)/$$scenario.log \
