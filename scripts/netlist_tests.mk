@@ -224,7 +224,8 @@ netlist-scan-bad: $(CHECK_CELLS)
 
 # RESET FROM UNKNOWN
 # Each reset alone from an unknown state, on the RTL and on the final
-# netlists, in the four-state simulator.
+# netlists, in the four-state simulator. The RTL's clock gates instantiate
+# the kit's cell, so its run reads the cell models too.
 XCHECK_DIR := $(NETLIST)/xcheck
 
 # $(call reset_list,DIR,SOURCES): sources, macro models and the testbench.
@@ -238,7 +239,7 @@ netlist-xcheck: $(CHECK_CELLS)
 	@$(call need_files,$(FINAL_NETLISTS))
 	$(call reset_list,$(XCHECK_DIR)/rtl,$(addprefix $(CHECK_SOURCES)/,$(shell sed -e 's/#.*//' rtl/files_top.f)))
 	@echo "reset from unknown: RTL"
-	@$(call logged,$(call sim_run,$(XCHECK_DIR)/rtl/sim.f,reset_alone_x_tb,,$(XCHECK_DIR)/rtl/sim.log),\
+	@$(call logged,$(call sim_run,$(CHECK_CELLS) $(XCHECK_DIR)/rtl/sim.f,reset_alone_x_tb,,$(XCHECK_DIR)/rtl/sim.log),\
 		$(XCHECK_DIR)/rtl/sim.log,XCHECK)
 	$(call reset_list,$(XCHECK_DIR)/final,$(FINAL_NETLISTS) $(ROOT)/rtl/lsc_pkg.sv)
 	@echo "reset from unknown: final netlists"
