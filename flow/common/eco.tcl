@@ -29,7 +29,14 @@ proc extracted_slack {spef} {
 lassign [extracted_slack $eco_dir/before.spef] setup hold
 puts [format "ECO before: setup %.1f ps (slow), hold %.1f ps (fast)" $setup $hold]
 
-if {$setup >= $setup_floor && $hold >= $hold_floor} {
+# A level's settings may also resize clock buffers by the extracted
+# arrivals (eco_clock_sizes gives instance and master pairs).
+set clock_sizes {}
+if {[info procs eco_clock_sizes] ne ""} {
+  set clock_sizes [eco_clock_sizes]
+}
+
+if {$setup >= $setup_floor && $hold >= $hold_floor && ![llength $clock_sizes]} {
   puts "ECO: nothing to repair"
   file copy -force $::env(ECO_DB_IN) $::env(ECO_DB_OUT)
   exit 0
@@ -46,6 +53,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+foreach {inst master} $clock_sizes {
+  $inst swapMaster $master
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 set locked {}

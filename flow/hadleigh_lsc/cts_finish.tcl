@@ -114,6 +114,7 @@ while {$added < 12} {
   set core_mean [mean_arrival clk]
   set step [expr {$core_mean - $before}]
 }
+set without_last [expr {$added > 0 ? $before : $core_mean}]
 # A whole buffer is a coarse step; the last ones take the size that brings
 # the mean nearest the aim.
 set delay_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -136,6 +137,33 @@ if {$added > 0} {
     $inst swapMaster $best
   }
   utl::info FLW 978 "Last delay buffers a branch take [$best getName]."
+
+  # Even the fastest buffer can overshoot a small gap, and then the last
+  # round comes out again.
+  if {abs($without_last - $target) < $best_miss} {
+    foreach inst $last_round {
+      set input "NULL"
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    incr added -1
+    estimate_parasitics -placement
+    utl::info FLW 979 "The last delay buffers came out again, which leaves the mean nearer the aim."
+  }
 }
 detailed_placement
 estimate_parasitics -placement

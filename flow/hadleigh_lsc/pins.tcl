@@ -41,10 +41,12 @@ proc ports {patterns} {
 # the south slices every layer below M7 is closed, so an M7 pin in a routing
 # cell that a strap crosses has no way out, and one near a slice's edge is
 # led sideways into the closed layers. The south rows skip slots within
-# 0.75 um of a strap and 2 um of a slice edge, and their pins stand six M7
-# tracks apart.
+# 0.75 um of a strap and 2 um of a slice edge. Their nets run at twice the
+# M7 width and spacing (route_layers.tcl), and at six tracks apart two of
+# them over the south-east slice could only swap columns on the closed M6
+# (global route overflow 2), so the pins stand eight M7 tracks apart.
 source $::env(FLOW_ROOT)/flow/hadleigh_lsc/m7_pairs.tcl
-set m7_slot 0.384
+set m7_slot 0.512
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
