@@ -233,7 +233,7 @@ module lsc_append
 
   // DECREMENT ROUTING
   // Open and closing segments keep their counts in flops, everything else goes through the table.
-  logic [LOC_W-1:0]  d_loc [2];
+  logic [1:0][LOC_W-1:0]  d_loc;
   logic              d_head;
   logic              d_tail;
   logic [1:0]        d_count;
@@ -381,7 +381,7 @@ module lsc_append
   // TABLE OPERATIONS, one a cycle into a short FIFO
   localparam int OPQ = 4;
 
-  table_op_t   q_op [OPQ];
+  table_op_t [OPQ-1:0]   q_op;
   logic [1:0]  q_head;
   logic [1:0]  q_tail;
   logic [2:0]  q_count;

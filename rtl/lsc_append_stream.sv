@@ -69,8 +69,8 @@ module lsc_append_stream
   localparam int PEND = 4;
 
   // REQUEST FIFO
-  logic [LEN_W-1:0]   q_len [2];
-  logic [ADDR_W-1:0]  q_addr [2];
+  logic [1:0][LEN_W-1:0]   q_len;
+  logic [1:0][ADDR_W-1:0]  q_addr;
   logic               q_head;
   logic               q_tail;
   logic [1:0]         q_count;
@@ -139,7 +139,7 @@ module lsc_append_stream
   assign closing_seg = c_seg;
 
   // SEGMENTS WAITING FOR THEIR SUMMARY WRITE
-  logic [SEG_W-1:0]   p_seg [PEND];
+  logic [PEND-1:0][SEG_W-1:0]   p_seg;
   logic [PEND-1:0]    p_sealed;
   logic [PEND-1:0]    p_succ;
   logic [1:0]         p_head;

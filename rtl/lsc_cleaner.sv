@@ -115,7 +115,7 @@ module lsc_cleaner
 
   // SLOTS
   logic [2:0]        s_state [SLOTS];
-  logic [SEG_W-1:0]  s_seg [SLOTS];
+  logic [SLOTS-1:0][SEG_W-1:0]  s_seg;
   logic [8:0]        s_total [SLOTS];
   logic [7:0]        s_rows_req [SLOTS];
   logic [8:0]        s_fetched [SLOTS];
@@ -130,30 +130,30 @@ module lsc_cleaner
   logic [TAGS-1:0]   t_busy;
   logic [TAGS-1:0]   t_live;
   logic [TAGS-1:0]   t_drop;
-  logic [1:0]        t_slot [TAGS];
-  logic [ADDR_W-1:0] t_addr [TAGS];
-  logic [OFF_W-1:0]  t_off [TAGS];
-  logic [LEN_W-1:0]  t_len [TAGS];
+  logic [TAGS-1:0][1:0]        t_slot;
+  logic [TAGS-1:0][ADDR_W-1:0] t_addr;
+  logic [TAGS-1:0][OFF_W-1:0]  t_off;
+  logic [TAGS-1:0][LEN_W-1:0]  t_len;
 
   // SUMMARY BEAT BUFFER
-  logic [127:0]      sb_data [SBD];
-  logic [1:0]        sb_slot [SBD];
+  logic [SBD-1:0][127:0]      sb_data;
+  logic [SBD-1:0][1:0]        sb_slot;
   logic [1:0]        sb_head;
   logic [1:0]        sb_tail;
   logic [2:0]        sb_count;
   logic              sb_second;      // lower entry of the head beat already taken
 
   // BATCH
-  logic [1:0]        b_slice [BATCH];
-  logic [39:0]       b_saddr [BATCH];
-  logic              b_sel [BATCH];
-  logic [OFF_W-1:0]  b_new_off [BATCH];
-  logic [OFF_W-1:0]  b_old_off [BATCH];
-  logic [1:0]        b_slot [BATCH];
+  logic [BATCH-1:0][1:0]        b_slice;
+  logic [BATCH-1:0][39:0]       b_saddr;
+  logic [BATCH-1:0]              b_sel;
+  logic [BATCH-1:0][OFF_W-1:0]  b_new_off;
+  logic [BATCH-1:0][OFF_W-1:0]  b_old_off;
+  logic [BATCH-1:0][1:0]        b_slot;
   logic [4:0]        b_count;
   logic [4:0]        b_sent;
   logic [4:0]        b_answered;
-  logic [SEG_W-1:0]  b_seg [2];
+  logic [1:0][SEG_W-1:0]  b_seg;
   logic [1:0]        b_segs;
 
   // BATCH PHASES
@@ -175,9 +175,9 @@ module lsc_cleaner
   logic [2:0]        relocs_out;
 
   // DECREMENT FIFO
-  logic [SEG_W-1:0]  dq_seg [DECQ];
-  logic [10:0]       dq_amount [DECQ];
-  logic              dq_finish [DECQ];
+  logic [DECQ-1:0][SEG_W-1:0]  dq_seg;
+  logic [DECQ-1:0][10:0]       dq_amount;
+  logic [DECQ-1:0]              dq_finish;
   logic [1:0]        dq_head;
   logic [1:0]        dq_tail;
   logic [2:0]        dq_count;

@@ -22,7 +22,7 @@ module lsc_commit_table
   output logic                   empty
 );
 
-  logic [WIDTH-1:0]   entry [ENTRIES];
+  logic [ENTRIES-1:0][WIDTH-1:0]   entry;
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] busy_next;
   logic [ENTRIES-1:0] taken;             // busy entries as the search sees them

@@ -31,9 +31,9 @@ module lsc_decrement_queue
   localparam int DEPTH = 8;
 
   logic [DEPTH-1:0]  used;
-  logic [SEG_W-1:0]  seg [DEPTH];
-  logic [10:0]       amount [DEPTH];
-  logic              finish [DEPTH];
+  logic [DEPTH-1:0][SEG_W-1:0]  seg;
+  logic [DEPTH-1:0][10:0]       amount;
+  logic [DEPTH-1:0]              finish;
   logic [2:0]        head;
   logic [2:0]        tail;
   logic [3:0]        count;

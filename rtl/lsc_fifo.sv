@@ -17,7 +17,7 @@ module lsc_fifo #(
   output logic [COUNT_W-1:0] count
 );
 
-  logic [WIDTH-1:0]     entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0]     entry;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
 

@@ -103,7 +103,7 @@ module lsc_live_table
   logic             p4_parity;
   logic [37:0]      p5_entry;
   logic             p5_bad;
-  logic [38:0]      raw [2];
+  logic [1:0][38:0]      raw;
   logic [38:0]      rdata [2];
 
   // ARBITER

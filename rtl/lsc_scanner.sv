@@ -76,7 +76,7 @@ module lsc_scanner
   assign res_age = res.entry[LT_AGE_LSB +: 14];
 
   // FREE QUEUE
-  logic [SEG_W-1:0]  fq_seg [4];
+  logic [3:0][SEG_W-1:0]  fq_seg;
   logic [1:0]        fq_head;
   logic [1:0]        fq_tail;
   logic [2:0]        fq_count;
@@ -182,9 +182,9 @@ module lsc_scanner
   localparam int CANDS = 8;
 
   logic [CANDS-1:0]  c_valid;
-  logic [SEG_W-1:0]  c_seg [CANDS];
-  logic [10:0]       c_live [CANDS];
-  logic [13:0]       c_age [CANDS];
+  logic [CANDS-1:0][SEG_W-1:0]  c_seg;
+  logic [CANDS-1:0][10:0]       c_live;
+  logic [CANDS-1:0][13:0]       c_age;
   logic [CANDS-1:0]  k_valid;
   logic [24:0]       k_key [CANDS];
   logic [2:0]        best_q;

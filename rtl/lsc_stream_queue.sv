@@ -19,7 +19,7 @@ module lsc_stream_queue #(
 
   localparam int AGE_W = $clog2(WAIT_LIMIT + 1);
 
-  logic [WIDTH-1:0] entry [2];
+  logic [1:0][WIDTH-1:0] entry;
   logic [AGE_W-1:0] age [2];
   logic [2:0]       ahead [2];
   logic [1:0]       valid;

@@ -33,7 +33,7 @@ module lsc_summary_stage
 );
 
   // INPUT FIFOS
-  summary_item_t  in_q [2][2];
+  summary_item_t [1:0][1:0]  in_q;
   logic [1:0]     in_head;
   logic [1:0]     in_tail;
   logic [1:0]     in_count [2];
@@ -46,7 +46,7 @@ module lsc_summary_stage
   logic [1:0]        half;
   logic [4:0]        filled [2];
   logic [6:0]        base_row [2];
-  logic [SEG_W-1:0]  cur_seg [2];
+  logic [1:0][SEG_W-1:0]  cur_seg;
 
   for (genvar s = 0; s < 2; s++) begin : g_in
     logic [7:0] used;
@@ -91,14 +91,14 @@ module lsc_summary_stage
   // QUEUES
   localparam int QD = 4;
 
-  summary_write_t  d_q [QD];
+  summary_write_t [QD-1:0]  d_q;
   logic [1:0]      d_head;
   logic [1:0]      d_tail;
   logic [2:0]      d_count;
-  logic            j_stream [QD];
-  logic [6:0]      j_ring [QD];
-  logic [4:0]      j_beats [QD];
-  logic            j_half [QD];
+  logic [QD-1:0]            j_stream;
+  logic [QD-1:0][6:0]      j_ring;
+  logic [QD-1:0][4:0]      j_beats;
+  logic [QD-1:0]            j_half;
   logic [1:0]      j_head;
   logic [1:0]      j_tail;
   logic [2:0]      j_count;
@@ -111,8 +111,8 @@ module lsc_summary_stage
   logic            j_pop;
 
   // BEAT FIFO
-  logic [127:0]    b_data [QD];
-  logic            b_half [QD];
+  logic [QD-1:0][127:0]    b_data;
+  logic [QD-1:0]            b_half;
   logic [1:0]      b_head;
   logic [1:0]      b_tail;
   logic [2:0]      b_count;
@@ -327,7 +327,7 @@ module lsc_summary_stage
   logic         r2_valid;
   logic         r2_half;
   logic [63:0]  rdata [2];
-  logic [63:0]  word [2];
+  logic [1:0][63:0]  word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
