@@ -219,27 +219,32 @@ it. Inside the block the insertion delay of each flop and macro is at most
 600 ps (450 ps planned), to match the neighbouring engines, with at most
 100 ps of skew.
 
-The routed block meets both with room. Flat timing of both levels of
-release 1.3 (run ``make-signoff-5``) gives these arrivals at every flop and
-SRAM, from the earliest early arrival to the latest late one, with the
-spread of the late arrivals:
+The routed block meets both. Flat timing of both levels of release 1.5
+(run ``make-signoff-7``) gives these arrivals at every flop and SRAM, from
+the earliest early arrival to the latest late one, with the spread of the
+late arrivals:
 
 ==========  ======  ======  ==============  ===========
 Clock       Corner  Sinks   Arrival (ps)    Spread (ps)
 ==========  ======  ======  ==============  ===========
-clk         SS      36,311  292.0 to 372.2  36.1
-clk         FF      36,311  174.7 to 221.9  23.5
-lite_clk    SS      319     312.0 to 359.9  6.6
-lite_clk    FF      319     179.2 to 208.8  6.6
+clk         SS      36,291  377.0 to 482.3  55.9
+clk         FF      36,291  218.4 to 284.8  36.2
+lite_clk    SS      319     404.7 to 459.2  3.0
+lite_clk    FF      319     232.1 to 263.1  2.3
 ==========  ======  ======  ==============  ===========
 
-The top's register tree is delayed behind the slices' trunk until the mean
-arrival at the top's registers stands 190 ps past that at the slices'
-clock pins, which centres the top's sinks on the slices' own ("Hadleigh-LSC
-design plan", Clocking). The ``lite_clk`` tree is delayed at its root until
-the mean arrival at the CSR registers matches that of the core registers
-(374.6 against 375.0 ps at SS in the clock tree of make-signoff-5), so the
-two clocks stay aligned at the crossing registers as they are at the pins.
+The clock gates sit inside the trees and need nothing from the chip. Each
+slice's sinks lie 202 to 264 ps behind its clock pin at SS with the
+derates, and the slice's timing views carry that insertion. The top's
+register tree is delayed behind the slices' trunk until the mean arrival
+at the top's registers stands 254 ps past that at the slices' clock pins,
+which lines the top's earliest registers up with the slices' earliest
+sinks ("Hadleigh-LSC design plan", Clocking). The own check reads 95.3 ps
+between the latest late and the earliest early arrival with the derates,
+inside the 100 ps limit. The ``lite_clk`` tree is delayed at its root
+until the mean arrival at the CSR registers matches that of the core
+registers, so the two clocks stay aligned at the crossing registers as
+they are at the pins.
 
 Resets
 ------
@@ -443,7 +448,7 @@ each ``scan_out`` against the length and polarity in the table.
 .. Chain table begin: written by make scan-table, not by hand.
 
 The top's 32 own chains hold 319 to 420 flops, and the 48 chains through
-the slices 462 or 463. 42 of the 80 chains invert. Every chain shifts in
+the slices 463 or 464. 66 of the 80 chains invert. Every chain shifts in
 as many cycles as it has flops. The table is written by
 ``make scan-table`` from a trace of the final databases of both levels,
 through buffers, inverters and the slices' own chains, from each
@@ -484,54 +489,54 @@ Chain  Through   Flops  Shift cycles  From scan_in to scan_out
 29     top       419    419           inverting
 30     top       420    420           non-inverting
 31     top       319    319           inverting
-32     u_slice0  462    462           non-inverting
-33     u_slice0  462    462           non-inverting
+32     u_slice0  463    463           inverting
+33     u_slice0  463    463           inverting
 34     u_slice0  463    463           inverting
-35     u_slice0  462    462           non-inverting
+35     u_slice0  463    463           inverting
 36     u_slice0  463    463           inverting
-37     u_slice0  462    462           non-inverting
-38     u_slice0  462    462           non-inverting
+37     u_slice0  463    463           inverting
+38     u_slice0  463    463           inverting
 39     u_slice0  463    463           inverting
-40     u_slice0  462    462           non-inverting
+40     u_slice0  463    463           inverting
 41     u_slice0  463    463           inverting
-42     u_slice0  462    462           non-inverting
-43     u_slice0  463    463           inverting
-44     u_slice1  462    462           non-inverting
-45     u_slice1  462    462           non-inverting
+42     u_slice0  463    463           inverting
+43     u_slice0  464    464           non-inverting
+44     u_slice1  463    463           inverting
+45     u_slice1  463    463           inverting
 46     u_slice1  463    463           inverting
-47     u_slice1  462    462           non-inverting
+47     u_slice1  463    463           inverting
 48     u_slice1  463    463           inverting
-49     u_slice1  462    462           non-inverting
-50     u_slice1  462    462           non-inverting
+49     u_slice1  463    463           inverting
+50     u_slice1  463    463           inverting
 51     u_slice1  463    463           inverting
-52     u_slice1  462    462           non-inverting
+52     u_slice1  463    463           inverting
 53     u_slice1  463    463           inverting
-54     u_slice1  462    462           non-inverting
-55     u_slice1  463    463           inverting
-56     u_slice2  462    462           non-inverting
-57     u_slice2  462    462           non-inverting
+54     u_slice1  463    463           inverting
+55     u_slice1  464    464           non-inverting
+56     u_slice2  463    463           inverting
+57     u_slice2  463    463           inverting
 58     u_slice2  463    463           inverting
-59     u_slice2  462    462           non-inverting
+59     u_slice2  463    463           inverting
 60     u_slice2  463    463           inverting
-61     u_slice2  462    462           non-inverting
-62     u_slice2  462    462           non-inverting
+61     u_slice2  463    463           inverting
+62     u_slice2  463    463           inverting
 63     u_slice2  463    463           inverting
-64     u_slice2  462    462           non-inverting
+64     u_slice2  463    463           inverting
 65     u_slice2  463    463           inverting
-66     u_slice2  462    462           non-inverting
-67     u_slice2  463    463           inverting
-68     u_slice3  462    462           non-inverting
-69     u_slice3  462    462           non-inverting
+66     u_slice2  463    463           inverting
+67     u_slice2  464    464           non-inverting
+68     u_slice3  463    463           inverting
+69     u_slice3  463    463           inverting
 70     u_slice3  463    463           inverting
-71     u_slice3  462    462           non-inverting
+71     u_slice3  463    463           inverting
 72     u_slice3  463    463           inverting
-73     u_slice3  462    462           non-inverting
-74     u_slice3  462    462           non-inverting
+73     u_slice3  463    463           inverting
+74     u_slice3  463    463           inverting
 75     u_slice3  463    463           inverting
-76     u_slice3  462    462           non-inverting
+76     u_slice3  463    463           inverting
 77     u_slice3  463    463           inverting
-78     u_slice3  462    462           non-inverting
-79     u_slice3  463    463           inverting
+78     u_slice3  463    463           inverting
+79     u_slice3  464    464           non-inverting
 =====  ========  =====  ============  ========================
 
 .. Chain table end.
@@ -546,17 +551,28 @@ the two rails, so each rail carries the current of the whole block.
 =================================  ====================  ========================================
 Consumer                           Power                 Source
 =================================  ====================  ========================================
-one slice, macros included         58.4 mW               sign-off power of make-signoff-5, on the
+one slice, macros included         36.1 mW               sign-off power of make-signoff-7, on the
                                                          workload's activity
-block total                        287.2 mW              sign-off power of make-signoff-5, each
+block total                        183.0 mW              sign-off power of make-signoff-7, each
                                                          slice counted with its own run's power
-of which macros                    263.0 mW              the four slices and the top's four SRAMs
-of which top logic and clock tree  24.2 mW               the rest of the same figure
+of which macros                    154.4 mW              the four slices' and the top's SRAMs
+of which top logic and clock tree  15.3 mW               the top's own clock, register and logic
+                                                         power
 256x64 macro                       3.5 mW each           sign-off configuration (estimate)
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
-current on each rail               410 mA                287.2 mW at 0.7 V, about 9.3 mA a bump
+current on each rail               261 mA                183.0 mW at 0.7 V, about 5.9 mA a bump
                                                          on either rail (44 each)
 =================================  ====================  ========================================
+
+Release 1.4 drew 287.2 mW, 58.4 mW of it in each slice. From release 1.5
+the SRAMs and the register banks that load on an enable are clocked
+through clock gates (54 in each slice, 174 at the top), so the figure
+follows the activity. At the workload's rates the block draws 36% less.
+Other activity was not measured.
+The gates are kit ICG cells whose test enable is ``scan_enable``, so
+every gated flop shifts while ``scan_enable`` is high, and BIST opens an
+SRAM's gate through the macro's chip enable. The chip needs no control of
+its own for them, and no port of the engine opens a gate.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -642,7 +658,7 @@ Level      Groups  Cells   Places
 =========  ======  ======  ===================================================
 partition  74      1,110   over the rows between the SRAM columns, in every
                            one of the four instances (296 groups in all)
-top        244     3,660   over the spine's rows; none in the channels, which
+top        218     3,270   over the spine's rows; none in the channels, which
                            hold no rows, and none on the spine's first 4 um
                            above the south pins
 =========  ======  ======  ===================================================
@@ -655,7 +671,7 @@ should treat the spares as follows:
   tie cell, so a chip-level optimisation or a netlist cleanup may see them
   as dead logic. They are marked dont_touch in both levels' databases.
 * Their clock pins load the core clock tree at both levels (148 flops in
-  each partition, 488 at the top), and the port budgets and insertion
+  each partition, 436 at the top), and the port budgets and insertion
   figures above include them. They hold no state and are on no scan chain,
   so scan and BIST patterns ignore them.
 * A metal fix inside the partition changes the partition's master and so
@@ -681,7 +697,7 @@ View                   Partition                        Top
 =====================  ===============================  ============================
 make target            ``views-slice``                  ``views-top``
 folder under build/    ``lsc_index_slice/views``        ``hadleigh_lsc/views``
-layout run             ``make-signoff-5``               ``make-signoff-5``
+layout run             ``make-signoff-7``               ``make-signoff-7``
 GDS, merged            ``lsc_index_slice.gds``          ``hadleigh_lsc.gds``
 LEF abstract           ``lsc_index_slice.lef``          ``hadleigh_lsc.lef``
 Liberty, one a corner  ``lsc_index_slice_CORNER.lib``   ``hadleigh_lsc_CORNER.lib``
@@ -801,7 +817,7 @@ quarter of the 8 ps hold uncertainty. The check fails above that, and on an
 arc that only one side has. A model written on parasitics estimated from
 the routes was 12 to 14 ps off and was refused (``make views-bad-slice``).
 
-The worst difference of each class, in ps, in run ``make-signoff-5``:
+The worst difference of each class, in ps, in run ``make-signoff-7``:
 
 =========  ======  =====  =====  =====================  ======================
 Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
@@ -809,15 +825,13 @@ Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
 partition  SS      0.01   0.00   0.56                   0.70
 partition  TT      0.01   0.01   0.41                   0.45
 partition  FF      0.01   0.00   0.24                   0.31
-top        SS      1.19   0.00   0.53                   0.87
-top        TT      0.81   0.00   0.73                   0.53
-top        FF      0.63   0.00   0.27                   0.37
+top        SS      1.16   0.01   0.64                   0.85
+top        TT      0.92   0.01   0.77                   0.53
+top        FF      0.60   0.01   0.44                   0.35
 =========  ======  =====  =====  =====================  ======================
 
 The top's largest setup difference is at ``m_axi_bresp[0]`` at every
-corner. In that run one input setup arc of the top, at ``m_axi_rlast``, was
-raised to the top's own timing, by 0.55 ps at SS and 1.77 ps at TT.
-Neither level has a combinational arc from an input to an output. The
+corner. Neither level has a combinational arc from an input to an output. The
 models' clock tree figures and pulse width limits are not compared.
 
 Estimates and unmeasured items

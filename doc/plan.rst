@@ -834,15 +834,40 @@ at the latest sink, inside ``u_slice3`` (runs ``top-13-grid`` and
 CSR block. Its tree is balanced to ``clk`` at the crossing registers, so that
 the two clocks stay phase-aligned inside the block as they are at the pins.
 Clock gates are ICG cells behind a wrapper (``lsc_clock_gate``) with their
-test enable on ``scan_enable``. From commit c5313af each SRAM is clocked
+test enable on ``scan_enable``. From release 1.5 each SRAM is clocked
 through a gate opened by its chip enable, and the register banks that load
 on an enable sit behind gates: 54 in each slice and 174 at the top. No gate
 opens on a port of the engine. In the layout an SRAM's gate stands at its
 macro's clock pin and takes its clock from the leaf branch that clocks the
-macro nearest to the mean register arrival. The gated trees are deeper: the
-slice's sinks lie about 240 to 265 ps behind its pin, against 157 to 203 ps
-before, and the top's derated skew rose to 103.4 ps (``runs/power_15.rst``),
-which is not yet within the limit.
+macro nearest to the mean register arrival.
+
+The gated trees are deeper. The slice's sinks now lie 202 to 264 ps behind
+its pin at SS with the derates, against 157 to 203 ps at release 1.4, so a
+slice's window of sinks alone takes 62 ps of the top's skew, and the pins'
+own spread and derates add to it. Three steps work toward the 90 ps bar:
+
+- The register tree's delay aims the top's mean register arrival 254 ps
+  past the slices' pins (``SLICE_INSIDE_LATENCY``), which lines the top's
+  earliest registers up with the slices' earliest sinks. A delay buffer
+  that overshoots the aim is taken out again, since one buffer a branch
+  added 17 to 29 ps on the trees built so far.
+- The placement estimate puts the four slice pins within 1 ps of each
+  other, but routed they stood 180.7 to 189.9 ps apart. The routed ECO
+  sizes each pin's own trunk buffer to the pins' mean extracted arrival
+  (``flow/hadleigh_lsc/eco.tcl``).
+- Setup is repaired to 50 ps in the tree stage and, after routing, again
+  to 55 ps wherever it reads under 45 ps.
+
+On the layout of commit 0e8be12 the own check read 87.9 ps of derated
+skew at SS. The release's layout differs, since the gated banks moved to
+packed arrays after that (``doc/testplan.rst``, Clock gating), and there
+it reads 95.3 ps, inside the 100 ps limit but over the 90 ps bar. The
+latest sink is the top's live-table SRAM ``g_ram[0]`` at 482.3 ps and the
+earliest a cleaner register of the top (run ``make-signoff-7``). The top's
+SRAMs were also the latest sinks on two of the trial layouts, since each
+gate's input is chosen only among the four leaf branches nearest its
+macro and those clocked the macros 10 to 20 ps after the registers' mean.
+A wider choice there is the next step.
 
 Resets
 ------
@@ -858,6 +883,17 @@ enable and BIST").
 
 Power
 -----
+
+Sign-off's power on the workload's activity is 183.0 mW for the engine and
+36.1 mW for each slice at release 1.5 (run ``make-signoff-7``), against
+287.2 and 58.4 mW at 1.4. The clock gates set most of the difference: an
+SRAM's clock pin draws its full energy on every edge, enabled or not, so
+each macro is now clocked only in the cycles that read or write it, and
+the register banks that load on an enable no longer clock every cycle.
+Clock and register power fell by 71% in the slice (8.98 to 2.56 mW) and
+by 42% at the top (21.18 to 12.37 mW). The SRAM figures rest on the kit's
+typical-only models and a fixed macro power in the sign-off configuration,
+so they are estimates (``runs/power_15.rst``, ``runs/make_signoff_7.rst``).
 
 The block has one supply pair, VDD at 0.7 V and VSS. The static IR-drop
 limit of 3% of the supply is shared between the levels:

@@ -396,6 +396,13 @@ gated, they gave sign-off's simulator other bench figures although the
 four-state simulator and the ports matched 1.4 cycle for cycle, and the
 cause was not found.
 
+The gated banks are held in packed arrays. As unpacked arrays with one gate
+an entry, each array had a write port on every gated clock, and sign-off's
+RTL reader could not map such a memory to registers, so its rtl check
+failed on the top. The storage, the gates and every load cycle are as
+before; the change only decides how the tools read the declaration
+(commit 99cc1ce).
+
 Reset order
 -----------
 

@@ -422,3 +422,63 @@ Left unchecked in 1.3
 * The change list names three gates of this synthesis (``_075968_``,
   ``_075986_``, ``_075987_``) and has to be written again after the next
   one.
+
+Release 1.5
+-----------
+
+The clock-gated top (commit 99cc1ce, gated banks in packed arrays) was
+synthesized again, so both change lists were written again for its
+netlist. The next value of ``u_control.error[4]`` now comes from the OA331
+``_57294_`` through the inverter ``_57295_`` and three hold buffers to D.
+The control reset is taken at the A input of ``_49394_``, an inverter on
+the reset's net behind ``u_reset.control_rst``. The function is that of
+1.1 and 1.3, not (Y and (fence_n or reset)), on one OAI22:
+
+.. code-block:: text
+
+   gate fence_to_axi oai A1=pin:u_segment.u_cleaner.ev_fence_timeout$_DFF_P_/QN A2=pin:_49394_/A B1=pin:_57294_/Y Y=eco_error_axi_next
+   loads pin:_57295_/Y eco_error_axi_next
+
+``make eco-trial`` on four threads (81 min, with other runs on the
+machine) ended in ``METAL ECO PASS: build/eco-trial``:
+
+==============================  ==========================================
+Item                            Result
+==============================  ==========================================
+spare used                      ``spare_g25_oai0`` at (95.040, 186.840) um,
+                                5.7 um from the middle of its four pins
+nets routed again               6 changed, 5 torn up, 0 router violations
+components                      181,006 in start and result, none added,
+                                removed or changed
+GDS XOR                         every fixed layer equal; free layers
+                                changed within (88.0, 180.2) to
+                                (106.8, 187.0) um
+equivalence with patched RTL    pass in 38 s
+sign-off on the result          rtl, frozen, equiv, slack, clocks,
+                                electrical, parasitics, corners,
+                                exceptions, constrained, sdc: all pass
+slack, start / result           setup +53.1 / +52.9 ps, hold +14.9 /
+                                +14.9 ps
+==============================  ==========================================
+
+The bad list at first turned the chosen spare by 180 degrees, as at 1.3.
+On an N row that swaps the cell's rails, and the final steps stopped on
+the supply connectivity check before the proofs ran, so the target failed
+for want of the components' and the XOR's verdicts. The bad list now
+mirrors the spare (``MY``, DEF ``FN``), which keeps the rails, and adds an
+inverter over two fill cells. ``make eco-trial-bad`` then refused it
+(14 min):
+
+.. code-block:: text
+
+   COMPONENTS base 181006, result 181007: 1 added, 0 removed, 1 changed
+     added    eco_extra_inv INVx2_ASAP7_75t_L PLACED (93420 186300) N
+     changed  spare_g25_oai0 OAI22x1_ASAP7_75t_L FIXED (95040 186840) N -> OAI22x1_ASAP7_75t_L FIXED (95040 186840) FN
+   COMPONENTS FAIL
+   XOR FAIL on 1/251 3/251 10/0 11/0 16/0 17/0 18/0 19/0 19/251 88/0 98/0
+   the stage refused the bad change list
+
+Left unchecked in 1.5: no bench ran on the patched RTL; sign-off's drc,
+lvs, routing, ir and power did not run on the result. The trial ran on the
+top built from the files of commit 99cc1ce, whose layout files the
+release rebuilds unchanged.

@@ -67,3 +67,7 @@ make-signoff-6,2026-12-23,both,signoff,0.067,0.000,0.012,0,0,114546,71b8324,"mak
 slice-15-power,2026-12-23,lsc_index_slice,signoff-power,0.156,0.000,0.011,0,,,4a86cf5,"clock gates, pseudo-LRU gated in groups of eight (later one bank gate): signoff --only power,slack,clocks,electrical; power 35.891 mW (1.4: 58.443), clock 0.818, sequential 1.427, macro 32.851; all four checks pass (runs/power_15.rst)"
 top-15-power,2026-12-23,hadleigh_lsc,signoff-power,0.026,0.000,0.014,0,,,c5313af,"clock gates, top of c5313af with the first gated slice layout: signoff --only slack,clocks,electrical,power; top's own power 37.781 mW (1.4: 53.471), clock 3.924, sequential 7.920; slack passes at +26 ps setup (copy_ready and m_axi_wready paths); engine about 181.3 mW with four slices of slice-15-power (estimate)"
 top-15-route,2026-12-23,hadleigh_lsc,final,0.036,0.000,0.010,0,0,,da4e2be,"M7 pin clearance from the grid's own pattern (global route overflow 2 before, 0 after); top tree within 20 ps; sign-off slack +35.6 ps setup SS, +9.7 ps hold FF; own clock check 447.6 ps insertion and 103.4 ps derated skew at SS (limit 100), slice 263.9 ps and 61.7 ps"
+top-15-skew,2026-12-23,hadleigh_lsc,final,0.093,0.000,0.010,0,0,,486bffa,"register tree aimed 254 ps past the slice pins, setup repaired to 50 ps: sign-off slack +92.6 ps setup SS, +9.6 ps hold FF (signoff --only slack,clocks, both pass); own clock check 446.1 ps insertion, 87.9 ps derated skew at SS; a clean rebuild of the same commit gave global route overflow 2 (south M7 pins)"
+top-15-pins,2026-12-23,hadleigh_lsc,final,0.093,0.000,0.015,0,0,,0e8be12,"south M7 pins eight tracks apart (overflow 0), delay buffer taken out on overshoot, routed ECO sizes the slice pins' trunk buffers (180.7-189.9 ps to 183.1-185.9 ps): flow setup +92.9 ps, hold +15.4 ps; own clock check 449.8 ps, 87.9 ps skew at SS"
+top-15-packed,2026-12-23,hadleigh_lsc,final,0.053,0.000,0.015,0,0,9810.5,99cc1ce,"gated banks in packed arrays (sign-off's rtl check had left 54 arrays unmapped): new synthesis 40,466 cells; flow ECO setup 38.5 to 53.3 ps; own clock check 482.3 ps insertion, 95.3 ps skew at SS (over the 90 ps bar); flat timing +64.2 ps SS, +13.4 ps FF"
+record-15,2026-12-23,both,signoff-record,0.053,0.000,0.015,0,,,99cc1ce,"signoff --only size,placement,routing,slack,exceptions,constrained,power,bench,goals --record on the layout of 99cc1ce at both levels, then a whole slice run and the top's power again so that it counts the slices; runs/signoff.csv renewed before the release"
