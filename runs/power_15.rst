@@ -437,3 +437,8 @@ Not done or not met:
   the scan check of the top, IR and the metal-only ECO trial were not run
   on the gated design. The slice's scan check passed (5,557 flops on 12
   chains, longest 464) on an earlier layout.
+
+Release 1.5 (run ``make-signoff-7``, ``runs/make_signoff_7.rst``) measures
+the gated design on its final layout: engine 183.0 mW, slice 36.1 mW, clock
+and sequential power 2.56 mW in the slice (-71%) and 12.37 mW at the top
+(-42%). Those figures replace the intermediate ones above.
