@@ -285,5 +285,6 @@ first lite stage and ``lite_block`` only. Every case below was accepted.
        enable on ``scan_enable``, a gate for each SRAM opened by its chip
        enable, and gates on the register banks that load on an enable
        (``runs/power_15.rst``).
-     - every bench run with 1.4's figures, coverage and mutants, the slice's
-       scan check; release 1.5 not yet run
+     - every bench run with 1.4's figures, coverage and mutants, sign-off's
+       rtl check (after the gated banks moved to packed arrays), the own
+       checks and release 1.5 (``runs/make_signoff_7.rst``)

@@ -589,14 +589,14 @@ nearest bump.
 =========  ===============================  =====  ========  ======  ======  =========================
 Level      Path                             Share  At 0.7 V  VDD     VSS     Run
 =========  ===============================  =====  ========  ======  ======  =========================
-partition  M6 pins to its cells             0.5%   3.5 mV    0.196%  0.181%  make-signoff-5
-top        bumps to the partitions' pins    2.5%   17.5 mV   1.15%   1.00%   make-signoff-5
+partition  M6 pins to its cells             0.5%   3.5 mV    0.15%   0.14%   make-signoff-7
+top        bumps to the partitions' pins    2.5%   17.5 mV   0.72%   0.61%   make-signoff-7
            and to the top's cells
-sum                                         3%     21 mV     1.35%   1.18%   sum of the two rows
+sum                                         3%     21 mV     0.87%   0.75%   sum of the two rows
 =========  ===============================  =====  ========  ======  ======  =========================
 
-The worst points of the top are still the slices, whose current sign-off
-draws at the middle of each of their supply straps (8.1 mV at the south-west
+At release 1.3 the worst points of the top were the slices, whose current
+sign-off draws at the middle of each of their supply straps (8.1 mV at the south-west
 slice on VDD, 7.0 mV at the north-east one on VSS). Release 1.2 read 2.27%
 and 2.49% there. The top's grid now has a VSS and VDD pair of M7 straps over
 each slice's middle and denser M8 and M9 straps ("Hadleigh-LSC design

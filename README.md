@@ -13,27 +13,24 @@ cleaner, AXI4 and AXI4-Lite), 36 SRAMs in all.
 
 ![Routed top level: four partitions above and below the spine](doc/img/hadleigh_lsc_routed.png)
 
-The design is **signed off** at release 1.4: one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 71b8324 with an
+The design is **signed off** at release 1.5: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit e066c16 with an
 empty `build/` rebuilt both levels from synthesis and gave SIGNOFF PASS with
-the release bars for `lsc_index_slice` and `hadleigh_lsc`, and every own
-check passed on the final netlists (`runs/make_signoff_6.rst`). Release 1.4
-changes the testbench's structure and CI alone: `rtl/`, the constraints and
-the layout scripts are those of 1.3, and both levels' final DEF and netlists
-have 1.3's SHA-256 sums. Each bench test now runs in a process of its own,
-which took sign-off's bench build from about 10 minutes to about one
-(`runs/bench_time.rst`). `signoff/pending` is empty.
-
-Work after release 1.4 adds clock gating and is not released or signed
-off: each SRAM is clocked only in the cycles that access it, and the register
-banks that load on an enable sit behind clock gates (commits c5313af,
-4a86cf5, da4e2be). Every bench run keeps release 1.4's figures. By
-intermediate runs of sign-off's power check the engine falls from 287.2 mW
-to about 181 mW and the slice from 58.4 to 35.9 mW (estimates on the SRAMs'
-typical-only models; `runs/power_15.rst`). On the current layout the top's
-derated clock skew is 103.4 ps against the 100 ps limit and its setup slack
-+35.6 ps, so `make signoff` was not run on this work; the own clock check
-stands in `signoff/pending`. The figures below are still release 1.4's.
+the release bars for `lsc_index_slice` and `hadleigh_lsc`
+(`runs/make_signoff_7.rst`). Every own check passed in that run but
+`equiv-bad-top`, whose bad case could not find its gate behind the new hold
+buffers and so made no edit; with the case mended (commit e5e62ee) it
+refuses both bad inputs on the release's final files, but the release run
+itself records the failure. Release 1.5 gates the clocks: each SRAM is clocked only in the cycles that access it,
+and the register banks that load on an enable sit behind clock gates (54 in
+each slice, 174 at the top). The engine's power on the workload falls from
+287.2 to 183.0 mW and the slice's from 58.4 to 36.1 mW; clock and
+register power fall by 71% in the slice and 42% at the top (estimates on the
+SRAMs' typical-only models). Two of the release's bars are not met and are
+listed below: the top's own derated skew is 95.3 ps against the 90 ps bar
+(inside the 100 ps limit), and sign-off's simulator gives bench figures
+slightly off release 1.4's (lookup rate 0.9958 against 0.9962) while the
+four-state simulator gives 1.4's exactly. `signoff/pending` is empty.
 
 Releases
 --------
@@ -45,46 +42,65 @@ Releases
 | 1.2 | a0a8503 | the core reset also resets the lite domain and the CSRs, carried onto the routed 1.1 top by two spare NAND2 cells; reset-order, capacity and summary-error tests; the top's equivalence in two proofs | `make-signoff-4` (`runs/make_signoff_4.rst`) |
 | 1.3 | d952bbd | new base with the core-reset fix in `rtl/`; top power grid with an M7 pair over each slice's middle, dense M8 and M9 and both rails' bumps in common rows; the top's register tree delayed to the slices' sinks; the ECO trial written again and passed on the new top | `make-signoff-5` (`runs/make_signoff_5.rst`) |
 | 1.4 | 71b8324 | one process for each bench test, so that the bench builds in about a minute instead of ten; CI's function checks beside its layout steps; layout and figures as at 1.3 | `make-signoff-6` (`runs/make_signoff_6.rst`) |
+| 1.5 | e066c16 | clock gates on the SRAMs and the register banks that load on an enable, held in packed arrays; layout with the gates in both trees, the top's register tree lined up with the slices' earliest sinks, the slice pins' trunk buffers sized after routing, south pins eight M7 tracks apart; recorded figures renewed; testbench locked | `make-signoff-7` (`runs/make_signoff_7.rst`) |
 
 Each release is rebuilt from its own commit with `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout; release 1.2's ECO
 configuration (`signoff/hadleigh_lsc_eco.toml`) and `make eco` exist only
-at a0a8503. The RTL changed after its freeze twice: for the SEAL fault at
-16dcd9e (before 1.0) and for the core reset at 13cc698 (release 1.3).
+at a0a8503. The RTL changed after its freeze three times: for the SEAL
+fault at 16dcd9e (before 1.0), for the core reset at 13cc698 (release 1.3)
+and for the clock gates at c5313af, 2abb921 and 99cc1ce (release 1.5).
 
 Targets and results
 -------------------
 
 Figures come from `make signoff SIGNOFF_FLAGS=--release` run from a clean
-checkout of commit 71b8324 with an empty `build/` (run `make-signoff-6`,
-record in `runs/make_signoff_6.rst`; table `runs/runs.csv`). The layout is
-that of release 1.3, whose record (`runs/make_signoff_5.rst`) sets each
-figure beside release 1.2's. SRAM timing rests on the kit's
-typical-only SRAM views, so every path through an SRAM is an estimate.
+checkout of commit e066c16 with an empty `build/` (run `make-signoff-7`,
+record in `runs/make_signoff_7.rst`, which sets each figure beside release
+1.4's; table `runs/runs.csv`). SRAM timing rests on the kit's typical-only
+SRAM views, so every path through an SRAM is an estimate. The clock-gating
+checks count in the slack figures.
 
 | target | limit | partition `lsc_index_slice` | top `hadleigh_lsc` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | +115.7 ps | +67.3 ps alone, +64.7 ps flat | sign-off slack; `make flat-timing` |
-| hold at SS and FF, 8 ps | >= 0 | +9.5 ps (FF) | +11.6 ps alone, +10.3 ps flat, slice copies included (FF) | same |
-| clock insertion, every flop and macro, every mode | <= 600 ps | 203 ps most (SS) | 303 to 379 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
-| clock skew | <= 100 ps | 13 ps at registers, 46 ps with the SRAMs and derates (SS) | 76.2 ps between the latest late and the earliest early arrival with 5% derates, slices included (1.2: 100.0 ps); 53.6 ps at FF; 36 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
-| lookup rate, sustained | >= 0.99 a cycle | 0.9962 | 0.9962 | bench `workload` in each level's sign-off |
-| commit rate, sustained | >= 0.495 a cycle | 0.5002 | 0.5002 | same |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 (release bar +40 ps) | +122.0 ps | +53.1 ps alone, +64.2 ps flat | sign-off slack; `make flat-timing` |
+| hold at SS and FF, 8 ps | >= 0 (release bar +5 ps at FF) | +14.0 ps (FF) | +14.9 ps alone, +13.4 ps flat, slice copies included (FF) | same |
+| clock insertion, every flop and macro, every mode | <= 600 ps | 264 ps most (SS) | 377 to 482 ps, slices included (SS) | `make targets-slice`, `make targets-top`; `make flat-timing` |
+| clock skew | <= 100 ps (release bar 90 ps) | 21.6 ps (sign-off), 61.7 ps with the SRAMs and derates (SS) | 95.3 ps between the latest late and the earliest early arrival with 5% derates, slices included, over the 90 ps bar (1.4: 76.2 ps); 60.4 ps at FF; 55.9 ps flat spread (SS) | sign-off clocks; `make targets-slice`, `make targets-top`; `make flat-timing` |
+| lookup rate, sustained | >= 0.99 a cycle | 0.9958 (1.4: 0.9962) | 0.9958 (1.4: 0.9962) | bench `workload` in each level's sign-off; 0.9957 in the four-state simulator, as at 1.4 |
+| commit rate, sustained | >= 0.495 a cycle | 0.5000 (1.4: 0.5002) | 0.5000 (1.4: 0.5002) | same |
 | lookup latency without contention | <= 9 cycles | 8 | 8 | same |
 | memory BIST, March C- on all 36 SRAMs | <= 25,000 cycles | 20,488 | 20,488 (RTL), 20,488 (final netlists, SS delays) | bench `bist`; `make netlist-tests` |
-| longest scan chain | <= 600 flops | 463 (12 chains) | 463 (80 chains in all) | `make scan-slice`, `make scan-top` |
-| partition utilization | 54% | 56.1% with the spares (55.2% at 1.0) | | `make targets-slice` (54 +- 3 held) |
-| top channels | <= 12 um | | 10.26 um | `make targets-top` |
-| die area (goal) | <= 17,700 / 116,000 um2 | 17,498 um2 | 114,546 um2 | sign-off goals |
-| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 244 groups, 3,660 cells, none used; farthest 11.07 um | `make targets-slice`, `make targets-top` |
-| SLVT share of cells | <= 32% | 1.1% | 2.6% (1.7% with the slices) | `make targets-slice`, `make targets-top` |
+| longest scan chain | <= 600 flops | 464 (12 chains) | 464 (80 chains in all) | `make scan-slice`, `make scan-top` |
+| partition utilization | 54% | 54.0% with the spares (1.4: 56.1%) | | `make targets-slice` (54 +- 3 held) |
+| top channels | <= 12 um | | 10.04 um | `make targets-top` |
+| die area (goal) | <= 17,700 / 116,000 um2 | 17,333 um2 | 113,397 um2 | sign-off goals |
+| spare cells | every cell within 12 um of a group's centre | 74 groups, 1,110 cells; farthest 11.07 um | 218 groups, 3,270 cells, none used; farthest 11.21 um | `make targets-slice`, `make targets-top` |
+| SLVT share of cells | <= 32% | 0.3% | 4.1% (2.0% with the slices) | `make targets-slice`, `make targets-top` |
 | routing layers | M1-M6 / M1-M7, supply M8-M9 | met | met | sign-off routing, `make targets-top` |
-| static IR drop (3% shared out) | 0.5% partition, 2.5% top | 0.20% VDD, 0.18% VSS | 1.15% VDD, 1.00% VSS (1.2: 2.27% and 2.49%; maps `doc/img/ir_vss_1_2.png`, `doc/img/ir_vdd_1_3.png`) | sign-off ir |
-| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 20,398 | 51,329 | sign-off size, spares aside: the engine is 4 x 20,398 + 51,329 = 132,921 cells; `doc/plan.rst`, Size |
-| power, workload activity | | 58.4 mW | 287.2 mW, slices included | sign-off power |
+| static IR drop (3% shared out) | 0.5% partition, 2.5% top (release bar 2.25%) | 0.15% VDD, 0.14% VSS | 0.72% VDD, 0.61% VSS (1.4: 1.15%, 1.00%) | sign-off ir |
+| size (first estimate about 112,000 for the engine) | 40,800 / 105,400 cells, twice each level's size at RTL freeze | 15,774 | 40,466 | sign-off size, spares aside: the engine is 4 x 15,774 + 40,466 = 103,562 cells; `doc/plan.rst`, Size |
+| power, workload activity | engine <= 230 mW (release 1.5 bar) | 36.1 mW (1.4: 58.4) | 183.0 mW, slices included (1.4: 287.2) | sign-off power |
 | DRC, LVS | clean | pass | pass | sign-off drc (sampled windows), lvs (metal traced, no deck) |
-| coverage | 90% lines and branches | 96.9% lines, 97.7% branches | 98.4% lines, 97.0% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 96.9% lines, 97.6% branches | 98.4% lines, 96.8% branches (1.4: 98.4%, 97.0%) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+
+Power by group, in mW, from sign-off's power check (mode func, TT, the
+workload's activity) of `make-signoff-6` (1.4) and `make-signoff-7` (1.5).
+The top's `power_mw` counts each slice at its own run's power; its macro
+row is the top's own four SRAMs (1.4's report counted the slices
+there, 263.0 mW). SRAM power is an estimate on typical-only models.
+
+| group | slice 1.4 | slice 1.5 | top 1.4 | top 1.5 |
+|---|---|---|---|---|
+| power_mw | 58.44 | 36.14 | 287.24 (engine) | 183.01 (engine) |
+| clock | 2.60 | 0.95 | 6.34 | 4.43 |
+| sequential | 6.37 | 1.62 | 14.84 | 7.94 |
+| clock + sequential | 8.98 | 2.56 (-71%) | 21.18 | 12.37 (-42%) |
+| combinational | 0.92 | 0.77 | 3.04 | 2.92 |
+| macro | 48.55 | 32.80 | 29.2 (own) | 23.17 |
+| leakage | 1.04 | 1.04 | 0.56 | 0.57 |
+| top's own total | | | 53.47 | 38.46 |
 
 Status
 ------
@@ -93,16 +109,16 @@ Status
 |---|---|
 | specification, interface, integration notes, review table | `doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst` |
 | protocol models | `make model`: six runs pass, and each rule switched back gives its named counterexample (`doc/protocol_models.rst`) |
-| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e) and for the core reset that the reset-order test showed on 1.1 (commit 13cc698, release 1.3); every bench run, coverage and mutants were run again on the second change (`doc/testplan.rst`); at 1.4 each test runs in a process of its own, with every run's cycles and figures as before (`runs/bench_time.rst`) |
-| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` with `--release`; unchanged since release 1.0's layout scripts but for its views |
-| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` with `--release`, with `levels`, the summary-beat distance fault (`faults`) and `record` passing |
+| RTL, reference model, testbench | 13 runs pass on the RTL (sign-off runs them as 12, with `bist_faults` behind `bist`); RTL frozen at d5a64ca, changed since for the SEAL fault that the `contention_slow` run showed (commit 16dcd9e), for the core reset that the reset-order test showed on 1.1 (commit 13cc698, release 1.3) and for the clock gates (commits c5313af, 2abb921, 99cc1ce, release 1.5); the testbench is locked as at 7caca7e (`doc/testplan.rst`) |
+| partition `lsc_index_slice` | SIGNOFF PASS in `make signoff` with `--release`; 54 clock gates, its SRAMs clocked only when accessed, core sized for its placed content |
+| top `hadleigh_lsc` | SIGNOFF PASS in `make signoff` with `--release`, with `levels`, the summary-beat distance fault (`faults`) and `record` passing; 174 clock gates |
 | spare cells | both levels, placed before global placement and kept through every later stage (`doc/plan.rst`, Spare cells; `runs/spare_cells.rst`) |
-| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). On the 1.3 top (`runs/metal_eco_trial.rst`, section "Release 1.3") a fence timeout also sets the AXI error bit, on the OAI22 spare `spare_g26_oai0`: six nets routed again with no router violation, every instance and every GDS layer below V1 unchanged, the project's equivalence with the patched RTL in 37 s, and sign-off's rtl, equiv, frozen and timing checks passing with slack unchanged (+67.3 ps setup, +11.6 ps hold); `make eco-trial-bad` refused a change list that moves a spare and adds a cell. The 1.4 top's DEF and netlist are the same files as 1.3's. The trial is not released |
+| metal-only ECO | `make eco-trial` carries a change list onto the top's spares and proves the result (`doc/plan.rst`, Metal-only ECO). On the 1.5 top (`runs/metal_eco_trial.rst`, section "Release 1.5") a fence timeout also sets the AXI error bit, on the OAI22 spare `spare_g25_oai0`: six nets routed again with no router violation, every instance and every GDS layer below V1 unchanged, the project's equivalence with the patched RTL in 38 s, and sign-off's rtl, equiv, frozen and timing checks passing (setup +53.1 to +52.9 ps, hold +14.9 ps); `make eco-trial-bad` refused a change list that mirrors a spare and adds a cell. The trial is not released |
 | flat timing across both levels | `make flat-timing`: met in every mode at SS and FF |
-| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, every release order of the two resets on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach, the routed top's equivalence with the RTL: all pass; each refuses its bad input (`reset-order-bad` synthesizes the top without the core-reset fix, `equiv-bad-top` proves a changed gate and the RTL without the fix against the routed top) |
+| own checks | scan shift through all 80 chains on the final netlists, four-state reset check on the RTL and the final netlists, every release order of the two resets on the RTL and the final netlists, utilization, channels, SLVT, pin sides, layers, insertion and skew, spare groups and their reach, the routed top's equivalence with the RTL: all pass in the release run but `equiv-bad-top`, whose gate case failed before its proof on the gated netlist (mended in e5e62ee, passing afterwards on the release's files); each refuses its bad input (`reset-order-bad` synthesizes the top without the core-reset fix, `equiv-bad-top` proves a changed gate and the RTL without the fix against the routed top) |
 | tests on the final netlists | `make netlist-tests`: March C- with SS delays, a fault map with one stuck SRAM a level, the reset and BIST bench runs, scan and reset checks |
-| hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views"), all from the 1.3 base |
-| open items | `signoff/pending`: the top's own clock check (skew 103.4 ps over 100 ps with the clock gates), work after 1.4 |
+| hand-off views | `make views`: GDS with each cell defined once, LEF, Liberty at SS, TT and FF (checked against each level's own timing within 2 ps), netlists with and without supplies, SPEF, standalone SDC by mode, the spare cells (`doc/integration.rst`, "Hand-off views"), all from the 1.5 layout |
+| open items | `signoff/pending` is empty; the bars that release 1.5 misses are listed below |
 
 Known limits of what was checked: the DRC deck runs on sampled windows, LVS
 traces metal to the cells' pins since ASAP7 has no LVS deck, the SRAMs'
@@ -112,23 +128,33 @@ analysis). Sign-off draws each slice's current at the middle of its supply
 straps, and the top's grid is designed to that model; the power figures of
 the SRAMs are the configuration's estimates.
 
-What stays open at release 1.4: the fence wish's three-bit distance only
+What release 1.5 does not meet: the top's own derated skew is 95.3 ps at
+SS against the 90 ps bar (inside the 100 ps limit); the latest sink is the
+top's live-table SRAM, whose gate takes its clock from one of the four
+leaf branches nearest the macro, all 10 to 20 ps after the registers' mean
+(`doc/plan.rst`, Clocking). Sign-off's simulator gives the bench figures
+slightly off release 1.4's (lookup rate 0.9958 against 0.9962, commit rate
+0.5000 against 0.5002, some capacity figures), while BIST (20,488 cycles)
+and latency (8) are as before and every run in the four-state simulator
+gives exactly 1.4's figures; the ports matched cycle for cycle until the
+bench's random draws parted, which points at the order in which that
+simulator hands out its random numbers, but this was not proven
+(`runs/make_signoff_7.rst`). The top's mutants stand at the bar (26 of 30).
+
+What stays open from before: the fence wish's three-bit distance only
 delays a fence by an amount that the interface specification does not
 bound, so no test shows it (`doc/testplan.rst`, Not covered). The top's
 equivalence recipe matches the RTL's unknown values as don't-care
 (`runs/top_equivalence.rst`). The four-state reset-order test runs the
 netlists without delays. The ECO trial's patched RTL has no bench run.
-The top's registers still start about 7 ps before the slices' earliest
-sink, since one delay buffer is the finest step of the register-tree delay.
-Sign-off's bench group takes about 67 s alone on this machine (593 s at
-1.3): the runs take 10 to 14 s together, and the rest is the simulator's
-build, mostly the C++ compile of the test processes and of the design's own
-model, so the group stays over the 40 s that sign-off's guidance gives for
-the runs; no run was shortened for it (`runs/bench_time.rst`). The top's
-mutant 8 (the decrement queue's merge during a pop) is caught by a single
-trial of the contention run, at one alignment of the cleaner's decrements
-with the queue's pops, so a later change of the bench's event order can
-lose it.
+Sign-off's bench group stays over the 40 s that sign-off's guidance gives
+(`runs/bench_time.rst`). The top's mutant 8 (the decrement queue's merge
+during a pop) is caught by a single trial of the contention run, at one
+alignment of the cleaner's decrements with the queue's pops, so a later
+change of the bench's event order can lose it. The own checks' simulator
+logs show only lines that begin with FAULT or an error word, so a compile
+error of the form `file:line: error:` is not echoed (the check still
+fails on it).
 
 `make views` builds the hand-off views of each level in `build/LEVEL/views`:
 the merged GDS, in which each cell is defined once, the LEF abstract with its
