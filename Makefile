@@ -384,9 +384,12 @@ ci-flow: place-slice
 SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
-# The function checks run beside the layout steps, on 7 cores against the
-# layout's 8, and their log follows the layout's at the end.
-CI_FUNCTION_JOBS ?= 7
+# The function checks run beside the layout steps and their log follows
+# the layout's at the end. The top's mutants set CI's time and run on
+# alone for about half of it once the layout steps end, so they take 11
+# jobs: with 7 they took 945 s after the gated banks moved to packed
+# arrays, which held .ci/run at 949 s.
+CI_FUNCTION_JOBS ?= 11
 
 .PHONY: ci ci-function ci-layout ci-early-top
 ci:
