@@ -203,7 +203,9 @@ Not met or not run
 - The slice's mutants are 28 of 30 and 16 of 20; survivor 13 is new
   (``bist_ce`` stuck at 1 in a read-word gate's enable, which only loads a
   register with the macro's held output).
-- ``.ci/run`` ran after the release; its time is in the README (Building and testing).
+- ``.ci/run`` with an empty HOME passed in 871 s on a clean clone of 9b044bc
+  (1.4: 757 s), with CI's function checks on 11 jobs; on 7 jobs it took
+  949 s, over the 15 minutes. The top's mutants set it (868 s).
 - The own clock check uses the slice's inside window (202 to 264 ps), so a
   slice whose own insertion changes moves the top's skew with it.
 

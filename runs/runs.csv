@@ -72,3 +72,4 @@ top-15-pins,2026-12-23,hadleigh_lsc,final,0.093,0.000,0.015,0,0,,0e8be12,"south 
 top-15-packed,2026-12-23,hadleigh_lsc,final,0.053,0.000,0.015,0,0,9810.5,99cc1ce,"gated banks in packed arrays (sign-off's rtl check had left 54 arrays unmapped): new synthesis 40,466 cells; flow ECO setup 38.5 to 53.3 ps; own clock check 482.3 ps insertion, 95.3 ps skew at SS (over the 90 ps bar); flat timing +64.2 ps SS, +13.4 ps FF"
 record-15,2026-12-23,both,signoff-record,0.053,0.000,0.015,0,,,99cc1ce,"signoff --only size,placement,routing,slack,exceptions,constrained,power,bench,goals --record on the layout of 99cc1ce at both levels, then a whole slice run and the top's power again so that it counts the slices; runs/signoff.csv renewed before the release"
 make-signoff-7,2026-12-23,both,signoff,0.053,0.000,0.015,0,0,113397,e066c16,"release 1.5, make signoff --release from a clean checkout with an empty build: lsc_index_slice SIGNOFF PASS (2225 s), hadleigh_lsc SIGNOFF PASS (4455 s) with levels, faults and record 33 of 33; own checks PASS but equiv-bad-top (its case found no AND2 behind the new hold buffers; mended in e5e62ee and refused both bad inputs afterwards on the release files); engine 183.0 mW, slice 36.1 mW; top own skew 95.3 ps (90 ps bar not met); 113 min (runs/make_signoff_7.rst)"
+ci-15,2026-12-23,both,ci,,,,,,,9b044bc,".ci/run with an empty HOME on a clean clone: pass in 871 s (function checks on 11 jobs, top mutants 868 s; on 7 jobs 949 s at 99cc1ce's RTL)"

@@ -178,9 +178,10 @@ cores the partition's flow through global placement with equivalence
 against the RTL, the early sign-off and the floorplan check (which must
 also refuse a bad floorplan), then the early sign-off of the top on its
 synthesized netlist. Through `.ci/run` with an empty HOME it passed in
-757 s on a clean checkout of commit 71b8324 on this machine (run
-`ci-14`); the mutants (755 s) set it, and the layout part took about
-7 minutes beside them.
+871 s on a clean checkout of commit 9b044bc on this machine, with nothing
+else running (run `ci-15`); the top's mutants (868 s on 11 jobs) set it,
+close to the 15 minutes. With 7 jobs the same checkout of the gated design
+took 949 s (mutants 945 s).
 
 Other targets (`make help` lists them all):
 
