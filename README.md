@@ -173,7 +173,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks on the RTL and the testbench
-(lock, design, bench, coverage, mutants) on 7 cores, and beside them on 8
+(lock, design, bench, coverage, mutants) on 11 jobs, and beside them on 8
 cores the partition's flow through global placement with equivalence
 against the RTL, the early sign-off and the floorplan check (which must
 also refuse a bad floorplan), then the early sign-off of the top on its
