@@ -6,7 +6,6 @@ module lsc_append
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_enable,
-  input  logic               enable,          // initialised and enabled
   input  logic [12:0]        free_count,
   input  logic [12:0]        cfg_reserve,
 
@@ -112,7 +111,7 @@ module lsc_append
   logic               unused_seal_found;
   logic               unused_seal_hit;
 
-  assign alloc_req_ready = host_ready && enable;
+  assign alloc_req_ready = host_ready;
 
   // HOST OUTCOMES, registered once
   logic               done_valid;
@@ -145,7 +144,7 @@ module lsc_append
     .scan_enable   (scan_enable),
     .free_count    (free_count),
     .reserve       (reserve),
-    .req_valid     (alloc_req_valid && enable),
+    .req_valid     (alloc_req_valid),
     .req_ready     (host_ready),
     .req_len       (alloc_req_len),
     .req_addr      (alloc_req_addr),
@@ -316,7 +315,7 @@ module lsc_append
   seal_state_t  seal_state;
   logic         seal_push;
 
-  assign seal_req_ready = (seal_state == SEAL_IDLE) && enable;
+  assign seal_req_ready = (seal_state == SEAL_IDLE);
   assign seal_valid = (seal_state == SEAL_LOCAL);
 
   always_ff @(posedge clk) begin

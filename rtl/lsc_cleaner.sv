@@ -164,11 +164,14 @@ module lsc_cleaner
     PH_FENCE,
     PH_POLL,
     PH_RELOCATE,
-    PH_ABANDON
+    PH_ABANDON,
+    PH_RECLAIM
   } phase_t;
 
   phase_t            phase;
   logic [5:0]        seq;
+  logic [5:0]        next_seq;       // next fence number, steps past held ones
+  logic [63:1]       held;           // numbers of timed-out fences not yet read back
   logic [23:0]       timer;
   logic              poll_out;
   logic              end_wanted;     // the cleaner segment must change before the next copy
@@ -532,7 +535,7 @@ module lsc_cleaner
     end
   end
 
-  assign poll_now = (!read_valid || read_ready) && (phase == PH_POLL) && !poll_out;
+  assign poll_now = (!read_valid || read_ready) && ((phase == PH_POLL) || (phase == PH_RECLAIM)) && !poll_out;
   // The choice of the next summary read is registered to keep it off the issue path. A
   // cycle is left out after each read so that the choice sees the counts it changed.
   always_ff @(posedge clk) begin
@@ -693,11 +696,13 @@ module lsc_cleaner
   logic              fence_push;
   logic              push_copy;
 
+  // A failed victim's blocks are never started: the tag update frees them in
+  // the same cycle, while copy_state still reads idle.
   always_comb begin
     has_live = 1'b0;
     live_tag = '0;
     for (int t = TAGS - 1; t >= 0; t--) begin
-      if (t_busy[t] && t_live[t] && !t_drop[t]) begin
+      if (t_busy[t] && t_live[t] && !t_drop[t] && !s_failed[t_slot[t]]) begin
         has_live = 1'b1;
         live_tag = 3'(t);
       end
@@ -711,7 +716,7 @@ module lsc_cleaner
   assign alloc_addr = t_addr[copy_tag];
   assign copy_refused = (copy_state == COPY_WAIT) && alloc_rsp_valid && !alloc_rsp_ok;
   assign new_sel = (b_segs != 2'd0) && (alloc_rsp_seg != b_seg[0]);
-  assign fence_push = (phase == PH_FENCE) && (copy_state == COPY_IDLE) && !desc_valid;
+  assign fence_push = (phase == PH_FENCE) && (copy_state == COPY_IDLE) && !desc_valid && !held[next_seq];
   assign push_copy = desc_valid;
   assign copy_done = push_copy && copy_ready;
 
@@ -793,7 +798,7 @@ module lsc_cleaner
   logic              reloc_sel;
   logic [3:0]        abandon_index;
   logic              abandon_step;
-  logic [5:0]        next_seq;
+  logic              reclaim;
 
   // A victim whose every entry is checked and whose live blocks are all in the batch ends
   // the batch, so that it is done and its slot taken again without waiting for the others.
@@ -820,7 +825,7 @@ module lsc_cleaner
   assign reloc_slot = rsp_slot;
   assign reloc_sel = rsp_tag[0];
   assign zero_valid = (phase == PH_ZERO);
-  assign next_seq = (seq == 6'd63) ? 6'd1 : seq + 6'd1;
+  assign reclaim = poll_back && !poll_error && (poll_word != 6'd0) && held[poll_word];
   assign timed_out = (phase == PH_POLL) && !poll_match && (timer >= cfg_fence_timeout);
   assign abandon = timed_out || ((phase == PH_ZERO_WAIT) && zero_done && zero_error);
   assign abandon_step = (phase == PH_ABANDON);
@@ -888,6 +893,9 @@ module lsc_cleaner
           if (fence_push) begin
             phase <= PH_POLL;
           end
+          else if (&held) begin
+            phase <= PH_RECLAIM;
+          end
         end
         PH_POLL: begin
           if (poll_match) begin
@@ -914,6 +922,11 @@ module lsc_cleaner
             end_wanted <= 1'b0;
           end
         end
+        PH_RECLAIM: begin
+          if (reclaim) begin
+            phase <= PH_ZERO;
+          end
+        end
         default: begin
           b_answered <= b_answered + 5'd1;
           if ((b_count == 5'd0) || (b_answered + 5'd1 == b_count)) begin
@@ -928,6 +941,29 @@ module lsc_cleaner
       if (fence_push) begin
         seq <= next_seq;
         timer <= '0;
+      end
+    end
+  end
+
+  // FENCE NUMBERS
+  // A timed-out fence can still complete at any time, so its number is held
+  // until a poll reads it back, and no later fence takes it. A number read
+  // back in the zero or fence phases stays held, because the completion word
+  // may then hold it after this batch's zero write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_seq <= 6'd1;
+      held <= '0;
+    end
+    else begin
+      if (fence_push || held[next_seq]) begin
+        next_seq <= (next_seq == 6'd63) ? 6'd1 : next_seq + 6'd1;
+      end
+      if (timed_out) begin
+        held[seq] <= 1'b1;
+      end
+      if (reclaim && (phase != PH_ZERO) && (phase != PH_ZERO_WAIT) && (phase != PH_FENCE)) begin
+        held[poll_word] <= 1'b0;
       end
     end
   end

@@ -35,10 +35,12 @@ module lsc_index_slice
   logic       bist_rst;
   logic       bist_run;
 
+  // The core reset ends one cycle after bist_run, when the march has let go
+  // of the SRAM collars, so that the initialisation's write of row 0 lands.
   always_ff @(posedge clk) begin
     reset_sample <= rst_n;
     bist_sample <= bist_enable;
-    core_rst <= !reset_sample || bist_sample;
+    core_rst <= !reset_sample || bist_sample || bist_run;
     bist_rst <= !reset_sample;
     bist_run <= bist_sample;
   end

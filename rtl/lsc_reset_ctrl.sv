@@ -45,13 +45,16 @@ module lsc_reset_ctrl (
   assign hold = core_stage2 || bist_stage2;
 
   // PER-UNIT COPIES
+  // The segment unit stays in reset one cycle after BIST ends. Its marches
+  // release the SRAM collars one edge after bist_active falls, and an
+  // initialisation write of row 0 in that cycle would be lost.
   always_ff @(posedge clk) begin
     lookup_rst <= hold;
     commit_rst <= hold;
     crossbar_rst <= hold;
     merge_rst <= hold;
     control_rst <= hold;
-    segment_rst <= hold;
+    segment_rst <= hold || bist_active;
     bist_status_rst <= core_stage2;
     bist_active <= bist_stage2;
     for (int k = 0; k < 4; k++) begin

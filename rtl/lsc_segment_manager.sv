@@ -250,7 +250,6 @@ module lsc_segment_manager
     .clk               (clk),
     .rst               (core_rst),
     .scan_enable       (scan_enable),
-    .enable            (run),
     .free_count        (free_count),
     .cfg_reserve       (cfg_reserve),
     .alloc_req_valid   (alloc_req_valid),
