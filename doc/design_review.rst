@@ -212,6 +212,16 @@ the failing case that asked for them.
        mutants were run again on the changed RTL.
      - ``reset-order``, ``reset-order-bad``, ``reset-order-bad-rtl``,
        ``resets``
+   * - F3
+     - A timed-out fence's late write, landing after the zero write of the
+       later batch that reuses its number, was taken as that batch's
+       completion, so the batch's relocations committed and cleaner
+       segments were sealed while its copies were still queued (the copy
+       engine may complete an abandoned fence at any time).
+     - high
+     - A timed-out fence's number is held until read back, and no fence
+       reuses a held number.
+     - ``fences``, held fence case, and the protocol model
 
 Review of the reset change
 --------------------------

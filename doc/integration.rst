@@ -308,7 +308,9 @@ Event                    What the block does                       What the chip
                          reset is served.
 ``bist_enable`` high     as ``rst_n`` alone, except that the CSRs  as for ``rst_n`` alone, without the
                          and the BIST result are kept (see         AXI4-Lite rule and the rewrite of the load
-                         "Memory BIST")                            fields
+                         "Memory BIST"). ERROR, the four counters  fields
+                         and the diagnostic result are cleared
+                         as by a core reset.
 =======================  ========================================  ==========================================
 
 Test

@@ -37,9 +37,12 @@ commit_rsp_tag        out    16     the request's tag
 ====================  =====  =====  ==========================================
 
 The host takes every answer in the cycle it is valid. Between answers each
-answer port holds its last answer, and it reads zero after a core reset until
-the first one. Ready never depends combinationally on valid. Tags are the host's own and need not be unique,
-but the host can only tell answers apart by them.
+answer port holds its last answer. After rst_n is sampled low or bist_enable
+is sampled high, each answer port can still load answers of the dropped
+work, with valid low, for up to three cycles, and it then reads zero until
+the first answer. Ready never depends combinationally on valid. Tags are the
+host's own and need not be unique, but the host can only tell answers apart
+by them.
 
 AXI4 master (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +101,8 @@ Signals ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*`` and
 prot signals. Address and data of a write may come in either order. One write
 and one read are served at a time. Every response is OKAY. A read of an
 unmapped address returns zero and a write to one is ignored. Byte strobes are
-honoured.
+honoured, except that a write of CTRL, ERROR or ERR_INJECT with strobe 0 low
+has no effect and every write of DIAG_SEGMENT starts a read.
 
 Test and clock ports (south edge, ``clk`` and ``rst_n`` on the west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,9 +140,9 @@ Bits      Field
 [29:0]    the entry's location (HIT only, else zero)
 ========  ==================================================================
 
-A lookup marks the hit way as most recently used. Without contention the
-answer is valid exactly 8 cycles after the accepting edge, and the engine
-takes one lookup every cycle.
+A lookup marks the hit way as most recently used. Without contention
+lookup_rsp_valid is sampled high at the eighth rising edge after the edge that
+accepted the request, and the engine takes one lookup every cycle.
 
 Commit requests and answers
 ---------------------------
@@ -151,7 +155,8 @@ Opcode [63:60]      Name         Operands
 1                   WRITE        [59:52] length less one, [51] clean, [41:0] address
 2                   INVALIDATE   [41:0] address
 3                   DESTAGE      first beat: [41:0] address
-4                   DESTAGE      second beat: [21:10] segment, [9:0] offset
+4                   DESTAGE      second beat: [21:10] segment, [9:0] offset,
+                                 answered BAD_REQUEST without a first beat
 5                   SEAL         [11:0] segment
 others              none         answered BAD_REQUEST, no effect
 ==================  ===========  ====================================================
@@ -220,7 +225,8 @@ SEAL
   segment that is not an unsealed host segment (open, closing or closed)
   answers BAD_REQUEST and changes nothing, and so does a second SEAL of a
   segment already sealed. A host segment that closes without any
-  successful WRITE needs no SEAL. The host may SEAL its open segment only
+  successful WRITE needs no SEAL, and a SEAL of it answers OK or
+  BAD_REQUEST and changes nothing. The host may SEAL its open segment only
   while none of its WRITEs is unanswered, because a WRITE still in flight
   may be allocated in that segment after the SEAL.
 
@@ -228,8 +234,10 @@ Pseudo-LRU
   Each bucket has three bits. Bit 0 chooses a pair (0: ways 0 and 1, 1: ways
   2 and 3), bit 1 a way in the first pair and bit 2 a way in the second
   pair, each pointing at the less recently used side. Using way w sets the
-  bits on w's path to point away from w. The eviction walk follows the bits
-  but takes the other side at a node whose chosen side has no destaged way.
+  bits on w's path to point away from w. Only a lookup hit and a successful
+  WRITE change the bits. DESTAGE, INVALIDATE and the cleaner's requests
+  leave them. The eviction walk follows the bits but takes the other side at
+  a node whose chosen side has no destaged way.
   All bits are zero after initialisation.
 
 Parity
@@ -248,8 +256,9 @@ Parity
 Order and conflicts
 -------------------
 
-Commits to one block address take effect in port order. Answers to
-different requests come in any order, and the host matches them by tag.
+Commits to one bucket, and so to one block address, take effect in port
+order. Answers to different requests come in any order, and the host
+matches them by tag.
 
 =====================================  ======================================
 Case                                   Outcome
@@ -299,26 +308,38 @@ initialisation.
 The cleaner runs while free segments number fewer than CLEAN_THRESHOLD. It
 takes SEALED segments whose live count is below LIVE_THRESHOLD, emptiest and
 oldest first, marks each CLEANING, reads its summary, checks every entry
-against the index and copies each live block into the cleaner's open
-segment with a copy descriptor. After at most 16 copies, or before a copy
-that would need a new cleaner segment while the previous one is still
-closing, it ends the batch: it writes zero to the completion word, waits
-for the write response, sends a fence with the next sequence number (1 to
-63, then 1 again), and polls the completion word until it holds that number.
-Only then does it commit the batch's relocations, each of which succeeds only
-if the entry still points at the old location. A fence not completed within
-FENCE_TIMEOUT cycles abandons its batch without relocations, returns its
-victims to SEALED and sets ERROR.fence_timeout. It takes a new victim only
-while the victims still being copied, the new one included, number at most
-the lesser of the free segment count and RESERVE.
+against the index and copies each live block into the cleaner's open segment
+with a copy descriptor. It ends the batch after at most 16 copies, before a
+copy that would need a new cleaner segment while the previous one is still
+closing, when nothing is left to check, and as soon as one victim has every
+entry checked and every live block in the batch. To end a batch it writes
+zero to the completion word, waits for the write response, sends a fence
+with the next sequence number that is not held, and polls the completion
+word until it holds that number. Only then does it commit the batch's
+relocations. Each succeeds only if the entry still points at the old
+location, and it keeps the entry's destaged flag. A copy descriptor of the
+batch can still wait at the copy port when the completion word is written,
+and the fence follows it. A fence not completed within FENCE_TIMEOUT cycles
+abandons its batch without relocations, returns its victims to SEALED and
+sets ERROR.fence_timeout. It takes a new victim only while the victims not
+yet done, the new one included, number at most the lesser of the free
+segment count and RESERVE.
+
+Sequence numbers run from 1 to 63 and then from 1 again. The number of a
+fence that times out is held, and later fences skip it, until a poll reads
+it back from the completion word. A number read back between a batch's zero
+write and its fence stays held, because the word may then hold it after the
+zero write. While all 63 numbers are held the cleaner sends no fence. It
+polls the completion word until it reads a held number, releases that number
+and writes zero again before its fence.
 
 A victim is done once its whole summary has been checked and every
-relocation of its batches has been answered. A victim done with a live count
-of 0 stays CLEANING for GRACE cycles and then becomes FREE, and a victim
-whose count reaches 0 earlier is not freed before it is done. After a fence
-timeout the cleaner segments that hold the abandoned copies do not become
-SEALED until a later fence has completed, and the cleaner sends a fence with
-no copies when one is needed for that. A victim left with a count above 0 stays CLEANING and sets
+relocation of its batches has been answered. A victim with a live count of
+0 becomes FREE once it is done and at least GRACE cycles after its count
+reached 0. After a fence timeout the cleaner segments that hold the
+abandoned copies do not become SEALED until a later fence has completed, and
+the cleaner sends a fence with no copies when one is needed for that. A
+victim left with a count above 0 stays CLEANING and sets
 ERROR.victim_not_empty. A SEALED segment whose count reaches 0 is freed the
 same way with no summary read.
 
@@ -365,10 +386,14 @@ Addr    Name              Kind  Reset            Fields
 0x48    DIAG_DATA_LO      RO    0                [31:0] of the live entry
 0x4C    DIAG_DATA_HI      RO    0                [6:0] entry [38:32], [31]
                                                  read complete
-0x50    FREE_COUNT        RO    --               [12:0] free segments
+0x50    FREE_COUNT        RO    --               [12:0] FREE segments and the
+                                                 free queue's claims that no
+                                                 stream has taken yet
 0x54    LOOKUP_COUNT      RO    --               lookups accepted
-0x58    COMMIT_COUNT      RO    --               commits accepted
-0x5C    FREED_COUNT       RO    --               segments made FREE by cleaning
+0x58    COMMIT_COUNT      RO    --               commits accepted, a DESTAGE
+                                                 once at its first beat
+0x5C    FREED_COUNT       RO    --               segments made FREE, drained
+                                                 ones included
 0x60    COPY_COUNT        RO    --               copy descriptors taken
 0x64    BIST_FAIL_LO      RO    --               [8k+m] slice k, macro m
 0x68    BIST_FAIL_HI      RO    --               [0] staging even, [1] staging
@@ -382,19 +407,25 @@ once the free segments fall to RESERVE and the cleaner runs only below
 CLEAN_THRESHOLD. The *load* fields apply to segments opened after they are
 loaded, so software changes the base addresses and SEGMENT_LIMIT only after
 a core reset, while no segment holds data. A summary read answered with an
-error returns its victim to SEALED and sets ERROR.axi.
+error sets ERROR.axi. The victim's blocks already in the batch are copied and
+relocated with it, its other blocks are dropped, and the victim returns to
+SEALED when that batch ends.
 
-A write of CTRL.enable = 0
-stops both host ports from accepting, lets the work in flight finish, and
-stops the cleaner from taking new victims. STATUS.idle is high when no
-request, copy, fence or summary write is in flight. ERR_INJECT[0] inverts the
-parity bit of the next index entry that a WRITE writes, and ERR_INJECT[1]
-that of the next live-table entry written. Each bit clears when used. A
-diagnostic read returns the live-table entry of one segment as stored: live
-count [10:0], state [12:11], summary entries [22:13], cleaner segment [23],
-age [37:24] and parity [38]. Age counts in units of 64 cycles. The core's
-counters and ERROR bits are held in the core domain, so a one-cycle event is
-never missed by the slower clock.
+A write of CTRL.enable = 0 stops both host ports from accepting, lets the
+work in flight finish, and stops the cleaner from taking new victims.
+STATUS.idle is high when no request, copy, fence or summary write is in
+flight and the live table has no operation other than the sweep in progress
+(an update from the append engine or the cleaner, a claim of the free queue,
+a decrement or a diagnostic read). ERR_INJECT[0] inverts the parity bit of
+the next index entry that a WRITE writes, and ERR_INJECT[1] that of the next
+live-table entry written. Each bit clears when used. A diagnostic read
+returns the live-table entry of one segment as stored: live count [10:0],
+state [12:11] (FREE 0, OPEN 1, SEALED 2, CLEANING 3), summary entries
+[22:13], cleaner segment [23], age [37:24] and parity [38], which makes the
+39 bits even. Age counts in units of 64 cycles. A claimed or open segment
+reads OPEN with the cleaner flag [23] set, count 0 and no entries until its
+count is written at close. The core's counters and ERROR bits are held in
+the core domain, so a one-cycle event is never missed by the slower clock.
 
 Resets, enable and BIST
 -----------------------
@@ -439,6 +470,8 @@ BIST (``bist_enable``)
   the failing macros. When bist_enable falls the initialisation runs again,
   and the engine waits for an enable write as after a core reset. Raising
   bist_enable during traffic drops the work in flight as a core reset does.
+  BIST keeps the CSRs but clears ERROR, the four counters and the diagnostic
+  result, as a core reset does.
 
 The core takes each write of CTRL, ERROR, ERR_INJECT and DIAG_SEGMENT as the
 change of a toggle flop in the lite domain, and it reads LIVE_THRESHOLD,

@@ -329,8 +329,13 @@ The interface specification leaves these points to the implementation:
 * The final count of a closed segment is added to its entry, not written
   over it, so a decrement that reaches the table first is kept.
 * The age is stamped when a SEALED or CLEANING count reaches 0, and again
-  when a finished victim is at 0. The grace period runs from the stamp. The
-  sweep never frees a segment that a victim slot still holds.
+  by a finished victim's last decrement if the victim is still CLEANING at
+  0. The grace period runs from the stamp. The sweep never frees a segment
+  that a victim slot still holds, but the slot is let go when the victim is
+  done, before its last decrement reaches the table. A victim whose count
+  reached 0 more than GRACE cycles earlier can therefore be freed before
+  that second stamp. Either way it becomes FREE only once it is done and at
+  least GRACE cycles after its count reached 0.
 * The stamp is the age counter, which can lag the true time by 63 cycles,
   so a drained segment is freed only once the counter has moved
   ``ceil(GRACE / 64) + 1`` units past the stamp, at least GRACE + 1 cycles
@@ -374,27 +379,27 @@ The interface specification leaves these points to the implementation:
 Lookup latency
 --------------
 
-A lookup accepted at edge 0 is answered at edge 8, one cycle inside the
-bound of 9:
+The edge that accepts a lookup is edge 0, and lookup_rsp_valid is sampled
+high at edge 8, one cycle inside the bound of 9:
 
 ====  =======================================  =====================
 Edge  Register loaded                          Unit
 ====  =======================================  =====================
-1     west input register                      host ports
-2     spine register beside the slice          crossbar (hash, queue
+0     west input register                      host ports
+1     spine register beside the slice          crossbar (hash, queue
                                                bypass, arbitration)
-3     slice input register                     slice S0
-4     SRAM address and enables                 slice S1
-5     hit-and-way register                     slice S2
-6     slice output register                    slice S3
-7     landing register beside the slice        crossbar
-8     west output register                     response merge
+2     slice input register                     slice S0
+3     SRAM address and enables                 slice S1
+4     hit-and-way register                     slice S2
+5     slice output register                    slice S3
+6     landing register beside the slice        crossbar
+7     west output register                     response merge
 ====  =======================================  =====================
 
-Edges 2 to 3 and 6 to 7 are the partition boundary, with a register on each
+Edges 1 to 2 and 5 to 6 are the partition boundary, with a register on each
 side. The spare cycle is kept for the crossbar, whose wire runs up to about
 170 um from the west registers to the slice 1 and 3 registers *(est.)*. If
-the first layout misses timing there, a register stage goes in at edge 2 and
+the first layout misses timing there, a register stage goes in at edge 1 and
 the latency becomes 9.
 
 Sustained load
@@ -498,7 +503,7 @@ The sweep visits only the segments below SEGMENT_LIMIT and gets at least one
 grant in seven cycles, so the worst case from a count of 0 to FREE is
 ``64·ceil(GRACE / 64) + 64 + 7·SEGMENT_LIMIT + 4`` cycles: 436 in the
 workload run (GRACE 256, SEGMENT_LIMIT 16) and 32,836 at the reset values.
-For a victim the bound counts from the end of its batch. At a gross rate
+For a victim the bound counts from its last decrement. At a gross rate
 ``g`` per 1,000 cycles about ``4.1·g`` segments sit in their grace period
 with the default GRACE of 4,096 (5 at ``g`` = 1.2), well inside the pool.
 
@@ -986,13 +991,13 @@ The sign-off power check on the workload's activity later measured 58.2 mW
 a slice and 285.6 mW for the block (run ``make-signoff-1``), 28% above this
 estimate, mostly in the slices' SRAMs.
 
-The slice figure is the layout tool's estimate at an assumed activity, since
-the workload run, whose activity sign-off reads, does not pass yet. A slice
+The slice figure is the layout tool's estimate at an assumed activity. A slice
 draws about 41.8 mW on 0.0175 mm², so its density of about 2.4 W/mm² is the
 highest in the block, against about 1.4 W/mm² in the spine *(est.)*. The
 layout tool's IR estimate for the slice, fed at its M6 pins with the same
 activity, is 0.18% on VDD and 0.17% on VSS against the share of 0.5%.
-Sign-off's own IR check waits for the workload's activity.
+Sign-off's own IR check on the workload's activity is in the integration
+notes.
 
 Test
 ----
@@ -1290,10 +1295,7 @@ lie between them.
 BIST cycles count from the edge that samples ``bist_enable`` to the edge
 that samples ``bist_done``. The bench holds ``test_mode``, ``scan_enable``
 and ``scan_in`` at 0, and DR10 and DR11 are covered by the sign-off IR check
-and the scan chain script. Only write responses carry an AXI4 error,
-because the interface specification does not say what the cleaner does
-after an error on read data. No run yet drives the cleaner at the capacity
-limit derived under `Cleaning capacity`_. The AXI4-Lite master makes one
+and the scan chain script. The AXI4-Lite master makes one
 access at a time, tags are unique among outstanding requests, and where
 lookups race the commits of a bucket an EVICTED answer is only checked to
 name a destaged block of that bucket.
@@ -1311,10 +1313,10 @@ the order of a victim's last decrement), and the runs are to be repeated.
 ``space`` and ``fences`` failed on a second SEAL, on SEAL of segment 0 and
 on cleaner segments with abandoned copies, and pass on the corrected RTL.
 
-Two points that the interface specification leaves open are taken as
-follows. A relocation keeps the entry's destaged flag. The AXI4 interconnect
-and the copy engine are reset while ``bist_enable`` is high, as with
-``rst_n``, because BIST drops the work in flight as a core reset does.
+One point that the interface specification leaves open is taken as
+follows. The AXI4 interconnect and the copy engine are reset while
+``bist_enable`` is high, as with ``rst_n``, because BIST drops the work in
+flight as a core reset does.
 
 Protocol models
 ---------------
@@ -1401,7 +1403,8 @@ contract"):
   answered NO_SPACE, because those commits are ahead of it and always
   answer.
 * A victim whose count reaches 0 during its batch stays CLEANING until the
-  batch's relocations have answered, and its grace period runs from then.
+  batch's relocations have answered, and becomes FREE once it is done and
+  at least the grace period after its count reached 0.
 * After a fence timeout the cleaner segments holding the abandoned copies
   count as unfenced. They turn SEALED only after a later fence completes,
   and the cleaner sends a fence with no batch when a closing cleaner segment

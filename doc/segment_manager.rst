@@ -113,9 +113,10 @@ reset values (GRACE 4,096)     4,096          32,836
 
 Under the workload's load the sweep gets about three cycles in four, so a
 round at the full limit takes about 5,500 cycles. A victim is freed this way
-only once it is done, and the bound counts from then. The bound holds while
-it is shorter than the wrap of the age field (2^20 cycles). A segment that
-the sweep misses in its window is freed in a later round.
+only once it is done, and the bound counts from its last decrement. The
+bound holds while it is shorter than the wrap of the age field (2^20
+cycles). A segment that the sweep misses in its window is freed in a later
+round.
 
 Cleaning
 --------
@@ -159,8 +160,13 @@ These are the decisions that the interface specification leaves open.
   keeps a sealed flag for each of them. Only a SEAL that is being served
   can mark a listed segment sealed.
 * The age is stamped when a SEALED or CLEANING count reaches 0, and again
-  when a finished victim is at 0. The grace period runs from the stamp. The
-  sweep never frees a segment that a victim slot still holds.
+  by a finished victim's last decrement if the victim is still CLEANING at
+  0. The grace period runs from the stamp. The sweep never frees a segment
+  that a victim slot still holds, but the slot is let go when the victim is
+  done, before its last decrement reaches the table. A victim whose count
+  reached 0 more than GRACE cycles earlier can therefore be freed before
+  that second stamp. Either way it becomes FREE only once it is done and at
+  least GRACE cycles after its count reached 0.
 * The sweep visits the segments below SEGMENT_LIMIT in turn, one a grant.
 * The stamp is the age counter, which can lag the true time by 63 cycles.
   A drained segment is therefore freed only once the counter has moved

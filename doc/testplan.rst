@@ -43,9 +43,10 @@ checks every answer.
 - The AXI4-Lite master runs on ``lite_clk``, with address and data in
   either order.
 - Two port rules watch every run. Between answers, each answer port keeps
-  the data and tag of its last answer, and it reads zero from a core reset
-  until its first answer. Every diagnostic read has an age no later than the time since the core
-  reset allows, and a segment's age never moves back while it is in use.
+  the data and tag of its last answer, and from a few cycles into a core
+  reset it reads zero until its first answer. Every diagnostic read has an
+  age no later than the time since the core reset allows, and a segment's
+  age never moves back while it is in use.
 - Every agent samples and drives on the falling edge of ``clk``. Both
   clocks come from one process, ``lite_clk`` at twice the period and in
   phase, and ``clk`` takes its period from ``+period_ns``.
@@ -624,10 +625,9 @@ Not covered
   checked to name a destaged block of that bucket, because the order is
   free and the pseudo-LRU bits depend on it.
 
-Two points that the specification leaves open are taken as follows. A
-relocation keeps the entry's destaged flag. The interconnect and the copy
-engine are reset while ``bist_enable`` is high, as with ``rst_n``, because
-BIST drops the work in flight as a core reset does.
+One point that the specification leaves open is taken as follows. The
+interconnect and the copy engine are reset while ``bist_enable`` is high, as
+with ``rst_n``, because BIST drops the work in flight as a core reset does.
 
 Faults found after the RTL freeze
 ---------------------------------
