@@ -16,28 +16,33 @@ set hold_margin 10
 # arrival nearest the pins' mean, where they lie more than 2 ps apart. The
 # mean and not the latest, since the top's earliest registers already stood
 # ahead of the slices' earliest sinks.
-proc eco_clock_sizes {} {
-  set block [ord::get_db_block]
-  set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+proc slice_clock_pins {} {
   set pins {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "lsc_index_slice"} {
       lappend pins [$inst findITerm clk]
     }
   }
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [get_property [get_pins [$pin getName]] arrival_max_rise]
-  }
-  if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] <= 2.0} {
+  return $pins
+}
+
+proc eco_clock_spread {} {
+  set arrivals [lmap pin [slice_clock_pins] {get_property [get_pins [$pin getName]] arrival_max_rise}]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+proc eco_clock_sizes {} {
+  set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  set pins [slice_clock_pins]
+  if {[eco_clock_spread] <= 2.0} {
     return {}
   }
   set total 0.0
-  foreach arrival $arrivals {
-    set total [expr {$total + $arrival}]
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins [$pin getName]] arrival_max_rise]}]
   }
-  set mean [expr {$total / [llength $arrivals]}]
+  set mean [expr {$total / [llength $pins]}]
 
   set changes {}
   foreach pin $pins {

@@ -69,6 +69,31 @@ foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
 }
 set aim [expr {$total / $count}]
 
+# A gate on a leaf buffer's input net puts its macro 20 to 30 ps behind the
+# registers, because the gate is slower than the leaf buffer, and hanging it
+# one level up instead loaded those nets and slowed their registers. So each
+# gate may also take a feed buffer of its own, placed at the driver of a
+# near leaf net and fed from that driver's input net, in the size that
+# brings the macro nearest the mean. The upper net then only gains one
+# buffer input beside a cell it already reaches.
+set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+proc remove_feed {inst} {
+  set input [input_net $inst]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set feeds 0
 foreach gate $::sram_gates {
   lassign [$gate getLocation] x y
   set by_distance {}
@@ -79,10 +104,17 @@ foreach gate $::sram_gates {
   set candidates {}
   foreach pair [lrange [lsort -integer -index 0 $by_distance] 0 3] {
     set net [input_net [lindex $pair 1]]
-    if {[lsearch -exact $candidates $net] < 0} {
-      lappend candidates $net
+    if {[lsearch -exact -index 1 $candidates $net] < 0} {
+      lappend candidates [list direct $net ""]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper [input_net $driver]
+    if {[lsearch -exact -index 1 $candidates $upper] < 0} {
+      lappend candidates [list feed $upper $driver]
     }
   }
+  set gate_clock [$gate findITerm CLK]
   set macro_pin ""
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$sink isInputSignal]} {
@@ -91,21 +123,53 @@ foreach gate $::sram_gates {
   }
 
   set best ""
-  foreach net $candidates {
-    [$gate findITerm CLK] connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([get_property $macro_pin arrival_max_rise] - $aim)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
+  foreach candidate $candidates {
+    lassign $candidate kind net driver
+    $gate_clock connect $net
+    if {$kind eq "direct"} {
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property $macro_pin arrival_max_rise] - $aim)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best [list $kind $net $driver ""]
+        set best_miss $miss
+      }
+    } else {
+      lassign [$driver getLocation] driver_x driver_y
+      set buffer [insert_buffer -load_pins [get_pins [$gate_clock getName]] -buffer_cell [lindex $feed_sizes 0] \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] -buffer_name sram_clock_feed]
+      set feed [$block findInst [get_full_name $buffer]]
+      foreach size $feed_sizes {
+        $feed swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set miss [expr {abs([get_property $macro_pin arrival_max_rise] - $aim)}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best [list $kind $net $driver $size]
+          set best_miss $miss
+        }
+      }
+      remove_feed $feed
     }
-    [$gate findITerm CLK] disconnect
+    $gate_clock disconnect
   }
-  [$gate findITerm CLK] connect $best
+
+  lassign $best kind net driver size
+  $gate_clock connect $net
+  set through [$net getName]
+  if {$kind eq "feed"} {
+    lassign [$driver getLocation] driver_x driver_y
+    set buffer [insert_buffer -load_pins [get_pins [$gate_clock getName]] -buffer_cell $size \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] -buffer_name sram_clock_feed]
+    set feed [$block findInst [get_full_name $buffer]]
+    [[$feed findITerm Y] getNet] setSigType CLOCK
+    set through "[$net getName] through a $size"
+    incr feeds
+  }
   estimate_parasitics -placement
   utl::info FLW 943 [format "SRAM clock gate %s on %s: macro %.1f ps, registers %.1f ps on average." \
-    [$gate getName] [$best getName] [get_property $macro_pin arrival_max_rise] $aim]
+    [$gate getName] $through [get_property $macro_pin arrival_max_rise] $aim]
 }
+utl::info FLW 945 "$feeds of [llength $::sram_gates] SRAM clock gates take a feed buffer."
+detailed_placement
 
 # TIMING REPAIR
 # Port delays count from the mean clock arrival at the registers, which the
