@@ -4,10 +4,9 @@ foreach inst $::spare_flops {
 }
 
 # SRAM CLOCK GATES
-# Each SRAM's clock gate joins the input net of one of the four leaf buffers
-# of the free register tree nearest to it, the one that clocks its macro
-# nearest to the mean arrival at the registers. The gate takes about as long
-# as a leaf buffer to drive the macro's 25 fF pin.
+# Each SRAM's clock gate is clocked from near one of the four leaf buffers
+# of the free register tree nearest to it, in the way that clocks its macro
+# nearest to the mean arrival at the registers (below).
 set block [ord::get_db_block]
 
 proc net_driver {net} {
