@@ -266,6 +266,13 @@ module hadleigh_lsc_tb;
     if (!lite_clk && s_axil_arvalid && s_axil_arready)
       lite_ar_taken = edge_count + 1;
 
+  // Sampled at the lite edge itself, so that the edge is exact.
+  longint      lite_w_taken = -1;            // edge of the last AXI4-Lite write data handshake
+
+  always @(posedge lite_clk)
+    if (s_axil_wvalid && s_axil_wready)
+      lite_w_taken = edge_count + 1;
+
   // PORT RULES
   // While quiet_checks is set the core is in reset, BIST, initialisation or
   // disabled: no request port is ready, no answer, descriptor or AXI4
@@ -289,6 +296,13 @@ module hadleigh_lsc_tb;
       end
     end
   end
+
+  // A relocation commits only once the fence behind its copy has completed,
+  // so no lookup may name a place whose copy is still queued.
+  always @(negedge clk)
+    if (lookup_rsp_valid && lookup_rsp_data[63:60] == ST_HIT && copier.queued_into(lookup_rsp_data[29:0]))
+      fail($sformatf("lookup tag %0d answered %s, where a copy is still queued in the copy engine", lookup_rsp_tag,
+                     loc_text(lookup_rsp_data[29:0])));
 
   always @(negedge clk)
     if (model != null && model.verbose && edge_count >= trace_from && edge_count < trace_to)
@@ -891,7 +905,7 @@ module hadleigh_lsc_tb;
     int          took;
     logic [31:0] value;
     logic [63:0] rsp;
-    watchdog_edges = 40000;
+    watchdog_edges = 60000;
     power_up();
     cycles(100);
     run_bist_once(took);
@@ -925,7 +939,92 @@ module hadleigh_lsc_tb;
     host.lookup_traffic = 1'b1;
     host.commit_traffic = 1'b1;
     cycles(1500);
+    host.lookup_traffic = 1'b0;
+    host.commit_traffic = 1'b0;
+    host.drain();
+
+    // BIST ended before bist_done: at 700 cycles, while the slices' March
+    // writes ones, at 3,000, while the live table's does, and with a core
+    // reset in between
+    bist_cut_short(700, -1);
+    bist_cut_short(3000, -1);
+    bist_cut_short(1000, 300);
     final_drain();
+  endtask
+
+  // BIST ENDED EARLY
+  // bist_enable falls after hold cycles, before bist_done, with a core reset
+  // reset_at cycles in when reset_at is not negative. Every way must read
+  // invalid and every live-table entry FREE afterwards. The lookups take the
+  // tag of all ones in row 0 of each bank, which a March pass of ones would
+  // leave valid.
+  task automatic bist_cut_short(input int hold, input int reset_at);
+    string       when;
+    longint      start;
+    logic [38:0] e;
+    logic [63:0] rsp;
+    logic [63:0] rsps[$];
+    addr_t       blocks[$];
+    when = reset_at < 0 ? $sformatf("BIST ended after %0d cycles", hold) :
+                          $sformatf("BIST ended after %0d cycles, core reset at %0d", hold, reset_at);
+    @(negedge clk);
+    bist_enable <= 1'b1;
+    start = edge_count + 1;
+    host.paused = 1'b1;
+    host.reset_begin();
+    cycles(host.reset_answer_window);
+    host.forget_in_flight();
+    quiet_checks = 1'b1;
+    if (reset_at >= 0) begin
+      while (edge_count < start + reset_at)
+        @(negedge clk);
+      rst_n <= 1'b0;
+      cycles(LITE_HOLD_CYCLES + 1);
+      lite_quiet = 1'b1;
+      cycles(6);
+      rst_n <= 1'b1;
+      lite_quiet = 1'b0;
+      shadow_defaults();
+    end
+    while (edge_count < start + hold)
+      @(negedge clk);
+    if (bist_done)
+      fail($sformatf("%s: bist_done already high", when));
+    bist_enable <= 1'b0;
+    host.paused = 1'b0;
+    cycles(8);
+
+    configure(8, 2, 0, 768, 256);
+    enable_core(3000);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int bank = 0; bank < 2; bank++) begin
+        addr_t a = addr_in_bucket(512 * slice + 256 * bank, {TAG_W{1'b1}});
+        host.lookup(a, rsp);
+        if (rsp[63:60] != ST_MISS)
+          fail($sformatf("%s: lookup of %h (slice %0d, bank %0d, row 0), never written, answered %h", when, a,
+                         slice, bank, rsp));
+      end
+    // a free segment may already be claimed, which reads OPEN, empty and
+    // with the cleaner flag
+    for (int s = 0; s < segment_limit; s++) begin
+      diag_read(s, e);
+      if (!(entry_state(e) == SEG_FREE || entry_state(e) == SEG_OPEN && e[23] && entry_live(e) == 0 &&
+            e[22:13] == 0) || ^e !== 1'b0)
+        fail($sformatf("%s: live-table entry of segment %0d reads %h, expected FREE", when, s, e));
+    end
+
+    // five full-size blocks fill segment 0 and open segment 1
+    for (int k = 0; k < 5; k++)
+      blocks.push_back(fresh_addr());
+    write_burst(blocks, 255, rsps);
+    foreach (rsps[k])
+      expect_status(rsps[k], ST_WRITE_NEW, $sformatf("%s: WRITE of a full-size block", when));
+    if (loc_segment(rsps[0][29:0]) != 0 || loc_segment(rsps[4][29:0]) != 1)
+      fail($sformatf("%s: the first five full-size blocks went to segments %0d to %0d, expected 0 and 1", when,
+                     loc_segment(rsps[0][29:0]), loc_segment(rsps[4][29:0])));
+    seal_closed();
+    wait_idle();
+    csr_expect(REG_ERROR, 0, when);
   endtask
 
   task automatic test_bist_midtraffic();
@@ -1033,6 +1132,141 @@ module hadleigh_lsc_tb;
                        k, segment, entry, row + 40'(k % 2 * 8), want));
     end
     $display("first summary burst after a core reset: segment %0d", segment);
+  endtask
+
+  // DISABLE WITH COMMITS IN FLIGHT
+  // The engine is enabled and idle. A write of CTRL = 0 starts at a lite edge
+  // and its data is taken at edge D. The trial's commits are queued delay
+  // cycles after that start: one WRITE, or a SEAL of the closed segment given
+  // and three WRITEs behind it. Every commit the port takes must be answered
+  // and the engine must then read idle and disabled. The next enable must
+  // take the rest and a lookup. A stuck engine is given a core reset, so
+  // that the sweep goes on.
+  function automatic string from_d(longint distance);
+    return distance < 0 ? $sformatf("D-%0d", -distance) : $sformatf("D+%0d", distance);
+  endfunction
+
+  task automatic disable_trial(input int delay, input int segment, output int offset);
+    int          tags[$];
+    string       names[$];
+    longint      taken;
+    longint      start;
+    int          probe;
+    bit          stuck = 1'b0;
+    bit          settled;
+    logic [31:0] value;
+    host.track_commits = 1'b1;
+    host.offered_at.delete();
+    host.accepted_at.delete();
+    lite.step();
+    fork
+      begin
+        cycles(16);
+        lite.write(REG_CTRL, 0, 4'hF, 0, 1'b1);
+        shadow[REG_CTRL] = 0;
+      end
+      begin
+        repeat (delay + 1) @(posedge clk);
+        if (segment >= 0) begin
+          tags.push_back(host.new_seal(segment, 1'b1));
+          names.push_back($sformatf("SEAL of closed segment %0d", segment));
+        end
+        for (int k = 0; k < (segment >= 0 ? 3 : 1); k++) begin
+          tags.push_back(host.new_write(fresh_addr(), k, 1'b0, 1'b1));
+          names.push_back($sformatf("WRITE %0d", k));
+        end
+      end
+    join
+    while (!host.offered_at.exists(tags[0]))
+      @(negedge clk);
+    taken  = lite_w_taken;
+    offset = int'(host.offered_at[tags[0]] - taken);
+
+    // idle and disabled, every commit taken so far answered
+    for (int k = 0; k < 60; k++) begin
+      status(value);
+      if (value[STATUS_IDLE] && !value[STATUS_ENABLED])
+        break;
+    end
+    if (!value[STATUS_IDLE] || value[STATUS_ENABLED]) begin
+      fail($sformatf("STATUS %h 60 reads after CTRL.enable = 0 was taken at D = %0d, first commit offered at %s",
+                     value, taken, from_d(offset)));
+      stuck = 1'b1;
+    end
+    cycles(4);
+    foreach (tags[k])
+      if (host.accepted_at.exists(tags[k]) && !host.commit_answers.exists(tags[k])) begin
+        fail($sformatf("%s offered at %s and accepted at %s never answered, CTRL.enable = 0 taken at D = %0d",
+                       names[k], from_d(host.offered_at[tags[k]] - taken), from_d(host.accepted_at[tags[k]] - taken),
+                       taken));
+        stuck = 1'b1;
+      end
+
+    // enabled again: the rest and a lookup answered
+    csr_write(REG_CTRL, 1);
+    probe = host.new_lookup(fresh_addr(), 1'b1);
+    start = edge_count;
+    do begin
+      @(negedge clk);
+      settled = host.lookup_answers.exists(probe);
+      foreach (tags[k])
+        settled &= host.commit_answers.exists(tags[k]);
+    end while (!settled && edge_count - start < 400);
+    if (!settled) begin
+      fail($sformatf("requests not answered 400 cycles after CTRL.enable = 1, which followed a disable at D = %0d",
+                     taken));
+      stuck = 1'b1;
+    end
+    foreach (tags[k])
+      if (segment >= 0 && k == 0 && host.commit_answers.exists(tags[k]))
+        expect_status(host.commit_answers[tags[k]], ST_OK, names[k]);
+    foreach (tags[k])
+      host.commit_answers.delete(tags[k]);
+    host.lookup_answers.delete(probe);
+    host.track_commits = 1'b0;
+    if (stuck) begin
+      core_reset();
+      enable_core();
+    end
+    wait_data();
+  endtask
+
+  // A closed host segment with its data written and no SEAL.
+  task automatic close_host_segment(output int segment);
+    logic [63:0] rsp;
+    host.write(fresh_addr(), 255, 1'b0, rsp);
+    expect_status(rsp, ST_WRITE_NEW, "WRITE ahead of a disable");
+    segment = loc_segment(rsp[29:0]);
+    for (int k = 0; k < 5 && loc_segment(rsp[29:0]) == segment; k++) begin
+      host.write(fresh_addr(), 255, 1'b0, rsp);
+      expect_status(rsp, ST_WRITE_NEW, "WRITE ahead of a disable");
+    end
+    wait_data();
+  endtask
+
+  // First offers swept from D-8 to D+8, after one trial that finds where the
+  // delay puts them.
+  task automatic disable_sweeps();
+    int first, offset, segment;
+    core_reset();
+    configure(64, 4, 0, 768, 256);
+    enable_core();
+    disable_trial(0, -1, first);
+    if (first > -8)
+      fail($sformatf("disable sweep: a commit queued with the CTRL write is offered at %s, too late for the sweep",
+                     from_d(first)));
+    for (int target = -8; target <= 8; target++) begin
+      disable_trial(target - first, -1, offset);
+      if (offset != target)
+        fail($sformatf("disable sweep: WRITE offered at %s, %s intended", from_d(offset), from_d(target)));
+    end
+    for (int target = -8; target <= 8; target++) begin
+      close_host_segment(segment);
+      disable_trial(target - first, segment, offset);
+      if (offset != target)
+        fail($sformatf("disable sweep: SEAL offered at %s, %s intended", from_d(offset), from_d(target)));
+    end
+    $display("disable sweeps: WRITE alone and SEAL with three WRITEs, first offers from D-8 to D+8");
   endtask
 
   task automatic test_resets();
@@ -1216,6 +1450,7 @@ module hadleigh_lsc_tb;
     final_drain();
 
     summary_after_core_reset();
+    disable_sweeps();
     final_drain();
   endtask
 
@@ -2122,7 +2357,109 @@ module hadleigh_lsc_tb;
       @(negedge clk);
     csr_write(REG_ERROR, 32'h1 << ERROR_FENCE);
     fence_case("after the late fence", 1);
+    held_fence_case();
     final_drain();
+  endtask
+
+  // HELD FENCE
+  // The copy engine works its jobs strictly in order and holds the fence of
+  // the first batch with copies, so every later job waits behind it and the
+  // cleaner times out batch after batch. Each victim keeps two one-unit
+  // blocks, so that the cleaner segment has room for the copies of every
+  // batch until the sequence has gone round. The held fence is let go once a
+  // later fence carries its number, or once the cleaner has sent no fence
+  // for 1,500 cycles. Its completion word must not be taken for a later
+  // batch: no lookup may name a place whose copy is still queued, and no
+  // cleaner segment may be SEALED while a copy into it is. Cleaning must
+  // then go on. After the release the copy engine waits 64 cycles before its
+  // next job, so that the cleaner's polls can read the released number.
+  task automatic held_fence_case();
+    addr_t       removed[$], kept[$], live[$];
+    logic [63:0] rsps[$];
+    logic [63:0] rsp;
+    longint      start;
+    logic [31:0] freed, value;
+    logic [38:0] e;
+    core_reset();
+    configure(128, 4, 0, 768, 128, 80);
+    enable_core();
+    copier.in_order         = 1'b1;
+    copier.copy_delay_min   = 1;
+    copier.copy_delay_max   = 3;
+    copier.fence_delay_min  = 1;
+    copier.fence_delay_max  = 3;
+    copier.release_on_reuse = 1'b1;
+
+    // four victims, each left with two one-unit blocks
+    for (int v = 0; v < 4; v++) begin
+      removed.delete();
+      kept.delete();
+      for (int k = 0; k < 8; k++)
+        removed.push_back(fresh_addr());
+      for (int k = 0; k < 2; k++)
+        kept.push_back(fresh_addr());
+      write_burst(removed, 119, rsps);
+      write_burst(kept, 0, rsps);
+      foreach (removed[k])
+        host.invalidate(removed[k], rsp);
+      foreach (kept[k])
+        live.push_back(kept[k]);
+      wait_data();
+      seal_open_segment(rsp);
+      expect_status(rsp, ST_OK, "SEAL of a victim");
+    end
+    host.working = live;
+    host.lookup_working_percent = 100;
+    host.lookup_percent         = 30;
+    host.lookup_traffic         = 1'b1;
+    copier.hold_fence = 1'b1;
+    csr_write(REG_CLEAN_THRESHOLD, 128);
+    start = edge_count;
+    while (!copier.holding && edge_count - start < 10000)
+      cycles(10);
+    if (!copier.holding) begin
+      fail("held fence: no fence of a batch with copies to hold");
+      return;
+    end
+    start = edge_count;
+    while (copier.holding && edge_count - copier.last_fence_edge < 1500 && edge_count - start < 40000)
+      cycles(50);
+    if (copier.holding)
+      copier.release_held();
+    else
+      $display("note: held fence %0d let go when a later fence carried its number", copier.held_seq);
+    $display("fence %0d held for %0d cycles, %0d copies and %0d fences queued behind it", copier.held_seq,
+             edge_count - copier.held_edge, copier.pending_copies.size(), copier.pending_fences.size());
+    csr_read(REG_FREED_COUNT, freed);
+
+    // the cleaner segments that the queue still fills read back
+    for (int pass = 0; pass < 3 && copier.pending_copies.size() > 0; pass++)
+      for (int s = 0; s < segment_limit; s++)
+        if (copier.queued_into_segment(s) > 0) begin
+          diag_read(s, e);
+          if (entry_state(e) == SEG_SEALED && copier.queued_into_segment(s) > 0)
+            fail($sformatf("held fence: cleaner segment %0d SEALED while %0d copies into it are queued", s,
+                           copier.queued_into_segment(s)));
+        end
+
+    // every victim cleaned in the end
+    start = edge_count;
+    do begin
+      cycles(200);
+      csr_read(REG_FREED_COUNT, value);
+    end while (value < freed + 4 && edge_count - start < 20000);
+    if (value < freed + 4)
+      fail($sformatf("held fence: %0d of 4 victims freed in 20,000 cycles after its release", value - freed));
+    host.lookup_traffic = 1'b0;
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle();
+    while (!copier.idle())
+      @(negedge clk);
+    csr_expect(REG_ERROR, 32'h1 << ERROR_FENCE, "ERROR after the held fence");
+    csr_write(REG_ERROR, 32'h1 << ERROR_FENCE);
+    copier.in_order             = 1'b0;
+    copier.release_on_reuse     = 1'b0;
+    host.lookup_working_percent = 50;
   endtask
 
   // Stuck bits planted in the macro models in four BIST passes: three passes

@@ -41,12 +41,22 @@ module lsc_axi_slave
   int     latency_max   = 24;
   bit     error_next_b = 0;
   bit     error_next_r = 0;
-  // One summary read of error_segment, after error_read others of it, is
-  // answered with an error on its last beat, or on every beat with
-  // error_whole. error_segment then goes back to -1.
+  // One summary read of error_segment, after error_read others of it or,
+  // with error_beat set, the one that holds that beat, is answered with an
+  // error on its last beat, or on every beat with error_whole.
+  // error_segment then goes back to -1.
   int     error_segment = -1;
   int     error_read = 0;
+  int     error_beat = -1;
   bit     error_whole = 0;
+  // With error_after set, the data of error_segment's failing read waits
+  // until the first summary read of another segment has been taken, and
+  // comes error_after cycles after it.
+  int     error_after = -1;
+  longint error_trigger = -1;            // the first summary read that let the held data go
+  longint error_due_edge = -1;           // when the held data was let go
+  int     error_held_segment = -1;
+  longint error_held_edge = -1;
 
   // OBSERVATIONS
   longint completion_writes = 0;
@@ -122,6 +132,7 @@ module lsc_axi_slave
 
   always @(negedge clk) begin
     if (reset) begin
+      error_held_segment = -1;
       write_bursts.delete();
       write_beats.delete();
       write_done.delete();
@@ -250,12 +261,25 @@ module lsc_axi_slave
         b.error_from = 0;
         error_next_r = 1'b0;
         if (b.kind == 0 && segment_of_summary(b.addr) == error_segment) begin
-          if (error_read == 0) begin
+          automatic int  first_beat = int'((b.addr - summary_base) >> 4) % 512;
+          automatic bit  chosen = error_beat >= 0 ? first_beat <= error_beat && error_beat < first_beat + b.beats :
+                                                    error_read == 0;
+          if (chosen) begin
             b.error = 1'b1;
             b.error_from = error_whole ? 0 : b.beats - 1;
             error_segment = -1;
+            if (error_after >= 0) begin
+              b.due          = NEVER;
+              error_held_segment = segment_of_summary(b.addr);
+              error_held_edge    = edge_count;
+            end
           end
           error_read--;
+        end
+        if (b.kind == 0 && error_held_segment >= 0 && segment_of_summary(b.addr) != error_held_segment &&
+            b.addr == summary_base + 40'(segment_of_summary(b.addr)) * 8192) begin
+          error_trigger = edge_count;
+          release_error(edge_count + error_after);
         end
         if (model.verbose)
           $display("%0d AXI read %h len %0d", edge_count, araddr, arlen);
@@ -273,6 +297,8 @@ module lsc_axi_slave
       end
 
       // READ DATA
+      if (error_held_segment >= 0 && edge_count - error_held_edge > 400)
+        release_error(edge_count);
       if (r_taken) begin
         read_bursts[0].done++;
         if (read_bursts[0].done == read_bursts[0].beats)
@@ -290,6 +316,14 @@ module lsc_axi_slave
       r_taken = rvalid && rready;
     end
   end
+
+  function automatic void release_error(longint due);
+    foreach (read_bursts[k])
+      if (read_bursts[k].due == NEVER)
+        read_bursts[k].due = due;
+    error_held_segment = -1;
+    error_due_edge     = due;
+  endfunction
 
   function automatic bit idle();
     return write_bursts.size() == 0 && write_beats.size() == 0 && write_done.size() == 0 && read_bursts.size() == 0 && !bvalid && !rvalid;

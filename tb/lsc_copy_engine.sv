@@ -19,6 +19,10 @@ module lsc_copy_engine
   int     fence_delay_max = 8;
   int     drop_fences = 0;                 // fences never completed
   int     late_fences = 0;                 // fences completed after twice the timeout
+  bit     in_order = 0;                    // each copy or fence starts once every earlier one is done
+  bit     hold_fence = 0;                  // the next fence with copies waits for release_held()
+  bit     release_on_reuse = 0;            // ... or for a later fence with its sequence
+  int     resume_gap = 64;                 // cycles between the released fence and the next job
 
   // OBSERVATIONS
   longint copies = 0;
@@ -33,6 +37,7 @@ module lsc_copy_engine
     logic [39:0] src;
     logic [39:0] dst;
     int          bytes;
+    longint      delay;
     longint      due;
     longint      number;
   } copy_t;
@@ -42,6 +47,7 @@ module lsc_copy_engine
     longint        covers;
     longint        taken;
     longint        delay;
+    longint        due;
     bit            dropped;
     bit            late;
     bit            stale;          // taken before a reset
@@ -55,6 +61,17 @@ module lsc_copy_engine
   longint done_numbers[longint];
   longint last_fence_edge = -1;
   int     last_seq = -1;
+  // The timeout runs from when a fence is queued, and a poll sees its
+  // completion some cycles after the write, so a fence completed within
+  // this margin of its timeout may count either way.
+  localparam int POLL_MARGIN = 128;
+
+  longint seq_taken[int];               // last fence of each sequence since the reset, taken
+  longint seq_done[int];                // ... and completed, NEVER while it is not
+  longint serial_end = 0;               // in order: when the last job taken is done
+  bit     holding = 0;
+  int     held_seq = 0;
+  longint held_edge = -1;
 
   bit          hold_valid = 0;
   logic [95:0] hold_desc;
@@ -90,18 +107,80 @@ module lsc_copy_engine
   function automatic void retire_fences();
     for (int k = 0; k < pending_fences.size(); k++) begin
       fence_t f = pending_fences[k];
-      if (copies_done_upto < f.covers || !f.dropped && edge_count < f.taken + f.delay)
+      if (copies_done_upto < f.covers || !f.dropped && edge_count < f.due)
         continue;
       pending_fences.delete(k);
       k--;
       if (f.dropped)
         continue;
       dram_write(completion_addr, 128'(f.seq), 16'h000F);
+      if (!f.stale && seq_taken.exists(f.seq) && seq_taken[f.seq] == f.taken)
+        seq_done[f.seq] = edge_count;
       fences_completed++;
       if (model.verbose)
         $display("%0d fence %0d completed, covers %0d copies%s", edge_count, f.seq, f.covers, f.late ? ", late" : "");
       if (!f.stale)
-        model.fence_completed(f.batch, edge_count, !f.late);
+        model.fence_completed(f.batch, edge_count,
+                              !f.late && edge_count - f.taken <= longint'(fence_timeout) + POLL_MARGIN);
+    end
+  endfunction
+
+  // A job taken in order starts when the one before it is done; behind a
+  // held fence it has no start yet.
+  function automatic longint schedule(longint delay);
+    if (!in_order)
+      return edge_count + delay;
+    if (serial_end == NEVER)
+      return NEVER;
+    serial_end = (serial_end > edge_count ? serial_end : edge_count) + delay;
+    return serial_end;
+  endfunction
+
+  // The held fence and every job behind it start again, in order, from now.
+  function automatic void release_held();
+    longint t = edge_count;
+    int     j = 0;
+    foreach (pending_fences[k]) begin
+      while (j < pending_copies.size() && pending_copies[j].number <= pending_fences[k].covers) begin
+        t += pending_copies[j].delay;
+        pending_copies[j].due = t;
+        j++;
+      end
+      t += pending_fences[k].delay;
+      pending_fences[k].due = t;
+      if (pending_fences[k].taken == held_edge)
+        t += resume_gap;
+    end
+    for (; j < pending_copies.size(); j++) begin
+      t += pending_copies[j].delay;
+      pending_copies[j].due = t;
+    end
+    serial_end = t;
+    holding    = 1'b0;
+    if (model.verbose)
+      $display("%0d held fence %0d released, %0d copies and %0d fences queued", edge_count, held_seq,
+               pending_copies.size(), pending_fences.size());
+  endfunction
+
+  // Sequences run from 1 to 63 and round again. A fence never carries the
+  // number of an earlier fence that is not complete, and a number is
+  // skipped only when its last fence timed out.
+  function automatic bit seq_may_be_held(int seq);
+    return seq_taken.exists(seq) && seq_done[seq] > seq_taken[seq] + longint'(fence_timeout) - POLL_MARGIN;
+  endfunction
+
+  function automatic void check_seq(int seq);
+    int expected = last_seq < 0 ? 1 : last_seq % 63 + 1;
+    if (seq_taken.exists(seq) && seq_done[seq] == NEVER)
+      fail($sformatf("fence %0d sent while the earlier fence with that number, taken at %0d, is not complete", seq,
+                     seq_taken[seq]));
+    for (int n = 0; n < 63 && expected != seq; n++) begin
+      if (!seq_may_be_held(expected)) begin
+        fail($sformatf("fence sequence %0d after %0d skips %0d, whose last fence did not time out", seq, last_seq,
+                       expected));
+        break;
+      end
+      expected = expected % 63 + 1;
     end
   endfunction
 
@@ -130,15 +209,16 @@ module lsc_copy_engine
       c.src    = src;
       c.dst    = dst;
       c.bytes  = (length + 1) * 64;
-      c.due    = edge_count + pick(copy_delay_min, copy_delay_max);
+      c.delay  = pick(copy_delay_min, copy_delay_max);
+      c.due    = schedule(c.delay);
       c.number = copy_number;
       pending_copies.push_back(c);
     end else if (kind == 1) begin
       fence_t f;
       if (seq < 1 || seq > 63 || length != 0 || src != 0 || dst != completion_addr)
         fail($sformatf("bad fence descriptor %h (completion word %h)", desc, completion_addr));
-      if (last_seq >= 0 && seq != (last_seq == 63 ? 1 : last_seq + 1))
-        fail($sformatf("fence sequence %0d after %0d", seq, last_seq));
+      else
+        check_seq(seq);
       if (!(completion_zero_edge > last_fence_edge && completion_zero_edge < edge_count + 1))
         fail($sformatf("fence %0d sent without a zero write of the completion word answered since the last fence",
                        seq));
@@ -168,7 +248,21 @@ module lsc_copy_engine
         f.delay = 2 * longint'(fence_timeout);
         fences_late++;
       end
+      if (hold_fence && in_order && f.batch.version.size() > 0) begin
+        hold_fence = 1'b0;
+        holding    = 1'b1;
+        held_seq   = seq;
+        held_edge  = edge_count;
+        serial_end = NEVER;
+      end
+      f.due = schedule(f.delay);
+      if (!f.stale) begin
+        seq_taken[seq] = edge_count;
+        seq_done[seq]  = NEVER;
+      end
       pending_fences.push_back(f);
+      if (holding && release_on_reuse && seq == held_seq && edge_count > held_edge)
+        release_held();
     end else
       fail($sformatf("descriptor of kind %0d: %h", kind, desc));
   endfunction
@@ -186,6 +280,10 @@ module lsc_copy_engine
       hold_valid = 1'b0;
       foreach (pending_fences[k])
         pending_fences[k].stale = 1'b1;
+      seq_taken.delete();
+      seq_done.delete();
+      if (holding)
+        release_held();
       last_seq        = -1;
       last_fence_edge = edge_count + 1;
       batch_copies    = 0;
@@ -202,6 +300,23 @@ module lsc_copy_engine
 
   function automatic bit idle();
     return pending_copies.size() == 0 && pending_fences.size() == 0;
+  endfunction
+
+  // A copy into the location is still queued.
+  function automatic bit queued_into(loc_t loc);
+    logic [39:0] dst = data_addr(loc_segment(loc), loc_offset(loc));
+    foreach (pending_copies[k])
+      if (pending_copies[k].dst == dst)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int queued_into_segment(int segment);
+    int n = 0;
+    foreach (pending_copies[k])
+      if (pending_copies[k].dst >= data_addr(segment, 0) && pending_copies[k].dst < data_addr(segment + 1, 0))
+        n++;
+    return n;
   endfunction
 
   // Seeds the completion word with the sequence the next fence will carry.

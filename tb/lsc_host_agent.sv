@@ -57,6 +57,9 @@ module lsc_host_agent
   longint write_successes = 0;
   longint reset_edge = -1000;           // answers right after a reset are ignored
   int     reset_answer_window = 1;   // cycles after a reset edge before the ports must be quiet
+  bit     track_commits = 0;         // first offer and acceptance of each commit tag, for directed timing
+  longint offered_at[int];
+  longint accepted_at[int];
 
   typedef struct {
     logic [63:0] data;
@@ -474,6 +477,8 @@ module lsc_host_agent
         commit_req_data        = b.data;
         commit_req_tag         = 16'(b.tag);
         current_commit_version = b.version;
+        if (track_commits && !offered_at.exists(b.tag))
+          offered_at[b.tag] = now;
       end else
         commit_req_valid = 1'b0;
     end
@@ -483,6 +488,8 @@ module lsc_host_agent
       destage_source[current_commit_version] = !model.update_unanswered(a);
     end
     if (commit_taken) begin
+      if (track_commits && !accepted_at.exists(int'(commit_req_tag)))
+        accepted_at[int'(commit_req_tag)] = now;
       model.commit_accepted(int'(commit_req_tag), commit_req_data, now, current_commit_version);
       commit_beats++;
     end
@@ -576,6 +583,8 @@ module lsc_host_agent
     wanted_lookup.delete();
     wanted_commit.delete();
     lookup_accept_edge.delete();
+    offered_at.delete();
+    accepted_at.delete();
     last_write_version.delete();
     invalidated.delete();
     lookup_req_valid = 1'b0;

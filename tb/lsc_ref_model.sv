@@ -333,6 +333,11 @@ package lsc_ref_model;
     int     writes;           // successful WRITEs or copies
     int     last_copy;        // number of the last copy into it
     int     members[int];     // version ids placed here
+    addr_t  copy_addr[int];   // cleaner segment: block copied to each offset
+    int     copy_units[int];
+    bit     copied[int];      // units written by copies
+    addr_t  entry_addr[int];  // summary entries seen ahead of their copy
+    int     entry_units[int];
 
     function new(int segment, int kind, cycle_t opened);
       this.segment = segment;
@@ -400,6 +405,7 @@ package lsc_ref_model;
     int              completed_cover;
     lsc_copy_batch   batch;
     cycle_t          seal_accepted[int];
+    cycle_t          victim_read[int];     // first summary read of the victim's current cleaning
     cycle_t          parity_seen[addr_t];  // lookup that found a bad entry, by address
     int              parity_lost[int];     // units a parity invalidation left counted, by segment
 
@@ -444,6 +450,7 @@ package lsc_ref_model;
       lookups.delete();
       ready_lookups.delete();
       seal_accepted.delete();
+      victim_read.delete();
       parity_seen.delete();
       parity_lost.delete();
       open_destage    = null;
@@ -465,6 +472,22 @@ package lsc_ref_model;
       if (!blocks.exists(a))
         blocks[a] = new(a);
       return blocks[a];
+    endfunction
+
+    // Edge of the answer that took the version out of the index, NEVER while
+    // it is still mapped or its history is gone.
+    function cycle_t removed_at(lsc_version v);
+      lsc_block blk = blocks.exists(v.addr) ? blocks[v.addr] : null;
+      bit       seen = 1'b0;
+      if (blk == null)
+        return NEVER;
+      foreach (blk.history[k]) begin
+        if (seen && blk.history[k].version != v)
+          return blk.history[k].answered;
+        if (blk.history[k].version == v)
+          seen = 1'b1;
+      end
+      return NEVER;
     endfunction
 
     function lsc_version current(addr_t a);
@@ -972,6 +995,15 @@ package lsc_ref_model;
       longint     entry;
       lsc_version v;
       int         key = unit_key(s, offset);
+      if (segments.exists(s) && segments[s].kind == CLEANER) begin
+        lsc_segment_life life = segments[s];
+        if (!life.copy_addr.exists(offset)) begin
+          life.entry_addr[offset]  = a;
+          life.entry_units[offset] = units;
+        end else
+          cleaner_entry(s, offset, a, units, at);
+        return;
+      end
       if (!place_map.exists(key) || !segments.exists(s))
         return;
       entry = place_map[key];
@@ -989,10 +1021,20 @@ package lsc_ref_model;
                         s, at, a, units, v.addr, v.units));
     endfunction
 
+    // A cleaner segment's summary entry names the block copied to its offset,
+    // with the copy's length, whichever of the two is seen first.
+    function void cleaner_entry(int s, int offset, addr_t a, int units, cycle_t at);
+      lsc_segment_life life = segments[s];
+      if (life.copy_addr[offset] != a || life.copy_units[offset] != units)
+        error($sformatf("summary of cleaner segment %0d at %0d names %h of %0d units at offset %0d, the copy there was %h of %0d units",
+                        s, at, a, units, offset, life.copy_addr[offset], life.copy_units[offset]));
+    endfunction
+
     // The first summary read of a victim: it must be sealed and below the
     // live threshold, which counts only fall towards.
     function void summary_read(int s, cycle_t at, int threshold);
       int low, high;
+      victim_read[s] = at;
       if (!segment_sealed_for_cleaning(s, at))
         error($sformatf("summary of segment %0d read at %0d before the segment was sealed (%s)", s, at, life_text(s)));
       expected_live(s, low, high);
@@ -1051,6 +1093,28 @@ package lsc_ref_model;
                         dst_offset, cleaner_fill));
       cleaner_fill = dst_offset + units;
       cleaner_entries++;
+
+      // own place in the cleaner segment, from a block still mapped when its
+      // victim's summary was read
+      begin
+        lsc_segment_life life = segments[dst_segment];
+        cycle_t          gone = removed_at(v);
+        for (int u = dst_offset; u < dst_offset + units; u++)
+          if (life.copied.exists(u)) begin
+            error($sformatf("copy at %0d to %s overlaps an earlier copy into cleaner segment %0d", at,
+                            loc_text(dst), dst_segment));
+            break;
+          end
+        for (int u = dst_offset; u < dst_offset + units; u++)
+          life.copied[u] = 1'b1;
+        life.copy_addr[dst_offset]  = v.addr;
+        life.copy_units[dst_offset] = units;
+        if (life.entry_addr.exists(dst_offset))
+          cleaner_entry(dst_segment, dst_offset, life.entry_addr[dst_offset], life.entry_units[dst_offset], at);
+        if (victim_read.exists(src_segment) && gone < victim_read[src_segment])
+          error($sformatf("copy at %0d of block %h from %0d:%0d, removed from the index at %0d, before its victim's summary read at %0d",
+                          at, v.addr, src_segment, src_offset, gone, victim_read[src_segment]));
+      end
 
       copies_taken++;
       v.place.push_back(dst);

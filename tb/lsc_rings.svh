@@ -103,5 +103,94 @@
     for (int entries = e0; entries <= e1; entries += 2)
       for (int lead = l0; lead <= l1; lead += 2)
         summary_error_trial(trial++, lead, entries);
+    victim_failure_sweep();
     final_drain();
+  endtask
+
+  // VICTIM FAILING AS ITS BLOCK IS CHOSEN
+  // Victim A holds 40 live blocks of two units and victim B 40 blocks of four
+  // units, a third of them removed, so A is the emptier and both are taken
+  // at once. The summary read that holds A's last beat is answered with an
+  // error, its data held back until delay cycles after B's first summary
+  // read, while A's checked live blocks wait for their copies. A goes back
+  // to SEALED and its waiting blocks are dropped. The bench's own checks
+  // judge the rest: each copy against the block allocated at its place and
+  // the cleaner segment's summary, and a lookup of every block at the end.
+  task automatic victim_failure_trial(input int delay);
+    addr_t       blocks_a[$], blocks_b[$];   // 40 each, 20 summary beats
+    logic [63:0] rsps[$];
+    logic [63:0] rsp;
+    int          a, b;
+    int          errors_before = total_errors();
+    logic [31:0] value;
+    wait_data();
+    if (model.host_segment >= 0 && !model.host_closed)
+      seal_open_segment(rsp);
+    for (int k = 0; k < 40; k++)
+      blocks_a.push_back(ring_block());
+    write_burst(blocks_a, 1, rsps);
+    a = loc_segment(rsps[0][29:0]);
+    seal_open_segment(rsp);
+    for (int k = 0; k < 40; k++)
+      blocks_b.push_back(ring_block());
+    write_burst(blocks_b, 3, rsps);
+    b = loc_segment(rsps[0][29:0]);
+    for (int k = 0; k < 40; k += 3)
+      void'(host.new_invalidate(blocks_b[k], 1'b0));
+    host.drain();
+    seal_open_segment(rsp);
+
+    axi.error_segment  = a;
+    axi.error_beat     = 19;               // A's last
+    axi.error_after    = delay;
+    axi.error_trigger  = -1;
+    axi.error_due_edge = -1;
+    csr_write(REG_CLEAN_THRESHOLD, 8);
+    wait_freed(a, 8000, $sformatf("victim failure, delay %0d, victim A", delay));
+    wait_freed(b, 8000, $sformatf("victim failure, delay %0d, victim B", delay));
+    csr_write(REG_CLEAN_THRESHOLD, 0);
+    wait_idle(400);
+    if (axi.error_trigger < 0 || axi.error_due_edge != axi.error_trigger + delay)
+      fail($sformatf("victim failure, delay %0d: the failed read of victim %0d was not held until victim %0d's first",
+                     delay, a, b));
+    csr_read(REG_ERROR, value);
+    if (value[ERROR_VICTIM] || !value[ERROR_AXI])
+      fail($sformatf("victim failure, delay %0d: ERROR %h, expected axi alone", delay, value));
+    csr_write(REG_ERROR, 32'h1F);
+
+    // every block read back, then removed
+    foreach (blocks_a[k])
+      if (model.mapped(blocks_a[k]))
+        void'(host.new_lookup(blocks_a[k], 1'b0));
+    foreach (blocks_b[k])
+      if (model.mapped(blocks_b[k]))
+        void'(host.new_lookup(blocks_b[k], 1'b0));
+    host.drain();
+    foreach (blocks_a[k])
+      void'(host.new_invalidate(blocks_a[k], 1'b0));
+    foreach (blocks_b[k])
+      void'(host.new_invalidate(blocks_b[k], 1'b0));
+    host.drain();
+    if (total_errors() > errors_before) begin
+      $display("victim failure, delay %0d: %0d errors, core reset", delay, total_errors() - errors_before);
+      core_reset();
+      enable_core();
+    end
+  endtask
+
+  // The failed read is answered 12 to 23 cycles after the next victim's first
+  // summary read. While A's checked blocks wait, one is chosen for copying
+  // every six cycles, so the sweep meets the choice of at least two.
+  task automatic victim_failure_sweep();
+    int d0 = 12, d1 = 23;
+    void'($value$plusargs("d0=%d", d0));
+    void'($value$plusargs("d1=%d", d1));
+    core_reset();
+    configure(8, 2, 0, 768, 64);
+    enable_core();
+    for (int delay = d0; delay <= d1; delay++)
+      victim_failure_trial(delay);
+    axi.error_after = -1;
+    axi.error_beat  = -1;
+    $display("victim failure: failed read answered %0d to %0d cycles after the next victim's first", d0, d1);
   endtask

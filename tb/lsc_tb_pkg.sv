@@ -7,6 +7,7 @@ package lsc_tb_pkg;
   lsc_model     model;
   int           errors = 0;
   string        first_error;
+  bit           model_first = 0;         // the model's first error came before the bench's
   bit           quiet_checks = 0;        // ports must stay idle (reset, BIST, disabled)
   longint       completion_zero_edge = -1; // B of the last zero write to the completion word
   longint       core_reset_edge = -1;    // first edge of the last core reset or BIST entry
@@ -68,8 +69,10 @@ package lsc_tb_pkg;
 
   function automatic void fail(string text);
     errors++;
-    if (errors == 1)
+    if (errors == 1) begin
       first_error = text;
+      model_first = model != null && model.errors > 0;
+    end
     if (errors <= 40)
       $display("ERROR %0d: %s", edge_count, text);
   endfunction
@@ -131,7 +134,7 @@ package lsc_tb_pkg;
   endfunction
 
   function automatic string verdict_reason();
-    if (errors > 0)
+    if (errors > 0 && !model_first)
       return first_error;
     return model.first_error;
   endfunction
