@@ -31,15 +31,23 @@ checks every answer.
   data writes and forgets every location.
 - The AXI4 slave holds a sparse DRAM and answers with random ready and
   latency, write data before its address included. It can also hold
-  ``awready`` and ``wready`` low for as long as a test asks. It checks burst form,
-  the completion word write, that every address falls in the summary area
-  or is the completion word, and that every summary entry names the block
-  placed at its offset.
+  ``awready`` and ``wready`` low for as long as a test asks, and answer a
+  chosen summary read with an error while holding its data until a given
+  number of cycles after the next victim's first summary read. It checks
+  burst form, the completion word write, that every address falls in the
+  summary area or is the completion word, and that every summary entry
+  names the block placed at its offset.
 - The copy engine model completes copies in any order after a random delay
   and writes a fence's sequence only after every earlier copy. It can be
   made slow, drop a fence, complete a fence after its timeout or leave a
-  matching word in DRAM. It checks that the completion word was written
-  zero, with its response, before each fence.
+  matching word in DRAM. It can also work its jobs strictly in order and
+  hold the next fence of a batch with copies until it is released. It
+  checks that the completion word was written zero, with its response,
+  before each fence, and that no fence carries the number of an earlier
+  fence that is not yet complete. A number may be skipped only when its
+  last fence timed out. A fence completed within 128 cycles of its timeout
+  counts either way, because a poll sees the completion some cycles after
+  the write. No lookup HIT may name a place whose copy is still queued.
 - The AXI4-Lite master runs on ``lite_clk``, with address and data in
   either order.
 - Two port rules watch every run. Between answers, each answer port keeps
@@ -75,6 +83,12 @@ order. Where the specification leaves the order free, the model accepts
 every allowed outcome and narrows to the one it saw. The eviction choice is
 checked exactly where no lookup races the commits of the bucket.
 
+For each cleaner segment the model keeps the block and length copied to
+every offset. A summary entry of that segment must name the block copied at
+its offset, with the copy's length, whichever of the two is seen first.
+Copies into one cleaner segment must not overlap, and no block that left
+the index before its victim's first summary read may be copied.
+
 Runs
 ----
 
@@ -103,6 +117,11 @@ Runs
        samples ``bist_done`` (``FIGURE bist_cycles``, at most 25,000), no
        failure with clean macros, the BIST registers, ``bist_done`` held and
        dropped, initialisation again and an enable write before traffic.
+       Last, BIST is cut short three times, with ``bist_enable`` dropped
+       before ``bist_done``: after 700 cycles, after 3,000, and after 1,000
+       with a core reset at 300. Lookups of row 0 of every bank must then
+       miss, segments 0 to 7 read FREE with even parity, five full-size
+       WRITEs land in segments 0 and 1, and ERROR reads 0.
      - BIST rules, BIST goal
    * - bist_faults
      - Stuck bits planted in the macro models in four BIST passes. Every one
@@ -124,8 +143,14 @@ Runs
        and a write in the first lite cycle after the reset. Last, a core
        reset just after a fifth full-size block has opened segment 1, then
        one block alone in segment 0 and 31 back to back. The 32 entries of
-       its first summary burst must be at segment 0's own rows.
-     - R2-5, R2-6, reset rules, summary address
+       its first summary burst must be at segment 0's own rows. Then two
+       disable sweeps write CTRL.enable = 0 against commits in flight: a
+       WRITE alone, and a SEAL of a closed host segment followed by three
+       WRITEs. The first commit is offered at each cycle from D-8 to D+8,
+       where D is the edge that takes the write's data. Every commit taken
+       must be answered, the engine must read idle and disabled, and the
+       next enable must take the rest and a lookup.
+     - R2-5, R2-6, reset rules, summary address, disable
    * - csr
      - Every register's reset value, widths, clamping, byte strobes,
        unmapped addresses, the three write orders, a write and a read in
@@ -176,8 +201,13 @@ Runs
      - Cleaning with a matching completion word left in DRAM and slow
        copies, with a slow copy engine, with a dropped fence and with a
        fence completed after its timeout. ERROR.fence_timeout and write one
-       to clear.
-     - DR2
+       to clear. Last, a held fence case, in which the copy engine works in
+       order and holds the fence of the first batch with copies, so that
+       every later job waits behind it and the cleaner times out batch after
+       batch. The fence is let go when a later fence carries its number, or
+       once no fence has come for 1,500 cycles. All four victims must then
+       be freed within 20,000 cycles of the release.
+     - DR2, fence numbering
    * - protocol
      - The protocol models' counterexamples that no other run sets up: a
        held DESTAGE dropped and the block written again until it lands on
@@ -220,8 +250,7 @@ Runs
        its round, and the rounds start at every place of the wait. The
        second SEAL must be answered BAD_REQUEST. After each round the writes
        are let go and, once the engine is idle, a third SEAL of each segment
-       must be answered BAD_REQUEST too. It fails on the current RTL (see
-       open faults).
+       must be answered BAD_REQUEST too.
      - SEAL rules, order and conflicts
    * - capacity
      - Cleaning at the figure of the design plan's "Cleaning capacity"
@@ -258,7 +287,15 @@ Runs
        its first beat waits behind the first victim's last. It must go back
        to SEALED and the third victim take its place, every victim must be
        freed, and ERROR.axi must be set without ERROR.victim_not_empty.
-     - summary read errors, the cleaner's held summary beats
+       Then a victim failure sweep over 12 delays. Victim A holds 40
+       two-unit blocks and victim B 40 four-unit blocks, a third of them
+       invalidated, and both are taken at once. The read that holds A's last
+       summary beat is answered with an error, and its data waits until 12
+       to 23 cycles after B's first summary read, while A's checked blocks
+       wait for their copies. Both victims must be freed, ERROR must show
+       axi alone, and every block must be found where the model has it.
+     - summary read errors, the cleaner's held summary beats, copies of a
+       failed victim
 
 The protocol models' other bench cases are run where they fit:
 copy_across_core_reset in resets, stale_completion_word in fences,
@@ -624,6 +661,22 @@ Not covered
 - Where lookups race the commits of a bucket, an EVICTED answer is only
   checked to name a destaged block of that bucket, because the order is
   free and the pseudo-LRU bits depend on it.
+- The victim failure sweep of summary_errors fails on the RTL before
+  commit d9b0732 at only 2 of its 12 delays (15 and 21). It depends on the
+  run's fixed timings, so a change in the cleaner's timing can move the
+  failing alignment out of the sweep.
+- The check against copies without a live CHECK catches only blocks that
+  left the index before their victim's first summary read. A block removed
+  after that read and copied all the same is not flagged by it.
+- A cleaner segment that becomes SEALED while copies into it are still
+  queued is not checked directly. The held fence case reads the live table
+  only after the release, and the fence faults are caught by the sequence
+  and lookup checks.
+- The BIST cases cut short read back only segments 0 to 7, the run's
+  SEGMENT_LIMIT.
+- The held fence case holds fence number 1 only. The copy engine pauses 64
+  cycles after it lets the fence go, so that the cleaner's polls can read
+  the released number, and a release without that pause is not run.
 
 One point that the specification leaves open is taken as follows. The
 interconnect and the copy engine are reset while ``bist_enable`` is high, as
@@ -684,6 +737,38 @@ Faults found after the RTL freeze
                              section "Mutants"
   mutants, control logic     20 of 20 caught
   =========================  ==============================================
+
+- CTRL.enable = 0 stranded commits in flight. A WRITE taken in the last
+  cycles before the disable, or a SEAL with WRITEs behind it, was never
+  answered, STATUS read 0x2 from then on and the next enable was never
+  applied. The resets run shows it in its disable sweeps, first with
+  ``WRITE 0 offered at D+3 and accepted at D+3 never answered``. The append
+  engine's allocation and SEAL handshakes no longer wait for the core
+  enable (commit d9b0732).
+
+- A BIST ended before ``bist_done`` left row 0 of the SRAMs with March
+  data, because the initialisation's write of that row was dropped by the
+  macro collars. Lookups of row 0 answered HIT on a tag never written, and
+  after 3,000 cycles of BIST segment 0 read 0x7F_FFFF_FFFF. The bist run
+  shows it. The core reset and the segment unit's reset now end a cycle
+  after the march has released the collars (commit d9b0732).
+
+- The late completion of a fence that had timed out could be taken for the
+  completion of a later batch that carried the same number, and that
+  batch's relocations then committed while its copies were still queued.
+  The fences run shows it in its held fence case, first with ``fence 1
+  sent while the earlier fence with that number ... is not complete`` and
+  then with HITs on places whose copies are queued. A timed-out fence's number is now held until a poll
+  reads it back, as section "Segments and cleaning" of the interface
+  specification gives it (commit d9b0732).
+
+- A victim that failed in the cycle in which one of its blocks was chosen
+  for a copy let the cleaner copy a block that had left the index, so the
+  allocation, the descriptor and the RELOCATE named different blocks. The
+  copy overlapped an earlier one, and the cleaner segment's summary named
+  another block than the one copied there. The victim failure sweep of
+  summary_errors shows it at delays 15 and 21. The cleaner no longer
+  chooses a waiting block of a failed victim for a copy (commit d9b0732).
 
 Mutants
 -------
