@@ -18,31 +18,31 @@ hadleigh_lsc,bench_overload_free_mean,8
 hadleigh_lsc,bench_overload_free_min,7
 hadleigh_lsc,bench_overload_freed_gross,4
 hadleigh_lsc,bench_overload_freed_net,3
-hadleigh_lsc,cell_area_um2,9810.52
-hadleigh_lsc,core_area_um2,40178.2
-hadleigh_lsc,die_area_um2,113397
+hadleigh_lsc,cell_area_um2,9483.04
+hadleigh_lsc,core_area_um2,40259.6
+hadleigh_lsc,die_area_um2,113627
 hadleigh_lsc,excepted_endpoints,0
 hadleigh_lsc,exceptions,7
-hadleigh_lsc,hold_slack_ns,0.014864
+hadleigh_lsc,hold_slack_ns,0.007997
 hadleigh_lsc,period_ns,1.111
-hadleigh_lsc,power_mw,183.006
-hadleigh_lsc,setup_slack_ns,0.053139
-hadleigh_lsc,synth_cells,40466
+hadleigh_lsc,power_mw,182.83
+hadleigh_lsc,setup_slack_ns,0.066966
+hadleigh_lsc,synth_cells,40769
 hadleigh_lsc,timed_endpoints,96959
-hadleigh_lsc,wire_length_um,557389
+hadleigh_lsc,wire_length_um,563242
 lsc_index_slice,bench_bist_cycles,20488
 lsc_index_slice,bench_commit_rate,0.5
 lsc_index_slice,bench_lookup_latency,8
 lsc_index_slice,bench_lookup_rate,0.9958
-lsc_index_slice,cell_area_um2,3631.32
-lsc_index_slice,core_area_um2,10762.8
-lsc_index_slice,die_area_um2,17332.6
+lsc_index_slice,cell_area_um2,3661.62
+lsc_index_slice,core_area_um2,10771.9
+lsc_index_slice,die_area_um2,17341.8
 lsc_index_slice,excepted_endpoints,0
 lsc_index_slice,exceptions,8
-lsc_index_slice,hold_slack_ns,0.013984
+lsc_index_slice,hold_slack_ns,0.012383
 lsc_index_slice,period_ns,1.111
-lsc_index_slice,power_mw,36.1359
-lsc_index_slice,setup_slack_ns,0.121989
-lsc_index_slice,synth_cells,15774
+lsc_index_slice,power_mw,36.1279
+lsc_index_slice,setup_slack_ns,0.081962
+lsc_index_slice,synth_cells,15679
 lsc_index_slice,timed_endpoints,39498
-lsc_index_slice,wire_length_um,161814
+lsc_index_slice,wire_length_um,161647
