@@ -8,8 +8,9 @@ engine, the slice, the cleaner, the copy engine and the completion word. The
 pipeline model (``model/lsc_slice_pipeline.m``) follows the slice from S0 to
 S4 one clock edge at a time. Both are checked with rumur, and ``make model``
 generates, compiles (``cc -O2 -mcx16``) and runs every configuration below
-with a limit of 300 s each. Output is in ``build/model/``. The target is not
-part of CI.
+with a limit of 300 s each. Each checker runs MODEL_THREADS threads, or one
+for every hardware thread when it is empty. Output is in ``build/model/``.
+The target is not part of CI.
 
 Each model carries a set of rule switches. The default of every switch is
 the rule adopted in the specification. A run with a switch turned to the
@@ -35,13 +36,16 @@ below is a rule of its own, so the checker tries every interleaving:
   SEAL, a SEALED segment at count 0 freed
 - the cleaner taking a victim (at most min(free, RESERVE) victims), CHECK,
   copy descriptors into the cleaner open segment with its own closing
-  register, zero write of the completion word, fence, polling, fence
-  timeout, RELOCATE (conditional on the old location), the victim at count
-  0, grace and FREE
-- the copy engine landing copies and fences in order
+  register, zero write of the completion word, fence with a number that is
+  not held, polling, fence timeout, reading back held numbers, RELOCATE
+  (conditional on the old location), the victim at count 0, grace and FREE
+- the copy engine landing copies in order, and writing the number of an
+  abandoned fence at any later step
 - core reset at any point, with the copy engine reset and drained with it
 
-The grace period is a step that can only be taken when no lookup answer
+A victim becomes FREE once it is done and at least GRACE cycles after its
+count reached 0. No lookup can answer a location in a segment at count 0, so
+the grace period is a step that can only be taken when no lookup answer
 still in use points into the segment. A message that the receiving state
 does not expect (a CHECK or RELOCATE answer outside its phase, a SEAL of a
 segment that is not waiting for one) is an error.
@@ -59,8 +63,50 @@ The checked properties are:
 - order: the port and the slice queue are in order in the model, so commits
   to one block take effect in port order by construction, and a commit that
   overtook another would show up as stale data
+- fence numbers: with the adopted rule no two fences in the copy engine
+  carry the same number
 - deadlock: from every state the host can reach a state with its port empty
-  and no WRITE waiting for a retry (a rumur liveness property)
+  and no WRITE waiting for a retry, and the cleaner can get back to idle
+  (rumur liveness properties)
+
+A liveness property asks only that such a state stays reachable, so the
+deadlock check takes the copy engine as writing every fence in the end. A
+copy engine that holds fences for ever is outside the check. Once every
+number is held the cleaner then waits in its poll, no victim is cleaned,
+and WRITEs are answered NO_SPACE when the pool runs down, until a core reset
+drains the copy engine and clears the held numbers. In the design the
+cleaner stops in this way only when all 63 numbers are held.
+
+Fence numbers
+~~~~~~~~~~~~~
+
+The cleaner numbers its fences from 1 to SEQ_MAX and then from 1 again. The
+number of a fence that times out is held, and later fences skip it, until a
+poll reads it back from the completion word. A number read back between a
+batch's zero write and its fence stays held, because the word may still hold
+it after the zero write. While every number is held the cleaner sends no
+fence. It polls until it reads a held number, releases that number, and
+writes zero again before its fence. With HOLD_FENCE_NUMBERS off the model has
+the rule this replaced, in which numbers wrap and none is held.
+
+The numbers are a scalarset in the model, so the checker treats them as
+interchangeable. A fence may take any number that is not held, and the
+number of the fence before it only when every other number is held. With
+SEQ_MAX 2 this is the design's order, and with more numbers it includes it.
+The zero write and the fence are one step, and a poll is one step that reads
+the word.
+
+The copy engine lands copies in queue order. A fence leaves the queue once
+the copies ahead of it have landed. If the cleaner still polls for it, its
+number is written then. Otherwise it is set aside, and its number is written
+at any later step, after later zero writes and fences if need be.
+
+A fence that times out after it has landed, and whose number is not read
+back before the next zero write, is never read back. Its number stays held
+until a core reset. The model has this case, since a timeout may come at any
+step of the poll, and the cleaner still gets back to idle with both numbers
+held, because the last fence to time out always lands after the last zero
+write.
 
 Sizes and runs
 ~~~~~~~~~~~~~~
@@ -74,7 +120,7 @@ the same file, each with some parts switched off.
 Run                Blocks  Ways  Segments  Port   Parts left out
 =================  ======  ====  ========  =====  ===================================
 protocol_host      2       2     3         2      cleaner
-protocol_cleaner   2       2     3         1      DESTAGE
+protocol_cleaner   2       2     3         1      DESTAGE, foreign block
 protocol_deadlock  1       1     3         2      core reset (a reset always frees all)
 =================  ======  ====  ========  =====  ===================================
 
@@ -83,10 +129,17 @@ threshold of one live slot (half a segment), a cleaner stream and a copy
 queue of two entries each, and fence sequences 1 and 2. The design's RESERVE
 is at least 2, but here a victim holds at most one live block and so needs
 at most one new cleaner segment, and one reserved segment is enough. Every
-run starts from each power-up value of the completion word, and with one way
-of the bucket either free or held by a block of another address that is
-never destaged, so FULL answers occur. The deadlock run has one block and one way,
-so with the foreign block present every WRITE is answered FULL.
+run starts from each power-up value of the completion word. The host and
+deadlock runs also start with one way of the bucket either free or held by a
+block of another address that is never destaged, so FULL answers occur. The
+deadlock run has one block and one way, so with the foreign block present
+every WRITE is answered FULL.
+
+The cleaner run leaves the foreign block out (FOREIGN_BLOCK off). With held
+numbers and late fences it grew from 8.4 to 9.8 million states and took 250
+to 280 s on four threads, too close to the limit. Without the foreign block
+it has 6.6 million. FULL answers and host segments closed with no successful
+WRITE, which the foreign block brings, are checked in the other two runs.
 
 What the message model leaves out:
 
@@ -106,9 +159,14 @@ What the message model leaves out:
   stream to one slice
 - the copy engine completing copies out of order, and deep copy queues. The
   queue is in order and two deep, so an abandoned copy always lands before
-  the next batch's fence, and a late fence can never match a reused
-  sequence number. The rule for cleaner segments after a fence timeout
-  (below) is therefore in the model but could not be shown to matter.
+  a later fence leaves the queue. The rule for cleaner segments after a
+  fence timeout (below) is therefore in the model but could not be shown to
+  matter. Fences can land late without bound.
+- more than two fence numbers, and poll answers that arrive after the
+  cleaner has left its poll. A poll is one step, so the clause that keeps a
+  number read back between a zero write and its fence held is not
+  exercised. In the design a late answer can also release a held number
+  after a timeout, and here only a poll in progress can.
 
 Slice pipeline model
 --------------------
@@ -153,11 +211,14 @@ the other bank, BIST and initialisation.
 Results
 -------
 
-Figures are from one ``make model`` on the shared 15-core machine, with other
-jobs running, so the times are upper figures. The whole target took 6.5
-minutes. The checker explores with 15 threads, so the trace and the state
-count of a counterexample change from run to run. The steps of a trace are
-rules of the model, and in the pipeline model each step is a clock cycle.
+Figures are from ``make model MODEL_THREADS=4`` on the shared 15-core
+machine, with the checkers run one at a time and other jobs running, so the
+times are upper figures. The checkers took 11.7 minutes in all. With four
+threads the protocol runs take about four times as long as with fifteen.
+A checker with more than one thread finds a counterexample by a different
+path from run to run, so its trace and state count change. The steps of a
+trace are rules of the model, and in the pipeline model each step is a
+clock cycle.
 
 .. list-table::
    :header-rows: 1
@@ -171,93 +232,102 @@ rules of the model, and in the pipeline model each step is a clock cycle.
    * - protocol_host
      - adopted rules
      - 5,618,238
-     - 38
+     - 181
      - pass
    * - protocol_cleaner
      - adopted rules
-     - 8,363,283
-     - 46
+     - 6,564,728
+     - 202
      - pass
    * - protocol_deadlock
      - adopted rules
-     - 1,459,620
-     - 40
+     - 2,016,027
+     - 119
      - pass
    * - late_destage
      - HOST_DROPS_DESTAGE off
-     - 117,192
-     - 0
+     - 230,316
+     - 4
      - destaged block not in flash, 19 steps
    * - destage_in_flight
      - DESTAGE_AFTER_ANSWERS off
-     - 191,525
-     - 1
+     - 316,255
+     - 7
      - destaged block not in flash, 19 steps
    * - seal_in_flight
      - SEAL_AFTER_ANSWERS off
-     - 139,298
-     - 0
-     - mapping without its latest data, 23 steps
+     - 628,058
+     - 13
+     - mapping without its latest data, 26 steps
    * - copy_after_reset
      - COPY_ENGINE_RESET off
-     - 27,159
-     - 0
-     - mapping without its latest data, 19 steps
+     - 28,567
+     - 1
+     - mapping without its latest data, 23 steps
    * - stale_completion
      - CLEAR_COMPLETION off
-     - 59,610
+     - 19,520
      - 0
-     - RELOCATE before its copy landed, 17 steps
+     - RELOCATE before its copy landed, 22 steps
    * - write_waits
      - NO_SPACE_ANSWER off
-     - 29,950
-     - 0
-     - deadlock, 30 steps
+     - 74,372
+     - 1
+     - deadlock, 22 steps
    * - full_needs_seal
      - SEAL_ONLY_WRITTEN off
-     - 1,459,611
-     - 44
+     - 2,016,021
+     - 116
      - liveness fails (WRITEs answered NO_SPACE for ever)
    * - early_free
      - FREE_AFTER_BATCH off
-     - 720,744
-     - 3
-     - RELOCATE onto a copy of unwritten data, 33 steps
+     - 602,185
+     - 12
+     - RELOCATE onto a copy of unwritten data, 26 steps
+   * - reused_fence_number
+     - HOLD_FENCE_NUMBERS off
+     - 1,986,589
+     - 48
+     - RELOCATE before its copy landed, 38 steps
    * - pipeline
      - plan's stalls
      - 3,641,899
-     - 38
+     - 92
      - pass
    * - pipeline_parity
      - plan's stalls
      - 1,067,021
-     - 10
+     - 29
      - pass
    * - pipeline_short_hazard
      - HAZARD_LAST_STAGE 2
      - 469,337
-     - 4
+     - 11
      - pass
    * - hazard_s1_only
      - HAZARD_LAST_STAGE 1
-     - 2,508
+     - 1,126
      - 0
-     - stale entry in S3, 7 cycles
+     - stale entry in S3, 9 cycles
    * - parity_strict
      - STRICT_ORDER on
-     - 47,266
+     - 11,276
      - 0
-     - stale entry in S3, 23 cycles
+     - stale entry in S3, 11 cycles
    * - victim_table_s4
      - VICTIM_WRITE_STAGE 4
-     - 30,654
+     - 15,408
      - 0
-     - RELOCATE reads an old victim, 6 cycles
+     - RELOCATE reads an old victim, 7 cycles
    * - wait_bound_3
      - WAIT_LIMIT 3
-     - 6,905
+     - 2,582
      - 0
      - request held in S0 a fourth cycle, 9 cycles
+
+The deadlock run fails both of its liveness properties when the cleaner
+cannot read back a held number while every number is held, so the check
+does see a cleaner that waits for ever.
 
 
 Counterexamples
@@ -320,7 +390,18 @@ early_free (model's choice)
   still in the cleaner, the host could reuse it at once. The cleaner's CHECK
   then finds the host's new block live at the old offset before its data is
   written, copies the empty slot and relocates the block onto it. A victim
-  is freed only after its batch has ended.
+  becomes FREE only once it is done, and at least GRACE cycles after its
+  count reached 0.
+
+reused_fence_number (fence numbers that wrap)
+  The first batch copies the victim's block into a new cleaner segment and
+  its fence (1) times out. The copy engine lands the copy and sets the fence
+  aside. The second batch copies the block again, and its fence (2) times
+  out as well. The third batch copies the block into another new cleaner
+  segment, writes zero and sends fence 1 again. The copy engine then writes
+  the first fence's 1, the poll reads it, and the RELOCATE commits onto a
+  slot that the third copy has not reached. Holding the number of a
+  timed-out fence until a poll reads it back removes it.
 
 hazard_s1_only and pipeline_short_hazard
   With S0 comparing against S1 only, a request follows an update two stages
@@ -366,9 +447,15 @@ stand in the specification or the integration notes.
 - A WRITE that must close a full open segment while the closing register
   still holds a segment with unanswered commits waits for them. It is not
   answered NO_SPACE, because those commits are ahead of it and always answer.
-- A victim whose count reaches 0 during its batch stays CLEANING until the
-  batch's relocations have answered, and is freed after the grace period
-  from then.
+- A victim whose count reaches 0 stays CLEANING until it is done, and
+  becomes FREE once it is done and at least GRACE cycles after its count
+  reached 0.
+- Fence numbers run from 1 to 63 and then from 1 again. The number of a
+  fence that times out stays held, and later fences skip it, until a poll
+  reads it back from the completion word. A number read back between a
+  batch's zero write and its fence stays held. While every number is held
+  the cleaner sends no fence. It polls until it reads a held number,
+  releases that number, and writes zero again before its fence.
 - After a fence timeout the cleaner segments holding the abandoned copies
   count as unfenced. They turn SEALED only after a later fence has
   completed, and the cleaner sends a fence with no batch when a closing
@@ -437,8 +524,16 @@ the host rules above, and the bench checks at the ports that it does.
      - A victim with one live block, INVALIDATE of that block between its
        CHECK and its RELOCATE, then WRITEs while the pool is low.
      - The victim stays CLEANING until the RELOCATE has answered (failed),
-       then becomes FREE after GRACE. No WRITE is given a location in it
-       before that.
+       and becomes FREE once that has happened and at least GRACE cycles
+       after the INVALIDATE took its count to 0. No WRITE is given a
+       location in it before that.
+   * - held fence (``fences`` run)
+     - SEGMENT_LIMIT 128, FENCE_TIMEOUT 80, an in-order copy engine that
+       holds the first fence with copies, so every later job waits behind
+       it and batch after batch times out until every number is held.
+     - No fence carries the number of an earlier fence that is not
+       complete, no lookup HIT names a place whose copy is still queued,
+       and cleaning goes on after the held fence is released.
    * - parity_then_same_bucket
      - ERR_INJECT[0] on a WRITE of A, then LOOKUP A and, one to three
        cycles behind it, a LOOKUP of A and a WRITE of another block of the

@@ -16,6 +16,7 @@ const
   LOOKUPS: true;
   DESTAGES: true;
   RESETS: true;          -- off for the deadlock check, which a reset would always pass
+  FOREIGN_BLOCK: true;   -- off: way 0 is never held by a block outside the model
 
 -- RULE SWITCHES, true is the adopted rule
   HOST_DROPS_DESTAGE: true;
@@ -25,7 +26,8 @@ const
   CLEAR_COMPLETION: true;
   NO_SPACE_ANSWER: true;
   SEAL_ONLY_WRITTEN: true;
-  FREE_AFTER_BATCH: true;     -- false: a victim is freed once its count is 0
+  FREE_AFTER_BATCH: true;     -- false: a victim is freed once its count is 0, done or not
+  HOLD_FENCE_NUMBERS: true;   -- false: a fence takes any number but the last, none held
 
 type
   Block: scalarset(BLOCKS);
@@ -34,7 +36,7 @@ type
   Fill: 0..SLOTS;
   Way: 0..WAYS-1;
   WayOrNone: -1..WAYS-1;
-  Seq: 0..SEQ_MAX;
+  Number: scalarset(SEQ_MAX);
   PortIndex: 0..PORT_DEPTH-1;
   PortCount: 0..PORT_DEPTH;
 
@@ -93,10 +95,10 @@ type
     kind: DescriptorKind;
     source: Location;
     target: Location;
-    sequence: Seq;
+    sequence: Number;
   end;
 
-  CleanerPhase: enum { IDLE, CHECKING, COPYING, FENCING, POLLING, RELOCATING };
+  CleanerPhase: enum { IDLE, CHECKING, COPYING, FENCING, RECLAIMING, POLLING, RELOCATING };
   SlotStage: enum { UNCHECKED, CHECK_SENT, DEAD, LIVE, COPIED, RELOCATE_SENT, DONE };
 
   HostBlock: record
@@ -131,13 +133,16 @@ var
   scan: Fill;
   stage: array [Slot] of SlotStage;
   target: array [Slot] of Location;
-  sequence: Seq;
+  sequence: Number;
+  held: array [Number] of boolean;  -- timed-out fences not yet read back
   requests: array [0..CLEANER_DEPTH-1] of CleanerRequest;
   request_count: 0..CLEANER_DEPTH;
 
   descriptors: array [0..COPY_DEPTH-1] of Descriptor;
   descriptor_count: 0..COPY_DEPTH;
-  completion: Seq;               -- completion word in DRAM
+  fence_taken: array [Number] of boolean;  -- fence past the queue, word not yet written
+  completion_zero: boolean;      -- completion word in DRAM
+  completion: Number;            -- undefined while the word is zero
 
 -- HELPERS
 function same(a: Location; b: Location): boolean;
@@ -273,6 +278,69 @@ begin
   return exists i: PortIndex do
     i < port_count & port[i].opcode = SEAL & port[i].segment = s
   endexists;
+end;
+
+function all_held(): boolean;
+begin
+  return forall n: Number do held[n] end;
+end;
+
+-- The design steps to the next number past held ones. Any free number is
+-- allowed here, and the last one only when every other is held.
+function number_free(n: Number): boolean;
+begin
+  if HOLD_FENCE_NUMBERS & held[n] then
+    return false;
+  end;
+  if isundefined(sequence) then
+    return true;
+  end;
+  if n != sequence then
+    return true;
+  end;
+  return HOLD_FENCE_NUMBERS & forall m: Number do m = n | held[m] end;
+end;
+
+procedure write_zero();
+begin
+  completion_zero := true;
+  undefine completion;
+end;
+
+procedure write_number(n: Number);
+begin
+  completion_zero := false;
+  completion := n;
+end;
+
+function word_is(n: Number): boolean;
+begin
+  return !completion_zero & completion = n;
+end;
+
+function word_held(): boolean;
+begin
+  if completion_zero then
+    return false;
+  end;
+  return held[completion];
+end;
+
+function fences_numbered(n: Number): 0..COPY_DEPTH+1;
+var c: 0..COPY_DEPTH+1;
+begin
+  c := 0;
+  for i: 0..COPY_DEPTH-1 do
+    if i < descriptor_count then
+      if descriptors[i].kind = FENCE & descriptors[i].sequence = n then
+        c := c + 1;
+      end;
+    end;
+  end;
+  if fence_taken[n] then
+    c := c + 1;
+  end;
+  return c;
 end;
 
 procedure clear_segment(s: Segment);
@@ -437,10 +505,10 @@ begin
 end;
 
 -- START
-ruleset f: boolean; word: Seq do
+ruleset f: boolean; zero: boolean; word: Number do
   startstate "power up"
   begin
-    foreign := f;
+    foreign := f & FOREIGN_BLOCK;
     for w: Way do
       bucket[w].valid := false;
       undefine bucket[w].destaged;
@@ -467,14 +535,18 @@ ruleset f: boolean; word: Seq do
     undefine lookup_location;
     cleaner_idle();
     undefine sequence;
+    for n: Number do
+      held[n] := false;
+      fence_taken[n] := false;
+    end;
     undefine requests;
     request_count := 0;
     undefine descriptors;
     descriptor_count := 0;
-    if CLEANER then
-      completion := word;
+    if CLEANER & !zero then
+      write_number(word);
     else
-      completion := 0;
+      write_zero();
     end;
   end;
 end;
@@ -722,9 +794,8 @@ begin
       segments[c.location.segment].written := true;
       host[c.block].writing := true;
       host[c.block].write_location := c.location;
-    else
-      cover "WRITE answered FULL" true;
     end;
+    cover "WRITE answered FULL" !FOREIGN_BLOCK | w < 0;
 
   case INVALIDATE:
     if w >= 0 then
@@ -934,35 +1005,51 @@ begin
   cleaner_phase := FENCING;
 end;
 
-rule "cleaner sends fence"
-  cleaner_phase = FENCING & descriptor_count < COPY_DEPTH
-==>
-var d: Descriptor;
-begin
-  if CLEAR_COMPLETION then
-    completion := 0;
-  end;
-  if isundefined(sequence) then
-    sequence := 1;
-  elsif sequence = SEQ_MAX then
-    sequence := 1;
-  else
-    sequence := sequence + 1;
-  end;
-  d.kind := FENCE;
-  d.sequence := sequence;
-  descriptor_push(d);
-  for s: Segment do
-    if (segments[s].phase = CLEANER_OPEN | segments[s].phase = CLEANER_CLOSING)
-       & segments[s].fence = FENCE_NEEDED then
-      segments[s].fence := FENCE_ISSUED;
+-- The zero write and the fence are one step, so no poll answer falls between them.
+ruleset n: Number do
+  rule "cleaner sends fence"
+    cleaner_phase = FENCING & descriptor_count < COPY_DEPTH & number_free(n)
+  ==>
+  var d: Descriptor;
+  begin
+    if CLEAR_COMPLETION then
+      write_zero();
     end;
+    sequence := n;
+    d.kind := FENCE;
+    d.sequence := n;
+    descriptor_push(d);
+    for s: Segment do
+      if (segments[s].phase = CLEANER_OPEN | segments[s].phase = CLEANER_CLOSING)
+         & segments[s].fence = FENCE_NEEDED then
+        segments[s].fence := FENCE_ISSUED;
+      end;
+    end;
+    cleaner_phase := POLLING;
   end;
-  cleaner_phase := POLLING;
+end;
+
+-- With every number held no fence can go out. The cleaner polls, with no
+-- timeout, until a late fence writes one of them, and writes zero after that.
+rule "cleaner finds every number held"
+  cleaner_phase = FENCING & HOLD_FENCE_NUMBERS & all_held()
+==>
+begin
+  cleaner_phase := RECLAIMING;
+end;
+
+rule "cleaner reads back held number"
+  HOLD_FENCE_NUMBERS & (cleaner_phase = POLLING | cleaner_phase = RECLAIMING) & word_held()
+==>
+begin
+  held[completion] := false;
+  if cleaner_phase = RECLAIMING then
+    cleaner_phase := FENCING;
+  end;
 end;
 
 rule "cleaner reads completion word"
-  cleaner_phase = POLLING & completion = sequence
+  cleaner_phase = POLLING & word_is(sequence)
 ==>
 begin
   for s: Segment do
@@ -983,6 +1070,9 @@ rule "cleaner fence timeout"
   cleaner_phase = POLLING
 ==>
 begin
+  if HOLD_FENCE_NUMBERS then
+    held[sequence] := true;
+  end;
   for s: Segment do
     if (segments[s].phase = CLEANER_OPEN | segments[s].phase = CLEANER_CLOSING)
        & segments[s].fence = FENCE_ISSUED then
@@ -1028,11 +1118,29 @@ begin
 end;
 
 -- COPY ENGINE
+-- Copies land in queue order. A fence that the cleaner still polls for is
+-- written as it leaves the queue. An abandoned one is set aside and written
+-- at any later step, after later zero writes and fences if need be.
+function polled_for(i: 0..COPY_DEPTH-1): boolean;
+begin
+  if cleaner_phase != POLLING | descriptors[i].sequence != sequence then
+    return false;
+  end;
+  return !exists j: 0..COPY_DEPTH-1 do
+    j > i & j < descriptor_count & descriptors[j].kind = FENCE
+  endexists;
+end;
+
 rule "copy engine"
   descriptor_count > 0
 ==>
 var d: Descriptor;
+    polled: boolean;
 begin
+  polled := false;
+  if descriptors[0].kind = FENCE then
+    polled := polled_for(0);
+  end;
   d := descriptors[0];
   for i: 0..COPY_DEPTH-1 do
     if i < descriptor_count - 1 then
@@ -1051,10 +1159,22 @@ begin
       cells[d.target.segment][d.target.slot].data := cells[d.source.segment][d.source.slot].data;
       cells[d.target.segment][d.target.slot].current := cells[d.source.segment][d.source.slot].current;
     end;
+  elsif polled then
+    write_number(d.sequence);
   else
-    completion := d.sequence;
+    fence_taken[d.sequence] := true;
   end;
   tidy();
+end;
+
+ruleset n: Number do
+  rule "copy engine writes completion word"
+    fence_taken[n]
+  ==>
+  begin
+    write_number(n);
+    fence_taken[n] := false;
+  end;
 end;
 
 -- SEGMENT LIFE
@@ -1091,7 +1211,9 @@ ruleset s: Segment do
     undefine segments[s].fence;
   end;
 
-  -- grace period: every lookup answer into the segment has been used
+  -- A victim becomes FREE once it is done and at least GRACE cycles after its
+  -- count reached 0. At count 0 no lookup can answer a location in it, so the
+  -- grace period has passed once no answer into it is still in use.
   rule "segment freed"
     (segments[s].phase = GRACE
      | ((segments[s].phase = SEALED | (!FREE_AFTER_BATCH & segments[s].phase = CLEANING))
@@ -1136,11 +1258,17 @@ begin
 
   cleaner_idle();
   undefine sequence;
+  for n: Number do
+    held[n] := false;
+  end;
   undefine requests;
   request_count := 0;
   if COPY_ENGINE_RESET then
     undefine descriptors;
     descriptor_count := 0;
+    for n: Number do
+      fence_taken[n] := false;
+    end;
   end;
 end;
 
@@ -1189,6 +1317,10 @@ invariant "one segment a register"
         | segments[s].phase = GRACE | segments[s].phase = HOST_CLOSED)
   end end;
 
+-- FENCE NUMBERS
+invariant "a fence number is in flight at most once"
+  !HOLD_FENCE_NUMBERS | forall n: Number do fences_numbered(n) <= 1 end;
+
 -- COVERAGE
 cover "block relocated"
   !CLEANER | exists w: Way do
@@ -1203,12 +1335,23 @@ cover "victim waits for grace period"
 cover "lookup answer held into a victim"
   !(CLEANER & LOOKUPS) | (lookup_valid & segments[lookup_location.segment].phase = CLEANING);
 
+cover "abandoned fence pending in a later batch"
+  !CLEANER | (cleaner_phase = POLLING & exists n: Number do fence_taken[n] & n != sequence endexists);
+
+cover "cleaner waits with every number held"
+  !(CLEANER & HOLD_FENCE_NUMBERS) | cleaner_phase = RECLAIMING;
+
 cover "destaged mapping"
   !DESTAGES | exists w: Way do usable(w) & bucket[w].valid & bucket[w].destaged endexists;
 
 cover "segment closed without a successful WRITE"
-  exists s: Segment do segments[s].phase = HOST_CLOSING & !segments[s].written endexists;
+  !FOREIGN_BLOCK | exists s: Segment do segments[s].phase = HOST_CLOSING & !segments[s].written endexists;
 
 -- DEADLOCK
+-- A liveness property asks only that such a state stays reachable, so the
+-- copy engine is taken to write every fence in the end.
 liveness "host commits complete"
   port_count = 0 & forall b: Block do !host[b].retry end;
+
+liveness "cleaner returns to idle"
+  cleaner_phase = IDLE;

@@ -2,18 +2,19 @@
 # constants set, and either passes or must end in the counterexample named
 # by its .expect text. A run that exceeds MODEL_TIME fails.
 
-MODEL_DIR    ?= model
-MODEL_BUILD  ?= $(if $(BUILD),$(BUILD),build)/model
-MODEL_TIME   ?= 300
-RUMUR        ?= rumur
-MODEL_CC     ?= cc
-MODEL_CFLAGS ?= -O2 -mcx16 -std=c11
+MODEL_DIR     ?= model
+MODEL_BUILD   ?= $(if $(BUILD),$(BUILD),build)/model
+MODEL_TIME    ?= 300
+MODEL_THREADS ?=
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_CFLAGS  ?= -O2 -mcx16 -std=c11
 
 # PROTOCOL, ADOPTED RULES
 protocol_host.model        := lsc_protocol
 protocol_host.set          := CLEANER=false NOLIVENESS
 protocol_cleaner.model     := lsc_protocol
-protocol_cleaner.set       := DESTAGES=false PORT_DEPTH=1 NOLIVENESS
+protocol_cleaner.set       := DESTAGES=false PORT_DEPTH=1 FOREIGN_BLOCK=false NOLIVENESS
 protocol_deadlock.model    := lsc_protocol
 protocol_deadlock.set      := BLOCKS=1 WAYS=1 RESETS=false
 
@@ -42,6 +43,9 @@ full_needs_seal.expect     := host commits complete
 early_free.model           := lsc_protocol
 early_free.set             := $(protocol_cleaner.set) FREE_AFTER_BATCH=false
 early_free.expect          := RELOCATE commits before its copy has landed
+reused_fence_number.model  := lsc_protocol
+reused_fence_number.set    := $(protocol_cleaner.set) HOLD_FENCE_NUMBERS=false
+reused_fence_number.expect := RELOCATE commits before its copy has landed
 
 # SLICE PIPELINE
 pipeline.model             := lsc_slice_pipeline
@@ -66,6 +70,7 @@ wait_bound_3.expect        := request held in S0 too long
 MODEL_RUNS := protocol_host protocol_cleaner protocol_deadlock \
               late_destage destage_in_flight seal_in_flight copy_after_reset \
               stale_completion write_waits full_needs_seal early_free \
+              reused_fence_number \
               pipeline pipeline_parity pipeline_short_hazard hazard_s1_only \
               parity_strict victim_table_s4 wait_bound_3
 
@@ -74,7 +79,7 @@ model_edit = $(if $(filter NOLIVENESS,$(1)),-e '/^liveness/$(model_comma)$$d') \
              $(foreach o,$(filter-out NOLIVENESS,$(1)),\
                -e 's/^\(  $(word 1,$(subst =, ,$(o))):\) *[^;]*;/\1 $(word 2,$(subst =, ,$(o)));/')
 
-.PHONY: model
+.PHONY: model model-threads
 model: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).done)
 	@cat $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).done)
 
@@ -92,8 +97,13 @@ $(MODEL_BUILD)/.rumur:
 	command -v $(RUMUR) > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	@touch $@
 
-$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | $(MODEL_BUILD)/.rumur
-	$(RUMUR) --quiet --output $@ $<
+# The thread count is built into each checker, so a new count regenerates them.
+$(MODEL_BUILD)/.threads: model-threads
+	@mkdir -p $(MODEL_BUILD)
+	@echo '$(MODEL_THREADS)' | cmp -s - $@ || echo '$(MODEL_THREADS)' > $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/.threads | $(MODEL_BUILD)/.rumur
+	$(RUMUR) --quiet $(if $(MODEL_THREADS),--threads $(MODEL_THREADS)) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
