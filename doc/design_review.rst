@@ -220,7 +220,9 @@ the failing case that asked for them.
        engine may complete an abandoned fence at any time).
      - high
      - A timed-out fence's number is held until read back, and no fence
-       reuses a held number.
+       reuses a held number. A late write that no poll sees leaves its
+       number held until a core reset, and with all 63 held the cleaner
+       stops (integration notes, copy engine).
      - ``fences``, held fence case, and the protocol model
 
 Review of the reset change

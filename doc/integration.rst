@@ -72,7 +72,12 @@ Copy engine contract
   between them, so that a poll after the write sees it.
 * A fence must complete within FENCE_TIMEOUT cycles (65,536 after reset).
   If it does not, the block abandons the batch without relocations and sets
-  ERROR.fence_timeout.
+  ERROR.fence_timeout. The timed-out fence's number stays held until a
+  poll reads it back, and a late write that lands while no poll is reading
+  and is then cleared by the next zero write leaves its number held until
+  a core reset. Once all 63 numbers are held the cleaner stops and the
+  host's WRITEs are answered NO_SPACE as the pool runs down, so software
+  that sees ERROR.fence_timeout often should plan a core reset.
 * The copy engine is reset with ``rst_n``, and also while ``bist_enable``
   is high, since BIST drops the work in flight as a core reset does. Before
   the reset ends it must have drained all writes it accepted, so that no
@@ -219,27 +224,27 @@ it. Inside the block the insertion delay of each flop and macro is at most
 600 ps (450 ps planned), to match the neighbouring engines, with at most
 100 ps of skew.
 
-The routed block meets both. Flat timing of both levels of release 1.5
-(run ``make-signoff-7``) gives these arrivals at every flop and SRAM, from
+The routed block meets both. Flat timing of both levels of release 1.6
+(run ``make-signoff-8``) gives these arrivals at every flop and SRAM, from
 the earliest early arrival to the latest late one, with the spread of the
 late arrivals:
 
 ==========  ======  ======  ==============  ===========
 Clock       Corner  Sinks   Arrival (ps)    Spread (ps)
 ==========  ======  ======  ==============  ===========
-clk         SS      36,291  377.0 to 482.3  55.9
-clk         FF      36,291  218.4 to 284.8  36.2
-lite_clk    SS      319     404.7 to 459.2  3.0
-lite_clk    FF      319     232.1 to 263.1  2.3
+clk         SS      36,362  354.9 to 461.3  55.4
+clk         FF      36,362  212.4 to 275.1  33.5
+lite_clk    SS      319     421.8 to 478.8  3.6
+lite_clk    FF      319     240.3 to 273.3  3.6
 ==========  ======  ======  ==============  ===========
 
 The clock gates sit inside the trees and need nothing from the chip. Each
-slice's sinks lie 202 to 264 ps behind its clock pin at SS with the
+slice's sinks lie 203 to 258 ps behind its clock pin at SS with the
 derates, and the slice's timing views carry that insertion. The top's
 register tree is delayed behind the slices' trunk until the mean arrival
 at the top's registers stands 254 ps past that at the slices' clock pins,
 which lines the top's earliest registers up with the slices' earliest
-sinks ("Hadleigh-LSC design plan", Clocking). The own check reads 95.3 ps
+sinks ("Hadleigh-LSC design plan", Clocking). The own check reads 86.4 ps
 between the latest late and the earliest early arrival with the derates,
 inside the 100 ps limit. The ``lite_clk`` tree is delayed at its root
 until the mean arrival at the CSR registers matches that of the core

@@ -843,36 +843,39 @@ test enable on ``scan_enable``. From release 1.5 each SRAM is clocked
 through a gate opened by its chip enable, and the register banks that load
 on an enable sit behind gates: 54 in each slice and 174 at the top. No gate
 opens on a port of the engine. In the layout an SRAM's gate stands at its
-macro's clock pin and takes its clock from the leaf branch that clocks the
-macro nearest to the mean register arrival.
+macro's clock pin. It is clocked either from the input net of one of the
+four leaf buffers nearest to it or through a feed buffer of its own, placed
+at the driver of such a net and fed from one level up, in whichever way
+and size clocks the macro nearest to the mean register arrival. The gate is
+slower than a leaf buffer, so straight from a leaf input net it puts its
+macro 20 to 30 ps behind the registers, and all 36 gates take a feed.
 
-The gated trees are deeper. The slice's sinks now lie 202 to 264 ps behind
-its pin at SS with the derates, against 157 to 203 ps at release 1.4, so a
-slice's window of sinks alone takes 62 ps of the top's skew, and the pins'
-own spread and derates add to it. Three steps work toward the 90 ps bar:
+The gated trees are deeper, and a slice's window of sinks is the largest
+part of the top's skew, since the top counts it from each slice pin with
+the pins' own spread and derates added. Three steps hold the top to the
+90 ps bar:
 
+- The SRAM gates' feed buffers (above) put a slice's sinks 203 to 258 ps
+  behind its pin at SS with the derates, a window of 55 ps. With the gates
+  on leaf input nets it was 72 ps on the same RTL, the latest sink an SRAM
+  at 280 ps. Hanging the gates one level up without a feed loaded those
+  nets and slowed their registers to 283 ps.
 - The register tree's delay aims the top's mean register arrival 254 ps
   past the slices' pins (``SLICE_INSIDE_LATENCY``), which lines the top's
   earliest registers up with the slices' earliest sinks. A delay buffer
-  that overshoots the aim is taken out again, since one buffer a branch
-  added 17 to 29 ps on the trees built so far.
-- The placement estimate puts the four slice pins within 1 ps of each
-  other, but routed they stood 180.7 to 189.9 ps apart. The routed ECO
-  sizes each pin's own trunk buffer to the pins' mean extracted arrival
-  (``flow/hadleigh_lsc/eco.tcl``).
-- Setup is repaired to 50 ps in the tree stage and, after routing, again
-  to 55 ps wherever it reads under 45 ps.
+  that overshoots the aim is taken out again.
+- After routing, the ECO tries sizes for each slice pin's own trunk buffer
+  that bring the pins' extracted arrivals to their mean, and keeps them only
+  if the extracted spread narrows (``flow/common/eco.tcl``). On the layout
+  of release 1.6 the sizes widened the spread from 8.6 to 17.4 ps, because
+  the router joined the resized buffer's input net again with a third more
+  resistance, and they were left out.
 
-On the layout of commit 0e8be12 the own check read 87.9 ps of derated
-skew at SS. The release's layout differs, since the gated banks moved to
-packed arrays after that (``doc/testplan.rst``, Clock gating), and there
-it reads 95.3 ps, inside the 100 ps limit but over the 90 ps bar. The
-latest sink is the top's live-table SRAM ``g_ram[0]`` at 482.3 ps and the
-earliest a cleaner register of the top (run ``make-signoff-7``). The top's
-SRAMs were also the latest sinks on two of the trial layouts, since each
-gate's input is chosen only among the four leaf branches nearest its
-macro and those clocked the macros 10 to 20 ps after the registers' mean.
-A wider choice there is the next step.
+Setup is repaired to 50 ps in the tree stage and, after routing, again to
+55 ps wherever it reads under 45 ps. On the layout of release 1.6 (run
+``make-signoff-8``) the own check reads 86.4 ps of derated skew at SS and
+56.4 ps at FF. The latest sink is a top register of the append engine at
+461.3 ps and the earliest a sink inside ``u_slice0``.
 
 Resets
 ------

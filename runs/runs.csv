@@ -73,3 +73,12 @@ top-15-packed,2026-12-23,hadleigh_lsc,final,0.053,0.000,0.015,0,0,9810.5,99cc1ce
 record-15,2026-12-23,both,signoff-record,0.053,0.000,0.015,0,,,99cc1ce,"signoff --only size,placement,routing,slack,exceptions,constrained,power,bench,goals --record on the layout of 99cc1ce at both levels, then a whole slice run and the top's power again so that it counts the slices; runs/signoff.csv renewed before the release"
 make-signoff-7,2026-12-23,both,signoff,0.053,0.000,0.015,0,0,113397,e066c16,"release 1.5, make signoff --release from a clean checkout with an empty build: lsc_index_slice SIGNOFF PASS (2225 s), hadleigh_lsc SIGNOFF PASS (4455 s) with levels, faults and record 33 of 33; own checks PASS but equiv-bad-top (its case found no AND2 behind the new hold buffers; mended in e5e62ee and refused both bad inputs afterwards on the release files); engine 183.0 mW, slice 36.1 mW; top own skew 95.3 ps (90 ps bar not met); 113 min (runs/make_signoff_7.rst)"
 ci-15,2026-12-23,both,ci,,,,,,,9b044bc,".ci/run with an empty HOME on a clean clone: pass in 871 s (function checks on 11 jobs, top mutants 868 s; on 7 jobs 949 s at 99cc1ce's RTL)"
+slice-16-rtl,2026-12-24,lsc_index_slice,final,0.121,0.000,0.013,0,0,,d9b0732,"RTL with the four function mends, flow as at 1.5: flow ECO setup +121.3 ps, hold +13.0 ps; own clock check 279.9 ps insertion, 72.5 ps derated skew at SS (latest u_sram_b0_w3 at 279.9 ps, SRAMs 271 to 280 ps against registers 246 to 266 ps)"
+top-16-rtl,2026-12-24,hadleigh_lsc,final,0.095,0.000,0.015,0,0,,d9b0732,"top on slice-16-rtl: flow ECO setup +94.7 ps, hold +15.1 ps; own clock check 102.2 ps derated skew at SS, over the 100 ps limit (slice window 72.5 ps, pins 195.4 to 212.8 ps after the ECO's trunk sizes)"
+slice-16-upper4,2026-12-24,lsc_index_slice,grt,0.129,0.000,0.015,1,,,,"trial: SRAM gates may also take the input net one level above the four nearest leaf buffers (ICGx8DC); gates at 248 to 283 ps by the placement estimate; global route overflow 1 on M3 stopped the layout"
+slice-16-upper8,2026-12-24,lsc_index_slice,final,0.091,0.000,0.014,0,0,,,"trial: as slice-16-upper4 over the eight nearest leaves; four gates on one upper net slowed its registers: spare flops latest at 283.4 ps, derated window 74.9 ps at SS (own script on the routed SPEF); reverted"
+slice-16-upper1,2026-12-24,lsc_index_slice,final,0.079,0.000,0.013,0,0,,,"trial: one gate per upper net, there at ICGx4 to ICGx6p67DC; two gates found no free upper net and stayed at 298 and 304 ps by the estimate; not measured routed; reverted"
+slice-16-feed,2026-12-24,lsc_index_slice,final,0.070,0.000,0.013,0,0,3661.6,9b4f4c4,"each SRAM gate through a feed buffer of its own at a near leaf net's driver, fed from one level up (BUFx6f to BUFx12, all 8 gates): own clock check 258.2 ps insertion, 54.8 ps derated skew at SS (72.5 before)"
+top-16-feed,2026-12-24,hadleigh_lsc,final,0.062,0.000,0.014,0,0,,,"top on slice-16-feed with the routed ECO's trunk sizes: pins 195.4 to 212.8 ps (8.6 ps spread before the sizes, 17.4 after: u_slice3's trunk input net rerouted at 3.6 kOhm against 2.7); own clock check 93.7 ps skew at SS"
+top-16-ecopass,2026-12-24,hadleigh_lsc,final,0.065,0.000,0.008,0,0,9483.0,9b4f4c4,"the ECO keeps the trunk sizes only if the extracted spread narrows (left out here): own clock check 461.3 ps insertion, 86.4 ps derated skew at SS, 56.4 ps at FF; flat timing setup +69.6 ps func, +43.7 ps bist, hold +8.1 ps FF; every own check passed on this build"
+record-16,2026-12-24,both,signoff-record,0.067,0.000,0.008,0,,,7559136,"whole slice sign-off run with --record (SIGNOFF PASS, 2034 s) and the top's bench, size, placement, routing, slack, exceptions and power with --record (1466 s), on a clean checkout built with 8 threads at 4dd182d (the top run with the testbench of 77c6d52); same DEFs as top-16-ecopass"
