@@ -454,8 +454,8 @@ each ``scan_out`` against the length and polarity in the table.
 
 .. Chain table begin: written by make scan-table, not by hand.
 
-The top's 32 own chains hold 319 to 420 flops, and the 48 chains through
-the slices 463 or 464. 66 of the 80 chains invert. Every chain shifts in
+The top's 32 own chains hold 319 to 422 flops, and the 48 chains through
+the slices 463 or 464. 59 of the 80 chains invert. Every chain shifts in
 as many cycles as it has flops. The table is written by
 ``make scan-table`` from a trace of the final databases of both levels,
 through buffers, inverters and the slices' own chains, from each
@@ -464,37 +464,37 @@ through buffers, inverters and the slices' own chains, from each
 =====  ========  =====  ============  ========================
 Chain  Through   Flops  Shift cycles  From scan_in to scan_out
 =====  ========  =====  ============  ========================
-0      top       419    419           inverting
-1      top       419    419           inverting
-2      top       419    419           inverting
-3      top       420    420           non-inverting
-4      top       419    419           inverting
-5      top       419    419           inverting
-6      top       420    420           non-inverting
-7      top       419    419           inverting
-8      top       419    419           inverting
-9      top       420    420           non-inverting
-10     top       419    419           inverting
-11     top       419    419           inverting
-12     top       420    420           non-inverting
-13     top       419    419           inverting
-14     top       419    419           inverting
-15     top       420    420           non-inverting
-16     top       419    419           inverting
-17     top       419    419           inverting
-18     top       420    420           non-inverting
-19     top       419    419           inverting
-20     top       419    419           inverting
-21     top       420    420           non-inverting
-22     top       419    419           inverting
-23     top       419    419           inverting
-24     top       420    420           non-inverting
-25     top       419    419           inverting
-26     top       419    419           inverting
-27     top       420    420           non-inverting
-28     top       419    419           inverting
-29     top       419    419           inverting
-30     top       420    420           non-inverting
+0      top       421    421           inverting
+1      top       422    422           non-inverting
+2      top       421    421           inverting
+3      top       422    422           non-inverting
+4      top       421    421           inverting
+5      top       422    422           non-inverting
+6      top       421    421           inverting
+7      top       422    422           non-inverting
+8      top       421    421           inverting
+9      top       422    422           non-inverting
+10     top       422    422           non-inverting
+11     top       421    421           inverting
+12     top       422    422           non-inverting
+13     top       421    421           inverting
+14     top       422    422           non-inverting
+15     top       421    421           inverting
+16     top       422    422           non-inverting
+17     top       421    421           inverting
+18     top       422    422           non-inverting
+19     top       421    421           inverting
+20     top       422    422           non-inverting
+21     top       422    422           non-inverting
+22     top       421    421           inverting
+23     top       422    422           non-inverting
+24     top       421    421           inverting
+25     top       422    422           non-inverting
+26     top       421    421           inverting
+27     top       422    422           non-inverting
+28     top       421    421           inverting
+29     top       422    422           non-inverting
+30     top       422    422           non-inverting
 31     top       319    319           inverting
 32     u_slice0  463    463           inverting
 33     u_slice0  463    463           inverting
@@ -558,16 +558,16 @@ the two rails, so each rail carries the current of the whole block.
 =================================  ====================  ========================================
 Consumer                           Power                 Source
 =================================  ====================  ========================================
-one slice, macros included         36.1 mW               sign-off power of make-signoff-7, on the
+one slice, macros included         36.1 mW               sign-off power of make-signoff-8, on the
                                                          workload's activity
-block total                        183.0 mW              sign-off power of make-signoff-7, each
+block total                        182.8 mW              sign-off power of make-signoff-8, each
                                                          slice counted with its own run's power
 of which macros                    154.4 mW              the four slices' and the top's SRAMs
-of which top logic and clock tree  15.3 mW               the top's own clock, register and logic
+of which top logic and clock tree  15.1 mW               the top's own clock, register and logic
                                                          power
 256x64 macro                       3.5 mW each           sign-off configuration (estimate)
 2048x39 macro                      6 mW each             sign-off configuration (estimate)
-current on each rail               261 mA                183.0 mW at 0.7 V, about 5.9 mA a bump
+current on each rail               261 mA                182.8 mW at 0.7 V, about 5.9 mA a bump
                                                          on either rail (44 each)
 =================================  ====================  ========================================
 
@@ -596,8 +596,8 @@ nearest bump.
 =========  ===============================  =====  ========  ======  ======  =========================
 Level      Path                             Share  At 0.7 V  VDD     VSS     Run
 =========  ===============================  =====  ========  ======  ======  =========================
-partition  M6 pins to its cells             0.5%   3.5 mV    0.15%   0.14%   make-signoff-7
-top        bumps to the partitions' pins    2.5%   17.5 mV   0.72%   0.61%   make-signoff-7
+partition  M6 pins to its cells             0.5%   3.5 mV    0.15%   0.14%   make-signoff-8
+top        bumps to the partitions' pins    2.5%   17.5 mV   0.72%   0.62%   make-signoff-8
            and to the top's cells
 sum                                         3%     21 mV     0.87%   0.75%   sum of the two rows
 =========  ===============================  =====  ========  ======  ======  =========================
@@ -665,7 +665,7 @@ Level      Groups  Cells   Places
 =========  ======  ======  ===================================================
 partition  74      1,110   over the rows between the SRAM columns, in every
                            one of the four instances (296 groups in all)
-top        218     3,270   over the spine's rows; none in the channels, which
+top        219     3,285   over the spine's rows; none in the channels, which
                            hold no rows, and none on the spine's first 4 um
                            above the south pins
 =========  ======  ======  ===================================================
@@ -704,7 +704,7 @@ View                   Partition                        Top
 =====================  ===============================  ============================
 make target            ``views-slice``                  ``views-top``
 folder under build/    ``lsc_index_slice/views``        ``hadleigh_lsc/views``
-layout run             ``make-signoff-7``               ``make-signoff-7``
+layout run             ``make-signoff-8``               ``make-signoff-8``
 GDS, merged            ``lsc_index_slice.gds``          ``hadleigh_lsc.gds``
 LEF abstract           ``lsc_index_slice.lef``          ``hadleigh_lsc.lef``
 Liberty, one a corner  ``lsc_index_slice_CORNER.lib``   ``hadleigh_lsc_CORNER.lib``
@@ -824,20 +824,20 @@ quarter of the 8 ps hold uncertainty. The check fails above that, and on an
 arc that only one side has. A model written on parasitics estimated from
 the routes was 12 to 14 ps off and was refused (``make views-bad-slice``).
 
-The worst difference of each class, in ps, in run ``make-signoff-7``:
+The worst difference of each class, in ps, in run ``make-signoff-8``:
 
 =========  ======  =====  =====  =====================  ======================
 Level      Corner  Setup  Hold   Clock to output, late  Clock to output, early
 =========  ======  =====  =====  =====================  ======================
-partition  SS      0.01   0.00   0.56                   0.70
-partition  TT      0.01   0.01   0.41                   0.45
-partition  FF      0.01   0.00   0.24                   0.31
-top        SS      1.16   0.01   0.64                   0.85
-top        TT      0.92   0.01   0.77                   0.53
-top        FF      0.60   0.01   0.44                   0.35
+partition  SS      0.01   0.00   0.58                   0.51
+partition  TT      0.00   0.00   0.43                   0.32
+partition  FF      0.01   0.00   0.34                   0.23
+top        SS      0.74   0.00   0.80                   0.86
+top        TT      0.54   0.19   0.84                   0.51
+top        FF      0.45   0.13   0.48                   0.40
 =========  ======  =====  =====  =====================  ======================
 
-The top's largest setup difference is at ``m_axi_bresp[0]`` at every
+The top's largest setup difference is at ``m_axi_rresp[1]`` at every
 corner. Neither level has a combinational arc from an input to an output. The
 models' clock tree figures and pulse width limits are not compared.
 

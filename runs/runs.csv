@@ -82,3 +82,4 @@ slice-16-feed,2026-12-24,lsc_index_slice,final,0.070,0.000,0.013,0,0,3661.6,9b4f
 top-16-feed,2026-12-24,hadleigh_lsc,final,0.062,0.000,0.014,0,0,,,"top on slice-16-feed with the routed ECO's trunk sizes: pins 195.4 to 212.8 ps (8.6 ps spread before the sizes, 17.4 after: u_slice3's trunk input net rerouted at 3.6 kOhm against 2.7); own clock check 93.7 ps skew at SS"
 top-16-ecopass,2026-12-24,hadleigh_lsc,final,0.065,0.000,0.008,0,0,9483.0,9b4f4c4,"the ECO keeps the trunk sizes only if the extracted spread narrows (left out here): own clock check 461.3 ps insertion, 86.4 ps derated skew at SS, 56.4 ps at FF; flat timing setup +69.6 ps func, +43.7 ps bist, hold +8.1 ps FF; every own check passed on this build"
 record-16,2026-12-24,both,signoff-record,0.067,0.000,0.008,0,,,7559136,"whole slice sign-off run with --record (SIGNOFF PASS, 2034 s) and the top's bench, size, placement, routing, slack, exceptions and power with --record (1466 s), on a clean checkout built with 8 threads at 4dd182d (the top run with the testbench of 77c6d52); same DEFs as top-16-ecopass"
+make-signoff-8,2026-12-24,both,signoff,0.067,0.000,0.008,0,0,113627,7559136,"release 1.6, make signoff --release from a clean checkout with an empty build: lsc_index_slice SIGNOFF PASS (2173 s), hadleigh_lsc SIGNOFF PASS (4367 s) with levels, faults and record 33 of 33; every own check PASS; engine 182.8 mW; top own skew 86.4 ps at SS; 112 min (runs/make_signoff_8.rst)"
