@@ -386,10 +386,10 @@ CI_CHECKS  ?= lock,design,bench,coverage,mutants
 
 # The function checks run beside the layout steps and their log follows
 # the layout's at the end. The top's mutants set CI's time and run on
-# alone for about half of it once the layout steps end, so they take 11
-# jobs: with 7 they took 945 s after the gated banks moved to packed
-# arrays, which held .ci/run at 949 s.
-CI_FUNCTION_JOBS ?= 11
+# alone for most of it once the layout steps end, so they take 14 jobs:
+# with 11 they took 914 s once the bench had the four fault cases, which
+# held .ci/run at 920 s.
+CI_FUNCTION_JOBS ?= 14
 
 .PHONY: ci ci-function ci-layout ci-early-top
 ci:
