@@ -174,15 +174,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks on the RTL and the testbench
-(lock, design, bench, coverage, mutants) on 11 jobs, and beside them on 8
+(lock, design, bench, coverage, mutants) on 14 jobs, and beside them on 8
 cores the partition's flow through global placement with equivalence
 against the RTL, the early sign-off and the floorplan check (which must
 also refuse a bad floorplan), then the early sign-off of the top on its
 synthesized netlist. Through `.ci/run` with an empty HOME it passed in
-871 s on a clean checkout of commit 9b044bc on this machine, with nothing
-else running (run `ci-15`); the top's mutants (868 s on 11 jobs) set it,
-close to the 15 minutes. With 7 jobs the same checkout of the gated design
-took 949 s (mutants 945 s).
+920 s on a clean checkout of commit 7a2b7b0 with 11 jobs (top mutants
+914 s); the raise to 14 jobs that followed was not timed before this
+commit.
 
 Other targets (`make help` lists them all):
 
